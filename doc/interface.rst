@@ -1,0 +1,166 @@
+Regulus-HT interface
+====================
+
+This is what is seen at the ports and registers of ``regulus_ht``. The function
+behind them is in the plan and specification (``plan.rst``).
+
+Ports
+-----
+
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| Port                 | Dir | Bits | Clock       | Edge  | Meaning                                    |
++======================+=====+======+=============+=======+============================================+
+| ``pix_clk``          | in  | 1    |             | west  | pixel clock, 8.695 ns                      |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``cfg_clk``          | in  | 1    |             | west  | register port clock, 20 ns, unrelated      |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``pix_rst_n``        | in  | 1    | async       | west  | pixel domain reset, active low             |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``cfg_rst_n``        | in  | 1    | async       | west  | register bridge reset, active low          |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``pix_in_valid``     | in  | 1    | ``pix_clk`` | north | a pixel is offered                         |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``pix_in_ready``     | out | 1    | ``pix_clk`` | north | the pixel is taken in this cycle           |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``pix_in_data``      | in  | 48   | ``pix_clk`` | north | C in 7:0, M, Y, K, LC, LM in 47:40         |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``pix_in_sol``       | in  | 1    | ``pix_clk`` | north | first pixel of a line, as sent             |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``pix_in_eol``       | in  | 1    | ``pix_clk`` | north | last pixel of a line, as sent              |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``pix_in_sof``       | in  | 1    | ``pix_clk`` | north | first pixel of a page                      |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``drop_out_valid``   | out | 1    | ``pix_clk`` | south | a drop code is offered                     |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``drop_out_ready``   | in  | 1    | ``pix_clk`` | south | the code is taken in this cycle            |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``drop_out_code``    | out | 12   | ``pix_clk`` | south | two bits an ink, C in 1:0, LM in 11:10     |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``drop_out_sol``     | out | 1    | ``pix_clk`` | south | first pixel of a line, by the count        |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``drop_out_eol``     | out | 1    | ``pix_clk`` | south | last pixel of a line, by the count         |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``drop_out_sof``     | out | 1    | ``pix_clk`` | south | first pixel of a page                      |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``reg_req``          | in  | 1    | ``cfg_clk`` | west  | access request, held until ``reg_ack``     |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``reg_we``           | in  | 1    | ``cfg_clk`` | west  | 1 for a write                              |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``reg_addr``         | in  | 8    | ``cfg_clk`` | west  | word address                               |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``reg_wdata``        | in  | 32   | ``cfg_clk`` | west  | write data                                 |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``reg_ack``          | out | 1    | ``cfg_clk`` | west  | access done, read data valid               |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``reg_rdata``        | out | 32   | ``cfg_clk`` | west  | read data                                  |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``test_mode``        | in  | 1    | static      | west  | 1 in test, bypasses reset synchronizers    |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``scan_en``          | in  | 1    | shift       | west  | shift enable, also the clock gates' test   |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``scan_in``          | in  | 4    | shift       | west  | chain inputs                               |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+| ``scan_out``         | out | 4    | shift       | west  | chain outputs                              |
++----------------------+-----+------+-------------+-------+--------------------------------------------+
+
+Streams
+~~~~~~~
+
+Both streams transfer on a rising ``pix_clk`` edge at which valid and ready
+are both high. ``pix_in_ready`` does not depend on ``pix_in_valid`` in the same
+cycle, and ``drop_out_valid`` does not depend on ``drop_out_ready``. Once
+``drop_out_valid`` is high it stays high, with the same code and flags, until
+the code is taken. The sender may change or withdraw an offered pixel at any
+time.
+
+Register port
+~~~~~~~~~~~~~
+
+The port is a four-phase handshake on ``cfg_clk``:
+
+1. The host drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. It keeps them stable until ``reg_ack`` is high.
+2. The block makes the access in the pixel domain, then raises ``reg_ack``.
+   For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The host lowers ``reg_req``. The block then lowers ``reg_ack``, and the next
+   request may follow.
+
+An access takes about ten ``cfg_clk`` cycles with ``pix_clk`` running.
+``reg_rdata`` is zero while ``reg_ack`` is low. ``reg_ack`` stays low while
+either domain is in reset. An access that a pixel reset cuts short is made
+again after that reset ends, as long as the host holds ``reg_req``.
+
+Registers
+---------
+
+Word addresses. Bits not listed read as zero and ignore writes. The staging
+registers are the line length, the entry enables, the limits and the entries.
+
++-----------+-------------------+--------+--------------------------------------------------------+------------+
+| Address   | Name              | Access | Fields                                                 | Reset      |
++===========+===================+========+========================================================+============+
+| 0x00      | ``CTRL``          | RW     | bit 0 ``ENABLE``                                       | 0          |
++-----------+-------------------+--------+--------------------------------------------------------+------------+
+| 0x01      | ``APPLY``         | W      | write bit 0 = 1 to apply the staging copy; reads 0     | 0          |
++-----------+-------------------+--------+--------------------------------------------------------+------------+
+| 0x02      | ``STATUS``        | R/W1C  | bit 0 ``APPLY_PENDING`` (R), bit 1 ``APPLY_REFUSED``,  | 0 and      |
+|           |                   |        | bit 2 ``FLAG_ERROR``, bit 3 ``STAGING_LOCKED`` (these  | ``N_COMB`` |
+|           |                   |        | three sticky, cleared by writing 1), bit 4             |            |
+|           |                   |        | ``DROPPING`` (R), bits 11:8 ``N_COMB`` (R)             |            |
++-----------+-------------------+--------+--------------------------------------------------------+------------+
+| 0x04      | ``LINE_LENGTH``   | RW     | bits 11:0, pixels a line, legal 1 to 2,048             | 2,048      |
++-----------+-------------------+--------+--------------------------------------------------------+------------+
+| 0x05      | ``ENTRY_ENABLE``  | RW     | bit ``k`` enables entry ``k``; bits at and above       | 0          |
+|           |                   |        | ``N_COMB`` read 0                                      |            |
++-----------+-------------------+--------+--------------------------------------------------------+------------+
+| 0x06      | ``LOW_CMYK``      | RW     | lower limits, C 7:0, M 15:8, Y 23:16, K 31:24          | 0          |
++-----------+-------------------+--------+--------------------------------------------------------+------------+
+| 0x07      | ``LOW_LIGHT``     | RW     | lower limits, LC 7:0, LM 15:8                          | 0          |
++-----------+-------------------+--------+--------------------------------------------------------+------------+
+| 0x08      | ``HIGH_CMYK``     | RW     | upper limits, C 7:0, M 15:8, Y 23:16, K 31:24          | 0xFFFFFFFF |
++-----------+-------------------+--------+--------------------------------------------------------+------------+
+| 0x09      | ``HIGH_LIGHT``    | RW     | upper limits, LC 7:0, LM 15:8                          | 0x0000FFFF |
++-----------+-------------------+--------+--------------------------------------------------------+------------+
+| 0x10+2k   | ``ENTRY_k_CMYK``  | RW     | colorant values of entry ``k``, C 7:0 to K 31:24       | 0          |
++-----------+-------------------+--------+--------------------------------------------------------+------------+
+| 0x11+2k   | ``ENTRY_k_LIGHT`` | RW     | LC 7:0, LM 15:8, drop code 27:16                       | 0          |
++-----------+-------------------+--------+--------------------------------------------------------+------------+
+
+Entries run from ``k = 0`` to 11 (0x10 to 0x27). Entry words at and above
+``N_COMB`` read as zero and ignore writes. Addresses 0x03, 0x0A to 0x0F and
+0x28 to 0xFF read as zero and ignore writes. Reads of staging registers return
+the staging copy. The working copy is not readable.
+
+Requests that meet
+------------------
+
++---------------------------------------------+-----------------------------------------------------------+
+| Case                                        | Outcome                                                   |
++=============================================+===========================================================+
+| Staging write while ``APPLY_PENDING``       | Ignored, ``STAGING_LOCKED`` set, the access completes     |
++---------------------------------------------+-----------------------------------------------------------+
+| ``APPLY`` while ``APPLY_PENDING``           | No effect                                                 |
++---------------------------------------------+-----------------------------------------------------------+
+| ``APPLY`` with no page running              | Copied within a few cycles, once the pipeline is empty    |
++---------------------------------------------+-----------------------------------------------------------+
+| ``APPLY`` during a page                     | Copied when the next ``sof`` pixel reaches the loop, with |
+|                                             | every earlier pixel gone; that ``sof`` page uses it whole |
++---------------------------------------------+-----------------------------------------------------------+
+| ``ENABLE`` cleared during a page            | Input stops, accepted pixels are sent, the page ends;     |
+|                                             | a pending apply is then copied                            |
++---------------------------------------------+-----------------------------------------------------------+
+| ``ENABLE`` set again                        | Accepted pixels are dropped until the next ``sof``        |
++---------------------------------------------+-----------------------------------------------------------+
+| ``FLAG_ERROR`` write-one in the same cycle  | The new error wins; the bit stays set                     |
+| as a new flag error                         |                                                           |
++---------------------------------------------+-----------------------------------------------------------+
+| Input flags against the count               | The count wins, ``FLAG_ERROR`` is set                     |
++---------------------------------------------+-----------------------------------------------------------+
+| Access during a pixel reset                 | Not acknowledged; made after the reset ends               |
++---------------------------------------------+-----------------------------------------------------------+
+| Access during a cfg reset                   | Not acknowledged; a transfer already passed to the pixel  |
+|                                             | side is done whole or not at all                          |
++---------------------------------------------+-----------------------------------------------------------+
+| Pixel reset in mid-traffic                  | Codes in flight are lost; ``drop_out_valid`` and          |
+|                                             | ``pix_in_ready`` fall with the reset                      |
++---------------------------------------------+-----------------------------------------------------------+

@@ -1,0 +1,326 @@
+Regulus-HT plan and specification
+==================================
+
+Regulus-HT turns one 2,048-pixel stripe of six-ink pixels (C, M, Y, K, light C,
+light M) into 12-bit drop codes by vector error diffusion. It is one flat block,
+``regulus_ht``, in IHP SG13G2, clocked at 115 MHz, with eight
+RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. The printer controller places it four
+times, once per stripe of the print bar.
+
+This document is the specification. The ports and the register map are in
+the interface description (``interface.rst``). The bit-exact reference model in
+``model/`` follows this document, and where the two disagree this document is
+right and the model is wrong.
+
+Function
+--------
+
+Pixels arrive in processing order on a valid/ready stream. Each carries six
+8-bit ink values and three flags (start of line, end of line, start of
+frame). For every pixel the block sends one drop code on a valid/ready output
+stream, in the same order, with the flags that its own position count gives.
+
+A page is a run of lines of ``L`` pixels each, where ``L`` is the working line
+length (1 to 2,048). The color converter sends every second line reversed, so
+line ``n`` of a page (counted from 0) runs left to right when ``n`` is even and
+right to left when ``n`` is odd. Pixel ``j`` of line ``n`` (``j`` counted in
+arrival order from 0) therefore sits at position
+
+* ``x = j`` for even ``n``,
+* ``x = L - 1 - j`` for odd ``n``.
+
+The direction of line ``n`` is ``dir = +1`` for even ``n`` and ``-1`` for odd
+``n``.
+
+Arithmetic
+~~~~~~~~~~
+
+All values are integers. Channel ``i`` runs over the six inks in the order
+C, M, Y, K, LC, LM. Errors carried between pixels are kept in half units
+(units of 1/2 of an ink level). ``>>>`` is an arithmetic right shift, which
+rounds toward minus infinity.
+
+For the pixel at position ``x`` of line ``n``, with input values ``in_i``:
+
+1. The sum in half units is ``s_i = 2 * in_i + down_i(x) + fb_i``.
+2. The corrected value is ``v_i = (s_i + 1) >>> 1`` (round half up), clamped
+   to the working limits: ``c_i = min(max(v_i, low_i), high_i)``.
+3. For every enabled entry ``k`` of the drop table, with colorant values
+   ``P_k,i``, the difference is ``d_k,i = c_i - P_k,i`` (9-bit signed) and the
+   distance is ``D_k = sum over i of d_k,i * d_k,i`` (at most 390,150, 19 bits).
+4. The winner ``w`` is the enabled entry with the smallest ``D_k``. Ties go to
+   the lower index. A disabled entry never wins.
+5. The drop code sent is the winner's 12-bit code ``code_w``.
+6. The error is ``e_i = d_w,i`` (-255 to 255).
+
+A weighted term of an error, in half units, is
+
+``t_m(e) = (m * e + 4) >>> 3``  for weights ``m`` of 7, 5, 3 and 1 (sixteenths).
+
+Each term is rounded on its own, so ``t_7(e) + t_5(e) + t_3(e) + t_1(e)`` need
+not equal ``2 * e``.
+
+Feedback along the line
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``fb_i`` comes from the pixel processed just before, in processing order:
+
+* pixel ``j > 0`` of a line: ``fb_i = t_7(e_i)`` of pixel ``j - 1`` of the same
+  line (its right neighbour in the line's direction);
+* pixel 0 of line ``n >= 1``: ``fb_i = t_5(e_i)`` of the last pixel of line
+  ``n - 1``, which sits at the same position, directly above;
+* pixel 0 of line 0: ``fb_i = 0``.
+
+The last pixel of a line sends no 7/16 term, because its right neighbour lies
+off the line.
+
+Down errors
+~~~~~~~~~~~
+
+Line 0 has ``down_i(x) = 0`` everywhere. For a line ``n >= 1``, let ``E(p)``
+be the error vector of line ``n - 1`` at position ``p`` and ``d'`` the
+direction of line ``n - 1``. Then
+
+``down_i(x) = t_3(E_i(x + d')) + t_5(E_i(x)) + t_1(E_i(x - d'))``
+
+where a term whose position lies outside ``0 .. L - 1`` is left out, and where
+the ``t_5`` term is left out at the first position of line ``n`` (the last
+position of line ``n - 1``), because that pixel receives it as ``fb``. The
+result is serpentine Floyd-Steinberg diffusion in which weights that fall off
+the line are lost. ``down_i`` lies within -288 to 288 half units, and is stored
+as a signed 10-bit value.
+
+Worked example, one ink, ``L = 2``, one entry at 0 and one at 255, both
+enabled, limits 0 and 255: line 0 is (100, 100), line 1 is (100, 100).
+
+* Line 0, ``x = 0``: ``s = 200``, ``c = 100``, nearest 0, ``e = 100``.
+* Line 0, ``x = 1``: ``fb = t_7(100) = 88``, ``s = 288``, ``c = 144``, nearest
+  255, ``e = -111``.
+* Line 1 runs right to left. ``x = 1``: ``down = t_1(E(0)) = 13`` (the
+  ``t_5`` term arrives as ``fb = t_5(-111) = -69``), ``s = 200 + 13 - 69 =
+  144``, ``c = 72``, nearest 0, ``e = 72``.
+* Line 1, ``x = 0``: ``down = t_3(E(1)) + t_5(E(0)) = -42 + 63 = 21``,
+  ``fb = t_7(72) = 63``, ``s = 284``, ``v = 142``, nearest 255, ``e = -113``.
+
+Position count and flags
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's own count decides where lines end. A pixel with ``pix_in_sof``
+set starts a page: it becomes pixel 0 of line 0, whatever the count was. After
+the last pixel of a line (``j = L - 1``) the next pixel is pixel 0 of the next
+line. The input flags ``pix_in_sol`` and ``pix_in_eol`` are only compared with
+the count. A pixel whose ``sol`` differs from ``j == 0``, or whose ``eol``
+differs from ``j == L - 1``, sets the sticky status bit ``FLAG_ERROR`` and is
+processed by the count.
+
+Every drop code leaves with ``drop_out_sol`` set for ``j == 0``,
+``drop_out_eol`` for ``j == L - 1`` and ``drop_out_sof`` for pixel 0 of line 0.
+With ``L = 1`` every pixel has both ``sol`` and ``eol``.
+
+Page start
+~~~~~~~~~~
+
+``sof`` flushes all running state. The ``sof`` pixel gets ``fb = 0`` and
+``down = 0``, and its line gets no down errors from the previous page. A
+``sof`` in mid-line ends that line where it stands: its codes have been sent,
+and its errors are dropped.
+
+Enable and dropping
+~~~~~~~~~~~~~~~~~~~
+
+``pix_in_ready`` is low while ``CTRL.ENABLE`` is clear. After a pixel reset,
+and after every write that sets ``ENABLE`` while it was clear, the block drops
+each accepted pixel, with no drop code, until a pixel with ``sof`` arrives.
+The status bit ``DROPPING`` shows this. The ``sof`` pixel and all that follow
+are processed. Clearing ``ENABLE`` stops the input at once; pixels already
+accepted are processed and sent.
+
+Configuration and apply
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file holds a staging copy and a working copy of the line length,
+the entry enables, the clamp limits and the drop table. The host writes the
+staging copy. Writing ``APPLY`` asks for the staging copy to become the
+working copy:
+
+* The staging copy is checked at once. It is refused when no entry below
+  ``N_COMB`` is enabled, when the line length is outside 1 to 2,048, or when
+  any ``low_i`` exceeds its ``high_i``. A refused apply sets
+  ``APPLY_REFUSED``, leaves ``APPLY_PENDING`` clear and changes nothing else.
+* An accepted apply clears ``APPLY_REFUSED`` and sets ``APPLY_PENDING``. While
+  it is pending, writes to staging registers are ignored and set the sticky bit
+  ``STAGING_LOCKED``, so the contents that were checked are the contents that
+  are copied. A second write to ``APPLY`` while pending has no effect.
+* The copy is made when the pipeline is empty and no page is running. A page
+  runs from an accepted ``sof`` pixel until a pixel reset or until ``ENABLE``
+  is cleared and the pipeline has drained. So after reset, and while the block
+  is disabled, the copy follows the apply within a few cycles.
+* While a page runs, the copy waits for the next ``sof`` pixel. That pixel is
+  held at the input until every earlier pixel has left the loop and the code
+  lookup. The working copy is then replaced, ``APPLY_PENDING`` clears, and the
+  ``sof`` pixel is processed with the new configuration.
+
+A host therefore changes tables between pages without a gap in the output, and
+a new page never mixes two configurations. A page that starts with no apply
+pending costs nothing.
+
+Throughput
+~~~~~~~~~~
+
+With input valid and output ready, one pixel is accepted every three
+``pix_clk`` cycles, on every line and across line ends. A page start with an
+apply pending costs the pipeline's depth once.
+
+Pipeline
+--------
+
++---------------------+-----------------------+---------------------------------------------------------------+
+| Unit                | Module                | Job                                                           |
++=====================+=======================+===============================================================+
+| Input stage         | ``rht_input_stage``   | skid buffer, position count, flag check, base sum             |
++---------------------+-----------------------+---------------------------------------------------------------+
+| Distance unit       | ``rht_distance_unit`` | ``d_k``, ``D_k``, weighted candidates of ``d_k``              |
++---------------------+-----------------------+---------------------------------------------------------------+
+| Select              | ``rht_select``        | one-hot winner, drop code, error vector                       |
++---------------------+-----------------------+---------------------------------------------------------------+
+| Weighting           | ``rht_weighting``     | down-error accumulation and tail registers                    |
++---------------------+-----------------------+---------------------------------------------------------------+
+| Line-buffer control | ``rht_line_buffer``   | ping-pong banks, read prefetch, write queue, bank enables     |
++---------------------+-----------------------+---------------------------------------------------------------+
+| Bank wrapper        | ``rht_sram_bank``     | one SRAM, tie-offs, pin-edge registers, bank clock gate       |
++---------------------+-----------------------+---------------------------------------------------------------+
+| Register file       | ``rht_regs``          | staging and working copies, apply, status                     |
++---------------------+-----------------------+---------------------------------------------------------------+
+| Register bridge     | ``rht_reg_bridge``    | ``reg_`` port on ``cfg_clk``, handshake to ``rht_regs``       |
++---------------------+-----------------------+---------------------------------------------------------------+
+| Output stage        | ``rht_output_stage``  | two-entry skid for code and flags                             |
++---------------------+-----------------------+---------------------------------------------------------------+
+| Wrappers            | ``rht_clock_gate``,   | sg13g2_slgcp_1, two-flop synchronizer, reset synchronizer     |
+|                     | ``rht_sync``,         |                                                               |
+|                     | ``rht_reset_sync``    |                                                               |
++---------------------+-----------------------+---------------------------------------------------------------+
+
+The loop
+~~~~~~~~
+
+The right-neighbour feedback runs from the corrected input through the
+distances, the nearest select and the 7/16 weighting back into the next
+pixel's sum. It holds exactly three register stages and one pixel, which gives
+one pixel every three cycles.
+
+* L1: one-hot AND-OR of the previous winner's weighted candidate, add to the
+  base sum, round, clamp, subtract every entry's colorant values.
+* L2: the six squares of every unit, reduced in one carry-save tree per unit.
+* L3: the final add to ``D_k``, the all-pairs comparison of the ``N_COMB``
+  distances, and the one-hot winner.
+
+A pixel enters L1 only when its base sum is ready and the output skid has
+room, so the loop never stalls inside a pixel. Each distance unit forms
+``t_7(d_k)`` and ``t_5(d_k)`` during L2 and L3, off the critical path, and the
+winner's candidate is chosen in the next pixel's L1 (``t_5`` for the first
+pixel of a line, zero after ``sof``). The weighting stage takes
+``e = d_winner``.
+
+A budget at the slow corner is ``8.695 - 0.261`` (setup uncertainty) ``- 0.435``
+(5% OCV on the logic) ``- 0.6`` (clock to Q and setup), about 7.4 ns of logic
+and wire per stage, and 22 ns for the whole loop.
+
+Line buffer
+~~~~~~~~~~~
+
+Each ping-pong buffer holds one line of 2,048 down errors in four banks, bank
+``b = x[10:9]`` at address ``x[8:0]``. A word holds six signed 10-bit channels,
+C in bits 9:0 up to LM in bits 59:50, and bits 63:60 are written as zero. Line
+``n`` reads the buffer that line ``n - 1`` wrote and writes the other one.
+
+The first positions of a line were completed last by the line before, so they
+are taken from the weighting stage's tail registers and not from a bank. Reads
+run ahead of the loop against the credits of a short queue, so a stall never
+drops or repeats a read. Only the bank being read and the bank being written
+are clocked. The others have their clocks gated and ``A_MEN`` low.
+
+The SRAM's clock-to-output is 6.4 to 6.7 ns at the slow corner, so read data is
+captured at the bank's pin edge with no logic in front, and crosses the long
+axis in the next cycle. The SRAM inputs have large hold times (``A_DIN`` about
+1.0 ns and ``A_ADDR`` 0.8 ns at the slow corner), so the address, data, mask
+and enables of each bank are launched by falling-edge registers at its pin
+edge. That gives half a period of hold margin at both corners and leaves about
+4 ns of setup. ``A_DLY`` is tied high, the BIST pins are tied off, and in
+``test_mode`` every bank is held disabled.
+
+Clocks, resets and modes
+------------------------
+
++-------------+----------+------------------------------------------+
+| Clock       | Period   | Runs                                     |
++=============+==========+==========================================+
+| ``pix_clk`` | 8.695 ns | everything except the register bridge    |
++-------------+----------+------------------------------------------+
+| ``cfg_clk`` | 20 ns    | ``rht_reg_bridge``                       |
++-------------+----------+------------------------------------------+
+
+The two clocks are unrelated. The register port crosses by a four-phase
+request and acknowledge through ``rht_sync``. Address, write data and read
+data are held stable while the request is up, so they cross as qualified data.
+
+Both resets are active low, asserted asynchronously and released through
+``rht_reset_sync`` in their own domain.
+
+* A pixel reset returns the whole pixel domain, the register file included, to
+  its reset state. ``pix_in_ready`` and ``drop_out_valid`` stay low, and no
+  register access completes, until it ends and the host has configured and
+  enabled the block again.
+* The pixel reset reaches the ``cfg_clk`` domain through a reset synchronizer
+  whose output is synchronized once more by ``rht_sync``, so the bridge sees it
+  as a synchronous abort. While it is seen, the bridge drops its request,
+  forgets any acknowledge and keeps ``reg_ack`` low. The host still holds
+  ``reg_req``, so the transfer is made again after the reset and lands in the
+  reset register file. ``reg_ack`` rises only after the pixel side's
+  acknowledge has been seen and the abort has stayed clear for two more
+  ``cfg_clk`` cycles, so an access that a pixel reset cut short is never
+  acknowledged.
+* A cfg reset clears only the bridge's control state and ``reg_ack``. The
+  bridge's holding registers have no reset, so a transfer already passed to the
+  pixel side is either done whole or not at all, and halftoning goes on with
+  the current configuration.
+
+Clock gates (``rht_clock_gate``, test enable from ``scan_en``) sit on every
+bank clock, on each distance unit's stage registers, and on the weighting and
+transport registers. A stage loads once in three cycles, so its gate is open a
+third of the time at full rate.
+
++------------+-------------------------------------+-----------------------------+
+| Mode       | Clocks                              | Case analysis               |
++============+=====================================+=============================+
+| ``func``   | ``pix_clk`` 8.695 ns, ``cfg_clk``   | ``test_mode`` 0,            |
+|            | 20 ns                               | ``scan_en`` 0               |
++------------+-------------------------------------+-----------------------------+
+| ``shift``  | both at 40 ns from the tester,      | ``test_mode`` 1,            |
+|            | timed together                      | ``scan_en`` 1               |
++------------+-------------------------------------+-----------------------------+
+
+Full scan uses four balanced chains, stitched by location after the first
+global placement. The falling-edge bank registers head their chains. The few
+``cfg_clk`` flops end one chain behind a lockup latch (sg13g2_dllrq_1). In
+``test_mode`` each reset synchronizer is bypassed by its raw port.
+
+Sizes and margins
+-----------------
+
+Port budgets count from the mean clock arrival at the registers, with an
+sg13g2_buf_4 driver and a 15 fF load. An input of 3.5 ns leaves about 4.9 ns
+from a north pin to its register, and an output of 3.9 ns leaves about 4.5 ns
+from a register to a south pin. The register port has 10 ns each way on the
+20 ns ``cfg_clk``.
+
+The cell count is planned at about 32,000, and ``N_COMB`` (8 to 12) is set from
+the first synthesis to come nearest. Standard-cell area with scan was estimated
+at 0.54 mm2, and the SRAMs take 8 x 150,102 um2 = 1.20 mm2. Utilization is the
+scan netlist's standard-cell area plus the SRAM area over the core area,
+measured after global placement. At 53% the core is 3.28 mm2, about 3,620 x
+906 um at 4:1. Four SRAMs side by side take 3,138 um of the width, which leaves
+a center channel of about 480 um. Two SRAM rows of 191 um leave a logic band of
+about 520 um.
+
+The design is one level, so the IR-drop budget (3%) is all this level's, and
+flat timing across a hierarchy does not apply.
