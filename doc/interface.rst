@@ -87,8 +87,17 @@ The port is a four-phase handshake on ``cfg_clk``:
 
 An access takes about ten ``cfg_clk`` cycles with ``pix_clk`` running.
 ``reg_rdata`` is zero while ``reg_ack`` is low. ``reg_ack`` stays low while
-either domain is in reset. An access that a pixel reset cuts short is made
-again after that reset ends, as long as the host holds ``reg_req``.
+``cfg_rst_n`` is low. A pixel reset reaches the bridge through two
+synchronizers, so ``reg_ack`` is held low from the third ``cfg_clk`` edge after
+``pix_rst_n`` falls until the pixel reset has ended. An acknowledge that rises
+in those first two cycles reports an access that the pixel side made before the
+reset, and the reset then clears it like any earlier write. An access that a
+pixel reset cuts short before the pixel side answers is made again after that
+reset ends, as long as the host holds ``reg_req``.
+
+Every access is idempotent, so an access made twice around a reset has the
+effect of one. An ``APPLY`` cut short by a pixel reset is made again on the
+reset staging copy, and is therefore refused.
 
 Registers
 ---------
@@ -137,7 +146,9 @@ Requests that meet
 +---------------------------------------------+-----------------------------------------------------------+
 | Case                                        | Outcome                                                   |
 +=============================================+===========================================================+
-| Staging write while ``APPLY_PENDING``       | Ignored, ``STAGING_LOCKED`` set, the access completes     |
+| Staging write while ``APPLY_PENDING``       | Ignored, ``STAGING_LOCKED`` set, the access completes.    |
+|                                             | Entry words at and above ``N_COMB`` are not staging       |
+|                                             | registers and set nothing                                 |
 +---------------------------------------------+-----------------------------------------------------------+
 | ``APPLY`` while ``APPLY_PENDING``           | No effect                                                 |
 +---------------------------------------------+-----------------------------------------------------------+

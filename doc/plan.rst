@@ -277,8 +277,10 @@ Both resets are active low, asserted asynchronously and released through
   ``reg_req``, so the transfer is made again after the reset and lands in the
   reset register file. ``reg_ack`` rises only after the pixel side's
   acknowledge has been seen and the abort has stayed clear for two more
-  ``cfg_clk`` cycles, so an access that a pixel reset cut short is never
-  acknowledged.
+  ``cfg_clk`` cycles, so an access that a pixel reset cut short before the
+  pixel side answered is never acknowledged. The abort itself takes two
+  ``cfg_clk`` cycles to arrive, and the interface description states the
+  window that this leaves.
 * A cfg reset clears only the bridge's control state and ``reg_ack``. The
   bridge's holding registers have no reset, so a transfer already passed to the
   pixel side is either done whole or not at all, and halftoning goes on with

@@ -1,0 +1,91 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. A second reading of the
+plan and the requirements added DR10 to DR12. Each finding below is fixed in
+the specification or the floorplan, or kept with its reason, and each names
+the test or run that covers it. Bench runs are those of the top-level
+testbench (``tb/regulus_ht_tb.sv``).
+
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| Id   | Failing case                                | Severity | Fix or reason for none                           | Covered by                    |
++======+=============================================+==========+==================================================+===============================+
+| DR1  | A page ending at x = 0 with a cyan error of | high     | ``sof`` flushes all running state: feedback      | bench run ``pages``           |
+|      | +255 hands +79 to the next page's first     |          | cleared, no down errors or tail forwarding for   |                               |
+|      | pixel through the feedback, and 143 more    |          | line 0, queued reads dropped, count and          |                               |
+|      | through the tail registers. The prefetcher  |          | direction reloaded                               |                               |
+|      | keeps the old line parity, so the new page  |          |                                                  |                               |
+|      | reads mirrored down errors from line 1 on.  |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR2  | Copying the configuration when ``sof`` is   | high     | The ``sof`` pixel waits at the input until the   | bench run ``apply``           |
+|      | accepted gives the last pixels of the old   |          | loop and code lookup are empty, then the copy is |                               |
+|      | page the new table; copying when it enters  |          | made. ``APPLY_PENDING`` is readable.             |                               |
+|      | L1 counts the ``sof`` pixel with the old    |          |                                                  |                               |
+|      | line length (2,048 changed to 1).           |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR3  | A pixel reset at x = 1000 of a right-to-    | medium   | ``ENABLE`` is clear after reset, and pixels are  | bench run ``reset_pix``       |
+|      | left line resumes as position 0 of line 0   |          | dropped until the next ``sof``                   |                               |
+|      | with the reset table, and mirrors the       |          |                                                  |                               |
+|      | following lines.                            |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR4  | A write acknowledged by the pixel side just | medium   | The pixel reset reaches the bridge as an abort;  | bench run ``reset_race``      |
+|      | before a pixel reset is reported to the     |          | the bridge drops its request and the held        |                               |
+|      | host, or repeated, depending on a few ns.   |          | ``reg_req`` is made again after the reset        |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR5  | With ``N_COMB`` = 11 an enable mask of      | medium   | Entries at and above ``N_COMB`` read zero and    | bench run ``regs``            |
+|      | 0x800 passes, and every pixel leaves as     |          | ignore writes, ``N_COMB`` is in ``STATUS``, and  |                               |
+|      | 0x000. A lower limit above its upper one is |          | an apply with no implemented entry, a bad line   |                               |
+|      | accepted.                                   |          | length or low above high is refused              |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR6  | SRAM input hold is about 1.0 ns at the slow | high     | Falling-edge launch registers at each bank's pin | placed and routed timing at   |
+|      | corner. A hold chain repaired at fast misses|          | edge, at the head of their chains; hold repaired | both corners, hold at every   |
+|      | slow by about 0.19 ns on 576 endpoints.     |          | and counted at both corners                      | bank input (``runs/``)        |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR7  | Transport nets of 1.2 to 1.6 mm and the     | medium   | Long transport nets buffered by wire length in   | readiness count on the first  |
+|      | bank inputs would need about 816 of the B   |          | A. Hold endpoints under 20 ps and nets between   | routed A (``runs/``)          |
+|      | stepping's 1,500 cells.                     |          | 1.0 and 1.5 ns counted on the first routed A.    |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR8  | The core is sized at 53% before the tree,   | medium   | None. 53% sizes the outline as floorplans are    | utilization script, both      |
+|      | and the final layout reads about 56%.       |          | sized, and both figures are reported.            | figures                       |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR9  | The cell ceiling was read as 48,000.        | none     | Wording fixed: the limit of 64,000 is twice the  | logic cells at every          |
+|      |                                             |          | estimate, and the target stays about 32,000.     | synthesis (``runs/``)         |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR10 | With ``cfg_clk`` running, a pixel reset     | medium   | The abort is taken from the reset synchronizer   | crossings check of sign-off;  |
+|      | that asserts the bridge's synchronizer      |          | through a second synchronizer, so every bridge   | bench run ``reset_race``      |
+|      | asynchronously changes ``reg_ack`` and the  |          | output changes on ``cfg_clk``. ``reg_ack`` rises |                               |
+|      | bridge state inside the host's setup        |          | only after the abort has stayed clear for two    |                               |
+|      | window.                                     |          | more cycles.                                     |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR11 | An accepted apply stays pending until the   | medium   | Staging writes are ignored while an apply is     | bench run ``apply``           |
+|      | next ``sof``. A staging write in that time  |          | pending and set ``STAGING_LOCKED``               |                               |
+|      | goes live unchecked, or tears an entry.     |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR12 | After a job the host clears ``ENABLE`` and  | medium   | With no page running (after reset, or once the   | bench run ``apply``           |
+|      | applies. The copy waits for a ``sof`` that  |          | block is disabled and drained) the copy is made  |                               |
+|      | can't arrive while ``ENABLE`` is clear, so  |          | at once. After every enable, pixels are dropped  |                               |
+|      | the host waits forever.                     |          | until the next ``sof``.                          |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+
+Notes
+-----
+
+* DR6 in numbers. From a pin-edge scan flop (0.33 ns clock to output at slow)
+  each SRAM input needs about 0.78 ns of added delay at slow and 0.27 ns at
+  fast. Delay cells are only about 2.15 times slower at slow, so a chain sized
+  at fast falls about 0.19 ns short at slow. Launching half a period earlier
+  removes the conflict.
+* DR7 is not closed by building A to B's limits, because those limits came
+  after A's netlist freeze.
+* DR10 cannot be shown in a zero-delay simulation. The bench checks the
+  outcome at the ports, and the crossings check holds the netlist to the
+  synchronizer structure.
+
+The reviewers also worked through the number ranges (error 9 bits, down error
+within 10 bits in half units, distance within 19 bits), the bank split and
+addressing, the weights at both line ends, the output skid at full rate, the
+tie rule, the four-phase handshake, the lockup latch and reset bypass in
+shift, the macro fit and band height, the pin counts per edge, the port
+budgets, the one-cycle SRAM read capture and the Metal5 macro grid, and found
+them sound.
