@@ -128,12 +128,17 @@ and its errors are dropped.
 Enable and dropping
 ~~~~~~~~~~~~~~~~~~~
 
-``pix_in_ready`` is low while ``CTRL.ENABLE`` is clear. After a pixel reset,
-and after every write that sets ``ENABLE`` while it was clear, the block drops
-each accepted pixel, with no drop code, until a pixel with ``sof`` arrives.
-The status bit ``DROPPING`` shows this. The ``sof`` pixel and all that follow
-are processed. Clearing ``ENABLE`` stops the input at once; pixels already
-accepted are processed and sent.
+``pix_in_ready`` is low while ``CTRL.ENABLE`` is clear, which it is after a
+pixel reset. After every write that sets ``ENABLE`` while it was clear, the
+block drops each accepted pixel, with no drop code, until a pixel with ``sof``
+arrives. The status bit ``DROPPING`` shows this. Dropped pixels are not
+compared with the count and never set ``FLAG_ERROR``. The ``sof`` pixel and all
+that follow are processed. A write that clears ``ENABLE`` stops the input from
+the next cycle on. Pixels already accepted are processed and sent.
+
+A page can run with no entry enabled only if ``ENABLE`` is set before the first
+accepted apply after a pixel reset. Every pixel then gets code 0 and an error
+of zero.
 
 Configuration and apply
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,18 +213,27 @@ distances, the nearest select and the 7/16 weighting back into the next
 pixel's sum. It holds exactly three register stages and one pixel, which gives
 one pixel every three cycles.
 
-* L1: one-hot AND-OR of the previous winner's weighted candidate, add to the
-  base sum, round, clamp, subtract every entry's colorant values.
-* L2: the six squares of every unit, reduced in one carry-save tree per unit.
-* L3: the final add to ``D_k``, the all-pairs comparison of the ``N_COMB``
-  distances, and the one-hot winner.
+* L1: add the previous winner's weighted candidate to the base sum, round,
+  clamp, subtract every entry's colorant values.
+* L2: the six squares of every unit, reduced to ``D_k`` by an adder tree.
+* L3: the all-pairs comparison of the ``N_COMB`` distances, the one-hot
+  winner, and the one-hot AND-OR that picks the winner's weighted candidate
+  for the next pixel.
 
 A pixel enters L1 only when its base sum is ready and the output skid has
 room, so the loop never stalls inside a pixel. Each distance unit forms
-``t_7(d_k)`` and ``t_5(d_k)`` during L2 and L3, off the critical path, and the
-winner's candidate is chosen in the next pixel's L1 (``t_5`` for the first
-pixel of a line, zero after ``sof``). The weighting stage takes
+``t_7(d_k)``, or ``t_5(d_k)`` when its pixel ends a line, during L2, off the
+critical path. The winner's candidate is picked at the end of L3, and L1 of
+the next pixel clears it after ``sof``. The weighting stage takes
 ``e = d_winner``.
+
+The plan's first split put the final add of ``D_k`` in L3 and the candidate
+pick in L1. Two register boundaries were moved to balance the stages and save
+area: the L2 registers hold the finished ``D_k`` instead of a carry-save pair,
+and one 54-bit candidate register after the pick replaces the pick from the
+per-unit candidates at the start of L1. Both moved registers reset to zero,
+which gives the same outputs as the zero reset of the registers they replace.
+The proof from reset against the first split is recorded in ``runs/``.
 
 A budget at the slow corner is ``8.695 - 0.261`` (setup uncertainty) ``- 0.435``
 (5% OCV on the logic) ``- 0.6`` (clock to Q and setup), about 7.4 ns of logic
