@@ -1,0 +1,114 @@
+include flow/config.mk
+
+# Equivalence is proved on the netlist of the placed layout
+EQUIV_NETLIST = $(RESULTS_DIR)/3_3_place_detail.v
+
+include tools/tools.mk
+
+export THREADS
+export FLOW_HOME
+
+PYTHON ?= python3
+VIEWER ?= openroad
+
+RESULTS = $(RESULTS_DIR)
+SUMS    = $(RESULTS)/sums
+LOGS    = $(RESULTS)/logs
+
+.PHONY: floorplan place picture check-floorplan flow-ci clean-flow FORCE
+.DELETE_ON_ERROR:
+
+floorplan: $(RESULTS)/2_5_grid.odb
+
+place: $(RESULTS)/3_3_place_detail.odb
+
+picture: runs/placed.png
+
+flow-ci: place check-floorplan
+
+# SETTINGS BY STAGE
+# Each stage reruns when its script, the common procedures or one of the
+# settings that it reads change content, not merely their dates.
+COMMON_VARS           = PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
+                        SET_RC_TCL DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_MASTER
+VARS_2_1_floorplan    = DESIGN_NAME CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN DIE_AREA CORE_AREA \
+                        PLACE_SITE
+VARS_2_2_macros       = MACRO_GAP MACRO_HALO MIN_CHANNEL
+VARS_2_3_pins         = IO_PLACER_H IO_PLACER_V PIN_END_SPACE MACRO_HALO
+VARS_2_4_scan         = SCAN_ENABLE
+VARS_2_5_grid         =
+VARS_3_1_place_global = PLACE_DENSITY LOOP_CLUSTER LOOP_DENSITY MACRO_HALO
+VARS_3_2_scan_chains  = SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_TAIL_CLOCK SCAN_NOT_LAST SCAN_LOCKUP_CELL \
+                        TIEHI_CELL_AND_PORT
+VARS_3_3_place_detail = SETUP_WNS_LIMIT PORT_BUFFER_CELL
+
+define update_sum
+	@mkdir -p $(@D)
+	@( $(1) ) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+$(SUMS)/netlist.sum: $(NETLIST) FORCE
+	$(call update_sum,md5sum < $(NETLIST))
+
+$(SUMS)/sdc.sum: $(SDC_FILE) FORCE
+	$(call update_sum,md5sum < $(SDC_FILE))
+
+$(SUMS)/%.sum: FORCE
+	$(call update_sum,md5sum flow/common.tcl flow/$*.tcl; \
+	  $(foreach var,$(COMMON_VARS) $(VARS_$*),echo '$(var)=$($(var))';))
+
+# STAGES
+define run_stage
+	@mkdir -p $(LOGS)
+	@rm -f $@
+	@echo "Stage $(basename $(@F))"
+	@start=$$(date +%s); \
+	if ! $(PNR) flow/$(basename $(@F)).tcl > $(LOGS)/$(basename $(@F)).log 2>&1; then \
+	  tail -n 25 $(LOGS)/$(basename $(@F)).log; \
+	  echo "Stage $(basename $(@F)) failed, log in $(LOGS)/$(basename $(@F)).log"; \
+	  exit 1; \
+	fi; \
+	echo "Stage $(basename $(@F)) done in $$(( $$(date +%s) - start )) s"
+endef
+
+$(RESULTS)/2_1_floorplan.odb: $(SUMS)/2_1_floorplan.sum $(SUMS)/netlist.sum
+	$(run_stage)
+
+$(RESULTS)/2_2_macros.odb: $(SUMS)/2_2_macros.sum $(RESULTS)/2_1_floorplan.odb
+	$(run_stage)
+
+$(RESULTS)/2_3_pins.odb: $(SUMS)/2_3_pins.sum $(RESULTS)/2_2_macros.odb
+	$(run_stage)
+
+$(RESULTS)/2_4_scan.odb: $(SUMS)/2_4_scan.sum $(RESULTS)/2_3_pins.odb
+	$(run_stage)
+
+$(RESULTS)/2_5_grid.odb: $(SUMS)/2_5_grid.sum $(RESULTS)/2_4_scan.odb
+	$(run_stage)
+
+$(RESULTS)/3_1_place_global.odb: $(SUMS)/3_1_place_global.sum $(SUMS)/sdc.sum $(RESULTS)/2_5_grid.odb
+	$(run_stage)
+
+$(RESULTS)/3_2_scan_chains.odb: $(SUMS)/3_2_scan_chains.sum $(RESULTS)/3_1_place_global.odb
+	$(run_stage)
+
+$(RESULTS)/3_3_place_detail.odb: $(SUMS)/3_3_place_detail.sum $(RESULTS)/3_2_scan_chains.odb
+	$(run_stage)
+
+$(RESULTS)/3_3_place_detail.v: $(RESULTS)/3_3_place_detail.odb ;
+
+# CHECKS AND PICTURE
+check-floorplan: $(RESULTS)/3_3_place_detail.odb
+	$(PYTHON) flow/check_floorplan.py $(RESULTS)/3_3_place_detail.def \
+	  --global-placement $(RESULTS)/3_1_place_global.def
+
+runs/placed.png: $(RESULTS)/3_3_place_detail.odb flow/picture.tcl
+	PICTURE_DEF=$(RESULTS)/3_3_place_detail.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	@test -s $@
+
+clean-flow:
+	rm -rf $(RESULTS)
+
+FORCE:

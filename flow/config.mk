@@ -1,0 +1,58 @@
+# DESIGN
+export DESIGN_NAME  = regulus_ht
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export NETLIST     ?= build/synth/regulus_ht.v
+export SDC_FILE    ?= constraints/regulus_ht_func.sdc
+export RESULTS_DIR ?= build/flow
+
+# LIBRARIES
+export TECH_LEF        = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF          = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+export SET_RC_TCL      = $(PLATFORM_DIR)/setRC.tcl
+export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# FLOORPLAN
+# The outline is sized from the scan netlist until RTL freeze, when DIE_AREA
+# and CORE_AREA are set to the figures that the floorplan log prints.
+export CORE_UTILIZATION  = 53
+export DIE_ASPECT_RATIO  = 4
+export CORE_MARGIN       = 10.08
+export DIE_AREA         ?=
+export CORE_AREA        ?=
+export PLACE_SITE        = CoreSite
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# MACROS
+export MACRO_MASTER   = RM_IHPSG13_1P_512x64*
+export MACRO_GAP      = 5.0
+export MACRO_HALO     = 10.0
+export MIN_CHANNEL    = 440
+
+# PINS
+export IO_PLACER_H   = Metal3
+export IO_PLACER_V   = Metal4
+export PIN_END_SPACE = 20
+
+# SCAN
+export SCAN_ENABLE         = scan_en
+export SCAN_IN             = scan_in
+export SCAN_OUT            = scan_out
+export SCAN_CHAINS         = 4
+export SCAN_TAIL_CLOCK     = cfg_clk
+export SCAN_NOT_LAST       = *sync*stage1*
+export SCAN_LOCKUP_CELL    = sg13g2_dllrq_1
+export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
+
+# PLACEMENT
+export PORT_BUFFER_CELL  = sg13g2_buf_1
+export PLACE_DENSITY     = 0.45
+export LOOP_CLUSTER      = *u_distance_unit* *u_select*
+export LOOP_SEED         = *u_select*
+export LOOP_DENSITY      = 0.40
+export SETUP_WNS_LIMIT   = -0.43
