@@ -1,0 +1,737 @@
+module regulus_ht_tb;
+
+  localparam int MAX_PIXELS   = 32768;
+  localparam int MAX_WORDS    = 16384;
+  localparam int MAX_ERRORS   = 20;
+  localparam int STALL_LIMIT  = 40000;      // pixel cycles without progress
+  localparam int ACCESS_LIMIT = 2000;       // cfg cycles for one register access
+  localparam real CFG_HALF    = 10.0;
+  localparam real WATCHDOG_NS = 4.0e6;
+
+  // COMMAND CODES
+  localparam logic [31:0] OP_END           = 32'h00;
+  localparam logic [31:0] OP_WRITE         = 32'h01;
+  localparam logic [31:0] OP_READ          = 32'h02;
+  localparam logic [31:0] OP_READ_EITHER   = 32'h03;
+  localparam logic [31:0] OP_FEED          = 32'h04;
+  localparam logic [31:0] OP_WAIT_ACCEPTED = 32'h05;
+  localparam logic [31:0] OP_WAIT_OUTPUTS  = 32'h06;
+  localparam logic [31:0] OP_WAIT_CYCLES   = 32'h07;
+  localparam logic [31:0] OP_RATE          = 32'h08;
+  localparam logic [31:0] OP_DRAIN         = 32'h09;
+  localparam logic [31:0] OP_LIMIT         = 32'h0A;
+  localparam logic [31:0] OP_SKIP_OUTPUTS  = 32'h0B;
+  localparam logic [31:0] OP_PIXEL_RESET   = 32'h0C;
+  localparam logic [31:0] OP_CFG_CUT       = 32'h0D;
+  localparam logic [31:0] OP_CFG_RESET     = 32'h0E;
+  localparam logic [31:0] OP_RACE          = 32'h0F;
+  localparam logic [31:0] OP_FIGURE        = 32'h10;
+
+  localparam logic [7:0] ADDR_CTRL   = 8'h00;
+  localparam logic [7:0] ADDR_STATUS = 8'h02;
+
+  // PORTS
+  logic        pix_clk;
+  logic        cfg_clk;
+  logic        pix_rst_n;
+  logic        cfg_rst_n;
+  logic        pix_in_valid;
+  logic        pix_in_ready;
+  logic [47:0] pix_in_data;
+  logic        pix_in_sol;
+  logic        pix_in_eol;
+  logic        pix_in_sof;
+  logic        drop_out_valid;
+  logic        drop_out_ready;
+  logic [11:0] drop_out_code;
+  logic        drop_out_sol;
+  logic        drop_out_eol;
+  logic        drop_out_sof;
+  logic        reg_req;
+  logic        reg_we;
+  logic [7:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        test_mode;
+  logic        scan_en;
+  logic [3:0]  scan_in;
+  logic [3:0]  scan_out;
+
+  regulus_ht dut (
+    .pix_clk        (pix_clk),
+    .cfg_clk        (cfg_clk),
+    .pix_rst_n      (pix_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .pix_in_valid   (pix_in_valid),
+    .pix_in_ready   (pix_in_ready),
+    .pix_in_data    (pix_in_data),
+    .pix_in_sol     (pix_in_sol),
+    .pix_in_eol     (pix_in_eol),
+    .pix_in_sof     (pix_in_sof),
+    .drop_out_valid (drop_out_valid),
+    .drop_out_ready (drop_out_ready),
+    .drop_out_code  (drop_out_code),
+    .drop_out_sol   (drop_out_sol),
+    .drop_out_eol   (drop_out_eol),
+    .drop_out_sof   (drop_out_sof),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // RUN STATE
+  string       test_name;
+  int unsigned seed;
+  real         pix_period;
+  int          errors;
+  bit          checks_on;
+  realtime     last_pix_rise;
+
+  logic [51:0] pixel_mem    [0:MAX_PIXELS-1];
+  logic [14:0] expected_mem [0:MAX_PIXELS-1];
+  logic [31:0] command_mem  [0:MAX_WORDS-1];
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] next;
+    next = state ^ (state << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= MAX_ERRORS) begin
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+    end
+    if (errors == MAX_ERRORS) begin
+      $display("Too many errors, stopping");
+      finish_run();
+    end
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // CLOCKS
+  initial begin
+    pix_period = 8.695;
+    void'($value$plusargs("period_ns=%f", pix_period));
+    pix_clk = 1'b0;
+    last_pix_rise = 0.0;
+    #1.0;
+    forever begin
+      #(pix_period / 2.0);
+      pix_clk = 1'b1;
+      last_pix_rise = $realtime;
+      #(pix_period / 2.0);
+      pix_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    cfg_clk = 1'b0;
+    #3.1;
+    forever begin
+      #(CFG_HALF);
+      cfg_clk = ~cfg_clk;
+    end
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+  // PIXEL SOURCE
+  int unsigned feed_pointer;
+  int unsigned feed_limit;
+  int unsigned accepted;
+  longint      pix_cycle;
+  longint      first_accept_cycle;
+  longint      last_accept_cycle;
+  int unsigned valid_percent;
+  int unsigned ready_percent;
+  int unsigned burst_mode;
+  int unsigned burst_left;
+  logic [31:0] input_random;
+  logic [31:0] output_random;
+
+  always @(posedge pix_clk) begin
+    pix_cycle++;
+    if (pix_in_valid && pix_in_ready === 1'b1 && pix_rst_n) begin
+      accepted++;
+      feed_pointer++;
+      if (first_accept_cycle < 0) begin
+        first_accept_cycle = pix_cycle;
+      end
+      last_accept_cycle = pix_cycle;
+    end
+    input_random = xorshift(input_random);
+    if (feed_pointer < feed_limit && (input_random % 100) < valid_percent) begin
+      pix_in_valid <= 1'b1;
+      {pix_in_sof, pix_in_eol, pix_in_sol, pix_in_data} <= pixel_mem[feed_pointer][50:0];
+    end else begin
+      // Offer garbage behind a low valid, so that nothing may sample it
+      pix_in_valid <= 1'b0;
+      {pix_in_sof, pix_in_eol, pix_in_sol} <= input_random[2:0];
+      pix_in_data <= {input_random[15:0], xorshift(input_random)};
+    end
+  end
+
+  // DROP CODE CHECKER
+  int unsigned output_pointer;
+  int unsigned output_limit;
+  int unsigned codes_checked;
+  int unsigned quiet_cycles;
+
+  always @(posedge pix_clk) begin
+    logic [14:0] expected;
+    logic [14:0] received;
+    if (checks_on && pix_rst_n && drop_out_valid === 1'b1 && drop_out_ready) begin
+      received = {drop_out_sof, drop_out_eol, drop_out_sol, drop_out_code};
+      if (output_pointer >= output_limit) begin
+        fail($sformatf("unexpected drop code %03h (sof %b eol %b sol %b) after code %0d",
+                       drop_out_code, drop_out_sof, drop_out_eol, drop_out_sol, output_limit));
+      end else begin
+        expected = expected_mem[output_pointer];
+        if (received !== expected) begin
+          fail($sformatf("code %0d: got %03h sof %b eol %b sol %b, expected %03h sof %b eol %b sol %b",
+                         output_pointer, drop_out_code, drop_out_sof, drop_out_eol, drop_out_sol,
+                         expected[11:0], expected[14], expected[13], expected[12]));
+        end
+        output_pointer++;
+        codes_checked++;
+      end
+    end
+    quiet_cycles = (drop_out_valid === 1'b0) ? quiet_cycles + 1 : 0;
+
+    output_random = xorshift(output_random);
+    if (burst_left > 0) begin
+      burst_left--;
+      drop_out_ready <= 1'b0;
+    end else if (burst_mode != 0 && output_random[31:26] == 6'd0) begin
+      burst_left = 10 + int'(output_random[7:0]) % 90;
+      drop_out_ready <= 1'b0;
+    end else begin
+      drop_out_ready <= (output_random % 100) < ready_percent;
+    end
+  end
+
+  // STREAM RULES
+  bit ready_closed;                 // disabled or reset: pix_in_ready must stay low
+  bit valid_closed;                 // after a pixel reset: no drop code until enabled
+
+  assert property (@(posedge pix_clk) disable iff (!checks_on)
+                   !pix_rst_n |-> pix_in_ready === 1'b0 && drop_out_valid === 1'b0)
+    else fail("pix_in_ready or drop_out_valid high during the pixel reset");
+
+  assert property (@(posedge pix_clk) disable iff (!checks_on || !pix_rst_n)
+                   ready_closed |-> pix_in_ready === 1'b0)
+    else fail("pix_in_ready high while the block is disabled or not yet enabled");
+
+  assert property (@(posedge pix_clk) disable iff (!checks_on || !pix_rst_n)
+                   valid_closed |-> drop_out_valid === 1'b0)
+    else fail("drop_out_valid high after a pixel reset before the block was enabled");
+
+  assert property (@(posedge pix_clk) disable iff (!checks_on)
+                   !$isunknown({pix_in_ready, drop_out_valid}))
+    else fail("pix_in_ready or drop_out_valid unknown");
+
+  assert property (@(posedge pix_clk) disable iff (!checks_on)
+                   drop_out_valid === 1'b1 |-> !$isunknown({drop_out_code, drop_out_sol, drop_out_eol, drop_out_sof}))
+    else fail("drop code or flags unknown while valid");
+
+  always @(negedge pix_rst_n) begin
+    if (checks_on) begin
+      #1.0;
+      if (pix_in_ready !== 1'b0 || drop_out_valid !== 1'b0) begin
+        fail("pix_in_ready or drop_out_valid did not fall with the pixel reset");
+      end
+    end
+  end
+
+  property code_held;
+    @(posedge pix_clk) disable iff (!pix_rst_n || !checks_on)
+      drop_out_valid && !drop_out_ready |=>
+        drop_out_valid && $stable({drop_out_code, drop_out_sol, drop_out_eol, drop_out_sof});
+  endproperty
+
+  assert property (code_held)
+    else fail("an offered drop code changed or was withdrawn before it was taken");
+
+  // REGISTER HOST
+  typedef enum logic [1:0] {HOST_IDLE, HOST_WAIT_ACK, HOST_WAIT_LOW} host_state_t;
+
+  host_state_t host_state;
+  bit          host_start;
+  bit          host_we;
+  logic [7:0]  host_addr;
+  logic [31:0] host_wdata;
+  logic [31:0] host_rdata;
+  bit          host_acked;
+  realtime     host_ack_time;
+  int unsigned host_done;
+  logic [31:0] host_random;
+
+  always @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      reg_req <= 1'b0;
+      host_state = HOST_IDLE;
+    end else begin
+      host_random = xorshift(host_random);
+      case (host_state)
+        HOST_IDLE: begin
+          if (host_start) begin
+            host_start = 1'b0;
+            host_acked = 1'b0;
+            reg_req <= 1'b1;
+            reg_we <= host_we;
+            reg_addr <= host_addr;
+            reg_wdata <= host_wdata;
+            host_state = HOST_WAIT_ACK;
+          end else begin
+            reg_we <= host_random[0];
+            reg_addr <= host_random[15:8];
+            reg_wdata <= xorshift(host_random);
+          end
+        end
+        HOST_WAIT_ACK: begin
+          if (reg_ack === 1'b1) begin
+            host_rdata = reg_rdata;
+            host_acked = 1'b1;
+            host_ack_time = $realtime;
+            reg_req <= 1'b0;
+            host_state = HOST_WAIT_LOW;
+          end
+        end
+        default: begin
+          if (reg_ack === 1'b0) begin
+            host_done++;
+            host_state = HOST_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  task automatic access(input bit we, input logic [7:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata);
+    int unsigned done_before;
+    int cycles;
+    done_before = host_done;
+    host_we = we;
+    host_addr = addr;
+    host_wdata = wdata;
+    host_start = 1'b1;
+    cycles = 0;
+    while (host_done == done_before) begin
+      @(posedge cfg_clk);
+      cycles++;
+      if (cycles > ACCESS_LIMIT) begin
+        fail($sformatf("register access to %02h never completed", addr));
+        finish_run();
+      end
+    end
+    rdata = host_rdata;
+  endtask
+
+  task automatic write_register(input logic [7:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    if (addr == ADDR_CTRL && data[0]) begin
+      ready_closed = 1'b0;
+      valid_closed = 1'b0;
+    end
+    access(1'b1, addr, data, unused);
+    if (addr == ADDR_CTRL && !data[0]) begin
+      ready_closed = 1'b1;
+    end
+  endtask
+
+  task automatic read_register(input logic [7:0] addr, output logic [31:0] data);
+    access(1'b0, addr, 32'h0, data);
+  endtask
+
+  // REGISTER PORT RULES
+  int unsigned pix_reset_edges;
+
+  // A pixel reset reaches the bridge through two synchronizers, so an
+  // acknowledge may still rise on the first two cfg_clk edges of the reset.
+  always @(posedge reg_ack) begin
+    if (checks_on && !cfg_rst_n) begin
+      fail("reg_ack rose during the cfg reset");
+    end
+    if (checks_on && !pix_rst_n && pix_reset_edges > 2) begin
+      fail($sformatf("reg_ack rose on cfg_clk edge %0d of the pixel reset", pix_reset_edges));
+    end
+  end
+
+  always @(negedge cfg_rst_n) begin
+    if (checks_on) begin
+      #1.0;
+      if (reg_ack !== 1'b0) begin
+        fail("reg_ack did not fall with the cfg reset");
+      end
+    end
+  end
+
+  assert property (@(posedge cfg_clk) disable iff (!checks_on)
+                   !cfg_rst_n |-> reg_ack === 1'b0)
+    else fail("reg_ack high during the cfg reset");
+
+  // The abort crosses a reset synchronizer and a two-flop synchronizer.
+  assert property (@(posedge cfg_clk) disable iff (!checks_on)
+                   pix_reset_edges >= 3 |-> reg_ack === 1'b0)
+    else fail("reg_ack high during the pixel reset");
+
+  assert property (@(posedge cfg_clk) disable iff (!checks_on)
+                   reg_ack !== 1'b1 |-> reg_rdata === 32'h0)
+    else fail($sformatf("reg_rdata %08h while reg_ack is low", reg_rdata));
+
+  assert property (@(posedge cfg_clk) disable iff (!checks_on)
+                   !$isunknown(reg_ack))
+    else fail("reg_ack unknown");
+
+  always @(posedge cfg_clk) begin
+    pix_reset_edges = pix_rst_n ? 0 : pix_reset_edges + 1;
+  end
+
+  // WAITS
+  task automatic wait_accepted(input int unsigned count);
+    int idle;
+    int unsigned seen;
+    idle = 0;
+    seen = accepted;
+    while (accepted < count) begin
+      @(posedge pix_clk);
+      idle = (accepted == seen) ? idle + 1 : 0;
+      seen = accepted;
+      if (idle > STALL_LIMIT) begin
+        fail($sformatf("input stalled at pixel %0d, waiting for %0d", accepted, count));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_outputs(input int unsigned count);
+    int idle;
+    int unsigned seen;
+    idle = 0;
+    seen = output_pointer;
+    while (output_pointer < count) begin
+      @(posedge pix_clk);
+      idle = (output_pointer == seen) ? idle + 1 : 0;
+      seen = output_pointer;
+      if (idle > STALL_LIMIT) begin
+        fail($sformatf("output stalled at code %0d, waiting for %0d", output_pointer, count));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic drain(input int unsigned quiet);
+    int cycles;
+    cycles = 0;
+    while (quiet_cycles < quiet) begin
+      @(posedge pix_clk);
+      cycles++;
+      if (cycles > STALL_LIMIT) begin
+        fail("drop_out_valid never went quiet");
+        finish_run();
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic pixel_reset(input real hold_ns, input int unsigned next_output, input real delay_ns);
+    @(posedge pix_clk);
+    #(delay_ns);
+    pix_rst_n = 1'b0;
+    ready_closed = 1'b1;
+    valid_closed = 1'b1;
+    if (output_pointer > next_output) begin
+      fail("more drop codes than pixels before the pixel reset");
+    end
+    output_pointer = next_output;
+    output_limit = MAX_PIXELS;
+    #(hold_ns);
+    pix_rst_n = 1'b1;
+  endtask
+
+  // A write cut by a cfg reset, which resets the host as well
+  bit          cut_acked;
+  int unsigned cut_landed;
+  int unsigned cut_lost;
+
+  task automatic cfg_cut(input logic [7:0] addr, input logic [31:0] data, input real offset_ns);
+    @(negedge cfg_clk);
+    host_we = 1'b1;
+    host_addr = addr;
+    host_wdata = data;
+    host_start = 1'b1;
+    @(posedge cfg_clk);
+    #(offset_ns);
+    cfg_rst_n = 1'b0;
+    cut_acked = host_acked;
+    host_start = 1'b0;
+    #(71.3);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset(input real hold_ns);
+    @(posedge cfg_clk);
+    #(7.3);
+    cfg_rst_n = 1'b0;
+    #(hold_ns);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // Each write starts at the same phase of pix_clk, so the reset offsets
+  // step across the pixel side's acknowledge in 1 ns steps.
+  task automatic reset_race(input int unsigned iterations, input logic [7:0] addr, input real step_ns);
+    logic [31:0] value;
+    logic [31:0] readback;
+    logic [31:0] expected;
+    realtime     request_time;
+    realtime     fall_time;
+    realtime     release_time;
+    real         phase;
+    int unsigned done_before;
+    int unsigned replayed;
+    int unsigned erased;
+    int          cycles;
+    replayed = 0;
+    erased = 0;
+    for (int unsigned k = 0; k < iterations; k++) begin
+      value = (32'h9E3779B9 * (k + 1)) | 32'h1;
+      do begin
+        @(negedge cfg_clk);
+        phase = $realtime + CFG_HALF - last_pix_rise;
+        while (phase >= pix_period) begin
+          phase -= pix_period;
+        end
+      end while (phase < 2.0 || phase >= 2.0 + pix_period / 4.0);
+      done_before = host_done;
+      host_we = 1'b1;
+      host_addr = addr;
+      host_wdata = value;
+      host_start = 1'b1;
+      request_time = $realtime + CFG_HALF;
+      #(CFG_HALF + 0.25 + k * step_ns);
+      pix_rst_n = 1'b0;
+      ready_closed = 1'b1;
+      valid_closed = 1'b1;
+      fall_time = $realtime;
+      #(97.1);
+      pix_rst_n = 1'b1;
+      release_time = $realtime;
+      cycles = 0;
+      while (host_done == done_before) begin
+        @(posedge cfg_clk);
+        cycles++;
+        if (cycles > ACCESS_LIMIT) begin
+          fail($sformatf("race %0d: the write was never acknowledged", k));
+          finish_run();
+        end
+      end
+      if (host_ack_time > release_time) begin
+        expected = value;
+        replayed++;
+      end else begin
+        expected = 32'h0;
+        erased++;
+      end
+      read_register(addr, readback);
+      if (readback !== expected) begin
+        fail($sformatf("race %0d: reset %0.2f ns after the request, acknowledged %0.2f ns after it, read %08h, expected %08h",
+                       k, fall_time - request_time, host_ack_time - request_time, readback, expected));
+      end
+    end
+    $display("reset race: %0d writes made again after the reset, %0d acknowledged before it", replayed, erased);
+  endtask
+
+  // COMMANDS
+  task automatic run_commands();
+    int unsigned pc;
+    logic [31:0] op;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] data;
+    real         cycles_per_pixel;
+    pc = 0;
+    forever begin
+      op = command_mem[pc];
+      a = command_mem[pc + 1];
+      b = command_mem[pc + 2];
+      c = command_mem[pc + 3];
+      case (op)
+        OP_END: begin
+          output_limit = a;
+          wait_outputs(a);
+          repeat (200) @(posedge pix_clk);
+          if (feed_pointer != feed_limit) begin
+            fail($sformatf("%0d of %0d pixels taken", feed_pointer, feed_limit));
+          end
+          $display("%0d pixels taken, %0d drop codes checked", accepted, codes_checked);
+          if (cut_landed + cut_lost > 0) begin
+            $display("cut writes: %0d made, %0d not made", cut_landed, cut_lost);
+          end
+          finish_run();
+        end
+        OP_WRITE: write_register(a[7:0], b);
+        OP_READ: begin
+          read_register(a[7:0], data);
+          if (((data ^ b) & c) !== 32'h0) begin
+            fail($sformatf("command %0d: read %02h gave %08h, expected %08h (mask %08h)",
+                           pc / 4, a[7:0], data, b, c));
+          end
+        end
+        OP_READ_EITHER: begin
+          read_register(a[7:0], data);
+          if (data === c) begin
+            cut_landed++;
+          end else begin
+            cut_lost++;
+          end
+          if (data !== c && (cut_acked || data !== b)) begin
+            fail($sformatf("command %0d: read %02h gave %08h after a cut write, expected %08h%s",
+                           pc / 4, a[7:0], data, c, cut_acked ? "" : $sformatf(" or %08h", b)));
+          end
+        end
+        OP_FEED: feed_limit = a;
+        OP_WAIT_ACCEPTED: wait_accepted(a);
+        OP_WAIT_OUTPUTS: wait_outputs(a);
+        OP_WAIT_CYCLES: repeat (a) @(posedge pix_clk);
+        OP_RATE: begin
+          valid_percent = a;
+          ready_percent = b;
+          burst_mode = c;
+        end
+        OP_DRAIN: drain(a);
+        OP_LIMIT: output_limit = a;
+        OP_SKIP_OUTPUTS: begin
+          if (output_pointer > a) begin
+            fail("more drop codes than pixels before the input stopped");
+          end
+          output_pointer = a;
+          output_limit = MAX_PIXELS;
+        end
+        OP_PIXEL_RESET: pixel_reset(a / 1000.0, b, c / 1000.0);
+        OP_CFG_CUT: cfg_cut(a[7:0], b, c / 1000.0);
+        OP_CFG_RESET: cfg_reset(a / 1000.0);
+        OP_RACE: reset_race(a, b[7:0], c / 1000.0);
+        OP_FIGURE: begin
+          cycles_per_pixel = real'(last_accept_cycle - first_accept_cycle) / real'(accepted - 1);
+          $display("FIGURE cycles_per_pixel %0.3f", cycles_per_pixel);
+          if (cycles_per_pixel > 3.0005) begin
+            fail($sformatf("%0.3f cycles a pixel, the specification allows 3", cycles_per_pixel));
+          end
+        end
+        default: begin
+          fail($sformatf("unknown command %08h at %0d", op, pc / 4));
+          finish_run();
+        end
+      endcase
+      pc += 4;
+      if (pc >= MAX_WORDS) begin
+        fail("command list has no end");
+        finish_run();
+      end
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    logic [31:0] status;
+    int unsigned n_comb;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    input_random = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
+    output_random = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
+    host_random = 32'h0BAD_F00D ^ seed;
+    errors = 0;
+    checks_on = 1'b0;
+    feed_pointer = 0;
+    feed_limit = 0;
+    accepted = 0;
+    pix_cycle = 0;
+    first_accept_cycle = -1;
+    last_accept_cycle = -1;
+    valid_percent = 100;
+    ready_percent = 100;
+    burst_mode = 0;
+    burst_left = 0;
+    output_pointer = 0;
+    output_limit = MAX_PIXELS;
+    codes_checked = 0;
+    quiet_cycles = 0;
+    ready_closed = 1'b1;
+    valid_closed = 1'b1;
+    host_state = HOST_IDLE;
+    host_start = 1'b0;
+    host_done = 0;
+    host_acked = 1'b0;
+    host_ack_time = 0.0;
+    pix_reset_edges = 0;
+    cut_acked = 1'b0;
+    cut_landed = 0;
+    cut_lost = 0;
+
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 4'h0;
+    pix_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    pix_in_valid = 1'b0;
+    pix_in_data = 48'h0;
+    pix_in_sol = 1'b0;
+    pix_in_eol = 1'b0;
+    pix_in_sof = 1'b0;
+    drop_out_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 8'h0;
+    reg_wdata = 32'h0;
+
+    #101.3;
+    pix_rst_n = 1'b1;
+    #12.4;
+    cfg_rst_n = 1'b1;
+    checks_on = 1'b1;
+
+    read_register(ADDR_STATUS, status);
+    n_comb = int'(status[11:8]);
+    $display("test %s, seed %0d, pix_clk %0.3f ns, N_COMB %0d", test_name, seed, pix_period, n_comb);
+    if (n_comb < 8 || n_comb > 12) begin
+      fail($sformatf("STATUS reads %08h, N_COMB outside 8 to 12", status));
+      finish_run();
+    end
+    $readmemh($sformatf("tests/cases/%s.n%0d.cmd.hex", test_name, n_comb), command_mem);
+    $readmemh($sformatf("tests/cases/%s.n%0d.exp.hex", test_name, n_comb), expected_mem);
+    $readmemh($sformatf("tests/cases/%s.pix.hex", test_name), pixel_mem);
+    run_commands();
+  end
+
+endmodule
