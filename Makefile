@@ -41,6 +41,11 @@ VARS_3_1_place_global = PLACE_DENSITY LOOP_CLUSTER LOOP_DENSITY MACRO_HALO
 VARS_3_2_scan_chains  = SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_TAIL_CLOCK SCAN_NOT_LAST SCAN_LOCKUP_CELL \
                         TIEHI_CELL_AND_PORT
 VARS_3_3_place_detail = SETUP_WNS_LIMIT PORT_BUFFER_CELL
+VARS_4_1_clock_tree   = CLOCK_TRUNK_PORT CLOCK_TRUNK_CELL CLOCK_TRUNK_SPACING CTS_CLUSTER_SIZE \
+                        CTS_MAX_SKEW CTS_MAX_SLEW BALANCE_CLOCK BALANCE_CELL
+VARS_4_2_repair       = SHIFT_SDC_FILE MAX_WIRE_LENGTH SETUP_MARGIN HOLD_MARGIN
+VARS_5_1_global_route = SHIFT_SDC_FILE SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ANTENNA_CELL \
+                        ANTENNA_MARGIN
 
 define update_sum
 	@mkdir -p $(@D)
@@ -53,6 +58,9 @@ $(SUMS)/netlist.sum: $(NETLIST) FORCE
 
 $(SUMS)/sdc.sum: $(SDC_FILE) FORCE
 	$(call update_sum,md5sum < $(SDC_FILE))
+
+$(SUMS)/shift_sdc.sum: $(SHIFT_SDC_FILE) FORCE
+	$(call update_sum,md5sum < $(SHIFT_SDC_FILE))
 
 $(SUMS)/%.sum: FORCE
 	$(call update_sum,md5sum flow/common.tcl flow/$*.tcl; \
@@ -98,6 +106,16 @@ $(RESULTS)/3_3_place_detail.odb: $(SUMS)/3_3_place_detail.sum $(RESULTS)/3_2_sca
 
 $(RESULTS)/3_3_place_detail.v: $(RESULTS)/3_3_place_detail.odb ;
 
+$(RESULTS)/4_1_clock_tree.odb: $(SUMS)/4_1_clock_tree.sum $(SUMS)/sdc.sum $(RESULTS)/3_3_place_detail.odb
+	$(run_stage)
+
+$(RESULTS)/4_2_repair.odb: $(SUMS)/4_2_repair.sum $(SUMS)/sdc.sum $(SUMS)/shift_sdc.sum $(RESULTS)/4_1_clock_tree.odb
+	$(run_stage)
+
+$(RESULTS)/5_1_global_route.odb: $(SUMS)/5_1_global_route.sum $(SUMS)/sdc.sum $(SUMS)/shift_sdc.sum \
+                                 $(RESULTS)/4_2_repair.odb
+	$(run_stage)
+
 # CHECKS AND PICTURE
 check-floorplan: $(RESULTS)/3_3_place_detail.odb
 	$(PYTHON) flow/check_floorplan.py $(RESULTS)/3_3_place_detail.def \
@@ -112,3 +130,4 @@ clean-flow:
 	rm -rf $(RESULTS)
 
 FORCE:
+include ci.mk
