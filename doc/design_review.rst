@@ -78,6 +78,12 @@ Notes
   removes the conflict.
 * DR7 is not closed by building A to B's limits, because those limits came
   after A's netlist freeze.
+* DR4 asked that ``reg_ack`` never rise during either reset. With the
+  synchronous abort of DR10 this holds from the third ``cfg_clk`` edge of a
+  pixel reset. An acknowledge on the first two edges reports a write that the
+  pixel side made before the reset and that the reset then clears. The bench
+  run ``reset_race`` holds the design to that rule, and the interface states
+  the window.
 * DR10 cannot be shown in a zero-delay simulation. The bench checks the
   outcome at the ports, and the crossings check holds the netlist to the
   synchronizer structure.
