@@ -52,3 +52,45 @@ equiv: $(SYNTH_DIR)/regulus_ht.v $(EQUIV_NETLIST)
 	  -e 's|@WALL@|$(EQUIV_WALL)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 	  tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
+
+# RETIMING PROOF
+# The distance unit is proved from reset in both directions, so that each
+# split is read once by the reference writer and once by Yosys. The select's
+# moved register needs a relation that holds only outside L3, which the
+# equivalence search did not find, so the model checker proves that part.
+RETIME_DIR  ?= build/proof
+RETIME_WALL ?= 1200
+YOSYS       ?= yosys
+SBY         ?= sby
+
+RETIME_UNIT_BUILT = rtl/rht_clock_gate.sv rtl/rht_distance_unit.sv
+RETIME_UNIT_SPLIT = rtl/rht_clock_gate.sv proof/rht_distance_unit_split.sv
+
+# $(1) job, $(2) golden top, $(3) golden files, $(4) candidate top, $(5) candidate files
+define retime_unit_job
+	rm -rf $(RETIME_DIR)/$(1)
+	mkdir -p $(RETIME_DIR)/$(1)/in
+	$(SYNTH) ref --top $(2) --lib $(CELL_LIB) --findings $(RETIME_DIR)/$(1)/in/findings.txt \
+	  -o $(RETIME_DIR)/$(1)/in/golden.v $(3) > $(RETIME_DIR)/$(1)/ref.log 2>&1
+	$(YOSYS) -q -l $(RETIME_DIR)/$(1)/elaborate.log -p 'read_liberty -lib $(CELL_LIB); \
+	  read_slang $(5) --top $(4); proc; flatten; opt_dff -nodffe -nosdff; techmap; opt_clean; \
+	  write_verilog -noattr -noexpr $(RETIME_DIR)/$(1)/in/candidate.v'
+	sed -e 's|@GOLDEN@|$(2)|' -e 's|@CANDIDATE@|$(4)|' -e 's|@CELL_LIB@|$(CELL_LIB)|' \
+	  -e 's|@WALL@|$(RETIME_WALL)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+	  tools/retime_unit.yaml > $(RETIME_DIR)/$(1)/job.yaml
+	cd $$(realpath $(RETIME_DIR)/$(1)) && $(EQUIV) --config job.yaml > run.log 2>&1 \
+	  || { grep -v 'at work' run.log | tail -n 12; exit 1; }
+	grep -h -o 'Verdict.*' $(RETIME_DIR)/$(1)/equiv.log
+endef
+
+.PHONY: proof-retime
+proof-retime:
+	$(call retime_unit_job,unit_split_built,rht_distance_unit_split,$(RETIME_UNIT_SPLIT),rht_distance_unit,$(RETIME_UNIT_BUILT))
+	$(call retime_unit_job,unit_built_split,rht_distance_unit,$(RETIME_UNIT_BUILT),rht_distance_unit_split,$(RETIME_UNIT_SPLIT))
+	rm -rf $(RETIME_DIR)/select_prove $(RETIME_DIR)/select_cover
+	$(SBY) -f -d $(RETIME_DIR)/select_prove proof/select_boundary.sby prove > $(RETIME_DIR)/select_prove.log 2>&1 \
+	  || { tail -n 12 $(RETIME_DIR)/select_prove.log; exit 1; }
+	grep -h 'summary' $(RETIME_DIR)/select_prove.log
+	$(SBY) -f -d $(RETIME_DIR)/select_cover proof/select_boundary.sby cover > $(RETIME_DIR)/select_cover.log 2>&1 \
+	  || { tail -n 12 $(RETIME_DIR)/select_cover.log; exit 1; }
+	grep -h 'summary' $(RETIME_DIR)/select_cover.log
