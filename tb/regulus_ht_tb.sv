@@ -126,6 +126,9 @@ module regulus_ht_tb;
       $display("BENCH FAIL");
     end
     $finish;
+    // The run ends with this time step, so the caller must not go on to read
+    // commands past the end of its file.
+    forever @(posedge pix_clk);
   endtask
 
   // CLOCKS
