@@ -2,7 +2,7 @@ Regulus-HT interface
 ====================
 
 This is what is seen at the ports and registers of ``regulus_ht``. The function
-behind them is in the plan and specification (``plan.rst``).
+behind them is in "Regulus-HT plan and specification".
 
 Ports
 -----

@@ -8,7 +8,7 @@ RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. The printer controller places it four
 times, once per stripe of the print bar.
 
 This document is the specification. The ports and the register map are in
-the interface description (``interface.rst``). The bit-exact reference model in
+the interface description ("Regulus-HT interface"). The bit-exact reference model in
 ``model/`` follows this document, and where the two disagree this document is
 right and the model is wrong.
 
