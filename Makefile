@@ -10,19 +10,28 @@ export FLOW_HOME
 
 PYTHON ?= python3
 VIEWER ?= openroad
+KLAYOUT ?= klayout
 
 RESULTS = $(RESULTS_DIR)
 SUMS    = $(RESULTS)/sums
 LOGS    = $(RESULTS)/logs
 
-.PHONY: floorplan place picture check-floorplan flow-ci clean-flow FORCE
+.PHONY: floorplan place cts route final gds picture check-floorplan flow-ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 floorplan: $(RESULTS)/2_5_grid.odb
 
 place: $(RESULTS)/3_3_place_detail.odb
 
-picture: runs/placed.png
+cts: $(RESULTS)/4_2_repair.odb
+
+route: $(RESULTS)/5_2_detail_route.odb
+
+final: $(RESULTS)/6_final.odb
+
+gds: $(RESULTS)/6_final.gds
+
+picture: runs/placed.png runs/routed.png
 
 flow-ci: place check-floorplan
 
@@ -41,11 +50,13 @@ VARS_3_1_place_global = PLACE_DENSITY LOOP_CLUSTER LOOP_DENSITY MACRO_HALO
 VARS_3_2_scan_chains  = SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_TAIL_CLOCK SCAN_NOT_LAST SCAN_LOCKUP_CELL \
                         TIEHI_CELL_AND_PORT
 VARS_3_3_place_detail = SETUP_WNS_LIMIT PORT_BUFFER_CELL
-VARS_4_1_clock_tree   = CLOCK_TRUNK_PORT CLOCK_TRUNK_CELL CLOCK_TRUNK_SPACING CTS_CLUSTER_SIZE \
+VARS_4_1_clock_tree   = RCX_RULES PIN_EDGE_REACH MACRO_HALO CLOCK_TRUNK_PORT CLOCK_TRUNK_CELL CLOCK_TRUNK_SPACING CTS_CLUSTER_SIZE \
                         CTS_MAX_SKEW CTS_MAX_SLEW BALANCE_CLOCK BALANCE_CELL
-VARS_4_2_repair       = SHIFT_SDC_FILE MAX_WIRE_LENGTH SETUP_MARGIN HOLD_MARGIN
-VARS_5_1_global_route = SHIFT_SDC_FILE SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ANTENNA_CELL \
+VARS_4_2_repair       = RCX_RULES SHIFT_SDC_FILE TEST_PORTS TIE_CELLS MAX_WIRE_LENGTH SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN
+VARS_5_1_global_route = RCX_RULES SHIFT_SDC_FILE SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ANTENNA_CELL \
                         ANTENNA_MARGIN
+VARS_5_2_detail_route = FILL_CELLS
+VARS_6_1_final        = SHIFT_SDC_FILE TEST_PORTS TIE_CELLS FILL_CELLS RCX_RULES RC_CORNER_SCALES
 
 define update_sum
 	@mkdir -p $(@D)
@@ -67,17 +78,20 @@ $(SUMS)/%.sum: FORCE
 	  $(foreach var,$(COMMON_VARS) $(VARS_$*),echo '$(var)=$($(var))';))
 
 # STAGES
+# A stage runs the script of its name, unless its target sets STAGE.
+STAGE = $(basename $(@F))
+
 define run_stage
 	@mkdir -p $(LOGS)
 	@rm -f $@
-	@echo "Stage $(basename $(@F))"
+	@echo "Stage $(STAGE)"
 	@start=$$(date +%s); \
-	if ! $(PNR) flow/$(basename $(@F)).tcl > $(LOGS)/$(basename $(@F)).log 2>&1; then \
-	  tail -n 25 $(LOGS)/$(basename $(@F)).log; \
-	  echo "Stage $(basename $(@F)) failed, log in $(LOGS)/$(basename $(@F)).log"; \
+	if ! $(PNR) flow/$(STAGE).tcl > $(LOGS)/$(STAGE).log 2>&1; then \
+	  tail -n 25 $(LOGS)/$(STAGE).log; \
+	  echo "Stage $(STAGE) failed, log in $(LOGS)/$(STAGE).log"; \
 	  exit 1; \
 	fi; \
-	echo "Stage $(basename $(@F)) done in $$(( $$(date +%s) - start )) s"
+	echo "Stage $(STAGE) done in $$(( $$(date +%s) - start )) s"
 endef
 
 $(RESULTS)/2_1_floorplan.odb: $(SUMS)/2_1_floorplan.sum $(SUMS)/netlist.sum
@@ -116,6 +130,28 @@ $(RESULTS)/5_1_global_route.odb: $(SUMS)/5_1_global_route.sum $(SUMS)/sdc.sum $(
                                  $(RESULTS)/4_2_repair.odb
 	$(run_stage)
 
+$(RESULTS)/5_2_detail_route.odb: $(SUMS)/5_2_detail_route.sum $(SUMS)/sdc.sum $(RESULTS)/5_1_global_route.odb
+	$(run_stage)
+
+$(RESULTS)/6_final.odb: private STAGE = 6_1_final
+$(RESULTS)/6_final.odb: $(SUMS)/6_1_final.sum $(SUMS)/sdc.sum $(SUMS)/shift_sdc.sum \
+                        $(RESULTS)/5_2_detail_route.odb
+	$(run_stage)
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb ;
+
+$(SUMS)/6_2_gds.sum: FORCE
+	$(call update_sum,md5sum flow/6_2_gds.py; echo '$(GDS_TECH_FILE) $(GDS_CELL_FILES) $(ADDITIONAL_LEFS)')
+
+$(RESULTS)/6_final.gds: $(SUMS)/6_2_gds.sum flow/6_2_gds.py $(RESULTS)/6_final.odb
+	@rm -f $@
+	@echo "Stage 6_2_gds"
+	@$(KLAYOUT) -zz -r flow/6_2_gds.py -rd def_file=$(RESULTS)/6_final.def -rd gds_file=$@ \
+	  -rd tech_file=$(GDS_TECH_FILE) -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  -rd "cell_files=$(GDS_CELL_FILES)" > $(LOGS)/6_2_gds.log 2>&1 \
+	  || { tail -n 25 $(LOGS)/6_2_gds.log; exit 1; }
+	@tail -n 2 $(LOGS)/6_2_gds.log
+
 # CHECKS AND PICTURE
 check-floorplan: $(RESULTS)/3_3_place_detail.odb
 	$(PYTHON) flow/check_floorplan.py $(RESULTS)/3_3_place_detail.def \
@@ -124,6 +160,11 @@ check-floorplan: $(RESULTS)/3_3_place_detail.odb
 runs/placed.png: $(RESULTS)/3_3_place_detail.odb flow/picture.tcl
 	PICTURE_DEF=$(RESULTS)/3_3_place_detail.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	@test -s $@
+
+runs/routed.png: $(RESULTS)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_init -exit flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 	@test -s $@
 
 clean-flow:

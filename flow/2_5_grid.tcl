@@ -17,14 +17,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the grid finds no room on the rails beside a Metal5 strap (PDN-0179).  Each
 # Metal5 strap is therefore centered on a rail of its own net and joined to
 # it along its whole length: VSS on an even rail, VDD 13 rows above, the pair
-# repeating every 28 rows.
+# repeating every 28 rows.  That join is cut into single vias every 4.8 um,
+# because one via stack along the strap would wall off Metal2 to Metal4 for
+# every vertical wire across it, and the straps stay under the 1.4 um width
+# from which the rules ask two cuts a via.
 set row_height [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -offset [expr {14 * $row_height}] \
-  -spacing [expr {13 * $row_height - 2.0}] -pitch [expr {28 * $row_height}]
+add_pdn_stripe -grid core -layer Metal5 -width 1.2 -offset [expr {14 * $row_height}] \
+  -spacing [expr {13 * $row_height - 1.2}] -pitch [expr {28 * $row_height}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 18.9
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 4.8 Metal3 4.8 Metal4 4.8}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -183,7 +183,10 @@ def read_def(path):
             design["nets"][tokens[1]] = {"terminals": terminals, "layers": layers}
         elif section == "SPECIALNETS":
             for index, token in enumerate(tokens):
-                if token in ("ROUTED", "NEW", "FIXED", "COVER") and tokens[index + 2] != "0":
+                # The grid pads its single vias to the minimum area with DRCFILL
+                # patches, which belong to the vias, not to a layer of the grid.
+                patch = tokens[index + 3:index + 6] == ["+", "SHAPE", "DRCFILL"]
+                if token in ("ROUTED", "NEW", "FIXED", "COVER") and tokens[index + 2] != "0" and not patch:
                     design["special_layers"].add(tokens[index + 1])
                 elif token in VIA_LAYERS:
                     design["special_vias"] |= VIA_LAYERS[token]

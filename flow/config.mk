@@ -56,3 +56,41 @@ export LOOP_CLUSTER      = *u_distance_unit* *u_select*
 export LOOP_SEED         = *u_select*
 export LOOP_DENSITY      = 0.40
 export SETUP_WNS_LIMIT   = -0.43
+
+# CLOCK TREE
+# Distances in um, times in ns at the slow corner
+export PIN_EDGE_REACH      = 100
+export CLOCK_TRUNK_PORT    = pix_clk
+export CLOCK_TRUNK_CELL    = sg13g2_buf_8
+export CLOCK_TRUNK_SPACING = 320
+export CTS_CLUSTER_SIZE    = 8
+export CTS_MAX_SKEW        = 0.3
+export CTS_MAX_SLEW        = 0.12
+export BALANCE_CLOCK       = cfg_clk
+export BALANCE_CELL        = sg13g2_buf_2
+
+# TIMING REPAIR
+export SHIFT_SDC_FILE  = constraints/regulus_ht_shift.sdc
+export TEST_PORTS      = scan_en test_mode
+export TIE_CELLS       = sg13g2_tiehi sg13g2_tielo
+export MAX_WIRE_LENGTH = 1000
+# Slew margin in percent of the 1.5 ns limit, which keeps edges under 1.0 ns
+export SLEW_MARGIN     = 33
+export SETUP_MARGIN    = 0.2
+# Hold margin over the 40 ps of uncertainty, which also covers the B stepping's 60 ps
+export HOLD_MARGIN     = 0.06
+
+# ROUTING
+# Global-route capacity held back on each layer, in pairs of layer and share
+export ROUTING_ADJUSTMENT = Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1
+export ANTENNA_CELL       = sg13g2_antennanp
+export ANTENNA_MARGIN     = 10
+export FILL_CELLS         = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# SIGN-OFF VIEWS
+# Capacitance scale of the slow and the fast corner on the kit's nominal rules
+export RCX_RULES        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RC_CORNER_SCALES = rc_max 1.12 rc_min 0.88
+export GDS_TECH_FILE    = $(PLATFORM_DIR)/sg13g2.lyt
+export GDS_CELL_FILES   = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                          $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
