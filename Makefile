@@ -4,6 +4,7 @@ include flow/config.mk
 EQUIV_NETLIST = $(RESULTS_DIR)/3_3_place_detail.v
 
 include tools/tools.mk
+include handoff.mk
 
 export THREADS
 export FLOW_HOME
