@@ -4,6 +4,8 @@ include flow/config.mk
 EQUIV_NETLIST = $(RESULTS_DIR)/3_3_place_detail.v
 
 include tools/tools.mk
+include tools/sim.mk
+include scripts/checks.mk
 include handoff.mk
 
 export THREADS
@@ -17,7 +19,7 @@ RESULTS = $(RESULTS_DIR)
 SUMS    = $(RESULTS)/sums
 LOGS    = $(RESULTS)/logs
 
-.PHONY: floorplan place cts route final gds picture check-floorplan flow-ci clean-flow FORCE
+.PHONY: floorplan place cts route final gds picture check-floorplan flow-ci signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 floorplan: $(RESULTS)/2_5_grid.odb
@@ -152,6 +154,21 @@ $(RESULTS)/6_final.gds: $(SUMS)/6_2_gds.sum flow/6_2_gds.py $(RESULTS)/6_final.o
 	  -rd "cell_files=$(GDS_CELL_FILES)" > $(LOGS)/6_2_gds.log 2>&1 \
 	  || { tail -n 25 $(LOGS)/6_2_gds.log; exit 1; }
 	@tail -n 2 $(LOGS)/6_2_gds.log
+
+# SIGN-OFF
+# The whole sign-off run on the layout built from this checkout, then the
+# project's own checks on the same layout.  The checks run whatever the
+# verdict, and the target passes only on SIGNOFF PASS with every check passed.
+SIGNOFF_OUT  ?= build/signoff/$(DESIGN_NAME)
+SIGNOFF_ARGS ?=
+
+signoff: gds
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	  > $(SIGNOFF_OUT).txt 2>&1; tail -n 40 $(SIGNOFF_OUT).txt
+	$(MAKE) --no-print-directory checks
+	@tail -n 1 $(SIGNOFF_OUT).txt | grep -q '^SIGNOFF PASS' \
+	  || { echo "Sign-off did not pass: $$(tail -n 1 $(SIGNOFF_OUT).txt)"; exit 1; }
 
 # CHECKS AND PICTURE
 check-floorplan: $(RESULTS)/3_3_place_detail.odb

@@ -1,0 +1,97 @@
+# SETTINGS
+# Each check names the netlist or layout that it reads in a variable of its
+# own, and CHECK_LAYOUT sets them all at once.
+CHECKS_DIR    ?= build/checks
+CHECK_LAYOUT  ?= $(RESULTS_DIR)/6_final
+CHECK_THREADS ?= 4
+TIMER         ?= openroad -no_init -no_splash -exit
+
+.PHONY: checks scan-sim scan-bench xcheck xcheck-bench hold-share b-readiness utilization power-sources power-check
+
+checks: scan-sim xcheck hold-share b-readiness utilization power-check
+
+# SCAN SHIFT
+# The simulator runs of scan-sim and xcheck are in tools/sim.mk.
+SCAN_NETLIST ?= $(CHECK_LAYOUT).v
+SCAN_REPORT  ?= $(RESULTS_DIR)/logs/3_2_scan_chains.log
+SCAN_DIR     ?= $(CHECKS_DIR)/scan
+
+scan-sim: scan-bench
+
+scan-bench:
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON) scripts/scan_bench.py --design design.json --netlist $(SCAN_NETLIST) \
+	  --report $(SCAN_REPORT) --output $(SCAN_DIR)/scan_tb.sv
+
+# UNKNOWN OUTPUTS AFTER RESET
+XCHECK_FILES ?= $(RTL_FILES)
+XCHECK_DIR   ?= $(CHECKS_DIR)/xcheck
+
+xcheck: xcheck-bench
+
+xcheck-bench:
+	@mkdir -p $(XCHECK_DIR)
+	$(PYTHON) scripts/xcheck_bench.py --design design.json --output $(XCHECK_DIR)/xcheck_tb.sv $(XCHECK_FILES)
+
+# HOLD-BUFFER SHARE
+HOLD_DEF ?= $(CHECK_LAYOUT).def
+
+hold-share:
+	$(PYTHON) scripts/hold_share.py $(HOLD_DEF)
+
+# B READINESS
+# B raises hold uncertainty in every mode, so each mode's constraints get a
+# timing session of their own, and the endpoints are counted once over all.
+# Parasitics are two SPEF files, slow then fast: those that the flow writes
+# beside the DEF, which always match it, or else those of a whole sign-off
+# run.  READINESS_PARASITICS=placement estimates them on a layout that is not
+# routed yet, and the counts are then only a trend.
+READINESS_DEF             ?= $(CHECK_LAYOUT).def
+READINESS_SDC             ?= constraints/regulus_ht_func.sdc constraints/regulus_ht_shift.sdc
+READINESS_SPEF_DIR        ?= build/signoff/$(DESIGN_NAME)/parasitics
+READINESS_FLOW_SPEF        = $(wildcard $(basename $(READINESS_DEF))_rc_max.spef) \
+                             $(wildcard $(basename $(READINESS_DEF))_rc_min.spef)
+READINESS_SIGNOFF_SPEF     = $(firstword $(wildcard $(READINESS_SPEF_DIR)/*slow*.spef)) \
+                             $(firstword $(wildcard $(READINESS_SPEF_DIR)/*fast*.spef))
+READINESS_PARASITICS      ?= $(or $(strip $(READINESS_FLOW_SPEF)),$(strip $(READINESS_SIGNOFF_SPEF)))
+READINESS_HOLD_MARGIN     ?= 0.020
+READINESS_TRANSITION_LOW  ?= 1.0
+READINESS_TRANSITION_HIGH ?= 1.5
+READINESS_CELL_LIMIT      ?= 1000
+READINESS_DIR             ?= $(CHECKS_DIR)/readiness
+
+b-readiness:
+	@mkdir -p $(READINESS_DIR)
+	@for sdc in $(READINESS_SDC); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  echo "Timing $(READINESS_DEF) with $$sdc"; \
+	  READINESS_DEF=$(READINESS_DEF) READINESS_SDC=$$sdc READINESS_OUTPUT=$(READINESS_DIR)/$$mode \
+	  READINESS_PARASITICS="$(strip $(READINESS_PARASITICS))" READINESS_HOLD_MARGIN=$(READINESS_HOLD_MARGIN) \
+	  READINESS_TRANSITION_LOW=$(READINESS_TRANSITION_LOW) READINESS_THREADS=$(CHECK_THREADS) \
+	    $(TIMER) scripts/b_readiness.tcl > $(READINESS_DIR)/$$mode.log 2>&1 \
+	    || { tail -n 25 $(READINESS_DIR)/$$mode.log; exit 1; }; \
+	  sed -n '/^parasitics:/,$$p' $(READINESS_DIR)/$$mode.log; \
+	done
+	$(PYTHON) scripts/b_readiness.py --hold-margin $(READINESS_HOLD_MARGIN) --limit $(READINESS_CELL_LIMIT) \
+	  --transition-low $(READINESS_TRANSITION_LOW) --transition-high $(READINESS_TRANSITION_HIGH) \
+	  $(foreach sdc,$(READINESS_SDC),$(READINESS_DIR)/$(basename $(notdir $(sdc))))
+
+# UTILIZATION
+UTILIZATION_PLAN_DEF  ?= $(RESULTS_DIR)/3_1_place_global.def
+UTILIZATION_FINAL_DEF ?= $(CHECK_LAYOUT).def
+
+utilization:
+	$(PYTHON) scripts/utilization.py $(UTILIZATION_PLAN_DEF) $(UTILIZATION_FINAL_DEF)
+
+# POWER SOURCES
+# The sign-off configuration's [power] sources are the crossings of the
+# chip's TopMetal2 straps with the block's TopMetal1 straps.  power-sources
+# writes them from the final DEF, and power-check fails where they differ.
+POWER_DEF    ?= $(CHECK_LAYOUT).def
+SIGNOFF_TOML ?= signoff/$(DESIGN_NAME).toml
+
+power-sources:
+	$(PYTHON) scripts/power_sources.py $(POWER_DEF) $(SIGNOFF_TOML)
+
+power-check:
+	$(PYTHON) scripts/power_sources.py $(POWER_DEF) $(SIGNOFF_TOML) --check
