@@ -2,7 +2,6 @@
 HANDOFF       ?= build/handoff
 HANDOFF_LOGS   = $(HANDOFF)/logs
 VIEW_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-STA           ?= sta
 
 TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                 $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
@@ -61,7 +60,7 @@ $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(RESULTS_DIR)/6_final.odb
 $(HANDOFF)/check_views.log: flow/7_check_views.tcl $(HANDOFF_VIEWS)
 	@echo "Hand-off checks"
 	@HANDOFF_DIR=$(HANDOFF) VIEW_LOGS=$(HANDOFF_LOGS) VIEW_CORNERS="$(VIEW_CORNERS)" \
-	  $(STA) -no_init -no_splash -exit flow/7_check_views.tcl > $@.new 2>&1 \
+	  $(PNR) flow/7_check_views.tcl > $@.new 2>&1 \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@grep -e '^Outline' -e '^Pins' -e '^Supply' -e '^Clock' -e '^Hand-off' $@

@@ -327,7 +327,7 @@ The checks run by ``make handoff``:
   its edge (``pix_in_`` north, ``drop_out_`` south, the rest west) and on its
   layer (Metal4 north and south, Metal3 west). VDD and VSS have shapes only on
   TopMetal1, and there is no other pin.
-* Timing models: each loads in OpenSTA as the library of its corner, and has
+* Timing models: each loads in the timer as the library of its corner, and has
   every port bit with the netlist's direction and both clock pins.
 * Clock to output: the models are instantiated in a wrapper and timed with
   propagated clocks and 15 fF on each output. Every output must have a clock
