@@ -340,3 +340,38 @@ about 520 um.
 
 The design is one level, so the IR-drop budget (3%) is all this level's, and
 flat timing across a hierarchy does not apply.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen as it stands at commit 3fe500e, its last change, with
+``N_COMB`` = 10. The outline is computed from that frozen netlist and fixed in
+the floorplan settings (``DIE_AREA`` and ``CORE_AREA``):
+
++----------------------------------------------+------------------------------------------+
+| Figure                                       | Value                                    |
++==============================================+==========================================+
+| Logic cells at synthesis (sign-off's count)  | 32,392                                   |
++----------------------------------------------+------------------------------------------+
+| Standard-cell area of the scan netlist       | 609,903 um2                              |
++----------------------------------------------+------------------------------------------+
+| SRAM area                                    | 1,200,819 um2                            |
++----------------------------------------------+------------------------------------------+
+| Core at 53%, rounded up to whole rows and    | 3,744.48 x 918.54 um, 3,439,455 um2,     |
+| sites at 4:1                                 | from (10.08, 11.34) to (3,754.56,        |
+|                                              | 929.88) um                               |
++----------------------------------------------+------------------------------------------+
+| Die                                          | 3,764.88 x 941.22 um, **3,543,580 um2**  |
++----------------------------------------------+------------------------------------------+
+| Utilization after global placement (the      | 53.6%                                    |
+| plan's basis, port buffers and ties in)      |                                          |
++----------------------------------------------+------------------------------------------+
+| Center channel between the SRAM columns      | 596.56 um                                |
++----------------------------------------------+------------------------------------------+
+| Logic band between the SRAM strips           | 535.86 um                                |
++----------------------------------------------+------------------------------------------+
+
+The channel and band came out wider than the first estimate (480 and 520 um)
+because the scan netlist was larger than the 0.54 mm2 that was planned. A
+later RTL change unfreezes the outline: clearing ``DIE_AREA`` and
+``CORE_AREA`` sizes it again from the utilization and the aspect ratio.

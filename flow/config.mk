@@ -17,13 +17,16 @@ export SET_RC_TCL      = $(PLATFORM_DIR)/setRC.tcl
 export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # FLOORPLAN
-# The outline is sized from the scan netlist until RTL freeze, when DIE_AREA
-# and CORE_AREA are set to the figures that the floorplan log prints.
+# The outline was sized from the scan netlist at 53 % and 4:1 until RTL
+# freeze.  It is now fixed at the figures that the floorplan printed for the
+# frozen netlist: die 3,764.88 x 941.22 um (3,543,580 um2), core 3,744.48 x
+# 918.54 um.  Clearing DIE_AREA and CORE_AREA sizes the outline again from
+# CORE_UTILIZATION and DIE_ASPECT_RATIO.
 export CORE_UTILIZATION  = 53
 export DIE_ASPECT_RATIO  = 4
 export CORE_MARGIN       = 10.08
-export DIE_AREA         ?=
-export CORE_AREA        ?=
+export DIE_AREA         ?= 0 0 3764.88 941.22
+export CORE_AREA        ?= 10.08 11.34 3754.56 929.88
 export PLACE_SITE        = CoreSite
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
