@@ -4,6 +4,12 @@ Runs
 One row per run that reached a stage worth recording. Slack is at the slow
 corner for setup and at the worse of the two corners for hold, in ns.
 "Estimated" figures come from placement parasitics, before the clock tree.
+A "+" after a commit marks stage scripts that were not committed yet at the
+time of the run. Rows from ``route-4`` on give sign-off's own figures. The
+records of the runs that decided something are beside this table
+(``place-1.rst``, ``route-1.rst`` to ``route-4.rst``, ``route-6.rst``, ``signoff-1.rst``,
+``signoff-3.rst``); ``signoff.csv`` is written by ``signoff run --record``
+and holds the figures of ``route-7``, which ``rebuild-1`` reproduced.
 
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
 | Run                   | Commit  | Stage reached        | WNS    | TNS   | Hold   | Overflow | DRC | Cell area   |
@@ -14,4 +20,31 @@ corner for setup and at the worse of the two corners for hold, in ns.
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
 | ``place-1``           | 89372e7 | detailed placement   | +1.025 | 0.000 | +0.112 |          |     | 657,940     |
 |                       |         | (estimated)          |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``route-0``           | aee70d7+| global route, stopped| +0.425 | 0.000 | +0.061 | 23,868   |     | 699,424     |
+|                       |         | (estimated)          |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``route-1``           | aee70d7+| detailed route       | +0.600 | 0.000 | +0.067 | 0        | 8640| 702,117     |
+|                       |         | (estimated)          |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``route-2``           | aee70d7+| final, extracted     | +0.523 | 0.000 | +0.059 | 0        | 0   | 702,144     |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``route-3``           | aee70d7+| final, extracted     | +0.043 | 0.000 | +0.068 | 0        | 0   | 702,537     |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``route-4``           | aee70d7+| final, quick         | +0.447 | 0.000 | +0.056 | 0        | 0   | 678,899     |
+|                       |         | sign-off             |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``route-5``           | aee70d7+| whole sign-off       | +0.633 | 0.000 | +0.048 | 0        | 0   | 683,149     |
+|                       |         | (``signoff-1``)      |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``route-6``           | aee70d7+| final, quick         | +0.754 | 0.000 | +0.061 | 0        | 0   | 681,115     |
+|                       |         | sign-off             |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``route-7``           | aee70d7+| whole sign-off       | +0.691 | 0.000 | +0.059 | 0        | 0   | 680,640     |
+|                       |         | (``signoff-2``,      |        |       |        |          |     |             |
+|                       |         | recorded)            |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``rebuild-1``         | 0451fc9 | whole sign-off       | +0.691 | 0.000 | +0.059 | 0        | 0   | 680,640     |
+|                       |         | (``signoff-3``),     |        |       |        |          |     |             |
+|                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
