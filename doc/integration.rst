@@ -10,19 +10,17 @@ happens at the ports and registers is specified in the Regulus-HT interface,
 and the function in the Regulus-HT plan and specification.
 
 We give here what the chip team needs to place, supply, clock and time the
-block. Figures come from two runs, and each section says which. The outline,
-pins and power grid are the same in both.
+block. Figures come from the final layout that the flow of commit 0451fc9
+builds from a clean checkout (run ``rebuild-1``), and from the whole sign-off
+run on that layout (``signoff-3``), and each section says which.
 
 * The final layout of the flow, from which the hand-off views below were
   written. Its final stage reports a setup WNS of +0.672 ns at the slow corner
-  and a hold WNS of +0.063 ns at the fast corner.
-* The last complete sign-off run, on the routed layout ``route-5``. It has the
-  same floorplan, placement, pins and power grid, and differs from the clock
-  tree on. Its IR drop and power figures are quoted below.
-
-The block is not signed off yet. That sign-off run passed every layout, timing
-and power check, but its gate-level simulation failed and its record check
-ended in an error.
+  and a hold WNS of +0.063 ns at the fast corner, with the flow's own
+  extraction.
+* The whole sign-off run ``signoff-3`` ended in ``SIGNOFF PASS``, with a
+  setup WNS of +0.691 ns at slow and a hold WNS of +0.059 ns at fast, from its
+  own extraction. Its IR drop and power figures are quoted below.
 
 Outline and pins
 ----------------
@@ -119,14 +117,14 @@ offset at the same pitch is expected to give a similar drop (estimate).
 +--------------------------------------+-----------------------+---------------+
 | Figure                               | Value                 | Run           |
 +======================================+=======================+===============+
-| Static IR drop, worse rail           | 0.14 % (1.7 mV)       | ``route-5``   |
-|                                      | of the 3 % limit      | sign-off      |
+| Static IR drop, worse rail           | 0.22 % (2.6 mV)       | ``signoff-3`` |
+|                                      | of the 3 % limit      |               |
 +--------------------------------------+-----------------------+---------------+
-| Power, testbench workload, typical   | 29.0 mW, of which     | ``route-5``   |
-| corner                               | clock 7.1 mW, SRAMs   | sign-off      |
+| Power, testbench workload, typical   | 29.4 mW, of which     | ``signoff-3`` |
+| corner                               | clock 7.6 mW, SRAMs   |               |
 |                                      | 1.2 mW                |               |
 +--------------------------------------+-----------------------+---------------+
-| Power of four copies                 | about 116 mW          | estimate      |
+| Power of four copies                 | about 118 mW          | estimate      |
 +--------------------------------------+-----------------------+---------------+
 
 Our drop is counted from the crossings, so the chip's own drop down to them
