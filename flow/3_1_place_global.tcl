@@ -37,16 +37,7 @@ if {[llength $cluster] == 0} {
   error "No instance matches the loop cluster patterns $::env(LOOP_CLUSTER)"
 }
 
-set band_y0 [$core yMin]
-set band_y1 [$core yMax]
-foreach inst [find_macros] {
-  set box [$inst getBBox]
-  if {[$box yCenter] < [$core yCenter]} {
-    set band_y0 [expr {max($band_y0, [$box yMax])}]
-  } else {
-    set band_y1 [expr {min($band_y1, [$box yMin])}]
-  }
-}
+lassign [logic_band] band_y0 band_y1
 set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
 set band_y0 [expr {$band_y0 + $halo}]
 set band_y1 [expr {$band_y1 - $halo}]

@@ -36,22 +36,7 @@ repair_design
 repair_timing -setup
 global_connect
 
-# Buffers from placement and repair join no region, and the legalizer would
-# push those inside the loop cluster's fence out of it.  They join the
-# region where they stand.
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getRegion] ne "NULL" || [$inst isFixed] || ![$inst isPlaced]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $region addInst $inst
-      }
-    }
-  }
-}
+join_regions
 
 detailed_placement
 optimize_mirroring

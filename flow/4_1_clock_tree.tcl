@@ -10,16 +10,7 @@ set reports [file join $::env(RESULTS_DIR) reports]
 file mkdir $reports
 
 # BAND CENTER
-set band_y0 [$core yMin]
-set band_y1 [$core yMax]
-foreach inst [find_macros] {
-  set box [$inst getBBox]
-  if {[$box yCenter] < [$core yCenter]} {
-    set band_y0 [expr {max($band_y0, [$box yMax])}]
-  } else {
-    set band_y1 [expr {min($band_y1, [$box yMin])}]
-  }
-}
+lassign [logic_band] band_y0 band_y1
 set center_x [microns [$core xCenter]]
 set center_y [microns [expr {($band_y0 + $band_y1) / 2}]]
 

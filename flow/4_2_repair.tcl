@@ -4,29 +4,13 @@ source flow/common.tcl
 # Functional and shift constraints are timed together at both corners, so
 # that hold is repaired on the scan paths as well, which the functional
 # constraints hold still with scan_en at 0, and no repair breaks the other
-# mode.  Scenes come before the constraints, because the port budgets ask
-# them for the mean clock arrival.
+# mode.
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
   read_liberty $lib
 }
 read_db [stage_file 4_1_clock_tree odb]
-set modes [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
-foreach {mode sdc} $modes {
-  set_mode $mode
-}
-foreach {mode sdc} $modes {
-  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
-  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
-}
-set ::clock_tree_built 1
-proc read_modes {modes} {
-  foreach {mode sdc} $modes {
-    tee -variable log [list read_sdc -mode $mode $sdc]
-    if {[regexp -line {^.*WARNING STA-.*(?:not found|nothing|empty).*$} $log unmatched]} {
-      error "Constraints that match nothing in $sdc:\n$unmatched"
-    }
-  }
-}
+set modes [flow_modes]
+define_mode_scenes $modes
 read_modes $modes
 source $::env(SET_RC_TCL)
 set_extraction_rules_file $::env(RCX_RULES)
@@ -152,37 +136,14 @@ estimate_parasitics -placement
 # LEGALIZATION
 # New buffers inside the loop cluster's fence join its region, as after
 # placement.
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getRegion] ne "NULL" || [$inst isFixed] || ![$inst isPlaced]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $region addInst $inst
-      }
-    }
-  }
-}
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-foreach {mode sdc} $modes {
-  foreach corner {slow fast} {
-    set scene ${mode}_$corner
-    puts [format "%-10s setup WNS %7.3f ns  TNS %8.3f ns  hold WNS %7.3f ns  TNS %8.3f ns" $scene \
-      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
-      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
-    report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew cap fanout} \
-      > $reports/4_2_setup_$scene.rpt
-    report_checks -path_delay min -scenes $scene -group_path_count 5 -fields {slew cap fanout} \
-      > $reports/4_2_hold_$scene.rpt
-  }
-}
+report_scenes $modes 4_2 5
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_2_limits.rpt
 
 lassign [plan_areas] cell_area macro_area

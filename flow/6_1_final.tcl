@@ -35,35 +35,16 @@ foreach {rc scale} $::env(RC_CORNER_SCALES) {
 unset text
 
 # MODES AND CORNERS
-set modes [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
-foreach {mode sdc} $modes {
-  set_mode $mode
-}
-foreach {mode sdc} $modes {
-  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES) -spef rc_max
-  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES) -spef rc_min
-}
-set ::clock_tree_built 1
-foreach {mode sdc} $modes {
-  tee -variable log [list read_sdc -mode $mode $sdc]
-  if {[regexp -line {^.*WARNING STA-.*(?:not found|nothing|empty).*$} $log unmatched]} {
-    error "Constraints that match nothing in $sdc:\n$unmatched"
-  }
-}
+set modes [flow_modes]
+define_mode_scenes $modes rc_max rc_min
+read_modes $modes
 
 # TIMING
 file delete $reports/6_1_clock_skew.rpt $reports/6_1_limits.rpt
+report_scenes $modes 6_1 10
 foreach {mode sdc} $modes {
   foreach corner {slow fast} {
-    set scene ${mode}_$corner
-    puts [format "%-10s setup WNS %7.3f ns  TNS %8.3f ns  hold WNS %7.3f ns  TNS %8.3f ns" $scene \
-      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
-      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
-    report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} \
-      > $reports/6_1_setup_$scene.rpt
-    report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew cap fanout} \
-      > $reports/6_1_hold_$scene.rpt
-    report_clock_skew -scenes $scene >> $reports/6_1_clock_skew.rpt
+    report_clock_skew -scenes ${mode}_$corner >> $reports/6_1_clock_skew.rpt
   }
 }
 foreach {mode sdc} $modes {

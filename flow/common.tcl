@@ -90,3 +90,92 @@ proc find_macros {} {
   }
   return $found
 }
+
+# Lower and upper edge of the logic band between the SRAM strips, in
+# database units
+proc logic_band {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set y0 [$core yMin]
+  set y1 [$core yMax]
+  foreach inst [find_macros] {
+    set box [$inst getBBox]
+    if {[$box yCenter] < [$core yCenter]} {
+      set y0 [expr {max($y0, [$box yMax])}]
+    } else {
+      set y1 [expr {min($y1, [$box yMin])}]
+    }
+  }
+  return [list $y0 $y1]
+}
+
+# Buffers from placement and repair join no region, and the legalizer would
+# push those inside the loop cluster's fence out of it.  They join the
+# region where they stand.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL" || [$inst isFixed] || ![$inst isPlaced]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $region addInst $inst
+        }
+      }
+    }
+  }
+}
+
+# MODES
+# Functional and shift constraints, as pairs of mode and SDC file
+proc flow_modes {} {
+  return [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
+}
+
+# Both modes at both corners.  Scenes come before the constraints, because
+# the port budgets ask them for the mean clock arrival.  SPEF names, where
+# given, are those that read_spef -name gave the slow and fast parasitics.
+proc define_mode_scenes {modes {slow_spef ""} {fast_spef ""}} {
+  foreach {mode sdc} $modes {
+    set_mode $mode
+  }
+  foreach {mode sdc} $modes {
+    if {$slow_spef eq ""} {
+      define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+      define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+    } else {
+      define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES) -spef $slow_spef
+      define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES) -spef $fast_spef
+    }
+  }
+  set ::clock_tree_built 1
+}
+
+# Each mode's constraints; one that names nothing is an error
+proc read_modes {modes} {
+  foreach {mode sdc} $modes {
+    tee -variable log [list read_sdc -mode $mode $sdc]
+    if {[regexp -line {^.*WARNING STA-.*(?:not found|nothing|empty).*$} $log unmatched]} {
+      error "Constraints that match nothing in $sdc:\n$unmatched"
+    }
+  }
+}
+
+# Worst and total slack of each scene, and its worst paths into reports
+proc report_scenes {modes prefix count} {
+  set reports [file join $::env(RESULTS_DIR) reports]
+  foreach {mode sdc} $modes {
+    foreach corner {slow fast} {
+      set scene ${mode}_$corner
+      puts [format "%-10s setup WNS %7.3f ns  TNS %8.3f ns  hold WNS %7.3f ns  TNS %8.3f ns" $scene \
+        [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+        [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+      report_checks -path_delay max -scenes $scene -group_path_count $count -fields {slew cap fanout} \
+        > $reports/${prefix}_setup_$scene.rpt
+      report_checks -path_delay min -scenes $scene -group_path_count $count -fields {slew cap fanout} \
+        > $reports/${prefix}_hold_$scene.rpt
+    }
+  }
+}
