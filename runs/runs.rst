@@ -5,11 +5,12 @@ One row per run that reached a stage worth recording. Slack is at the slow
 corner for setup and at the worse of the two corners for hold, in ns.
 "Estimated" figures come from placement parasitics, before the clock tree.
 A "+" after a commit marks stage scripts that were not committed yet at the
-time of the run. Rows from ``route-4`` on give sign-off's own figures. The
-records of the runs that decided something are beside this table
-(``place-1.rst``, ``route-1.rst`` to ``route-4.rst``, ``route-6.rst``, ``signoff-1.rst``,
-``signoff-3.rst``); ``signoff.csv`` is written by ``signoff run --record``
-and holds the figures of ``route-7``, which ``rebuild-1`` reproduced.
+time of the run. Rows from ``route-4`` on give sign-off's own figures. Each
+run that decided something has a record of its own beside this table, under
+its name (``place-1``, ``route-1`` to ``route-4``, ``route-6``,
+``signoff-1`` and ``signoff-3``). ``signoff.csv`` is written by ``signoff run
+--record`` and holds the figures of ``route-7``, which ``rebuild-1``
+reproduced.
 
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
 | Run                   | Commit  | Stage reached        | WNS    | TNS   | Hold   | Overflow | DRC | Cell area   |

@@ -4,7 +4,7 @@
 The chip feeds the block from its TopMetal2 straps, which run east-west over
 the block: one VDD strap and one VSS strap in every CHIP_PITCH um, VDD at
 y = VDD_OFFSET + k * CHIP_PITCH and VSS at y = VSS_OFFSET + k * CHIP_PITCH
-(the integration notes, "Power").  A source is each point where such a strap
+(Regulus-HT integration notes, Supplies).  A source is each point where such a strap
 crosses one of the block's own TopMetal1 straps of the same net, read from
 the DEF's special nets.
 

@@ -44,8 +44,9 @@ specification's uncertainties.
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff-3`, 0451fc9 |
 | Mutants | sign-off's bars | 28 of 30 and 17 of 20 caught | `signoff-3`, 0451fc9 |
 
-`runs/runs.rst` lists every run, and `runs/checks.rst` the project's own
-checks.
+The run table in `runs/` (Runs) lists every run, each run that decided
+something has a record of its own there, and the record "Checks of our own on
+the placed and routed layouts" gives the project's own checks.
 
 ## Status
 
@@ -67,11 +68,12 @@ Closed:
   unknown outputs after reset, hold-buffer share, B readiness, utilization
   and the power sources.
 * Hand-off views and integration notes (`make handoff`,
-  `doc/integration.rst`).
+  Regulus-HT integration notes).
 * RTL freeze: the RTL of commit 3fe500e, with the outline fixed in commit
-  77d05dd (die 3,764.88 x 941.22 um, 3,543,580 um2). `doc/plan.rst`
-  (Sizes and margins) states it.
-* The three cases of the second plan review (`doc/design_review.rst`).
+  77d05dd (die 3,764.88 x 941.22 um, 3,543,580 um2). The Regulus-HT
+  plan and specification (Sizes and margins) states it.
+* The three cases of the second plan review (Design review, DR10 to
+  DR12).
 
 Open:
 
@@ -117,7 +119,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 The project needs the installed `signoff` command, which is its sign-off, and
 the IHP SG13G2 kit under `$PDK_ROOT`. Synthesis, place and route, simulation
 and equivalence run through the make variables of `tools/tools.mk`;
-`tools/README.rst` names the tools, their versions and which one runs each
+The notes in `tools/` name the tools, their versions and which one runs each
 step. Pictures use OpenROAD's GUI offscreen, the GDS merge KLayout, the B
 readiness count OpenSTA inside OpenROAD, and the bench runs in Verilator as
 sign-off runs it.
