@@ -8,7 +8,7 @@ A "+" after a commit marks stage scripts that were not committed yet at the
 time of the run. Rows from ``route-4`` on give sign-off's own figures. Each
 run that decided something has a record of its own beside this table, under
 its name (``place-1``, ``route-1`` to ``route-4``, ``route-6``,
-``signoff-1`` and ``signoff-3``). ``signoff.csv`` is written by ``signoff run
+``signoff-1``, ``signoff-3`` and ``signoff-4``). ``signoff.csv`` is written by ``signoff run
 --record`` and holds the figures of ``route-7``, which ``rebuild-1``
 reproduced.
 
@@ -47,5 +47,9 @@ reproduced.
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
 | ``rebuild-1``         | 0451fc9 | whole sign-off       | +0.691 | 0.000 | +0.059 | 0        | 0   | 680,640     |
 |                       |         | (``signoff-3``),     |        |       |        |          |     |             |
+|                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``signoff-4``         | 0db9856 | ``make signoff`` from| +0.691 | 0.000 | +0.059 | 0        | 0   | 680,640     |
+|                       |         | a clean clone,       |        |       |        |          |     |             |
 |                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+

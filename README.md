@@ -107,8 +107,9 @@ gate-level simulation. It took about 11 minutes on 15 cores.
     make signoff
 
 rebuilds the layout to GDS from a clean checkout, runs the whole sign-off
-(about 35 minutes on 8 threads, most of it DRC) and then the project's own
-checks, and passes only on `SIGNOFF PASS`.
+and then the project's own checks, and passes only on `SIGNOFF PASS`. From a
+clean clone it took 40 minutes on 8 threads, most of it DRC, and passed (run
+`signoff-4`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make picture`, `make check-floorplan`,
