@@ -5,6 +5,11 @@ SIM     ?= poppy
 EQUIV   ?= eqcheck
 THREADS ?= 8
 
+# The commands above, one word each, for scripts that must find them first
+.PHONY: tool-commands
+tool-commands:
+	@echo $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV))
+
 # LIBRARIES
 KIT_LIBS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB  := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
