@@ -19,6 +19,7 @@ set_max_transition 1.5 [current_design]
 # The scan controls are tied off by the chip in functional operation.
 set_case_analysis 0 [get_ports test_mode]
 # Scan enable is low outside shift, which also opens the clock gates to their functional enables.
+# The library's checks at the scan data pins carry no condition, so the timer checks them anyway.
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT ELECTRICALS
@@ -56,25 +57,36 @@ set_output_delay {*}$cfg_reference -min 0.0 $register_outputs
 
 # SCAN PORTS
 # The chip leaves the scan pins idle in functional mode. The inputs keep the shift budget of
-# 20% of the period, here on the pixel clock. A chain may end on a cfg_clk register, so the
-# outputs get a bound of one pixel clock period and no clock, which keeps them out of the
-# crossings.
+# 20% of the period, here on the pixel clock.
 set_input_delay {*}$pix_reference -max 1.74 [get_ports {scan_in[*]}]
 set_input_delay {*}$pix_reference -min 0.0 [get_ports {scan_in[*]}]
+# Stitching by location decides which chain ends on the cfg_clk registers, so all four outputs
+# get a bound of one pixel clock period and no clock, which keeps them out of the crossings.
 set_max_delay 8.695 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# The outputs are idle in this mode, and shift mode checks their hold against the tester.
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # RESETS
-# Both resets assert asynchronously and are released through their synchronizers, so their
-# port paths get a bound of one pixel clock period for the assertion and no hold check.
+# Both resets assert asynchronously and are released through their synchronizers. The port
+# paths end at the synchronizers' reset pins and at their test-mode bypass inputs, which are
+# unused here, and get a bound of one pixel clock period for the assertion.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports {pix_rst_n cfg_rst_n}]
+# The ports are asynchronous to both clocks and the synchronizers take up their release, so the
+# port paths get no hold or removal check.
 set_false_path -hold -from [get_ports {pix_rst_n cfg_rst_n}]
 
 # CLOCK CROSSINGS
-# The register handshake crosses through two-flop synchronizers, and its address, data and
-# read data are held while the request or acknowledge is up. Every path between the clocks
-# is bounded by one pixel clock period so that the held data settle well before they are used.
+# The register handshake crosses through two-flop synchronizers. Its request, address and write
+# data reach the pixel side on these paths, with the data held while the request is up, and are
+# bounded by one pixel clock period so that they settle well before they are used.
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks pix_clk]
+# The acknowledge and the held read data come back on these paths, under the same bound. So
+# does the first scan chain's step from its lockup latch into the register bridge, because the
+# scan data pins are checked in this mode too. That step carries nothing while scan_en is low,
+# and shift mode times it with both clocks from the tester.
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks cfg_clk]
+# The clocks are unrelated, and the synchronizers and the held data make any phase safe, so no
+# hold check applies.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks pix_clk]
+# No hold check for the way back either, the idle scan step included.
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks cfg_clk]

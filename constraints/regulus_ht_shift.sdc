@@ -16,7 +16,8 @@ set_timing_derate -late 1.05 -net_delay
 set_max_transition 1.5 [current_design]
 
 # MODE
-# Test mode bypasses the reset synchronizers and holds every bank disabled.
+# Test mode bypasses the reset synchronizers and holds every bank disabled. The SRAM's input
+# checks apply only while A_MEN is high, so the banks' inputs go untimed in this mode.
 set_case_analysis 1 [get_ports test_mode]
 # Scan enable is held high for the whole shift, which also forces the clock gates open.
 set_case_analysis 1 [get_ports scan_en]
@@ -55,7 +56,9 @@ set_output_delay {*}$cfg_reference -max 8.0 $register_outputs
 set_output_delay {*}$cfg_reference -min 0.0 $register_outputs
 
 # RESETS
-# Test mode takes both reset ports straight to every register, and the tester holds them
-# inactive while it shifts, so their paths get a bound of half the period and no hold check.
+# Test mode takes both reset ports past their synchronizers to every register's reset pin, and
+# pix_rst_n also to the register bridge's abort synchronizer. The tester holds both inactive
+# while it shifts, so their paths get a bound of half the period.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {pix_rst_n cfg_rst_n}]
+# Held inactive for the whole shift, the resets need no hold or removal check.
 set_false_path -hold -from [get_ports {pix_rst_n cfg_rst_n}]
