@@ -163,6 +163,11 @@ define_corners {*}$corners
 foreach corner $corners {
   read_liberty -corner $corner [file join $handoff ${design}_$corner.lib]
 }
+foreach {corner libs} $::env(VIEW_LIB_LIST) {
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
 foreach corner $corners {
   set library ${design}_$corner
   set cell [get_lib_cells -quiet $library/$design]
@@ -255,6 +260,100 @@ foreach name [lmap port $outputs {get_full_name $port}] {
       if {$fast_time >= $slow_time} {
         fail [format "%s: %s clock to output is %.3f ns at %s and %.3f ns at %s" \
           $name $delay $fast_time $fast $slow_time $slow]
+      }
+    }
+  }
+}
+
+# AGREEMENT WITH THE BLOCK
+# The block's own arcs at each corner, timed on the block with its
+# constraints and the views' parasitics, against the same arcs of the
+# models.  The models are timed as the integration notes tell the chip to
+# time them: the constraints' drivers and loads, and 5 % derates on cell and
+# net delays but not on checks.  Inputs get a delay of zero from their clock
+# pin and the clocks no uncertainty, so that setup and hold are the times of
+# the model's checks.
+set tolerance 0.010
+set block_arcs {}
+foreach corner $corners {
+  set log [file join $::env(VIEW_LOGS) 7_block_func_$corner.log]
+  set found [regexp -all -inline -line "^Arc $corner (\\S+) (\\S+) (\\S+) (\\S+) (\\S+) (\\S+)$" [read_file $log]]
+  if {[llength $found] != 14} {
+    fail "$log has not one input and one output arc"
+    continue
+  }
+  foreach {line port clock first first_time second second_time} $found {
+    dict set block_arcs $corner $port [list clock $clock $first $first_time $second $second_time]
+  }
+}
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+foreach corner [dict keys $block_arcs] {
+  dict for {port arc} [dict get $block_arcs $corner] {
+    if {[get_property [get_ports $port] direction] eq "input"} {
+      set_input_delay 0 -clock [dict get $arc clock] [get_ports $port]
+    }
+  }
+}
+
+# Worst constrained path end of those given, or none
+proc worst_end {ends} {
+  set worst ""
+  foreach end $ends {
+    if {![$end is_unconstrained] && ($worst eq "" || [$end slack] < [$worst slack])} {
+      set worst $end
+    }
+  }
+  return $worst
+}
+
+# The model's figures of one port at one corner: setup and hold of an
+# input, latest and earliest clock to output of an output, in ns.
+proc model_arc {corner port} {
+  set figures {}
+  if {[get_property [get_ports $port] direction] eq "input"} {
+    foreach {delay role} {max setup min hold} {
+      set end [worst_end [find_timing_paths -from [get_ports $port] -path_delay $delay -corner $corner]]
+      if {$end ne ""} {
+        dict set figures $role [sta::time_sta_ui [expr {[$end target_clk_time] - [$end slack]}]]
+      }
+    }
+  } else {
+    foreach {delay edge} {max latest min earliest} {
+      set ends [find_timing_paths -to [get_ports $port] -path_delay $delay -corner $corner -unconstrained]
+      if {$ends ne ""} {
+        dict set figures $edge [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+      }
+    }
+  }
+  return $figures
+}
+
+foreach corner [dict keys $block_arcs] {
+  dict for {port arc} [dict get $block_arcs $corner] {
+    set underated($corner,$port) [model_arc $corner $port]
+  }
+}
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+foreach corner [dict keys $block_arcs] {
+  dict for {port arc} [dict get $block_arcs $corner] {
+    set model [model_arc $corner $port]
+    dict for {figure block_time} [dict remove $arc clock] {
+      if {![dict exists $model $figure]} {
+        fail "$port has no $figure arc in the model at $corner"
+        continue
+      }
+      set model_time [dict get $model $figure]
+      set difference [expr {$model_time - $block_time}]
+      puts [format "Arc %-16s %-15s %-8s block %.4f ns, model %.4f ns (%.4f ns without derates), %+.1f ps" \
+        $corner $port $figure $block_time $model_time [dict get $underated($corner,$port) $figure] \
+        [expr {1000.0 * $difference}]]
+      if {abs($difference) > $tolerance} {
+        fail [format "%s %s at %s: the model is %+.1f ps off the block" $port $figure $corner \
+          [expr {1000.0 * $difference}]]
       }
     }
   }

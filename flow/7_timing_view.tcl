@@ -14,18 +14,15 @@ read_spef $::env(VIEW_SPEF)
 
 # CONSTRAINTS
 # The model would count the driving cell into every arc, the clock ports'
-# included, so the functional constraints are read without it.  The chip's
-# own drivers are timed against the input capacitances of the model.
-set file [open $::env(SDC_FILE)]
-set text [regsub -all -line {^\s*set_driving_cell\s.*$} [read $file] {}]
-close $file
-set sdc [file join $::env(VIEW_LOGS) 7_timing_view_$corner.sdc]
-set file [open $sdc w]
-puts -nonewline $file $text
-close $file
-set ::env(SDC_FILE) $sdc
+# included, so the functional constraints are read with set_driving_cell
+# made void, also in any file that they source.  The chip's own drivers are
+# timed against the input capacitances of the model.
+rename set_driving_cell set_driving_cell_ignored
+proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_constraints
+rename set_driving_cell {}
+rename set_driving_cell_ignored set_driving_cell
 
 # SUMMARY
 foreach clock {pix_clk cfg_clk} {
@@ -35,4 +32,7 @@ puts [format "%s setup WNS %.3f ns, hold WNS %.3f ns" $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # TIMING MODEL
+# The model's checks carry the derates of the constraints, but its delay
+# arcs, clock to output and clock tree, are written without them.  The
+# integration notes give the derates that the chip applies to them.
 write_timing_model -library_name ${design}_$corner [file join $handoff ${design}_$corner.lib]

@@ -10,6 +10,9 @@ the DEF's special nets.
 
     power_sources.py DEF TOML            rewrite the generated block in TOML
     power_sources.py DEF TOML --check    exit 1 if TOML's block differs
+    power_sources.py DEF TOML --pitch 200 --out FILE
+                                         write a trial copy of TOML to FILE with
+                                         the chip's straps at another pitch
 
 The block in TOML stands between the BEGIN and END lines below, and is
 replaced whole.
@@ -63,11 +66,11 @@ def read_straps(path):
             for net, found in straps.items()}
 
 
-def block_text(straps):
+def block_text(straps, pitch=CHIP_PITCH):
     lines = [BEGIN,
              "# The chip's TopMetal2 straps run east-west over the block with one VDD and one",
-             f"# VSS strap in every {CHIP_PITCH:g} um (VDD at y = {OFFSETS['VDD']:g} + {CHIP_PITCH:g} k um, "
-             f"VSS at y = {OFFSETS['VSS']:g} + {CHIP_PITCH:g} k um),",
+             f"# VSS strap in every {pitch:g} um (VDD at y = {OFFSETS['VDD']:g} + {pitch:g} k um, "
+             f"VSS at y = {OFFSETS['VSS']:g} + {pitch:g} k um),",
              f"# and feed the block where they cross its {LAYER} straps of the same net.",
              "[power]"]
     for net in sorted(straps):
@@ -75,7 +78,7 @@ def block_text(straps):
         for x, y0, y1 in sorted(set(straps[net])):
             k = 0
             while True:
-                y = OFFSETS[net] + k * CHIP_PITCH
+                y = OFFSETS[net] + k * pitch
                 if y > y1:
                     break
                 if y >= y0:
@@ -97,9 +100,11 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("toml_file")
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--pitch", type=float, default=CHIP_PITCH)
+    parser.add_argument("--out")
     args = parser.parse_args()
 
-    block = block_text(read_straps(args.def_file))
+    block = block_text(read_straps(args.def_file), args.pitch)
     with open(args.toml_file) as file:
         text = file.read()
     pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END) + r"\n", re.S)
@@ -113,9 +118,10 @@ def main():
             sys.exit(1)
         print(f"power_sources: {count} sources match {args.def_file}")
         return
-    with open(args.toml_file, "w") as file:
+    out = args.out or args.toml_file
+    with open(out, "w") as file:
         file.write(pattern.sub(lambda _: block, text))
-    print(f"power_sources: wrote {count} sources into {args.toml_file}")
+    print(f"power_sources: wrote {count} sources into {out}")
 
 
 if __name__ == "__main__":
