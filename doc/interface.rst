@@ -95,9 +95,29 @@ reset, and the reset then clears it like any earlier write. An access that a
 pixel reset cuts short before the pixel side answers is made again after that
 reset ends, as long as the host holds ``reg_req``.
 
-Every access is idempotent, so an access made twice around a reset has the
-effect of one. An ``APPLY`` cut short by a pixel reset is made again on the
-reset staging copy, and is therefore refused.
+The pixel side makes each access exactly once, at one instant between the
+rise of ``reg_req`` and the rise of ``reg_ack``. Not every access can be made
+twice unseen: an ``APPLY`` made again after its copy would start a second
+apply. A pixel reset is the only exception. An access that the reset cuts short
+is made again after it, on the reset register file, and an ``APPLY`` made again
+that way is refused because the staging copy was reset too. A pixel reset
+shorter than three ``cfg_clk`` cycles can end before the abort reaches the
+bridge, and the pixel side may then make the held access once on the reset
+register file before the bridge makes it again. The second making changes
+nothing, because no other access comes between the two.
+
+Resets
+~~~~~~
+
+Both resets take effect as they fall, with no clock edge, so a clock may be
+stopped while its reset is low and start after it, at power-up as well as
+later. ``pix_in_ready`` and ``drop_out_valid`` are low from the fall of
+``pix_rst_n``, and ``reg_ack`` from the fall of ``cfg_rst_n``.
+
+The pixel domain leaves reset on the second rising edge of ``pix_clk`` after
+``pix_rst_n`` rises. An access that the bridge already holds then crosses in two
+more edges and is made on the sixth, so a write that sets ``ENABLE`` raises
+``pix_in_ready`` on the seventh rising edge.
 
 Registers
 ---------
@@ -156,6 +176,10 @@ Requests that meet
 +---------------------------------------------+-----------------------------------------------------------+
 | ``APPLY`` during a page                     | Copied when the next ``sof`` pixel reaches the loop, with |
 |                                             | every earlier pixel gone; that ``sof`` page uses it whole |
++---------------------------------------------+-----------------------------------------------------------+
+| ``APPLY`` while a ``sof`` pixel arrives     | The ``sof`` page uses the old table and the apply waits   |
+|                                             | for the next ``sof``, or it uses the new table and the    |
+|                                             | apply is done. An apply is copied once                    |
 +---------------------------------------------+-----------------------------------------------------------+
 | ``ENABLE`` cleared during a page            | Input stops, accepted pixels are sent, the page ends;     |
 |                                             | a pending apply is then copied                            |

@@ -13,7 +13,7 @@ Runs
 ----
 
 Each run is one entry of the bench's ``plusargs`` in ``design.json``. All ten
-take about two seconds together in Verilator.
+take about two and a half seconds together in Verilator.
 
 +-----------------------+--------------------------------------------------------------+-------------------+
 | Run                   | What it drives and checks                                    | Review cases      |
@@ -26,9 +26,12 @@ take about two seconds together in Verilator.
 |                       | 37, 600 and 2,048 pixels, odd and even line counts, a        |                   |
 |                       | ``sof`` in mid-line                                          |                   |
 +-----------------------+--------------------------------------------------------------+-------------------+
-| ``reset_pix``         | a pixel reset in mid-line, one with a held ``sof`` pixel and | DR3               |
-|                       | the output stalled, one idle; an access in the first cycle   |                   |
-|                       | after each; dropping until ``sof``                           |                   |
+| ``reset_pix``         | a cold start, whose 3 ns pixel reset comes with ``pix_clk``  | DR3               |
+|                       | stopped; a pixel reset in mid-line, one with a held ``sof``  |                   |
+|                       | pixel and the output stalled, one idle; an access in the     |                   |
+|                       | first cycle after each; dropping until ``sof``; a pixel      |                   |
+|                       | reset with ``pix_clk`` stopped, after which a held write of  |                   |
+|                       | ``ENABLE`` must raise ``pix_in_ready`` on the seventh edge   |                   |
 +-----------------------+--------------------------------------------------------------+-------------------+
 | ``reset_cfg``         | cfg resets in mid-traffic and mid-access; halftoning goes on |                   |
 |                       | unchanged; an access in the first cycle after each           |                   |
@@ -41,7 +44,10 @@ take about two seconds together in Verilator.
 +-----------------------+--------------------------------------------------------------+-------------------+
 | ``apply``             | table and line length (2,048 to 1 and back) changed between  | DR2, DR11, DR12   |
 |                       | back-to-back pages, the staging lock, an apply while         |                   |
-|                       | disabled after a job, dropping after a new enable            |                   |
+|                       | disabled after a job, dropping after a new enable; 24 rounds |                   |
+|                       | of ``APPLY`` against a ``sof`` pixel offered 0 to 23 cycles  |                   |
+|                       | after ``reg_req``, in which a page on the new table must     |                   |
+|                       | leave no apply pending                                       |                   |
 +-----------------------+--------------------------------------------------------------+-------------------+
 | ``reset_race``        | a pixel reset swept in 1 ns steps over a whole register      | DR4, DR10         |
 |                       | write; ``reg_ack`` may rise only on the first two            |                   |
@@ -56,10 +62,33 @@ data until taken, nothing accepted or offered in a pixel reset or before the
 block is enabled), ``reg_ack`` against both resets, and ``reg_rdata`` at zero
 while ``reg_ack`` is low.
 
+Checks of our own
+-----------------
+
+Three make targets of ``tools/mutants.mk`` check what the bench cannot see.
+None of them is part of sign-off.
+
+* ``make select-checks`` runs six of the bench's runs (``workload``,
+  ``stalls`` with seeds 5 and 23, ``pages``, ``apply`` and ``reset_pix``) in
+  the simulator with ``tb/rht_select_checks.sv`` bound into the select. Its
+  assertions hold the quiet period on which the proof of the moved candidate
+  register rests: no pixel starts and no base sum is offered while a pixel is
+  in L3, and a starting pixel's feedback is the pick of the first split. The
+  bench itself does not reach inside the design, because sign-off also runs it
+  on netlists.
+* ``make mutant-proofs`` proves the two surviving mutants unobservable from
+  reset, 109 in the equivalence checker and 94 in the model checker.
+* ``make broken-copies`` runs these checks on copies that break what they
+  check, and passes only if each of them fails.
+
+The runs and their results are in the record "mutants: the five survivors of
+sign-off's mutant check" and in the proof record of the moved loop registers.
+
 Results
 -------
 
-Sign-off's function checks, run on commit c2f4669 with the bench as it is now:
+Sign-off's function checks, run ``so-function`` on commit 86255ee with the
+bench, vectors and generator as they are now:
 
 +-------------------------+--------------------------------------------+
 | Check                   | Result                                     |
@@ -68,33 +97,37 @@ Sign-off's function checks, run on commit c2f4669 with the bench as it is now:
 +-------------------------+--------------------------------------------+
 | coverage                | 100% of 495 lines, 100% of 219 branches    |
 +-------------------------+--------------------------------------------+
-| mutants, all modules    | 28 of 30 caught (1 proved equivalent,      |
+| mutants, all modules    | 30 of 30 caught (1 proved equivalent,      |
 |                         | 3 set aside)                               |
 +-------------------------+--------------------------------------------+
-| mutants, control logic  | 17 of 20 caught                            |
+| mutants, control logic  | 18 of 20 caught                            |
 +-------------------------+--------------------------------------------+
 
-The surviving mutants were each worked through by hand, looking for a test
-that would show them. None was found, for the reasons below, and no run was
-made to confirm these arguments.
+The same bench passes sign-off's gate-level simulation on the synthesized and
+the final netlist (run ``so-gatesim``).
 
-* ``u_input_stage.skid_count`` never reset. Every other register of the input
-  stage is held in reset while the count still steps, and the pixel reset
-  lasts at least two clock edges after its release. The head of a reset skid
-  is always loaded into the loop on each of those edges, so the count has
-  drained to zero when the reset ends.
-* ``!ack`` stuck at 1 in ``u_regs.start``. The register file then repeats an
-  access while the synchronized request stays high, for about 60 ns. Every
-  repeat falls before ``reg_ack`` rises, inside the access window where the
-  interface leaves the order free, and every access is idempotent.
-* A bank's ``enable_pin`` never reset. The register loads the bank request,
-  which is held low by the reset, on the first falling edge of the reset.
-* ``u_pix_reset_sync.stage1`` never reset. The pixel domain then leaves reset
-  one clock earlier. No access or pixel reaches it that early, because the
-  block must first be enabled through the register port.
-* ``!select_phase`` stuck at 1 in ``loop_start``. The base sum of the next
-  pixel is never ready while the previous one is in L3, so the term is
-  redundant.
+Sign-off's draw had left five survivors with the bench before this one. We ran
+each of them, and the record "mutants: the five survivors of sign-off's mutant
+check" gives the runs.
+
+* 22, ``u_input_stage.skid_count`` never reset. A count of 3 exists only at
+  power-up, and a pixel reset with no clock edge then leaves a pixel of reset
+  data in the skid. The cold start of ``reset_pix`` catches it, from the start
+  of all ones that sign-off gives its mutant runs.
+* 29, ``!ack`` stuck at 1 in ``u_regs.start``. The register file repeats an
+  access while the request is high, and an ``APPLY`` repeated after its copy
+  starts a second apply. The rounds of ``APPLY`` against a ``sof`` pixel in
+  ``apply`` catch it.
+* 95, ``u_pix_reset_sync.stage1`` never reset. The pixel domain leaves reset
+  one edge early, which shows when ``pix_clk`` is stopped after a pixel reset
+  and a held write of ``ENABLE`` raises ``pix_in_ready`` on the sixth edge.
+  ``reset_pix`` catches it.
+* 94, a bank's ``enable_pin`` never reset. ``A_MEN`` stays high into a reset
+  only while the bank's clock gate is already closed. Proved unobservable at
+  the edges that the macro samples, by the model checker.
+* 109, ``!select_phase`` stuck at 1 in ``loop_start``. The input stage never
+  offers a base sum while a pixel is in L3, so the term is redundant. Proved
+  equivalent from reset by the equivalence checker.
 
 Known weaknesses
 ----------------
@@ -110,3 +143,13 @@ Known weaknesses
   window. It cannot be closed while every bridge output changes on
   ``cfg_clk`` (DR10).
 * The vectors are written for every ``N_COMB`` from 8 to 12 and take 2.9 MB.
+* Mutant 22 is caught from a start of all ones, which is how sign-off runs
+  its mutants. From zeros its skid count starts at 0 and it passes, and a
+  random start shows it only when the count happens to start at 3.
+* A pixel reset shorter than three ``cfg_clk`` cycles during an access is not
+  run, although the interface describes it.
+* ``reset_race`` fails in the simulator of our own checks (``reg_ack rose on
+  cfg_clk edge 3 of the pixel reset`` at 77,133 ns), with the bench as
+  committed before this change too, while it passes in Verilator under
+  sign-off. We did not find the cause, and ``make select-checks`` leaves that
+  run out.

@@ -29,6 +29,8 @@ OP_CFG_CUT = 0x0D
 OP_CFG_RESET = 0x0E
 OP_RACE = 0x0F
 OP_FIGURE = 0x10
+OP_STOPPED_RESET = 0x11
+OP_APPLY_RACE = 0x12
 
 REGISTER_NAMES = {
     rm.CTRL: "CTRL",
@@ -418,6 +420,18 @@ def run_reset_pix(case, rng):
     case.feed()
     case.wait_outputs()
 
+    # A reset with pix_clk stopped. The bench writes ENABLE while the clock
+    # is stopped, and pix_in_ready must rise on the seventh rising edge.
+    case.op(OP_STOPPED_RESET, len(case.expected), 3000, 7, "pixel reset with pix_clk stopped, then ENABLE")
+    case.model.reset_pixel()
+    case.model.reg_write(rm.CTRL, 1)
+    case.read(rm.CTRL)
+    case.read(rm.STATUS)
+    start(case, random_table(rng, 9))
+    case.page(9, 2, smooth_image(rng))
+    case.feed()
+    case.wait_outputs()
+
 
 def run_reset_cfg(case, rng):
     case.rate(100, 80)
@@ -646,6 +660,36 @@ def run_apply(case, rng):
     case.feed()
     case.wait_outputs()
     case.read(rm.STATUS)
+
+    # APPLY swept over a sof pixel, on pages of one pixel. Entry 0 and entry 1
+    # take turns as the only enabled entry, so the code shows which table a
+    # page used. The bench checks those codes itself.
+    race = rm.Config()
+    race.line_length = 1
+    race.color[0] = [40] * rm.INKS
+    race.color[1] = [200] * rm.INKS
+    race.code[0] = 0x1B6
+    race.code[1] = 0xE49
+    race.entry_enable = 0x1
+    case.configure(race)
+    case.apply()
+    case.read(rm.STATUS)
+    case.rate(100, 100)
+    image = random_image(rng)
+    case.page(1, 1, image)
+    case.feed()
+    case.wait_outputs()
+    case.read(rm.STATUS)
+    rounds = 24
+    case.op(OP_APPLY_RACE, rounds, (race.code[1] << 16) | race.code[0], (0x2 << 16) | 0x1,
+            "APPLY swept over a sof pixel")
+    for number in range(rounds):
+        case.model.reg_write(rm.ENTRY_ENABLE, 0x2 if number % 2 == 0 else 0x1)
+        case.model.reg_write(rm.APPLY, 1)
+        case.page(1, 1, image)
+        case.page(1, 1, image)
+    case.read(rm.STATUS)
+    case.read(rm.ENTRY_ENABLE)
 
 
 def run_reset_race(case, rng):

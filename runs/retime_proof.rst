@@ -80,8 +80,11 @@ distance units:
 ``rht_select_boundary_check`` compares ``loop_start``, ``square_load``,
 ``line_last``, ``loop_busy``, the loaded corrected pixel and every lookup
 output at each solver step after the first. Each step is half a clock period,
-``rst_n`` is asserted over the first clock cycle and is free after it, and
-``scan_en`` is held at 0. The clock gates use a latch model of the library
+and ``rst_n`` is asserted over the first clock cycle and is free after it. The
+select's proof (``proof/select_boundary.sby``) holds ``scan_en`` low at every
+step, by an assumption in ``rht_select_boundary_check``, so its pass covers the
+functional mode only. The unit proof leaves ``scan_en`` free. The clock gates
+use a latch model of the library
 cell (``proof/sg13g2_slgcp_1.sv``), transparent while the clock is low, with
 the test enable ORed before the latch.
 
@@ -118,7 +121,8 @@ Results
 +-------------------------------------+----------------------+------------+----------+-------------+
 | Distance unit, built as reference   | equivalence checker  | unbounded  | 47 s     | equivalent  |
 +-------------------------------------+----------------------+------------+----------+-------------+
-| Select boundary, ``N_COMB`` = 10    | PDR                  | unbounded  | 181 s    | pass        |
+| Select boundary, ``N_COMB`` = 10,   | PDR                  | unbounded  | 181 s    | pass        |
+| ``scan_en`` low                     |                      |            |          |             |
 +-------------------------------------+----------------------+------------+----------+-------------+
 | Select boundary cover               | SMT, Yices           | step 7     | 1 s      | reached     |
 +-------------------------------------+----------------------+------------+----------+-------------+
@@ -158,6 +162,48 @@ The wrong candidate reset fails at the first pixel. The stale pick needs a
 second pixel, which shows that the proof follows a pixel's feedback into the
 next one.
 
+Quiet period in simulation
+--------------------------
+
+The select proof rests on a quiet period. The built ``winner_candidate``
+differs from the first split's pick only in L3, and no unit loads the
+corrected pixel then, because ``loop_start`` is never high in L3. The select
+holds this by the ``!select_phase`` term of ``loop_start``, and the input stage
+holds it too by never offering a base sum in L3, which makes that term
+redundant (sign-off's mutant 109 removes it, and the record "mutants: the five
+survivors of sign-off's mutant check" proves the change unobservable).
+
+``tb/rht_select_checks.sv`` binds three assertions into ``rht_select``:
+
+* no ``loop_start`` while ``select_phase`` is high
+* no ``base_valid`` while ``select_phase`` is high
+* whenever ``loop_start`` is high, ``winner_candidate`` equals the split's
+  pick, the AND-OR of the units' ``candidate`` registers with the registered
+  ``winner``
+
+They are off in reset and while ``scan_en`` is high, as the proof is. The
+bench does not reach inside the design, since sign-off runs it on netlists
+too, so the checks are bound in only by ``make select-checks``. That target
+runs ``workload``, ``stalls`` with seeds 5 and 23, ``pages``, ``apply`` and
+``reset_pix`` with them in the simulator, in four states, and every run passed
+in about 7 s together, on commit 86255ee with the bench of the mutant record.
+
+``make broken-copies`` shows that the checks fail. Each copy is patched from
+``tests/mutants/`` and runs ``workload``:
+
++-----------------------------------------+---------------------------------------------------------------+
+| Copy                                    | First message                                                 |
++=========================================+===============================================================+
+| ``select_stale_pick.patch``: the        | ``R2: the moved candidate register differs from the split's   |
+| candidate register loads the pick of    | pick as a pixel starts``, before the bench's first wrong code |
+| ``winner`` instead of ``winner_next``   |                                                               |
++-----------------------------------------+---------------------------------------------------------------+
+| ``loop_start_in_l3.patch``: no          | ``R2: a pixel started while the one before was in L3`` and    |
+| ``!select_phase`` term in               | ``R2: a base sum was offered while a pixel was in L3`` in the |
+| ``loop_start``, and ``base_load`` no    | same cycle                                                    |
+| longer waits for ``!square_busy``       |                                                               |
++-----------------------------------------+---------------------------------------------------------------+
+
 Runs that gave no answer
 ------------------------
 
@@ -173,11 +219,11 @@ Runs that gave no answer
 Not covered
 -----------
 
-* Scan shift in the select proof. The stand-in holds ``scan_en`` low. With
-  it high every gate is open and the units reload their candidates every
-  cycle, so the two splits can differ. That is expected, because shift
-  replaces the register contents through the chains, and it was not run. The
-  unit proof leaves ``scan_en`` free.
+* Scan shift in the select proof and in the select checks. Both hold
+  ``scan_en`` low. With it high every gate is open and the units reload their
+  candidates every cycle, so the two splits can differ. That is expected,
+  because shift replaces the register contents through the chains, and it was
+  not run. The unit proof leaves ``scan_en`` free.
 * ``make proof-retime`` proves the select at ``N_COMB`` = 10 only. The other
   legal values were run once by hand, as listed above.
 * The select proof relies on the stand-in argument above. The loop with ten

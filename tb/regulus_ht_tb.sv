@@ -26,9 +26,13 @@ module regulus_ht_tb;
   localparam logic [31:0] OP_CFG_RESET     = 32'h0E;
   localparam logic [31:0] OP_RACE          = 32'h0F;
   localparam logic [31:0] OP_FIGURE        = 32'h10;
+  localparam logic [31:0] OP_STOPPED_RESET = 32'h11;
+  localparam logic [31:0] OP_APPLY_RACE    = 32'h12;
 
-  localparam logic [7:0] ADDR_CTRL   = 8'h00;
-  localparam logic [7:0] ADDR_STATUS = 8'h02;
+  localparam logic [7:0] ADDR_CTRL         = 8'h00;
+  localparam logic [7:0] ADDR_APPLY        = 8'h01;
+  localparam logic [7:0] ADDR_STATUS       = 8'h02;
+  localparam logic [7:0] ADDR_ENTRY_ENABLE = 8'h05;
 
   // PORTS
   logic        pix_clk;
@@ -94,6 +98,7 @@ module regulus_ht_tb;
   int          errors;
   bit          checks_on;
   realtime     last_pix_rise;
+  bit          pix_clk_stopped;     // holds pix_clk low, for resets taken with no clock edge
 
   logic [51:0] pixel_mem    [0:MAX_PIXELS-1];
   logic [14:0] expected_mem [0:MAX_PIXELS-1];
@@ -140,8 +145,10 @@ module regulus_ht_tb;
     #1.0;
     forever begin
       #(pix_period / 2.0);
-      pix_clk = 1'b1;
-      last_pix_rise = $realtime;
+      if (!pix_clk_stopped) begin
+        pix_clk = 1'b1;
+        last_pix_rise = $realtime;
+      end
       #(pix_period / 2.0);
       pix_clk = 1'b0;
     end
@@ -203,13 +210,21 @@ module regulus_ht_tb;
   int unsigned output_limit;
   int unsigned codes_checked;
   int unsigned quiet_cycles;
+  bit          free_codes;          // codes go to the apply race, which checks them itself
+  bit          free_code_seen;
+  logic [14:0] free_code;
 
   always @(posedge pix_clk) begin
     logic [14:0] expected;
     logic [14:0] received;
     if (checks_on && pix_rst_n && drop_out_valid === 1'b1 && drop_out_ready) begin
       received = {drop_out_sof, drop_out_eol, drop_out_sol, drop_out_code};
-      if (output_pointer >= output_limit) begin
+      if (free_codes) begin
+        free_code = received;
+        free_code_seen = 1'b1;
+        output_pointer++;
+        codes_checked++;
+      end else if (output_pointer >= output_limit) begin
         fail($sformatf("unexpected drop code %03h (sof %b eol %b sol %b) after code %0d",
                        drop_out_code, drop_out_sof, drop_out_eol, drop_out_sol, output_limit));
       end else begin
@@ -569,6 +584,156 @@ module regulus_ht_tb;
     $display("reset race: %0d writes made again after the reset, %0d acknowledged before it", replayed, erased);
   endtask
 
+  // A pixel reset taken with pix_clk stopped. A write that sets ENABLE waits
+  // in the bridge until the clock runs again, and must reach pix_in_ready on
+  // the rising edge that the interface states, counted from the first edge.
+  task automatic stopped_reset(input int unsigned next_output, input real hold_ns,
+                               input int unsigned ready_edge);
+    int unsigned done_before;
+    int unsigned edges;
+    int          cycles;
+    @(negedge pix_clk);
+    pix_clk_stopped = 1'b1;
+    #(2.0);
+    pix_rst_n = 1'b0;
+    ready_closed = 1'b1;
+    valid_closed = 1'b1;
+    if (output_pointer > next_output) begin
+      fail("more drop codes than pixels before the pixel reset");
+    end
+    output_pointer = next_output;
+    output_limit = MAX_PIXELS;
+    #(hold_ns);
+    pix_rst_n = 1'b1;
+
+    ready_closed = 1'b0;
+    valid_closed = 1'b0;
+    done_before = host_done;
+    host_we = 1'b1;
+    host_addr = ADDR_CTRL;
+    host_wdata = 32'h1;
+    host_start = 1'b1;
+    repeat (40) @(posedge cfg_clk);
+    if (host_done != done_before) begin
+      fail("a write completed while pix_clk was stopped");
+    end
+
+    pix_clk_stopped = 1'b0;
+    edges = 0;
+    do begin
+      @(posedge pix_clk);
+      #(1.0);
+      edges++;
+    end while (pix_in_ready !== 1'b1 && edges < 40);
+    if (edges != ready_edge) begin
+      fail($sformatf("pix_in_ready rose on rising edge %0d of pix_clk after the pixel reset, expected %0d",
+                     edges, ready_edge));
+    end
+    cycles = 0;
+    while (host_done == done_before) begin
+      @(posedge cfg_clk);
+      cycles++;
+      if (cycles > ACCESS_LIMIT) begin
+        fail("the write of ENABLE was never acknowledged");
+        finish_run();
+      end
+    end
+  endtask
+
+  // APPLY written while a sof pixel arrives, the pixel offered one cycle
+  // later in each round. The page takes the new table only if the apply was
+  // copied for it, so the new table and a pending apply never go together.
+  task automatic wait_free_code(input int unsigned round);
+    int cycles;
+    cycles = 0;
+    while (!free_code_seen) begin
+      @(posedge pix_clk);
+      cycles++;
+      if (cycles > STALL_LIMIT) begin
+        fail($sformatf("apply race %0d: no drop code", round));
+        finish_run();
+      end
+    end
+    free_code_seen = 1'b0;
+  endtask
+
+  task automatic apply_race(input int unsigned rounds, input logic [31:0] codes, input logic [31:0] enables);
+    logic [11:0] code_old;
+    logic [11:0] code_new;
+    logic [31:0] enable_old;
+    logic [31:0] enable_new;
+    logic [11:0] swap_code;
+    logic [31:0] swap_enable;
+    logic [31:0] status;
+    int unsigned done_before;
+    int unsigned took_new;
+    int unsigned took_old;
+    int          cycles;
+    code_old = codes[11:0];
+    code_new = codes[27:16];
+    enable_old = {16'd0, enables[15:0]};
+    enable_new = {16'd0, enables[31:16]};
+    took_new = 0;
+    took_old = 0;
+    free_codes = 1'b1;
+    free_code_seen = 1'b0;
+    for (int unsigned round = 0; round < rounds; round++) begin
+      write_register(ADDR_ENTRY_ENABLE, enable_new);
+
+      done_before = host_done;
+      host_we = 1'b1;
+      host_addr = ADDR_APPLY;
+      host_wdata = 32'h1;
+      host_start = 1'b1;
+      while (reg_req !== 1'b1) begin
+        @(posedge cfg_clk);
+      end
+      repeat (round) @(posedge pix_clk);
+      feed_limit = feed_pointer + 1;
+      cycles = 0;
+      while (host_done == done_before) begin
+        @(posedge cfg_clk);
+        cycles++;
+        if (cycles > ACCESS_LIMIT) begin
+          fail($sformatf("apply race %0d: APPLY never acknowledged", round));
+          finish_run();
+        end
+      end
+      wait_free_code(round);
+      read_register(ADDR_STATUS, status);
+      if (free_code[14:12] !== 3'b111) begin
+        fail($sformatf("apply race %0d: flags sof %b eol %b sol %b on a page of one pixel",
+                       round, free_code[14], free_code[13], free_code[12]));
+      end
+      if (free_code[11:0] === code_new && status[0] === 1'b0) begin
+        took_new++;
+      end else if (free_code[11:0] === code_old && status[0] === 1'b1) begin
+        took_old++;
+      end else begin
+        fail($sformatf("apply race %0d: code %03h with APPLY_PENDING %b, the old table gives %03h, the new %03h",
+                       round, free_code[11:0], status[0], code_old, code_new));
+      end
+
+      // The next sof takes a pending apply, and no apply may be left after it
+      feed_limit = feed_pointer + 1;
+      wait_free_code(round);
+      read_register(ADDR_STATUS, status);
+      if (free_code[11:0] !== code_new || status[0] !== 1'b0) begin
+        fail($sformatf("apply race %0d: second page code %03h with APPLY_PENDING %b, expected %03h and 0",
+                       round, free_code[11:0], status[0], code_new));
+      end
+
+      swap_code = code_old;
+      code_old = code_new;
+      code_new = swap_code;
+      swap_enable = enable_old;
+      enable_old = enable_new;
+      enable_new = swap_enable;
+    end
+    free_codes = 1'b0;
+    $display("apply race: %0d pages took the new table at once, %0d waited for the next sof", took_new, took_old);
+  endtask
+
   // COMMANDS
   task automatic run_commands();
     int unsigned pc;
@@ -640,6 +805,8 @@ module regulus_ht_tb;
         OP_CFG_CUT: cfg_cut(a[7:0], b, c / 1000.0);
         OP_CFG_RESET: cfg_reset(a / 1000.0);
         OP_RACE: reset_race(a, b[7:0], c / 1000.0);
+        OP_STOPPED_RESET: stopped_reset(a, b / 1000.0, c);
+        OP_APPLY_RACE: apply_race(a, b, c);
         OP_FIGURE: begin
           cycles_per_pixel = real'(last_accept_cycle - first_accept_cycle) / real'(accepted - 1);
           $display("FIGURE cycles_per_pixel %0.3f", cycles_per_pixel);
@@ -701,6 +868,9 @@ module regulus_ht_tb;
     cut_acked = 1'b0;
     cut_landed = 0;
     cut_lost = 0;
+    pix_clk_stopped = 1'b0;
+    free_codes = 1'b0;
+    free_code_seen = 1'b0;
 
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -718,11 +888,31 @@ module regulus_ht_tb;
     reg_addr = 8'h0;
     reg_wdata = 32'h0;
 
-    #101.3;
-    pix_rst_n = 1'b1;
-    #12.4;
-    cfg_rst_n = 1'b1;
-    checks_on = 1'b1;
+    if (test_name == "reset_pix") begin
+      // Cold start: a short pixel reset while pix_clk is stopped, and the
+      // clock started after it. The checks start once the synchronizer has
+      // released, because a simulator clears a flop whose clear powers up low
+      // only at its first clock edge.
+      pix_clk_stopped = 1'b1;
+      pix_rst_n = 1'b1;
+      #2.0;
+      pix_rst_n = 1'b0;
+      #3.0;
+      pix_rst_n = 1'b1;
+      #25.0;
+      pix_clk_stopped = 1'b0;
+      repeat (2) @(posedge pix_clk);
+      #1.0;
+      checks_on = 1'b1;
+      #(113.7 - $realtime);
+      cfg_rst_n = 1'b1;
+    end else begin
+      #101.3;
+      pix_rst_n = 1'b1;
+      #12.4;
+      cfg_rst_n = 1'b1;
+      checks_on = 1'b1;
+    end
 
     read_register(ADDR_STATUS, status);
     n_comb = int'(status[11:8]);
