@@ -58,6 +58,30 @@ equiv: $(SYNTH_DIR)/regulus_ht.v $(EQUIV_NETLIST)
 	  tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
 
+# EQUIVALENCE OF THE B STEPPING
+# B's final netlist is proved against A's under the rules of A's own proof.
+# Both netlists drive scan_out, so it stays compared. The inputs are copied
+# one level below the real folder, as above.
+EQUIV_B_GOLDEN  ?= build/flow/6_final.v
+EQUIV_B_NETLIST ?= build/flow_b/6_final.v
+EQUIV_B_DIR     ?= build/equiv_b
+
+.PHONY: equiv-b
+equiv-b:
+	rm -rf $(EQUIV_B_DIR)
+	mkdir -p $(EQUIV_B_DIR)/in
+	cp $(EQUIV_B_GOLDEN) $(EQUIV_B_DIR)/in/golden.v
+	cp $(EQUIV_B_NETLIST) $(EQUIV_B_DIR)/in/netlist.v
+	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' \
+	  -e 's|@WALL@|$(EQUIV_WALL)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+	  tools/equiv_netlists.yaml > $(EQUIV_B_DIR)/job.yaml
+	@cd $$(realpath $(EQUIV_B_DIR)) || exit 1; \
+	start=$$(date +%s); \
+	$(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	grep -h -e 'Found difference' -e 'suspect:' -e 'Verdict' run.log; \
+	echo "equiv-b: $(EQUIV_B_NETLIST) against $(EQUIV_B_GOLDEN), exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
 # RETIMING PROOF
 # The distance unit is proved from reset in both directions, so that each
 # split is read once by the reference writer and once by Yosys. The select's
