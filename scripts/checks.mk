@@ -6,7 +6,8 @@ CHECK_LAYOUT  ?= $(RESULTS_DIR)/6_final
 CHECK_THREADS ?= 4
 TIMER         ?= openroad -no_init -no_splash -exit
 
-.PHONY: checks scan-sim scan-bench xcheck xcheck-bench hold-share b-readiness utilization power-sources power-check
+.PHONY: checks scan-sim scan-bench xcheck xcheck-bench hold-share b-readiness utilization power-sources power-check \
+        frozen-compare checks-b b-limits
 
 checks: scan-sim xcheck hold-share b-readiness utilization power-check
 
@@ -95,3 +96,47 @@ power-sources:
 
 power-check:
 	$(PYTHON) scripts/power_sources.py $(POWER_DEF) $(SIGNOFF_TOML) --check
+
+# REVISION B
+# checks-b runs the same checks on B's final layout. B has no scan stitching
+# or global placement of its own, so the chain lengths and the plan's basis
+# of utilization come from A. The four-state check takes B's final netlist,
+# because B shares A's RTL. b-limits takes the place of b-readiness and
+# fails on any hold endpoint below zero slack under B's constraints (60 ps
+# of uncertainty) and on any net above 1.0 ns at slow.
+B_RESULTS_DIR  ?= build/flow_b
+B_LAYOUT       ?= $(B_RESULTS_DIR)/6_final
+B_CHECKS_DIR   ?= $(CHECKS_DIR)_b
+B_SDC          ?= constraints/$(DESIGN_NAME)_b_func.sdc constraints/$(DESIGN_NAME)_b_shift.sdc
+B_SIGNOFF_TOML ?= signoff/$(DESIGN_NAME)_b.toml
+B_SPEF_DIR     ?= build/signoff/$(DESIGN_NAME)_b/parasitics
+
+checks-b:
+	@test -s $(B_LAYOUT).def && test -s $(B_LAYOUT).v || { echo "No layout of B at $(B_LAYOUT)"; exit 1; }
+	$(MAKE) --no-print-directory -k scan-sim xcheck hold-share b-limits utilization power-check frozen-compare \
+	  CHECK_LAYOUT=$(B_LAYOUT) CHECKS_DIR=$(B_CHECKS_DIR) XCHECK_FILES=$(B_LAYOUT).v \
+	  SIGNOFF_TOML=$(B_SIGNOFF_TOML) READINESS_SDC="$(B_SDC)" READINESS_SPEF_DIR=$(B_SPEF_DIR)
+
+# The readiness scripts count misses against a limit of none here, so
+# their estimate reads as the number of B's hold endpoints and nets that
+# miss. The upper transition bound is set out of reach so that every net
+# above 1.0 ns counts.
+b-limits: READINESS_HOLD_MARGIN = 0.0
+b-limits: READINESS_TRANSITION_LOW = 1.0
+b-limits: READINESS_TRANSITION_HIGH = 100.0
+b-limits: READINESS_CELL_LIMIT = 0
+b-limits: READINESS_DIR = $(CHECKS_DIR)/limits
+b-limits: b-readiness
+
+# FROZEN PARTS OF B
+# Sign-off's [frozen] table holds B's logic, clock tree, pins and TopMetal1
+# to A's, but the ECO moves cells and routes on Metal5, so placement and
+# Metal5 can't be kept whole there. This compares the frozen parts of them:
+# every macro's place and orientation, every register's master and place,
+# and the supply straps and their vias on Metal5 and TopMetal1.
+FROZEN_START ?= $(RESULTS_DIR)/6_final.def
+FROZEN_FINAL ?= $(B_LAYOUT).def
+
+frozen-compare:
+	$(PYTHON) scripts/frozen_compare.py $(FROZEN_START) $(FROZEN_FINAL) \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --liberty $(SLOW_LIB_FILES)
