@@ -110,10 +110,264 @@ detailed_placement
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
-# Port budgets now count from the mean arrival of each tree.
+# Port budgets now count from the mean arrival of each tree.  Reading the
+# constraints sources the platform's wire values, which replace the
+# extraction rules, so the rules are set again after each reading.  With
+# the platform's values the pixel tree read 0.5 ns later than extracted.
 set ::clock_tree_built 1
 read_constraints
+set_extraction_rules_file $::env(RCX_RULES)
 estimate_parasitics -placement
+
+# GATED BRANCHES AND LEAVES
+# The tree builder taps every clock gate at about the same depth and
+# balances the trees behind the gates coarsely.  Behind three of the
+# distance units' gates the registers came out 0.16 to 0.35 ns later than
+# the free ones, which is most of the pixel clock's skew, and single leaf
+# buffers still lay up to 0.16 ns off the mean.  First each branch behind a
+# clock gate is measured at the slow corner against the mean arrival of the
+# free registers, which no gate separates from the root, and then each leaf
+# buffer against the mean of all registers.  A late branch is tapped on a
+# net with an earlier arrival, with a delay buffer in front where the tap
+# overshoots, and an early branch or leaf gets a delay buffer.  Each change
+# is kept only if the group's mean comes nearer the target, and the groups
+# are measured again after each round, because a new tap loads its net.
+
+# Arrival of the rising edge at a register clock pin, midway between early
+# and late, from the clock's edge
+proc clock_arrival {pin} {
+  with_output_to_variable report {report_arrival -scene slow -digits 6 $pin}
+  foreach line [split $report \n] {
+    if {[regexp {^\((\S+) ([\^v])\) r (-?[0-9.]+):(-?[0-9.]+) f} $line -> clock mark early late]} {
+      set edge [lindex [[lindex [get_clocks $clock] 0] waveform] [expr {$mark eq "v"}]]
+      return [expr {($early + $late) / 2.0 - [sta::time_sta_ui $edge]}]
+    }
+  }
+  error "no arrival at [get_full_name $pin]"
+}
+
+proc mean_arrival {pins} {
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_arrival $pin}]] / double([llength $pins])}]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc is_buffer {inst} {
+  return [get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [sta::is_clock [sta_pin $iterm]]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no clock input"
+}
+
+# Walks the clock network below a net.  Registers are filed by the clock
+# gate above them (their branch) and by the buffer or inverter that drives
+# them (their leaf).  Each net is filed by the gate or inverter that starts
+# the stretch of like polarity that it belongs to, because a group may be
+# tapped on any net of its own stretch.
+proc walk_clock {net branch stretch} {
+  dict lappend ::stretch_nets $stretch $net
+  dict set ::net_stretch $net $stretch
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set inputs [llength [lmap other [$inst getITerms] {expr {[$other isInputSignal] ? 1 : [continue]}}]]
+    if {[get_property [sta_pin $iterm] is_register_clock]} {
+      dict lappend ::branch_sinks $branch [sta_pin $iterm]
+      set driver [driver_of $net]
+      if {[llength [lmap other [$driver getITerms] {expr {[$other isInputSignal] ? 1 : [continue]}}]] == 1} {
+        dict lappend ::leaf_sinks $driver [sta_pin $iterm]
+      }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        walk_clock [$output getNet] [expr {$inputs == 1 ? $branch : $inst}] \
+          [expr {$inputs == 1 && [is_buffer $inst] ? $stretch : $inst}]
+      }
+    }
+  }
+}
+
+# Groups of one kind, branches or leaves, as {target {instance pins ...}}
+proc clock_groups {root_net kind} {
+  foreach name {branch_sinks leaf_sinks stretch_nets net_stretch removed_nets} {
+    set ::$name {}
+  }
+  walk_clock $root_net free free
+  if {$kind eq "branches"} {
+    return [list [mean_arrival [dict get $::branch_sinks free]] [dict remove $::branch_sinks free]]
+  }
+  return [list [mean_arrival [concat {*}[dict values $::branch_sinks]]] $::leaf_sinks]
+}
+
+proc insert_delay {inst} {
+  set box [$inst getBBox]
+  set buffer [insert_buffer -load_pins [list [sta_pin [clock_input $inst]]] -buffer_cell $::env(BALANCE_CELL) \
+    -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+    -buffer_name clock_branch_delay -net_name clock_branch_delay_net]
+  return [[ord::get_db_block] findInst [get_full_name $buffer]]
+}
+
+# Connects a group's clock input to the net given, with a delay buffer in
+# front where asked, and keeps the change if the group's mean comes nearer
+# the target by 20 ps.  Buffers left without loads are removed.
+proc try_change {inst pins target net delay} {
+  set before [expr {[mean_arrival $pins] - $target}]
+  set input [clock_input $inst]
+  set old [$input getNet]
+  $input disconnect
+  $input connect $net
+  set buffer [expr {$delay ? [insert_delay $inst] : "NULL"}]
+  estimate_parasitics -placement
+  set after [expr {[mean_arrival $pins] - $target}]
+  if {abs($after) >= abs($before) - 0.02} {
+    if {$buffer ne "NULL"} {
+      set below [$input getNet]
+      $input disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $below
+    } else {
+      $input disconnect
+    }
+    $input connect $old
+    estimate_parasitics -placement
+    return 0
+  }
+  if {$buffer ne "NULL"} {
+    keep_clock_cell $buffer
+  }
+  while {$old ne $net && [llength [$old getITerms]] == 1} {
+    set driver [driver_of $old]
+    set above [[clock_input $driver] getNet]
+    dict set ::removed_nets $old 1
+    $driver setDoNotTouch 0
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $above
+  }
+  puts [format "%s %+.3f ns, now %+.3f ns on %s%s" [$inst getName] $before $after [$net getName] \
+    [expr {$delay ? " behind a delay buffer" : ""}]]
+  return 1
+}
+
+# Tries the nets whose arrival makes up the difference best: those above
+# the group, and those of its own stretch within reach (in um), each with
+# room for one more load, where the libraries allow a fanout of 8
+# (CTS_CLUSTER_SIZE) on every net.  Where a tap overshoots, a delay buffer
+# of about 0.12 ns goes in front, and an early group may get a delay buffer
+# alone.  A reach of 0 tries no taps.
+proc balance_group {inst pins target reach} {
+  set offset [expr {[mean_arrival $pins] - $target}]
+  set input [clock_input $inst]
+  set here [clock_arrival [sta_pin $input]]
+  set box [$inst getBBox]
+  set reach [expr {$reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set nets {}
+  if {$reach > 0} {
+    set driver [driver_of [$input getNet]]
+    while {$driver ne "NULL" && [is_buffer $driver] && ![$driver isDoNotTouch]} {
+      set above [[clock_input $driver] getNet]
+      lappend nets $above
+      set driver [driver_of $above]
+    }
+    foreach net [dict get $::stretch_nets [dict get $::net_stretch [$input getNet]]] {
+      if {[dict exists $::removed_nets $net]} {
+        continue
+      }
+      set place [[driver_of $net] getBBox]
+      if {abs([$place xCenter] - [$box xCenter]) + abs([$place yCenter] - [$box yCenter]) <= $reach} {
+        lappend nets $net
+      }
+    }
+  }
+  set own {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend own [$iterm getNet]
+    }
+  }
+  set choices {}
+  if {$offset < 0} {
+    lappend choices [list [expr {abs($offset + 0.12)}] [$input getNet] 1]
+  }
+  foreach net [lsort -unique $nets] {
+    if {[dict exists $::removed_nets $net] || $net eq [$input getNet] || $net in $own
+        || [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    set driver [driver_of $net]
+    set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set left [expr {$offset - $here + [clock_arrival [sta_pin $output]]}]
+    lappend choices [list [expr {abs($left)}] $net 0]
+    if {$left < 0} {
+      lappend choices [list [expr {abs($left + 0.12)}] $net 1]
+    }
+  }
+  foreach choice [lrange [lsort -real -index 0 $choices] 0 2] {
+    lassign $choice left net delay
+    if {$left < abs($offset) - 0.02 && [try_change $inst $pins $target $net $delay]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Rounds of changes to the groups of one kind that lie farther than the
+# tolerance from their target, the mean plus a lift, until a round changes
+# nothing
+proc balance {root_net kind tolerance reach lift} {
+  lassign [clock_groups $root_net $kind] target
+  set target [expr {$target + $lift}]
+  for {set round 1} {$round <= 4} {incr round} {
+    lassign [clock_groups $root_net $kind] current groups
+    set changed 0
+    dict for {inst pins} $groups {
+      if {abs([mean_arrival $pins] - $target) > $tolerance} {
+        incr changed [balance_group $inst $pins $target $reach]
+      }
+    }
+    lassign [clock_groups $root_net $kind] current groups
+    set offsets [dict values [dict map {inst pins} $groups {expr {[mean_arrival $pins] - $target}}]]
+    puts [format "Clock %s, round %d: %d changed, %+.3f to %+.3f ns from %.3f ns" $kind $round $changed \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $target]
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[string match clock_root* [$inst getName]]} {
+    set root_net [[$inst findITerm X] getNet]
+  }
+}
+balance $root_net branches 0.05 400 0.0
+
+# Leaves get delay buffers only.  In a trial that tapped leaves too, the
+# taps loaded the nets that they moved to, and the leaves left there came
+# out up to 0.23 ns late.  The leaves aim 0.04 ns above the mean, so that a
+# delay buffer lifts an early leaf into the band that the latest branches
+# set.
+balance $root_net leaves 0.07 0 0.04
 
 # SHIFT BALANCE
 # In shift both clock pins carry the tester's one clock, so paths between
@@ -159,6 +413,7 @@ foreach corner {slow fast} {
 
 # The port delays follow the new arrivals
 read_constraints
+set_extraction_rules_file $::env(RCX_RULES)
 estimate_parasitics -placement
 
 # REPORTS
