@@ -12,6 +12,10 @@ include handoff.mk
 export THREADS
 export FLOW_HOME
 
+# The layout stages run on a pinned thread count, since placement and routing
+# give other results on another count.
+FLOW_THREADS = 4
+
 PYTHON ?= python3
 VIEWER ?= openroad
 KLAYOUT ?= klayout
@@ -90,7 +94,7 @@ define run_stage
 	@rm -f $@
 	@echo "Stage $(STAGE)"
 	@start=$$(date +%s); \
-	if ! $(PNR) flow/$(STAGE).tcl > $(LOGS)/$(STAGE).log 2>&1; then \
+	if ! THREADS=$(FLOW_THREADS) $(PNR) flow/$(STAGE).tcl > $(LOGS)/$(STAGE).log 2>&1; then \
 	  tail -n 25 $(LOGS)/$(STAGE).log; \
 	  echo "Stage $(STAGE) failed, log in $(LOGS)/$(STAGE).log"; \
 	  exit 1; \
@@ -157,19 +161,35 @@ $(RESULTS)/6_final.gds: $(SUMS)/6_2_gds.sum flow/6_2_gds.py $(RESULTS)/6_final.o
 	@tail -n 2 $(LOGS)/6_2_gds.log
 
 # SIGN-OFF
-# The whole sign-off run on the layout built from this checkout, then the
-# project's own checks on the same layout.  The checks run whatever the
-# verdict, and the target passes only on SIGNOFF PASS with every check passed.
-SIGNOFF_OUT  ?= build/signoff/$(DESIGN_NAME)
-SIGNOFF_ARGS ?=
+# Both revisions are built first, A by the flow and B by the ECO on A's
+# database.  Then each gets the whole sign-off run and the project's own
+# checks, B also its proof against A.  Every part runs whatever the verdicts
+# before it, and the target passes only on SIGNOFF PASS for both revisions
+# with every check passed.
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN_NAME)
+SIGNOFF_B_OUT ?= build/signoff/$(DESIGN_NAME)_b
+SIGNOFF_ARGS  ?=
 
-signoff: gds
-	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	  > $(SIGNOFF_OUT).txt 2>&1; tail -n 40 $(SIGNOFF_OUT).txt
-	$(MAKE) --no-print-directory checks
-	@tail -n 1 $(SIGNOFF_OUT).txt | grep -q '^SIGNOFF PASS' \
-	  || { echo "Sign-off did not pass: $$(tail -n 1 $(SIGNOFF_OUT).txt)"; exit 1; }
+signoff: gds gds-b
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_B_OUT))
+	@start=$$(date +%s); failed=""; \
+	for revision in a b; do \
+	  if [ $$revision = a ]; then \
+	    config=signoff/$(DESIGN_NAME).toml; out=$(SIGNOFF_OUT); checks="checks"; \
+	  else \
+	    config=signoff/$(DESIGN_NAME)_b.toml; out=$(SIGNOFF_B_OUT); checks="equiv-b checks-b"; \
+	  fi; \
+	  echo "Sign-off of revision $$revision: $$config"; \
+	  signoff run $$config -j $(THREADS) --out $$out $(SIGNOFF_ARGS) > $$out.txt 2>&1; \
+	  tail -n 40 $$out.txt; \
+	  tail -n 1 $$out.txt | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off-$$revision"; \
+	  for check in $$checks; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  done; \
+	done; \
+	echo "make signoff took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	if [ -n "$$failed" ]; then echo "Not passed:$$failed"; exit 1; fi; \
+	echo "Both revisions signed off, and every own check passed"
 
 # CHECKS AND PICTURE
 check-floorplan: $(RESULTS)/3_3_place_detail.odb
