@@ -66,10 +66,11 @@ VARS_5_1_global_route = RCX_RULES SHIFT_SDC_FILE SLEW_MARGIN SETUP_MARGIN HOLD_M
 VARS_5_2_detail_route = FILL_CELLS
 VARS_6_1_final        = SHIFT_SDC_FILE TEST_PORTS TIE_CELLS FILL_CELLS RCX_RULES RC_CORNER_SCALES
 
+# A sum is written to a file of the process's own and renamed, so that two
+# makes that read the same stage at once (CI's lanes) cannot trip each other.
 define update_sum
 	@mkdir -p $(@D)
-	@( $(1) ) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@( $(1) ) > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 $(SUMS)/netlist.sum: $(NETLIST) FORCE

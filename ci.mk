@@ -1,26 +1,59 @@
 # CONTINUOUS INTEGRATION
-# Each step runs even when an earlier one failed, and the closing line counts them.
+# Three lanes run side by side: the function checks, revision A's layout and,
+# once A's GDS is built, revision B's ECO.  Each step runs even when an
+# earlier one failed, and the closing line counts them.
 CI_DIR ?= build/ci
 
-CI_STEPS = ci-model ci-vectors ci-function ci-flow ci-equiv ci-early ci-layout ci-checks ci-handoff ci-signoff-layout
+CI_FUNCTION_STEPS = ci-model ci-vectors ci-function ci-mutants
+CI_BUILD_STEPS    = ci-flow ci-early ci-layout
+CI_A_STEPS        = ci-equiv ci-checks ci-handoff ci-signoff-layout ci-reports
+CI_B_STEPS        = ci-eco ci-equiv-b ci-checks-b ci-signoff-layout-b
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-lane-function ci-lane-layout ci-lane-a ci-lane-b \
+        $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS)
+
+# $(1) steps, each logged to CI_DIR/STEP.log and judged in CI_DIR/verdicts.txt
+define ci_steps
+	@for step in $(1); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -j 1 $$step > $(CI_DIR)/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)" | tee -a $(CI_DIR)/verdicts.txt; \
+	done
+endef
 
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); verdict=PASS; \
-	  else \
-	    failed=$$((failed + 1)); verdict=FAIL; tail -n 40 $(CI_DIR)/$$step.log; \
-	  fi; \
-	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 2 ci-lane-function ci-lane-layout; \
+	for step in $$(awk '$$1 == "FAIL" { print $$2 }' $(CI_DIR)/verdicts.txt); do \
+	  echo "---- $$step"; tail -n 40 $(CI_DIR)/$$step.log; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	passed=$$(grep -c '^PASS' $(CI_DIR)/verdicts.txt); failed=$$(grep -c '^FAIL' $(CI_DIR)/verdicts.txt); \
+	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS))
 
+ci-lane-function:
+	$(call ci_steps,$(CI_FUNCTION_STEPS))
+
+# A and B share A's GDS, so their lanes start only once it is built; without
+# it their steps are counted as failed and not run, rather than building it twice.
+ci-lane-layout:
+	$(call ci_steps,$(CI_BUILD_STEPS))
+	@if grep -q '^PASS ci-layout' $(CI_DIR)/verdicts.txt; then \
+	  $(MAKE) --no-print-directory -j 2 ci-lane-a ci-lane-b; \
+	else \
+	  for step in $(CI_A_STEPS) $(CI_B_STEPS); do \
+	    echo "not run: A's GDS is missing" > $(CI_DIR)/$$step.log; echo "FAIL $$step (0 s)" | tee -a $(CI_DIR)/verdicts.txt; \
+	  done; \
+	fi
+
+ci-lane-a:
+	$(call ci_steps,$(CI_A_STEPS))
+
+ci-lane-b:
+	$(call ci_steps,$(CI_B_STEPS))
+
+# FUNCTION
 ci-model:
 	python3 model/test_model.py
 
@@ -35,20 +68,25 @@ ci-function:
 	  --out $(CI_DIR)/function | tee $(CI_DIR)/function.txt
 	tail -n 1 $(CI_DIR)/function.txt | grep -q '^SIGNOFF PARTIAL'
 
-ci-flow: flow-ci
+# The proofs of the surviving mutants, the select's bench checks, and the
+# broken copies that those checks must catch.
+ci-mutants:
+	$(MAKE) --no-print-directory mutant-proofs select-checks broken-copies MUTANT_DIR=$(CI_DIR)/mutants \
+	  SELECT_CHECK_DIR=$(CI_DIR)/mutants/select
 
-# The proof takes the final netlist, the last that the flow writes.
-ci-equiv: gds
-	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/6_final.v
+# REVISION A
+ci-flow: flow-ci
 
 ci-early: flow-ci
 	signoff run signoff/regulus_ht.toml --early $(RESULTS)/3_3_place_detail.def -j $(THREADS) \
 	  --out $(CI_DIR)/early | tee $(CI_DIR)/early.txt
 	tail -n 1 $(CI_DIR)/early.txt | grep -q '^SIGNOFF PARTIAL'
 
-# The routed layout, to GDS, with the project's own checks and the hand-off
-# views on it.
 ci-layout: gds
+
+# The proof takes the final netlist, the last that the flow writes.
+ci-equiv: gds
+	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/6_final.v
 
 ci-checks: gds
 	$(MAKE) checks
@@ -65,3 +103,24 @@ ci-signoff-layout: gds
 	signoff run signoff/regulus_ht.toml --only $(CI_LAYOUT_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/layout | tee $(CI_DIR)/layout.txt
 	tail -n 1 $(CI_DIR)/layout.txt | grep -q '^SIGNOFF PARTIAL'
+
+# Path groups and clocks on the parasitics of the run above
+ci-reports: gds
+	$(MAKE) --no-print-directory path-groups PATH_GROUPS_SIGNOFF=$(CI_DIR)/layout PATH_GROUPS_DIR=$(CI_DIR)/path_groups
+	$(MAKE) --no-print-directory clock-report CLOCK_SPEF_DIR=$(CI_DIR)/layout/parasitics \
+	  CLOCK_REPORT_DIR=$(CI_DIR)/clocks
+
+# REVISION B
+ci-eco: gds
+	$(MAKE) --no-print-directory gds-b
+
+ci-equiv-b: gds-b
+	$(MAKE) --no-print-directory equiv-b
+
+ci-checks-b: gds-b
+	$(MAKE) --no-print-directory checks-b
+
+ci-signoff-layout-b: gds-b
+	signoff run signoff/regulus_ht_b.toml --only frozen,$(CI_LAYOUT_CHECKS) -j $(THREADS) \
+	  --out $(CI_DIR)/layout_b | tee $(CI_DIR)/layout_b.txt
+	tail -n 1 $(CI_DIR)/layout_b.txt | grep -q '^SIGNOFF PARTIAL'
