@@ -341,6 +341,93 @@ about 520 um.
 The design is one level, so the IR-drop budget (3%) is all this level's, and
 flat timing across a hierarchy does not apply.
 
+Slack by path group
+~~~~~~~~~~~~~~~~~~~
+
+We time the routed A by path group with sign-off's parasitics (``make
+path-groups``, one session per mode and corner). The figures below are those
+of layout ``rebuild-2`` (commit 72ccaa4), whose overall setup and hold agree
+with sign-off's within 1.4 ps. Setup is at the slow corner and hold at the
+fast one, each the worse of ``func`` and ``shift``.
+
++---------------------------------+-----------+-----------+-----------------------------------------------------+
+| Group                           | Setup,    | Hold,     | Worst path (the check with less slack)              |
+|                                 | slow (ns) | fast (ns) |                                                     |
++=================================+===========+===========+=====================================================+
+| Loop stage L1                   | +1.367    | +0.136    | hold: ``u_regs.entry_color[424]`` to ``g_unit[8]``  |
+|                                 |           |           | ``difference[45]``                                  |
++---------------------------------+-----------+-----------+-----------------------------------------------------+
+| Loop stage L2                   | +1.255    | +0.148    | hold: ``g_unit[7]`` ``difference[44]`` to           |
+|                                 |           |           | ``candidate[44]``                                   |
++---------------------------------+-----------+-----------+-----------------------------------------------------+
+| Loop stage L3                   | +1.056    | +0.237    | hold: ``g_unit[4]`` ``candidate[5]`` to             |
+|                                 |           |           | ``u_select.winner_candidate[5]``                    |
++---------------------------------+-----------+-----------+-----------------------------------------------------+
+| SRAM read capture               | +1.163    | +2.079    | setup: SRAM of bank p1_b1 to its ``read_data[31]``  |
++---------------------------------+-----------+-----------+-----------------------------------------------------+
+| SRAM address and data into the  | +0.489    | +4.492    | setup: ``u_line_buffer.write_address[2]`` to bank   |
+| falling-edge registers (half    |           |           | p1_b0 ``address_pin[2]``                            |
+| cycle)                          |           |           |                                                     |
++---------------------------------+-----------+-----------+-----------------------------------------------------+
+| Falling-edge registers to the   | +1.467    | +4.070    | setup: bank p0_b0 ``address_pin[3]`` to             |
+| SRAM (half cycle)               |           |           | ``A_ADDR[3]``                                       |
++---------------------------------+-----------+-----------+-----------------------------------------------------+
+| Pixel ports                     | +1.552    | +0.111    | hold: ``u_input_stage.pix_in_ready`` to its port    |
++---------------------------------+-----------+-----------+-----------------------------------------------------+
+| Drop ports                      | +2.313    | +0.149    | hold: ``drop_out_ready`` to                         |
+|                                 |           |           | ``u_output_stage.count[0]``                         |
++---------------------------------+-----------+-----------+-----------------------------------------------------+
+| Register port                   | +7.616    | +0.090    | hold: ``reg_req`` to ``u_reg_bridge.state[2]``      |
++---------------------------------+-----------+-----------+-----------------------------------------------------+
+| Crossings (setup against the    | +7.347    | +0.127    | hold: ``u_cfg_reset_sync.stage2`` to                |
+|                                 |           |           | ``scan_out[0]``, in shift                           |
+| 8.695 ns bound)                 |           |           |                                                     |
++---------------------------------+-----------+-----------+-----------------------------------------------------+
+| Recovery and removal            | +0.756    | +0.316    | removal: ``u_cfg_reset_sync.stage2`` to             |
+|                                 |           |           | ``u_reg_bridge.u_abort_sync.stage1``                |
++---------------------------------+-----------+-----------+-----------------------------------------------------+
+| Scan data pins                  | +1.001    | +0.063    | hold: ``g_unit[2]`` ``candidate[2]`` to             |
+|                                 |           |           | ``u_input_stage.base_sof``, a scan step             |
++---------------------------------+-----------+-----------+-----------------------------------------------------+
+
+The worst hold path of every revision so far is a bare scan step between two
+neighbouring registers behind different clock gates. ``scan_en`` is held low
+in ``func``, but the library's checks at the scan data pin carry no
+condition, so the timer checks that step in ``func`` as well, where it carries
+nothing. In ``shift`` the same step is real and has the same slack. On the
+layout of ``signoff-3`` it was ``g_unit[5]`` ``candidate[44]`` to ``g_unit[3]``
+``candidate[44]`` at +0.059 ns (Runs, path-groups).
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree's target is 0.3 ns of skew over the pixel-clock registers. ``make
+clock-report`` measures it with sign-off's parasitics. On ``rebuild-2``
+(commit 72ccaa4), in ns:
+
++--------------------------------------------+----------------------+----------------------+
+| Group                                      | Slow: min / mean /   | Fast: min / mean /   |
+|                                            | max, skew            | max, skew            |
++============================================+======================+======================+
+| pix_clk registers (5,037)                  | 2.594 / 2.717 /      | 1.018 / 1.117 /      |
+|                                            | 2.872, 0.277         | 1.174, 0.156         |
++--------------------------------------------+----------------------+----------------------+
+| pix_clk SRAM clock pins (8)                | 2.448 / 2.585 /      | 0.999 / 1.065 /      |
+|                                            | 2.688, 0.240         | 1.091, 0.092         |
++--------------------------------------------+----------------------+----------------------+
+| cfg_clk registers (89)                     | 2.592 / 2.595 /      | 1.095 / 1.097 /      |
+|                                            | 2.601, 0.009         | 1.101, 0.005         |
++--------------------------------------------+----------------------+----------------------+
+| Loop register-to-register paths (28,660),  | 0.206                | 0.103                |
+| largest capture-launch difference          |                      |                      |
++--------------------------------------------+----------------------+----------------------+
+
+The first routed layouts had 0.612 ns, because the tree builder taps every
+clock gate at about the same depth whatever lies behind it, and the stage
+timed its cfg_clk delay line on the platform's wire values. The clock-tree
+stage now balances each gated branch and the early leaves against the free
+registers (Runs, clock-skew).
+
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
