@@ -14,13 +14,18 @@ A's routed database that adds and resizes buffers for a hold uncertainty of
 60 ps and a transition limit of 1.0 ns, with the clock tree, macros, pins,
 flops and power grid frozen. The outline, pins, supplies, clocks and scan
 chains below therefore hold for both. The section on revision B lists what
-differs, and B's own figures stand there as references to its run record
-until its layout exists.
+differs.
 
-The figures of A come from the final layout that the flow builds from a clean
-checkout (run ``rebuild-1``, the layout of ``signoff-3``), from the whole
-sign-off run ``check-1`` on the same DEF, which passed, and from the hand-off
-run ``handoff-a`` (Runs, handoff). Each table names its source.
+The figures of A come from the final layout ``rebuild-2``, which the flow of
+commit 72ccaa4 builds (DEF sha256 e54eca16...). Those of B come from the ECO
+run ``eco-b-3`` on that database (DEF sha256 0f943ec6...). Sign-off ran on
+both layouts with ``--only``: timing and clocks in ``a_new_timing`` (A) and
+``b-quick-2`` (B), and all checks but DRC, LVS, gate-level simulation,
+mutants and the RTL comparison in ``record-a`` and ``record-b``, which give
+the power and IR figures. The whole sign-off runs of both layouts under the
+release bars (``release-2``, SIGNOFF PASS for each) gave the same figures.
+The hand-off runs are ``handoff-a-2`` and ``handoff-b-1`` (Runs, handoff).
+Each table names its source.
 
 Outline and pins
 ----------------
@@ -126,34 +131,40 @@ conditions under which the block's IR drop was analysed.
 
 Sign-off's static analysis places ideal sources at these crossings (891 of
 them at 100 um) and takes the power of the testbench workload at the typical
-corner. A trial with the straps at twice the pitch, 200 um per net, shows the
-margin. Runs (ir-feed) records both runs.
+corner. The pitch trial, with the straps at twice the pitch, ran on the
+earlier layout ``rebuild-1`` (Runs, ir-feed), so its two columns are compared
+with each other, not with the final layouts.
 
-+------------------------------+--------------------------+--------------------------------+
-| Figure                       | Straps at 100 um         | Straps at 200 um               |
-+==============================+==========================+================================+
-| Feed points, VDD / VSS       | 441 / 450                | 245 / 250                      |
-+------------------------------+--------------------------+--------------------------------+
-| Static drop, VDD             | 0.220 % (2.64 mV)        | 0.225 % (2.69 mV)              |
-+------------------------------+--------------------------+--------------------------------+
-| Static drop, VSS             | 0.104 % (1.25 mV)        | 0.105 % (1.26 mV)              |
-+------------------------------+--------------------------+--------------------------------+
-| Limit of the specification   | 3 % per rail             | 3 % per rail                   |
-+------------------------------+--------------------------+--------------------------------+
-| Run                          | ``check-1`` (sign-off)   | ``ir200`` (sign-off ir only)   |
-+------------------------------+--------------------------+--------------------------------+
++----------------------------+-------------------+-------------------+-------------------+-------------------+
+| Figure                     | A, 100 um         | B, 100 um         | ``rebuild-1``,    | ``rebuild-1``,    |
+|                            |                   |                   | 100 um            | 200 um            |
++============================+===================+===================+===================+===================+
+| Feed points, VDD / VSS     | 441 / 450         | 441 / 450         | 441 / 450         | 245 / 250         |
++----------------------------+-------------------+-------------------+-------------------+-------------------+
+| Static drop, VDD           | 0.127 % (1.52 mV) | 0.128 % (1.53 mV) | 0.220 % (2.64 mV) | 0.225 % (2.69 mV) |
++----------------------------+-------------------+-------------------+-------------------+-------------------+
+| Static drop, VSS           | 0.098 % (1.18 mV) | 0.099 % (1.18 mV) | 0.104 % (1.25 mV) | 0.105 % (1.26 mV) |
++----------------------------+-------------------+-------------------+-------------------+-------------------+
+| Run                        | ``record-a``      | ``record-b``      | ``check-1``       | ``ir200``         |
++----------------------------+-------------------+-------------------+-------------------+-------------------+
 
-The drop hardly moves with the pitch, because it arises in the block's own
-grid between the TopMetal1 straps and the cells. Halving the number of feed
-points raised the worst VDD drop by 0.05 mV. The pitch is nevertheless required at 100 um,
-which is what the sign-off configuration states.
+The specification allows 3 % per rail. The drop hardly moves with the pitch,
+because it arises in the block's own grid between the TopMetal1 straps and
+the cells. Halving the number of feed points raised the worst VDD drop by
+0.05 mV. The worst VDD point is one buffer near (1,595, 733) um in every run,
+so that figure follows the cell placed there. The average VDD drop at 100 um
+is 0.06 mV on every layout (the VDD logs of ``check-1``, ``record-a`` and
+``record-b``). The pitch is nevertheless required at 100 um, which is what the
+sign-off configuration states.
 
 Our drop counts from the crossings, so the chip's own drop down to them adds
 to it, and the sum is what the specification's 3 % per rail limits. The plan
 gives the whole 3 % to this block, so the chip's share of the drop still has
-to be agreed. The power of one copy is 29.4 mW with the testbench workload at
-the typical corner (``check-1``), of which the clock takes 7.6 mW and the
-SRAMs 1.2 mW, so four copies draw about 118 mW (estimate).
+to be agreed. The power of one copy is 29.8 mW in both revisions with the
+testbench workload at the typical corner (``record-a``, ``record-b``), of
+which the clock takes 8.0 mW and the SRAMs 1.2 mW, so four copies draw about
+119 mW (estimate). The whole runs of ``release-2`` gave the same power and IR
+figures for both layouts.
 
 Clocks and resets
 -----------------
@@ -165,27 +176,38 @@ address, data and enable registers are launched on the falling edge of
 
 The insertion delay is sign-off's mean clock arrival at the registers, with
 the constraints' sg13g2_buf_4 on the clock pin and sign-off's parasitics, and
-without derates. The range is that of the models' clock-tree arcs, from the
-clock pin to the earliest and the latest register at a pin transition of
-zero.
+without derates (``a_new_timing`` for A, ``b-quick-2`` for B). The range is
+that of the models' clock-tree arcs to a rising edge at the register clock
+pins, from the clock pin to the earliest and the latest register at a pin
+transition of zero (``handoff-a-2``, ``handoff-b-1``).
 
-+-------------+----------+------------------------+------------------------+-------------+----------+
-| Clock       | Period   | Runs                   | Insertion delay, slow  | Range at    | Pin      |
-|             |          |                        | / typ / fast (ns)      | slow (ns)   | load,    |
-|             |          |                        |                        |             | slow     |
-+=============+==========+========================+========================+=============+==========+
-| ``pix_clk`` | 8.695 ns | every register except  | 2.691 / 1.676 / 1.107  | 2.37 to     | 35 fF    |
-|             |          | the register bridge    |                        | 3.06        |          |
-+-------------+----------+------------------------+------------------------+-------------+----------+
-| ``cfg_clk`` | 20 ns    | the register bridge    | 3.190 / 1.990 / 1.349  | 3.16 to     | 6 fF     |
-|             |          |                        |                        | 3.17        |          |
-+-------------+----------+------------------------+------------------------+-------------+----------+
++-------------+----------+-----------------------+-----------------------+-----------------------+-------------+---------+
+| Clock       | Period   | Runs                  | Insertion delay,      | Insertion delay,      | Range at    | Pin     |
+|             |          |                       | A, slow / typ / fast  | B, slow / typ / fast  | slow, A / B | load,   |
+|             |          |                       | (ns)                  | (ns)                  | (ns)        | slow    |
++=============+==========+=======================+=======================+=======================+=============+=========+
+| ``pix_clk`` | 8.695 ns | every register except | 2.717 / 1.691 / 1.117 | 2.722 / 1.695 / 1.119 | 2.36 to     | 35 fF   |
+|             |          | the register bridge   |                       |                       | 2.79 /      |         |
+|             |          |                       |                       |                       | 2.37 to     |         |
+|             |          |                       |                       |                       | 2.79        |         |
++-------------+----------+-----------------------+-----------------------+-----------------------+-------------+---------+
+| ``cfg_clk`` | 20 ns    | the register bridge   | 2.595 / 1.620 / 1.097 | 2.595 / 1.620 / 1.097 | 2.56 to     | 6 fF    |
+|             |          |                       |                       |                       | 2.57, both  |         |
++-------------+----------+-----------------------+-----------------------+-----------------------+-------------+---------+
+
+The clock tree balances the gated branches against the free registers
+(Runs, clock-skew). The skew over the 5,037 ``pix_clk`` registers is
+0.277 ns at slow and 0.156 ns at fast on A (``make clock-report`` on
+``rebuild-2``), and sign-off's skew figure is 0.279 ns on A and 0.282 ns on
+B. ``cfg_clk`` arrives 0.12 ns before ``pix_clk`` at slow and 0.02 ns at
+fast, which matters in the shift mode, where one tester clock drives both.
 
 The port budgets below count from the mean arrival, not from the clock pin,
 so the chip's clock tree must allow for it. The timing models carry the
 block's clock tree, and chip timing with propagated clocks sees it. Each
 copy's ``pix_clk`` and ``cfg_clk`` must be balanced to its own arrival. The
-clock tree is frozen for B.
+clock tree is frozen for B, whose ``pix_clk`` mean still reads 5 ps later at
+slow.
 
 Both resets are active low. They assert asynchronously and are released
 through a reset synchronizer in their own domain, so the chip may drive them
@@ -215,44 +237,43 @@ register, before the next arrival. The minimum delays are zero, so the chip
 must hold every input until the block's mean clock arrival. The budgets are
 the same in both revisions.
 
-The slacks of A are the worst over the bits of each group, timed on the block
-with its functional constraints and sign-off's parasitics (``handoff-a``).
+The slacks are the worst over the bits of each group, timed on the block with
+its functional constraints and sign-off's parasitics, setup at slow and hold
+at fast (``handoff-a-2`` for A, ``handoff-b-1`` for B). B's hold slacks
+include its 60 ps of hold uncertainty.
 
-+------------------------+-------------+-----------+-----------+-------------+-------------+------------+
-| Ports                  | Clock       | Input     | Output    | A setup     | A hold      | B          |
-|                        |             | delay     | delay     | slack, slow | slack, fast |            |
-|                        |             |           |           | (ns)        | (ns)        |            |
-+========================+=============+===========+===========+=============+=============+============+
-| ``pix_in_valid``,      | ``pix_clk`` | 3.5 ns    |           | +1.667      | +0.147      | see Runs   |
-| ``pix_in_data``, flags |             |           |           |             |             | (eco-b)    |
-+------------------------+-------------+-----------+-----------+-------------+-------------+------------+
-| ``pix_in_ready``       | ``pix_clk`` |           | 3.5 ns    | +4.001      | +0.137      | see Runs   |
-|                        |             |           |           |             |             | (eco-b)    |
-+------------------------+-------------+-----------+-----------+-------------+-------------+------------+
-| ``drop_out_valid``,    | ``pix_clk`` |           | 3.9 ns    | +3.577      | +0.143      | see Runs   |
-| ``drop_out_code``,     |             |           |           |             |             | (eco-b)    |
-| flags                  |             |           |           |             |             |            |
-+------------------------+-------------+-----------+-----------+-------------+-------------+------------+
-| ``drop_out_ready``     | ``pix_clk`` | 3.9 ns    |           | +2.245      | +0.120      | see Runs   |
-|                        |             |           |           |             |             | (eco-b)    |
-+------------------------+-------------+-----------+-----------+-------------+-------------+------------+
-| ``reg_req``,           | ``cfg_clk`` | 10 ns     |           | +7.200      | +0.065      | see Runs   |
-| ``reg_we``,            |             |           |           |             |             | (eco-b)    |
-| ``reg_addr``,          |             |           |           |             |             |            |
-| ``reg_wdata``          |             |           |           |             |             |            |
-+------------------------+-------------+-----------+-----------+-------------+-------------+------------+
-| ``reg_ack``,           | ``cfg_clk`` |           | 10 ns     | +7.991      | +0.263      | see Runs   |
-| ``reg_rdata``          |             |           |           |             |             | (eco-b)    |
-+------------------------+-------------+-----------+-----------+-------------+-------------+------------+
-| ``scan_in``            | ``pix_clk`` | 1.74 ns   |           | +0.916      | +4.305      | see Runs   |
-|                        |             |           |           |             |             | (eco-b)    |
-+------------------------+-------------+-----------+-----------+-------------+-------------+------------+
-| ``scan_out``           | none        |           | bound of  | +5.299      | none        | see Runs   |
-|                        |             |           | 8.695 ns  |             |             | (eco-b)    |
-+------------------------+-------------+-----------+-----------+-------------+-------------+------------+
-| ``pix_rst_n``,         | none        | bound of  |           | +6.798      | none        | see Runs   |
-| ``cfg_rst_n``          |             | 8.695 ns  |           |             |             | (eco-b)    |
-+------------------------+-------------+-----------+-----------+-------------+-------------+------------+
++------------------------+-------------+----------+-----------+--------+--------+--------+--------+
+| Ports                  | Clock       | Input    | Output    | A      | A hold | B      | B hold |
+|                        |             | delay    | delay     | setup  | (ns)   | setup  | (ns)   |
+|                        |             |          |           | (ns)   |        | (ns)   |        |
++========================+=============+==========+===========+========+========+========+========+
+| ``pix_in_valid``,      | ``pix_clk`` | 3.5 ns   |           | +1.552 | +0.138 | +1.558 | +0.117 |
+| ``pix_in_data``, flags |             |          |           |        |        |        |        |
++------------------------+-------------+----------+-----------+--------+--------+--------+--------+
+| ``pix_in_ready``       | ``pix_clk`` |          | 3.5 ns    | +4.009 | +0.111 | +3.905 | +0.128 |
++------------------------+-------------+----------+-----------+--------+--------+--------+--------+
+| ``drop_out_valid``,    | ``pix_clk`` |          | 3.9 ns    | +3.528 | +0.168 | +3.592 | +0.147 |
+| ``drop_out_code``,     |             |          |           |        |        |        |        |
+| flags                  |             |          |           |        |        |        |        |
++------------------------+-------------+----------+-----------+--------+--------+--------+--------+
+| ``drop_out_ready``     | ``pix_clk`` | 3.9 ns   |           | +2.313 | +0.149 | +2.315 | +0.129 |
++------------------------+-------------+----------+-----------+--------+--------+--------+--------+
+| ``reg_req``,           | ``cfg_clk`` | 10 ns    |           | +7.616 | +0.090 | +7.616 | +0.085 |
+| ``reg_we``,            |             |          |           |        |        |        |        |
+| ``reg_addr``,          |             |          |           |        |        |        |        |
+| ``reg_wdata``          |             |          |           |        |        |        |        |
++------------------------+-------------+----------+-----------+--------+--------+--------+--------+
+| ``reg_ack``,           | ``cfg_clk`` |          | 10 ns     | +7.966 | +0.250 | +7.989 | +0.230 |
+| ``reg_rdata``          |             |          |           |        |        |        |        |
++------------------------+-------------+----------+-----------+--------+--------+--------+--------+
+| ``scan_in``            | ``pix_clk`` | 1.74 ns  |           | +1.001 | +4.285 | +1.000 | +4.261 |
++------------------------+-------------+----------+-----------+--------+--------+--------+--------+
+| ``scan_out``           | none        |          | bound of  | +5.421 | none   | +5.400 | none   |
+|                        |             |          | 8.695 ns  |        |        |        |        |
++------------------------+-------------+----------+-----------+--------+--------+--------+--------+
+| ``pix_rst_n``,         | none        | bound of |           | +6.741 | none   | +6.740 | none   |
+| ``cfg_rst_n``          |             | 8.695 ns |           |        |        |        |        |
++------------------------+-------------+----------+-----------+--------+--------+--------+--------+
 
 Inside the block, a pixel input has 8.695 - 3.5 - 0.261 = 4.93 ns from its
 north pin to its register, and a drop output 8.695 - 3.9 - 0.261 = 4.53 ns
@@ -290,9 +311,9 @@ scan stage of the flow, which the final layout keeps.
 * Both clocks run at 25 MHz from the tester and are timed together. One load
   of the longest chain takes 1,282 cycles, which is 51.3 us.
 * In shift, every pin is driven 8 ns after the tester's edge and strobed 8 ns
-  before the next one, counted from the mean clock arrival. A has +9.368 ns
-  of setup slack at slow and +0.059 ns of hold slack at fast in this mode
-  (``check-1``).
+  before the next one, counted from the mean clock arrival. In this mode A
+  has +9.452 ns of setup slack at slow and +0.063 ns of hold slack at fast
+  (``a_new_timing``), and B +9.452 ns and +0.042 ns (``b-quick-2``).
 
 The chains of the four copies can run side by side on 16 chip pins, or be
 joined. Where they are joined, a lockup latch between copies avoids a hold
@@ -308,52 +329,67 @@ and has its own sign-off configuration with the same limits. Its views are
 written as A's, from B's layout and B's constraints, with
 ``make handoff REV=b`` (or ``make handoff-b``) into ``build/handoff_b/``.
 
-+------------------------------------+------------------------+--------------------------------+
-| Item                               | A                      | B                              |
-+====================================+========================+================================+
-| Hold uncertainty, both clocks and  | 40 ps                  | 60 ps                          |
-| modes                              |                        |                                |
-+------------------------------------+------------------------+--------------------------------+
-| Maximum transition                 | 1.5 ns                 | 1.0 ns                         |
-+------------------------------------+------------------------+--------------------------------+
-| Cells                              | the flow's             | A's, with up to 1,500 cells    |
-|                                    |                        | added or resized and up to 500 |
-|                                    |                        | moved, no logic changed        |
-+------------------------------------+------------------------+--------------------------------+
-| Outline, pins, supply straps,      | as above               | unchanged                      |
-| clock tree, flops and scan chains  |                        |                                |
-+------------------------------------+------------------------+--------------------------------+
-| Setup WNS, slow, functional (ns)   | +0.691 (``check-1``)   | see Runs (eco-b)               |
-+------------------------------------+------------------------+--------------------------------+
-| Hold WNS, fast, both modes (ns)    | +0.059 (``check-1``)   | see Runs (eco-b)               |
-+------------------------------------+------------------------+--------------------------------+
-| Insertion delay, slow / typ / fast | as above               | see Runs (eco-b)               |
-| (ns)                               |                        |                                |
-+------------------------------------+------------------------+--------------------------------+
-| Port slacks                        | as above               | see Runs (eco-b)               |
-+------------------------------------+------------------------+--------------------------------+
-| Static IR drop, VDD / VSS          | 0.220 % / 0.104 %      | see Runs (eco-b)               |
-|                                    | (``check-1``)          |                                |
-+------------------------------------+------------------------+--------------------------------+
-| Power, workload, typical           | 29.4 mW (``check-1``)  | see Runs (eco-b)               |
-+------------------------------------+------------------------+--------------------------------+
-| Hold buffers, share of cell area   | 0.23 % (``rebuild-1``) | see Runs (eco-b)               |
-+------------------------------------+------------------------+--------------------------------+
-| Agreement of models and block      | within 6.3 ps          | see Runs (eco-b)               |
-|                                    | (``handoff-a``)        |                                |
-+------------------------------------+------------------------+--------------------------------+
++------------------------------------+-------------------------------+-------------------------------+
+| Item                               | A (``rebuild-2``)             | B (``eco-b-3``)               |
++====================================+===============================+===============================+
+| Hold uncertainty, both clocks and  | 40 ps                         | 60 ps                         |
+| modes                              |                               |                               |
++------------------------------------+-------------------------------+-------------------------------+
+| Maximum transition, and the worst  | 1.5 ns, worst 1.366 ns        | 1.0 ns, worst 0.962 ns        |
+| at slow                            | (``record-a``)                | (``b-quick-2``)               |
++------------------------------------+-------------------------------+-------------------------------+
+| Maximum input transition in the    | 1.5 ns                        | 1.0 ns                        |
+| models                             |                               |                               |
++------------------------------------+-------------------------------+-------------------------------+
+| Cells                              | the flow's                    | A's, with 195 added, 35       |
+|                                    |                               | resized and 5 moved, none     |
+|                                    |                               | removed (``eco-b-3``)         |
++------------------------------------+-------------------------------+-------------------------------+
+| Outline, pins, supply straps,      | as above                      | unchanged (``b-quick-2``,     |
+| clock tree, flops and scan chains  |                               | frozen check)                 |
++------------------------------------+-------------------------------+-------------------------------+
+| Setup WNS, slow, functional (ns)   | +0.490 (``a_new_timing``)     | +0.520 (``b-quick-2``)        |
++------------------------------------+-------------------------------+-------------------------------+
+| Hold WNS, fast, both modes (ns)    | +0.063 (``a_new_timing``)     | +0.042 (``b-quick-2``)        |
++------------------------------------+-------------------------------+-------------------------------+
+| Insertion delay, port slacks       | see Clocks and resets and     | the same tables               |
+|                                    | Port timing budgets           |                               |
++------------------------------------+-------------------------------+-------------------------------+
+| Static IR drop, VDD / VSS          | 0.127 % / 0.098 %             | 0.128 % / 0.099 %             |
+|                                    | (``record-a``)                | (``record-b``)                |
++------------------------------------+-------------------------------+-------------------------------+
+| Power, workload, typical           | 29.8 mW (``record-a``)        | 29.8 mW (``record-b``)        |
++------------------------------------+-------------------------------+-------------------------------+
+| Hold buffers, share of cell area   | 0.05 % (327 of 679,963 um2,   | 0.20 % (1,343 of 681,519 um2, |
+|                                    | the flow's final stage)       | the ECO's final step)         |
++------------------------------------+-------------------------------+-------------------------------+
+| Agreement of models and block      | within 6.3 ps                 | within 6.0 ps                 |
+|                                    | (``handoff-a-2``)             | (``handoff-b-1``)             |
++------------------------------------+-------------------------------+-------------------------------+
 
 The pins, outline and supply pins are the same, so a chip floorplan made for
 A takes B unchanged. B's views replace A's as a set, because the netlist,
-parasitics and models change with the ECO.
+parasitics and models change with the ECO. For the chip the differences are
+these:
+
+* Every input of B's models has a maximum transition of 1.0 ns, so the
+  chip's drivers must meet B's limit at the block's pins.
+* B's hold slacks at the ports are 5 to 24 ps lower, mostly by the 20 ps of
+  added uncertainty, and that of ``pix_in_ready`` is 17 ps higher.
+* The clock-tree arcs of the two model sets differ by at most 12 ps at zero
+  pin transition. The earliest and latest clock to output of the checks
+  below differ by at most 42 ps (the earliest at fast, 1.352 ns in B against
+  1.310 ns in A), so most of that change lies between the registers and the
+  pins.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes A's views into ``build/handoff/`` from the final
 database and DEF of the flow, and runs the flow first if that is out of date.
-On the final layout of A the views and their checks took 72 s on 4 threads.
-Every view is checked at the end, and the target fails if a check fails.
+The views and their checks took about 47 s on A (``handoff-a-2``) and 46 s on
+B (``handoff-b-1``), with 8 threads. Every view is checked at the end, and
+the target fails if a check fails.
 
 +----------------------------+--------------------------------------------------------------+
 | File                       | Content                                                      |
@@ -402,9 +438,11 @@ Every view is checked at the end, and the target fails if a check fails.
 
 The slow and fast parasitics carry their scale in the ``*C_UNIT`` line of the
 header (1.12 PF and 0.88 PF), and resistance is nominal in all three. A SPEF
-reader must honour that unit. On A the three files are byte for byte those of
-sign-off's own extraction, apart from the date, and the written constraints
-read back with them give sign-off's worst slacks within 2 ps.
+reader must honour that unit. In both revisions the three files are byte for
+byte those of sign-off's own extraction of the same DEF, apart from the date
+(``a_new_timing``, ``b-quick-2``). The written constraints were read back
+with them once, on the earlier layout ``rebuild-1``, and gave sign-off's worst
+slacks within 2 ps (Runs, handoff).
 
 For a flat chip run, the netlist and the parasitics of each corner serve
 instead of the models, with the parasitics read once for each copy under its
@@ -423,7 +461,7 @@ period. The chip must therefore time every copy as follows.
   cell (``set_timing_derate -early 0.95 -cell_delay`` and
   ``set_timing_derate -late 1.05 -cell_delay``, on the copies or on the whole
   design). Without it the latest clock to output reads 0.16 ns early at slow
-  and the earliest 0.17 ns late.
+  and the earliest 0.17 ns late, in both revisions.
 * Leave the copies' checks without derates (no ``-cell_check`` derate on
   them), since the checks already contain the block's derates. A derate
   given without a type, as in the written constraints, covers cell and net
@@ -438,12 +476,13 @@ period. The chip must therefore time every copy as follows.
 latest and earliest clock to output) on the block, with its constraints and
 the views' parasitics, and times the same arcs on the models with these
 derates, the constraints' drivers and loads, and no uncertainty. Every figure
-must agree within 10 ps. On A the largest difference was 6.3 ps. Every
-figure of the models reads as if the clock arrived 2 to 6 ps later than in
-the block: setup times 2.1 to 4.6 ps shorter, hold times 3.1 to 5.2 ps longer
-and clock to output 2.5 to 6.3 ps later. That is optimistic by up to 4.6 ps
-for setup at our inputs and by up to 4.7 ps for hold behind our outputs, and
-the chip's margins must cover it. The cause is the sg13g2_buf_4 on the clock
+must agree within 10 ps. The largest difference was 6.3 ps on A
+(``handoff-a-2``) and 6.0 ps on B (``handoff-b-1``). Every figure of the
+models reads as if the clock arrived 1 to 6 ps later than in the block:
+setup times 1.4 to 4.6 ps shorter, hold times 3.0 to 5.2 ps longer and clock
+to output 2.4 to 6.3 ps later. That is optimistic by up to 4.6 ps for setup
+at our inputs and by up to 4.7 ps for hold behind our outputs, and the chip's
+margins must cover it. The cause is the sg13g2_buf_4 on the clock
 pin, which drives the pin's capacitance as one lump in the model, where the
 block's own timing sees the resistance of the clock net. In a trial at slow
 without drivers the two agreed within 1 ps. Runs (handoff) gives the
@@ -476,18 +515,20 @@ The first three were seen to fail, with 112 failures, on a copy of the views
 with one pin moved to the west edge on Metal3, one pin removed, the clock
 attribute taken off ``cfg_clk`` in the typical model and the slow model in
 place of the fast one. The agreement check was seen to fail on a slow model
-written from the flow's own parasitics (Runs, handoff). On A the checks pass
-with these figures, from the models without derates.
+written from the flow's own parasitics (Runs, handoff). All four checks pass
+on both revisions (``handoff-a-2``, ``handoff-b-1``), with these figures from
+the models without derates.
 
-+---------------------+---------+--------------------------+------------------------------+
-| Corner              | Outputs | Earliest clock to output | Latest clock to output       |
-+=====================+=========+==========================+==============================+
-| ``slow_1p08V_125C`` | 54      | 3.216 ns                 | 5.795 ns (``scan_out[3]``)   |
-+---------------------+---------+--------------------------+------------------------------+
-| ``typ_1p20V_25C``   | 54      | 1.998 ns                 | 3.471 ns                     |
-+---------------------+---------+--------------------------+------------------------------+
-| ``fast_1p32V_m40C`` | 54      | 1.317 ns                 | 2.183 ns                     |
-+---------------------+---------+--------------------------+------------------------------+
++---------------------+---------+-------------------------+-------------------------+
+| Corner              | Outputs | Earliest / latest clock | Earliest / latest clock |
+|                     |         | to output, A (ns)       | to output, B (ns)       |
++=====================+=========+=========================+=========================+
+| ``slow_1p08V_125C`` | 54      | 3.248 / 5.697           | 3.253 / 5.718           |
++---------------------+---------+-------------------------+-------------------------+
+| ``typ_1p20V_25C``   | 54      | 2.031 / 3.423           | 2.035 / 3.434           |
++---------------------+---------+-------------------------+-------------------------+
+| ``fast_1p32V_m40C`` | 54      | 1.310 / 2.162           | 1.352 / 2.168           |
++---------------------+---------+-------------------------+-------------------------+
 
 Four copies
 -----------
@@ -512,11 +553,13 @@ What is not checked
 * The chip's part of the supply. Sign-off feeds the block at ideal points on
   its TopMetal1 straps, so neither the resistance of the chip's straps nor
   that of the TopVia2 arrays is in our figures. Only the strap offsets above
-  were analysed, at 100 and 200 um.
+  were analysed, at 100 um on every layout and at 200 um on ``rebuild-1``
+  only.
 * Timing of the four copies in the chip, flat or with the models. The models
   were compared with the block at one input and one output arc per corner.
 * Shift mode through the models, which cover the functional mode only.
-* The written constraints were read back against the block once, on A
-  (Runs, handoff), and are not read back by ``make handoff``.
+* The written constraints were read back against the block once, on
+  ``rebuild-1`` (Runs, handoff), and are not read back by ``make handoff``.
 * Metal density, since the block has no fill, and orientations other than R0.
-* Everything of B until its layout exists.
+* The release run leaves the kit's extra DRC rules out on a design of over
+  10,000 cells; the whole run ``whole-a`` of A runs them (Runs, release-2).

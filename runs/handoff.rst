@@ -1,5 +1,5 @@
-handoff: the hand-off views of A, their parasitics and the models' derates
-==========================================================================
+handoff: the hand-off views of A and B, their parasitics and the models' derates
+================================================================================
 
 The hand-off run ``handoff-a`` wrote A's views with ``make handoff`` from the
 final layout of ``rebuild-1`` (DEF sha256 b23a1b5d..., the layout on which
@@ -10,7 +10,9 @@ on a copy of A's layout with B's constraints, since B's layout did not exist
 yet. Both passed their checks.
 
 Two questions decided the changes: whether the timing models carry the
-block's 5 % derates, and whether the views' parasitics are sign-off's.
+block's 5 % derates, and whether the views' parasitics are sign-off's. The
+last sections give the runs on the final layouts of both revisions,
+``handoff-a-2`` and ``handoff-b-1``.
 
 Derates in the models
 ---------------------
@@ -167,13 +169,191 @@ Other changes
   constraints it passed, with hold WNS +0.039 ns at fast, 20 ps below A's as
   the uncertainty gives, and the same agreement within 6.0 ps.
 
-Not run
--------
+Not run in ``handoff-a``
+------------------------
 
 * ``make handoff`` on its default layout folder was not run at the end: the
   runs above used a folder that links A's final files, because the layout's
   stage sums would have rebuilt the flow from the clock tree on for stage
   scripts then being changed in the working tree. The rules are the same
   apart from that folder.
-* B's views, since B's layout does not exist yet.
+* B's views, since B's layout did not exist then.
 * Models of the shift mode, and any timing of the four copies in the chip.
+
+Final layouts: ``handoff-a-2`` and ``handoff-b-1``
+--------------------------------------------------
+
+A's layout changed after ``handoff-a``: the clock-tree stage now balances the
+branches behind clock gates and delays early leaves, and keeps the extraction
+rules after it reads the constraints again (Runs, clock-skew). The final A is
+``rebuild-2``, built by make at commit 72ccaa4 (DEF sha256 e54eca16...), and
+B is the ECO run ``eco-b-3`` on its database (DEF sha256 0f943ec6...). Both
+view sets were then built by make on the default folders, at commit 72ccaa4.
+The hand-off scripts are those of ``handoff-a``, committed in 86255ee.
+
++-----------------+----------------------------------+-----------------------+------------------+
+| Run             | Command, layout                  | Output                | Time             |
++=================+==================================+=======================+==================+
+| ``handoff-a``   | ``make handoff``, ``rebuild-1``  | a folder linking A's  | 72 s, 4 threads  |
+|                 |                                  | files                 |                  |
++-----------------+----------------------------------+-----------------------+------------------+
+| ``handoff-a-2`` | ``make handoff``, ``build/flow`` | ``build/handoff``     | about 47 s,      |
+|                 | (``rebuild-2``)                  |                       | 8 threads        |
++-----------------+----------------------------------+-----------------------+------------------+
+| ``handoff-b-1`` | ``make handoff-b``,              | ``build/handoff_b``   | about 46 s,      |
+|                 | ``build/flow_b`` (``eco-b-3``)   |                       | 8 threads        |
++-----------------+----------------------------------+-----------------------+------------------+
+
+Make prints no time for the target, so the new times run from the GDS copy,
+the target's first step, to the check log (18:15:27 to 18:16:13 for A,
+18:17:42 to 18:18:28 for B). Every session log reports 8 threads, since the
+hand-off sessions take the caller's thread count, and only the layout stages
+and the ECO are pinned to 4. Both runs end in ``Hand-off views: all checks
+pass``, and the abstract checks print the same lines for both revisions:
+
+.. code-block:: text
+
+   Netlist ports: 159 bits
+   Outline: 3764.88 x 941.22 um
+   Pins west Metal3     89, from 233.10 to 664.02 um
+   Pins south Metal4    17, from 1946.40 to 2023.20 um
+   Pins north Metal4    53, from 2026.08 to 2108.64 um
+   Supply VDD: 49 straps on TopMetal1, 5.00 um wide, from x 66.78 to 3695.58 um, pitch 75.60 um
+   Supply VSS: 50 straps on TopMetal1, 5.00 um wide, from x 28.98 to 3733.38 um, pitch 75.60 um
+
+In both revisions the three SPEF files equal sign-off's extraction of the
+same DEF (``a_new_timing`` for A, ``b-quick-2`` for B): ``diff`` without the
+``*DATE`` line found no line. The block's worst slacks in the hand-off
+sessions equal those sign-off runs' within 4 ps (A: setup +0.489 ns at slow
+against +0.490, hold +0.063 ns at fast, shift setup +9.455 ns against 9.452;
+B: +0.518 against +0.520, +0.042, +9.454 against 9.452).
+
+What changed
+------------
+
+Sign-off figures come from ``check-1`` (``rebuild-1``), ``a_new_timing``
+(``rebuild-2``) and ``b-quick-2`` (``eco-b-3``). The others come from the
+hand-off logs and models, those of ``rebuild-1`` from ``handoff-a`` as the
+integration notes gave them.
+
++--------------------------------------------+---------------+---------------+---------------+
+| Figure                                     | A,            | A,            | B,            |
+|                                            | ``rebuild-1`` | ``rebuild-2`` | ``eco-b-3``   |
++============================================+===============+===============+===============+
+| pix_clk mean arrival, slow / fast (ns)     | 2.691 / 1.107 | 2.717 / 1.117 | 2.722 / 1.119 |
++--------------------------------------------+---------------+---------------+---------------+
+| cfg_clk mean arrival, slow / fast (ns)     | 3.190 / 1.349 | 2.595 / 1.097 | 2.595 / 1.097 |
++--------------------------------------------+---------------+---------------+---------------+
+| Clock skew, sign-off (ns)                  | 0.612         | 0.279         | 0.282         |
++--------------------------------------------+---------------+---------------+---------------+
+| Models' pix_clk clock-tree arcs at slow,   | 2.37 to 3.06  | 2.36 to 2.79  | 2.37 to 2.79  |
+| rising edge, zero transition (ns)          |               |               |               |
++--------------------------------------------+---------------+---------------+---------------+
+| Models' cfg_clk clock-tree arcs, the same  | 3.16 to 3.17  | 2.56 to 2.57  | 2.56 to 2.57  |
++--------------------------------------------+---------------+---------------+---------------+
+| Block, setup WNS at slow / hold WNS at     | 0.691 / 0.059 | 0.489 / 0.063 | 0.518 / 0.042 |
+| fast, functional (ns)                      |               |               |               |
++--------------------------------------------+---------------+---------------+---------------+
+| Port setup slack at slow, ``pix_in_``      | +1.667        | +1.552        | +1.558        |
+| inputs (ns)                                |               |               |               |
++--------------------------------------------+---------------+---------------+---------------+
+| Port setup slack at slow, ``reg_`` inputs  | +7.200        | +7.616        | +7.616        |
+| (ns)                                       |               |               |               |
++--------------------------------------------+---------------+---------------+---------------+
+| Models' clock to output at slow, earliest  | 3.216 / 5.795 | 3.248 / 5.697 | 3.253 / 5.718 |
+| / latest (ns)                              |               |               |               |
++--------------------------------------------+---------------+---------------+---------------+
+| Models' clock to output at fast, earliest  | 1.317 / 2.183 | 1.310 / 2.162 | 1.352 / 2.168 |
+| / latest (ns)                              |               |               |               |
++--------------------------------------------+---------------+---------------+---------------+
+| Largest difference of model and block (ps) | 6.3           | 6.3           | 6.0           |
++--------------------------------------------+---------------+---------------+---------------+
+
+The ranges of ``rebuild-1``'s models are those that the integration notes
+gave, without stating the edge.
+
+The late gated branches now reach their registers with the free ones, so the
+latest clock-tree arc of ``pix_clk`` fell by 0.27 ns at slow and the skew to
+less than half, while the earliest arc stayed where it was. ``cfg_clk``'s
+delay line, which matches its mean to the pixel clock's, had been sized on
+wrong estimates and now has 21 buffers in place of 27 (Runs, clock-skew).
+``cfg_clk`` therefore arrives 0.60 ns earlier at slow and 0.25 ns earlier at
+fast, and now 0.12 ns before ``pix_clk`` at slow.
+The chip must balance each copy's clocks to these new arrivals. The port
+slacks moved by -0.115 to +0.416 ns with the new tree and the repair after
+it, the register inputs most.
+
+The models still agree with the block as before, with the same signs and
+within 1.5 ps of ``handoff-a``'s differences on A, because their cause, the
+driver on the clock pin that the model sees as one lump, did not change.
+
+B's views are the first on B's own layout. They differ from A's as B's
+limits give: every input of B's models has a maximum transition of 1.0 ns
+(1.5 ns in A), and B's hold slacks at fast are about 20 ps lower, the
+difference in hold uncertainty (0.063 to 0.042 ns for the block). The
+earliest clock to output at fast moved most, by 42 ps, while the clock-tree
+arcs of the two model sets differ by 12 ps at most. B's setup WNS is 29 ps
+better than A's on the same path (``u_line_buffer.write_address[2]`` to
+``u_bank_p1_b0.address_pin[2]``), with the same cells on its data path. We
+did not find the cause. The earlier trial of B's path on A's layout with B's
+constraints gave hold +0.039 ns, and B's own layout gives +0.042 ns.
+
+Model against block on the final layouts
+----------------------------------------
+
+From ``build/handoff/check_views.log`` and ``build/handoff_b/check_views.log``,
+with the chip's derates on the models, drivers and loads as in ``handoff-a``.
+A difference is the model's figure less the block's, and the check allows
+10 ps.
+
++--------+--------------------------+--------+--------+-------+--------+--------+-------+
+| Corner | Arc (ns)                 | A      | A      | A     | B      | B      | B     |
+|        |                          | block  | model  | (ps)  | block  | model  | (ps)  |
++========+==========================+========+========+=======+========+========+=======+
+| slow   | setup, pix_in_valid      | 0.5253 | 0.5207 | -4.6  | 0.5138 | 0.5092 | -4.6  |
++--------+--------------------------+--------+--------+-------+--------+--------+-------+
+| slow   | hold, pix_in_valid       | 2.0595 | 2.0647 | +5.2  | 2.0644 | 2.0695 | +5.1  |
++--------+--------------------------+--------+--------+-------+--------+--------+-------+
+| slow   | latest, drop_out_valid   | 3.5620 | 3.5683 | +6.3  | 3.5678 | 3.5738 | +6.0  |
++--------+--------------------------+--------+--------+-------+--------+--------+-------+
+| slow   | earliest, drop_out_valid | 3.2059 | 3.2105 | +4.6  | 3.2111 | 3.2158 | +4.7  |
++--------+--------------------------+--------+--------+-------+--------+--------+-------+
+| typ    | setup, pix_in_valid      | 0.2642 | 0.2617 | -2.5  | 0.2574 | 0.2544 | -3.0  |
++--------+--------------------------+--------+--------+-------+--------+--------+-------+
+| typ    | hold, pix_in_valid       | 1.2555 | 1.2598 | +4.3  | 1.2583 | 1.2623 | +4.0  |
++--------+--------------------------+--------+--------+-------+--------+--------+-------+
+| typ    | latest, drop_out_valid   | 2.2206 | 2.2256 | +5.0  | 2.2242 | 2.2287 | +4.5  |
++--------+--------------------------+--------+--------+-------+--------+--------+-------+
+| typ    | earliest, drop_out_valid | 1.9968 | 2.0000 | +3.2  | 2.0000 | 2.0032 | +3.2  |
++--------+--------------------------+--------+--------+-------+--------+--------+-------+
+| fast   | setup, pix_in_valid      | 0.1329 | 0.1315 | -1.4  | 0.1293 | 0.1274 | -1.9  |
++--------+--------------------------+--------+--------+-------+--------+--------+-------+
+| fast   | hold, pix_in_valid       | 0.8000 | 0.8031 | +3.1  | 0.8021 | 0.8051 | +3.0  |
++--------+--------------------------+--------+--------+-------+--------+--------+-------+
+| fast   | latest, drop_out_valid   | 1.4711 | 1.4748 | +3.7  | 1.4734 | 1.4767 | +3.3  |
++--------+--------------------------+--------+--------+-------+--------+--------+-------+
+| fast   | earliest, drop_out_valid | 1.3233 | 1.3258 | +2.5  | 1.3254 | 1.3278 | +2.4  |
++--------+--------------------------+--------+--------+-------+--------+--------+-------+
+
+Without the derates the clock to output still misses by 0.16 to 0.17 ns at
+slow and about 0.07 ns at fast in both revisions, as the models' figures
+without derates in the same logs show:
+
+.. code-block:: text
+
+   Arc slow_1p08V_125C  drop_out_valid  latest   block 3.5620 ns, model 3.5683 ns (3.3984 ns without derates), +6.3 ps
+   Arc slow_1p08V_125C  drop_out_valid  earliest block 3.2059 ns, model 3.2105 ns (3.3795 ns without derates), +4.6 ps
+
+Not run on the final layouts
+----------------------------
+
+* The written constraints were not read back against the block.
+* The checks were not run again on bad input. They were seen to fail on the
+  views of ``handoff-a``.
+* Models of the shift mode, and any timing of the four copies in the chip.
+* No hand-off run on 4 threads, to compare with ``handoff-a``'s time.
+* ``build/handoff`` still holds ``regulus_ht.sdc`` and three
+  ``logs/7_timing_view_*.sdc`` files written at 13:47 by an earlier form of
+  the target. The present scripts neither write nor remove them, and they
+  are not views of ``rebuild-2``. A copy of the view set must leave them out.
+* No whole sign-off run has been made on ``rebuild-2`` or ``eco-b-3``.

@@ -5,12 +5,15 @@ One row per run that reached a stage worth recording. Slack is at the slow
 corner for setup and at the worse of the two corners for hold, in ns.
 "Estimated" figures come from placement parasitics, before the clock tree.
 A "+" after a commit marks stage scripts that were not committed yet at the
-time of the run. Rows from ``route-4`` on give sign-off's own figures. Each
-run that decided something has a record of its own beside this table, under
-its name (``place-1``, ``route-1`` to ``route-4``, ``route-6``,
-``signoff-1``, ``signoff-3`` and ``signoff-4``). ``signoff.csv`` is written by ``signoff run
---record`` and holds the figures of ``route-7``, which ``rebuild-1``
-reproduced.
+time of the run. Rows from ``route-4`` on give sign-off's own figures; hold of the B runs is
+at B's 60 ps of uncertainty. Each run that decided something has a record of
+its own beside this table: ``place-1``, ``route-1`` to ``route-4``,
+``route-6``, ``signoff-1``, ``signoff-3``, ``signoff-4``, ``clock-skew``
+(``clock-0`` to ``clock-2``), ``eco-b`` (``eco-b-1`` to ``eco-b-3``) and
+``release-2``, besides the records of checks and proofs (``checks``,
+``b-checks``, ``exceptions``, ``path-groups``, ``mutants``, ``handoff``,
+``ir-feed``). ``signoff.csv`` is written by ``signoff run --record`` and holds
+the figures of ``record-a`` and ``record-b``.
 
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
 | Run                   | Commit  | Stage reached        | WNS    | TNS   | Hold   | Overflow | DRC | Cell area   |
@@ -51,5 +54,44 @@ reproduced.
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
 | ``signoff-4``         | 0db9856 | ``make signoff`` from| +0.691 | 0.000 | +0.059 | 0        | 0   | 680,640     |
 |                       |         | a clean clone,       |        |       |        |          |     |             |
+|                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``clock-1``           | 7f1556c+| final, quick         | +0.737 | 0.000 | +0.060 | 0        | 0   |             |
+|                       |         | sign-off, first      |        |       |        |          |     |             |
+|                       |         | branch balance       |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``clock-2``           | 7f1556c+| final, quick         | +0.490 | 0.000 | +0.063 | 0        | 0   | 679,963     |
+|                       |         | sign-off, skew       |        |       |        |          |     | (flow)      |
+|                       |         | 0.279 ns             |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``eco-b-1``           | d3a2bf9+| B ECO on             | +0.673 | 0.000 | +0.044 | 0        | 0   | 681,224     |
+|                       |         | ``rebuild-1``, quick |        |       |        |          |     |             |
+|                       |         | sign-off             |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``eco-b-2``           | d3a2bf9+| B ECO on             | +0.680 | 0.000 | +0.046 | 0        | 0   | 682,189     |
+|                       |         | ``rebuild-1``, quick |        |       |        |          |     |             |
+|                       |         | sign-off             |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``b-whole-1``         | 7f1556c | whole sign-off of    | +0.680 | 0.000 | +0.046 | 0        | 0   | 682,189     |
+|                       |         | ``eco-b-2``, FAIL    |        |       |        |          |     |             |
+|                       |         | on record only       |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``rebuild-2``,        | 72ccaa4 | A final, sign-off    | +0.490 | 0.000 | +0.063 | 0        | 0   | 679,968     |
+| ``record-a``          |         | but DRC, LVS,        |        |       |        |          |     |             |
+|                       |         | gatesim, recorded    |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``eco-b-3``,          | 72ccaa4 | B ECO on             | +0.520 | 0.000 | +0.042 | 0        | 0   | 681,525     |
+| ``record-b``          |         | ``rebuild-2``,       |        |       |        |          |     |             |
+|                       |         | recorded             |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``release-1``         | f8d9228 | stopped: sign-off    |        |       |        |          |     |             |
+|                       |         | refused --record     |        |       |        |          |     |             |
+|                       |         | with --release       |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``release-2`` A       | 88498e2 | ``make signoff``     | +0.490 | 0.000 | +0.063 | 0        | 0   | 679,968     |
+|                       |         | --release, clean     |        |       |        |          |     |             |
+|                       |         | clone, SIGNOFF PASS  |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``release-2`` B       | 88498e2 | same run,            | +0.520 | 0.000 | +0.042 | 0        | 0   | 681,525     |
 |                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+

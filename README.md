@@ -7,88 +7,152 @@ Floyd-Steinberg weights and ten programmable drop combinations. It is one flat
 block, `regulus_ht`, in IHP SG13G2 with eight 512x64 SRAMs as ping-pong line
 buffers, and the printer controller places it four times.
 
+Two revisions are delivered. A is the routed layout of the flow, closed to the
+base limits. B is a hold and transition ECO on A's routed database for the B
+stepping (hold uncertainty 60 ps, transition 1.0 ns), with the clock tree,
+macros, pins, flops and grid frozen.
+
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed layout of run `rebuild-1`: the north SRAM strip
-(buffer P0), the south strip (P1), the logic band between them and the loop
-cluster in the center channel. The placed layout of run `place-1` is in
+The picture shows the routed layout of A (run `rebuild-2`): the north SRAM
+strip (buffer P0), the south strip (P1), the logic band between them and the
+loop cluster in the center channel. The placed layout of run `place-1` is in
 `runs/placed.png`.
 
-## Targets and results
+## Release 1.0
 
-Figures come from the runs named, on the commit given. `signoff-3` is the
-whole sign-off run on the layout that the flow of commit 0451fc9 builds from
-a clean checkout; the outline fixed at RTL freeze (commit 77d05dd) gives the
-same DEF byte for byte. Timing is with 5% OCV derates and the
-specification's uncertainties.
+Release 1.0 is the design at commit 88498e2; later commits add only run
+records and documents, which the build does not read. `make signoff
+SIGNOFF_ARGS=--release` on a fresh clone of that commit rebuilt A from the
+RTL and B by the ECO on A's database, ran the whole sign-off of both under the
+release bars and the project's own checks on both, and proved B equal to A
+(run `release-2`, 28 minutes from the clone, 23 of them for sign-off and
+checks). Both runs ended in `SIGNOFF PASS`, and every own check passed. The
+figures of the `record` check were written beforehand by `--record` runs of
+their own on the same layouts (`record-a`, `record-b`), since sign-off takes
+no `--record` together with `--release`. At a release of over 10,000 cells
+sign-off leaves the kit's extra DRC rules out; the whole run `whole-a` on A
+adds them (Runs, release-2). The printed lines are in Runs (release-2).
 
-| Target | Specification | Result | Run, commit |
-| --- | --- | --- | --- |
-| Throughput | at most 3.0 cycles a pixel | 3.000 | bench `workload` in `signoff-3`, 0451fc9 |
-| Logic cells at first synthesis | about 32,000, `N_COMB` 8 to 12 | 32,392 at `N_COMB` = 10 | `synth-n10`, 89372e7 |
-| pix_clk setup after placement | WNS no worse than -0.43 ns | +1.025 ns (estimated parasitics, ideal clocks) | `place-1`, 89372e7 |
-| Setup, func, slow corner, routed | not negative | +0.691 ns | `signoff-3`, 0451fc9 |
-| Hold, func and shift, fast corner, routed | not negative | +0.059 ns | `signoff-3`, 0451fc9 |
-| Setup, shift, slow corner | not negative | +9.368 ns | `signoff-3`, 0451fc9 |
-| Max transition | 1.5 ns | 0 pins over, worst 1.31 ns | `signoff-3`, 0451fc9 |
-| Clock slew, typical | 150 ps | 114.2 ps | `signoff-3`, 0451fc9 |
-| Port-register skew, pix_clk | 0.5 ns | 0.144 ns | `signoff-3`, 0451fc9 |
-| Static IR drop | 3% | 0.22% VDD, 0.10% VSS (at the assumed chip straps) | `signoff-3`, 0451fc9 |
-| DRC, LVS, antennas | none | 0 markers, 0 faults, 0 nets | `signoff-3`, 0451fc9 |
-| Power, workload, typical | none set | 29.4 mW | `signoff-3`, 0451fc9 |
-| Utilization on the plan's basis | 53% | 53.6% after global placement, 54.7% final | `rebuild-1`, 0451fc9 |
-| Outline | 4:1 at 53%, fixed at RTL freeze | 3,764.88 x 941.22 um, 3,543,580 um2 | RTL freeze, 77d05dd |
-| Scan | four balanced chains | 1,282 / 1,282 / 1,282 / 1,280 flops, shift simulation passes | `rebuild-1`, 0451fc9 |
-| Hold buffers | under 8% of cell area | 0.23% | `rebuild-1`, 0451fc9 |
-| B readiness (DR7) | estimate of the B ECO | 0 hold endpoints under 20 ps, 27 nets between 1.0 and 1.5 ns | `rebuild-1` with `signoff-3` parasitics |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff-3`, 0451fc9 |
-| Mutants | sign-off's bars | 28 of 30 and 17 of 20 caught | `signoff-3`, 0451fc9 |
+Delivered for each revision: the GDS, abstract LEF, Liberty at slow, typical
+and fast, netlist, SPEF for each corner and SDC for both modes (`make
+handoff`, `make handoff-b`), the ECO stage (`eco/`), the equivalence and
+timing reports and the run records in `runs/`. What stays open is listed under
+Status below.
 
-The run table in `runs/` (Runs) lists every run, each run that decided
-something has a record of its own there, and the record "Checks of our own on
-the placed and routed layouts" gives the project's own checks.
+## Targets of the specification
+
+Figures come from the runs named; `release-2` is the whole sign-off of both
+revisions on commit 88498e2, whose layouts are those of `rebuild-2`
+(A, flow of commit 72ccaa4) and `eco-b-3` (B). Timing is with extracted
+parasitics, 5% OCV derates and the specification's uncertainties.
+
+| Target | Specification | A | B | Run |
+| --- | --- | --- | --- | --- |
+| Throughput | one pixel every 3 cycles | 3.000 cycles a pixel | same RTL | bench `workload`, `release-2` |
+| Logic cells | about 32,000, `N_COMB` 8 to 12 | 32,392 at `N_COMB` = 10 | same netlist | `synth-n10`, 89372e7 |
+| pix_clk setup, slow corner | 115 MHz, 3% uncertainty | +0.490 ns | +0.520 ns | `release-2` |
+| Hold, fast corner, both modes | 40 ps (A), 60 ps (B) uncertainty | +0.063 ns | +0.042 ns | `release-2` |
+| Scan shift setup, slow corner | 25 MHz | +9.452 ns | +9.452 ns | `release-2` |
+| Core-net max transition | 1.5 ns (A), 1.0 ns (B) | worst 1.366 ns | worst 0.962 ns | `release-2` |
+| Static IR drop, each rail | 3% | 0.127% VDD, 0.098% VSS | 0.128% VDD, 0.099% VSS | `release-2` |
+| Hold buffers | under 8% of cell area | 0.05% | 0.20% | `make checks`, `make checks-b` on `rebuild-2`, `eco-b-3` |
+| Utilization | 53%, fixed at RTL freeze | 53.6% after global placement | unchanged outline | `rebuild-2` |
+| Outline | 4:1, long edges north and south | 3,764.88 x 941.22 um, 3,543,580 um2 | frozen | RTL freeze, 77d05dd |
+| Pins | pixels north, drops south, port, clocks and scan west | as specified | frozen | `release-2` (placement) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | frozen | `release-2` (routing, grid) |
+| Scan | full scan, four chains | 1,282 / 1,282 / 1,282 / 1,280 flops, shift simulation passes | same chains | `make checks`, `make checks-b` |
+| B ECO allowance | at most 1,500 added or resized, 500 moved | | 195 added, 35 resized, 5 moved | `eco-b-3`, `release-2` (goals) |
+| B equal to A | proved | | equivalent, 28,109 points | `make equiv-b`, `release-2` |
+
+## Bars of the sign-off command
+
+These are the `signoff` command's own limits, not the specification's.
+
+| Bar | Limit | A | B | Run |
+| --- | --- | --- | --- | --- |
+| Clock slew at the typical corner | 150 ps | 121.4 ps | 121.4 ps | `release-2` |
+| Port-register skew, pix_clk | 3% of the period or 500 ps (with macros) | 0.103 ns | 0.103 ns | `release-2` |
+| DRC, LVS, antennas | no marker, no fault | 0 markers, 0 faults, 0 nets | 0 markers, 0 faults, 0 nets | `release-2` |
+| Line and branch coverage | 90% | 100% and 100% | same bench | `release-2` |
+| Mutants caught | the command's bars | 100%, control logic 90% (18 of 20) | 100%, 90% | `release-2` |
+
+## Slack by path group and clock skew
+
+Setup at slow and hold at fast of the routed A by path group, from `make
+path-groups` on `rebuild-2` with sign-off's parasitics (the plan, Sizes and
+margins, names the worst path of each group):
+
+| Group | Setup (ns) | Hold (ns) |
+| --- | --- | --- |
+| Loop stage L1 | +1.367 | +0.136 |
+| Loop stage L2 | +1.255 | +0.148 |
+| Loop stage L3 | +1.056 | +0.237 |
+| SRAM read capture | +1.163 | +2.079 |
+| SRAM address and data, into the falling-edge registers (half cycle) | +0.489 | +4.492 |
+| Falling-edge registers to the SRAM (half cycle) | +1.467 | +4.070 |
+| Pixel ports | +1.552 | +0.111 |
+| Drop ports | +2.313 | +0.149 |
+| Register port | +7.616 | +0.090 |
+| Crossings | +7.347 | +0.127 |
+| Recovery and removal | +0.756 | +0.316 |
+| Scan data pins | +1.001 | +0.063 |
+
+The worst hold path is a scan step (`g_unit[2]` `candidate[2]` to
+`u_input_stage.base_sof`): the library's checks at the scan data pin carry no
+condition, so the timer checks it in `func` too, where it carries nothing.
+
+Pixel-clock skew over the registers is 0.277 ns at slow and 0.156 ns at fast
+against the tree's target of 0.3 ns (`make clock-report` on `rebuild-2`;
+sign-off's `clock_skew_ns` reads 0.279 ns). Mean insertion delay is 2.72 ns
+(slow) and 1.12 ns (fast) for pix_clk and 2.60 and 1.10 ns for cfg_clk.
 
 ## Status
 
-Signed off: the whole sign-off run `signoff-3` ended in `SIGNOFF PASS` on
-the routed layout, in both modes at all three corners. Only such a verdict of
-the sign-off command on a whole run counts as sign-off.
+Signed off: revisions A and B, each by a whole sign-off run under the release bars that ended in `SIGNOFF PASS` (`release-2`), with every own check passed. Only a `SIGNOFF PASS` of the sign-off command on a
+whole run counts as sign-off.
 
 Closed:
 
 * Specification, interface and review table (`doc/`), bit-exact model and
   vectors (`model/`, `tests/cases/`).
-* Full RTL at `N_COMB` = 10 (`rtl/`) and the self-checking testbench (`tb/`).
-  Coverage is 100% of lines and branches.
-* Constraints for the `func` and `shift` modes (`constraints/`).
-* The flow from synthesis to GDS (`flow/`): floorplan, macros, pins, power
-  grid, scan swap and stitching by location, placement, clock trees, repair
-  in both modes, routing, fill, extraction and the GDS merge.
-* The project's own checks (`scripts/`): scan shift through all four chains,
-  unknown outputs after reset, hold-buffer share, B readiness, utilization
-  and the power sources.
-* Hand-off views and integration notes (`make handoff`,
-  Regulus-HT integration notes).
-* RTL freeze: the RTL of commit 3fe500e, with the outline fixed in commit
-  77d05dd (die 3,764.88 x 941.22 um, 3,543,580 um2). The Regulus-HT
-  plan and specification (Sizes and margins) states it.
-* The three cases of the second plan review (Design review, DR10 to
-  DR12).
+* Full RTL at `N_COMB` = 10 (`rtl/`), frozen at commit 3fe500e, and the
+  self-checking testbench (`tb/`), with assertions on the retimed select's
+  quiet period (R2).
+* Constraints for `func` and `shift`, for A and for B (`constraints/`). Each
+  timing exception has its reason, and none covers a path inside one clock
+  (Runs, exceptions).
+* The flow from synthesis to GDS (`flow/`), with a clock tree balanced over
+  its gated branches, and the B ECO as a make stage on A's database (`eco/`).
+* The project's own checks (`scripts/`) on both revisions: scan shift through
+  all four chains, unknown outputs after reset, hold-buffer share, B
+  readiness on A and B's limits on B, utilization, the power sources, and the
+  comparison of B's macros, registers and grid with A's.
+* Proof of B against A, mutant survivors 94 and 109 proved unobservable and
+  22, 29 and 95 caught by the bench (Runs, mutants).
+* Hand-off views of both revisions and the integration notes.
 
-Open:
+Open, or not checked:
 
-* The B stepping's hold and transition ECO.
 * Density rules are not checked (the block has no metal fill; fill is left to
   the chip).
-* The IR figure assumes chip TopMetal2 straps at a 100 um pitch per net, and
-  the plan gives the whole 3% budget to this block: the chip's share of the
-  drop is still to be agreed.
-* The timing models leave out the 5% derates on their clock-to-output arcs,
-  so the chip must time them with the same derates (integration notes).
-* Five mutants survive (22, 29, 94, 95 and 109); the verification notes give
-  the reason for each. Sign-off's `rtl` comparison rests 150 of its 17,708
-  points on random simulation; the project's own equivalence proof of the
-  final netlist covers them.
+* The IR figure assumes chip TopMetal2 straps at 100 um per net, which the
+  integration notes state as a requirement. With straps at 200 um the drop
+  was 0.225% (Runs, ir-feed). The chip's share of the 3% budget is still to
+  be agreed, and the block's drop adds to the chip's own.
+* The timing models carry the 5% derates on their checks but not on
+  clock-to-output, so the chip must derate the copies' cell delays as the
+  integration notes say. The models agree with the block within 6.3 ps.
+* Sign-off's `rtl` comparison rests 150 of 17,708 points on random cycles; the
+  project's own proof of the final netlist covers them.
+* Mutant 22 is caught only from the all-ones start that sign-off uses for its
+  mutant runs. Pixel resets shorter than three cfg_clk cycles, which can
+  repeat a held access, are stated in the interface but not tested. The bench
+  run `reset_race` fails in the project's simulator and passes under
+  sign-off; the cause is not known (verification notes).
+* The flow's own extraction keeps via resistance at a tenth of the kit's, so
+  its slack and transitions differ from sign-off's. The hand-off and the ECO
+  read sign-off's extraction instead.
 
 ## Building and testing
 
@@ -96,34 +160,39 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the model's self-test, checks the committed vectors against the model,
-runs sign-off's function checks (lock, design, bench, coverage, mutants),
-builds the flow through detailed placement with the floorplan check and the
-early sign-off check, then on to GDS, proves the final netlist equal to the
-RTL, runs the project's own checks and the hand-off views on the routed
-layout, and runs sign-off's layout checks on it, all but DRC, LVS and the
-gate-level simulation. It took about 11 minutes on 15 cores.
+It runs three lanes side by side. The first runs the model's self-test,
+checks the committed vectors against the model, sign-off's function checks
+(lock, design, bench, coverage, mutants) and the mutant proofs. The second
+builds A through placement with the floorplan and early checks and on to GDS,
+proves the final netlist equal to the RTL, and runs the own checks, the
+hand-off views, sign-off's layout checks (all but DRC, LVS and gate-level
+simulation) and the path-group and clock reports. The third builds B by the
+ECO and runs its proof against A, its own checks and sign-off's layout
+checks with the frozen comparison. On a clean clone of commit 72ccaa4 it
+took 1,000 s on 15 cores, 16 of 16 steps passing.
 
     make signoff
 
-rebuilds the layout to GDS from a clean checkout, runs the whole sign-off
-and then the project's own checks, and passes only on `SIGNOFF PASS`. From a
-clean clone it took 40 minutes on 8 threads, most of it DRC, and passed (run
-`signoff-4`).
+rebuilds A and then B from a clean checkout, runs the whole sign-off of both
+and the own checks on both, and passes only if both revisions pass. It took
+28 minutes in run `release-2`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make gds`, `make picture`, `make check-floorplan`,
-`make equiv`, `make checks`, `make handoff`, `make proof-retime`.
+`make route`, `make gds`, `make eco`, `make gds-b`, `make picture`,
+`make check-floorplan`, `make equiv`, `make equiv-b`, `make checks`,
+`make checks-b`, `make path-groups`, `make clock-report`, `make handoff`,
+`make handoff-b`, `make proof-retime`, `make mutant-proofs`,
+`make select-checks`.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the IHP SG13G2 kit under `$PDK_ROOT`. Synthesis, place and route, simulation
-and equivalence run through the make variables of `tools/tools.mk`;
-The notes in `tools/` name the tools, their versions and which one runs each
-step. Pictures use OpenROAD's GUI offscreen, the GDS merge KLayout, the B
-readiness count OpenSTA inside OpenROAD, and the bench runs in Verilator as
-sign-off runs it.
+and equivalence run through the make variables of `tools/tools.mk`, and the
+notes in `tools/` name the tools, their versions and which one runs each
+step. OpenROAD draws the pictures, extracts the hand-off parasitics and times
+the B readiness count, KLayout merges the GDS, SymbiYosys proves the select's
+retiming and mutant 94, and the bench runs in Verilator as sign-off runs it.
 
 ## Layout of the repository
 
@@ -132,12 +201,14 @@ sign-off runs it.
 | `doc/` | plan and specification, interface, design review, verification and integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/cases/` | testbench and its generated vectors |
+| `tests/mutants/` | mutant patches and proof harnesses |
 | `model/` | reference model, vector generator, model self-test |
-| `constraints/` | one SDC per mode |
+| `constraints/` | one SDC per mode, for A and for B |
 | `flow/` | layout scripts by stage and their settings |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `eco/` | the B stepping's ECO stage |
+| `signoff/` | sign-off configurations of A and B and the specification's limits |
 | `runs/` | run table, run records and layout pictures |
-| `scripts/` | the project's own checks on the layout |
+| `scripts/` | the project's own checks and reports on the layout |
 | `proof/` | the retiming proof's first stage split |
 | `handoff.mk` | hand-off views for chip integration |
 | `tools/` | tool-specific scripts, make includes and notes |
