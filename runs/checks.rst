@@ -48,8 +48,74 @@ uncertainty in every mode, and scan paths are the shortest in the design. Each
 mode's counts are printed on their own line, so the functional figure alone
 can still be read.
 
-Results
--------
+Results on rebuild-2
+--------------------
+
+``rebuild-2`` is the layout of commit 72ccaa4 (DEF sha256 e54eca16...), whose
+clock tree balances the gated branches (Runs, clock-skew). ``make checks``
+ran on it in 1 min 56 s with the scripts of that commit, which are those of
+``rebuild-1``, and ``b-readiness`` ran a second time with sign-off's
+parasitics of that DEF (the SPEF files in ``build/eco/a_signoff``, which the
+B ECO read)::
+
+  O="-o build/synth/regulus_ht.v -o build/flow/6_final.odb -o build/flow_b/6_final.odb"
+  make checks $O CHECKS_DIR=build/h8/checks_a
+  make b-readiness $O CHECKS_DIR=build/h8/checks_a_signoff \
+    READINESS_PARASITICS="build/eco/a_signoff/parasitics/slow_1p08V_125C.spef build/eco/a_signoff/parasitics/fast_1p32V_m40C.spef"
+
+All six targets passed.
+
++-----------------+-------------------------------------------+-------------------------------------------+
+| Target          | ``rebuild-1``                             | ``rebuild-2``                             |
++=================+===========================================+===========================================+
+| ``scan-sim``    | chains of 1,282, 1,282, 1,282 and 1,280   | the same                                  |
+|                 | flops, 0 bits wrong                       |                                           |
++-----------------+-------------------------------------------+-------------------------------------------+
+| ``xcheck``      | 6 control outputs known (RTL)             | the same                                  |
++-----------------+-------------------------------------------+-------------------------------------------+
+| ``hold-share``  | 0.23%: 160 cells, 1,591 of 680,640 um2    | 0.05%: 45 cells, 327 of 679,968 um2       |
++-----------------+-------------------------------------------+-------------------------------------------+
+| ``b-readiness``,| 0 hold endpoints, 20 nets, estimate 20    | 0 hold endpoints, 31 nets, estimate 31    |
+| flow's          | cells                                     | cells                                     |
+| parasitics      |                                           |                                           |
++-----------------+-------------------------------------------+-------------------------------------------+
+| ``b-readiness``,| 0 hold endpoints, 27 nets, estimate 27    | 0 hold endpoints, 31 nets, estimate 31    |
+| sign-off's      | cells (``signoff-3``)                     | cells                                     |
+| parasitics      |                                           |                                           |
++-----------------+-------------------------------------------+-------------------------------------------+
+| ``utilization`` | 53.6% on the plan's basis, 54.7% final    | 53.6% on the plan's basis, 54.7% final    |
+|                 | (680,640 um2 of cells)                    | (679,968 um2, 6.1% more cell area)        |
++-----------------+-------------------------------------------+-------------------------------------------+
+| ``power-check`` | 891 sources match                         | 891 sources match                         |
++-----------------+-------------------------------------------+-------------------------------------------+
+
+From the runs on ``rebuild-2``::
+
+  SCAN chain 0: 1282 flops, walking one out after 1281 strobes (expected 1281), 0 of 3879 bits wrong
+  SCAN chain 3: 1280 flops, walking one out after 1279 strobes (expected 1279), 0 of 3881 bits wrong
+  hold cells: 45, 326.6 um2 of 679968.2 um2 standard-cell area
+  regulus_ht_func: hold endpoints below 20 ps, 0 at slow and 0 at fast; nets between 1.0 and 1.5 ns, 31
+  FIGURE readiness_eco_cells 31
+
+The hold cells are 45 ``sg13g2_buf_1``. With the balanced tree, A's own hold
+repair needed far fewer cells than on ``rebuild-1``. Of the 31 nets between
+the two transition limits (sign-off's parasitics), 9 drive ``SCE`` pins of
+the ``scan_en`` tree, 6 of them nothing else. The worst is ``net7995`` at
+1.366 ns, from the port buffer of ``pix_in_data[44]`` to the input stage.
+The rest are driven by buffers and inverters of the repairs, by gates in the
+distance units and the select, and by one distance-unit flop. The flow's
+extraction lists a 32nd net at 1.000 ns, which the count leaves out, so both
+sets of parasitics give 31, against 20 and 27 on ``rebuild-1``. The
+estimate stays far below the 1,000 cells that would send A's margins back.
+The B ECO on this layout (``eco-b-3``) changed 230 cells, and the record
+"eco-b" compares the two.
+
+The targets' bad inputs were not run again, since their scripts did not
+change. ``b-limits`` (record "Checks of B against A") failed as it should on
+``rebuild-2`` with sign-off's parasitics: 31 nets above 1.0 ns, exit 1.
+
+Results on rebuild-1
+--------------------
 
 The layout is the one rebuilt from commit 0451fc9 (``rebuild-1`` in the run
 table, whose final DEF is also that of commit 77d05dd), and the RTL is that of

@@ -5,19 +5,28 @@ Revision B is A's routed database with B's constraints: hold uncertainty of
 60 ps on every clock in both modes and a maximum transition of 1.0 ns
 (``constraints/regulus_ht_b_func.sdc`` and ``regulus_ht_b_shift.sdc``, which
 source A's files). The ECO is a make stage in ``eco/``. It starts from
-``build/flow/6_final.odb`` as ``make gds`` rebuilds it (its figures are
-those of ``rebuild-1``) and from sign-off's parasitics of that layout, and
-writes B to ``build/flow_b/``. The figures below come from the ECO files
-on top of commit d3a2bf9, not yet committed (``d3a2bf9+``), and from the
-sign-off runs ``so-b1`` to ``so-b3`` in ``build/eco/``.
+``build/flow/6_final.odb`` as ``make gds`` rebuilds it and from sign-off's
+parasitics of that layout, and writes B to ``build/flow_b/``.
+
+B has been built on two layouts of A:
+
+* ``eco-b-1`` and ``eco-b-2`` ran on ``rebuild-1``, the A of ``signoff-3``,
+  from the ECO files on top of commit d3a2bf9, not yet committed
+  (``d3a2bf9+``), and were judged by the sign-off runs ``so-b1`` to
+  ``so-b3`` in ``build/eco/``. Their sections below are kept as the history
+  of the stage and its margins.
+* ``eco-b-3`` ran on ``rebuild-2``, the A whose clock tree balances the gated
+  branches (Runs, clock-skew), with the ECO files of commit 72ccaa4, which
+  are those of commit 7f1556c. ``eco-b-3`` is the delivered B.
 
 Steps
 -----
 
 ``make eco`` builds B's database and ``make gds-b`` its GDS. Each step
 reruns when its script, ``flow/common.tcl``, its settings, B's or A's SDC, or
-the content of A's database change. The timings are those of one run from an
-empty ``build/flow_b`` and ``build/eco/a_signoff``, on 4 threads.
+the content of A's database change. The timings are those of one run of
+``eco-b-2`` from an empty ``build/flow_b`` and ``build/eco/a_signoff``, on 4
+threads.
 
 +--------------------+--------------------------------------------------------------+-------+
 | Step               | What it does                                                 | Time  |
@@ -75,13 +84,208 @@ and hold to 40 ps over the 60 ps of uncertainty (``ECO_SLEW_MARGIN`` and
 in the flow's extraction and +0.046 ns in sign-off's, so 33 ps of the 40 ps
 margin went there.
 
+On ``rebuild-2`` the hold difference is larger (section ``eco-b-3``,
+Margins on rebuild-2).
+
+eco-b-3: the delivered B
+------------------------
+
+``eco-b-3`` is ``make gds-b`` at commit 72ccaa4 on ``rebuild-2`` (A's DEF
+sha256 e54eca16..., B's DEF sha256 0f943ec6...). Its log is
+``build/gds_b.log``, its cell list ``build/flow_b/reports/eco_cells.rpt``, and
+the sign-off parasitics of A that it read are in ``build/eco/a_signoff``. The
+steps took 127, 20, 4, 16 and 9 s, in the order of the table above. The
+margins are those of ``eco-b-2``.
+
+A was timed with B's constraints by a short sign-off run of B's configuration
+on A's layout, whose SPEF files equal those in ``build/eco/a_signoff`` but
+for their date line, so the table compares A and B on the parasitics that
+the ECO used::
+
+  signoff run signoff/regulus_ht_b.toml -D flow=build/flow \
+    --only parasitics,corners,slack,electrical -j 4 --out build/h8/so-a-bcons
+
+B's timing figures are those of ``b-quick-2``, the sign-off run on B with
+``--only frozen,parasitics,electrical,corners,slack,clocks,routing,antenna``.
+The net counts and hold shares come from ``make b-readiness``,
+``make b-limits`` and ``make hold-share`` on both DEFs (record "Checks of B
+against A"), and the power and IR figures from the sign-off runs
+``record-a`` and ``record-b``, which ran every check but ``mutants``,
+``gatesim``, ``rtl``, ``drc`` and ``lvs``.
+
++----------------------------------------------+----------------------------+-----------------------------+
+| Figure                                       | A (``rebuild-2``), B's     | B (``eco-b-3``)             |
+|                                              | constraints                |                             |
++==============================================+============================+=============================+
+| Hold WNS at 60 ps, fast, func (ns)           | +0.0427                    | +0.0421                     |
++----------------------------------------------+----------------------------+-----------------------------+
+| Hold WNS at 60 ps, fast, shift (ns)          | +0.0427                    | +0.0421                     |
++----------------------------------------------+----------------------------+-----------------------------+
+| Nets over 1.0 ns at slow                     | 31 (90 pins), worst        | 0, worst 0.962 ns           |
+|                                              | 1.366 ns (``net7995``)     | (``skid_head[50]``, SCE)    |
++----------------------------------------------+----------------------------+-----------------------------+
+| Cells added, resized, moved                  |                            | 195, 35, 5 (none removed)   |
++----------------------------------------------+----------------------------+-----------------------------+
+| Setup WNS, slow, func (ns)                   | +0.490                     | +0.520                      |
++----------------------------------------------+----------------------------+-----------------------------+
+| Hold-buffer share of standard-cell area      | 0.05% (45 cells,           | 0.20% (184 cells,           |
+|                                              | 327 of 679,968 um2)        | 1,343 of 681,525 um2)       |
++----------------------------------------------+----------------------------+-----------------------------+
+| Nets rerouted                                |                            | 545                         |
++----------------------------------------------+----------------------------+-----------------------------+
+| Power, workload at typical (mW); IR, VDD     | 29.81; 0.127%              | 29.83; 0.128%               |
+|                                              | (``record-a``)             | (``record-b``)              |
++----------------------------------------------+----------------------------+-----------------------------+
+
+Slew repair found 90 pins over its 0.9 ns aim and mended them with 56
+buffers and 35 new sizes. Every one of A's 31 nets over 1.0 ns is now below
+it. The worst of them (``net7995``, 1.366 ns) runs from the port buffer of
+``pix_in_data[44]`` to the input stage, and that buffer and three other
+``pix_in_data`` port buffers went from ``sg13g2_buf_1`` to ``sg13g2_buf_2``.
+B's worst pin is a ``scan_en`` leaf at 0.962 ns, inside the 10% margin but
+0.06 ns over the aim.
+
+No end was under the hold margin. The worst end under B's constraints,
+``u_input_stage.base_sof`` (scan input), read +0.043 ns in the repair, over
+the 40 ps margin, so it was left alone and moved from +0.0427 to +0.0421 ns
+with the wires around it. Hold repair still pads ends that meet hold by
+little. It counted 222 of them and added 139 buffers and one resize (A's
+``hold13472``, from ``sg13g2_buf_1`` to ``sg13g2_dlygate4sd1_1``). The new
+hold cells stand before 106 flop inputs, 67 of them scan inputs, and before
+one of A's hold buffers. The five moved cells are resized buffers and
+inverters that grew out of their sites. From the repair's log:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 90 slew violations.
+   [INFO RSZ-0039] Resized 35 instances.
+   [INFO RSZ-0038] Inserted 56 buffers in 56 nets.
+   [INFO RSZ-0033] No hold violations found.
+       final |       1 |     139 |            0 |    +0.1% |   0.043 |   0.000 | u_input_stage.base_sof$_DFF_PN0_/SCD
+   Nets to route again: 428
+
+The setup path is the same in A and B, the half-cycle path from
+``u_line_buffer.write_address[2]`` to the far west bank's address register.
+In B its data arrives 18 ps earlier and its capture clock 11 ps later, from
+loads and wires that the ECO changed near it.
+
+A's final layout holds one filler-class cell that B does not:
+``FILLER_ANT_1``, an ``sg13g2_decap_4`` beside A's one antenna diode. The
+ECO removes fill and places it again with the fill cells alone. Neither the
+ECO's cell count nor sign-off's ``frozen`` check counts the decap as a
+removed cell, and the equivalence proof of B against A drops it as a cell
+without function ("instances dropped: 1 in the golden").
+
+Sign-off on B (``b-quick-2``, 3.6 minutes on 4 threads):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 108 s
+   PASS  slack        39 of 39 items passed, 110 s
+   PASS  frozen       7 of 7 items passed, 112 s
+   PASS  clocks       16 of 16 items passed, 178 s
+   PASS  routing      6 of 6 items passed, 214 s
+   figures: wire_length_um=3.8777e+06 period_ns=8.695 setup_slack_ns=0.51971 hold_slack_ns=0.042132
+
+   hold/func/fast_1p32V_m40C    0.042135 ns, g_unit[2].u_distance_unit.candidate[2]$_DFF_PN0_/Q
+                                to u_input_stage.base_sof$_DFF_PN0_/SCD
+   slew/func/slow_1p08V_125C    0 pins over; worst u_input_stage.skid_head[50]$_DFFE_PN0P_/SCE 0.9619 ns (at most 1)
+   logic                        0 changes
+   clock_tree                   0 changes
+
+and on A with B's constraints (``so-a-bcons``):
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 100 s
+           fail slew/func/slow_1p08V_125C: 90 pins over; worst u_input_stage._1283_/A 1.366 ns (at most 1), ...
+   PASS  slack        39 of 39 items passed, 101 s
+   figures: period_ns=8.695 setup_slack_ns=0.49034 hold_slack_ns=0.042692
+
+``record-b`` passed B's goals: 230 cells added or resized of 1,500, and 5
+moved of 500.
+
+Margins on rebuild-2
+~~~~~~~~~~~~~~~~~~~~
+
+The comparison that set the margins was made again on ``rebuild-2`` and
+``eco-b-3``. Both layouts were timed with B's functional constraints in
+OpenSTA (``scripts/b_readiness.tcl`` with a hold bound of 0.3 ns and a
+transition bound of 0.5 ns), once with the flow's extraction and once with
+sign-off's parasitics, and the lists were compared net by net and end by
+end. The earlier figures counted pins in the layout tool, so only the
+largest differences compare directly.
+
++----------------------------------------------------+-----------------------+----------------------+
+| Sign-off against the flow's extraction             | A (``rebuild-2``)     | B (``eco-b-3``)      |
++====================================================+=======================+======================+
+| Nets over 0.9 ns at slow, largest excess           | 0.066 ns (7.9%),      | 0.070 ns (7.8%),     |
+|                                                    | 89 nets               | 4 nets               |
++----------------------------------------------------+-----------------------+----------------------+
+| Hold ends within 0.1 ns at fast, largest shortfall | 70.5 ps, 116 ends     | 67.2 ps, 65 ends     |
++----------------------------------------------------+-----------------------+----------------------+
+
+The slew margin of 10% still covers the difference. The hold difference is
+larger than on ``rebuild-1`` (36.7 ps), and larger than the 40 ps margin.
+The largest shortfalls are on the scan inputs of the input stage's
+``base`` registers, and A's worst end is one of them (``base_sof``: +0.109
+ns in the flow's extraction, +0.042 ns in sign-off's). B is not affected:
+the repair timed ``base_sof`` on sign-off's parasitics and left it alone,
+and every end behind a new hold cell reads at least +0.105 ns in sign-off's
+parasitics. A repair on such an end could, however, come out up to 30 ps
+short of the margin at sign-off, and ``3_final`` would not stop on it,
+because it judges B on the flow's extraction (hold WNS at fast +0.081 ns,
+``g_unit[4].u_distance_unit.difference[1]``). Sign-off's run on B stays the
+judge, and ``ECO_HOLD_MARGIN`` is open for review before the ECO runs on
+another A.
+
+Readiness on rebuild-2 against the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make b-readiness`` on ``rebuild-2`` with sign-off's parasitics (those in
+``build/eco/a_signoff``) estimated 31 cells: no hold end under 20 ps in
+either mode or corner, and 31 nets between 1.0 and 1.5 ns at slow, 9 of them
+driving ``SCE`` pins of the ``scan_en`` tree. The flow's own parasitics give
+the same count (a 32nd net reads 1.000 ns). ``rebuild-1`` gave 27.
+
+The ECO changed 230 cells and moved 5. As on ``rebuild-1``, the estimate was
+right that nothing binds, and every net that it counted was mended. The rest
+is margin: repairing to 0.9 ns took 90 pins rather than 31 nets, and the
+hold repair padded ends that already meet B's limits, which took 140 of the
+230 cells. B uses 15% of the 1,500 cells and 1% of the 500 moves.
+
++--------------------------------+------------------------------+-------------------------------+
+| Build                          | Readiness estimate (cells)   | ECO: added, resized, moved    |
++================================+==============================+===============================+
+| ``eco-b-2`` on ``rebuild-1``   | 27 (0 ends, 27 nets)         | 197, 31, 3                    |
++--------------------------------+------------------------------+-------------------------------+
+| ``eco-b-3`` on ``rebuild-2``   | 31 (0 ends, 31 nets)         | 195, 35, 5                    |
++--------------------------------+------------------------------+-------------------------------+
+
+Sign-off of eco-b-3
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off runs of this section ran with ``--only``, and ``record-b`` left
+out ``mutants``, ``gatesim``, ``rtl``, ``drc`` and ``lvs``. The whole sign-off
+of ``eco-b-3`` under the release bars is ``release-2`` (Runs), which rebuilt
+the same DEF from a clean clone of commit 88498e2 and gave SIGNOFF PASS on
+both revisions. The project's equivalence proof of B against A and its own
+checks passed on ``eco-b-3`` (record "Checks of B against A").
+
+eco-b-1 and eco-b-2: B on rebuild-1
+-----------------------------------
+
+``eco-b-1`` is the first B, judged by ``so-b1`` and ``so-b2``, and ``eco-b-2``
+the second, judged by ``so-b3`` (record "Checks of B against A" gives their
+DEFs). Both were made on ``rebuild-1`` and are superseded by ``eco-b-3``.
+
 Results
--------
+~~~~~~~
 
 A is timed on sign-off's parasitics of A with B's constraints, in the layout
 tool (``1_repair``'s start report) and by ``make b-readiness``. B's figures
-are sign-off's (``so-b3``), and its nets and hold share come from
-``b-readiness`` and ``hold-share`` on B's DEF with ``so-b3``'s parasitics.
+are sign-off's (``so-b3``, on ``eco-b-2``), and its nets and hold share come
+from ``b-readiness`` and ``hold-share`` on B's DEF with ``so-b3``'s parasitics.
 
 +----------------------------------------------+--------------------------+---------------------------+
 | Figure                                       | A, B's constraints       | B                         |
@@ -148,7 +352,7 @@ of 1,500, 3 moved of 500) passed. The goals check fails only on the locked
 bench figure, which a run without ``bench`` does not measure.
 
 Readiness against the ECO
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 DR7 of the Design review foretold about 816 cells for B before A buffered
 its long transport nets. The readiness count on the routed A, with
@@ -160,7 +364,7 @@ end under the margin was mended. The difference is margin. Repairing to
 already meet B's limits. Both stay well inside the 1,500 cells.
 
 What failed on the way
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 * The first ``make eco`` stopped in ``3_final`` on its own check with
   21,829 cells "added". ``1_repair`` wrote A's cell list as plain text, and
@@ -173,15 +377,29 @@ What failed on the way
 * ``so-b2`` (``--only frozen,goals``) passed ``frozen`` and B's goals, and
   failed ``goals`` on the locked bench and die-area figures, which it did
   not measure.
-* The first B (``so-b1`` and ``so-b2``) padded only the end under the margin,
-  through an option of the layout tool's own. Scripts outside ``tools/``
-  keep to OpenROAD's options, so ``1_repair`` now calls plain hold repair,
-  which pads as described above: 65 added and 30 resized cells became 197
-  and 31, sign-off's hold WNS went from +0.0435 to +0.046 ns, and the hold
+* The first B (``eco-b-1``, ``so-b1`` and ``so-b2``) padded only the end under
+  the margin, through an option of the layout tool's own. Scripts outside
+  ``tools/`` keep to OpenROAD's options, so ``1_repair`` now calls plain hold
+  repair, which pads as described above: 65 added and 30 resized cells became
+  197 and 31, sign-off's hold WNS went from +0.0435 to +0.046 ns, and the hold
   share from 0.23% to 0.38%.
 * The layout tool's limit reports list 480 SRAM ``A_DOUT`` pins over a
   maximum capacitance of 0, on A as on B. Sign-off reads their limit as
   64 fF and passes them.
+
+Not run
+~~~~~~~
+
+``equiv``, ``rtl``, ``gatesim``, ``crossings``, ``drc``, ``lvs``, ``bench``,
+``lock`` and ``record`` were not run on B, nor a whole sign-off run, and
+neither were B's equivalence proof or the project's own checks other than
+``hold-share``, ``b-readiness`` and ``power-check``. The B configuration
+includes A's locked limits, and the lock holds no limits file of B's own.
+
+Later, ``make equiv-b`` and ``make checks-b`` passed on both builds (record
+"Checks of B against A"), and the whole sign-off run ``b-whole-1`` on
+``eco-b-2`` passed every check that applies but ``record``, which found no
+row of B in ``runs/signoff.csv``.
 
 Bad inputs
 ----------
@@ -192,15 +410,6 @@ The final step's own check of B's targets was run twice on a bad input in
 * B's routed database with A's cell list changed to give one scan flop
   another size: ``B misses its targets: sequential cells changed:
   g_unit[0].u_distance_unit.candidate[0]$_DFF_PN0_``.
-* A's own final database as B's routed one: ``B misses its targets: 20 nets
-  have edges over 1.0 ns``. The flow's extraction finds 20 of the 27 nets
-  that sign-off's parasitics show.
-
-Not run
--------
-
-``equiv``, ``rtl``, ``gatesim``, ``crossings``, ``drc``, ``lvs``, ``bench``,
-``lock`` and ``record`` were not run on B, nor a whole sign-off run, and
-neither were B's equivalence proof or the project's own checks other than
-``hold-share``, ``b-readiness`` and ``power-check``. The B configuration
-includes A's locked limits, and the lock holds no limits file of B's own.
+* A's own final database (``rebuild-1``) as B's routed one: ``B misses its
+  targets: 20 nets have edges over 1.0 ns``. The flow's extraction finds 20 of
+  the 27 nets that sign-off's parasitics show.

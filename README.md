@@ -63,7 +63,7 @@ parasitics, 5% OCV derates and the specification's uncertainties.
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | frozen | `release-2` (routing, grid) |
 | Scan | full scan, four chains | 1,282 / 1,282 / 1,282 / 1,280 flops, shift simulation passes | same chains | `make checks`, `make checks-b` |
 | B ECO allowance | at most 1,500 added or resized, 500 moved | | 195 added, 35 resized, 5 moved | `eco-b-3`, `release-2` (goals) |
-| B equal to A | proved | | equivalent, 28,109 points | `make equiv-b`, `release-2` |
+| B equal to A | proved | | equivalent, 28,110 points | `make equiv-b`, `release-2` |
 
 ## Bars of the sign-off command
 
@@ -150,6 +150,11 @@ Open, or not checked:
   repeat a held access, are stated in the interface but not tested. The bench
   run `reset_race` fails in the project's simulator and passes under
   sign-off; the cause is not known (verification notes).
+* The ECO judges its result on the flow's extraction. On `rebuild-2` that
+  reads hold up to 70 ps higher than sign-off's on the scan inputs of the
+  input stage's registers, more than the ECO's 40 ps hold margin. B passes at
+  sign-off (+0.042 ns), but the ECO's own final check could miss a shortfall
+  of up to about 30 ps there (Runs, eco-b).
 * The flow's own extraction keeps via resistance at a tenth of the kit's, so
   its slack and transitions differ from sign-off's. The hand-off and the ECO
   read sign-off's extraction instead.
