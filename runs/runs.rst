@@ -13,7 +13,8 @@ its own beside this table: ``place-1``, ``route-1`` to ``route-4``,
 ``release-2``, besides the records of checks and proofs (``checks``,
 ``b-checks``, ``exceptions``, ``path-groups``, ``mutants``, ``handoff``,
 ``ir-feed``). ``signoff.csv`` is written by ``signoff run --record`` and holds
-the figures of ``record-a`` and ``record-b``.
+the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
+``whole-b`` wrote again unchanged.
 
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
 | Run                   | Commit  | Stage reached        | WNS    | TNS   | Hold   | Overflow | DRC | Cell area   |
@@ -94,4 +95,12 @@ the figures of ``record-a`` and ``record-b``.
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
 | ``release-2`` B       | 88498e2 | same run,            | +0.520 | 0.000 | +0.042 | 0        | 0   | 681,525     |
 |                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``whole-a``           | da7ad17 | whole sign-off of A  | +0.490 | 0.000 | +0.063 | 0        | 0   | 679,968     |
+|                       |         | with extra DRC,      |        |       |        |          |     |             |
+|                       |         | recorded, PASS       |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``whole-b``           | da7ad17 | whole sign-off of B  | +0.520 | 0.000 | +0.042 | 0        | 0   | 681,525     |
+|                       |         | with extra DRC,      |        |       |        |          |     |             |
+|                       |         | recorded, PASS       |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+

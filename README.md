@@ -31,8 +31,8 @@ checks). Both runs ended in `SIGNOFF PASS`, and every own check passed. The
 figures of the `record` check were written beforehand by `--record` runs of
 their own on the same layouts (`record-a`, `record-b`), since sign-off takes
 no `--record` together with `--release`. At a release of over 10,000 cells
-sign-off leaves the kit's extra DRC rules out; the whole run `whole-a` on A
-adds them (Runs, release-2). The printed lines are in Runs (release-2).
+sign-off leaves the kit's extra DRC rules out; the whole runs `whole-a` and
+`whole-b`, with `--record`, add them and also passed. The printed lines are in Runs (release-2).
 
 Delivered for each revision: the GDS, abstract LEF, Liberty at slow, typical
 and fast, netlist, SPEF for each corner and SDC for both modes (`make
@@ -173,14 +173,17 @@ proves the final netlist equal to the RTL, and runs the own checks, the
 hand-off views, sign-off's layout checks (all but DRC, LVS and gate-level
 simulation) and the path-group and clock reports. The third builds B by the
 ECO and runs its proof against A, its own checks and sign-off's layout
-checks with the frozen comparison. On a clean clone of commit 72ccaa4 it
-took 1,000 s on 15 cores, 16 of 16 steps passing.
+checks with the frozen comparison. On a clean clone of commit da7ad17 it
+took 838 s on 15 cores, beside a whole sign-off run, with 16 of 16 steps
+passing.
 
     make signoff
 
 rebuilds A and then B from a clean checkout, runs the whole sign-off of both
 and the own checks on both, and passes only if both revisions pass. It took
-28 minutes in run `release-2`.
+28 minutes in run `release-2` (with `--release`, which leaves the kit's extra
+DRC rules out). The whole runs `whole-a` and `whole-b`, which run them, took
+about 36 and 38 minutes each.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make eco`, `make gds-b`, `make picture`,
