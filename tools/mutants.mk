@@ -127,3 +127,12 @@ broken-copies:
 	$(SBY) -f -d $(MUTANT_DIR)/read_pending/prove $(MUTANT_DIR)/read_pending/94.sby prove \
 	  > $(MUTANT_DIR)/read_pending/prove.log 2>&1 && { echo "the bank miter passed a changed bank"; exit 1; } || true
 	grep -h -e 'returned FAIL' -e 'failed assertion' $(MUTANT_DIR)/read_pending/prove.log
+	$(call mutant_copy,$(MUTANT_DIR)/late_abort,tests/mutants/bridge_late_abort.patch)
+	$(call bench_sim,$(MUTANT_DIR)/late_abort/reset_race.log,$(patsubst rtl/%,$(MUTANT_DIR)/late_abort/rtl/%,$(RTL_FILES)) \
+	  $(BENCH_FILES),+test=reset_race +period_ns=8.695)
+	grep -m 1 'reg_ack rose on cfg_clk edge 3' $(MUTANT_DIR)/late_abort/reset_race.log
+	$(call bench_sim,$(MUTANT_DIR)/late_abort/short_reset.log,$(patsubst rtl/%,$(MUTANT_DIR)/late_abort/rtl/%,$(RTL_FILES)) \
+	  $(BENCH_FILES),+test=short_reset +period_ns=8.695)
+	grep -m 1 'ERROR.*short write reset' $(MUTANT_DIR)/late_abort/short_reset.log
+	python3 scripts/bench_compare.py $(MUTANT_DIR)/late_abort $(MUTANT_DIR)/late_abort reset_race.log \
+	  && { echo "the comparison passed a failing run"; exit 1; } || true

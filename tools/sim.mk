@@ -20,3 +20,15 @@ xcheck:
 	  --top $(DESIGN_NAME)_xcheck_tb > $(XCHECK_DIR)/sim.log 2>&1 \
 	  || { grep -v warning: $(XCHECK_DIR)/sim.log | tail -n 20; exit 1; }
 	@grep -h -e '^XCHECK' -e '^note:' $(XCHECK_DIR)/sim.log
+
+# BENCH RUNS
+# $(1) log, $(2) sources after the kit's models, $(3) plusargs, $(4) more options
+define bench_sim
+	$(SIM) sim $(SIM_OPTIONS) $(4) -f $(KIT_MODELS) $(2) --top regulus_ht_tb $(3) > $(1) 2>&1 || true
+
+endef
+
+# A netlist runs without the cells' timing, and a bench with no precision of
+# its own once took the simulator's default of a whole nanosecond.
+BENCH_NETLIST_OPTIONS = -nospecify +define+GATES
+BENCH_NS_OPTIONS      = --timescale-override 1ns/1ns
