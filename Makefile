@@ -7,6 +7,7 @@ include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
 include handoff.mk
+include bench.mk
 -include scripts/timing_reports.mk scripts/clock_reports.mk eco/eco.mk tools/mutants.mk
 
 export THREADS

@@ -4,7 +4,7 @@
 # earlier one failed, and the closing line counts them.
 CI_DIR ?= build/ci
 
-CI_FUNCTION_STEPS = ci-model ci-vectors ci-function ci-mutants
+CI_FUNCTION_STEPS = ci-model ci-vectors ci-function ci-bench-sims ci-mutants
 CI_BUILD_STEPS    = ci-flow ci-early ci-layout
 CI_A_STEPS        = ci-equiv ci-checks ci-handoff ci-signoff-layout ci-reports
 CI_B_STEPS        = ci-eco ci-equiv-b ci-checks-b ci-signoff-layout-b
@@ -67,6 +67,9 @@ ci-function:
 	signoff run signoff/regulus_ht.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_DIR)/function | tee $(CI_DIR)/function.txt
 	tail -n 1 $(CI_DIR)/function.txt | grep -q '^SIGNOFF PARTIAL'
+
+ci-bench-sims:
+	$(MAKE) --no-print-directory bench-sims BENCH_DIR=$(CI_DIR)/bench
 
 # The proofs of the surviving mutants, the select's bench checks, and the
 # broken copies that those checks must catch.

@@ -41,7 +41,8 @@
       "+test=pages",
       "+test=apply",
       "+test=reset_race",
-      "+test=flags"
+      "+test=flags",
+      "+test=short_reset"
     ]
   },
   "spec": "doc/plan.rst",

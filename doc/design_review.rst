@@ -67,6 +67,19 @@ testbench (``tb/regulus_ht_tb.sv``).
 |      | can't arrive while ``ENABLE`` is clear, so  |          | at once. After every enable, pixels are dropped  |                               |
 |      | the host waits forever.                     |          | until the next ``sof``.                          |                               |
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR13 | The bench set no time precision. In the     | low      | The bench sets 1 ns and 1 ps itself and fails a  | ``make bench-sims``, bench    |
+|      | project's simulator it ran at 1 ns, so the  |          | run in which a reset changes in the same time    | runs ``reset_race`` and       |
+|      | pixel reset of ``reset_race`` fell on a     |          | step as a rising clock edge. The design was not  | ``short_reset`` on the late-  |
+|      | ``cfg_clk`` edge in 12 of 240 iterations,   |          | at fault                                         | abort copy                    |
+|      | and the bench counted that edge as the      |          |                                                  |                               |
+|      | reset's first while the design took it as   |          |                                                  |                               |
+|      | one before the reset.                       |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR14 | The interface named no minimum reset pulse, | low      | The interface states a 5 ns minimum, the outcome | bench run ``short_reset``     |
+|      | and pixel resets shorter than three         |          | of an access by the edge on which ``reg_ack``    |                               |
+|      | ``cfg_clk`` cycles during an access were    |          | rises, and what a host's driver must do after a  |                               |
+|      | described but never run.                    |          | pixel reset                                      |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
 
 Notes
 -----

@@ -106,12 +106,40 @@ bridge, and the pixel side may then make the held access once on the reset
 register file before the bridge makes it again. The second making changes
 nothing, because no other access comes between the two.
 
+Whatever its length, a pixel reset sorts an access by the ``cfg_clk`` edge on
+which ``reg_ack`` rises, counted from the fall of ``pix_rst_n``:
+
++---------------------------------------+------------------------------------------------------+
+| ``reg_ack`` rises                     | Outcome                                              |
++=======================================+======================================================+
+| before the fall, or on its first or   | Made before the reset. A write is undone, a read     |
+| second ``cfg_clk`` edge               | returns the value from before the reset, and an      |
+|                                       | ``APPLY`` is cleared with everything else            |
++---------------------------------------+------------------------------------------------------+
+| on a later edge                       | Made after the reset on the reset register file. A   |
+|                                       | read returns the reset value, and an ``APPLY`` is    |
+|                                       | refused (``APPLY_REFUSED``)                          |
++---------------------------------------+------------------------------------------------------+
+
+A host's driver must therefore take the register file as reset after every
+pixel reset and write the configuration again once ``pix_rst_n`` is high,
+including any access that was acknowledged up to two ``cfg_clk`` cycles after
+the fall. An ``APPLY`` that was pending or held across the reset is not
+repeated by the block: the driver stages the table again, clears
+``APPLY_REFUSED`` and writes ``APPLY``. The simplest driver lets no access run
+while it drives ``pix_rst_n`` low.
+
 Resets
 ~~~~~~
 
 Both resets take effect as they fall, with no clock edge, so a clock may be
 stopped while its reset is low and start after it, at power-up as well as
-later. ``pix_in_ready`` and ``drop_out_valid`` are low from the fall of
+later. Each reset must stay low for at least 5 ns at its pin, with a
+transition of at most 1 ns. Outside test mode only the flops of the reset
+synchronizers see the pin, and the library asks 2.1 ns of them at a 1.26 ns transition at the slow
+corner. A pixel reset shorter than one ``pix_clk`` cycle is allowed and has
+the outcome of a longer one, because the synchronized reset lasts until the
+second rising edge after the pin rises. ``pix_in_ready`` and ``drop_out_valid`` are low from the fall of
 ``pix_rst_n``, and ``reg_ack`` from the fall of ``cfg_rst_n``.
 
 The pixel domain leaves reset on the second rising edge of ``pix_clk`` after

@@ -12,8 +12,11 @@ specification, not from the RTL.
 Runs
 ----
 
-Each run is one entry of the bench's ``plusargs`` in ``design.json``. All ten
-take about two and a half seconds together in Verilator.
+Each run is one entry of the bench's ``plusargs`` in ``design.json``. All
+eleven take about two and a half seconds together in Verilator. The bench sets
+its own time unit and precision (1 ns and 1 ps), because its stimulus is
+placed to fractions of a nanosecond, and it fails a run in which a reset
+changes in the same time step as a rising clock edge.
 
 +-----------------------+--------------------------------------------------------------+-------------------+
 | Run                   | What it drives and checks                                    | Review cases      |
@@ -49,12 +52,22 @@ take about two and a half seconds together in Verilator.
 |                       | after ``reg_req``, in which a page on the new table must     |                   |
 |                       | leave no apply pending                                       |                   |
 +-----------------------+--------------------------------------------------------------+-------------------+
-| ``reset_race``        | a pixel reset swept in 1 ns steps over a whole register      | DR4, DR10         |
-|                       | write; ``reg_ack`` may rise only on the first two            |                   |
-|                       | ``cfg_clk`` edges of the reset, and the write must be made   |                   |
-|                       | again whenever it was not acknowledged before the reset      |                   |
+| ``reset_race``        | a pixel reset of 97.1 ns swept in 1 ns steps over 240        | DR4, DR10, DR13   |
+|                       | register writes, each 0.25 ns off the ``cfg_clk`` edges;     |                   |
+|                       | ``reg_ack`` may rise only on the first two ``cfg_clk`` edges |                   |
+|                       | of the reset, and the write must be made again whenever it   |                   |
+|                       | was not acknowledged before the reset                        |                   |
 +-----------------------+--------------------------------------------------------------+-------------------+
 | ``flags``             | input flags against the count, ``FLAG_ERROR``                |                   |
++-----------------------+--------------------------------------------------------------+-------------------+
+| ``short_reset``       | pixel resets of 20, 40 and 60 ns (one to three ``cfg_clk``   | DR4, DR10, DR14   |
+|                       | cycles) and of 5 ns, under one ``pix_clk`` cycle, each swept |                   |
+|                       | in 7 ns steps from 42 ns before to 260 ns after the request  |                   |
+|                       | of a write, a read and an ``APPLY`` (44 positions, 528       |                   |
+|                       | accesses); the next access comes on the first ``cfg_clk``    |                   |
+|                       | edge after the reset and the access have ended, and each     |                   |
+|                       | outcome must match the interface's table for the edge on     |                   |
+|                       | which ``reg_ack`` rose                                       |                   |
 +-----------------------+--------------------------------------------------------------+-------------------+
 
 Every run also checks the stream rules (``drop_out_valid`` held with stable
@@ -62,8 +75,73 @@ data until taken, nothing accepted or offered in a pixel reset or before the
 block is enabled), ``reg_ack`` against both resets, and ``reg_rdata`` at zero
 while ``reg_ack`` is low.
 
+The reset race in two simulators
+--------------------------------
+
+Release 1.0's bench failed ``reset_race`` in the project's simulator
+(``reg_ack rose on cfg_clk edge 3 of the pixel reset`` at 77,133 ns, in
+iteration 100) and passed in Verilator under sign-off. ``make race-repro``
+runs iteration 100 alone, at the phase of pix_clk that the whole run gave it
+(3.305 ns), in both simulators, on the RTL and on A's final netlist, at the
+bench's precision and at 1 ns everywhere. It tabulates both stages of the
+pixel and abort reset synchronizers, the request and acknowledge
+synchronizers, the bridge state and ``reg_ack`` around the reset, and leaves
+a VCD of each run (Runs, reset-race).
+
+The bench of release 1.0 set no time unit or precision of its own. Sign-off
+builds it at 1 ps, while the project's simulator gives a module without one
+its default of 1 ns. The language leaves that default to the tool, and both
+simulators round each delay to the module's precision as it requires. At
+1 ns, the delays of 10.25 + k ns that place the reset 0.25 ns after a
+``cfg_clk`` edge became 10 + k ns, so in the 12 iterations where k is a
+multiple of 20, ``pix_rst_n`` fell in the same time step as a rising edge of
+``cfg_clk``. The half periods of pix_clk became 4 ns as well.
+
+Within that time step the language fixes no order between the clock's
+process, the flops and the sweep. In iteration 100 the simulator ran the
+abort synchronizer's first flop (``u_abort_sync.stage1``) before the reset
+cleared the abort reset synchronizer, so the flop kept its 1 and the design
+took the edge as one before the reset. The bench counted edges in a process
+that ran after the fall, and took it as the reset's first edge. The
+acknowledge that the design raises on its own second edge, which the
+interface allows, therefore came on the bench's third. Verilator at 1 ns
+fails iteration 100 and the whole run in the same way at the same times, on
+the RTL and on the netlist, and the project's simulator at 1 ps passes. The
+two simulators agree once they run at the same precision, and neither is at
+fault. In the cells, a reset that falls with the clock edge breaks the first
+synchronizer flop's setup time, so either count is a possible outcome, and
+the stated window counts edges after the fall.
+
+The fault was the bench's (DR13). It now sets its own precision and fails any
+run in which a reset changes in the same time step as a rising clock edge.
+``reset_race`` keeps its 240 iterations, steps and phase window, prints a
+line for each iteration, and takes ``+race_only=K`` and ``+race_phase_ps=P``
+to run one iteration alone at a given phase. All eleven runs pass in both
+simulators and print the same lines (``make bench-sims``), on the RTL and,
+in the project's simulator, on the final netlists of A and B. Both
+``reset_race`` and ``short_reset`` fail on the copy of the bridge that takes
+the abort a cycle late.
+
+Short pixel resets
+------------------
+
+``short_reset`` runs every reset length that the interface describes over
+every phase of a write, a read and an ``APPLY``, and found no case against
+the interface's table. Of the 44 positions of each sweep, 18 reset after the
+acknowledge, 5 acknowledged on the reset's first two ``cfg_clk`` edges (the
+access was made before the reset, which undoes it) and 21 made the access
+after the reset, for each length and each kind of access alike. The interface
+now states the minimum reset pulse (5 ns) and what a host's driver must do
+after a pixel reset (DR14).
+
 Checks of our own
 -----------------
+
+``make bench-sims`` runs every bench run on the RTL in the project's
+simulator and in Verilator, built as sign-off builds it, and passes only if
+every run passes in both and prints the same lines (``scripts/bench_compare.py``).
+Verilator takes its cell models from the library's Liberty file
+(``scripts/liberty_models.py``), with the two clock gates written by hand.
 
 Three make targets of ``tools/mutants.mk`` check what the bench cannot see.
 None of them is part of sign-off.
@@ -79,7 +157,10 @@ None of them is part of sign-off.
 * ``make mutant-proofs`` proves the two surviving mutants unobservable from
   reset, 109 in the equivalence checker and 94 in the model checker.
 * ``make broken-copies`` runs these checks on copies that break what they
-  check, and passes only if each of them fails.
+  check, and passes only if each of them fails. One copy of the bridge takes
+  the abort a ``cfg_clk`` cycle late, so that ``reg_ack`` can rise on the third
+  edge of a pixel reset. ``reset_race`` and ``short_reset`` must fail on it,
+  and the comparison of two simulators must fail on its logs.
 
 The runs and their results are in the record "mutants: the five survivors of
 sign-off's mutant check" and in the proof record of the moved loop registers.
@@ -137,7 +218,14 @@ Known weaknesses
 * Not checked: that ``pix_in_ready`` does not depend on ``pix_in_valid``, the
   length of an access, a flag error in the same cycle as its write-one clear,
   and ``scan_out`` (the chains are checked by the scan shift simulation).
-* The reset race sweeps only writes, to one register.
+* The reset race sweeps only writes, to one register. ``short_reset`` adds
+  reads and ``APPLY``, in 7 ns steps and at whatever phase of pix_clk each
+  request finds.
+* The bench cannot see that the pixel side made an access twice around a
+  short reset. It judges each access by the register contents and
+  ``APPLY_REFUSED`` after it.
+* The cfg reset is run only at 71.3 ns and in mid-access, not at the 5 ns
+  minimum.
 * An acknowledge that rises on the first two ``cfg_clk`` edges of a pixel
   reset reports a write that the reset then clears. The interface states this
   window. It cannot be closed while every bridge output changes on
@@ -146,10 +234,6 @@ Known weaknesses
 * Mutant 22 is caught from a start of all ones, which is how sign-off runs
   its mutants. From zeros its skid count starts at 0 and it passes, and a
   random start shows it only when the count happens to start at 3.
-* A pixel reset shorter than three ``cfg_clk`` cycles during an access is not
-  run, although the interface describes it.
-* ``reset_race`` fails in the simulator of our own checks (``reg_ack rose on
-  cfg_clk edge 3 of the pixel reset`` at 77,133 ns), with the bench as
-  committed before this change too, while it passes in Verilator under
-  sign-off. We did not find the cause, and ``make select-checks`` leaves that
-  run out.
+* The project's simulator ran the bench at 1 ns until the bench set its own
+  precision, so the runs of ``make select-checks`` before that ran pix_clk at
+  8 ns.

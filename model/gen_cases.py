@@ -31,6 +31,7 @@ OP_RACE = 0x0F
 OP_FIGURE = 0x10
 OP_STOPPED_RESET = 0x11
 OP_APPLY_RACE = 0x12
+OP_SHORT_RESET = 0x13
 
 REGISTER_NAMES = {
     rm.CTRL: "CTRL",
@@ -704,6 +705,23 @@ def run_reset_race(case, rng):
     case.wait_outputs()
 
 
+def run_short_reset(case, rng):
+    # One, two and three cfg_clk cycles, and the shortest pulse that the
+    # interface allows, over a write, a read and an APPLY in 7 ns steps
+    for length_ps in (20000, 40000, 60000, 5000):
+        for kind, name in ((0, "write"), (1, "read"), (2, "APPLY")):
+            case.op(OP_SHORT_RESET, kind, length_ps, 7000,
+                    f"pixel reset of {length_ps / 1000:g} ns swept over a {name}")
+    case.model.reset_pixel()
+    case.read(rm.entry_cmyk(0))
+    case.read(rm.STATUS)
+    config = random_table(rng, 16)
+    start(case, config)
+    case.page(16, 3, random_image(rng))
+    case.feed()
+    case.wait_outputs()
+
+
 def run_flags(case, rng):
     config = random_table(rng, 7)
     start(case, config)
@@ -773,6 +791,7 @@ RUNS = [
     ("apply", run_apply, 17),
     ("reset_race", run_reset_race, 18),
     ("flags", run_flags, 19),
+    ("short_reset", run_short_reset, 20),
 ]
 
 

@@ -1,5 +1,10 @@
 module regulus_ht_tb;
 
+  // The stimulus is placed to fractions of a nanosecond, and a simulator's
+  // own default precision can be a whole one.
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int MAX_PIXELS   = 32768;
   localparam int MAX_WORDS    = 16384;
   localparam int MAX_ERRORS   = 20;
@@ -28,11 +33,13 @@ module regulus_ht_tb;
   localparam logic [31:0] OP_FIGURE        = 32'h10;
   localparam logic [31:0] OP_STOPPED_RESET = 32'h11;
   localparam logic [31:0] OP_APPLY_RACE    = 32'h12;
+  localparam logic [31:0] OP_SHORT_RESET   = 32'h13;
 
   localparam logic [7:0] ADDR_CTRL         = 8'h00;
   localparam logic [7:0] ADDR_APPLY        = 8'h01;
   localparam logic [7:0] ADDR_STATUS       = 8'h02;
   localparam logic [7:0] ADDR_ENTRY_ENABLE = 8'h05;
+  localparam logic [7:0] ADDR_ENTRY_0_CMYK = 8'h10;
 
   // PORTS
   logic        pix_clk;
@@ -386,6 +393,34 @@ module regulus_ht_tb;
     access(1'b0, addr, 32'h0, data);
   endtask
 
+  // STIMULUS TIMING
+  // A reset that changes in the same time step as a rising clock edge races
+  // the flops that sample it, and the simulator may order the two either way.
+  realtime last_cfg_edge = -1.0;
+  realtime last_pix_edge = -1.0;
+  realtime last_reset_change = -1.0;
+
+  always @(posedge cfg_clk) begin
+    last_cfg_edge = $realtime;
+    if (last_reset_change == $realtime) begin
+      fail("a reset changed in the same time step as a cfg_clk edge");
+    end
+  end
+
+  always @(posedge pix_clk) begin
+    last_pix_edge = $realtime;
+    if (last_reset_change == $realtime) begin
+      fail("a reset changed in the same time step as a pix_clk edge");
+    end
+  end
+
+  always @(pix_rst_n or cfg_rst_n) begin
+    last_reset_change = $realtime;
+    if (last_cfg_edge == $realtime || last_pix_edge == $realtime) begin
+      fail("a reset changed in the same time step as a clock edge");
+    end
+  end
+
   // REGISTER PORT RULES
   int unsigned pix_reset_edges;
 
@@ -521,7 +556,9 @@ module regulus_ht_tb;
   endtask
 
   // Each write starts at the same phase of pix_clk, so the reset offsets
-  // step across the pixel side's acknowledge in 1 ns steps.
+  // step across the pixel side's acknowledge in 1 ns steps. +race_only=K
+  // runs iteration K alone and ends the run, and +race_phase_ps=P waits for
+  // that exact phase, as printed by a whole run.
   task automatic reset_race(input int unsigned iterations, input logic [7:0] addr, input real step_ns);
     logic [31:0] value;
     logic [31:0] readback;
@@ -534,9 +571,22 @@ module regulus_ht_tb;
     int unsigned replayed;
     int unsigned erased;
     int          cycles;
+    int unsigned first;
+    int unsigned last;
+    int          phase_ps;
+    bit          alone;
     replayed = 0;
     erased = 0;
-    for (int unsigned k = 0; k < iterations; k++) begin
+    first = 0;
+    last = iterations - 1;
+    alone = $value$plusargs("race_only=%d", first);
+    if (alone) begin
+      last = first;
+    end
+    if (!$value$plusargs("race_phase_ps=%d", phase_ps)) begin
+      phase_ps = -1;
+    end
+    for (int unsigned k = first; k <= last; k++) begin
       value = (32'h9E3779B9 * (k + 1)) | 32'h1;
       do begin
         @(negedge cfg_clk);
@@ -544,7 +594,8 @@ module regulus_ht_tb;
         while (phase >= pix_period) begin
           phase -= pix_period;
         end
-      end while (phase < 2.0 || phase >= 2.0 + pix_period / 4.0);
+      end while (phase_ps < 0 ? phase < 2.0 || phase >= 2.0 + pix_period / 4.0
+                              : phase * 1000.0 < phase_ps - 10.0 || phase * 1000.0 >= phase_ps + 10.0);
       done_before = host_done;
       host_we = 1'b1;
       host_addr = addr;
@@ -575,6 +626,9 @@ module regulus_ht_tb;
         expected = 32'h0;
         erased++;
       end
+      $display("race %0d: request at %0.3f ns, phase %0.3f ns, reset %0.3f ns after it, acknowledged %0.3f ns after it, %0s",
+               k, request_time, phase, fall_time - request_time, host_ack_time - request_time,
+               expected == value ? "made again" : "cleared");
       read_register(addr, readback);
       if (readback !== expected) begin
         fail($sformatf("race %0d: reset %0.2f ns after the request, acknowledged %0.2f ns after it, read %08h, expected %08h",
@@ -582,6 +636,134 @@ module regulus_ht_tb;
       end
     end
     $display("reset race: %0d writes made again after the reset, %0d acknowledged before it", replayed, erased);
+    if (alone) begin
+      finish_run();
+    end
+  endtask
+
+  // SHORT PIXEL RESETS
+  // A write, a read or an APPLY, with a pixel reset falling at offsets swept
+  // over the whole access in steps of step_ns, from before its request to
+  // after its end. The next access is requested on the first cfg_clk edge
+  // after both the reset and the access have ended. An acknowledge that rose
+  // before the reset or on its first two cfg_clk edges reports an access made
+  // before the reset, and any later one an access made after it.
+  localparam int unsigned SHORT_WRITE     = 0;
+  localparam int unsigned SHORT_READ      = 1;
+  localparam int unsigned SHORT_APPLY     = 2;
+  localparam real         SHORT_FIRST_NS  = -42.0;
+  localparam real         SHORT_LAST_NS   = 260.0;
+
+  int unsigned cfg_edges;
+  realtime     ack_rise_time;
+  int unsigned ack_rise_edges;
+  bit          short_active;
+  realtime     short_fall;
+  int unsigned short_fall_edges;
+
+  always @(posedge cfg_clk) cfg_edges++;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    ack_rise_edges = cfg_edges;
+  end
+
+  task automatic short_pulse(input real delay_ns, input real length_ns);
+    #(delay_ns);
+    pix_rst_n = 1'b0;
+    ready_closed = 1'b1;
+    valid_closed = 1'b1;
+    short_fall = $realtime;
+    short_fall_edges = cfg_edges;
+    #(length_ns);
+    pix_rst_n = 1'b1;
+    short_active = 1'b0;
+  endtask
+
+  task automatic short_reset(input int unsigned kind, input real length_ns, input real step_ns);
+    string       name;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [31:0] expected;
+    realtime     request_time;
+    realtime     rise_time;
+    real         offset;
+    int unsigned done_before;
+    int unsigned rise_edge;
+    int unsigned acked_before;
+    int unsigned acked_early;
+    int unsigned made_after;
+    int          cycles;
+    bit          made_before;
+    name = kind == SHORT_WRITE ? "write" : kind == SHORT_READ ? "read" : "APPLY";
+    acked_before = 0;
+    acked_early = 0;
+    made_after = 0;
+    for (int position = 0; SHORT_FIRST_NS + position * step_ns <= SHORT_LAST_NS; position++) begin
+      offset = SHORT_FIRST_NS + position * step_ns;
+      value = (32'h7F4A7C15 * (position + 1)) ^ $rtoi(length_ns * 1000.0);
+      if (kind == SHORT_READ) begin
+        write_register(ADDR_ENTRY_0_CMYK, value);
+      end else if (kind == SHORT_APPLY) begin
+        write_register(ADDR_ENTRY_ENABLE, 32'h1);
+      end
+
+      // Reset and request, the reset placed 0.25 ns off the cfg_clk edges
+      @(negedge cfg_clk);
+      short_active = 1'b1;
+      fork
+        short_pulse(5.0 * CFG_HALF + offset + 0.25, length_ns);
+      join_none
+      repeat (2) @(negedge cfg_clk);
+      done_before = host_done;
+      host_we = kind != SHORT_READ;
+      host_addr = kind == SHORT_APPLY ? ADDR_APPLY : ADDR_ENTRY_0_CMYK;
+      host_wdata = kind == SHORT_APPLY ? 32'h1 : value;
+      host_start = 1'b1;
+      request_time = $realtime + CFG_HALF;
+      cycles = 0;
+      while (host_done == done_before || short_active) begin
+        @(host_done or short_active or posedge cfg_clk);
+        cycles++;
+        if (cycles > ACCESS_LIMIT) begin
+          fail($sformatf("short %s reset %0d: the access was never acknowledged", name, position));
+          finish_run();
+        end
+      end
+      data = host_rdata;
+      rise_time = ack_rise_time;
+      rise_edge = ack_rise_edges - short_fall_edges;
+      made_before = rise_time < short_fall || rise_edge <= 2;
+      if (rise_time < short_fall) begin
+        acked_before++;
+      end else if (made_before) begin
+        acked_early++;
+      end else begin
+        made_after++;
+      end
+
+      // The next access, on the first edge after the reset and the access
+      read_register(kind == SHORT_APPLY ? ADDR_STATUS : ADDR_ENTRY_0_CMYK, after);
+      case (kind)
+        SHORT_WRITE: expected = made_before ? 32'h0 : value;
+        SHORT_READ:  expected = 32'h0;
+        default:     expected = made_before ? 32'h0 : 32'h2;
+      endcase
+      if (kind == SHORT_APPLY) begin
+        after &= 32'hF;
+      end
+      if (after !== expected) begin
+        fail($sformatf("short %s reset of %0.3f ns at %0.3f ns: acknowledged %0.3f ns after the request (cfg_clk edge %0d of the reset), then read %08h, expected %08h",
+                       name, length_ns, offset, rise_time - request_time, rise_edge, after, expected));
+      end
+      if (kind == SHORT_READ && data !== (made_before ? value : 32'h0)) begin
+        fail($sformatf("short read reset of %0.3f ns at %0.3f ns: acknowledged %0.3f ns after the request (cfg_clk edge %0d of the reset) with %08h, expected %08h",
+                       length_ns, offset, rise_time - request_time, rise_edge, data, made_before ? value : 32'h0));
+      end
+    end
+    $display("short reset of %0.3f ns over %0s %0s: %0d acknowledged before it, %0d on its first two cfg_clk edges, %0d made after it",
+             length_ns, kind == SHORT_APPLY ? "an" : "a", name, acked_before, acked_early, made_after);
   endtask
 
   // A pixel reset taken with pix_clk stopped. A write that sets ENABLE waits
@@ -807,6 +989,7 @@ module regulus_ht_tb;
         OP_RACE: reset_race(a, b[7:0], c / 1000.0);
         OP_STOPPED_RESET: stopped_reset(a, b / 1000.0, c);
         OP_APPLY_RACE: apply_race(a, b, c);
+        OP_SHORT_RESET: short_reset(a, b / 1000.0, c / 1000.0);
         OP_FIGURE: begin
           cycles_per_pixel = real'(last_accept_cycle - first_accept_cycle) / real'(accepted - 1);
           $display("FIGURE cycles_per_pixel %0.3f", cycles_per_pixel);
