@@ -12,7 +12,7 @@ its own beside this table: ``place-1``, ``route-1`` to ``route-4``,
 (``clock-0`` to ``clock-2``), ``eco-b`` (``eco-b-1`` to ``eco-b-3``) and
 ``release-2``, besides the records of checks and proofs (``checks``,
 ``b-checks``, ``exceptions``, ``path-groups``, ``mutants``, ``handoff``,
-``ir-feed``). ``signoff.csv`` is written by ``signoff run --record`` and holds
+``ir-feed``, ``reset-race``). ``signoff.csv`` is written by ``signoff run --record`` and holds
 the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 ``whole-b`` wrote again unchanged.
 
