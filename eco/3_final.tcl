@@ -40,24 +40,14 @@ define_mode_scenes $modes rc_max rc_min
 read_modes $modes
 
 # TIMING
+# Reported on the flow's extraction only.  4_check judges B's timing and
+# transitions on sign-off's, because this one read hold on A up to 70 ps
+# higher.
 file delete $reports/eco_final_clock_skew.rpt
 report_scenes $modes eco_final 10
 foreach {mode sdc} $modes {
   foreach corner {slow fast} {
     report_clock_skew -scenes ${mode}_$corner >> $reports/eco_final_clock_skew.rpt
-  }
-}
-set misses {}
-foreach {mode sdc} $modes {
-  set setup [sta::time_sta_ui [sta::worst_slack -max -scene ${mode}_slow]]
-  if {$setup < 0} {
-    lappend misses "setup WNS of $mode at the slow corner is $setup ns"
-  }
-  foreach corner {slow fast} {
-    set hold [sta::time_sta_ui [sta::worst_slack -min -scene ${mode}_$corner]]
-    if {$hold < 0} {
-      lappend misses "hold WNS of $mode at the $corner corner is $hold ns"
-    }
   }
 }
 
@@ -161,12 +151,8 @@ puts "Router rule violations: $markers"
 set antennas [check_antennas -report_file $reports/eco_final_antennas.rpt]
 puts "Antenna violations: $antennas"
 
-# B'S TARGETS
-# Judged here on the flow's own extraction, with the timing misses found
-# above.  Sign-off judges them again on its own.
-if {[dict size $slow_nets] > 0} {
-  lappend misses "[dict size $slow_nets] nets have edges over 1.0 ns"
-}
+# B'S LAYOUT TARGETS
+set misses {}
 if {[llength $added] + [llength $resized] > 1500} {
   lappend misses "[expr {[llength $added] + [llength $resized]}] cells added or resized"
 }

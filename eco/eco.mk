@@ -26,11 +26,11 @@ export ECO_HOLD_MARGIN = 0.04
 export ECO_START      = $(RESULTS_DIR)/6_final.odb
 export ECO_PARASITICS
 
-.PHONY: eco gds-b
+.PHONY: eco gds-b eco-check
 
-eco: $(ECO_RESULTS)/6_final.odb
+eco: $(ECO_RESULTS)/6_final.odb eco-check
 
-gds-b: $(ECO_RESULTS)/6_final.gds
+gds-b: eco-check $(ECO_RESULTS)/6_final.gds
 
 # SUMS
 ECO_VARS_1_repair = ECO_SLEW_MARGIN ECO_HOLD_MARGIN TEST_PORTS RCX_RULES ROUTING_ADJUSTMENT
@@ -95,6 +95,66 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_SUMS)/3_final.sum $(ECO_SUMS)/sdc.sum $(ECO_RE
 	@grep -h -A 5 '^Cells added' $(ECO_LOGS)/3_final.log
 
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb ;
+
+# B'S TARGETS ON SIGN-OFF'S EXTRACTION
+# B's final DEF is extracted as the hand-off extracts it, which gives
+# sign-off's parasitics, and each corner is then timed in a session of its
+# own.  This judges B's timing and limits, because the flow's extraction in
+# 3_final read hold on A up to 70 ps higher than sign-off's.  ECO_CHECK_DIR
+# and the two SDC variables let it judge B under other constraints without
+# touching B's build.
+ECO_CHECK_DIR       ?= $(ECO_RESULTS)/check
+ECO_CHECK_SDC       ?= $(ECO_SDC_FILE)
+ECO_CHECK_SHIFT_SDC ?= $(ECO_SHIFT_SDC_FILE)
+ECO_CHECK_SPEF       = $(foreach corner,$(VIEW_CORNERS),$(ECO_CHECK_DIR)/$(DESIGN_NAME)_$(corner).spef)
+
+eco-check: $(ECO_CHECK_DIR)/4_check.txt
+
+$(ECO_CHECK_DIR)/4_parasitics.sum: FORCE
+	$(call update_sum,md5sum flow/common.tcl flow/7_parasitics.tcl; \
+	  $(foreach var,TECH_LEF SC_LEF ADDITIONAL_LEFS RCX_RULES RC_CORNER_SCALES VIEW_CORNER_RC,echo '$(var)=$($(var))';))
+
+$(ECO_CHECK_DIR)/4_check.sum: FORCE
+	$(call update_sum,md5sum flow/common.tcl eco/4_check.tcl $(ECO_CHECK_SDC) $(ECO_CHECK_SHIFT_SDC) \
+	  $(SDC_FILE) $(SHIFT_SDC_FILE); \
+	  $(foreach var,$(COMMON_VARS) TEST_PORTS $(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)),echo '$(var)=$($(var))';))
+
+$(ECO_CHECK_SPEF) &: $(ECO_CHECK_DIR)/4_parasitics.sum $(ECO_RESULTS)/6_final.def
+	@rm -f $(ECO_CHECK_SPEF)
+	@echo "ECO step 4_parasitics"
+	@start=$$(date +%s); \
+	RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_CHECK_DIR) VIEW_LOGS=$(ECO_CHECK_DIR) \
+	  VIEW_CORNER_RC="$(VIEW_CORNER_RC)" THREADS=$(ECO_THREADS) \
+	  $(VIEW_EXTRACTOR) flow/7_parasitics.tcl > $(ECO_CHECK_DIR)/4_parasitics.log 2>&1 \
+	  || { tail -n 25 $(ECO_CHECK_DIR)/4_parasitics.log; echo "ECO step 4_parasitics failed"; exit 1; }; \
+	for spef in $(ECO_CHECK_SPEF); do \
+	  test -s $$spef || { echo "ECO step 4_parasitics wrote no $$spef"; exit 1; }; \
+	done; \
+	echo "ECO step 4_parasitics done in $$(( $$(date +%s) - start )) s"
+
+# $(1) corner.  A session that fails or prints no closing line counts as a miss.
+define eco_check_corner
+log=$(ECO_CHECK_DIR)/4_check_$(1).log; passed=1; \
+	RESULTS_DIR=$(ECO_RESULTS) SDC_FILE=$(ECO_CHECK_SDC) SHIFT_SDC_FILE=$(ECO_CHECK_SHIFT_SDC) \
+	  THREADS=$(ECO_THREADS) ECO_CHECK_CORNER=$(1) ECO_CHECK_LIBS="$(VIEW_LIBS_$(1))" \
+	  ECO_CHECK_SPEF=$(ECO_CHECK_DIR)/$(DESIGN_NAME)_$(1).spef \
+	  $(PNR) eco/4_check.tcl > $$log 2>&1 || passed=0; \
+	grep -h -e '^PASS ' -e '^FAIL ' $$log | tee -a $@.new; \
+	grep -q '^Targets at $(1): [0-9]*, missed: 0$$' $$log || passed=0; \
+	if [ $$passed = 0 ]; then failed="$$failed $(1)"; grep -v -e '^PASS ' -e '^FAIL ' $$log | tail -n 2; fi;
+endef
+
+$(ECO_CHECK_DIR)/4_check.txt: $(ECO_CHECK_DIR)/4_check.sum $(ECO_CHECK_SPEF)
+	@rm -f $@ $@.new
+	@echo "ECO step 4_check"
+	@start=$$(date +%s); failed=""; \
+	$(foreach corner,$(VIEW_CORNERS),$(call eco_check_corner,$(corner))) \
+	if [ -n "$$failed" ]; then \
+	  echo "ECO step 4_check failed at$$failed: B misses a target there on sign-off's extraction, or its session failed (logs in $(ECO_CHECK_DIR))"; \
+	  exit 1; \
+	fi; \
+	mv $@.new $@; \
+	echo "ECO step 4_check done in $$(( $$(date +%s) - start )) s, $$(grep -c '^PASS ' $@) targets met"
 
 # GDS
 # A's merge script on B's DEF

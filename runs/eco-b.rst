@@ -43,15 +43,23 @@ threads.
 |                    | supply connections                                           |       |
 +--------------------+--------------------------------------------------------------+-------+
 | ``3_final``        | database, DEF and netlist, the flow's extraction with A's    | 16 s  |
-|                    | corner scales, timing, cell counts against A, and a stop on  |       |
-|                    | any miss of B's targets                                      |       |
+|                    | corner scales and timing reports on it, cell counts against  |       |
+|                    | A, router and antenna checks, and a stop on any miss of B's  |       |
+|                    | layout targets                                               |       |
++--------------------+--------------------------------------------------------------+-------+
+| ``4_parasitics``   | sign-off's extraction of B's final DEF, SPEF per corner      | 22 s  |
++--------------------+--------------------------------------------------------------+-------+
+| ``4_check``        | each corner timed on that SPEF in a session of its own, in   | 10 s  |
+|                    | both modes, and a stop on any miss of B's timing or limits   |       |
 +--------------------+--------------------------------------------------------------+-------+
 | ``6_2_gds``        | A's GDS merge on B's DEF                                     | 12 s  |
 +--------------------+--------------------------------------------------------------+-------+
 
 From A's database to B's GDS the run took 3 min 11 s, most of it sign-off's
 extraction of A. The same run on 2 threads gave the same DEF byte for byte,
-and the clean run gave the DEF that ``so-b3`` judged.
+and the clean run gave the DEF that ``so-b3`` judged. The steps
+``4_parasitics`` and ``4_check`` came later, and their times are those of
+``eco-check-1``.
 
 Flops, latches, clock gates, macros and every cell on a clock net are held
 at their size during the repairs, and A's test-port buffers stay held as A
@@ -237,7 +245,7 @@ short of the margin at sign-off, and ``3_final`` would not stop on it,
 because it judges B on the flow's extraction (hold WNS at fast +0.081 ns,
 ``g_unit[4].u_distance_unit.difference[1]``). Sign-off's run on B stays the
 judge, and ``ECO_HOLD_MARGIN`` is open for review before the ECO runs on
-another A.
+another A. Since ``eco-check-1`` the ECO itself also stops on such a miss.
 
 Readiness on rebuild-2 against the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,6 +279,168 @@ of ``eco-b-3`` under the release bars is ``release-2`` (Runs), which rebuilt
 the same DEF from a clean clone of commit 88498e2 and gave SIGNOFF PASS on
 both revisions. The project's equivalence proof of B against A and its own
 checks passed on ``eco-b-3`` (record "Checks of B against A").
+
+eco-check-1: B's targets on sign-off's extraction
+-------------------------------------------------
+
+``3_final`` judged B's timing and transitions on the flow's own extraction.
+The flow's database keeps via resistance at a tenth of the kit's, and on
+``rebuild-2`` that extraction read hold up to 70 ps higher than sign-off's
+on the scan inputs of the input stage, more than the repair's 40 ps margin.
+Two make steps now follow ``3_final`` and judge B on the parasitics that
+sign-off extracts:
+
+* ``4_parasitics`` runs the hand-off's extraction (``flow/7_parasitics.tcl``
+  in OpenROAD, B's final DEF read with the kit's LEF) and writes SPEF for
+  the slow, typical and fast corners into ``build/flow_b/check``.
+* ``4_check`` (``eco/4_check.tcl``) times each corner in a session of its
+  own, with that corner's libraries and SPEF and both of B's modes. In each
+  mode it judges the worst setup and hold slack (recovery, removal and port
+  paths included), slew, capacitance and fanout against the SDC's and the
+  Liberty limits, and minimum pulse width. It also fails on a loaded net
+  without parasitics. It prints a PASS or FAIL line for each of the 39
+  targets, and make stops on a FAIL, on a session that fails and on one
+  that prints no closing line.
+
+``3_final`` still prints its timing on the flow's extraction, but it stops
+only on B's layout targets (cells added, resized, moved and removed,
+changed flops, router and antenna violations). ``make eco`` and ``make
+gds-b``, and therefore ``make signoff`` and the B lane of CI, run both new
+steps.
+
+Two exceptions follow the layout tool's timer, as in ``3_final``:
+
+* The test ports' case analysis is lifted for the limits, because the
+  timer gives the nets behind a constant port no edge.
+* The SRAM's Liberty sets no capacitance limit on ``A_DOUT``, and the timer
+  reads a limit of zero there. Those 512 pins are counted and not judged.
+  Sign-off reads 64 fF for them and passes them.
+
+``eco-check-1`` is ``make gds-b`` on ``eco-b-3`` with the ECO files of this
+section on top of commit 21797a9 (``21797a9+``). ``3_final`` ran again,
+because its script changed, and wrote the same DEF (sha256 0f943ec6...).
+``4_parasitics`` took 22 s and ``4_check`` 10 s on 4 threads, and the three
+SPEF files equal those of ``b-quick-2`` but for the date line. Run again
+from A's database (``rebuild-2``, DEF sha256 e54eca16...) into a results
+folder of its own, with sign-off's parasitics of A extracted again, the ECO
+gave the same DEF (sha256 0f943ec6...1d8) and the same 39 verdicts::
+
+  make gds-b -o build/flow/6_final.odb ECO_RESULTS=build/h12_eco/flow_b \
+    ECO_SIGNOFF=build/h12_eco/a_signoff
+
+Its steps took 98, 16, 4, 11, 7, 18 and 9 s (parasitics of A, ``1_repair``,
+``2_route``, ``3_final``, ``6_2_gds``, ``4_parasitics``, ``4_check``).
+
+Figures
+~~~~~~~
+
+Worst slack and slew of B (``eco-b-3``) with B's constraints. The flow's
+extraction is that of ``3_final`` (``6_final_rc_max.spef``,
+``6_final.spef`` and ``6_final_rc_min.spef``), timed by ``eco/4_check.tcl``
+as well. Sign-off's figures are those of ``b-quick-2``. Slew is the worst
+pin against the SDC's 1.0 ns at slow and against the Liberty limits of the
+SRAM inputs at typical (0.476 ns) and fast (0.38 ns). All figures in ns.
+
++-----------------------+------------------+-------------------+----------------+
+| Figure                | Flow's           | Sign-off's        | Sign-off       |
+|                       | extraction       | extraction        | (``b-quick-2``)|
+|                       |                  | (``4_check``)     |                |
++=======================+==================+===================+================+
+| Setup, func, slow     | +0.5453          | +0.5181           | +0.5197        |
++-----------------------+------------------+-------------------+----------------+
+| Setup, func, typical  | +1.5505          | +1.5309           | +1.5274        |
++-----------------------+------------------+-------------------+----------------+
+| Setup, func, fast     | +1.8370          | +1.8129           | +1.8096        |
++-----------------------+------------------+-------------------+----------------+
+| Setup, shift, slow    | +9.4770          | +9.4539           | +9.4515        |
++-----------------------+------------------+-------------------+----------------+
+| Setup, shift, typical | +10.0040         | +9.9844           | +9.9809        |
++-----------------------+------------------+-------------------+----------------+
+| Setup, shift, fast    | +10.2905         | +10.2664          | +10.2631       |
++-----------------------+------------------+-------------------+----------------+
+| Hold, func, slow      | +0.2215          | +0.2503           | +0.2502        |
++-----------------------+------------------+-------------------+----------------+
+| Hold, func, typical   | +0.1441          | +0.1401           | +0.1399        |
++-----------------------+------------------+-------------------+----------------+
+| Hold, func, fast      | +0.0807          | +0.0422           | +0.0421        |
++-----------------------+------------------+-------------------+----------------+
+| Hold, shift, slow     | +0.2215          | +0.2504           | +0.2502        |
++-----------------------+------------------+-------------------+----------------+
+| Hold, shift, typical  | +0.1441          | +0.1401           | +0.1399        |
++-----------------------+------------------+-------------------+----------------+
+| Hold, shift, fast     | +0.0807          | +0.0422           | +0.0421        |
++-----------------------+------------------+-------------------+----------------+
+| Slew, both modes,     | 0.8997           | 0.9611            | 0.9619         |
+| slow                  |                  |                   |                |
++-----------------------+------------------+-------------------+----------------+
+| Slew, both modes,     | 0.1763           | 0.1779            | 0.1779         |
+| typical               |                  |                   |                |
++-----------------------+------------------+-------------------+----------------+
+| Slew, both modes,     | 0.1033           | 0.1043            | 0.1043         |
+| fast                  |                  |                   |                |
++-----------------------+------------------+-------------------+----------------+
+
+On the flow's extraction the worst hold end at fast is
+``g_unit[4].u_distance_unit.difference[1]`` (scan input), 39 ps above
+sign-off's worst, ``u_input_stage.base_sof`` at +0.042 ns. The worst slew at
+slow reads 62 ps lower (0.8997 ns at ``g_unit[9].u_distance_unit._2213_/B``
+against 0.9619 ns at a ``scan_en`` leaf, ``u_input_stage.skid_head[50]``
+``SCE``), and setup 23 to 27 ps higher.
+
+On sign-off's extraction the check agrees with sign-off within 0.2 ps in
+hold and 0.8 ps in slew, with the same worst ends. Setup differs by up to
+3.5 ps, 1.6 ps lower at func slow and 2.4 to 3.5 ps higher elsewhere, on
+the same ends. The SPEF is the same, so the difference lies in the layout
+tool's delay calculation: on the same path its stage delays differ from
+sign-off's timer by a few ps each (45.0 against 50.7 ps at the ``pix_clk``
+input). OpenROAD's own timer gave sign-off's figures exactly in a trial
+(+0.519711 ns setup and +0.250183 ns hold, func at slow), but took 29 s for
+one mode at one corner, and with both modes in one session it found no
+functional path (setup slack 1e+39), which we did not pursue. The check
+therefore runs in the layout tool, and a result within about 4 ps of zero
+must be read at sign-off.
+
+Bad inputs
+~~~~~~~~~~
+
+The check was run on B with copies of B's constraints that raise hold
+uncertainty by 50 ps (to 0.11 ns) and lower the transition limit to
+0.95 ns, in a folder of its own. ``-o`` keeps make from looking at A's
+stages. The PASS lines are left out here:
+
+.. code-block:: text
+
+   $ make eco-check -o build/flow/6_final.odb ECO_CHECK_DIR=build/h12_eco/bad \
+       ECO_CHECK_SDC=build/h12_eco/bad/tight_func.sdc ECO_CHECK_SHIFT_SDC=build/h12_eco/bad/tight_shift.sdc
+   ECO step 4_check
+   FAIL slew func slow_1p08V_125C 1 over, worst 0.9611 ns against 0.9500 at u_input_stage.skid_head[50]$_DFFE_PN0P_/SCE
+   FAIL slew shift slow_1p08V_125C 1 over, worst 0.9611 ns against 0.9500 at u_input_stage.skid_head[50]$_DFFE_PN0P_/SCE
+   Targets at slow_1p08V_125C: 13, missed: 2
+   Error: 4_check.tcl, 168 B misses 2 of its targets at slow_1p08V_125C on sign-off's extraction
+   FAIL hold func fast_1p32V_m40C -0.0078 ns at u_input_stage.base_sof$_DFF_PN0_/SCD
+   FAIL hold shift fast_1p32V_m40C -0.0078 ns at u_input_stage.base_sof$_DFF_PN0_/SCD
+   Targets at fast_1p32V_m40C: 13, missed: 2
+   Error: 4_check.tcl, 168 B misses 2 of its targets at fast_1p32V_m40C on sign-off's extraction
+   ECO step 4_check failed at slow_1p08V_125C fast_1p32V_m40C: B misses a target there on sign-off's extraction, or its session failed (logs in build/h12_eco/bad)
+   make: *** [eco/eco.mk:150: build/h12_eco/bad/4_check.txt] Error 1
+
+The other 35 targets passed. The same step on a slow-corner SPEF cut off at
+30 MB stopped at the SPEF's syntax error, with the other corners passing:
+
+.. code-block:: text
+
+   [ERROR STA-1670] build/h12_eco/trunc/regulus_ht_slow_1p08V_125C.spef line 1183196, syntax error at the end of the file.
+   Error: 4_check.tcl, 15 STA-1670
+   ECO step 4_check failed at slow_1p08V_125C: B misses a target there on sign-off's extraction, or its session failed (logs in build/h12_eco/trunc)
+
+Not checked
+~~~~~~~~~~~
+
+The check covers slack, limits and annotation. Clock slew and skew, port
+budgets and derates are left to sign-off's ``clocks`` and ``sdc`` checks,
+and B's cell goals stay with ``3_final``. The capacitance of the SRAM
+outputs is not judged, as said above. ``make handoff-b`` extracts the same
+DEF again instead of taking these SPEF files.
 
 eco-b-1 and eco-b-2: B on rebuild-1
 -----------------------------------
