@@ -213,14 +213,19 @@ Both resets are active low. They assert asynchronously and are released
 through a reset synchronizer in their own domain, so the chip may drive them
 from any source and may share one source between the copies. The port paths
 are bounded to one ``pix_clk`` period and have no hold check. In
-``test_mode`` each synchronizer is bypassed by its port.
+``test_mode`` each synchronizer is bypassed by its port. Each reset must be
+low for at least 5 ns at the block's pin, with a transition of at most 1 ns.
 
 * A pixel reset alone returns the whole pixel domain, the register file
   included, to its reset state. ``pix_in_ready`` and ``drop_out_valid`` stay
   low, and no register access completes, until it ends.
 * A cfg reset alone clears only the register bridge, and halftoning goes on
   with the current configuration.
-* ``reg_ack`` stays low while either domain is in reset.
+* ``reg_ack`` stays low during a cfg reset, and from the third ``cfg_clk``
+  edge of a pixel reset until it ends. An acknowledge on the first two edges
+  reports an access that the pixel reset then undoes, so the chip's register
+  driver must write the configuration again after every pixel reset, as the
+  interface describes.
 
 The Regulus-HT plan and specification (Clocks, resets and modes) and the
 Regulus-HT interface (Register port) give the exact behaviour.

@@ -118,12 +118,27 @@ Closed:
   vectors (`model/`, `tests/cases/`).
 * Full RTL at `N_COMB` = 10 (`rtl/`), frozen at commit 3fe500e, and the
   self-checking testbench (`tb/`), with assertions on the retimed select's
-  quiet period (R2).
+  quiet period (R2). The bench passes every run in the project's simulator
+  and in Verilator and prints the same lines in both (`make bench-sims`).
+* The `reset_race` miss of release 1.0. The bench set no time precision, so
+  the project's simulator ran it at its default of 1 ns, where the pixel
+  reset fell on a `cfg_clk` edge in 12 of 240 iterations and the bench
+  counted that edge on the other side of the fall from the design. The
+  design was not at fault. The bench now sets 1 ps and fails any reset that
+  changes on a clock edge (verification notes, The reset race in two
+  simulators; Runs, reset-race).
+* Short pixel resets. The bench run `short_reset` sweeps resets of 5 ns and
+  of one, two and three `cfg_clk` cycles over a write, a read and an `APPLY`,
+  and every outcome matches the interface, which now states the 5 ns minimum
+  pulse and what a host's driver must do after a pixel reset. No design
+  fault was found, so there is no C stepping.
 * Constraints for `func` and `shift`, for A and for B (`constraints/`). Each
   timing exception has its reason, and none covers a path inside one clock
   (Runs, exceptions).
 * The flow from synthesis to GDS (`flow/`), with a clock tree balanced over
-  its gated branches, and the B ECO as a make stage on A's database (`eco/`).
+  its gated branches, and the B ECO as a make stage on A's database (`eco/`),
+  whose last step times B at every corner on sign-off's extraction and stops
+  on any miss (Runs, eco-b, eco-check-1).
 * The project's own checks (`scripts/`) on both revisions: scan shift through
   all four chains, unknown outputs after reset, hold-buffer share, B
   readiness on A and B's limits on B, utilization, the power sources, and the
@@ -146,15 +161,14 @@ Open, or not checked:
 * Sign-off's `rtl` comparison rests 150 of 17,708 points on random cycles; the
   project's own proof of the final netlist covers them.
 * Mutant 22 is caught only from the all-ones start that sign-off uses for its
-  mutant runs. Pixel resets shorter than three cfg_clk cycles, which can
-  repeat a held access, are stated in the interface but not tested. The bench
-  run `reset_race` fails in the project's simulator and passes under
-  sign-off; the cause is not known (verification notes).
-* The ECO judges its result on the flow's extraction. On `rebuild-2` that
-  reads hold up to 70 ps higher than sign-off's on the scan inputs of the
-  input stage's registers, more than the ECO's 40 ps hold margin. B passes at
-  sign-off (+0.042 ns), but the ECO's own final check could miss a shortfall
-  of up to about 30 ps there (Runs, eco-b).
+  mutant runs.
+* The bench cannot see that the pixel side made an access twice around a
+  short pixel reset, and judges each access by what it leaves in the
+  registers. The cfg reset is not run at its 5 ns minimum.
+* The ECO's check times B in the layout tool's timer on sign-off's
+  extraction. On `eco-b-3` it read setup up to 3.5 ps away from sign-off's,
+  hold within 0.2 ps and slew within 0.8 ps, so a result within about 4 ps
+  of zero is left to sign-off (Runs, eco-b, eco-check-1).
 * The flow's own extraction keeps via resistance at a tenth of the kit's, so
   its slack and transitions differ from sign-off's. The hand-off and the ECO
   read sign-off's extraction instead.
@@ -167,13 +181,15 @@ The test command, which CI runs on every landing, is
 
 It runs three lanes side by side. The first runs the model's self-test,
 checks the committed vectors against the model, sign-off's function checks
-(lock, design, bench, coverage, mutants) and the mutant proofs. The second
+(lock, design, bench, coverage, mutants), the bench in both simulators and
+the mutant proofs. The second
 builds A through placement with the floorplan and early checks and on to GDS,
 proves the final netlist equal to the RTL, and runs the own checks, the
 hand-off views, sign-off's layout checks (all but DRC, LVS and gate-level
 simulation) and the path-group and clock reports. The third builds B by the
-ECO and runs its proof against A, its own checks and sign-off's layout
-checks with the frozen comparison. On a clean clone of commit da7ad17 it
+ECO, judges its timing and limits on sign-off's extraction, and runs its
+proof against A, its own checks and sign-off's layout checks with the frozen
+comparison. On a clean clone of commit da7ad17 it
 took 838 s on 15 cores, beside a whole sign-off run, with 16 of 16 steps
 passing.
 
@@ -190,7 +206,8 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make check-floorplan`, `make equiv`, `make equiv-b`, `make checks`,
 `make checks-b`, `make path-groups`, `make clock-report`, `make handoff`,
 `make handoff-b`, `make proof-retime`, `make mutant-proofs`,
-`make select-checks`.
+`make select-checks`, `make eco-check`, `make bench-sims`,
+`make race-repro`.
 
 ## Tools
 
@@ -200,7 +217,8 @@ and equivalence run through the make variables of `tools/tools.mk`, and the
 notes in `tools/` name the tools, their versions and which one runs each
 step. OpenROAD draws the pictures, extracts the hand-off parasitics and times
 the B readiness count, KLayout merges the GDS, SymbiYosys proves the select's
-retiming and mutant 94, and the bench runs in Verilator as sign-off runs it.
+retiming and mutant 94, and the bench runs in Verilator as sign-off runs it
+as well as in the project's simulator.
 
 ## Layout of the repository
 
