@@ -12,7 +12,8 @@ its own beside this table: ``place-1``, ``route-1`` to ``route-4``,
 (``clock-0`` to ``clock-2``), ``eco-b`` (``eco-b-1`` to ``eco-b-3``) and
 ``release-2``, besides the records of checks and proofs (``checks``,
 ``b-checks``, ``exceptions``, ``path-groups``, ``mutants``, ``handoff``,
-``ir-feed``, ``reset-race``). ``signoff.csv`` is written by ``signoff run --record`` and holds
+``ir-feed``, ``reset-race``; ``eco-check-1`` is in ``eco-b``, and
+``release-3`` has a record of its own). ``signoff.csv`` is written by ``signoff run --record`` and holds
 the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 ``whole-b`` wrote again unchanged.
 
@@ -103,4 +104,15 @@ the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 | ``whole-b``           | da7ad17 | whole sign-off of B  | +0.520 | 0.000 | +0.042 | 0        | 0   | 681,525     |
 |                       |         | with extra DRC,      |        |       |        |          |     |             |
 |                       |         | recorded, PASS       |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``eco-check-1``       | 21797a9+| B's ECO check on     | +0.518 | 0.000 | +0.042 | 0        | 0   | 681,525     |
+|                       |         | sign-off's           |        |       |        |          |     |             |
+|                       |         | extraction, 39 of 39 |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``release-3`` A       | 4ae3c7b | ``make signoff``     | +0.490 | 0.000 | +0.063 | 0        | 0   | 679,968     |
+|                       |         | ``--release``, fresh |        |       |        |          |     |             |
+|                       |         | clone, SIGNOFF PASS  |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``release-3`` B       | 4ae3c7b | same run,            | +0.520 | 0.000 | +0.042 | 0        | 0   | 681,525     |
+|                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+

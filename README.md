@@ -19,6 +19,30 @@ strip (buffer P0), the south strip (P1), the logic band between them and the
 loop cluster in the center channel. The placed layout of run `place-1` is in
 `runs/placed.png`.
 
+## Release 1.1
+
+Release 1.1 is commit 4ae3c7b. It leaves the RTL, the constraints and both
+layouts of release 1.0 as they were (A's DEF sha256 e54eca16..., B's
+0f943ec6...), and changes the bench, the interface and the ECO's own check:
+
+* The `reset_race` miss was the bench's. It set no time precision, and the
+  project's simulator ran it at 1 ns, which put the pixel reset on a
+  `cfg_clk` edge. The bench now sets its own precision, fails a reset on a
+  clock edge, and passes every run in both simulators with the same lines.
+* The new bench run `short_reset` runs pixel resets of 5 ns and of one, two
+  and three `cfg_clk` cycles over a write, a read and an `APPLY`. Every
+  outcome matches the interface, which now states the minimum reset pulse and
+  what a host's driver must do after a pixel reset. No design fault was
+  found, so there is no C stepping.
+* The ECO judges B on sign-off's extraction at every corner and stops on any
+  miss.
+
+`make signoff SIGNOFF_ARGS=--release` on a fresh clone of 4ae3c7b rebuilt
+both layouts byte for byte and signed off A and B, each with `SIGNOFF PASS`,
+with every own check passed (run `release-3`, 34 minutes from the clone, 27
+of them for sign-off and checks). The printed lines are in Runs (release-3).
+The figures below are those of `release-2`, which `release-3` repeated.
+
 ## Release 1.0
 
 Release 1.0 is the design at commit 88498e2; later commits add only run
@@ -43,7 +67,7 @@ Status below.
 ## Targets of the specification
 
 Figures come from the runs named; `release-2` is the whole sign-off of both
-revisions on commit 88498e2, whose layouts are those of `rebuild-2`
+revisions on commit 88498e2 (`release-3` on 4ae3c7b gave the same), whose layouts are those of `rebuild-2`
 (A, flow of commit 72ccaa4) and `eco-b-3` (B). Timing is with extracted
 parasitics, 5% OCV derates and the specification's uncertainties.
 
@@ -109,7 +133,7 @@ sign-off's `clock_skew_ns` reads 0.279 ns). Mean insertion delay is 2.72 ns
 
 ## Status
 
-Signed off: revisions A and B, each by a whole sign-off run under the release bars that ended in `SIGNOFF PASS` (`release-2`), with every own check passed. Only a `SIGNOFF PASS` of the sign-off command on a
+Signed off: revisions A and B, each by a whole sign-off run under the release bars that ended in `SIGNOFF PASS` (`release-2` for release 1.0, `release-3` for release 1.1), with every own check passed. Only a `SIGNOFF PASS` of the sign-off command on a
 whole run counts as sign-off.
 
 Closed:
@@ -189,16 +213,16 @@ hand-off views, sign-off's layout checks (all but DRC, LVS and gate-level
 simulation) and the path-group and clock reports. The third builds B by the
 ECO, judges its timing and limits on sign-off's extraction, and runs its
 proof against A, its own checks and sign-off's layout checks with the frozen
-comparison. On a clean clone of commit da7ad17 it
-took 838 s on 15 cores, beside a whole sign-off run, with 16 of 16 steps
-passing.
+comparison. On a clean clone of commit 4ae3c7b it
+took 1,028 s on 15 cores, beside the whole sign-off run `release-3`, with 17
+of 17 steps passing.
 
     make signoff
 
 rebuilds A and then B from a clean checkout, runs the whole sign-off of both
 and the own checks on both, and passes only if both revisions pass. It took
-28 minutes in run `release-2` (with `--release`, which leaves the kit's extra
-DRC rules out). The whole runs `whole-a` and `whole-b`, which run them, took
+34 minutes from the clone in run `release-3` (with `--release`, which leaves
+the kit's extra DRC rules out). The whole runs `whole-a` and `whole-b`, which run them, took
 about 36 and 38 minutes each.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
