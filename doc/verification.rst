@@ -168,13 +168,14 @@ sign-off's mutant check" and in the proof record of the moved loop registers.
 Results
 -------
 
-Sign-off's function checks, run ``so-function`` on commit 86255ee with the
-bench, vectors and generator as they are now:
+Sign-off's function checks, run ``function-1`` on commit f2843d4 with the
+bench, vectors and generator as they are now (``release-3`` on commit 4ae3c7b
+gave the same):
 
 +-------------------------+--------------------------------------------+
 | Check                   | Result                                     |
 +=========================+============================================+
-| bench                   | 10 of 10 runs pass                         |
+| bench                   | 11 of 11 runs pass                         |
 +-------------------------+--------------------------------------------+
 | coverage                | 100% of 495 lines, 100% of 219 branches    |
 +-------------------------+--------------------------------------------+
@@ -185,7 +186,7 @@ bench, vectors and generator as they are now:
 +-------------------------+--------------------------------------------+
 
 The same bench passes sign-off's gate-level simulation on the synthesized and
-the final netlist (run ``so-gatesim``).
+the final netlists of both revisions (run ``release-3``).
 
 Sign-off's draw had left five survivors with the bench before this one. We ran
 each of them, and the record "mutants: the five survivors of sign-off's mutant
