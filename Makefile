@@ -1,4 +1,6 @@
-include flow/config.mk
+# Settings of the layout; a grade's own file includes A's and sets its differences
+FLOW_CONFIG ?= flow/config.mk
+include $(FLOW_CONFIG)
 
 # Equivalence is proved on the netlist of the placed layout
 EQUIV_NETLIST = $(RESULTS_DIR)/3_3_place_detail.v
@@ -9,6 +11,7 @@ include scripts/checks.mk
 include handoff.mk
 include bench.mk
 -include scripts/timing_reports.mk scripts/clock_reports.mk eco/eco.mk tools/mutants.mk
+include grade_130.mk
 
 export THREADS
 export FLOW_HOME
@@ -25,7 +28,7 @@ RESULTS = $(RESULTS_DIR)
 SUMS    = $(RESULTS)/sums
 LOGS    = $(RESULTS)/logs
 
-.PHONY: floorplan place cts route final gds picture check-floorplan flow-ci signoff clean-flow FORCE
+.PHONY: floorplan place cts route final gds picture routed-picture check-floorplan flow-ci signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 floorplan: $(RESULTS)/2_5_grid.odb
@@ -40,7 +43,7 @@ final: $(RESULTS)/6_final.odb
 
 gds: $(RESULTS)/6_final.gds
 
-picture: runs/placed.png runs/routed.png
+picture: runs/placed.png $(ROUTED_PICTURE)
 
 flow-ci: place check-floorplan
 
@@ -52,16 +55,17 @@ COMMON_VARS           = PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FI
 VARS_2_1_floorplan    = DESIGN_NAME CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN DIE_AREA CORE_AREA \
                         PLACE_SITE
 VARS_2_2_macros       = MACRO_GAP MACRO_HALO MIN_CHANNEL
-VARS_2_3_pins         = IO_PLACER_H IO_PLACER_V PIN_END_SPACE MACRO_HALO
+VARS_2_3_pins         = IO_PLACER_H IO_PLACER_V PIN_END_SPACE MACRO_HALO PIN_LAYOUT
 VARS_2_4_scan         = SCAN_ENABLE
 VARS_2_5_grid         =
 VARS_3_1_place_global = PLACE_DENSITY LOOP_CLUSTER LOOP_DENSITY MACRO_HALO
 VARS_3_2_scan_chains  = SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_TAIL_CLOCK SCAN_NOT_LAST SCAN_LOCKUP_CELL \
                         TIEHI_CELL_AND_PORT
-VARS_3_3_place_detail = SETUP_WNS_LIMIT PORT_BUFFER_CELL
+VARS_3_3_place_detail = SETUP_WNS_LIMIT PORT_BUFFER_CELL RESET_BRANCH_PINS RESET_BRANCH_CELL RESET_BRANCH_REACH
 VARS_4_1_clock_tree   = RCX_RULES PIN_EDGE_REACH MACRO_HALO CLOCK_TRUNK_PORT CLOCK_TRUNK_CELL CLOCK_TRUNK_SPACING CTS_CLUSTER_SIZE \
-                        CTS_MAX_SKEW CTS_MAX_SLEW BALANCE_CLOCK BALANCE_CELL
-VARS_4_2_repair       = RCX_RULES SHIFT_SDC_FILE TEST_PORTS TIE_CELLS MAX_WIRE_LENGTH SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN
+                        CTS_MAX_SKEW CTS_MAX_SLEW BALANCE_CLOCK BALANCE_CELL SRAM_CLOCK_LEAD BALANCE_LATEST_FIRST
+VARS_4_2_repair       = RCX_RULES SHIFT_SDC_FILE TEST_PORTS TIE_CELLS MAX_WIRE_LENGTH SLEW_MARGIN TEST_PORT_SLEW_MARGIN \
+                        SETUP_MARGIN HOLD_MARGIN
 VARS_5_1_global_route = RCX_RULES SHIFT_SDC_FILE SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ANTENNA_CELL \
                         ANTENNA_MARGIN
 VARS_5_2_detail_route = FILL_CELLS
@@ -110,7 +114,13 @@ $(RESULTS)/2_1_floorplan.odb: $(SUMS)/2_1_floorplan.sum $(SUMS)/netlist.sum
 $(RESULTS)/2_2_macros.odb: $(SUMS)/2_2_macros.sum $(RESULTS)/2_1_floorplan.odb
 	$(run_stage)
 
-$(RESULTS)/2_3_pins.odb: $(SUMS)/2_3_pins.sum $(RESULTS)/2_2_macros.odb
+# A layout whose pins are copied counts by the content of its pins.
+PIN_LAYOUT_SUM = $(if $(PIN_LAYOUT),$(SUMS)/pin_layout.sum)
+
+$(SUMS)/pin_layout.sum: $(PIN_LAYOUT) FORCE
+	$(call update_sum,awk '/^PINS/ {p = 1} p {print} /^END PINS/ {p = 0}' $(PIN_LAYOUT) | md5sum)
+
+$(RESULTS)/2_3_pins.odb: $(SUMS)/2_3_pins.sum $(PIN_LAYOUT_SUM) $(RESULTS)/2_2_macros.odb
 	$(run_stage)
 
 $(RESULTS)/2_4_scan.odb: $(SUMS)/2_4_scan.sum $(RESULTS)/2_3_pins.odb
@@ -163,25 +173,29 @@ $(RESULTS)/6_final.gds: $(SUMS)/6_2_gds.sum flow/6_2_gds.py $(RESULTS)/6_final.o
 	@tail -n 2 $(LOGS)/6_2_gds.log
 
 # SIGN-OFF
-# Both revisions are built first, A by the flow and B by the ECO on A's
-# database.  Then each gets the whole sign-off run and the project's own
-# checks, B also its proof against A.  Every part runs whatever the verdicts
-# before it, and the target passes only on SIGNOFF PASS for both revisions
-# with every check passed.
-SIGNOFF_OUT   ?= build/signoff/$(DESIGN_NAME)
-SIGNOFF_B_OUT ?= build/signoff/$(DESIGN_NAME)_b
-SIGNOFF_ARGS  ?=
+# Both revisions and the 130 MHz grade are built first, A by the flow, B by
+# the ECO on A's database and the grade by the flow with its own settings.
+# Then each gets the whole sign-off run and the project's own checks, B also
+# its proof against A.  Every part runs whatever the verdicts before it, and
+# the target passes only on SIGNOFF PASS for all three with every check
+# passed.
+SIGNOFF_OUT     ?= build/signoff/$(DESIGN_NAME)
+SIGNOFF_B_OUT   ?= build/signoff/$(DESIGN_NAME)_b
+SIGNOFF_130_OUT ?= build/signoff/$(DESIGN_NAME)_130
+SIGNOFF_ARGS    ?=
 
-signoff: gds gds-b
-	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_B_OUT))
+signoff: gds gds-b gds-130
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_B_OUT)) $(dir $(SIGNOFF_130_OUT))
 	@start=$$(date +%s); failed=""; \
-	for revision in a b; do \
+	for revision in a b 130; do \
 	  if [ $$revision = a ]; then \
 	    config=signoff/$(DESIGN_NAME).toml; out=$(SIGNOFF_OUT); checks="checks"; \
-	  else \
+	  elif [ $$revision = b ]; then \
 	    config=signoff/$(DESIGN_NAME)_b.toml; out=$(SIGNOFF_B_OUT); checks="equiv-b checks-b"; \
+	  else \
+	    config=signoff/$(DESIGN_NAME)_130.toml; out=$(SIGNOFF_130_OUT); checks="checks-grade"; \
 	  fi; \
-	  echo "Sign-off of revision $$revision: $$config"; \
+	  echo "Sign-off of $$revision: $$config"; \
 	  signoff run $$config -j $(THREADS) --out $$out $(SIGNOFF_ARGS) > $$out.txt 2>&1; \
 	  tail -n 40 $$out.txt; \
 	  tail -n 1 $$out.txt | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off-$$revision"; \
@@ -191,7 +205,7 @@ signoff: gds gds-b
 	done; \
 	echo "make signoff took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "Not passed:$$failed"; exit 1; fi; \
-	echo "Both revisions signed off, and every own check passed"
+	echo "Both revisions and the grade signed off, and every own check passed"
 
 # CHECKS AND PICTURE
 check-floorplan: $(RESULTS)/3_3_place_detail.odb
@@ -203,7 +217,12 @@ runs/placed.png: $(RESULTS)/3_3_place_detail.odb flow/picture.tcl
 	  $(VIEWER) -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	@test -s $@
 
-runs/routed.png: $(RESULTS)/6_final.odb flow/picture.tcl
+# A grade draws its routed layout under a name of its own.
+ROUTED_PICTURE ?= runs/routed.png
+
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(RESULTS)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -no_init -exit flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 	@test -s $@

@@ -30,7 +30,31 @@ set channel [format "%.2f-%.2f" [expr {[microns $channel_x0] + $inset}] [expr {[
 set band [format "%.2f-%.2f" [expr {[microns $band_y0] + $inset}] [expr {[microns $band_y1] - $inset}]]
 puts "North and south pins in x $channel, west pins in y $band"
 
-# SIDES
+# PINS OF A GIVEN LAYOUT
+# A grade built into A's slot takes every signal pin's layer and box from
+# A's floorplan DEF (PIN_LAYOUT), since the placer's choice follows the
+# netlist.
+proc layout_pins {def} {
+  set file [open $def]
+  set text [read $file]
+  close $file
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "$def has no PINS section"
+  }
+  set pins {}
+  foreach entry [split $section ";"] {
+    if {![regexp {^\s*- (\S+) } $entry -> name]} {
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N\s*$} \
+        $entry -> layer x0 y0 x1 y1 x y]} {
+      error "pin $name in $def is not one placed box in orientation N"
+    }
+    lappend pins $name $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+  }
+  return $pins
+}
+
 proc port_names {ports} {
   set names {}
   foreach port $ports {
@@ -38,18 +62,39 @@ proc port_names {ports} {
   }
   return $names
 }
-set north [port_names [get_ports pix_in_*]]
-set south [port_names [get_ports drop_out_*]]
-set west {}
-foreach name [port_names [get_ports *]] {
-  if {$name ni $north && $name ni $south} {
-    lappend west $name
-  }
-}
-set_io_pin_constraint -pin_names $north -region top:$channel
-set_io_pin_constraint -pin_names $south -region bottom:$channel
-set_io_pin_constraint -pin_names $west -region left:$band
 
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+if {$::env(PIN_LAYOUT) ne ""} {
+  set tech [ord::get_db_tech]
+  set placed 0
+  foreach {name layer x0 y0 x1 y1} [layout_pins $::env(PIN_LAYOUT)] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $::env(PIN_LAYOUT) is not a port of the design"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $pin setPlacementStatus PLACED
+    incr placed
+  }
+  if {$placed != [llength [$block getBTerms]]} {
+    error "$::env(PIN_LAYOUT) places $placed pins of [llength [$block getBTerms]]"
+  }
+  puts "Pins placed as in $::env(PIN_LAYOUT): $placed"
+} else {
+  # SIDES
+  set north [port_names [get_ports pix_in_*]]
+  set south [port_names [get_ports drop_out_*]]
+  set west {}
+  foreach name [port_names [get_ports *]] {
+    if {$name ni $north && $name ni $south} {
+      lappend west $name
+    }
+  }
+  set_io_pin_constraint -pin_names $north -region top:$channel
+  set_io_pin_constraint -pin_names $south -region bottom:$channel
+  set_io_pin_constraint -pin_names $west -region left:$band
+
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+}
 
 save_stage 2_3_pins

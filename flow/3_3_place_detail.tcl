@@ -32,6 +32,101 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer -net_name port_net
 }
 
+# RESET BRANCH
+# Reset pins that have only half a period for recovery (RESET_BRANCH_PINS)
+# leave synthesis's buffer tree of the reset ahead of repair.  A buffer
+# beside the tree's root drives one buffer for each cluster of those pins,
+# placed among them, and repair buffers the long nets between.  Repair
+# would merge the branch back into the full-cycle tree, so its buffers are
+# kept.  Tree buffers left without loads go.
+proc tree_root {net} {
+  while {[set driver [driver_of $net]] ne "NULL" && [string match *_buf_* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc keep_buffer {inst} {
+  set_dont_touch [get_cells [get_full_name $inst]]
+}
+
+if {$::env(RESET_BRANCH_PINS) ne ""} {
+  set branch_iterms {}
+  foreach pin [get_pins $::env(RESET_BRANCH_PINS)] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lappend branch_iterms [$inst findITerm [get_property $pin lib_pin_name]]
+  }
+  set roots [lsort -unique [lmap iterm $branch_iterms {[tree_root [$iterm getNet]] getName}]]
+  if {[llength $roots] != 1} {
+    error "The reset branch pins hang from [llength $roots] trees: $roots"
+  }
+  set root [$block findNet [lindex $roots 0]]
+  foreach iterm $branch_iterms {
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $root
+    while {$net ne $root && [llength [$net getITerms]] == 1} {
+      set driver [driver_of $net]
+      set above [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $above
+    }
+  }
+
+  # Clusters: pins within RESET_BRANCH_REACH of each other in x
+  set reach [expr {round($::env(RESET_BRANCH_REACH) * [$block getDbUnitsPerMicron])}]
+  set clusters {}
+  set cluster {}
+  set last_x ""
+  set by_x [lsort -integer -index 0 [lmap iterm $branch_iterms {list [[[$iterm getInst] getBBox] xCenter] $iterm}]]
+  foreach entry $by_x {
+    lassign $entry x iterm
+    if {$last_x ne "" && $x - $last_x > $reach} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $iterm
+    set last_x $x
+  }
+  lappend clusters $cluster
+
+  set root_box [[driver_of $root] getBBox]
+  set branch [insert_buffer -load_pins [lmap iterm $branch_iterms {sta_pin $iterm}] \
+    -buffer_cell $::env(RESET_BRANCH_CELL) \
+    -location [list [microns [$root_box xCenter]] [microns [$root_box yCenter]]] \
+    -buffer_name reset_branch -net_name reset_branch_net]
+  keep_buffer $branch
+  foreach cluster $clusters {
+    set x 0
+    set y 0
+    foreach iterm $cluster {
+      set box [[$iterm getInst] getBBox]
+      incr x [$box xCenter]
+      incr y [$box yCenter]
+    }
+    set count [llength $cluster]
+    set tap [insert_buffer -load_pins [lmap iterm $cluster {sta_pin $iterm}] -buffer_cell $::env(RESET_BRANCH_CELL) \
+      -location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]] \
+      -buffer_name reset_branch_tap -net_name reset_branch_tap_net]
+    keep_buffer $tap
+  }
+  puts "Reset branch: [llength $branch_iterms] pins off [$root getName], [llength $clusters] taps"
+}
+
 repair_design
 repair_timing -setup
 global_connect

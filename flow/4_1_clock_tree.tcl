@@ -333,14 +333,21 @@ proc balance_group {inst pins target reach} {
 
 # Rounds of changes to the groups of one kind that lie farther than the
 # tolerance from their target, the mean plus a lift, until a round changes
-# nothing
+# nothing.  With BALANCE_LATEST_FIRST set, the latest groups go first, so
+# that they take the earliest nets while these still have room.
 proc balance {root_net kind tolerance reach lift} {
   lassign [clock_groups $root_net $kind] target
   set target [expr {$target + $lift}]
   for {set round 1} {$round <= 4} {incr round} {
     lassign [clock_groups $root_net $kind] current groups
     set changed 0
-    dict for {inst pins} $groups {
+    set order [dict keys $groups]
+    if {$::env(BALANCE_LATEST_FIRST) ne ""} {
+      set order [lmap entry [lsort -real -decreasing -index 1 [lmap inst $order \
+        {list $inst [mean_arrival [dict get $groups $inst]]}]] {lindex $entry 0}]
+    }
+    foreach inst $order {
+      set pins [dict get $groups $inst]
       if {abs([mean_arrival $pins] - $target) > $tolerance} {
         incr changed [balance_group $inst $pins $target $reach]
       }
@@ -368,6 +375,43 @@ balance $root_net branches 0.05 400 0.0
 # delay buffer lifts an early leaf into the band that the latest branches
 # set.
 balance $root_net leaves 0.07 0 0.04
+
+# SRAM CLOCK PINS
+# The macro's read data arrives 6.4 to 6.8 ns after its clock at the slow
+# corner and is captured on the next edge, with no logic to size between.
+# Where SRAM_CLOCK_LEAD is set, each macro's clock pin aims that far ahead
+# of the mean arrival of its capture registers, and a macro that comes later
+# gets its clock gate tapped on an earlier net of the tree.
+proc capture_clock_pins {macro} {
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set flop [$load getInst]
+      if {$flop ne $macro && [$flop findITerm CLK] ne "NULL"} {
+        lappend pins [sta_pin [$flop findITerm CLK]]
+      }
+    }
+  }
+  return $pins
+}
+
+if {$::env(SRAM_CLOCK_LEAD) ne ""} {
+  foreach macro [find_macros] {
+    set clock_iterm [$macro findITerm A_CLK]
+    set gate [driver_of [$clock_iterm getNet]]
+    set target [expr {[mean_arrival [capture_clock_pins $macro]] - $::env(SRAM_CLOCK_LEAD)}]
+    set late [expr {[clock_arrival [sta_pin $clock_iterm]] - $target}]
+    if {$late > 0.02} {
+      clock_groups $root_net branches
+      balance_group $gate [list [sta_pin $clock_iterm]] $target 400
+    }
+    puts [format "SRAM clock %s: %+.3f ns from its target, now %+.3f ns" [$macro getName] $late \
+      [expr {[clock_arrival [sta_pin $clock_iterm]] - $target}]]
+  }
+}
 
 # SHIFT BALANCE
 # In shift both clock pins carry the tester's one clock, so paths between

@@ -114,12 +114,14 @@ puts "Tie cells placed beside their loads: $ties"
 # wire estimates or edges, so the case analysis is lifted for this repair
 # and the constraints are read again after it.  The buffers of these nets
 # are then kept, or later timing repairs would take them out as useless.
+# No later stage sees their edges, so they keep a slew margin of their own
+# (TEST_PORT_SLEW_MARGIN).
 foreach {mode sdc} $modes {
   set_mode $mode
   unset_case_analysis [get_ports $::env(TEST_PORTS)]
 }
 estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin $::env(TEST_PORT_SLEW_MARGIN)
 read_modes $modes
 set kept 0
 foreach port $::env(TEST_PORTS) {

@@ -41,6 +41,8 @@ export MIN_CHANNEL    = 440
 export IO_PLACER_H   = Metal3
 export IO_PLACER_V   = Metal4
 export PIN_END_SPACE = 20
+# A layout whose signal pins are copied as they stand, or none to place them
+export PIN_LAYOUT   ?=
 
 # SCAN
 export SCAN_ENABLE         = scan_en
@@ -59,6 +61,10 @@ export LOOP_CLUSTER      = *u_distance_unit* *u_select*
 export LOOP_SEED         = *u_select*
 export LOOP_DENSITY      = 0.40
 export SETUP_WNS_LIMIT   = -0.43
+# Reset pins split off the reset net before repair, or none
+export RESET_BRANCH_PINS ?=
+export RESET_BRANCH_CELL ?= sg13g2_buf_16
+export RESET_BRANCH_REACH ?= 200
 
 # CLOCK TREE
 # Distances in um, times in ns at the slow corner
@@ -71,6 +77,10 @@ export CTS_MAX_SKEW        = 0.3
 export CTS_MAX_SLEW        = 0.12
 export BALANCE_CLOCK       = cfg_clk
 export BALANCE_CELL        = sg13g2_buf_2
+# Lead of each SRAM clock pin over its capture registers, or none
+export SRAM_CLOCK_LEAD    ?=
+# Whether the latest clock groups are balanced first, or in netlist order
+export BALANCE_LATEST_FIRST ?=
 
 # TIMING REPAIR
 export SHIFT_SDC_FILE  = constraints/regulus_ht_shift.sdc
@@ -79,6 +89,7 @@ export TIE_CELLS       = sg13g2_tiehi sg13g2_tielo
 export MAX_WIRE_LENGTH = 1000
 # Slew margin in percent of the 1.5 ns limit, which keeps edges under 1.0 ns
 export SLEW_MARGIN     = 33
+export TEST_PORT_SLEW_MARGIN ?= $(SLEW_MARGIN)
 export SETUP_MARGIN    = 0.2
 # Hold margin over the 40 ps of uncertainty, which also covers the B stepping's 60 ps
 export HOLD_MARGIN     = 0.06
