@@ -4,10 +4,11 @@
 CHECKS_DIR    ?= build/checks
 CHECK_LAYOUT  ?= $(RESULTS_DIR)/6_final
 CHECK_THREADS ?= 4
+CHECK_DESIGN  ?= design.json
 TIMER         ?= openroad -no_init -no_splash -exit
 
 .PHONY: checks scan-sim scan-bench xcheck xcheck-bench hold-share b-readiness utilization power-sources power-check \
-        frozen-compare checks-b b-limits
+        frozen-compare checks-b b-limits checks-grade grade-utilization floorplan-compare
 
 checks: scan-sim xcheck hold-share b-readiness utilization power-check
 
@@ -21,7 +22,7 @@ scan-sim: scan-bench
 
 scan-bench:
 	@mkdir -p $(SCAN_DIR)
-	$(PYTHON) scripts/scan_bench.py --design design.json --netlist $(SCAN_NETLIST) \
+	$(PYTHON) scripts/scan_bench.py --design $(CHECK_DESIGN) --netlist $(SCAN_NETLIST) \
 	  --report $(SCAN_REPORT) --output $(SCAN_DIR)/scan_tb.sv
 
 # UNKNOWN OUTPUTS AFTER RESET
@@ -32,7 +33,7 @@ xcheck: xcheck-bench
 
 xcheck-bench:
 	@mkdir -p $(XCHECK_DIR)
-	$(PYTHON) scripts/xcheck_bench.py --design design.json --output $(XCHECK_DIR)/xcheck_tb.sv $(XCHECK_FILES)
+	$(PYTHON) scripts/xcheck_bench.py --design $(CHECK_DESIGN) --output $(XCHECK_DIR)/xcheck_tb.sv $(XCHECK_FILES)
 
 # HOLD-BUFFER SHARE
 HOLD_DEF ?= $(CHECK_LAYOUT).def
@@ -140,3 +141,50 @@ FROZEN_FINAL ?= $(B_LAYOUT).def
 frozen-compare:
 	$(PYTHON) scripts/frozen_compare.py $(FROZEN_START) $(FROZEN_FINAL) \
 	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --liberty $(SLOW_LIB_FILES)
+
+# 130 MHZ GRADE
+# checks-grade runs from A's settings and points every check at the grade's
+# layout, so that A's final DEF stays at hand for floorplan-compare. The
+# grade has its own scan stitching and global placement, and it is built to
+# B's limits, so b-limits takes the place of b-readiness with the grade's
+# constraints.
+GRADE_RESULTS_DIR  ?= build/flow_130
+GRADE_LAYOUT       ?= $(GRADE_RESULTS_DIR)/6_final
+GRADE_CHECKS_DIR   ?= build/checks_130
+GRADE_DESIGN       ?= design_130.json
+GRADE_SDC          ?= constraints/$(DESIGN_NAME)_130_func.sdc constraints/$(DESIGN_NAME)_130_shift.sdc
+GRADE_SIGNOFF_TOML ?= signoff/$(DESIGN_NAME)_130.toml
+GRADE_SPEF_DIR     ?= build/signoff/$(DESIGN_NAME)_130/parasitics
+
+checks-grade:
+	@test -s $(GRADE_LAYOUT).def && test -s $(GRADE_LAYOUT).v || { echo "No layout of the grade at $(GRADE_LAYOUT)"; exit 1; }
+	$(MAKE) --no-print-directory -k scan-sim xcheck hold-share b-limits grade-utilization power-check floorplan-compare \
+	  CHECK_LAYOUT=$(GRADE_LAYOUT) CHECKS_DIR=$(GRADE_CHECKS_DIR) CHECK_DESIGN=$(GRADE_DESIGN) \
+	  SCAN_REPORT=$(GRADE_RESULTS_DIR)/logs/3_2_scan_chains.log XCHECK_FILES=$(GRADE_LAYOUT).v \
+	  UTILIZATION_PLAN_DEF=$(GRADE_RESULTS_DIR)/3_1_place_global.def \
+	  UTILIZATION_A_PLAN_DEF=$(UTILIZATION_A_PLAN_DEF) UTILIZATION_A_FINAL_DEF=$(UTILIZATION_A_FINAL_DEF) \
+	  SIGNOFF_TOML=$(GRADE_SIGNOFF_TOML) READINESS_SDC="$(GRADE_SDC)" READINESS_SPEF_DIR=$(GRADE_SPEF_DIR) \
+	  FLOORPLAN_A=$(FLOORPLAN_A) FLOORPLAN_GRADE=$(GRADE_LAYOUT).def
+
+# The grade fills A's slot, so its utilization is reported beside A's,
+# whose own run is kept in a log and only its figures are shown.
+UTILIZATION_A_PLAN_DEF  ?= $(RESULTS_DIR)/3_1_place_global.def
+UTILIZATION_A_FINAL_DEF ?= $(RESULTS_DIR)/6_final.def
+
+grade-utilization: utilization
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/utilization.py $(UTILIZATION_A_PLAN_DEF) $(UTILIZATION_A_FINAL_DEF) \
+	  > $(CHECKS_DIR)/utilization_a.log 2>&1 || { cat $(CHECKS_DIR)/utilization_a.log; exit 1; }
+	@echo "A, for comparison: $(UTILIZATION_A_PLAN_DEF) and $(UTILIZATION_A_FINAL_DEF)"
+	@sed -n 's/^FIGURE /A: /p' $(CHECKS_DIR)/utilization_a.log
+
+# FLOORPLAN OF THE GRADE
+# The grade is a drop-in for A's slot, so its outline, rows and tracks,
+# macros, signal pins and their order, and the grid on Metal5 and TopMetal1
+# with the supply pins must be A's. Cells, signal routing and the lower
+# rails are its own.
+FLOORPLAN_A     ?= $(RESULTS_DIR)/6_final.def
+FLOORPLAN_GRADE ?= $(GRADE_LAYOUT).def
+
+floorplan-compare:
+	$(PYTHON) scripts/floorplan_compare.py $(FLOORPLAN_A) $(FLOORPLAN_GRADE) --lef $(SC_LEF) $(ADDITIONAL_LEFS)

@@ -9,43 +9,66 @@ foreach lib $::env(PATH_GROUPS_LIBS) {
 }
 read_db $::env(PATH_GROUPS_DB)
 
-# PARASITICS AND CONSTRAINTS
-# One mode and one corner, timed as sign-off times them.  A load that the
-# constraints set after the SPEF is timed wrongly until the SPEF is read
-# again, so it is read on both sides of the SDC.
-if {![file isfile $spef]} {
-  error "no parasitics for $corner: $spef"
-}
-read_spef $spef
-set ::clock_tree_built 1
-tee -variable log [list read_sdc $::env(PATH_GROUPS_SDC)]
-if {[regexp -line {^.*WARNING STA-.*(?:not found|nothing|empty).*$} $log unmatched]} {
-  error "Constraints that match nothing in $::env(PATH_GROUPS_SDC):\n$unmatched"
-}
-foreach clock [all_clocks] {
-  set_propagated_clock $clock
-}
-set_operating_conditions -analysis_type on_chip_variation
-set ::sta_recovery_removal_checks_enabled 1
-set ::sta_gated_clock_checks_enabled 1
-read_spef $spef
-set_cmd_units -time ns -capacitance fF
+# ESTIMATES BEFORE ROUTING
+# With PATH_GROUPS_SPEF=placement a placed or clock-tree database is timed on
+# wires estimated from placement with the flow's wire values, and its clocks
+# stay ideal until the tree is built.
+if {$spef eq "placement"} {
+  set ::clock_tree_built [expr {[[ord::get_db_block] findInst clock_root] ne "NULL"}]
+  tee -variable log [list read_sdc $::env(PATH_GROUPS_SDC)]
+  if {[regexp -line {^.*WARNING STA-.*(?:not found|nothing|empty).*$} $log unmatched]} {
+    error "Constraints that match nothing in $::env(PATH_GROUPS_SDC):\n$unmatched"
+  }
+  source $::env(SET_RC_TCL)
+  if {$::clock_tree_built} {
+    foreach clock [all_clocks] {
+      set_propagated_clock $clock
+    }
+  }
+  set_operating_conditions -analysis_type on_chip_variation
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
+  estimate_parasitics -placement
+  set_cmd_units -time ns -capacitance fF
+} else {
+  # PARASITICS AND CONSTRAINTS
+  # One mode and one corner, timed as sign-off times them.  A load that the
+  # constraints set after the SPEF is timed wrongly until the SPEF is read
+  # again, so it is read on both sides of the SDC.
+  if {![file isfile $spef]} {
+    error "no parasitics for $corner: $spef"
+  }
+  read_spef $spef
+  set ::clock_tree_built 1
+  tee -variable log [list read_sdc $::env(PATH_GROUPS_SDC)]
+  if {[regexp -line {^.*WARNING STA-.*(?:not found|nothing|empty).*$} $log unmatched]} {
+    error "Constraints that match nothing in $::env(PATH_GROUPS_SDC):\n$unmatched"
+  }
+  foreach clock [all_clocks] {
+    set_propagated_clock $clock
+  }
+  set_operating_conditions -analysis_type on_chip_variation
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
+  read_spef $spef
+  set_cmd_units -time ns -capacitance fF
 
-# A driver without parasitics is allowed only where its net has no load,
-# such as the SRAM outputs that are left open.
-tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    error "cannot find $name, which $spef leaves without parasitics"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
-    error "$name drives a loaded net that $spef does not annotate"
+  # A driver without parasitics is allowed only where its net has no load,
+  # such as the SRAM outputs that are left open.
+  tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "cannot find $name, which $spef leaves without parasitics"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+      error "$name drives a loaded net that $spef does not annotate"
+    }
   }
 }
 
