@@ -1,6 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Three lanes run side by side: the function checks, revision A's layout and,
-# once A's GDS is built, revision B's ECO.  Each step runs even when an
+# once A's GDS is built, revision B's ECO beside the 130 MHz grade, which runs
+# to global placement.  Each step runs even when an
 # earlier one failed, and the closing line counts them.
 CI_DIR ?= build/ci
 
@@ -8,9 +9,10 @@ CI_FUNCTION_STEPS = ci-model ci-vectors ci-function ci-bench-sims ci-mutants
 CI_BUILD_STEPS    = ci-flow ci-early ci-layout
 CI_A_STEPS        = ci-equiv ci-checks ci-handoff ci-signoff-layout ci-reports
 CI_B_STEPS        = ci-eco ci-equiv-b ci-checks-b ci-signoff-layout-b
+CI_GRADE_STEPS    = ci-grade-function ci-grade-place ci-grade-early ci-grade-floorplan ci-grade-scan
 
-.PHONY: ci ci-lane-function ci-lane-layout ci-lane-a ci-lane-b \
-        $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS)
+.PHONY: ci ci-lane-function ci-lane-layout ci-lane-a ci-lane-b ci-lane-grade \
+        $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS)
 
 # $(1) steps, each logged to CI_DIR/STEP.log and judged in CI_DIR/verdicts.txt
 define ci_steps
@@ -30,7 +32,7 @@ ci:
 	done; \
 	passed=$$(grep -c '^PASS' $(CI_DIR)/verdicts.txt); failed=$$(grep -c '^FAIL' $(CI_DIR)/verdicts.txt); \
 	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
-	test $$failed -eq 0 && test $$passed -eq $(words $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS))
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS))
 
 ci-lane-function:
 	$(call ci_steps,$(CI_FUNCTION_STEPS))
@@ -40,9 +42,9 @@ ci-lane-function:
 ci-lane-layout:
 	$(call ci_steps,$(CI_BUILD_STEPS))
 	@if grep -q '^PASS ci-layout' $(CI_DIR)/verdicts.txt; then \
-	  $(MAKE) --no-print-directory -j 2 ci-lane-a ci-lane-b; \
+	  $(MAKE) --no-print-directory -j 3 ci-lane-a ci-lane-b ci-lane-grade; \
 	else \
-	  for step in $(CI_A_STEPS) $(CI_B_STEPS); do \
+	  for step in $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS); do \
 	    echo "not run: A's GDS is missing" > $(CI_DIR)/$$step.log; echo "FAIL $$step (0 s)" | tee -a $(CI_DIR)/verdicts.txt; \
 	  done; \
 	fi
@@ -52,6 +54,9 @@ ci-lane-a:
 
 ci-lane-b:
 	$(call ci_steps,$(CI_B_STEPS))
+
+ci-lane-grade:
+	$(call ci_steps,$(CI_GRADE_STEPS))
 
 # FUNCTION
 ci-model:
@@ -127,3 +132,27 @@ ci-signoff-layout-b: gds-b
 	signoff run signoff/regulus_ht_b.toml --only frozen,$(CI_LAYOUT_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/layout_b | tee $(CI_DIR)/layout_b.txt
 	tail -n 1 $(CI_DIR)/layout_b.txt | grep -q '^SIGNOFF PARTIAL'
+
+# 130 MHZ GRADE
+# The grade shares A's RTL, so of the function checks only its bench runs
+# again, at its own period. Its layout runs to global placement.
+ci-grade-function:
+	signoff run signoff/regulus_ht_130.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(CI_DIR)/grade_function | tee $(CI_DIR)/grade_function.txt
+	tail -n 1 $(CI_DIR)/grade_function.txt | grep -q '^SIGNOFF PARTIAL'
+
+ci-grade-place:
+	$(MAKE) --no-print-directory place-130
+
+ci-grade-early: ci-grade-place
+	signoff run signoff/regulus_ht_130.toml --early build/flow_130/3_3_place_detail.def -j $(THREADS) \
+	  --out $(CI_DIR)/grade_early | tee $(CI_DIR)/grade_early.txt
+	tail -n 1 $(CI_DIR)/grade_early.txt | grep -q '^SIGNOFF PARTIAL'
+
+ci-grade-floorplan: ci-grade-place
+	$(MAKE) --no-print-directory floorplan-compare FLOORPLAN_A=$(RESULTS)/3_3_place_detail.def \
+	  FLOORPLAN_GRADE=build/flow_130/3_3_place_detail.def
+
+ci-grade-scan: ci-grade-place
+	$(MAKE) --no-print-directory scan-sim-130 SCAN_NETLIST=build/flow_130/3_3_place_detail.v \
+	  SCAN_DIR=$(CI_DIR)/grade_scan
