@@ -3,10 +3,12 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. A second reading of the
-plan and the requirements added DR10 to DR12. Each finding below is fixed in
-the specification or the floorplan, or kept with its reason, and each names
-the test or run that covers it. Bench runs are those of the top-level
-testbench (``tb/regulus_ht_tb.sv``).
+plan and the requirements added DR10 to DR12. The plan's section on the
+130 MHz grade was reviewed in the same way by a reviewer who had no part in it,
+which added DR15 to DR17. Each finding below is fixed in the specification or
+the floorplan, or kept with its reason, and each names the test or run that
+covers it. Bench runs are those of the top-level testbench
+(``tb/regulus_ht_tb.sv``).
 
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
 | Id   | Failing case                                | Severity | Fix or reason for none                           | Covered by                    |
@@ -80,6 +82,27 @@ testbench (``tb/regulus_ht_tb.sv``).
 |      | ``cfg_clk`` cycles during an access were    |          | rises, and what a host's driver must do after a  |                               |
 |      | described but never run.                    |          | pixel reset                                      |                               |
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR15 | A first projection took recovery of the     | medium   | Half a period to the eight falling-edge bank     | recovery and removal by       |
+|      | synchronized pixel reset as a full-cycle    |          | enables and a full period to every other         | endpoint edge on g130-place-2 |
+|      | path, -0.217 ns at 7.692 ns. Its worst      |          | ``RESET_B``, at every corner. From the first     | and on the grade's sign-off   |
+|      | endpoint on A, the falling-edge enable of   |          | placed run's figures the enables get a reset     | run at every corner (Runs,    |
+|      | bank p0_b2, has half a period and projects  |          | branch of their own, with a tap in each column.  | grade-130)                    |
+|      | to +0.284 ns, so a reset tree balanced for  |          |                                                  |                               |
+|      | the first figure served the wrong           |          |                                                  |                               |
+|      | endpoints.                                  |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR16 | The fallback for the half-cycle bank inputs | medium   | If a placed run shows that the layout can't      | half-cycle bank-input group   |
+|      | launched only the read address a cycle      |          | close them, every bank input moves into one      | on the grade's placed and     |
+|      | earlier. The worst path is a write address  |          | rising-edge register set per column at the strip | routed runs (+0.791 ns on     |
+|      | (+0.017 ns projected), and ``bank_write``,  |          | edge, proved from reset. Not used so far.        | g130-place-2)                 |
+|      | ``bank_request`` and the write data cross   |          |                                                  |                               |
+|      | the same way.                               |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR17 | The specification shares the IR-drop limit  | low      | None. The block is one level with 3% per rail,   | IR drop of the grade with the |
+|      | between the levels of a hierarchy, and the  |          | and the drop down to the TopMetal2 crossings is  | chip's stated feed (Runs,     |
+|      | block takes the whole 3% per rail.          |          | the chip's. The integration notes state the      | grade-130)                    |
+|      |                                             |          | feed.                                            |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
 
 Notes
 -----
@@ -108,3 +131,85 @@ tie rule, the four-phase handshake, the lockup latch and reset bypass in
 shift, the macro fit and band height, the pin counts per edge, the port
 budgets, the one-cycle SRAM read capture and the Metal5 macro grid, and found
 them sound.
+
+The 130 MHz grade
+-----------------
+
+The reviewer of the grade got the requirements, the plan with its section on
+the grade, the grade's limits and the released design's figures and scripts,
+and checked mainly the budgets. Figures of ``g130-place-2`` are from the grade's
+first placed run, on wires estimated from placement with ideal clocks.
+
+DR15. Recovery into the bank enables is a half-cycle path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst recovery endpoint on A's routed layout is
+``u_line_buffer.u_bank_p0_b2.enable_pin``, a falling-edge register that the
+synchronized pixel reset clears. The reset leaves ``u_pix_reset_sync.stage2``
+on a rising edge and is checked at the next falling edge, so at 7.692 ns the
+path loses 0.472 ns and not 0.973 ns. Its +0.756 ns becomes +0.284 ns, not
+-0.217 ns, and a reset tree balanced against the full-cycle figure would have
+aimed at the wrong endpoints.
+
+The plan now gives half a period to the eight falling-edge enables and a full
+period to every other ``RESET_B``, at every corner, and distributes the reset
+from the first placed run's figures. On ``g130-place-2`` the enables had +0.617 ns
+(``u_pix_reset_sync.stage2`` to ``u_line_buffer.u_bank_p1_b1.enable_pin``)
+and the rising-edge registers +1.713 ns. Removal at the fast corner had
++4.229 ns into the enables and +0.309 ns into the rest.
+
+On that run the enables sat at the end of a chain of fourteen repair buffers
+from the synchronizer. The flow now takes them off synthesis's buffer tree
+before placement repair and gives them a kept buffer beside the tree's root
+and a kept tap in each column (g130-place-3: +0.963 ns). On the routed grade
+the enables have +0.823 ns at slow and +2.358 ns at fast, and every other
+``RESET_B`` +1.064 and +4.847 ns (g130-route-4).
+
+Covered by recovery and removal split by endpoint edge, on ``g130-place-2`` and on
+the routed layout at every corner in the grade's sign-off run (Runs,
+grade-130).
+
+DR16. The bank-input fallback missed the write address
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst path into the falling-edge bank registers on A is
+``u_line_buffer.write_address[2]`` to ``u_bank_p1_b0.address_pin[2]`` on the
+far west bank, +0.489 ns at 8.695 ns and +0.017 ns projected. Each bank's
+address is ``bank_write[b] ? write_address : read_address``, launched in the
+center and captured on the falling edge 1.2 to 1.6 mm away, and
+``bank_write``, ``bank_request`` and the write data make the same crossing.
+A fallback that launched only the read address a cycle earlier left this path
+where it was.
+
+The fallback now moves every bank input together. The mux and its registers
+go forward into one rising-edge register set per column at the strip edge,
+with the same reset values, so the long wire gets a full cycle. It is used
+only if a placed run shows that the layout can't close the group, and it is
+then proved equal to A's RTL from reset and run on the released testbench.
+On ``g130-place-2`` the group had +0.791 ns (``write_address[4]`` to bank p0_b0's
+``address_pin[4]``) and on the routed grade +0.585 ns (g130-route-4), so the
+fallback is not used.
+
+Covered by the half-cycle bank-input group on the grade's placed and routed
+runs, and, should the fallback be used, by its proof from reset and the
+locked bench.
+
+DR17. IR-drop share
+~~~~~~~~~~~~~~~~~~~
+
+The reviewer read the requirement that a hierarchy shares its IR-drop limit
+between levels as asking for a smaller share for the block. The
+specification gives this block 3% per rail, and the project has one level.
+The drop down to the chip's TopMetal2 crossings belongs to the chip's own
+budget. No change was made, and the integration notes go on stating the feed
+that the block's figure assumes.
+
+Covered by the IR drop of the grade with the chip's stated feed (Runs,
+grade-130).
+
+The reviewer's lesser points were taken into the plan. SRAM read capture
+projects to +0.190 ns and has no logic to size, so the clock tree sets an
+insertion target for the SRAM clock pins. The grade's own design file gives
+the bench and the power check the 7.692 ns clock. Utilization in the fixed
+outline is reported beside A's, and above about 58% after global placement
+its cause is found before routing.

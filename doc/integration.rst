@@ -9,12 +9,13 @@ color converter to the north and the print-bar formatter to the south. What
 happens at the ports and registers is specified in the Regulus-HT interface,
 and the function in the Regulus-HT plan and specification.
 
-Two revisions are delivered. A is the routed layout of the flow. B is an ECO on
+Two revisions and a speed grade are delivered. A is the routed layout of the flow. B is an ECO on
 A's routed database that adds and resizes buffers for a hold uncertainty of
 60 ps and a transition limit of 1.0 ns, with the clock tree, macros, pins,
 flops and power grid frozen. The outline, pins, supplies, clocks and scan
 chains below therefore hold for both. The section on revision B lists what
-differs.
+differs. The 130 MHz grade is A's RTL built again for a 7.692 ns pixel
+clock into the same slot, and its own section lists what differs from A.
 
 The figures of A come from the final layout ``rebuild-2``, which the flow of
 commit 72ccaa4 builds (DEF sha256 e54eca16...). Those of B come from the ECO
@@ -157,10 +158,10 @@ is 0.06 mV on every layout (the VDD logs of ``check-1``, ``record-a`` and
 ``record-b``). The pitch is nevertheless required at 100 um, which is what the
 sign-off configuration states.
 
-Our drop counts from the crossings, so the chip's own drop down to them adds
-to it, and the sum is what the specification's 3 % per rail limits. The plan
-gives the whole 3 % to this block, so the chip's share of the drop still has
-to be agreed. The power of one copy is 29.8 mW in both revisions with the
+Our drop counts from the crossings. The specification gives this block the
+whole 3 % per rail, and the project has one level, so the chip's drop down to
+its TopMetal2 crossings belongs to the chip's own budget (Design review,
+DR17). The power of one copy is 29.8 mW in both revisions with the
 testbench workload at the typical corner (``record-a``, ``record-b``), of
 which the clock takes 8.0 mW and the SRAMs 1.2 mW, so four copies draw about
 119 mW (estimate). The whole runs of ``release-2`` gave the same power and IR
@@ -386,6 +387,62 @@ these:
   below differ by at most 42 ps (the earliest at fast, 1.352 ns in B against
   1.310 ns in A), so most of that change lies between the registers and the
   pins.
+
+The 130 MHz grade
+-----------------
+
+The grade ``regulus_ht_130`` runs ``pix_clk`` at 7.692 ns and fills the same
+slots. It is built from the RTL by the flow with its own settings (``make
+gds-130``), and its views come from ``make handoff-130`` into
+``build/handoff_130/`` under the same cell and file names as A's. Its
+outline, macros, pins with their order, and the Metal5 and TopMetal1 grid
+are A's: the floorplan comparison found no difference, and sign-off's frozen
+check held outline, pins, pin order and TopMetal1 to A's DEF (grade run
+``g130-route-4``, Runs, grade-130). A chip floorplan made for A therefore
+takes the grade unchanged, with the same TopMetal2 feed.
+
++------------------------------------+-------------------------------+-------------------------------+
+| Item                               | A (``rebuild-2``)             | Grade (``g130-route-4``)      |
++====================================+===============================+===============================+
+| ``pix_clk`` period, setup          | 8.695 ns, 0.261 ns            | 7.692 ns, 0.231 ns            |
+| uncertainty                        |                               |                               |
++------------------------------------+-------------------------------+-------------------------------+
+| Hold uncertainty, maximum          | 40 ps, 1.5 ns                 | 60 ps, 1.0 ns                 |
+| transition                         |                               |                               |
++------------------------------------+-------------------------------+-------------------------------+
+| Port delays outside the block      | pixel input 3.5 ns, drop      | the same                      |
+|                                    | output 3.9 ns, register port  |                               |
+|                                    | 10 ns                         |                               |
++------------------------------------+-------------------------------+-------------------------------+
+| Setup WNS, slow, functional (ns)   | +0.490                        | +0.164                        |
++------------------------------------+-------------------------------+-------------------------------+
+| Hold WNS, fast, both modes (ns)    | +0.063                        | +0.047                        |
++------------------------------------+-------------------------------+-------------------------------+
+| ``pix_clk`` insertion, slow / fast | 2.72 / 1.12 ns                | 2.65 / 1.09 ns                |
++------------------------------------+-------------------------------+-------------------------------+
+| Power, workload, typical           | 29.8 mW                       | 33.7 mW                       |
++------------------------------------+-------------------------------+-------------------------------+
+| Static IR drop, VDD / VSS          | 0.127 % / 0.098 %             | 0.19 % / 0.09 %               |
++------------------------------------+-------------------------------+-------------------------------+
+| Standard-cell area                 | 679,963 um2                   | 694,226 um2                   |
++------------------------------------+-------------------------------+-------------------------------+
+| Scan chains                        | 1,282 / 1,282 / 1,282 / 1,280 | the same lengths, its own     |
+|                                    | flops                         | order of flops                |
++------------------------------------+-------------------------------+-------------------------------+
+
+For the chip the differences are these:
+
+* The timing models are the grade's own. Clock to output at slow spans
+  3.14 to 5.80 ns against A's 3.25 to 5.70 ns over all 54 outputs, and the
+  port budgets are A's in nanoseconds, so the neighbours keep their 3.5 and
+  3.9 ns. The models agree with the block within 6 ps (``handoff-130-2``).
+* The chip's clock for the copies runs at 7.692 ns, and every input of the
+  models has a maximum transition of 1.0 ns, as in B.
+* Each copy draws about 12% more at the workload, and four copies about
+  135 mW (estimate).
+* Nothing changes in the footprint, the supplies or the scan pins. The scan
+  chains keep their lengths, but a pattern set made for A does not fit the
+  grade, whose flops are stitched in another order.
 
 Hand-off views
 --------------

@@ -5,7 +5,8 @@ Regulus-HT turns one 2,048-pixel stripe of six-ink pixels (C, M, Y, K, light C,
 light M) into 12-bit drop codes by vector error diffusion. It is one flat block,
 ``regulus_ht``, in IHP SG13G2, clocked at 115 MHz, with eight
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. The printer controller places it four
-times, once per stripe of the print bar.
+times, once per stripe of the print bar. A second speed grade,
+``regulus_ht_130``, builds the same RTL at 130 MHz (Speed grade at 130 MHz).
 
 This document is the specification. The ports and the register map are in
 the interface description ("Regulus-HT interface"). The bit-exact reference model in
@@ -462,3 +463,282 @@ The channel and band came out wider than the first estimate (480 and 520 um)
 because the scan netlist was larger than the 0.54 mm2 that was planned. A
 later RTL change unfreezes the outline: clearing ``DIE_AREA`` and
 ``CORE_AREA`` sizes it again from the utilization and the aspect ratio.
+
+Speed grade at 130 MHz
+----------------------
+
+The second speed grade, ``regulus_ht_130``, runs ``pix_clk`` at 7.692 ns
+(130 MHz). At one pixel every three cycles that is 43.3 Mpixel/s, against
+38.3 Mpixel/s for A. The grade goes into the same four slots and keeps A's
+outline, macro positions, pins and grid, and the chip feeds it through the
+same TopMetal2 straps ("Regulus-HT integration notes", Supplies and the
+TopMetal2 feed). It is a new implementation of the same RTL, from synthesis
+through routing at the new period, and not an ECO. A and B stay as released.
+
+The reliability limits of the B stepping apply to the grade from its first
+run. The other limits are A's.
+
++--------------------------------+------------------------------+------------------------------+
+| Limit                          | A                            | 130 MHz grade                |
++================================+==============================+==============================+
+| ``pix_clk`` period             | 8.695 ns                     | 7.692 ns                     |
++--------------------------------+------------------------------+------------------------------+
+| ``pix_clk`` setup uncertainty  | 0.261 ns                     | 0.231 ns                     |
+| (3% of the period)             |                              |                              |
++--------------------------------+------------------------------+------------------------------+
+| ``cfg_clk``                    | 20 ns, setup uncertainty     | unchanged                    |
+|                                | 0.6 ns                       |                              |
++--------------------------------+------------------------------+------------------------------+
+| ``shift``                      | both clocks at 40 ns         | unchanged                    |
++--------------------------------+------------------------------+------------------------------+
+| Hold uncertainty               | 40 ps                        | 60 ps in ``func`` and        |
+|                                |                              | ``shift``                    |
++--------------------------------+------------------------------+------------------------------+
+| Core-net max transition        | 1.5 ns                       | 1.0 ns                       |
++--------------------------------+------------------------------+------------------------------+
+| Port delays                    | pixel input 3.5 ns, drop     | unchanged                    |
+|                                | output 3.9 ns, register port |                              |
+|                                | 10 ns on ``cfg_clk``,        |                              |
+|                                | sg13g2_buf_4 driver, 15 fF   |                              |
++--------------------------------+------------------------------+------------------------------+
+| Static IR drop                 | 3% per rail                  | unchanged                    |
++--------------------------------+------------------------------+------------------------------+
+| Hold buffers                   | under 8% of standard-cell    | unchanged                    |
+|                                | area                         |                              |
++--------------------------------+------------------------------+------------------------------+
+
+The grade has its own sign-off configuration and limits
+(``signoff/regulus_ht_130.toml`` and ``signoff/regulus_ht_130.limits.toml``),
+its own design file (``design_130.json``), which gives the bench and the
+power check the 7.692 ns clock, and its own constraints
+(``constraints/regulus_ht_130_func.sdc`` and ``regulus_ht_130_shift.sdc``).
+Its layout settings (``flow/config_130.mk``) take A's and change only what
+the list below names. ``make NAME-130`` runs a make target with them, into
+``build/flow_130``, once A's floorplan, whose pins the grade copies, is
+built.
+
+Full and half cycles
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints put the setup uncertainty on every setup check of
+``pix_clk``, whichever edges the check joins. A half-cycle path, from a
+rising to a falling edge or back, therefore keeps half the period less the
+whole uncertainty.
+
++--------------+-------------------------------+-------------------------------+------------+
+| Path         | A (ns)                        | 130 MHz grade (ns)            | Lost (ns)  |
++==============+===============================+===============================+============+
+| Full cycle   | 8.695 - 0.261 = 8.434         | 7.692 - 0.231 = 7.461         | 0.973      |
++--------------+-------------------------------+-------------------------------+------------+
+| Half cycle   | 4.348 - 0.261 = 4.087         | 3.846 - 0.231 = 3.615         | 0.472      |
++--------------+-------------------------------+-------------------------------+------------+
+
+A full-cycle path thus loses 0.973 ns against A and a half-cycle path
+0.472 ns. These two figures make the projection below.
+
+Loop stage budget
+~~~~~~~~~~~~~~~~~
+
+The loop keeps its three single-cycle stages and has no exception. In the
+form used for A, a stage at the slow corner has ``7.692 - 0.231`` (setup
+uncertainty, 3% of the period) ``- 0.385`` (5% OCV on the logic, the
+constraints' late derate, taken on the whole period as for A) ``- 0.6``
+(clock to Q and setup of the stage registers at the slow corner, the same
+cells as A) = 6.476 ns. That is about 6.5 ns of logic and wire per stage and
+19.4 ns for the whole loop, against 7.4 and 22 ns for A. The loop's logic
+was first estimated at 18 ns, which now leaves about 1.4 ns for the wire
+between the ten units.
+
+Ports
+~~~~~
+
+The neighbours' delays stay the same in nanoseconds and still count from the
+mean clock arrival at the registers. The pixel interfaces therefore lose the
+whole change of period inside the block.
+
++-----------------------------------+-----------+--------------------+--------------------+--------------------+
+| Interface                         | Outside   | Inside, before     | Inside, after      | A, after           |
+|                                   | (ns)      | uncertainty (ns)   | uncertainty (ns)   | uncertainty (ns)   |
++===================================+===========+====================+====================+====================+
+| Pixel input, and ``pix_in_ready`` | 3.5       | 7.692 - 3.5 =      | 3.961              | 4.934              |
+|                                   |           | 4.192              |                    |                    |
++-----------------------------------+-----------+--------------------+--------------------+--------------------+
+| Drop output, and                  | 3.9       | 7.692 - 3.9 =      | 3.561              | 4.534              |
+| ``drop_out_ready``                |           | 3.792              |                    |                    |
++-----------------------------------+-----------+--------------------+--------------------+--------------------+
+| Register port, on ``cfg_clk``     | 10        | 20 - 10 = 10.0     | 9.4                | 9.4                |
++-----------------------------------+-----------+--------------------+--------------------+--------------------+
+
+So a pixel input keeps about 4.0 ns from its north pin to its register, and a
+drop output about 3.6 ns from its register to its south pin. The scan inputs
+are idle in ``func`` and keep 20% of the period there, now 1.54 ns.
+
+Recovery by endpoint edge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synchronized pixel reset leaves ``u_pix_reset_sync.stage2`` on the rising
+edge of ``pix_clk``. Eight of the registers that it clears are the falling-edge
+bank enables ``u_line_buffer.u_bank_pX_bY.enable_pin`` (X the buffer, Y the
+bank). Their recovery is checked at the next falling edge and has half a
+period. Every other ``RESET_B`` has a full period of its own clock. The
+budgets, at every corner, are:
+
+* the eight falling-edge bank enables, 3.615 ns less their recovery time,
+* every other ``RESET_B`` on ``pix_clk``, 7.461 ns less its recovery time,
+* the bridge's registers on ``cfg_clk``, 19.4 ns less their recovery time.
+
+Removal into the falling-edge enables is checked against the falling edge
+before the release and has half a period of margin. Recovery and removal are
+reported by endpoint edge in the path groups. The reset is distributed from
+the first placed run's figures (``g130-place-2``). There the falling-edge enables
+had +0.617 ns of recovery, worst from ``u_pix_reset_sync.stage2`` to
+``u_line_buffer.u_bank_p1_b1.enable_pin``, and the rising-edge registers
++1.713 ns. Removal at the fast corner had +4.229 ns into the enables and
++0.309 ns into the rest.
+
+Crossings and port bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bounds that are one pixel period follow the period to 7.692 ns in
+``func``:
+
+* every ``scan_out`` pin, bounded without a clock,
+* the assertion paths from ``pix_rst_n`` and ``cfg_rst_n``,
+* both directions between ``pix_clk`` and ``cfg_clk``.
+
+The request and acknowledge still pass two cycles of the receiving clock (at
+least 15.4 ns) before the held address and data are used. Data that meets
+the tighter bound is still stable a cycle before it is read. ``shift`` keeps
+its port delays of 8 ns and its bound of half the 40 ns period on the reset
+ports.
+
+SRAM read capture and the SRAM clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read data is still captured at each bank's pin edge with no logic in front.
+The SRAM's clock to output is 6.4 to 6.7 ns at the slow corner, and the 5%
+late derate makes the worst of it 7.035 ns. Of the 7.461 ns of a full cycle
+that leaves 0.426 ns for the capture register's setup and the short wire,
+and the scan flop's setup alone took 0.374 ns at ``g130-place-2``. The worst capture
+there, bank p0_b1 into its ``read_data[43]``, had +0.189 ns with ideal
+clocks.
+
+The clock tree gives the margin. The SRAM clock pins get an insertion target
+ahead of their own capture registers. Every picosecond by which they come
+earlier adds to read capture and to the hold margin at the SRAM inputs, and
+takes the same from the falling-edge registers to the SRAM, the half-cycle
+paths into ``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN`` and ``A_REN``. Those
+had 1.467 ns on A and project to about 1.0 ns. The tree aims each SRAM clock
+pin 0.2 ns ahead of the mean arrival of its own capture registers at the
+slow corner (``SRAM_CLOCK_LEAD``), and taps a macro's clock gate on an
+earlier net where it comes later. Most SRAM clock pins already arrive that
+early, so the target moves only the late ones and keeps the half-cycle paths
+near their projection.
+
+Projection from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's path groups (A, ``rebuild-2``, routed, with sign-off's
+parasitics) show where the time goes. Each projection takes 0.973 ns from a
+full-cycle group and 0.472 ns from a half-cycle one. The last column is the
+grade's first placed run (``g130-place-2``), on wires estimated from placement with
+ideal clocks. The tree and the routed wire are still to come.
+
++---------------------------------------------+-------------+-------------+--------------+
+| Group (setup at the slow corner)            | A at        | Projected   | g130-place-2 |
+|                                             | 8.695 ns    | at 7.692 ns |              |
++=============================================+=============+=============+==============+
+| Loop stage L1                               | +1.367      | +0.394      | +0.887       |
++---------------------------------------------+-------------+-------------+--------------+
+| Loop stage L2                               | +1.255      | +0.282      | +0.301       |
++---------------------------------------------+-------------+-------------+--------------+
+| Loop stage L3                               | +1.056      | +0.083      | +0.587       |
++---------------------------------------------+-------------+-------------+--------------+
+| SRAM read capture                           | +1.163      | +0.190      | +0.189       |
++---------------------------------------------+-------------+-------------+--------------+
+| SRAM address and data into the falling-edge | +0.489      | +0.017      | +0.791       |
+| registers (half cycle)                      |             |             |              |
++---------------------------------------------+-------------+-------------+--------------+
+| Falling-edge registers to the SRAM (half    | +1.467      | +0.995      | +2.040       |
+| cycle)                                      |             |             |              |
++---------------------------------------------+-------------+-------------+--------------+
+| Pixel ports                                 | +1.552      | +0.579      | +1.195       |
++---------------------------------------------+-------------+-------------+--------------+
+| Drop ports                                  | +2.313      | +1.340      | +1.640       |
++---------------------------------------------+-------------+-------------+--------------+
+| Recovery into the falling-edge bank         | +0.756      | +0.284      | +0.617       |
+| enables (half cycle)                        |             |             |              |
++---------------------------------------------+-------------+-------------+--------------+
+| Recovery into every other ``RESET_B``       | not         |             | +1.713       |
+| (full cycle)                                | reported    |             |              |
++---------------------------------------------+-------------+-------------+--------------+
+
+The projection leaves out what synthesis and placement gain at the tighter
+period and what the 1.0 ns transition limit costs. On ``g130-place-2`` the register
+port had +6.981 ns, the crossings +6.313 ns, the scan data pins +0.742 ns, and
+the worst hold path +0.097 ns at the fast corner.
+
+The projection gave the half-cycle bank inputs and L3 almost no margin, and
+the flow was to find about 0.3 ns on each. For L3 that is placement, with the
+distance units pulled tighter around the select, and sizing. Every bank input
+crosses the long axis in the half cycle (the write and read address through
+their mux, ``bank_write``, ``bank_request`` and the 60 bits of write data). If
+a placed run shows that the layout can't close them, they move together. The
+mux and its registers move forward into one rising-edge register set per
+column at the strip edge, with the same reset values, as the read-data
+transport stage already is, so the long wire gets a full cycle and only a
+local hop stays in the half cycle. Such a change reaches only this grade, is
+proved equal to A's RTL from reset, and the released testbench must pass on it
+unchanged. On ``g130-place-2`` the group had +0.791 ns and L3 +0.587 ns, so no RTL
+change has been made.
+
+What the flow does differently
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The flow's estimates and extraction take the technology LEF's via
+  resistance. The platform's values give every via a tenth of it, which made
+  A's flow kinder than sign-off.
+* Hold is repaired in the flow at the grade's 60 ps of uncertainty with a
+  margin of 0.04 ns, which keeps A's 0.1 ns in all.
+* Design repair keeps a slew margin of 10% below the 1.0 ns limit, and the
+  constraints set a max transition of 1.0 ns.
+* The pins are copied from A's floorplan DEF, each with its layer and box,
+  instead of being placed.
+* The eight falling-edge bank enables leave synthesis's buffer tree of the
+  synchronized pixel reset before placement repair. A kept buffer beside the
+  tree's root drives one kept tap in each column, beside the two enables
+  there, and repair buffers the long nets between. The first placed run had
+  put them at the end of a chain of fourteen repair buffers (DR15).
+* The clock tree gives the SRAM clock pins their insertion target ahead of
+  their capture registers, and balances the latest gated branches first, so
+  that they take the earliest nets of the tree while those have room.
+* The nets behind ``scan_en`` and ``test_mode``, which both modes hold
+  constant and only the repair after the tree sees, keep a slew margin of
+  25%.
+
+Dynamic power rises with the clock, about 13% at the workload, and IR drop
+is run again with the same chip feed. The block keeps the whole 3% per rail
+(DR17). Hold buffers stay under 8% of standard-cell area. Because the outline
+is the slot's, utilization is measured and reported beside A's. ``g130-place-2``
+read 54.0% after global placement (A 53.6%), and a figure above about 58%
+would be traced to its cause before routing.
+
+The grade is signed off as its own level under its locked limits, in both
+modes, by the whole sign-off command and the project's own checks (scan shift
+through the four chains, unknown outputs after reset, hold-buffer share,
+utilization, and the comparison of outline, macros, pins and grid with A). It
+is released as 1.2.
+
+Results
+~~~~~~~
+
+The first routed run met every group, so no RTL change was needed for the
+grade. The final layout ``g130-route-4`` has +0.164 ns of setup at slow
+(L3), +0.047 ns of hold at fast, falling-edge recovery +0.823 ns and every
+other recovery +1.064 ns, 0.30% hold buffers, 54.0% utilization after global
+placement and 55.1% at the end (A 53.6% and 54.7%), 33.68 mW at the
+workload and 0.19% IR drop on VDD. Its pixel-clock skew, 0.340 ns at slow,
+misses the tree's 0.3 ns target. The whole sign-off run ``g130-whole-1``
+passed every check but those that rerun the bench's ``short_reset`` run,
+whose own guard fails at 7.692 ns. Runs (grade-130) has every run, and the
+README the status.

@@ -13,7 +13,9 @@ its own beside this table: ``place-1``, ``route-1`` to ``route-4``,
 ``release-2``, besides the records of checks and proofs (``checks``,
 ``b-checks``, ``exceptions``, ``path-groups``, ``mutants``, ``handoff``,
 ``ir-feed``, ``reset-race``; ``eco-check-1`` is in ``eco-b``, and
-``release-3`` has a record of its own). ``signoff.csv`` is written by ``signoff run --record`` and holds
+``release-3`` has a record of its own). The 130 MHz grade's runs
+(``g130-*``) are recorded in ``grade-130``, and its own checks in
+``checks-130``. ``signoff.csv`` is written by ``signoff run --record`` and holds
 the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 ``whole-b`` wrote again unchanged.
 
@@ -115,4 +117,25 @@ the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
 | ``release-3`` B       | 4ae3c7b | same run,            | +0.520 | 0.000 | +0.042 | 0        | 0   | 681,525     |
 |                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``g130-place-2``      | 263be9e+| grade, detailed      | +0.189 | 0.000 | +0.097 |          |     |             |
+|                       |         | placement (estimated)|        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``g130-route-1``      | 263be9e+| grade, routed, sign- | +0.349 | 0.000 | +0.044 | 0        | 0   | 695,127     |
+|                       |         | off --only, bench    |        |       |        |          |     |             |
+|                       |         | open                 |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``g130-place-3``      | 263be9e+| grade, reset branch, | +0.189 | 0.000 | +0.097 |          |     |             |
+|                       |         | placement (estimated)|        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``g130-route-2``      | 263be9e+| grade, first whole   | +0.280 | 0.000 | +0.069 | 0        | 0   | 696,922     |
+|                       |         | sign-off, skew 0.587 |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``g130-route-3``      | 263be9e+| grade, latest-first  | +0.314 | 0.000 | +0.046 | 0        |     | 693,603     |
+|                       |         | balancing, slew fail |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``g130-route-4``      | 91ce764 | grade, test-port     | +0.164 | 0.000 | +0.047 | 0        | 0   | 694,226     |
+|                       |         | margin, whole        |        |       |        |          |     |             |
+|                       |         | sign-off             |        |       |        |          |     |             |
+|                       |         | ``g130-whole-1``     |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
