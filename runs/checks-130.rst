@@ -182,27 +182,27 @@ placed and routed layouts" lists.
 Not run or open
 ---------------
 
-* The figures hold for the grade's layout of 01:40 only. Its flow was still
-  being changed, so a later layout needs ``make checks-grade`` again.
+* The layout of 01:40 is the grade's final layout ``g130-route-4``. A later
+  layout needs ``make checks-grade`` again.
 * ``b-limits`` timed the grade on the parasitics that the flow writes beside
-  the DEF. The grade's whole sign-off run read an earlier layout, so its
-  extraction was not used, and sign-off remains the judge of timing.
-* ``power-check`` read ``signoff/regulus_ht_130.toml`` from the working
-  tree, where it was not yet committed.
+  the DEF. The grade's whole sign-off run ``g130-whole-1`` read the same
+  layout, and sign-off remains the judge of timing.
 * ``floorplan-compare`` does not compare standard cells, signal routing, the
   Metal1 rails or the vias below Via4, placement blockages, macro halos,
   regions or the global-routing grid. We compared the blockages, halos and
   grid by hand and found them equal to A's. The loop cluster's region
   differs, because the flow sizes it from the grade's own cell area.
-* ``make checks`` and ``make checks-b`` were not run again. Their commands
-  were compared in a dry run only.
+* ``make checks`` and ``make checks-b`` were not run again for this record.
+  Their commands were compared in a dry run only, and the release run
+  ``release-4`` runs them.
 
 Final layout
 ------------
 
-The copy above is the layout ``g130-route-3``. ``make checks-grade`` ran
-again on the grade's final layout ``g130-route-4`` in ``build/flow_130``
-itself, after the flow had stopped (1 minute 50 seconds):
+The copy above is the grade's final layout ``g130-route-4`` (the same MD5,
+906bf166). ``make checks-grade`` ran again on it in ``build/flow_130``
+itself, after the flow had stopped (1 minute 50 seconds), with the same
+results:
 
 +-----------------------+---------------------------------------------------------+
 | Check                 | ``g130-route-4``                                        |

@@ -14,8 +14,9 @@ its own beside this table: ``place-1``, ``route-1`` to ``route-4``,
 ``b-checks``, ``exceptions``, ``path-groups``, ``mutants``, ``handoff``,
 ``ir-feed``, ``reset-race``; ``eco-check-1`` is in ``eco-b``, and
 ``release-3`` has a record of its own). The 130 MHz grade's runs
-(``g130-*``) are recorded in ``grade-130``, and its own checks in
-``checks-130``. ``signoff.csv`` is written by ``signoff run --record`` and holds
+(``g130-*``) are recorded in ``grade-130``, its own checks in
+``checks-130``, and ``release-4`` (release 1.2) has a record of its own.
+``signoff.csv`` also holds the grade's figures of ``g130-whole-1``. ``signoff.csv`` is written by ``signoff run --record`` and holds
 the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 ``whole-b`` wrote again unchanged.
 
@@ -138,4 +139,19 @@ the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 |                       |         | margin, whole        |        |       |        |          |     |             |
 |                       |         | sign-off             |        |       |        |          |     |             |
 |                       |         | ``g130-whole-1``     |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``g130-whole-1``      | 91ce764 | grade, whole sign-off| +0.164 | 0.000 | +0.047 | 0        | 0   | 694,226     |
+|                       |         | with extra DRC,      |        |       |        |          |     |             |
+|                       |         | recorded, OPEN       |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``release-4`` A       | 00ac660 | ``make signoff``     | +0.490 | 0.000 | +0.063 | 0        | 0   | 679,968     |
+|                       |         | ``--release``, fresh |        |       |        |          |     |             |
+|                       |         | clone, SIGNOFF PASS  |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``release-4`` B       | 00ac660 | same run,            | +0.520 | 0.000 | +0.042 | 0        | 0   | 681,525     |
+|                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``release-4`` grade   | 00ac660 | same run, SIGNOFF    | +0.164 | 0.000 | +0.047 | 0        | 0   | 694,226     |
+|                       |         | FAIL on the bench    |        |       |        |          |     |             |
+|                       |         | items alone          |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+

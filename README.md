@@ -27,6 +27,30 @@ loop cluster in the center channel. The placed layout of run `place-1` is in
 The routed layout of the 130 MHz grade (run `g130-route-4`), in the same
 floorplan.
 
+## Release 1.2
+
+Release 1.2 is commit 00ac660. It adds the 130 MHz grade `regulus_ht_130`
+and leaves A and B as they were: the flow's new steps are settings that A's
+configuration leaves off, and A and B rebuild to the same DEFs byte for byte
+(e54eca16..., 0f943ec6...). The grade is A's RTL with `pix_clk` at 7.692 ns,
+built from synthesis into A's outline, macros, pins and grid under B's
+limits, with its own constraints, settings, sign-off configuration, own
+checks and hand-off views (`make gds-130`, `make handoff-130`).
+
+`make signoff SIGNOFF_ARGS=--release` on a fresh clone of 00ac660 signed off
+A and B, each with `SIGNOFF PASS`, and passed every own check on all three,
+in 42 minutes from the clone (run `release-4`). The grade ended in `SIGNOFF
+FAIL` under the release bars, which allow nothing open: the locked bench's
+`short_reset` run fails at 7.692 ns on its own stimulus guard, and coverage,
+mutants and gate-level simulation rerun it. Every other check of the grade
+passed, with setup +0.164 ns and hold +0.047 ns. Its whole run without the
+release bars (`g130-whole-1`, with the kit's extra DRC rules) ended in
+`SIGNOFF OPEN` on those four items alone. So release 1.2 delivers the grade
+as not signed off, and the make target ends with `Not passed:
+sign-off-130`. The printed lines are in Runs (release-4).
+
+CI on a clean clone of 00ac660: 22 of 22 steps in 838 s, beside `release-4`.
+
 ## Release 1.1
 
 Release 1.1 is commit 4ae3c7b. It leaves the RTL, the constraints and both
@@ -154,11 +178,12 @@ pix_clk and 2.66 and 1.12 ns for cfg_clk, and its SRAM clock pins arrive
 
 ## Status
 
-Signed off: revisions A and B, each by a whole sign-off run under the release bars that ended in `SIGNOFF PASS` (`release-2` for release 1.0, `release-3` for release 1.1), with every own check passed. Only a `SIGNOFF PASS` of the sign-off command on a
+Signed off: revisions A and B, each by a whole sign-off run under the release bars that ended in `SIGNOFF PASS` (`release-2` for release 1.0, `release-3` for release 1.1, `release-4` for release 1.2), with every own check passed. Only a `SIGNOFF PASS` of the sign-off command on a
 whole run counts as sign-off.
 
 Not signed off: the 130 MHz grade. Its whole run `g130-whole-1` ended in
-`SIGNOFF OPEN`. Every layout, timing, logic and deck check passed, and the
+`SIGNOFF OPEN`, and `release-4` under the release bars in `SIGNOFF FAIL` on
+the same items. Every layout, timing, logic and deck check passed, and the
 only open items are the bench's `short_reset` run and the three checks that
 rerun it (coverage, mutants, gate-level simulation), listed in `tb/pending`.
 That run's sweep puts a pixel reset on a rising `pix_clk` edge at 7.692 ns,
@@ -271,16 +296,16 @@ comparison. Beside it, the 130 MHz grade runs its bench at 7.692 ns, is
 placed with its own settings, and gets sign-off's early checks, the
 floorplan comparison with A and scan shift through its four chains. Its
 bench step passes with the `short_reset` run open, as `tb/pending` lists it.
-CI figures for this release are in Release 1.2 below.
+CI figures for this release are in Release 1.2 above.
 
     make signoff
 
 rebuilds A, B and the 130 MHz grade from a clean checkout, runs the whole
 sign-off of each and the own checks on each, and passes only if all three
 pass. The grade does not pass while its bench item is open. It took
-34 minutes from the clone in run `release-3` (with `--release`, which leaves
-the kit's extra DRC rules out). The whole runs `whole-a` and `whole-b`, which run them, took
-about 36 and 38 minutes each.
+42 minutes from the clone in run `release-4` (with `--release`, which leaves
+the kit's extra DRC rules out). The whole runs `whole-a`, `whole-b` and
+`g130-whole-1`, which run them, took about 36, 38 and 35 minutes each.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make eco`, `make gds-b`, `make picture`,
