@@ -10,7 +10,8 @@ Ports
 +----------------------+-----+------+-------------+-------+--------------------------------------------+
 | Port                 | Dir | Bits | Clock       | Edge  | Meaning                                    |
 +======================+=====+======+=============+=======+============================================+
-| ``pix_clk``          | in  | 1    |             | west  | pixel clock, 8.695 ns                      |
+| ``pix_clk``          | in  | 1    |             | west  | pixel clock, 8.695 ns (7.692 ns in the     |
+|                      |     |      |             |       | 130 MHz grade)                             |
 +----------------------+-----+------+-------------+-------+--------------------------------------------+
 | ``cfg_clk``          | in  | 1    |             | west  | register port clock, 20 ns, unrelated      |
 +----------------------+-----+------+-------------+-------+--------------------------------------------+
