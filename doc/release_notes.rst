@@ -1,0 +1,206 @@
+Release notes
+=============
+
+Regulus-HT has had three releases. Release 1.0 delivered the block in two
+revisions, A at the base limits and B by a hold and transition ECO on A's
+routed database. Release 1.1 kept both layouts and changed the bench, the
+interface and the ECO's own check. Release 1.2 added the 130 MHz grade
+``regulus_ht_130`` beside them. Each release is a commit on which ``make
+signoff SIGNOFF_ARGS=--release`` ran from a fresh clone, and Runs
+(release-2), Runs (release-3) and Runs (release-4) hold the lines that it
+printed. What is still open is listed in the README under Status.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 00ac660. It adds the 130 MHz grade and leaves A and B
+as they were. The flow's new steps are settings that A's configuration leaves
+off, and A and B rebuild to the same DEFs byte for byte (e54eca16...,
+0f943ec6...). The grade is A's RTL with ``pix_clk`` at 7.692 ns, built from
+synthesis into A's outline, macros, pins and grid under B's limits. It has its
+own constraints, settings, sign-off configuration, own checks and hand-off
+views (``make gds-130``, ``make handoff-130``).
+
+For the grade we closed:
+
+* its own design file, constraints by mode, settings and sign-off
+  configuration
+* A's outline, macros, pins and grid, shown by the floorplan comparison and
+  by sign-off's frozen check
+* timing in both modes at every corner, with setup +0.164 ns and hold
+  +0.047 ns at 60 ps
+* the reset split by endpoint edge, with a branch of its own for the
+  falling-edge bank enables (DR15)
+* the bank inputs, closed without the RTL fallback (DR16)
+* IR drop of 0.19% with the chip's stated feed (DR17)
+* its final netlist proved equal to the RTL, its own checks, its hand-off
+  views and its section of the integration notes
+
++------------------+----------------+------------------------------------------------+
+| Run              | Level          | Result                                         |
++==================+================+================================================+
+| ``release-4``    | A              | ``SIGNOFF PASS``, every own check passed       |
++------------------+----------------+------------------------------------------------+
+| ``release-4``    | B              | ``SIGNOFF PASS``, every own check passed,      |
+|                  |                | proved equal to A                              |
++------------------+----------------+------------------------------------------------+
+| ``release-4``    | 130 MHz grade  | ``SIGNOFF FAIL`` on bench, coverage, mutants   |
+|                  |                | and gate-level simulation, every other check   |
+|                  |                | and every own check passed                     |
++------------------+----------------+------------------------------------------------+
+| ``g130-whole-1`` | 130 MHz grade  | ``SIGNOFF OPEN`` on the same four items, with  |
+|                  |                | the kit's extra DRC rules                      |
++------------------+----------------+------------------------------------------------+
+| CI on a clean    | all three      | 22 of 22 steps in 838 s                        |
+| clone of 00ac660 |                |                                                |
++------------------+----------------+------------------------------------------------+
+
+Run ``release-4`` took 42 minutes from the clone. The release bars allow
+nothing open. The locked bench's ``short_reset`` run fails at 7.692 ns on its
+own stimulus guard, and coverage, mutants and gate-level simulation rerun it,
+so the grade ended in ``SIGNOFF FAIL`` although every other check passed. Its
+whole run without the release bars (``g130-whole-1``) ended in ``SIGNOFF
+OPEN`` on those four items alone. Release 1.2 therefore delivers the grade as
+not signed off, and the make target ends with ``Not passed: sign-off-130``.
+
+The grade's pixel-clock skew over the registers is 0.340 ns at slow and
+0.202 ns at fast (``make clock-report-130``), with 0.203 ns on the loop's
+paths at slow, and sign-off's ``clock_skew_ns`` reads 0.386 ns. Mean
+insertion delay is 2.65 ns (slow) and 1.09 ns (fast) for ``pix_clk`` and
+2.66 and 1.12 ns for ``cfg_clk``. The SRAM clock pins arrive 0.27 ns ahead of
+the registers at slow. The grade's worst hold path is the register port's
+input ``reg_req``.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 4ae3c7b. It leaves the RTL, the constraints and both
+layouts of release 1.0 as they were (A's DEF sha256 e54eca16..., B's
+0f943ec6...), and changes the bench, the interface and the ECO's own check:
+
+* The ``reset_race`` miss of release 1.0 was the bench's. The bench set no
+  time precision, so the project's simulator ran it at its default of 1 ns.
+  There the pixel reset fell on a ``cfg_clk`` edge in 12 of 240 iterations,
+  and the bench counted that edge on the other side of the fall from the
+  design. The design was not at fault. The bench now sets 1 ps, fails any
+  reset that changes on a clock edge, and passes every run in the project's
+  simulator and in Verilator with the same lines (``make bench-sims``). The
+  verification notes (The reset race in two simulators) and Runs
+  (reset-race) give the detail.
+* The new bench run ``short_reset`` sweeps pixel resets of 5 ns and of one,
+  two and three ``cfg_clk`` cycles over a write, a read and an ``APPLY``.
+  Every outcome matches the interface, which now states the 5 ns minimum
+  pulse and what a host's driver must do after a pixel reset. No design
+  fault was found, so there is no C stepping.
+* The ECO's last step judges B on sign-off's extraction at every corner and
+  stops on any miss (Runs, eco-b, eco-check-1).
+
++------------------+----------------+------------------------------------------------+
+| Run              | Level          | Result                                         |
++==================+================+================================================+
+| ``release-3``    | A              | ``SIGNOFF PASS``, every own check passed, DEF  |
+|                  |                | equal to ``rebuild-2``                         |
++------------------+----------------+------------------------------------------------+
+| ``release-3``    | B              | ``SIGNOFF PASS``, every own check passed, DEF  |
+|                  |                | equal to ``eco-b-3``                           |
++------------------+----------------+------------------------------------------------+
+
+Run ``release-3`` rebuilt both layouts byte for byte and took 34 minutes from
+the clone, 27 of them for sign-off and the checks. The layouts are those of
+``release-2``, and so are the figures, which ``release-3`` repeated.
+
+Release 1.0
+-----------
+
+Release 1.0 is the design at commit 88498e2. Later commits add only run
+records and documents, which the build does not read. For each revision it
+delivers the GDS, abstract LEF, Liberty at slow, typical and fast, netlist,
+SPEF for each corner and SDC for both modes (``make handoff``, ``make
+handoff-b``), together with the ECO stage (``eco/``), the equivalence and
+timing reports and the run records in ``runs/``.
+
+We closed:
+
+* the specification, the interface and the review table, with the bit-exact
+  model and its vectors
+* the full RTL at ``N_COMB`` = 10, frozen at commit 3fe500e, and the
+  self-checking testbench, with assertions on the retimed select's quiet
+  period (R2)
+* constraints for ``func`` and ``shift``, for A and for B, in which every
+  timing exception has its reason and none covers a path inside one clock
+  (Runs, exceptions)
+* the flow from synthesis to GDS, with a clock tree balanced over its gated
+  branches, and the B ECO as a make stage on A's database
+* the project's own checks on both revisions: scan shift through all four
+  chains, unknown outputs after reset, hold-buffer share, B readiness on A
+  and B's limits on B, utilization, the power sources, and the comparison of
+  B's macros, registers and grid with A's
+* the proof of B against A, with mutant survivors 94 and 109 proved
+  unobservable and 22, 29 and 95 caught by the bench (Runs, mutants)
+* the hand-off views of both revisions and the integration notes
+
++------------------+----------------+------------------------------------------------+
+| Run              | Level          | Result                                         |
++==================+================+================================================+
+| ``release-2``    | A              | ``SIGNOFF PASS``, every own check passed       |
++------------------+----------------+------------------------------------------------+
+| ``release-2``    | B              | ``SIGNOFF PASS``, every own check passed,      |
+|                  |                | proved equal to A                              |
++------------------+----------------+------------------------------------------------+
+| ``record-a``,    | A, B           | figures of the ``record`` check written on the |
+| ``record-b``     |                | same layouts                                   |
++------------------+----------------+------------------------------------------------+
+| ``whole-a``      | A              | ``SIGNOFF PASS`` with the kit's extra DRC      |
+|                  |                | rules, 36 minutes                              |
++------------------+----------------+------------------------------------------------+
+| ``whole-b``      | B              | ``SIGNOFF PASS`` with the kit's extra DRC      |
+|                  |                | rules, 38 minutes                              |
++------------------+----------------+------------------------------------------------+
+
+Run ``release-2`` rebuilt A from the RTL and B by the ECO on A's database,
+ran the whole sign-off of both under the release bars and the project's own
+checks on both, and proved B equal to A. It took 28 minutes from the clone,
+23 of them for sign-off and the checks. Sign-off takes no ``--record``
+together with ``--release``, so the figures of the ``record`` check were
+written beforehand by runs of their own on the same layouts (``record-a``,
+``record-b``). At a release of over 10,000 cells sign-off leaves the kit's
+extra DRC rules out. The whole runs ``whole-a`` and ``whole-b``, with
+``--record``, add them.
+
+The sign-off command's own bars are not the specification's targets. In
+``release-2`` both revisions met them as follows:
+
++--------------------+--------------------+------------------+------------------+----------------+
+| Bar                | Limit              | A                | B                | Run            |
++====================+====================+==================+==================+================+
+| Clock slew at the  | 150 ps             | 121.4 ps         | 121.4 ps         | ``release-2``  |
+| typical corner     |                    |                  |                  |                |
++--------------------+--------------------+------------------+------------------+----------------+
+| Port-register      | 3% of the period   | 0.103 ns         | 0.103 ns         | ``release-2``  |
+| skew, pix_clk      | or 500 ps (with    |                  |                  |                |
+|                    | macros)            |                  |                  |                |
++--------------------+--------------------+------------------+------------------+----------------+
+| DRC, LVS, antennas | no marker, no      | 0 markers, 0     | 0 markers, 0     | ``release-2``  |
+|                    | fault              | faults, 0 nets   | faults, 0 nets   |                |
++--------------------+--------------------+------------------+------------------+----------------+
+| Line and branch    | 90%                | 100% and 100%    | same bench       | ``release-2``  |
+| coverage           |                    |                  |                  |                |
++--------------------+--------------------+------------------+------------------+----------------+
+| Mutants caught     | the command's bars | 100%, control    | 100%, 90%        | ``release-2``  |
+|                    |                    | logic 90% (18 of |                  |                |
+|                    |                    | 20)              |                  |                |
++--------------------+--------------------+------------------+------------------+----------------+
+
+Pixel-clock skew over the registers in A is 0.277 ns at slow and 0.156 ns at
+fast against the tree's target of 0.3 ns (``make clock-report`` on
+``rebuild-2``), and sign-off's ``clock_skew_ns`` reads 0.279 ns. Mean
+insertion delay is 2.72 ns (slow) and 1.12 ns (fast) for ``pix_clk`` and 2.60
+and 1.10 ns for ``cfg_clk``.
+
+A's worst hold path is a scan step (``g_unit[2]`` ``candidate[2]`` to
+``u_input_stage.base_sof``). The library's checks at the scan data pin carry
+no condition, so the timer checks it in ``func`` too, where it carries
+nothing.
+
+The bench run ``reset_race`` failed in the project's simulator and passed in
+Verilator under sign-off. Release 1.1 traced the miss to the bench.
