@@ -1,10 +1,12 @@
 # BENCH IN TWO SIMULATORS
 # Every bench run must pass in the project's simulator and in Verilator, as
-# sign-off runs it, and print the same lines in both.
+# sign-off runs it, and print the same lines in both. BENCH_PERIOD=7.692 runs
+# pix_clk at the 130 MHz grade's period.
 BENCH_DIR  ?= build/bench
 BENCH_RUNS := $(shell python3 -c 'import json; print(*[",".join(p.replace("+", "").split()) for p in json.load(open("design.json"))["bench"]["plusargs"]])' 2>/dev/null)
 BENCH_COMMA := ,
-BENCH_ARGS   = +$(subst $(BENCH_COMMA), +,$(1)) +period_ns=8.695
+BENCH_PERIOD ?= 8.695
+BENCH_ARGS   = +$(subst $(BENCH_COMMA), +,$(1)) +period_ns=$(BENCH_PERIOD)
 
 VERILATOR ?= verilator
 VERILATOR_OPTIONS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \

@@ -42,7 +42,8 @@
       "+test=apply",
       "+test=reset_race",
       "+test=flags",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=reset_cfg +cfg_pulse_ns=5"
     ]
   },
   "spec": "doc/plan.rst",

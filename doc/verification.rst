@@ -12,11 +12,13 @@ specification, not from the RTL.
 Runs
 ----
 
-Each run is one entry of the bench's ``plusargs`` in ``design.json``. All
-eleven take about two and a half seconds together in Verilator. The bench sets
-its own time unit and precision (1 ns and 1 ps), because its stimulus is
-placed to fractions of a nanosecond, and it fails a run in which a reset
-changes in the same time step as a rising clock edge.
+Each run is one entry of the bench's ``plusargs`` in ``design.json`` and
+``design_130.json``. All twelve take about two and a half seconds together in
+Verilator. The bench sets its own time unit and precision (1 ns and 1 ps),
+because its stimulus is placed to fractions of a nanosecond. It places every
+reset change clear of both edges of both clocks (Stimulus timing, below), and
+it fails a run in which a reset changes in the same time step as a rising
+clock edge.
 
 +-----------------------+--------------------------------------------------------------+-------------------+
 | Run                   | What it drives and checks                                    | Review cases      |
@@ -69,6 +71,16 @@ changes in the same time step as a rising clock edge.
 |                       | outcome must match the interface's table for the edge on     |                   |
 |                       | which ``reg_ack`` rose                                       |                   |
 +-----------------------+--------------------------------------------------------------+-------------------+
+| ``reset_cfg`` with    | every cfg reset at the interface's 5 ns minimum. First, with |                   |
+| ``+cfg_pulse_ns=5``   | no pixel traffic, 35 writes each cut by a cfg reset that     |                   |
+|                       | falls 0.5 to 238.5 ns after the request in 7 ns steps, so    |                   |
+|                       | over the whole access; then the command files of             |                   |
+|                       | ``reset_cfg``, whose 12 cut writes and cfg reset come in     |                   |
+|                       | mid-traffic. An access follows in the first ``cfg_clk``      |                   |
+|                       | cycle after each reset. A cut write must read back whole,    |                   |
+|                       | new or old, and old only if it was not acknowledged before   |                   |
+|                       | the reset                                                    |                   |
++-----------------------+--------------------------------------------------------------+-------------------+
 
 Every run also checks the stream rules (``drop_out_valid`` held with stable
 data until taken, nothing accepted or offered in a pixel reset or before the
@@ -116,11 +128,74 @@ The fault was the bench's (DR13). It now sets its own precision and fails any
 run in which a reset changes in the same time step as a rising clock edge.
 ``reset_race`` keeps its 240 iterations, steps and phase window, prints a
 line for each iteration, and takes ``+race_only=K`` and ``+race_phase_ps=P``
-to run one iteration alone at a given phase. All eleven runs pass in both
-simulators and print the same lines (``make bench-sims``), on the RTL and,
-in the project's simulator, on the final netlists of A and B. Both
-``reset_race`` and ``short_reset`` fail on the copy of the bridge that takes
-the abort a cycle late.
+to run one iteration alone at a given phase. Both ``reset_race`` and
+``short_reset`` fail on the copy of the bridge that takes the abort a cycle
+late.
+
+Stimulus timing
+---------------
+
+Release 1.2's bench still placed each reset only against the edges that its
+sweep was written around. ``short_reset`` placed every pulse 0.25 ns off the
+``cfg_clk`` edges and did not look at ``pix_clk``, and at the 130 MHz grade's
+period one pulse rose on a rising ``pix_clk`` edge, where the guard failed the
+run (Runs, bench-placement). The bench now places every reset change that it
+makes through one task:
+
+* the start-up releases of both resets and the cold start of ``reset_pix``
+* the pixel resets of the command files, including those taken with
+  ``pix_clk`` stopped and those followed by an access in the first cycle
+* the cut writes and the cfg resets
+* the sweeps of ``reset_race`` and ``short_reset``
+
+A change is planned as before, as a delay after some edge. The task then moves
+it to the first picosecond at or after the planned time that lies at least
+``EDGE_CLEARANCE`` (10 ps) from every rising and falling edge of both clocks.
+A pulse is moved whole, so that it keeps its length and its rise is clear as
+well. Each run keeps its sweep positions, counts and checks, and prints how
+many placements were moved and by how much at most. The values given at time
+0 are the start state and are not placed. Both clocks start low there, and
+neither rises.
+
+The edges are predicted on the generators' own grids. ``cfg_clk`` changes
+every 10 ns from 3.1 ns. ``pix_clk`` changes every half period from 1 ns, and
+the bench rounds that half period to whole picoseconds before the generator
+uses it, as the simulator would round the delay anyway (4.348 ns at 8.695 ns,
+so the clock runs at 8.696 ns, and 3.846 ns at 7.692 ns). A prediction from
+the ideal period would drift by 1 ps a cycle at 8.695 ns, which is 49 ns by
+the end of ``short_reset`` (425 us). The grid goes on while ``pix_clk`` is
+stopped, so a change is also kept clear of the edges that a stopped clock
+leaves out.
+
+The clearance follows from the races it has to avoid. The RTL has no delays,
+and sign-off's gate-level simulation runs the netlists with no delay, as do
+our own netlist runs (``-nospecify``). A clock edge therefore reaches every
+flop in the time step in which the generator makes it, and a reset reaches
+every flop in the time step in which the bench changes it. The two can only
+race when they share a time step, where the language leaves their order free
+(see above). One step of 1 ps apart, they are always ordered.
+
+* A placed time is computed in real arithmetic and becomes a delay that the
+  simulator rounds to 1 ps, so a change can land half a step from the
+  computed time. The pulse length is rounded once more.
+* The predicted edges are exact, because both grids step in whole
+  picoseconds. The error of the real arithmetic stays below a millionth of a
+  picosecond up to the 4 ms watchdog.
+
+A change thus lands within 1 ps of its computed time, and 2 ps would be
+enough. We take 10 ps, which leaves every planned offset of
+0.25 ns from a ``cfg_clk`` edge where it was and moves only the few placements
+that come within 10 ps of an edge by chance. The clearance serves only the
+simulation. In silicon both resets are asynchronous and pass reset
+synchronizers, and the interface states the minimum pulse and the windows
+that follow from them.
+
+The guard is unchanged. It still fails any run in which a reset changes in
+the same time step as a rising clock edge, and it would catch a placement
+that the task missed. Every run passes in both simulators and prints the same
+lines at 8.695 ns and at 7.692 ns (``make bench-sims``, and ``make bench-sims
+BENCH_PERIOD=7.692``), on the RTL and, under sign-off, on the synthesized and
+final netlists.
 
 Short pixel resets
 ------------------
@@ -140,6 +215,8 @@ Checks of our own
 ``make bench-sims`` runs every bench run on the RTL in the project's
 simulator and in Verilator, built as sign-off builds it, and passes only if
 every run passes in both and prints the same lines (``scripts/bench_compare.py``).
+It runs ``pix_clk`` at ``BENCH_PERIOD``, 8.695 ns unless given (7.692 ns for
+the 130 MHz grade).
 Verilator takes its cell models from the library's Liberty file
 (``scripts/liberty_models.py``), with the two clock gates written by hand.
 
@@ -160,7 +237,10 @@ None of them is part of sign-off.
   check, and passes only if each of them fails. One copy of the bridge takes
   the abort a ``cfg_clk`` cycle late, so that ``reg_ack`` can rise on the third
   edge of a pixel reset. ``reset_race`` and ``short_reset`` must fail on it,
-  and the comparison of two simulators must fail on its logs.
+  and the comparison of two simulators must fail on its logs. A copy of the
+  bench with a clearance of zero (``tests/mutants/bench_edge_placement.patch``)
+  places every reset as release 1.2 did, and ``short_reset`` must fail the
+  guard on it at 7.692 ns in the project's simulator.
 
 The runs and their results are in the record "mutants: the five survivors of
 sign-off's mutant check" and in the proof record of the moved loop registers.
@@ -168,14 +248,15 @@ sign-off's mutant check" and in the proof record of the moved loop registers.
 Results
 -------
 
-Sign-off's function checks, run ``function-1`` on commit f2843d4 with the
-bench, vectors and generator as they are now (``release-3`` on commit 4ae3c7b
-gave the same):
+Sign-off's function checks, run ``bench-placement`` on commit 9cc1bfa with
+the bench as it is now (Runs, bench-placement), gave the same figures for A
+and for the 130 MHz grade. The grade's verdict still fails on the rows of
+``tb/pending`` for ``short_reset``, which no longer match a failure.
 
 +-------------------------+--------------------------------------------+
 | Check                   | Result                                     |
 +=========================+============================================+
-| bench                   | 11 of 11 runs pass                         |
+| bench                   | 12 of 12 runs pass                         |
 +-------------------------+--------------------------------------------+
 | coverage                | 100% of 495 lines, 100% of 219 branches    |
 +-------------------------+--------------------------------------------+
@@ -186,7 +267,7 @@ gave the same):
 +-------------------------+--------------------------------------------+
 
 The same bench passes sign-off's gate-level simulation on the synthesized and
-the final netlists of both revisions (run ``release-3``).
+the final netlists of A, B and the grade (run ``bench-placement``).
 
 Sign-off's draw had left five survivors with the bench before this one. We ran
 each of them, and the record "mutants: the five survivors of sign-off's mutant
@@ -225,8 +306,12 @@ Known weaknesses
 * The bench cannot see that the pixel side made an access twice around a
   short reset. It judges each access by the register contents and
   ``APPLY_REFUSED`` after it.
-* The cfg reset is run only at 71.3 ns and in mid-access, not at the 5 ns
-  minimum.
+* The cfg reset runs at 5 ns only in the run with ``+cfg_pulse_ns=5``. In
+  mid-traffic it comes only at the 12 offsets of ``reset_cfg``'s cut writes
+  and at its one cfg reset with no access in flight. The sweep with no pixel
+  traffic steps in 7 ns, so it does not meet every phase of ``pix_clk``.
+* Reset placement keeps changes clear of the edges in zero-delay simulation
+  only. No run uses cell delays.
 * An acknowledge that rises on the first two ``cfg_clk`` edges of a pixel
   reset reports a write that the reset then clears. The interface states this
   window. It cannot be closed while every bridge output changes on

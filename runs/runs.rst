@@ -16,6 +16,8 @@ its own beside this table: ``place-1``, ``route-1`` to ``route-4``,
 ``release-3`` has a record of its own). The 130 MHz grade's runs
 (``g130-*``) are recorded in ``grade-130``, its own checks in
 ``checks-130``, and ``release-4`` (release 1.2) has a record of its own.
+``bench-placement`` records the bench's reset placement and the cfg reset at
+its 5 ns minimum.
 ``signoff.csv`` also holds the grade's figures of ``g130-whole-1``. ``signoff.csv`` is written by ``signoff run --record`` and holds
 the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 ``whole-b`` wrote again unchanged.
@@ -154,4 +156,12 @@ the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 | ``release-4`` grade   | 00ac660 | same run, SIGNOFF    | +0.164 | 0.000 | +0.047 | 0        | 0   | 694,226     |
 |                       |         | FAIL on the bench    |        |       |        |          |     |             |
 |                       |         | items alone          |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``bench-placement``   | 9cc1bfa+| bench in both        |        |       |        |          |     |             |
+|                       |         | simulators at 8.695  |        |       |        |          |     |             |
+|                       |         | and 7.692 ns, 12 of  |        |       |        |          |     |             |
+|                       |         | 12 runs; sign-off    |        |       |        |          |     |             |
+|                       |         | function checks of A |        |       |        |          |     |             |
+|                       |         | and the grade, gate- |        |       |        |          |     |             |
+|                       |         | level A, B, grade    |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+

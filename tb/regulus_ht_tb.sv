@@ -11,6 +11,8 @@ module regulus_ht_tb;
   localparam int STALL_LIMIT  = 40000;      // pixel cycles without progress
   localparam int ACCESS_LIMIT = 2000;       // cfg cycles for one register access
   localparam real CFG_HALF    = 10.0;
+  localparam real PIX_START   = 1.0;        // first step of each clock generator
+  localparam real CFG_START   = 3.1;
   localparam real WATCHDOG_NS = 4.0e6;
 
   // COMMAND CODES
@@ -102,10 +104,15 @@ module regulus_ht_tb;
   string       test_name;
   int unsigned seed;
   real         pix_period;
+  real         pix_half;            // as the generator waits it, in whole picoseconds
+  real         cfg_pulse;           // +cfg_pulse_ns: the length of every cfg reset of the run
   int          errors;
   bit          checks_on;
   realtime     last_pix_rise;
   bit          pix_clk_stopped;     // holds pix_clk low, for resets taken with no clock edge
+  int unsigned reset_placements;
+  int unsigned placements_moved;
+  real         most_moved;
 
   logic [51:0] pixel_mem    [0:MAX_PIXELS-1];
   logic [14:0] expected_mem [0:MAX_PIXELS-1];
@@ -131,6 +138,8 @@ module regulus_ht_tb;
   endtask
 
   task automatic finish_run();
+    $display("reset placements: %0d of %0d moved clear of the clock edges, by at most %0.3f ns",
+             placements_moved, reset_placements, most_moved);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -145,25 +154,23 @@ module regulus_ht_tb;
 
   // CLOCKS
   initial begin
-    pix_period = 8.695;
-    void'($value$plusargs("period_ns=%f", pix_period));
     pix_clk = 1'b0;
     last_pix_rise = 0.0;
-    #1.0;
+    #(PIX_START);
     forever begin
-      #(pix_period / 2.0);
+      #(pix_half);
       if (!pix_clk_stopped) begin
         pix_clk = 1'b1;
         last_pix_rise = $realtime;
       end
-      #(pix_period / 2.0);
+      #(pix_half);
       pix_clk = 1'b0;
     end
   end
 
   initial begin
     cfg_clk = 1'b0;
-    #3.1;
+    #(CFG_START);
     forever begin
       #(CFG_HALF);
       cfg_clk = ~cfg_clk;
@@ -421,6 +428,46 @@ module regulus_ht_tb;
     end
   end
 
+  // RESET PLACEMENT
+  // A reset change is moved to the first picosecond at or after its planned
+  // time that lies at least EDGE_CLEARANCE from every edge of both clocks,
+  // and a pulse is moved whole so that it keeps its length. The edges are
+  // predicted on the generators' own grids, which pix_clk keeps while it is
+  // stopped.
+  localparam real EDGE_CLEARANCE = 0.010;
+
+  function automatic real grid_distance(input realtime t, input real origin, input real half);
+    real steps;
+    steps = (t - origin) / half;
+    steps -= $floor(steps + 0.5);
+    return (steps < 0.0 ? -steps : steps) * half;
+  endfunction
+
+  function automatic bit near_clock_edge(input realtime t);
+    return grid_distance(t, PIX_START, pix_half) < EDGE_CLEARANCE
+        || grid_distance(t, CFG_START, CFG_HALF) < EDGE_CLEARANCE;
+  endfunction
+
+  // Waits delay_ns, or a little longer, for a reset that changes now and
+  // changes back length_ns later (0 for a single change)
+  task automatic wait_reset_time(input real delay_ns, input real length_ns);
+    realtime planned;
+    realtime placed;
+    planned = $realtime + delay_ns;
+    placed = planned;
+    while (near_clock_edge(placed) || near_clock_edge(placed + length_ns)) begin
+      placed += 0.001;
+    end
+    reset_placements++;
+    if (placed > planned) begin
+      placements_moved++;
+      if (placed - planned > most_moved) begin
+        most_moved = placed - planned;
+      end
+    end
+    #(placed - $realtime);
+  endtask
+
   // REGISTER PORT RULES
   int unsigned pix_reset_edges;
 
@@ -514,7 +561,7 @@ module regulus_ht_tb;
   // RESETS
   task automatic pixel_reset(input real hold_ns, input int unsigned next_output, input real delay_ns);
     @(posedge pix_clk);
-    #(delay_ns);
+    wait_reset_time(delay_ns, hold_ns);
     pix_rst_n = 1'b0;
     ready_closed = 1'b1;
     valid_closed = 1'b1;
@@ -533,26 +580,71 @@ module regulus_ht_tb;
   int unsigned cut_lost;
 
   task automatic cfg_cut(input logic [7:0] addr, input logic [31:0] data, input real offset_ns);
+    real length;
+    length = cfg_pulse > 0.0 ? cfg_pulse : 71.3;
     @(negedge cfg_clk);
     host_we = 1'b1;
     host_addr = addr;
     host_wdata = data;
     host_start = 1'b1;
     @(posedge cfg_clk);
-    #(offset_ns);
+    wait_reset_time(offset_ns, length);
     cfg_rst_n = 1'b0;
     cut_acked = host_acked;
     host_start = 1'b0;
-    #(71.3);
+    #(length);
     cfg_rst_n = 1'b1;
   endtask
 
   task automatic cfg_reset(input real hold_ns);
+    real length;
+    length = cfg_pulse > 0.0 ? cfg_pulse : hold_ns;
     @(posedge cfg_clk);
-    #(7.3);
+    wait_reset_time(7.3, length);
     cfg_rst_n = 1'b0;
-    #(hold_ns);
+    #(length);
     cfg_rst_n = 1'b1;
+  endtask
+
+  // CFG RESETS ALONE
+  // Writes cut by a cfg reset with no pixel traffic, the reset falling from
+  // 0.5 to 240 ns after the request in steps of step_ns, so over the whole
+  // access. A read follows in the first cfg_clk cycle after each reset, and
+  // the register is left at its reset value.
+  task automatic cfg_alone(input real length_ns, input real step_ns);
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    int unsigned acked;
+    int unsigned made;
+    int unsigned lost;
+    previous = 32'h0;
+    acked = 0;
+    made = 0;
+    lost = 0;
+    for (int position = 0; 0.5 + position * step_ns <= 240.0; position++) begin
+      value = 32'h6C8E9CF5 * (position + 1);
+      cfg_cut(ADDR_ENTRY_0_CMYK, value, 0.5 + position * step_ns);
+      read_register(ADDR_ENTRY_0_CMYK, data);
+      acked += cut_acked;
+      if (data === value) begin
+        made++;
+      end else if (data === previous && !cut_acked) begin
+        lost++;
+      end else begin
+        fail($sformatf("cfg reset of %0.3f ns alone, %0.3f ns into a write: read %08h, expected %08h%s",
+                       length_ns, 0.5 + position * step_ns, data, value,
+                       cut_acked ? "" : $sformatf(" or %08h", previous)));
+      end
+      previous = data;
+    end
+    write_register(ADDR_ENTRY_0_CMYK, 32'h0);
+    read_register(ADDR_ENTRY_0_CMYK, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("ENTRY_0_CMYK reads %08h after the cfg resets alone, expected 0", data));
+    end
+    $display("cfg resets of %0.3f ns alone over %0d writes: %0d made (%0d acknowledged before the reset), %0d not made",
+             length_ns, made + lost, made, acked, lost);
   endtask
 
   // Each write starts at the same phase of pix_clk, so the reset offsets
@@ -602,7 +694,7 @@ module regulus_ht_tb;
       host_wdata = value;
       host_start = 1'b1;
       request_time = $realtime + CFG_HALF;
-      #(CFG_HALF + 0.25 + k * step_ns);
+      wait_reset_time(CFG_HALF + 0.25 + k * step_ns, 97.1);
       pix_rst_n = 1'b0;
       ready_closed = 1'b1;
       valid_closed = 1'b1;
@@ -669,7 +761,7 @@ module regulus_ht_tb;
   end
 
   task automatic short_pulse(input real delay_ns, input real length_ns);
-    #(delay_ns);
+    wait_reset_time(delay_ns, length_ns);
     pix_rst_n = 1'b0;
     ready_closed = 1'b1;
     valid_closed = 1'b1;
@@ -776,7 +868,7 @@ module regulus_ht_tb;
     int          cycles;
     @(negedge pix_clk);
     pix_clk_stopped = 1'b1;
-    #(2.0);
+    wait_reset_time(2.0, hold_ns);
     pix_rst_n = 1'b0;
     ready_closed = 1'b1;
     valid_closed = 1'b1;
@@ -1021,6 +1113,14 @@ module regulus_ht_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    // The half period is rounded here, as the delay itself would be, so that
+    // reset placement knows exactly where the generator puts every edge.
+    pix_period = 8.695;
+    void'($value$plusargs("period_ns=%f", pix_period));
+    pix_half = $rtoi(pix_period * 500.0 + 0.5) / 1000.0;
+    if (!$value$plusargs("cfg_pulse_ns=%f", cfg_pulse)) begin
+      cfg_pulse = 0.0;
+    end
     input_random = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     output_random = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
     host_random = 32'h0BAD_F00D ^ seed;
@@ -1054,6 +1154,9 @@ module regulus_ht_tb;
     pix_clk_stopped = 1'b0;
     free_codes = 1'b0;
     free_code_seen = 1'b0;
+    reset_placements = 0;
+    placements_moved = 0;
+    most_moved = 0.0;
 
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -1078,7 +1181,7 @@ module regulus_ht_tb;
       // only at its first clock edge.
       pix_clk_stopped = 1'b1;
       pix_rst_n = 1'b1;
-      #2.0;
+      wait_reset_time(2.0, 3.0);
       pix_rst_n = 1'b0;
       #3.0;
       pix_rst_n = 1'b1;
@@ -1087,12 +1190,12 @@ module regulus_ht_tb;
       repeat (2) @(posedge pix_clk);
       #1.0;
       checks_on = 1'b1;
-      #(113.7 - $realtime);
+      wait_reset_time(113.7 - $realtime, 0.0);
       cfg_rst_n = 1'b1;
     end else begin
-      #101.3;
+      wait_reset_time(101.3, 0.0);
       pix_rst_n = 1'b1;
-      #12.4;
+      wait_reset_time(12.4, 0.0);
       cfg_rst_n = 1'b1;
       checks_on = 1'b1;
     end
@@ -1103,6 +1206,9 @@ module regulus_ht_tb;
     if (n_comb < 8 || n_comb > 12) begin
       fail($sformatf("STATUS reads %08h, N_COMB outside 8 to 12", status));
       finish_run();
+    end
+    if (cfg_pulse > 0.0) begin
+      cfg_alone(cfg_pulse, 7.0);
     end
     $readmemh($sformatf("tests/cases/%s.n%0d.cmd.hex", test_name, n_comb), command_mem);
     $readmemh($sformatf("tests/cases/%s.n%0d.exp.hex", test_name, n_comb), expected_mem);
