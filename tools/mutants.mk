@@ -136,3 +136,10 @@ broken-copies:
 	grep -m 1 'ERROR.*short write reset' $(MUTANT_DIR)/late_abort/short_reset.log
 	python3 scripts/bench_compare.py $(MUTANT_DIR)/late_abort $(MUTANT_DIR)/late_abort reset_race.log \
 	  && { echo "the comparison passed a failing run"; exit 1; } || true
+	rm -rf $(MUTANT_DIR)/edge_placement
+	mkdir -p $(MUTANT_DIR)/edge_placement
+	cp -r tb $(MUTANT_DIR)/edge_placement/tb
+	patch -s -d $(MUTANT_DIR)/edge_placement -p1 < tests/mutants/bench_edge_placement.patch
+	$(call bench_sim,$(MUTANT_DIR)/edge_placement/short_reset.log,$(RTL_FILES) \
+	  $(MUTANT_DIR)/edge_placement/tb/regulus_ht_tb.sv,+test=short_reset +period_ns=7.692)
+	grep -m 1 'ERROR.*same time step as a' $(MUTANT_DIR)/edge_placement/short_reset.log
