@@ -75,12 +75,14 @@ ci-function:
 
 ci-bench-sims:
 	$(MAKE) --no-print-directory bench-sims BENCH_DIR=$(CI_DIR)/bench
+	$(MAKE) --no-print-directory bench-sims BENCH_DIR=$(CI_DIR)/bench_130 BENCH_PERIOD=7.692
 
-# The proofs of the surviving mutants, the select's bench checks, and the
-# broken copies that those checks must catch.
+# The proofs of the surviving mutants, the select's and the register
+# accesses' bench checks, and the broken copies that those checks must catch.
 ci-mutants:
 	$(MAKE) --no-print-directory mutant-proofs select-checks broken-copies MUTANT_DIR=$(CI_DIR)/mutants \
 	  SELECT_CHECK_DIR=$(CI_DIR)/mutants/select
+	$(MAKE) --no-print-directory access-checks access-checks-broken ACCESS_CHECK_DIR=$(CI_DIR)/access
 
 # REVISION A
 ci-flow: flow-ci

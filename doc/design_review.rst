@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. A second reading of the
 plan and the requirements added DR10 to DR12. The plan's section on the
 130 MHz grade was reviewed in the same way by a reviewer who had no part in it,
-which added DR15 to DR17. Each finding below is fixed in the specification or
+which added DR15 to DR17. DR18 was found in verification, by the register
+access checker. Each finding below is fixed in the specification or
 the floorplan, or kept with its reason, and each names the test or run that
 covers it. Bench runs are those of the top-level testbench
 (``tb/regulus_ht_tb.sv``).
@@ -102,6 +103,14 @@ covers it. Bench runs are those of the top-level testbench
 |      | between the levels of a hierarchy, and the  |          | and the drop down to the TopMetal2 crossings is  | chip's stated feed (Runs,     |
 |      | block takes the whole 3% per rail.          |          | the chip's. The integration notes state the      | grade-130)                    |
 |      |                                             |          | feed.                                            |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR18 | A host that holds ``reg_req`` through a cfg | medium   | None in this release, since the RTL is frozen.   | ``make access-cfg-hold``, a   |
+|      | reset gets its access made twice: the       |          | The integration notes ask that the register      | listed miss that fails at     |
+|      | transfer already passed to the pixel side   |          | port's host be reset with ``cfg_rst_n``, or drop | every offset (Runs,           |
+|      | is made, and the bridge leaves its reset    |          | ``reg_req`` while it is low, as the bench's host | access-checks). Open.         |
+|      | with the request up and issues it again. An |          | does.                                            |                               |
+|      | ``APPLY`` made twice can start a second     |          |                                                  |                               |
+|      | apply.                                      |          |                                                  |                               |
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
 
 Notes

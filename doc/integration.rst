@@ -221,7 +221,12 @@ low for at least 5 ns at the block's pin, with a transition of at most 1 ns.
   included, to its reset state. ``pix_in_ready`` and ``drop_out_valid`` stay
   low, and no register access completes, until it ends.
 * A cfg reset alone clears only the register bridge, and halftoning goes on
-  with the current configuration.
+  with the current configuration. The register port's host must be reset
+  with ``cfg_rst_n`` too, or drop ``reg_req`` while ``cfg_rst_n`` is low. A
+  request held through a cfg reset is issued again when the bridge leaves
+  its reset, so an access that had already passed to the pixel side is made
+  twice, and an ``APPLY`` made twice can start a second apply (Design review,
+  DR18).
 * ``reg_ack`` stays low during a cfg reset, and from the third ``cfg_clk``
   edge of a pixel reset until it ends. An acknowledge on the first two edges
   reports an access that the pixel reset then undoes, so the chip's register

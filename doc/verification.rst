@@ -245,6 +245,20 @@ None of them is part of sign-off.
 The runs and their results are in the record "mutants: the five survivors of
 sign-off's mutant check" and in the proof record of the moved loop registers.
 
+``make access-checks`` (``tools/access_checks.mk``) runs every bench run at
+8.695 and 7.692 ns with ``tb/rht_access_checks.sv`` bound into the design. It
+counts how often the register file makes each host access, which the bench
+cannot see. With no pixel reset during the access the count must be exactly
+one. Across a pixel reset it may only take the forms that the interface
+allows: a making before the reset when ``reg_ack`` rises on the reset's first
+two ``cfg_clk`` edges, otherwise a making after it, and after a reset shorter
+than three ``cfg_clk`` cycles the held request once more before the bridge's
+own. ``make access-checks-broken`` shows it failing on a register file that
+makes every access twice, a copy on which the bench passes, and on runs with
+no access or an unknown request. ``make access-cfg-hold`` is a listed miss: a
+host that holds ``reg_req`` through a cfg reset gets its access made twice
+(DR18, Runs, access-checks).
+
 Results
 -------
 
@@ -303,9 +317,13 @@ Known weaknesses
 * The reset race sweeps only writes, to one register. ``short_reset`` adds
   reads and ``APPLY``, in 7 ns steps and at whatever phase of pix_clk each
   request finds.
-* The bench cannot see that the pixel side made an access twice around a
-  short reset. It judges each access by the register contents and
-  ``APPLY_REFUSED`` after it.
+* The bench itself judges each access by the register contents and
+  ``APPLY_REFUSED`` after it. The access checker counts the makings, but in
+  the project's simulator on the RTL only, since a netlist has none of the
+  signals that it reads.
+* A host that holds ``reg_req`` through a cfg reset gets its access made
+  twice (DR18). The bench's host is reset with ``cfg_rst_n``, so no bench run
+  does this, and ``make access-cfg-hold`` fails on it as a listed miss.
 * The cfg reset runs at 5 ns only in the run with ``+cfg_pulse_ns=5``. In
   mid-traffic it comes only at the 12 offsets of ``reset_cfg``'s cut writes
   and at its one cfg reset with no access in flight. The sweep with no pixel

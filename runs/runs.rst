@@ -12,7 +12,7 @@ its own beside this table: ``place-1``, ``route-1`` to ``route-4``,
 (``clock-0`` to ``clock-2``), ``eco-b`` (``eco-b-1`` to ``eco-b-3``) and
 ``release-2``, besides the records of checks and proofs (``checks``,
 ``b-checks``, ``exceptions``, ``path-groups``, ``mutants``, ``handoff``,
-``ir-feed``, ``reset-race``; ``eco-check-1`` is in ``eco-b``, and
+``ir-feed``, ``reset-race``, ``access-checks``; ``eco-check-1`` is in ``eco-b``, and
 ``release-3`` has a record of its own). The 130 MHz grade's runs
 (``g130-*``) are recorded in ``grade-130``, its own checks in
 ``checks-130``, and ``release-4`` (release 1.2) has a record of its own.
@@ -156,6 +156,17 @@ the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 | ``release-4`` grade   | 00ac660 | same run, SIGNOFF    | +0.164 | 0.000 | +0.047 | 0        | 0   | 694,226     |
 |                       |         | FAIL on the bench    |        |       |        |          |     |             |
 |                       |         | items alone          |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``access-1``          | 8f13999+| RTL simulation, the  |        |       |        |          |     |             |
+|                       |         | committed bench with |        |       |        |          |     |             |
+|                       |         | the access checker,  |        |       |        |          |     |             |
+|                       |         | 21 of 22 runs, FAIL  |        |       |        |          |     |             |
+|                       |         | on the bench's guard |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``access-2``          | 8f13999+| RTL simulation, the  |        |       |        |          |     |             |
+|                       |         | corrected bench with |        |       |        |          |     |             |
+|                       |         | the access checker,  |        |       |        |          |     |             |
+|                       |         | 24 of 24 runs, PASS  |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
 | ``bench-placement``   | 9cc1bfa+| bench in both        |        |       |        |          |     |             |
 |                       |         | simulators at 8.695  |        |       |        |          |     |             |
