@@ -63,7 +63,7 @@ VARS_3_2_scan_chains  = SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_TAIL_CLOCK SCAN_NOT_LA
                         TIEHI_CELL_AND_PORT
 VARS_3_3_place_detail = SETUP_WNS_LIMIT PORT_BUFFER_CELL RESET_BRANCH_PINS RESET_BRANCH_CELL RESET_BRANCH_REACH
 VARS_4_1_clock_tree   = RCX_RULES PIN_EDGE_REACH MACRO_HALO CLOCK_TRUNK_PORT CLOCK_TRUNK_CELL CLOCK_TRUNK_SPACING CTS_CLUSTER_SIZE \
-                        CTS_MAX_SKEW CTS_MAX_SLEW BALANCE_CLOCK BALANCE_CELL SRAM_CLOCK_LEAD BALANCE_LATEST_FIRST
+                        CTS_MAX_SKEW CTS_MAX_SLEW BALANCE_CLOCK BALANCE_CELL SRAM_CLOCK_LEAD BALANCE_LATEST_FIRST SRAM_CLOCK_MARGIN CTS_INSIDE_FENCE
 VARS_4_2_repair       = RCX_RULES SHIFT_SDC_FILE TEST_PORTS TIE_CELLS MAX_WIRE_LENGTH SLEW_MARGIN TEST_PORT_SLEW_MARGIN \
                         SETUP_MARGIN HOLD_MARGIN
 VARS_5_1_global_route = RCX_RULES SHIFT_SDC_FILE SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ANTENNA_CELL \
@@ -193,7 +193,7 @@ signoff: gds gds-b gds-130
 	  elif [ $$revision = b ]; then \
 	    config=signoff/$(DESIGN_NAME)_b.toml; out=$(SIGNOFF_B_OUT); checks="equiv-b checks-b"; \
 	  else \
-	    config=signoff/$(DESIGN_NAME)_130.toml; out=$(SIGNOFF_130_OUT); checks="checks-grade"; \
+	    config=signoff/$(DESIGN_NAME)_130.toml; out=$(SIGNOFF_130_OUT); checks="checks-grade clock-report-130"; \
 	  fi; \
 	  echo "Sign-off of $$revision: $$config"; \
 	  signoff run $$config -j $(THREADS) --out $$out $(SIGNOFF_ARGS) > $$out.txt 2>&1; \

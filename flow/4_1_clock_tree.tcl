@@ -106,9 +106,39 @@ puts [format "Clock trunk: %d buffers over %.0f um to the band center (%.1f, %.1
 detailed_placement
 
 # TREES
-# The libraries allow a fanout of 8 on every net, clock nets included.
+# The libraries allow a fanout of 8 on every net, clock nets included.  The
+# tree builder places no cell of its own inside the loop cluster's fence,
+# so the buffers of the loop's registers stood on the fence's edge, up to
+# 380 um from their registers.  Where CTS_INSIDE_FENCE is set, the regions
+# are taken away while the tree is built and then made again, and every
+# cell that stands inside one joins it.
+set fence [expr {[info exists ::env(CTS_INSIDE_FENCE)] && $::env(CTS_INSIDE_FENCE) ne ""}]
+set regions {}
+if {$fence} {
+  foreach region [$block getRegions] {
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    lappend regions [list [$region getName] [$region getRegionType] $boxes [$region getRegionInsts]]
+    odb::dbRegion_destroy $region
+  }
+}
+
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+
+foreach entry $regions {
+  lassign $entry name type boxes members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  foreach inst $members {
+    $region addInst $inst
+  }
+}
+if {$fence} {
+  join_regions
+}
 
 # Port budgets now count from the mean arrival of each tree.  Reading the
 # constraints sources the platform's wire values, which replace the
@@ -174,6 +204,21 @@ proc clock_input {inst} {
     }
   }
   error "[$inst getName] has no clock input"
+}
+
+proc single_input {inst} {
+  return [expr {[llength [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] == 1}]
+}
+
+# Clock gate of the branch that a register belongs to, or NULL for a free one
+proc branch_gate {inst} {
+  for {set driver [driver_of [[clock_input $inst] getNet]]} {$driver ne "NULL"} \
+    {set driver [driver_of [[clock_input $driver] getNet]]} {
+    if {![single_input $driver]} {
+      return $driver
+    }
+  }
+  return NULL
 }
 
 # Walks the clock network below a net.  Registers are filed by the clock
@@ -369,19 +414,16 @@ foreach inst [$block getInsts] {
 }
 balance $root_net branches 0.05 400 0.0
 
-# Leaves get delay buffers only.  In a trial that tapped leaves too, the
-# taps loaded the nets that they moved to, and the leaves left there came
-# out up to 0.23 ns late.  The leaves aim 0.04 ns above the mean, so that a
-# delay buffer lifts an early leaf into the band that the latest branches
-# set.
-balance $root_net leaves 0.07 0 0.04
-
 # SRAM CLOCK PINS
 # The macro's read data arrives 6.4 to 6.8 ns after its clock at the slow
 # corner and is captured on the next edge, with no logic to size between.
-# Where SRAM_CLOCK_LEAD is set, each macro's clock pin aims that far ahead
-# of the mean arrival of its capture registers, and a macro that comes later
-# gets its clock gate tapped on an earlier net of the tree.
+# Where SRAM_CLOCK_LEAD is set, each macro's clock pin must lead the mean
+# arrival of its capture registers by that much, and a macro that comes
+# later gets its clock gate tapped on an earlier net of the tree.  The pins
+# aim SRAM_CLOCK_MARGIN beyond the lead, because the routed layout has read
+# up to 0.03 ns less lead than the estimates.  The taps come before the
+# leaves are balanced, so that the leaves see the load that a tap adds to
+# its new net.
 proc capture_clock_pins {macro} {
   set pins {}
   foreach iterm [$macro getITerms] {
@@ -398,19 +440,78 @@ proc capture_clock_pins {macro} {
   return $pins
 }
 
-if {$::env(SRAM_CLOCK_LEAD) ne ""} {
+# Arrival spread over every register of the tree
+proc register_spread {root_net} {
+  clock_groups $root_net leaves
+  set arrivals [lmap pin [concat {*}[dict values $::branch_sinks]] {clock_arrival $pin}]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# A pin that no tap brings to its aim gets a delay buffer in front of its
+# capture registers' gate instead.  The buffer is kept if the lead then
+# reaches the aim and the registers' spread stays 0.05 ns inside
+# CTS_MAX_SKEW, because routing has added up to 0.04 ns to the spread of the
+# estimates.
+proc lead_sram_clocks {root_net} {
+  set margin [expr {[info exists ::env(SRAM_CLOCK_MARGIN)] && $::env(SRAM_CLOCK_MARGIN) ne ""
+    ? $::env(SRAM_CLOCK_MARGIN) : 0.0}]
+  set aim [expr {$::env(SRAM_CLOCK_LEAD) + $margin}]
   foreach macro [find_macros] {
-    set clock_iterm [$macro findITerm A_CLK]
-    set gate [driver_of [$clock_iterm getNet]]
-    set target [expr {[mean_arrival [capture_clock_pins $macro]] - $::env(SRAM_CLOCK_LEAD)}]
-    set late [expr {[clock_arrival [sta_pin $clock_iterm]] - $target}]
-    if {$late > 0.02} {
+    set pin [sta_pin [$macro findITerm A_CLK]]
+    set gate [driver_of [[$macro findITerm A_CLK] getNet]]
+    set captures [capture_clock_pins $macro]
+    set lead [expr {[mean_arrival $captures] - [clock_arrival $pin]}]
+    set now $lead
+    for {set round 1} {$round <= 4 && $now < $aim} {incr round} {
       clock_groups $root_net branches
-      balance_group $gate [list [sta_pin $clock_iterm]] $target 400
+      if {![balance_group $gate [list $pin] [expr {[mean_arrival $captures] - $aim}] 400]} {
+        break
+      }
+      set now [expr {[mean_arrival $captures] - [clock_arrival $pin]}]
     }
-    puts [format "SRAM clock %s: %+.3f ns from its target, now %+.3f ns" [$macro getName] $late \
-      [expr {[clock_arrival [sta_pin $clock_iterm]] - $target}]]
+
+    set capture [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [lindex $captures 0]]]]
+    set capture_gate [branch_gate $capture]
+    set delayed 0
+    if {$now < $aim && $capture_gate ne "NULL"} {
+      set input [clock_input $capture_gate]
+      set above [$input getNet]
+      set buffer [insert_delay $capture_gate]
+      estimate_parasitics -placement
+      set later [expr {[mean_arrival $captures] - [clock_arrival $pin]}]
+      if {$later >= $aim && [register_spread $root_net] <= $::env(CTS_MAX_SKEW) - 0.05} {
+        keep_clock_cell $buffer
+        set now $later
+        set delayed 1
+      } else {
+        set below [$input getNet]
+        $input disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $below
+        $input connect $above
+        estimate_parasitics -placement
+      }
+    }
+    puts [format "SRAM clock %s: lead %.3f ns, now %.3f ns%s" [$macro getName] $lead $now \
+      [expr {$delayed ? ", capture registers behind a delay buffer" : ""}]]
   }
+}
+
+if {$::env(SRAM_CLOCK_LEAD) ne ""} {
+  lead_sram_clocks $root_net
+}
+
+# Leaves get delay buffers only.  In a trial that tapped leaves too, the
+# taps loaded the nets that they moved to, and the leaves left there came
+# out up to 0.23 ns late.  The leaves aim 0.04 ns above the mean, so that a
+# delay buffer lifts an early leaf into the band that the latest branches
+# set.
+balance $root_net leaves 0.07 0 0.04
+
+# The leaves' delay buffers move the capture registers, so every SRAM clock
+# pin is measured again.
+if {$::env(SRAM_CLOCK_LEAD) ne ""} {
+  lead_sram_clocks $root_net
 }
 
 # SHIFT BALANCE

@@ -29,11 +29,17 @@ export SETUP_WNS_LIMIT = -0.3
 export RESET_BRANCH_PINS = u_line_buffer.u_bank_p*_b*.enable_pin*/RESET_B
 
 # CLOCK TREE
+# The tree builder kept its cells out of the loop cluster's fence, so the loop's
+# leaf buffers stood on its edge, up to 380 um from their registers, and the
+# balancing around them left 166 free u_regs flops a level deeper and 0.22 ns late
+export CTS_INSIDE_FENCE     = 1
 # On the first routed runs the gated branch of g_unit[9]'s squares came 0.32 ns
 # late at slow: earlier groups had filled the root net, so the latest found no
 # earlier net in reach. The latest groups are balanced first.
 export SRAM_CLOCK_LEAD      = 0.2
 export BALANCE_LATEST_FIRST = 1
+# The routed layout read up to 0.03 ns less SRAM clock lead than the estimates
+export SRAM_CLOCK_MARGIN    = 0.05
 
 # TIMING REPAIR
 export SHIFT_SDC_FILE = constraints/regulus_ht_130_shift.sdc

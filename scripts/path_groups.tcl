@@ -14,7 +14,7 @@ read_db $::env(PATH_GROUPS_DB)
 # wires estimated from placement with the flow's wire values, and its clocks
 # stay ideal until the tree is built.
 if {$spef eq "placement"} {
-  set ::clock_tree_built [expr {[[ord::get_db_block] findInst clock_root] ne "NULL"}]
+  set ::clock_tree_built [expr {[llength [get_cells -quiet clock_root*]] > 0}]
   tee -variable log [list read_sdc $::env(PATH_GROUPS_SDC)]
   if {[regexp -line {^.*WARNING STA-.*(?:not found|nothing|empty).*$} $log unmatched]} {
     error "Constraints that match nothing in $::env(PATH_GROUPS_SDC):\n$unmatched"
