@@ -30,32 +30,6 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-# Buffers and inverters on the nets below a driver, with the loads that
-# they reach, each load with the polarity that it sees
-proc buffer_tree {net {inverted 0}} {
-  set cells {}
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match *_buf_* $master]} {
-      lassign [buffer_tree [[$inst findITerm X] getNet] $inverted] below_cells below_loads
-      lappend cells $inst {*}$below_cells
-      lappend loads {*}$below_loads
-    } elseif {[string match *_inv_* $master]} {
-      lassign [buffer_tree [[$inst findITerm Y] getNet] [expr {!$inverted}]] below_cells below_loads
-      lappend cells $inst {*}$below_cells
-      lappend loads {*}$below_loads
-    } else {
-      lappend loads [list $iterm $inverted]
-    }
-  }
-  return [list $cells $loads]
-}
-
 # TIE NETS
 # Timing repair strings buffers and inverters behind some tie cells, and
 # the constant nets then reach far with weak edges, which no timed repair
@@ -109,29 +83,184 @@ foreach inst $tie_cells {
 }
 puts "Tie cells placed beside their loads: $ties"
 
+# TEST PORT TREES
+# With TEST_PORT_TREE each test port gets a tree of its own in place of the
+# buffers that synthesis and placement repair left on it.  Groups hold at
+# most 8 loads or buffers within TEST_PORT_TREE_REACH in x and y, each with
+# a buffer at its centroid, level by level until no two groups lie within
+# reach.  A trunk along the band's center line, with a repeater every
+# TEST_PORT_TREE_REACH from the port buffer, then taps the top groups.
+
+# Groups of items {x y iterm}, split across the wider side, by count while
+# more than 8 remain and at the widest gap after that
+proc split_items {items reach} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $items]
+  if {$count <= 8 && $width <= $reach && $height <= $reach} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set items [lsort -integer -index $axis $items]
+  if {$count > 8} {
+    set groups [expr {($count + 7) / 8}]
+    set cut [expr {$count * (($groups + 1) / 2) / $groups}]
+  } else {
+    set cut 1
+    set widest 0
+    for {set i 1} {$i < $count} {incr i} {
+      set gap [expr {[lindex $items $i $axis] - [lindex $items $i-1 $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+  }
+  return [concat [split_items [lrange $items 0 $cut-1] $reach] [split_items [lrange $items $cut end] $reach]]
+}
+
+proc centroid {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    incr x [lindex $item 0]
+    incr y [lindex $item 1]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# A buffer at the location given that drives the items from a net of its
+# own, with its input on the net above, returned as an item
+proc tree_buffer {items above master name location} {
+  set block [ord::get_db_block]
+  lassign $location x y
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  foreach item $items {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm X] connect $net
+  [$inst findITerm A] connect $above
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return [list $x $y [$inst findITerm A]]
+}
+
+proc build_test_port_tree {port} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set reach [expr {round($::env(TEST_PORT_TREE_REACH) * [$block getDbUnitsPerMicron])}]
+
+  # Port buffer and the loads below it
+  set port_loads [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $port_loads] != 1 || ![string match *_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    error "Test port $port drives no lone port buffer"
+  }
+  set port_buffer [[lindex $port_loads 0] getInst]
+  set top [[$port_buffer findITerm X] getNet]
+  lassign [buffer_tree $top] cells loads
+  set nets {}
+  foreach cell $cells {
+    lappend nets [[$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+  }
+  set items {}
+  foreach load $loads {
+    lassign $load iterm inverted
+    if {$inverted} {
+      error "[[$iterm getInst] getName] sees $port inverted"
+    }
+    $iterm disconnect
+    $iterm connect $top
+    set box [[$iterm getInst] getBBox]
+    lappend items [list [$box xCenter] [$box yCenter] $iterm]
+  }
+  foreach cell $cells {
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+
+  # Groups by level
+  set master [$db findMaster $::env(TEST_PORT_TREE_CELL)]
+  set level 0
+  set counts {}
+  while {[llength $items] > 1} {
+    set groups [split_items $items $reach]
+    if {[llength $groups] == [llength $items]} {
+      break
+    }
+    incr level
+    set index 0
+    set items {}
+    foreach group $groups {
+      if {[llength $group] == 1} {
+        lappend items [lindex $group 0]
+        continue
+      }
+      lappend items [tree_buffer $group $top $master ${port}_tree_${level}_[incr index] [centroid $group]]
+    }
+    lappend counts $index
+  }
+
+  # Trunk, built from its far end
+  lassign [logic_band] band_y0 band_y1
+  set trunk_y [expr {($band_y0 + $band_y1) / 2}]
+  set start_x [[$port_buffer getBBox] xCenter]
+  set far_x [tcl::mathfunc::max {*}[lmap item $items {lindex $item 0}]]
+  set segments [expr {max(1, ($far_x - $start_x + $reach - 1) / $reach)}]
+  set taps [lrepeat $segments {}]
+  foreach item $items {
+    set segment [expr {max(0, min($segments - 1, ([lindex $item 0] - $start_x) / $reach))}]
+    lset taps $segment [concat [lindex $taps $segment] [list $item]]
+  }
+  set trunk_master [$db findMaster $::env(TEST_PORT_TRUNK_CELL)]
+  set below {}
+  for {set segment [expr {$segments - 1}]} {$segment >= 0} {incr segment -1} {
+    set group [lindex $taps $segment]
+    if {$below ne ""} {
+      lappend group $below
+    }
+    if {[llength $group] > 8} {
+      error "Trunk segment $segment of $port would drive [llength $group] loads"
+    }
+    set below [tree_buffer $group $top $trunk_master ${port}_trunk_$segment \
+      [list [expr {$start_x + $segment * $reach}] $trunk_y]]
+  }
+  puts "Test port $port: [llength $cells] buffers removed, [llength $loads] loads,\
+    tree buffers by level from the loads $counts, $segments trunk repeaters"
+}
+
 # TEST PORT NETS
 # Both modes hold the test ports constant, which leaves their nets without
 # wire estimates or edges, so the case analysis is lifted for this repair
-# and the constraints are read again after it.  The buffers of these nets
-# are then kept, or later timing repairs would take them out as useless.
-# No later stage sees their edges, so they keep a slew margin of their own
-# (TEST_PORT_SLEW_MARGIN).
-foreach {mode sdc} $modes {
-  set_mode $mode
-  unset_case_analysis [get_ports $::env(TEST_PORTS)]
-}
-estimate_parasitics -placement
-repair_design -slew_margin $::env(TEST_PORT_SLEW_MARGIN)
-read_modes $modes
-set kept 0
-foreach port $::env(TEST_PORTS) {
-  lassign [buffer_tree [[$block findBTerm $port] getNet]] cells loads
-  foreach cell $cells {
-    set_dont_touch [get_cells [$cell getName]]
-    incr kept
+# and the constraints are read again after it.  No later stage sees their
+# edges, so they keep a slew margin of their own (TEST_PORT_SLEW_MARGIN).
+# Designed trees are repaired on the global routes instead.
+if {[test_port_tree]} {
+  foreach port $::env(TEST_PORTS) {
+    build_test_port_tree $port
   }
+
+  # Design repair runs once more with the case analysis in place, because it
+  # merges the tie cells above whose loads a neighbour serves (987 on the
+  # grade), and buffers the trees' nets into reset muxes and SRAMs that
+  # switching neighbours could flip.
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+} else {
+  foreach {mode sdc} $modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $::env(TEST_PORTS)]
+  }
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(TEST_PORT_SLEW_MARGIN)
+  read_modes $modes
 }
-puts "Buffers kept on the test port nets: $kept"
+keep_test_port_buffers
 global_connect
 estimate_parasitics -placement
 

@@ -28,6 +28,76 @@ foreach {layer share} $::env(ROUTING_ADJUSTMENT) {
 global_route -congestion_report_file $reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN)
+
+# TEST PORT TREES
+# Designed trees of the test ports (TEST_PORT_TREE) are checked here on the
+# global routes, with their case analysis lifted.  A buffer whose net has an
+# edge above the margin (TEST_PORT_SLEW_MARGIN) is sized up one step, round
+# by round, until none is.  Sizing takes the place of design repair there,
+# because design repair split nets of 8 loads, which the library allows,
+# and shrank the trees' buffers, which took the worst edge on the global
+# routes from 0.32 to 0.51 ns.
+proc larger_cell {master} {
+  regexp {^(.*_)([0-9]+)$} $master -> family drive
+  set larger ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach cell [$lib getMasters] {
+      if {[regexp "^${family}(\\d+)\$" [$cell getName] -> size] && $size > $drive &&
+          [$cell getName] ni $::env(DONT_USE_CELLS) && ($larger eq "" || $size < [lindex $larger 1])} {
+        set larger [list [$cell getName] $size]
+      }
+    }
+  }
+  return [lindex $larger 0]
+}
+
+if {[test_port_tree]} {
+  foreach {mode sdc} $modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $::env(TEST_PORTS)]
+  }
+  estimate_parasitics -global_routing
+  report_test_port_slews "global routes"
+  set target [expr {1.0 - $::env(TEST_PORT_SLEW_MARGIN) / 100.0}]
+  set resized 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set largest {}
+    foreach port $::env(TEST_PORTS) {
+      lassign [buffer_tree [[$block findBTerm $port] getNet]] cells loads
+      foreach cell $cells {
+        set output [[$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+        tee -quiet -variable check [list report_check_types -max_slew -net [get_nets [$output getName]] \
+          -scenes func_slow -digits 4]
+        if {![regexp -line {^\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((?:MET|VIOLATED)\)$} $check -> limit slew]} {
+          error "No edge on [$output getName]"
+        }
+        if {$slew <= $target * $limit} {
+          continue
+        }
+        set larger [larger_cell [[$cell getMaster] getName]]
+        if {$larger eq ""} {
+          lappend largest [format "%s at %.3f ns" [$output getName] $slew]
+          continue
+        }
+        unset_dont_touch [get_cells [$cell getName]]
+        replace_cell [get_cells [$cell getName]] $larger
+        incr resized
+        set changed 1
+      }
+    }
+  }
+  puts "Test port buffers sized up on global routes: $resized"
+  foreach net $largest {
+    puts "Over the margin with its driver at the largest size: $net"
+  }
+  report_test_port_slews "global routes, sized"
+  read_modes $modes
+  keep_test_port_buffers
+  estimate_parasitics -global_routing
+}
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_connect

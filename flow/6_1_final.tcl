@@ -78,6 +78,7 @@ set_mode func
 unset_case_analysis [get_ports $::env(TEST_PORTS)]
 report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes func_slow \
   > $reports/6_1_limits_unheld.rpt
+report_test_port_slews extracted
 set_max_transition 1.0 [current_design]
 tee -variable slews [list report_check_types -max_slew -violators -scenes func_slow]
 set slow_nets {}

@@ -179,3 +179,76 @@ proc report_scenes {modes prefix count} {
     }
   }
 }
+
+# TEST PORT NETS
+# Buffers and inverters on the nets below a driver, with the loads that
+# they reach, each load with the polarity that it sees
+proc buffer_tree {net {inverted 0}} {
+  set cells {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *_buf_* $master]} {
+      lassign [buffer_tree [[$inst findITerm X] getNet] $inverted] below_cells below_loads
+      lappend cells $inst {*}$below_cells
+      lappend loads {*}$below_loads
+    } elseif {[string match *_inv_* $master]} {
+      lassign [buffer_tree [[$inst findITerm Y] getNet] [expr {!$inverted}]] below_cells below_loads
+      lappend cells $inst {*}$below_cells
+      lappend loads {*}$below_loads
+    } else {
+      lappend loads [list $iterm $inverted]
+    }
+  }
+  return [list $cells $loads]
+}
+
+# Designed trees on the test ports (TEST_PORT_TREE), which A's settings
+# leave unset
+proc test_port_tree {} {
+  return [expr {[info exists ::env(TEST_PORT_TREE)] && $::env(TEST_PORT_TREE) ne ""}]
+}
+
+# Buffers and inverters of the test port nets are kept, or timing repairs,
+# which see no edges there, would take them out as useless
+proc keep_test_port_buffers {} {
+  set kept 0
+  foreach port $::env(TEST_PORTS) {
+    lassign [buffer_tree [[[ord::get_db_block] findBTerm $port] getNet]] cells loads
+    foreach cell $cells {
+      set_dont_touch [get_cells [$cell getName]]
+      incr kept
+    }
+  }
+  puts "Buffers kept on the test port nets: $kept"
+}
+
+# Worst edge at the inputs of each test port's tree at the slow corner.
+# Both modes hold the ports constant, so the case analysis must be lifted
+# first.
+proc report_test_port_slews {label} {
+  set block [ord::get_db_block]
+  foreach port $::env(TEST_PORTS) {
+    lassign [buffer_tree [[$block findBTerm $port] getNet]] cells loads
+    set pins [lmap load $loads {lindex $load 0}]
+    foreach cell $cells {
+      lappend pins [$cell findITerm A]
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm $pins {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+      }
+    }
+    puts [format "Test port %s, %s: worst edge %.3f ns at %s, %d buffers, %d loads" \
+      $port $label $worst $worst_pin [llength $cells] [llength $loads]]
+  }
+}

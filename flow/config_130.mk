@@ -46,10 +46,15 @@ export SHIFT_SDC_FILE = constraints/regulus_ht_130_shift.sdc
 # Slew margin in percent of the grade's 1.0 ns limit, and hold margin over its 60 ps of
 # uncertainty
 export SLEW_MARGIN = 10
-# The scan_en tree, repaired on placement estimates alone, reached 1.001 ns
-# at sign-off with a margin of 10%
-export TEST_PORT_SLEW_MARGIN = 25
 export HOLD_MARGIN = 0.04
+# scan_en and test_mode get trees of their own after the clock tree, which are sized on the
+# global routes. Sign-off read test port edges up to 1.48 times the global-route estimate,
+# so they keep 36% of the limit in hand. The reach is in um.
+export TEST_PORT_TREE        = 1
+export TEST_PORT_TREE_CELL   = sg13g2_buf_4
+export TEST_PORT_TRUNK_CELL  = sg13g2_buf_8
+export TEST_PORT_TREE_REACH  = 400
+export TEST_PORT_SLEW_MARGIN = 36
 
 # REPORTS
 # Path groups and clock trees on the parasitics of the grade's sign-off run
