@@ -51,12 +51,34 @@ def band_lines(sinks, clock, corner, width):
     return lines
 
 
+def lead_lines(sinks, clock, corner, suffix):
+    """Lead of each SRAM clock pin over the mean arrival of its own capture registers."""
+    leads = []
+    for sink in sinks:
+        if sink["clock"] != clock or sink["kind"] != "macro":
+            continue
+        instance = sink["pin"].split("/")[0]
+        gate = instance.rsplit(".", 1)[0] + "." + suffix
+        capture = [float(other["arrival_ns"]) for other in sinks
+                   if other["kind"] == "register" and other["gate"] == gate]
+        if not capture:
+            leads.append((instance, None, f"{instance}: no capture register behind {gate}"))
+            continue
+        lead = statistics.fmean(capture) - float(sink["arrival_ns"])
+        leads.append((instance, lead, f"{instance:<34} {corner:<5} pin {float(sink['arrival_ns']):7.3f} "
+                                      f"capture {statistics.fmean(capture):7.3f} lead {lead:7.3f}"))
+    return leads
+
+
 def main():
     parser = argparse.ArgumentParser(description="Insertion delay and skew by clock and sink group, and the verdict.")
     parser.add_argument("--clock", required=True, help="clock whose skew is bounded")
     parser.add_argument("--bound", type=float, required=True, help="largest skew in ns")
     parser.add_argument("--branches", type=int, default=5, help="latest and earliest gated branches listed")
     parser.add_argument("--strip", type=float, default=500.0, help="width of the strips along x, in um")
+    parser.add_argument("--sram-lead", type=float, help="least lead of each SRAM clock pin at slow, in ns")
+    parser.add_argument("--capture-gate", default="u_capture_gate.u_gate",
+                        help="clock gate of an SRAM's capture registers, beside the macro")
     parser.add_argument("corners", nargs="+", help="listing stem of each corner, CORNER.sinks and CORNER.pairs")
     arguments = parser.parse_args()
 
@@ -80,7 +102,8 @@ def main():
                     continue
                 table.append(group_line(f"{clock} {label}", corner, values))
                 if clock == arguments.clock and kind == "register" and max(values) - min(values) > arguments.bound:
-                    failures.append(f"{corner}: {clock} register skew {max(values) - min(values):.3f} ns")
+                    failures.append(f"{corner}: {clock} register skew {max(values) - min(values):.3f} ns "
+                                    f"(bound {arguments.bound:.3f} ns)")
 
         if not pairs:
             failures.append(f"{corner}: no loop path found")
@@ -96,7 +119,20 @@ def main():
         details.append(f"largest loop skew at {corner}: {gaps[worst]:+.3f} ns from {pairs[worst]['launch']} "
                        f"to {pairs[worst]['capture']}")
         if abs(gaps[worst]) > arguments.bound:
-            failures.append(f"{corner}: loop path skew {abs(gaps[worst]):.3f} ns")
+            failures.append(f"{corner}: loop path skew {abs(gaps[worst]):.3f} ns (bound {arguments.bound:.3f} ns)")
+
+        if arguments.sram_lead is not None:
+            leads = lead_lines(sinks, arguments.clock, corner, arguments.capture_gate)
+            if not leads:
+                failures.append(f"{corner}: no SRAM clock pin of {arguments.clock}")
+            details.append(f"SRAM clock pins ahead of their capture registers at {corner}")
+            for instance, lead, line in leads:
+                details.append("  " + line)
+                if lead is None:
+                    failures.append(f"{corner}: {line}")
+                elif corner == "slow" and lead < arguments.sram_lead:
+                    failures.append(f"{corner}: {instance} leads its capture registers by {lead:.3f} ns, "
+                                    f"under {arguments.sram_lead:.3f} ns")
 
         details += branch_lines(sinks, arguments.clock, corner, arguments.branches)
         details += band_lines(sinks, arguments.clock, corner, arguments.strip)
@@ -109,9 +145,11 @@ def main():
     print()
     if failures:
         for failure in failures:
-            print(f"FAIL {failure} (bound {arguments.bound:.3f} ns)")
+            print(f"FAIL {failure}")
         return 1
     print(f"PASS {arguments.clock} skew within {arguments.bound:.3f} ns at {', '.join(map(os.path.basename, arguments.corners))}")
+    if arguments.sram_lead is not None:
+        print(f"PASS every SRAM clock pin at least {arguments.sram_lead:.3f} ns ahead of its capture registers at slow")
     return 0
 
 

@@ -4,7 +4,9 @@
 # layout, slow then fast (by default those of a whole sign-off run), or
 # "placement" for the estimates of a layout that is not routed yet.  The
 # report fails where the skew of CLOCK_BOUND_CLOCK over its registers, or
-# on the loop's paths, exceeds CLOCK_SKEW_BOUND at either corner.
+# on the loop's paths, exceeds CLOCK_SKEW_BOUND at either corner, and, where
+# the layout sets SRAM_CLOCK_LEAD, where an SRAM clock pin leads the mean of
+# its capture registers by less than that at the slow corner.
 CLOCK_REPORT_DEF     ?= $(CHECK_LAYOUT).def
 CLOCK_REPORT_SDC     ?= $(SDC_FILE)
 CLOCK_SPEF_DIR       ?= build/signoff/$(DESIGN_NAME)/parasitics
@@ -34,4 +36,4 @@ clock-report:
 	  shift; \
 	done
 	$(PYTHON) scripts/clock_report.py --clock $(CLOCK_BOUND_CLOCK) --bound $(CLOCK_SKEW_BOUND) \
-	  $(CLOCK_REPORT_DIR)/slow $(CLOCK_REPORT_DIR)/fast
+	  $(if $(strip $(SRAM_CLOCK_LEAD)),--sram-lead $(SRAM_CLOCK_LEAD)) $(CLOCK_REPORT_DIR)/slow $(CLOCK_REPORT_DIR)/fast
