@@ -14,19 +14,19 @@ regulus_ht,synth_cells,34813
 regulus_ht,timed_endpoints,29151
 regulus_ht,wire_length_um,3.87636e+06
 regulus_ht_130,bench_cycles_per_pixel,3
-regulus_ht_130,cell_area_um2,694226
+regulus_ht_130,cell_area_um2,693622
 regulus_ht_130,core_area_um2,3.43945e+06
 regulus_ht_130,die_area_um2,3.54358e+06
 regulus_ht_130,excepted_endpoints,8044
 regulus_ht_130,exceptions,14
-regulus_ht_130,hold_slack_ns,0.046599
+regulus_ht_130,hold_slack_ns,0.053883
 regulus_ht_130,max_delays_ns,27.692
 regulus_ht_130,period_ns,7.692
-regulus_ht_130,power_mw,33.6804
-regulus_ht_130,setup_slack_ns,0.164254
+regulus_ht_130,power_mw,33.2024
+regulus_ht_130,setup_slack_ns,0.460335
 regulus_ht_130,synth_cells,35277
 regulus_ht_130,timed_endpoints,29151
-regulus_ht_130,wire_length_um,3.90781e+06
+regulus_ht_130,wire_length_um,3.7933e+06
 regulus_ht_b,bench_cycles_per_pixel,3
 regulus_ht_b,cell_area_um2,681525
 regulus_ht_b,cells_added_or_resized,230
