@@ -403,11 +403,11 @@ gds-130``), and its views come from ``make handoff-130`` into
 outline, macros, pins with their order, and the Metal5 and TopMetal1 grid
 are A's: the floorplan comparison found no difference, and sign-off's frozen
 check held outline, pins, pin order and TopMetal1 to A's DEF (grade run
-``g130-route-4``, Runs, grade-130). A chip floorplan made for A therefore
+``g130-route-8``, Runs, grade-130). A chip floorplan made for A therefore
 takes the grade unchanged, with the same TopMetal2 feed.
 
 +------------------------------------+-------------------------------+-------------------------------+
-| Item                               | A (``rebuild-2``)             | Grade (``g130-route-4``)      |
+| Item                               | A (``rebuild-2``)             | Grade (``g130-route-8``)      |
 +====================================+===============================+===============================+
 | ``pix_clk`` period, setup          | 8.695 ns, 0.261 ns            | 7.692 ns, 0.231 ns            |
 | uncertainty                        |                               |                               |
@@ -419,17 +419,17 @@ takes the grade unchanged, with the same TopMetal2 feed.
 |                                    | output 3.9 ns, register port  |                               |
 |                                    | 10 ns                         |                               |
 +------------------------------------+-------------------------------+-------------------------------+
-| Setup WNS, slow, functional (ns)   | +0.490                        | +0.164                        |
+| Setup WNS, slow, functional (ns)   | +0.490                        | +0.460                        |
 +------------------------------------+-------------------------------+-------------------------------+
-| Hold WNS, fast, both modes (ns)    | +0.063                        | +0.047                        |
+| Hold WNS, fast, both modes (ns)    | +0.063                        | +0.054                        |
 +------------------------------------+-------------------------------+-------------------------------+
-| ``pix_clk`` insertion, slow / fast | 2.72 / 1.12 ns                | 2.65 / 1.09 ns                |
+| ``pix_clk`` insertion, slow / fast | 2.72 / 1.12 ns                | 2.43 / 1.00 ns                |
 +------------------------------------+-------------------------------+-------------------------------+
-| Power, workload, typical           | 29.8 mW                       | 33.7 mW                       |
+| Power, workload, typical           | 29.8 mW                       | 33.2 mW                       |
 +------------------------------------+-------------------------------+-------------------------------+
-| Static IR drop, VDD / VSS          | 0.127 % / 0.098 %             | 0.19 % / 0.09 %               |
+| Static IR drop, VDD / VSS          | 0.127 % / 0.098 %             | 0.06 % / 0.03 %               |
 +------------------------------------+-------------------------------+-------------------------------+
-| Standard-cell area                 | 679,963 um2                   | 694,226 um2                   |
+| Standard-cell area                 | 679,963 um2                   | 693,622 um2                   |
 +------------------------------------+-------------------------------+-------------------------------+
 | Scan chains                        | 1,282 / 1,282 / 1,282 / 1,280 | the same lengths, its own     |
 |                                    | flops                         | order of flops                |
@@ -438,13 +438,15 @@ takes the grade unchanged, with the same TopMetal2 feed.
 For the chip the differences are these:
 
 * The timing models are the grade's own. Clock to output at slow spans
-  3.14 to 5.80 ns against A's 3.25 to 5.70 ns over all 54 outputs, and the
+  2.91 to 5.63 ns against A's 3.25 to 5.70 ns over all 54 outputs, and the
   port budgets are A's in nanoseconds, so the neighbours keep their 3.5 and
-  3.9 ns. The models agree with the block within 6 ps (``handoff-130-2``).
+  3.9 ns. The grade's clock arrives about 0.3 ns earlier than A's. The
+  models agree with the block within 6 ps (``make handoff-130`` on
+  ``g130-route-8``).
 * The chip's clock for the copies runs at 7.692 ns, and every input of the
   models has a maximum transition of 1.0 ns, as in B.
-* Each copy draws about 12% more at the workload, and four copies about
-  135 mW (estimate).
+* Each copy draws about 11% more at the workload, and four copies about
+  133 mW (estimate).
 * Nothing changes in the footprint, the supplies or the scan pins. The scan
   chains keep their lengths, but a pattern set made for A does not fit the
   grade, whose flops are stitched in another order.

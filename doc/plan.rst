@@ -709,12 +709,31 @@ What the flow does differently
   tree's root drives one kept tap in each column, beside the two enables
   there, and repair buffers the long nets between. The first placed run had
   put them at the end of a chain of fourteen repair buffers (DR15).
+* The clock tree is built with the loop cluster's fence lifted and the fence
+  made again after it, so that the tree's buffers stand beside their
+  registers. With the fence in place the tree builder kept every buffer of
+  the distance units and the select outside it, up to 380 um from its
+  registers, and the balancing around those late branches left 166 free
+  ``u_regs`` flops a level deeper than the other free registers.
 * The clock tree gives the SRAM clock pins their insertion target ahead of
   their capture registers, and balances the latest gated branches first, so
-  that they take the earliest nets of the tree while those have room.
+  that they take the earliest nets of the tree while those have room. The
+  SRAM step runs before the leaves are balanced and again after them, and
+  aims 0.05 ns past the 0.2 ns lead (``SRAM_CLOCK_MARGIN``), because routing
+  took up to 0.03 ns of lead off the estimates. A pin that no tap brings to
+  its aim gets a delay buffer in front of its capture gate, which is kept
+  only if the register spread stays 0.05 ns inside the tree's 0.3 ns target.
 * The nets behind ``scan_en`` and ``test_mode``, which both modes hold
-  constant and only the repair after the tree sees, keep a slew margin of
-  25%.
+  constant, get trees of their own after the clock tree: groups of at most 8
+  loads within 400 um, each driven by an sg13g2_buf_4 at its loads'
+  centroid, levels of such groups, and a trunk of sg13g2_buf_8 along the
+  band. The global-route stage lifts the case analysis and sizes the trees'
+  buffers up until every edge is within 64% of the 1.0 ns limit. On
+  ``g130-route-3`` and ``g130-route-4`` sign-off read the test-port edges
+  above 0.5 ns up to 1.48 times the global-route estimate, so an estimate of
+  0.95 / 1.48 = 0.64 ns keeps every edge at or below 0.95 ns, which is 5%
+  inside the limit. The earlier repair on placement estimates with a margin
+  of 25% had let a chain of weak inverters reach 0.995 ns.
 
 Dynamic power rises with the clock, about 13% at the workload, and IR drop
 is run again with the same chip feed. The block keeps the whole 3% per rail
@@ -727,18 +746,24 @@ The grade is signed off as its own level under its locked limits, in both
 modes, by the whole sign-off command and the project's own checks (scan shift
 through the four chains, unknown outputs after reset, hold-buffer share,
 utilization, and the comparison of outline, macros, pins and grid with A). It
-is released as 1.2.
+was first released in 1.2, not signed off, and is signed off in release 1.3.
 
 Results
 ~~~~~~~
 
 The first routed run met every group, so no RTL change was needed for the
-grade. The final layout ``g130-route-4`` has +0.164 ns of setup at slow
-(L3), +0.047 ns of hold at fast, falling-edge recovery +0.823 ns and every
-other recovery +1.064 ns, 0.30% hold buffers, 54.0% utilization after global
-placement and 55.1% at the end (A 53.6% and 54.7%), 33.68 mW at the
-workload and 0.19% IR drop on VDD. Its pixel-clock skew, 0.340 ns at slow,
-misses the tree's 0.3 ns target. The whole sign-off run ``g130-whole-1``
-passed every check but those that rerun the bench's ``short_reset`` run,
-whose own guard fails at 7.692 ns. Runs (grade-130) has every run, and the
+grade. Release 1.2's layout ``g130-route-4`` met timing but missed the tree's
+0.3 ns skew target (0.340 ns at slow) and kept the ``test_mode`` tree at
+0.995 ns. Release 1.3's layout ``g130-route-8`` has +0.460 ns of setup at
+slow (L3), +0.054 ns of hold at fast, falling-edge recovery +0.967 ns and
+every other recovery +1.192 ns, pixel-clock register skew 0.206 ns at slow
+and 0.124 ns at fast, every SRAM clock pin 0.277 ns or more ahead of its
+capture registers, a worst edge of 0.836 ns on a functional net and
+0.325 ns on the test-port trees, 0.13% hold buffers, 54.0% utilization after
+global placement and 55.1% at the end (A 53.6% and 54.7%), 33.20 mW at the
+workload and 0.06% IR drop on VDD. Its whole sign-off run ``g130-whole-2``
+ended in ``SIGNOFF PASS``. Functional nets keep the 10% margin of design
+repair, and their worst edge read 0.76 to 0.89 ns at sign-off on
+``g130-route-3``, ``g130-route-4``, ``g130-tp-1`` to ``g130-tp-4``,
+``g130-tp-7`` and ``g130-route-8``. Runs (grade-130) has every run, and the
 README the status.

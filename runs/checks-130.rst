@@ -222,3 +222,29 @@ results:
 +-----------------------+---------------------------------------------------------+
 | ``floorplan-compare`` | outline, macros, pins and grid are those of A, PASS     |
 +-----------------------+---------------------------------------------------------+
+
+Release 1.3 layout
+------------------
+
+``make checks-grade`` ran on ``g130-route-8`` in ``build/flow_130`` with the
+parasitics of ``g130-whole-2``, and every check passed: four chains shift
+5,160 cycles each, six control outputs known from reset, hold share 0.13%,
+no hold endpoint below zero and no net above 1.0 ns, 54.0% utilization after
+global placement and 55.1% final, 891 power sources that match the DEF, and
+outline, macros, pins and grid equal to A's. ``make clock-report-130`` passed
+as well.
+
+The clock report now lists each SRAM clock pin's lead over the mean arrival
+of its own capture registers (the registers behind the gate
+``u_capture_gate.u_gate`` beside the macro), and where the layout sets
+``SRAM_CLOCK_LEAD`` it fails at slow on a pin with less. It was seen to fail
+on bad inputs:
+
+* The clock listings of ``g130-route-2`` (in ``build/checks_130/clocks``)
+  gave ``FAIL slow: u_line_buffer.u_bank_p0_b1.u_sram leads its capture
+  registers by 0.144 ns, under 0.200 ns``, and the same for p1_b0 (0.168 ns)
+  and p1_b1 (0.115 ns).
+* ``g130-route-8``'s listings with a lead of 0.3 ns failed on p0_b1, p0_b2,
+  p0_b3 and p1_b3 (0.277 to 0.292 ns).
+* A capture gate that matches no register (``--capture-gate u_nothing``)
+  failed on every macro with ``no capture register behind ...``.
