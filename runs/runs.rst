@@ -18,7 +18,8 @@ its own beside this table: ``place-1``, ``route-1`` to ``route-4``,
 ``checks-130``, and ``release-4`` (release 1.2) has a record of its own.
 ``bench-placement`` records the bench's reset placement and the cfg reset at
 its 5 ns minimum.
-``signoff.csv`` also holds the grade's figures of ``g130-whole-1``. ``signoff.csv`` is written by ``signoff run --record`` and holds
+``signoff.csv`` also holds the grade's figures of ``g130-whole-2``, which
+replaced those of ``g130-whole-1``. ``signoff.csv`` is written by ``signoff run --record`` and holds
 the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 ``whole-b`` wrote again unchanged.
 
@@ -156,6 +157,28 @@ the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 | ``release-4`` grade   | 00ac660 | same run, SIGNOFF    | +0.164 | 0.000 | +0.047 | 0        | 0   | 694,226     |
 |                       |         | FAIL on the bench    |        |       |        |          |     |             |
 |                       |         | items alone          |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``g130-route-5``      | 9cc1bfa+| grade, deep free     | +0.348 | 0.000 | +0.048 | 0        |     | not read    |
+|                       |         | leaves lifted, sign- |        |       |        |          |     |             |
+|                       |         | off timing           |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``g130-route-6``      | 9cc1bfa+| grade, tree built    | +0.382 | 0.000 | +0.053 | 0        |     |             |
+|                       |         | inside the fence     |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``g130-route-7``      | 9cc1bfa+| grade, capture-gate  | +0.318 | 0.000 | +0.054 | 0        |     |             |
+|                       |         | delay, skew 0.202 ns |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``g130-tp-7``         | 9cc1bfa+| grade, designed      | +0.380 | 0.000 | +0.046 | 0        |     | 697,105     |
+|                       |         | test-port trees on   |        |       |        |          |     |             |
+|                       |         | route-4's tree       |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``g130-route-8``      | c552c62 | grade, both, release | +0.460 | 0.000 | +0.054 | 0        | 0   | 693,622     |
+|                       |         | 1.3 layout           |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``g130-whole-2``      | af719cd | grade, whole sign-   | +0.460 | 0.000 | +0.054 | 0        | 0   | 693,622     |
+|                       |         | off with extra DRC,  |        |       |        |          |     |             |
+|                       |         | recorded, SIGNOFF    |        |       |        |          |     |             |
+|                       |         | PASS                 |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
 | ``access-1``          | 8f13999+| RTL simulation, the  |        |       |        |          |     |             |
 |                       |         | committed bench with |        |       |        |          |     |             |
