@@ -1,14 +1,64 @@
 Release notes
 =============
 
-Regulus-HT has had three releases. Release 1.0 delivered the block in two
+Regulus-HT has had four releases. Release 1.0 delivered the block in two
 revisions, A at the base limits and B by a hold and transition ECO on A's
 routed database. Release 1.1 kept both layouts and changed the bench, the
 interface and the ECO's own check. Release 1.2 added the 130 MHz grade
-``regulus_ht_130`` beside them. Each release is a commit on which ``make
-signoff SIGNOFF_ARGS=--release`` ran from a fresh clone, and Runs
-(release-2), Runs (release-3) and Runs (release-4) hold the lines that it
-printed. What is still open is listed in the README under Status.
+``regulus_ht_130`` beside them, not signed off, and release 1.3 signs it
+off. Each release is a commit on which ``make signoff
+SIGNOFF_ARGS=--release`` ran from a fresh clone, and Runs (release-2),
+Runs (release-3), Runs (release-4) and Runs (release-5) hold the lines that
+it printed. What is still open is listed in the README under Status.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit af719cd. It signs off the 130 MHz grade and leaves A
+and B as they were (DEF sha256 e54eca16... and 0f943ec6..., byte for byte).
+The RTL is unchanged.
+
+* The bench places every reset change at least 10 ps clear of both edges of
+  both clocks at any ``pix_clk`` period. Release 1.2's placement had put one
+  ``short_reset`` pixel reset on a rising ``pix_clk`` edge at 7.692 ns. Each
+  run keeps its sweep and prints how many placements moved (Runs,
+  bench-placement). A twelfth run takes the cfg reset to its 5 ns minimum,
+  alone and in mid-traffic, with an access in the first cycle after it.
+* A checker bound into the RTL counts the pixel side's makings of every
+  host access against the interface in every bench run at both periods
+  (``make access-checks``). It found DR18: a host that holds ``reg_req``
+  through a cfg reset gets its access made twice. The RTL is frozen, so this
+  is a listed miss with a workaround in the integration notes.
+* The grade's clock tree is built with the loop cluster's fence lifted.
+  Pixel-clock skew fell from 0.340 to 0.206 ns at slow, and every SRAM clock
+  pin leads its capture registers by 0.277 ns or more.
+* ``scan_en`` and ``test_mode`` get designed buffer trees, sized on global
+  routes with a margin of 36%. Their worst edge fell from 0.995 to 0.325 ns,
+  and the block's worst edge is 0.836 ns.
+* The L3 loss of release 1.2 (+0.349 to +0.164 ns) was run-to-run variation
+  that the test-port margin set off (Runs, grade-130). The grade's setup is
+  now +0.460 ns.
+
++------------------+----------------+------------------------------------------------+
+| Run              | Level          | Result                                         |
++==================+================+================================================+
+| ``release-5``    | A              | ``SIGNOFF PASS``, every own check passed       |
++------------------+----------------+------------------------------------------------+
+| ``release-5``    | B              | ``SIGNOFF PASS``, every own check passed,      |
+|                  |                | proved equal to A                              |
++------------------+----------------+------------------------------------------------+
+| ``release-5``    | 130 MHz grade  | ``SIGNOFF PASS``, every own check and the      |
+|                  |                | clock report passed                            |
++------------------+----------------+------------------------------------------------+
+| ``g130-whole-2`` | 130 MHz grade  | ``SIGNOFF PASS`` with the kit's extra DRC      |
+|                  |                | rules, recorded                                |
++------------------+----------------+------------------------------------------------+
+| CI on a clean    | all three      | 22 of 22 steps in 935 s                        |
+| clone of af719cd |                |                                                |
++------------------+----------------+------------------------------------------------+
+
+Run ``release-5`` took 44 minutes from the clone. The grade's figures are in
+the README and in Runs (grade-130, Release 1.3 layout).
 
 Release 1.2
 -----------

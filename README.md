@@ -19,85 +19,80 @@ limits.
 
 Routed layout of revision A (run `rebuild-2`), buffer P0 in the north SRAM strip and P1 in the south.
 
-The grade's routed layout (run `g130-route-4`, same floorplan) is
+The grade's routed layout (run `g130-route-8`, same floorplan) is
 [runs/routed_130.png](runs/routed_130.png), and A's placed layout (run
 `place-1`) is [runs/placed.png](runs/placed.png).
 
 ## Targets of the specification
 
 Figures come from the runs named; `release-2` is the whole sign-off of both
-revisions on commit 88498e2 (`release-3` on 4ae3c7b gave the same), whose
+revisions on commit 88498e2 (`release-3` on 4ae3c7b, `release-4` on 00ac660
+and `release-5` on af719cd gave the same), whose
 layouts are those of `rebuild-2` (A, flow of commit 72ccaa4) and `eco-b-3`
-(B). The grade's figures come from its whole sign-off run `g130-whole-1` on
-layout `g130-route-4` (Runs, grade-130). Timing is with extracted parasitics,
+(B). The grade's figures come from its whole sign-off run `g130-whole-2` on
+layout `g130-route-8` (Runs, grade-130), on commit af719cd. Timing is with extracted parasitics,
 5% OCV derates and the specification's uncertainties. The sign-off command's
 own bars are listed with release 1.0 in the [release notes](doc/release_notes.rst).
 
 | Target | Specification | A | B | 130 MHz grade | Run |
 | --- | --- | --- | --- | --- | --- |
-| Throughput | one pixel every 3 cycles | 3.000 cycles a pixel | same RTL | 3.000 at 7.692 ns | bench `workload`, `release-2`, `g130-whole-1` |
+| Throughput | one pixel every 3 cycles | 3.000 cycles a pixel | same RTL | 3.000 at 7.692 ns | bench `workload`, `release-2`, `g130-whole-2` |
 | Logic cells | about 32,000, `N_COMB` 8 to 12 | 32,392 at `N_COMB` = 10 | same netlist | 33,056 | `synth-n10`, 89372e7; grade's synthesis |
-| pix_clk setup, slow corner | 115 MHz (A, B), 130 MHz (grade), 3% uncertainty | +0.490 ns | +0.520 ns | +0.164 ns | `release-2`, `g130-whole-1` |
-| Hold, fast corner, both modes | 40 ps (A), 60 ps (B, grade) uncertainty | +0.063 ns | +0.042 ns | +0.047 ns | `release-2`, `g130-whole-1` |
-| Scan shift setup, slow corner | 25 MHz | +9.452 ns | +9.452 ns | +9.505 ns | `release-2`, `g130-whole-1` |
-| Core-net max transition | 1.5 ns (A), 1.0 ns (B, grade) | worst 1.366 ns | worst 0.962 ns | within 1.0 ns | `release-2`, `g130-whole-1` (electrical) |
-| Static IR drop, each rail | 3% | 0.127% VDD, 0.098% VSS | 0.128% VDD, 0.099% VSS | 0.19% VDD, 0.09% VSS | `release-2`, `g130-whole-1` |
-| Hold buffers | under 8% of cell area | 0.05% | 0.20% | 0.30% | `make checks`, `checks-b`, `checks-grade` |
+| pix_clk setup, slow corner | 115 MHz (A, B), 130 MHz (grade), 3% uncertainty | +0.490 ns | +0.520 ns | +0.460 ns | `release-2`, `g130-whole-2` |
+| Hold, fast corner, both modes | 40 ps (A), 60 ps (B, grade) uncertainty | +0.063 ns | +0.042 ns | +0.054 ns | `release-2`, `g130-whole-2` |
+| Scan shift setup, slow corner | 25 MHz | +9.452 ns | +9.452 ns | +9.530 ns | `release-2`, `g130-whole-2` |
+| Core-net max transition | 1.5 ns (A), 1.0 ns (B, grade) | worst 1.366 ns | worst 0.962 ns | worst 0.836 ns | `release-2`, `g130-whole-2` (electrical) |
+| Static IR drop, each rail | 3% | 0.127% VDD, 0.098% VSS | 0.128% VDD, 0.099% VSS | 0.06% VDD, 0.03% VSS | `release-2`, `g130-whole-2` |
+| Hold buffers | under 8% of cell area | 0.05% | 0.20% | 0.13% | `make checks`, `checks-b`, `checks-grade` |
 | Utilization | 53% (A), beside A's (grade) | 53.6% after global placement | unchanged outline | 54.0% after global placement, 55.1% final | `rebuild-2`, `make checks-grade` |
-| Outline | 4:1, long edges north and south | 3,764.88 x 941.22 um, 3,543,580 um2 | frozen | A's | RTL freeze, 77d05dd; `g130-whole-1` (frozen) |
-| Pins | pixels north, drops south, port, clocks and scan west | as specified | frozen | A's, in A's order | `release-2`; `g130-whole-1` (frozen), `floorplan-compare` |
+| Outline | 4:1, long edges north and south | 3,764.88 x 941.22 um, 3,543,580 um2 | frozen | A's | RTL freeze, 77d05dd; `g130-whole-2` (frozen) |
+| Pins | pixels north, drops south, port, clocks and scan west | as specified | frozen | A's, in A's order | `release-2`; `g130-whole-2` (frozen), `floorplan-compare` |
 | Macros and grid | Metal5 and TopMetal1 | as specified | frozen | A's | `release-2`; `floorplan-compare` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | frozen | as specified | `release-2`, `g130-whole-1` (routing, grid) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | frozen | as specified | `release-2`, `g130-whole-2` (routing, grid) |
 | Scan | full scan, four chains | 1,282 / 1,282 / 1,282 / 1,280 flops, shift simulation passes | same chains | same lengths, shift passes | `make checks`, `checks-b`, `checks-grade` |
 | B ECO allowance | at most 1,500 added or resized, 500 moved | | 195 added, 35 resized, 5 moved | | `eco-b-3`, `release-2` (goals) |
 | B equal to A | proved | | equivalent, 28,110 points | | `make equiv-b`, `release-2` |
-| Grade equal to the RTL | proved from reset, `scan_en` low | | | equivalent | `make equiv-130` on `g130-route-4` |
+| Grade equal to the RTL | proved from reset, `scan_en` low | | | equivalent | `make equiv-130` on `g130-route-8` |
 
 ## Slack by path group
 
 Setup at slow and hold at fast by path group, from `make path-groups` with
-sign-off's parasitics: A on `rebuild-2`, the grade on `g130-route-4` (`make
+sign-off's parasitics: A on `rebuild-2`, the grade on `g130-route-8` (`make
 path-groups-130`). The plan (Sizes and margins) names A's worst path of each
 group, and Runs (grade-130) the grade's.
 
 | Group | A setup (ns) | A hold (ns) | Grade setup (ns) | Grade hold (ns) |
 | --- | --- | --- | --- | --- |
-| Loop stage L1 | +1.367 | +0.136 | +0.660 | +0.226 |
-| Loop stage L2 | +1.255 | +0.148 | +0.471 | +0.160 |
-| Loop stage L3 | +1.056 | +0.237 | +0.163 | +0.187 |
-| SRAM read capture | +1.163 | +2.079 | +0.365 | +2.032 |
-| SRAM address and data, into the falling-edge registers (half cycle) | +0.489 | +4.492 | +0.585 | +4.019 |
-| Falling-edge registers to the SRAM (half cycle) | +1.467 | +4.070 | +1.767 | +3.517 |
-| Pixel ports | +1.552 | +0.111 | +0.766 | +0.129 |
-| Drop ports | +2.313 | +0.149 | +1.294 | +0.116 |
-| Register port | +7.616 | +0.090 | +7.252 | +0.047 |
-| Crossings | +7.347 | +0.127 | +5.851 | +0.161 |
-| Recovery and removal | +0.756 | +0.316 | +0.823 | +0.284 |
-| Recovery into the falling-edge bank enables (half cycle) | | | +0.823 | +4.176 |
-| Recovery into every other register | | | +1.064 | +0.284 |
-| Scan data pins | +1.001 | +0.063 | +0.782 | +0.080 |
+| Loop stage L1 | +1.367 | +0.136 | +0.721 | +0.195 |
+| Loop stage L2 | +1.255 | +0.148 | +0.511 | +0.189 |
+| Loop stage L3 | +1.056 | +0.237 | +0.460 | +0.209 |
+| SRAM read capture | +1.163 | +2.079 | +0.513 | +2.076 |
+| SRAM address and data, into the falling-edge registers (half cycle) | +0.489 | +4.492 | +0.552 | +4.031 |
+| Falling-edge registers to the SRAM (half cycle) | +1.467 | +4.070 | +1.919 | +3.545 |
+| Pixel ports | +1.552 | +0.111 | +0.761 | +0.085 |
+| Drop ports | +2.313 | +0.149 | +1.496 | +0.096 |
+| Register port | +7.616 | +0.090 | +7.276 | +0.054 |
+| Crossings | +7.347 | +0.127 | +6.288 | +0.093 |
+| Recovery and removal | +0.756 | +0.316 | +0.967 | +0.290 |
+| Recovery into the falling-edge bank enables (half cycle) | | | +0.967 | +4.194 |
+| Recovery into every other register | | | +1.192 | +0.290 |
+| Scan data pins | +1.001 | +0.063 | +0.806 | +0.074 |
 
 Pixel-clock skew over the registers in A is 0.277 ns at slow and 0.156 ns at
 fast against the tree's target of 0.3 ns (`make clock-report` on
-`rebuild-2`). The grade misses that target with 0.340 ns at slow and
-0.202 ns at fast (`make clock-report-130`), as listed under Status. The
-release notes give the insertion delays of both.
+`rebuild-2`). The grade has 0.206 ns at slow and 0.124 ns at fast, with
+every SRAM clock pin at least 0.277 ns ahead of its capture registers
+against the plan's 0.2 ns (`make clock-report-130` on `g130-route-8`). The
+release notes give the insertion delays.
 
 ## Status
 
-Signed off: revisions A and B, each by a whole sign-off run under the release
-bars that ended in `SIGNOFF PASS` (`release-2` for release 1.0, `release-3`
-for release 1.1, `release-4` for release 1.2), with every own check passed.
-
-Not signed off: the 130 MHz grade. Its whole run `g130-whole-1` ended in
-`SIGNOFF OPEN`, and `release-4` under the release bars in `SIGNOFF FAIL`, on
-the same items. Every layout, timing, logic and deck check passed. The open
-items are the bench's `short_reset` run and the three checks that rerun it
-(coverage, mutants, gate-level simulation), listed in `tb/pending`. That
-run's sweep puts a pixel reset on a rising `pix_clk` edge at 7.692 ns, and
-the bench's own guard then fails it, although every access outcome matched
-the interface. The bench is locked, so the grade stays open until the bench
-changes (Runs, grade-130, The bench at 7.692 ns).
+Signed off: revisions A and B and the 130 MHz grade, each by a whole
+sign-off run under the release bars that ended in `SIGNOFF PASS`, with
+every own check passed (`release-5` for release 1.3, on commit af719cd). A
+and B were signed off in every release since 1.0 (`release-2` to
+`release-4`). The grade was delivered not signed off in release 1.2, on the
+bench's `short_reset` run, which the corrected bench now passes.
 
 The work closed in each release is listed in the release notes.
 
@@ -105,21 +100,16 @@ Open, or not checked:
 
 * Density rules are not checked. The block has no metal fill, which is left
   to the chip.
-* The grade is open on the locked bench's `short_reset` run and on coverage,
-  mutants and gate-level simulation, which rerun it (`tb/pending`). Its
-  coverage and mutants are therefore not counted at 7.692 ns. The RTL is
-  A's, whose coverage and mutants pass.
-* The grade's pixel-clock skew is 0.340 ns at slow (sign-off reads
-  0.386 ns) against the tree's 0.3 ns target, so `make clock-report-130`
-  fails. Timing is met with it. 166 free flops of the register file sit one
-  buffer level deeper than the rest, and two trials that let late groups tap
-  earlier nets made the skew worse (Runs, grade-130).
-* Two of the grade's SRAM clock pins stay 0.03 and 0.04 ns behind their
-  0.2 ns lead over the capture registers.
-* The grade's `scan_en` and `test_mode` trees are repaired only on placement
-  estimates, because both modes hold them constant. Sign-off read 1.001 ns on
-  the `scan_en` tree with a 10% margin (`g130-route-3`). With 25% the worst
-  edge of the block is 0.995 ns, on the `test_mode` tree.
+* A host that holds `reg_req` through a cfg reset gets its access made
+  twice (DR18). The RTL is frozen in this release, so the fault stays open,
+  and the integration notes ask the chip to reset the host with `cfg_rst_n`
+  or drop `reg_req` while it is low. `make access-cfg-hold` fails on it as a
+  listed miss (Runs, access-checks).
+* The grade's functional nets keep the 10% slew margin of design repair,
+  which does not by itself keep them 5% inside the 1.0 ns limit, since
+  sign-off read functional edges up to 1.19 times the global-route estimate.
+  Their worst edge was 0.76 to 0.89 ns on every grade layout measured, and
+  0.836 ns on `g130-route-8`.
 * The IR figure assumes chip TopMetal2 straps at 100 um per net, which the
   integration notes state as a requirement. With straps at 200 um the drop
   was 0.225% (Runs, ir-feed). The block keeps the whole 3% per rail, and the
@@ -131,9 +121,10 @@ Open, or not checked:
   The project's own proof of the final netlist covers them.
 * Mutant 22 is caught only from the all-ones start that sign-off uses for its
   mutant runs.
-* The bench cannot see that the pixel side made an access twice around a
-  short pixel reset, and judges each access by what it leaves in the
-  registers. The cfg reset is not run at its 5 ns minimum.
+* The access checker counts the pixel side's makings on the RTL in the
+  project's simulator only. The bench itself still judges each access by
+  what it leaves in the registers, and the reset placement is derived for
+  zero-delay simulation.
 * The ECO's check times B in the layout tool's timer on sign-off's
   extraction. On `eco-b-3` it read setup up to 3.5 ps away from sign-off's,
   hold within 0.2 ps and slew within 0.8 ps, so a result within about 4 ps
@@ -142,17 +133,19 @@ Open, or not checked:
   transitions differ from sign-off's. The hand-off and the ECO read
   sign-off's extraction instead. The grade's flow takes the kit's values.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 00ac660. It adds the 130 MHz grade `regulus_ht_130`
-and leaves A and B as they were, and both rebuild to the same DEFs byte for
-byte. `make signoff SIGNOFF_ARGS=--release` on a fresh clone of 00ac660
-signed off A and B, each with `SIGNOFF PASS`, and passed every own check on
-all three (run `release-4`, 42 minutes from the clone). The grade ended in
-`SIGNOFF FAIL` on the bench's `short_reset` run and the checks that rerun
-it, so release 1.2 delivers it as not signed off. CI on a clean clone of
-00ac660 passed 22 of 22 steps in 838 s. The full note and those of earlier
-releases are in the [release notes](doc/release_notes.rst).
+Release 1.3 is commit af719cd. It signs off the 130 MHz grade and leaves A
+and B as they were, byte for byte (DEF sha256 e54eca16... and 0f943ec6...).
+The bench places every reset clear of both clocks' edges at any period and
+runs the cfg reset at its 5 ns minimum, and a checker counts the makings of
+every register access (Runs, bench-placement; Runs, access-checks). The
+grade's clock tree and test-port trees were rebuilt (Runs, grade-130).
+`make signoff SIGNOFF_ARGS=--release` on a fresh clone of af719cd signed off
+A, B and the grade, each with `SIGNOFF PASS`, and passed every own check, in
+44 minutes from the clone (Runs, release-5). CI on a clean clone of af719cd
+passed 22 of 22 steps in 935 s. Later commits add only records and
+documents. Earlier releases are in the [release notes](doc/release_notes.rst).
 
 ## Building and testing
 
@@ -172,25 +165,28 @@ extraction, and runs its proof against A, its own checks and sign-off's
 layout checks with the frozen comparison. Beside it, the 130 MHz grade runs
 its bench at 7.692 ns, is placed with its own settings, and gets sign-off's
 early checks, the floorplan comparison with A and scan shift through its four
-chains. Its bench step passes with the `short_reset` run open, as
-`tb/pending` lists it. CI figures for this release are in Release 1.2 above.
+chains. The function lane also runs the bench in both simulators at 7.692 ns
+and the register access checks at both periods. CI figures for this release
+are in Release 1.3 above.
 
     make signoff
 
 rebuilds A, B and the 130 MHz grade from a clean checkout, runs the whole
-sign-off of each and the own checks on each, and passes only if all three
-pass. The grade does not pass while its bench item is open. It took 42
-minutes from the clone in run `release-4` (with `--release`, which leaves
-the kit's extra DRC rules out). The whole runs `whole-a`, `whole-b` and
-`g130-whole-1`, which run them, took about 36, 38 and 35 minutes each.
+sign-off of each and the own checks on each (for the grade also its clock
+report), and passes only if all three pass. It took 44 minutes from the
+clone in run `release-5` (with `--release`, which leaves the kit's extra DRC
+rules out). The whole runs `whole-a`, `whole-b` and `g130-whole-2`, which
+run them, took about 36, 38 and 39 minutes each.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make eco`, `make gds-b`, `make picture`,
 `make check-floorplan`, `make equiv`, `make equiv-b`, `make checks`,
 `make checks-b`, `make path-groups`, `make clock-report`, `make handoff`,
 `make handoff-b`, `make proof-retime`, `make mutant-proofs`,
-`make select-checks`, `make eco-check`, `make bench-sims`,
-`make race-repro`. Any target with `-130` appended runs with the 130 MHz
+`make select-checks`, `make access-checks`, `make access-checks-broken`,
+`make eco-check`, `make bench-sims` (`BENCH_PERIOD=7.692` for the grade's
+period), `make race-repro`, and `make access-cfg-hold`, a listed miss that
+fails on DR18. Any target with `-130` appended runs with the 130 MHz
 grade's settings into `build/flow_130` (`make gds-130`, `make handoff-130`,
 `make equiv-130 EQUIV_NETLIST=build/flow_130/6_final.v`,
 `make path-groups-130`, `make clock-report-130`), and `make checks-grade`
