@@ -264,8 +264,9 @@ Results
 
 Sign-off's function checks, run ``bench-placement`` on commit 9cc1bfa with
 the bench as it is now (Runs, bench-placement), gave the same figures for A
-and for the 130 MHz grade. The grade's verdict still fails on the rows of
-``tb/pending`` for ``short_reset``, which no longer match a failure.
+and for the 130 MHz grade. Once the grade's rows left ``tb/pending``, its
+whole run ``g130-whole-2`` and the release run ``release-5`` passed these
+checks at 7.692 ns as well.
 
 +-------------------------+--------------------------------------------+
 | Check                   | Result                                     |

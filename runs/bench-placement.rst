@@ -180,8 +180,11 @@ Sign-off, each with ``-j 4`` and its own ``--out`` under ``build/i18_bench``:
 | B, ``--only gatesim`` (``so_b_gatesim``)| 24 of 24 passed                               |
 +-----------------------------------------+-----------------------------------------------+
 
-The grade's four rows in ``tb/pending`` must go before its verdict can pass.
-``tb/pending`` is locked, so they stay for now.
+The grade's four rows left ``tb/pending`` in the same commit as the bench
+(the locked list holds only its ``*`` row, and ``signoff lock`` passes). The
+grade's whole run ``g130-whole-2`` and the release run ``release-5`` then
+ended in ``SIGNOFF PASS`` with bench, coverage, mutants and gate-level
+simulation counted at 7.692 ns.
 
 ``make select-checks`` passed its six runs with the changed bench, and ``make
 race-repro`` printed the same lines as release 1.2's bench for iteration 100
@@ -192,7 +195,8 @@ placement cannot help there, which is what that target shows.
 Not run or not checked
 ----------------------
 
-* No whole sign-off, and not ``make ci``.
+* No whole sign-off and not ``make ci`` for this record. They ran later on
+  the committed bench (``g130-whole-2``, ``release-5``).
 * Gate-level simulation with cell delays. The clearance is derived for
   zero-delay simulation only.
 * The cfg reset at 5 ns in mid-traffic is run only at the 13 points of
