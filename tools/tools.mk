@@ -28,7 +28,14 @@ SYNTH_SDC ?= constraints/regulus_ht_func.sdc
 .PHONY: synth
 synth: $(SYNTH_DIR)/regulus_ht.v
 
-$(SYNTH_DIR)/regulus_ht.v: tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) $(wildcard design.json)
+# A fresh checkout gives every file a new date, so synthesis follows the
+# content of its inputs, summed beside its folder because the rule empties it.
+SYNTH_SUM = $(SYNTH_DIR).sum
+
+$(SYNTH_SUM): FORCE
+	$(call update_sum,md5sum tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES); echo '$(RTL_FILES)')
+
+$(SYNTH_DIR)/regulus_ht.v: $(SYNTH_SUM)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
