@@ -10,7 +10,7 @@ include tools/sim.mk
 include scripts/checks.mk
 include handoff.mk
 include bench.mk
--include scripts/timing_reports.mk scripts/clock_reports.mk eco/eco.mk tools/mutants.mk tools/access_checks.mk
+-include scripts/timing_reports.mk scripts/clock_reports.mk eco/eco.mk eco/c/c.mk tools/mutants.mk tools/access_checks.mk
 include grade_130.mk
 
 export THREADS
