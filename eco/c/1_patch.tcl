@@ -313,7 +313,7 @@ foreach inst [$block getInsts] {
 }
 if {$tie_high eq "" || $tie_distance > 200000} {
   set tie [new_cell sg13g2_tiehi u_regs.eco_c_tie $regs_x $regs_y]
-  set tie_high [new_net u_regs.eco_c_tie_high]
+  set tie_high [new_net u_regs.tie_high]
   connect $tie L_HI $tie_high
 }
 
@@ -354,10 +354,10 @@ proc gate {master name x y pins} {
   return $inst
 }
 
-set fresh_d [new_net u_reg_bridge.eco_c_request_fresh_n_next]
-set new_access [new_net u_reg_bridge.eco_c_new_access]
-set kept_n [new_net u_reg_bridge.eco_c_kept_synced_n]
-set tag_d [new_net u_reg_bridge.eco_c_xfer_tag_next]
+set fresh_d [new_net u_reg_bridge.request_fresh_n_next]
+set new_access [new_net u_reg_bridge.new_access]
+set kept_n [new_net u_reg_bridge.kept_synced_n]
+set tag_d [new_net u_reg_bridge.xfer_tag_next]
 gate sg13g2_a21o_1 u_reg_bridge.eco_c_request_fresh_n_next $bridge_x $bridge_y \
   [list A1 $reg_req A2 $fresh_n_q B1 $issue X $fresh_d]
 gate sg13g2_nor2_1 u_reg_bridge.eco_c_new_access $bridge_x $bridge_y \
@@ -377,12 +377,12 @@ foreach flop [list $fresh_n $tag $kept_1 $kept_2] {
 # REGISTER FILE LOGIC
 # The tag is captured with the command, the kept tag and its valid bit load
 # on access, and a write is made only when it is not a repeat.
-set cmd_tag_d [new_net u_regs.eco_c_command_tag_next]
-set kept_d [new_net u_regs.eco_c_kept_tag_next]
-set kept_ok_d [new_net u_regs.eco_c_kept_valid_next]
-set tag_equal [new_net u_regs.eco_c_tag_equal]
-set repeat_n [new_net u_regs.eco_c_repeat_access_n]
-set write_we [new_net u_regs.eco_c_write_we]
+set cmd_tag_d [new_net u_regs.command_tag_next]
+set kept_d [new_net u_regs.kept_tag_next]
+set kept_ok_d [new_net u_regs.kept_valid_next]
+set tag_equal [new_net u_regs.tag_equal]
+set repeat_n [new_net u_regs.repeat_access_n]
+set write_we [new_net u_regs.write_we]
 gate sg13g2_mux2_1 u_regs.eco_c_command_tag_next $regs_x $regs_y \
   [list A0 $cmd_tag_q A1 $tag_q S $start X $cmd_tag_d]
 gate sg13g2_mux2_1 u_regs.eco_c_kept_tag_next $regs_x $regs_y \
