@@ -1,9 +1,14 @@
 # HAND-OFF VIEWS
 # Revision A's views come from the flow's final layout.  Revision B's come
 # from the ECO's layout with B's constraints: make handoff REV=b, or
-# make handoff-b.
+# make handoff-b.  Revision C's come from C's ECO with C's: make handoff-c.
 REV ?= a
-ifeq ($(REV),b)
+ifeq ($(REV),c)
+HANDOFF           ?= build/handoff_c
+HANDOFF_LAYOUT    ?= build/flow_c
+HANDOFF_SDC       ?= constraints/regulus_ht_c_func.sdc
+HANDOFF_SHIFT_SDC ?= constraints/regulus_ht_c_shift.sdc
+else ifeq ($(REV),b)
 HANDOFF           ?= build/handoff_b
 HANDOFF_LAYOUT    ?= build/flow_b
 HANDOFF_SDC       ?= constraints/regulus_ht_b_func.sdc
@@ -16,8 +21,9 @@ HANDOFF_SHIFT_SDC ?= $(SHIFT_SDC_FILE)
 endif
 HANDOFF_LOGS = $(HANDOFF)/logs
 
-# B's constraints source A's, so the views follow both.
-HANDOFF_SDC_FILES = $(sort $(HANDOFF_SDC) $(HANDOFF_SHIFT_SDC) $(SDC_FILE) $(SHIFT_SDC_FILE))
+# B's constraints source A's, and C's source B's, so the views follow all.
+HANDOFF_SDC_FILES = $(sort $(HANDOFF_SDC) $(HANDOFF_SHIFT_SDC) $(SDC_FILE) $(SHIFT_SDC_FILE) \
+                      $(if $(filter c,$(REV)),constraints/regulus_ht_b_func.sdc constraints/regulus_ht_b_shift.sdc))
 
 # Extraction runs in OpenROAD, as in sign-off, whose parasitics it then
 # matches byte for byte.
@@ -48,12 +54,15 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef .v _func.sdc _sh
 BLOCK_TIMING  = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_LOGS)/7_block_func_$(corner).log \
                                                  $(HANDOFF_LOGS)/7_block_shift_$(corner).log)
 
-.PHONY: handoff handoff-b
+.PHONY: handoff handoff-b handoff-c
 
 handoff: $(HANDOFF)/check_views.log
 
 handoff-b:
 	@$(MAKE) --no-print-directory handoff REV=b
+
+handoff-c:
+	@$(MAKE) --no-print-directory handoff REV=c
 
 # $(1) script, $(2) log, $(3) environment of the session, $(4) tool if not the layout tool
 define run_handoff
