@@ -1,0 +1,11 @@
+--- a/rtl/rht_reg_bridge.sv
++++ b/rtl/rht_reg_bridge.sv
+@@ -159,7 +159,7 @@
+     if (!pixel_reset_released) begin
+       xfer_tag <= 1'b0;
+     end else if (issue && request_fresh) begin
+-      xfer_tag <= !kept_synced;
++      xfer_tag <= xfer_tag;
+     end
+   end
+ 
