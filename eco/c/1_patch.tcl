@@ -172,9 +172,9 @@ global_route -start_incremental
 
 # REGISTER BRIDGE
 # The address holding register loads on issue, through an AND-OR gate whose
-# other pair holds its own output on the complement of issue.  Both enables
-# are taken from there: the pair that holds the output gives the complement,
-# and in the other pair issue is the pin that is not the address port.
+# other pair holds its own output on the complement of issue.  Issue is
+# taken from there: the pair that holds the output gives the complement, and
+# in the other pair issue is the pin that is not the address port.
 proc from_port {net port} {
   while {1} {
     foreach bterm [$net getBTerms] {
@@ -222,7 +222,6 @@ if {$issue eq "" || $issue_n eq ""} {
 }
 puts "Issue [$issue getName], its complement [$issue_n getName]"
 set issue [net_with_room $issue 1]
-set issue_n [net_with_room $issue_n 1]
 
 # reg_req past its port buffer
 set request_port [[$block findBTerm reg_req] getNet]
@@ -239,6 +238,7 @@ set pixel_released [net_with_room [pin_net $abort_sync D] 4]
 puts "Pixel reset released on cfg_clk: [$pixel_released getName]"
 
 set request_reg [register u_reg_bridge.request]
+set request_q [net_with_room [pin_net $request_reg Q] 1]
 lassign [$request_reg getLocation] bridge_x bridge_y
 
 # REGISTER FILE
@@ -343,9 +343,10 @@ foreach {flop q} [list $fresh_n $fresh_n_q $tag $tag_q $kept_1 $kept_1_q $kept_2
 }
 
 # BRIDGE LOGIC
-# request_fresh_n rises on issue and falls at an edge with reg_req low.  A
-# new access takes the complement of the register file's kept tag, and a
-# request issued again keeps its tag.
+# request_fresh_n rises on issue and falls at an edge with reg_req low.  The
+# tag follows the complement of the register file's kept tag while a new
+# access waits and no request is up, and holds otherwise, so that a request
+# issued again keeps its tag.
 proc gate {master name x y pins} {
   set inst [new_cell $master $name $x $y]
   foreach {pin net} $pins {
@@ -355,17 +356,17 @@ proc gate {master name x y pins} {
 }
 
 set fresh_d [new_net u_reg_bridge.request_fresh_n_next]
-set new_access [new_net u_reg_bridge.new_access]
+set tag_load [new_net u_reg_bridge.tag_load]
 set kept_n [new_net u_reg_bridge.kept_synced_n]
 set tag_d [new_net u_reg_bridge.xfer_tag_next]
 gate sg13g2_a21o_1 u_reg_bridge.eco_c_request_fresh_n_next $bridge_x $bridge_y \
   [list A1 $reg_req A2 $fresh_n_q B1 $issue X $fresh_d]
-gate sg13g2_nor2_1 u_reg_bridge.eco_c_new_access $bridge_x $bridge_y \
-  [list A $issue_n B $fresh_n_q Y $new_access]
+gate sg13g2_nor2_1 u_reg_bridge.eco_c_tag_load $bridge_x $bridge_y \
+  [list A $request_q B $fresh_n_q Y $tag_load]
 gate sg13g2_inv_1 u_reg_bridge.eco_c_kept_synced_n $bridge_x $bridge_y \
   [list A $kept_2_q Y $kept_n]
 gate sg13g2_mux2_1 u_reg_bridge.eco_c_xfer_tag_next $bridge_x $bridge_y \
-  [list A0 $tag_q A1 $kept_n S $new_access X $tag_d]
+  [list A0 $tag_q A1 $kept_n S $tag_load X $tag_d]
 connect $fresh_n D $fresh_d
 connect $tag D $tag_d
 connect $kept_1 D $kept_q

@@ -44,7 +44,7 @@
    input  logic        xfer_ack,
    input  logic [31:0] xfer_rdata
  );
-@@ -125,6 +127,42 @@
+@@ -125,6 +127,45 @@
      end
    end
  
@@ -53,6 +53,9 @@
 +  // kept from the last access it made, and a request held through a cfg
 +  // reset is issued again with its own tag. A bridge that toggled its own
 +  // tag would give the access after a withdrawn one the kept tag again.
++  // The tag follows the kept tag while a new access waits and no request is
++  // up, rather than loading on issue, because a cfg reset that falls on a
++  // clock edge can cut issue after request_fresh has taken it.
 +  // A cfg reset leaves these registers as they are, so that they see through
 +  // it. The abort reset synchronizer clears them, as a pixel reset also
 +  // clears the register file's kept tag.
@@ -79,7 +82,7 @@
 +  always_ff @(posedge clk or negedge pixel_reset_released) begin
 +    if (!pixel_reset_released) begin
 +      xfer_tag <= 1'b0;
-+    end else if (issue && request_fresh) begin
++    end else if (request_fresh && !request) begin
 +      xfer_tag <= !kept_synced;
 +    end
 +  end

@@ -1,9 +1,9 @@
 --- a/rtl/rht_reg_bridge.sv
 +++ b/rtl/rht_reg_bridge.sv
-@@ -159,7 +159,7 @@
+@@ -162,7 +162,7 @@
      if (!pixel_reset_released) begin
        xfer_tag <= 1'b0;
-     end else if (issue && request_fresh) begin
+     end else if (request_fresh && !request) begin
 -      xfer_tag <= !kept_synced;
 +      xfer_tag <= xfer_tag;
      end

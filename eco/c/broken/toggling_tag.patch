@@ -1,10 +1,12 @@
 --- a/rtl/rht_reg_bridge.sv
 +++ b/rtl/rht_reg_bridge.sv
-@@ -159,7 +159,7 @@
+@@ -161,8 +161,8 @@
+   always_ff @(posedge clk or negedge pixel_reset_released) begin
      if (!pixel_reset_released) begin
        xfer_tag <= 1'b0;
-     end else if (issue && request_fresh) begin
+-    end else if (request_fresh && !request) begin
 -      xfer_tag <= !kept_synced;
++    end else if (issue && request_fresh) begin
 +      xfer_tag <= !xfer_tag;
      end
    end
