@@ -61,7 +61,7 @@ export C_HOLD_MARGIN = $(ECO_HOLD_MARGIN)
 export C_START      := $(ECO_RESULTS)/6_final.odb
 export C_PARASITICS
 
-.PHONY: eco-c gds-c eco-c-check
+.PHONY: eco-c gds-c eco-c-check picture-c
 
 eco-c: $(C_RESULTS)/6_final.odb eco-c-check
 
@@ -188,3 +188,19 @@ $(C_RESULTS)/6_final.gds: $(ECO_SUMS)/6_2_gds.sum flow/6_2_gds.py $(C_RESULTS)/6
 	  || { tail -n 25 $(C_LOGS)/6_2_gds.log; exit 1; }; \
 	tail -n 2 $(C_LOGS)/6_2_gds.log; \
 	echo "ECO C step 6_2_gds done in $$(( $$(date +%s) - start )) s"
+
+# PICTURE OF THE CHANGED REGION
+# The cells that the ECO added, read from its cell report: the patch's and
+# the repair's.
+C_PICTURE      = runs/eco_c_region.png
+C_PICTURE_AREA = 330 260 660 380
+
+picture-c: $(C_PICTURE)
+
+$(C_PICTURE): $(C_RESULTS)/6_final.odb eco/c/picture.tcl
+	PICTURE_DEF=$(C_RESULTS)/6_final.def PICTURE_FILE=$@ PICTURE_AREA="$(C_PICTURE_AREA)" \
+	  PICTURE_PATCH="$$(awk '/^Added/ {p = 1; next} /^$$/ {p = 0} p && ($$1 ~ /^u_reg/) {print $$1}' $(C_RESULTS)/reports/eco_c_cells.rpt)" \
+	  PICTURE_REPAIR="$$(awk '/^(Added|Resized)/ {p = 1; next} /^$$/ {p = 0} p && ($$1 !~ /^u_reg/) {print $$1}' $(C_RESULTS)/reports/eco_c_cells.rpt)" \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit eco/c/picture.tcl > $(C_LOGS)/picture.log 2>&1 \
+	  || { tail -n 20 $(C_LOGS)/picture.log; exit 1; }
+	@test -s $@
