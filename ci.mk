@@ -1,18 +1,20 @@
 # CONTINUOUS INTEGRATION
-# Three lanes run side by side: the function checks, revision A's layout and,
-# once A's GDS is built, revision B's ECO beside the 130 MHz grade, which runs
-# to global placement.  Each step runs even when an
-# earlier one failed, and the closing line counts them.
+# Four lanes run side by side: the function checks, revision C's function
+# checks, revision A's layout and, once A's GDS is built, revision B's ECO
+# with C's on top of it beside the 130 MHz grade, which runs to global
+# placement.  Each step runs even when an earlier one failed, and the
+# closing line counts them.
 CI_DIR ?= build/ci
 
 CI_FUNCTION_STEPS = ci-model ci-vectors ci-function ci-bench-sims ci-mutants
 CI_BUILD_STEPS    = ci-flow ci-early ci-layout
 CI_A_STEPS        = ci-equiv ci-checks ci-handoff ci-signoff-layout ci-reports
-CI_B_STEPS        = ci-eco ci-equiv-b ci-checks-b ci-signoff-layout-b
+CI_B_STEPS        = ci-eco ci-equiv-b ci-checks-b ci-signoff-layout-b ci-eco-c ci-early-c
+CI_C_STEPS        = ci-function-c ci-tests-c ci-proof-c
 CI_GRADE_STEPS    = ci-grade-function ci-grade-place ci-grade-early ci-grade-floorplan ci-grade-scan
 
 .PHONY: ci ci-lane-function ci-lane-layout ci-lane-a ci-lane-b ci-lane-grade \
-        $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS)
+        ci-lane-c $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS) $(CI_C_STEPS)
 
 # $(1) steps, each logged to CI_DIR/STEP.log and judged in CI_DIR/verdicts.txt
 define ci_steps
@@ -26,16 +28,19 @@ endef
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 2 ci-lane-function ci-lane-layout; \
+	$(MAKE) --no-print-directory -j 3 ci-lane-function ci-lane-c ci-lane-layout; \
 	for step in $$(awk '$$1 == "FAIL" { print $$2 }' $(CI_DIR)/verdicts.txt); do \
 	  echo "---- $$step"; tail -n 40 $(CI_DIR)/$$step.log; \
 	done; \
 	passed=$$(grep -c '^PASS' $(CI_DIR)/verdicts.txt); failed=$$(grep -c '^FAIL' $(CI_DIR)/verdicts.txt); \
 	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
-	test $$failed -eq 0 && test $$passed -eq $(words $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS))
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS) $(CI_C_STEPS))
 
 ci-lane-function:
 	$(call ci_steps,$(CI_FUNCTION_STEPS))
+
+ci-lane-c:
+	$(call ci_steps,$(CI_C_STEPS))
 
 # A and B share A's GDS, so their lanes start only once it is built; without
 # it their steps are counted as failed and not run, rather than building it twice.
@@ -134,6 +139,31 @@ ci-signoff-layout-b: gds-b
 	signoff run signoff/regulus_ht_b.toml --only frozen,$(CI_LAYOUT_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/layout_b | tee $(CI_DIR)/layout_b.txt
 	tail -n 1 $(CI_DIR)/layout_b.txt | grep -q '^SIGNOFF PARTIAL'
+
+# REVISION C
+# The patch applies and C's RTL runs the bench, the held-request test passes
+# on C and fails on B's RTL and every broken copy, and the patched RTL with
+# its repeat signal held low equals the released RTL.  C's ECO then runs on
+# B's layout, and its constraints are held to the limits on its layout.
+ci-function-c:
+	$(MAKE) --no-print-directory c-rtl
+	signoff run signoff/regulus_ht_c.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(CI_DIR)/function_c | tee $(CI_DIR)/function_c.txt
+	tail -n 1 $(CI_DIR)/function_c.txt | grep -q '^SIGNOFF PARTIAL'
+
+ci-tests-c:
+	$(MAKE) --no-print-directory access-checks-c held-request-c held-request-broken
+
+ci-proof-c:
+	$(MAKE) --no-print-directory proof-c-released C_PROOF_DIR=$(CI_DIR)/proof_c
+
+ci-eco-c: gds-b
+	$(MAKE) --no-print-directory gds-c
+
+ci-early-c: gds-b
+	signoff run signoff/regulus_ht_c.toml --early build/flow_c/6_final.def -j $(THREADS) \
+	  --out $(CI_DIR)/early_c | tee $(CI_DIR)/early_c.txt
+	tail -n 1 $(CI_DIR)/early_c.txt | grep -q '^SIGNOFF PARTIAL'
 
 # 130 MHZ GRADE
 # The grade shares A's RTL, so of the function checks only its bench runs
