@@ -14,18 +14,18 @@ C_SYNTH_DIR  = build/synth_c
 c-rtl: $(C_RTL_SUM)
 
 # PATCHED RTL
-# The copy is patched in a scratch folder and only files whose content
-# changed are written, so that a fresh checkout reruns nothing downstream.
+# The copy is patched in a scratch folder of the process's own, and only
+# files whose content changed are written, so that a fresh checkout reruns
+# nothing downstream.
 $(C_RTL_SUM): FORCE
-	@rm -rf $(C_RTL_DIR).new
-	@mkdir -p $(C_RTL_DIR).new $(C_RTL_DIR)
-	@cp rtl/*.sv $(C_RTL_DIR).new/
-	@patch -s -p2 -d $(C_RTL_DIR).new --no-backup-if-mismatch < $(C_RTL_PATCH) \
-	  || { echo "$(C_RTL_PATCH) does not apply to rtl/"; exit 1; }
-	@for file in $(C_RTL_DIR).new/*.sv; do \
+	@scratch=$(C_RTL_DIR).new.$$$$; rm -rf $$scratch; mkdir -p $$scratch $(C_RTL_DIR); \
+	cp rtl/*.sv $$scratch/; \
+	patch -s -p2 -d $$scratch --no-backup-if-mismatch < $(C_RTL_PATCH) \
+	  || { echo "$(C_RTL_PATCH) does not apply to rtl/"; rm -rf $$scratch; exit 1; }; \
+	for file in $$scratch/*.sv; do \
 	  cmp -s $$file $(C_RTL_DIR)/$$(basename $$file) || cp $$file $(C_RTL_DIR)/; \
-	done
-	@rm -rf $(C_RTL_DIR).new
+	done; \
+	rm -rf $$scratch
 	$(call update_sum,md5sum $(C_RTL_PATCH) $(C_RTL_FILES))
 
 $(C_RTL_FILES): $(C_RTL_SUM) ;
