@@ -466,9 +466,23 @@ foreach inst $added {
 # CLOCKS
 # Each new register hangs on the nearest leaf of its clock tree that stays
 # within the fanout limit.
+# A leaf drives register clock pins only.  Some nets named as leaves are
+# upper taps that drive buffers and clock gates, and a register there would
+# be clocked ahead of the rest.
+proc register_leaf {net} {
+  foreach iterm [loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![$master isSequential]
+        || [string match *lgcp* [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set leaves [dict create]
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]]} {
+  if {[string match clknet_leaf_* [$net getName]] && [register_leaf $net]} {
     dict set leaves [$net getName] [list $net [driver $net] [llength [loads $net]]]
   }
 }
