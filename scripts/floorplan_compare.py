@@ -253,11 +253,13 @@ def compare_pins(label, pins_a, pins_b, lines):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Compares a grade's outline, macros, pins and upper supply grid with those of A.")
-    parser.add_argument("reference", help="DEF of revision A")
-    parser.add_argument("grade", help="DEF of the speed grade")
+        description="Compares a layout's outline, macros, pins and upper supply grid with those of a reference.")
+    parser.add_argument("reference", help="DEF of the reference, revision A for a speed grade")
+    parser.add_argument("grade", help="DEF of the layout that must keep them, such as the speed grade")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files that give the masters' classes")
     parser.add_argument("--layers", nargs="+", default=frozen.GRID_LAYERS, help="layers of the supply grid")
+    parser.add_argument("--names", nargs=2, default=["A", "grade"], metavar=("REFERENCE", "LAYOUT"),
+                        help="names of the two layouts in the report, such as B and C for a revision against B")
     arguments = parser.parse_args()
 
     if os.path.realpath(arguments.reference) == os.path.realpath(arguments.grade):
@@ -266,7 +268,8 @@ def main():
 
     classes = frozen.read_lef_classes(arguments.lef)
     layouts = {}
-    for role, path in (("A", arguments.reference), ("grade", arguments.grade)):
+    name_a, name_b = arguments.names
+    for role, path in ((name_a, arguments.reference), (name_b, arguments.grade)):
         try:
             layout = frozen.read_layout(path, arguments.layers)
             layout.update(read_floorplan(path))
@@ -277,9 +280,9 @@ def main():
             print(f"FAIL {role} layout {path}: unparsed statement ({error})")
             return 1
         layouts[role] = layout
-    reference, grade = layouts["A"], layouts["grade"]
-    print(f"A:     {arguments.reference}")
-    print(f"grade: {arguments.grade}")
+    reference, grade = layouts[name_a], layouts[name_b]
+    print(f"{name_a + ':':<7}{arguments.reference}")
+    print(f"{name_b + ':':<7}{arguments.grade}")
     failures = []
 
     # OUTLINE
@@ -305,8 +308,8 @@ def main():
     for tracks in sorted((tracks_b - tracks_a).elements()):
         lines.append(f"tracks new: {tracks}")
     print(f"outline: units {reference['dbu']}, die {reference['die'].rstrip(' ;')}, {len(reference['rows'])} rows "
-          f"and {len(reference['tracks'])} tracks statements in A, {len(grade['rows'])} rows and "
-          f"{len(grade['tracks'])} tracks in grade, {len(lines)} differences")
+          f"and {len(reference['tracks'])} tracks statements in {name_a}, {len(grade['rows'])} rows and "
+          f"{len(grade['tracks'])} tracks in {name_b}, {len(lines)} differences")
     for line in lines:
         print("  " + line)
     if lines:
@@ -324,7 +327,7 @@ def main():
 
     macros_a, macros_b = macros(reference), macros(grade)
     if not macros_a:
-        failures.append("A has no macros")
+        failures.append(f"{name_a} has no macros")
     lines = []
     for name in sorted(macros_a):
         before = reference["components"][name]
@@ -338,11 +341,11 @@ def main():
             lines.append(f"macro {name}: {', '.join(changes)}")
     for name in sorted(macros_b - macros_a):
         lines.append(f"macro {name} ({frozen.describe(grade['components'][name])}) is new")
-    print(f"macros: {len(macros_a)} in A, {len(macros_b)} in grade, {len(lines)} differ")
+    print(f"macros: {len(macros_a)} in {name_a}, {len(macros_b)} in {name_b}, {len(lines)} differ")
     for line in lines:
         print("  " + line)
     if lines:
-        failures.append(f"{several(len(lines), 'macro')} not as in A")
+        failures.append(f"{several(len(lines), 'macro')} not as in {name_a}")
 
     # SIGNAL PINS
     def split_pins(layout):
@@ -353,7 +356,7 @@ def main():
     signal_a, supply_a = split_pins(reference)
     signal_b, supply_b = split_pins(grade)
     if not signal_a:
-        failures.append("A has no signal pins")
+        failures.append(f"{name_a} has no signal pins")
     lines = []
     differ = compare_pins("pin", signal_a, signal_b, lines)
 
@@ -365,14 +368,15 @@ def main():
     out_of_order = 0
     for number, name in enumerate(common):
         if order_b[name] != number:
-            lines.append(f"order: pin {name} is number {number + 1} in A and {order_b[name] + 1} in grade")
+            lines.append(f"order: pin {name} is number {number + 1} in {name_a} and "
+                         f"{order_b[name] + 1} in {name_b}")
             out_of_order += 1
-    print(f"signal pins: {len(signal_a)} in A, {len(signal_b)} in grade, {differ} differ, "
+    print(f"signal pins: {len(signal_a)} in {name_a}, {len(signal_b)} in {name_b}, {differ} differ, "
           f"{out_of_order} of {len(common)} pins out of order")
     for line in lines:
         print("  " + line)
     if differ:
-        failures.append(f"{several(differ, 'signal pin')} not as in A")
+        failures.append(f"{several(differ, 'signal pin')} not as in {name_a}")
     if out_of_order:
         failures.append(f"{several(out_of_order, 'pin')} out of order")
 
@@ -380,9 +384,9 @@ def main():
     missing = reference["grid"] - grade["grid"]
     added = grade["grid"] - reference["grid"]
     kinds = collections.Counter("vias" if key[5] else f"{key[1]} wires" for key in reference["grid"].elements())
-    print(f"grid on {', '.join(arguments.layers)}: {sum(reference['grid'].values())} shapes in A "
+    print(f"grid on {', '.join(arguments.layers)}: {sum(reference['grid'].values())} shapes in {name_a} "
           f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), "
-          f"{sum(grade['grid'].values())} in grade, {sum(missing.values())} missing, {sum(added.values())} new")
+          f"{sum(grade['grid'].values())} in {name_b}, {sum(missing.values())} missing, {sum(added.values())} new")
     for label, shapes in (("missing", missing), ("new", added)):
         for key in sorted(shapes.elements()):
             net, layer, width, shape, points, via_names = key
@@ -407,20 +411,21 @@ def main():
     lines = []
     differ = compare_pins("supply pin", supply_a, supply_b, lines)
     shapes = sum(len(port["shapes"]) for pin in supply_a for port in pin["ports"])
-    print(f"supply pins: {len(supply_a)} in A ({', '.join(pin['name'] for pin in supply_a)}, {shapes} shapes), "
-          f"{len(supply_b)} in grade, {differ} differ")
+    print(f"supply pins: {len(supply_a)} in {name_a} "
+          f"({', '.join(pin['name'] for pin in supply_a)}, {shapes} shapes), "
+          f"{len(supply_b)} in {name_b}, {differ} differ")
     for line in lines:
         print("  " + line)
     if not supply_a:
-        failures.append("A has no supply pins")
+        failures.append(f"{name_a} has no supply pins")
     if differ:
-        failures.append(f"{several(differ, 'supply pin')} not as in A")
+        failures.append(f"{several(differ, 'supply pin')} not as in {name_a}")
 
     for failure in failures:
         print("FAIL " + failure)
     if failures:
         return 1
-    print("PASS outline, macros, pins and grid are those of A")
+    print(f"PASS outline, macros, pins and grid are those of {name_a}")
     return 0
 
 

@@ -34,6 +34,8 @@ def main():
     parser = argparse.ArgumentParser(description="Writes a testbench that finds outputs left unknown by reset.")
     parser.add_argument("--design", required=True, help="design.json")
     parser.add_argument("--cycles", type=int, default=64, help="cycles of the slowest clock in each phase")
+    parser.add_argument("--clocks-stopped", action="store_true",
+                        help="hold both clocks low while both resets are asserted and released, and start them after")
     parser.add_argument("--output", required=True)
     parser.add_argument("files", nargs="+", help="sources, one of which declares the top")
     arguments = parser.parse_args()
@@ -63,8 +65,10 @@ def main():
     lines += ["",
               "  int unknown_samples = 0;",
               "  bit judged = 0;",
-              f"  string phase = \"both resets asserted\";",
+              f"  string phase = \"both resets asserted{', clocks stopped' if arguments.clocks_stopped else ''}\";",
               ""]
+    if arguments.clocks_stopped:
+        lines += ["  bit clocks_running = 0;", ""]
     lines += [f"  bit {name}_seen = 0;" for name in controls]
     lines += [f"  bit {name}_seen = 0;" for name, width in data]
     lines += ["",
@@ -74,8 +78,9 @@ def main():
               "",
               "  // CLOCKS"]
     for name, period in clocks.items():
+        toggle = f"if (clocks_running) {name} = ~{name}" if arguments.clocks_stopped else f"{name} = ~{name}"
         lines += [f"  initial {name} = 1'b0;",
-                  f"  always #({period / 2:.4f}) {name} = ~{name};"]
+                  f"  always #({period / 2:.4f}) {toggle};"]
 
     lines += ["", "  // CONTROL OUTPUTS", "  task automatic judge();"]
     for name in controls:
@@ -95,6 +100,11 @@ def main():
         lines += [f"  always @(negedge {name})",
                   "    if (judged)",
                   "      judge();"]
+    if arguments.clocks_stopped:
+        lines += ["", "  // Sampled on a timer while no clock runs",
+                  f"  always #({min(clocks.values()) / 2:.4f})",
+                  "    if (judged && !clocks_running)",
+                  "      judge();"]
 
     lines += ["", "  // SEQUENCE", "  initial begin"]
     for name, width in inputs:
@@ -102,14 +112,29 @@ def main():
     for name, level in reset_level.items():
         lines.append(f"    {name} = 1'b{level};")
     wait_cycles = f"    repeat ({arguments.cycles}) @(posedge {slowest});\n    #1;"
-    lines += [f"    repeat (4) @(posedge {slowest});",
-              "    judged = 1;",
-              wait_cycles,
-              "",
-              "    phase = \"after both resets\";"]
-    for name, level in reset_level.items():
-        lines.append(f"    {name} = 1'b{1 - level};")
-    lines.append(wait_cycles)
+    if arguments.clocks_stopped:
+        wait_time = f"    #({arguments.cycles * clocks[slowest]:.4f});"
+        lines += [f"    #({4 * clocks[slowest]:.4f});",
+                  "    judged = 1;",
+                  wait_time,
+                  "",
+                  "    phase = \"both resets released, clocks stopped\";"]
+        for name, level in reset_level.items():
+            lines.append(f"    {name} = 1'b{1 - level};")
+        lines += [wait_time,
+                  "",
+                  "    phase = \"after both resets, clocks started\";",
+                  "    clocks_running = 1;",
+                  wait_cycles]
+    else:
+        lines += [f"    repeat (4) @(posedge {slowest});",
+                  "    judged = 1;",
+                  wait_cycles,
+                  "",
+                  "    phase = \"after both resets\";"]
+        for name, level in reset_level.items():
+            lines.append(f"    {name} = 1'b{1 - level};")
+        lines.append(wait_cycles)
     for name, level in reset_level.items():
         lines += ["",
                   f"    phase = \"{name} asserted alone\";",
