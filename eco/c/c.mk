@@ -55,9 +55,15 @@ C_PARASITICS      = $(C_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
                     $(C_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 C_THREADS         = 4
 
-# Margins as in B's repair
+# MARGINS
+# Slew as in B's repair.  B's hold margin of 40 ps covered the difference
+# between A's flow extraction and sign-off's, but C's repair reads sign-off's
+# own parasitics of B on every net that the patch leaves alone, where B's
+# worst hold slack is 40 ps.  At B's margin the repair padded 32 of B's
+# paths that sign-off passes, so C keeps 20 ps, for the estimated wires of
+# the changed nets, and 5_check judges the result on a new extraction.
 export C_SLEW_MARGIN = $(ECO_SLEW_MARGIN)
-export C_HOLD_MARGIN = $(ECO_HOLD_MARGIN)
+export C_HOLD_MARGIN = 0.02
 export C_START      := $(ECO_RESULTS)/6_final.odb
 export C_PARASITICS
 
