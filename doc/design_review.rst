@@ -6,7 +6,9 @@ and were given only the requirements and the plan. A second reading of the
 plan and the requirements added DR10 to DR12. The plan's section on the
 130 MHz grade was reviewed in the same way by a reviewer who had no part in it,
 which added DR15 to DR17. DR18 was found in verification, by the register
-access checker. Each finding below is fixed in the specification or
+access checker. The plan's section on revision C was reviewed in the same way,
+which added DR19 to DR24, and DR25 was found in that plan while its RTL patch
+was written. Each finding below is fixed in the specification or
 the floorplan, or kept with its reason, and each names the test or run that
 covers it. Bench runs are those of the top-level testbench
 (``tb/regulus_ht_tb.sv``).
@@ -104,13 +106,69 @@ covers it. Bench runs are those of the top-level testbench
 |      | block takes the whole 3% per rail.          |          | the chip's. The integration notes state the      | grade-130)                    |
 |      |                                             |          | feed.                                            |                               |
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
-| DR18 | A host that holds ``reg_req`` through a cfg | medium   | None in this release, since the RTL is frozen.   | ``make access-cfg-hold``, a   |
-|      | reset gets its access made twice: the       |          | The integration notes ask that the register      | listed miss that fails at     |
-|      | transfer already passed to the pixel side   |          | port's host be reset with ``cfg_rst_n``, or drop | every offset (Runs,           |
-|      | is made, and the bridge leaves its reset    |          | ``reg_req`` while it is low, as the bench's host | access-checks). Open.         |
-|      | with the request up and issues it again. An |          | does.                                            |                               |
-|      | ``APPLY`` made twice can start a second     |          |                                                  |                               |
-|      | apply.                                      |          |                                                  |                               |
+| DR18 | A host that holds ``reg_req`` through a cfg | medium   | Fixed in C by the tag of DR19 with the change of | A, B and the grade:           |
+|      | reset gets its access made twice: the       |          | DR25. None in A, B and the 130 MHz grade, whose  | ``make access-cfg-hold``, a   |
+|      | transfer already passed to the pixel side   |          | RTL is frozen. The integration notes ask that    | listed miss that fails at     |
+|      | is made, and the bridge leaves its reset    |          | their host be reset with ``cfg_rst_n``, or drop  | every offset (Runs,           |
+|      | with the request up and issues it again. An |          | ``reg_req`` while it is low, as the bench's host | access-checks). C:            |
+|      | ``APPLY`` made twice can start a second     |          | does.                                            | ``make held-request-c`` and   |
+|      | apply.                                      |          |                                                  | ``make access-checks-c``.     |
+|      |                                             |          |                                                  | Open for A, B and the grade,  |
+|      |                                             |          |                                                  | closed in C.                  |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR19 | The host writes ``APPLY``, the bridge       | high     | Each access carries a one-bit tag. A held        | ``make held-request-c``       |
+|      | issues it and the pixel side makes it. A    |          | request is issued again with its tag, and the    | (write, read and ``APPLY``    |
+|      | 5 ns cfg reset follows while the host, not  |          | register file, which keeps the tag of the last   | over the whole access),       |
+|      | on ``cfg_rst_n``, holds ``reg_req``. As     |          | access made, acknowledges a repeated write       | ``make access-checks-c``      |
+|      | first planned, the bridge never issues      |          | without making it. A pixel reset clears the kept |                               |
+|      | again and ``reg_ack`` stays low, and a host |          | tag.                                             |                               |
+|      | that retries makes the ``APPLY`` twice.     |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR20 | Whether a cfg reset before the issue ended  | medium   | With the tag every held access is made once and  | ``make held-request-c``, the  |
+|      | in an acknowledge depended on where it      |          | acknowledged after the reset, wherever the reset | sweep from before the first   |
+|      | fell, and the planned test expected none at |          | falls, and the test expects that at every        | edge that sees the request to |
+|      | every position.                             |          | position.                                        | after the issue, at 5 ns and  |
+|      |                                             |          |                                                  | at a longer reset             |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR21 | Set and clear of ``request_fresh`` met on   | medium   | The bridge's new registers take the abort reset  | ``make held-request-c``, a    |
+|      | one edge with no priority, and the pixel    |          | synchronizer's output as their asynchronous      | pixel reset in the cycle of   |
+|      | reset entered it unsynchronized. With clear |          | reset, so the pixel reset wins and is released   | an issue and one overlapping  |
+|      | winning, an access raised during a pixel    |          | on ``cfg_clk``. DR25's synchronizer takes the    | a cfg reset                   |
+|      | reset was withdrawn by the abort and never  |          | same reset.                                      |                               |
+|      | issued again.                               |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR22 | The intended patch, a clear-wins patch and  | medium   | The proof holds the register file's repeat       | ``make proof-c-released``,    |
+|      | one that never clears ``request_fresh``     |          | signal low instead, and shows only that nothing  | seen to fail by               |
+|      | (which behaves like B) all equal the        |          | but the suppression of a repeated write changed. | ``make proof-c-bad``;         |
+|      | released RTL with ``request_fresh`` held at |          | The tag and ``request_fresh`` logic is judged by | ``make held-request-broken``  |
+|      | 1, so that proof can't fail.                |          | tests, the checker's assertions and broken       |                               |
+|      |                                             |          | copies.                                          |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR23 | A new bridge flop stitched ahead of the     | low      | The bridge's new flops go behind the latch among | ``make checks-c``, the chain  |
+|      | lockup latch gives a change from            |          | the ``cfg_clk`` flops, the register file's among | check and the scan shift      |
+|      | ``pix_clk`` to ``cfg_clk`` at a flop with   |          | the ``pix_clk`` flops of the same chain.         | simulation on C's netlist     |
+|      | no latch.                                   |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR24 | A write, a read and a write carry toggled   | medium   | The kept tag follows every access made, read or  | ``make held-request-broken``, |
+|      | tags 1, 0 and 1. A register file that kept  |          | write. Under DR25's fix a copy that keeps only   | the copy that keeps only      |
+|      | only write tags takes the second write for  |          | write tags is equal at the ports, so the checker | write tags, caught by the     |
+|      | a repeat and does not make it.              |          | asserts on the kept tag itself.                  | checker's assertion on the    |
+|      |                                             |          |                                                  | kept tag                      |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR25 | With the planned toggling tag, an access    | high     | A new access takes the complement of the         | ``make held-request-c``, the  |
+|      | that a cfg reset withdrew before the pixel  |          | register file's kept tag, which returns to the   | withdrawn and abandoned case; |
+|      | side made it, and that the host then        |          | bridge through a two-flop synchronizer with the  | ``make held-request-broken``, |
+|      | abandoned, left the bridge's tag toggled    |          | same reset as the other new registers. A held    | the copy with the toggling    |
+|      | and the kept tag unchanged. The next new    |          | request issued again keeps its tag.              | tag                           |
+|      | access toggled back to the kept tag, and a  |          |                                                  |                               |
+|      | new write was acknowledged and not made.    |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR26 | A tag loaded on issue can miss an issue     | medium   | The tag follows the complement of the kept tag   | reasoned, and shown on a      |
+|      | that a cfg reset cuts on a clock edge while |          | at every edge with ``request_fresh`` set and no  | delay model of the bridge     |
+|      | ``request_fresh`` takes it. The held        |          | request up, so only ``request_fresh`` depends on | outside the repository; no    |
+|      | request then goes out again with the kept   |          | ``issue``.                                       | zero-delay test can show it   |
+|      | tag, and a held write is acknowledged and   |          |                                                  | (listed)                      |
+|      | not made.                                   |          |                                                  |                               |
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
 
 Notes
@@ -222,3 +280,172 @@ insertion target for the SRAM clock pins. The grade's own design file gives
 the bench and the power check the 7.692 ns clock. Utilization in the fixed
 outline is reported beside A's, and above about 58% after global placement
 its cause is found before routing.
+
+Revision C
+----------
+
+The reviewer of the plan's section on revision C had no part in it, got the
+requirements and the whole plan with read access to the released bridge,
+register file, synchronizers, interface and B's sign-off configuration, and
+hunted faults at limits, errors and mode changes. In the cases below E0, E1
+and so on are successive rising edges of ``cfg_clk``. The plan and the
+RTL patch were fixed as the table says. DR18 is closed in C and stays open in
+A, B and the 130 MHz grade, whose host must be reset with ``cfg_rst_n`` or
+drop ``reg_req`` while it is low ("Regulus-HT integration notes", Clocks and
+resets).
+
+The reviewer also worked these cases through and found them sound:
+
+* a normal access costs no extra cycle, since ``reg_req`` is low on the edge
+  where ``DONE`` returns to ``IDLE``,
+* a host reset with ``cfg_rst_n`` in ``REQUEST``, ``CONFIRM_FIRST``,
+  ``CONFIRM_SECOND`` or ``DONE``, whose next access is new,
+* a long pixel reset in mid-access, after which a held request is issued
+  again as released,
+* ``abort`` can't serve as the pixel-reset set,
+* power-up with the clocks stopped, and ``test_mode`` with the raw resets held
+  inactive,
+* the frozen table, which takes added clock sinks as exceptions.
+
+The changed cones of the plan's first version came to about 55 cells, and
+the tag, which also reaches the register file, counts against the goal
+again.
+
+DR19. A held request hangs the host
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host writes ``APPLY`` and the bridge issues it at E1, which clears
+``request_fresh``. The pixel side makes it. ``cfg_rst_n`` is then low for
+5 ns, and the host, which is not on ``cfg_rst_n``, holds ``reg_req`` until
+``reg_ack`` as the handshake asks. The first plan left the bridge in ``IDLE``
+after the reset with ``request_fresh`` at 0, so it never issued and
+``reg_ack`` stayed low. A host that timed out and retried made the ``APPLY``
+a second time, because the retry was new. The tag lets the bridge issue the
+held request again and the register file take it for a repeat.
+
+DR20. The outcome depended on where the reset fell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_req`` rises at E0 + 2 ns and ``cfg_rst_n`` is low from E0 + 4 to
+E0 + 9 ns. The bridge is in reset at E1 and does not issue, so
+``request_fresh`` stays 1. It issues at E9 and acknowledges at about E14. The
+planned test expected no acknowledge for 50 cycles at every position. The
+test now expects every held access to be made once and acknowledged after
+the reset, at every position of its sweep.
+
+DR21. Priority and synchronization of the pixel reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pix_rst_n`` is low from E0 + 3 to E0 + 8 ns and the host raises an access at
+E1. At E2 the bridge issues while the planned pixel-reset set of
+``request_fresh`` is active. If clear wins, ``request_fresh`` is 0, the abort
+at E3 withdraws the request, and nothing issues again. The synchronizer's
+output also falls asynchronously, so as a synchronous set it would have been
+an unsynchronized input to a control flop. It is now the asynchronous reset
+of the bridge's new registers.
+
+DR22. A proof that can't fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The intended patch, a clear-wins patch and a patch that never clears
+``request_fresh`` all equal the released RTL with ``request_fresh`` held at
+1. The proof against the released RTL now holds the register file's repeat
+signal low, and the plan says what it shows. Each broken copy of the patch
+must fail the held-request test.
+
+DR23. Lockup latch
+~~~~~~~~~~~~~~~~~~
+
+The ``cfg_clk`` part of chain 0 lies behind its latch. A new bridge flop put
+ahead of the latch would follow the last ``pix_clk`` flop and come before the
+latch, so the clock would change at that flop with no latch between.
+
+DR24. The kept tag must follow reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the planned toggling tag a write, a read and a write carry tags 1, 0
+and 1. A register file that kept only write tags still holds 1 at the second
+write and takes it for a repeat. The kept tag follows every access made.
+Under DR25's fix such a register file gives the same result at the ports,
+because a read then always carries the complement of the kept write tag, so
+only the checker's assertion on the kept tag catches that broken copy.
+
+DR25. The tag after a withdrawn and abandoned access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This was found in the plan while the RTL patch was written. The kept tag is
+0 after the last access made. The host raises a write, and the bridge
+toggles its tag to 1 and issues it. A cfg reset withdraws the request before
+the pixel side has seen it, and the host lowers ``reg_req`` without an
+acknowledge and gives the write up. The bridge's tag stays 1 and the kept tag
+0. The host's next write is new, the bridge toggles its tag back to 0, and
+the register file takes the write for a repeat. It is acknowledged and not
+made, with nothing at the port to show it, so the severity is high.
+
+In the patch a new access carries the complement of the register file's
+kept tag, which the tag follows while a new access waits (DR26). The kept
+tag returns to the bridge as ``xfer_kept`` through the two-flop
+synchronizer ``u_kept_sync``, reset by the abort reset synchronizer like the
+bridge's other new registers. A held request issued again keeps its tag. Any
+new access then differs from the last access made, whatever was withdrawn
+before it. The held-request test's withdrawn and abandoned case covers the
+fix (``make held-request-c``), and it fails on a broken copy of the patch
+with the plan's toggling tag (``make held-request-broken``). As a side
+effect, the broken copy whose kept tag follows writes only is equal at the
+ports under the fix, and the patched checker's assertion on the kept tag
+catches it (DR24).
+
+DR26. A cfg reset on the edge of an issue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Found by the review below in the first version of the patch, where the tag
+loaded on ``issue && request_fresh``. ``issue`` comes from the bridge's state
+and quiet count, which the cfg reset clears asynchronously. A reset that
+falls within a fraction of a nanosecond of the issuing edge can let
+``request_fresh`` take the issue while ``xfer_tag`` misses it, since the two
+registers see ``issue`` through different paths. Neither is cleared by the
+cfg reset, so the split lasts. The held request then goes out again with the
+old tag, which equals the kept tag of the access before, and a held write or
+``APPLY`` is acknowledged and not made. The released bridge has no such
+lasting split, because every register that ``issue`` loads is cleared by the
+cfg reset.
+
+The tag now follows the complement of the kept tag at every edge with
+``request_fresh`` set and ``request`` low, and holds otherwise. At the issuing
+edge it already holds the value that it would load, so only
+``request_fresh`` depends on ``issue``, and either outcome of the race leaves
+a consistent pair. The change costs no cell: the load condition's NOR gate
+takes ``request`` in place of the complement of ``issue``. Sign-off's checks
+don't judge this race, and a zero-delay simulation can't show it. The
+reviewer showed it on a delay model of the bridge outside the repository
+(928 of 12,800 cases failed there, none with the fix). The held-request test
+and the proofs pass on the changed patch, and the race itself stays a listed
+weakness with no test of the project's own.
+
+Review of Revision C
+~~~~~~~~~~~~~~~~~~~~
+
+A reviewer who had no part in the plan or the patch got the requirements, the
+plan's Revision C section, DR18 to DR24, the interface, the released bridge,
+register file and synchronizers, and the patch with DR25's change, and hunted
+faults at limits, errors and mode changes. It found:
+
+* DR25 real. On a copy of the patch with the plan's toggling tag it failed
+  178 and 168 of 12,960 cases of two abandoned-access sweeps, with the reset
+  falling 0.28 to 8.05 ns after the issuing edge. The patch passed them.
+* DR26, above, which was fixed.
+* A host that changes its command with no ``cfg_clk`` edge seeing ``reg_req``
+  low between two accesses can have the new write taken for a repeat in C,
+  where B makes it. That host breaks the handshake, and the interface now
+  states the rule (Register port across a cfg reset). Low severity, not
+  changed in the design.
+* A new lint warning on ``pixel_reset_released``, used both as an
+  asynchronous reset and as data of the abort synchronizer. The use is
+  intended.
+
+It ran about 194,000 cases of its own on C at both pixel-clock periods and
+four phases with no failure, and found sound by reasoning the synchronizer's
+settling against the quiet count, a pixel reset in the issue cycle, power-up
+with the clocks stopped, ``test_mode``, reads against writes and ``APPLY``. It
+did not run gate-level or timing simulation, the locked testbench, the
+proofs or the ECO.

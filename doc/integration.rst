@@ -9,13 +9,16 @@ color converter to the north and the print-bar formatter to the south. What
 happens at the ports and registers is specified in the Regulus-HT interface,
 and the function in the Regulus-HT plan and specification.
 
-Two revisions and a speed grade are delivered. A is the routed layout of the flow. B is an ECO on
+Three revisions and a speed grade are delivered. A is the routed layout of the flow. B is an ECO on
 A's routed database that adds and resizes buffers for a hold uncertainty of
 60 ps and a transition limit of 1.0 ns, with the clock tree, macros, pins,
 flops and power grid frozen. The outline, pins, supplies, clocks and scan
 chains below therefore hold for both. The section on revision B lists what
 differs. The 130 MHz grade is A's RTL built again for a 7.692 ns pixel
-clock into the same slot, and its own section lists what differs from A.
+clock into the same slot, and its own section lists what differs from A. C
+is a functional ECO on B's routed database that changes the register bridge
+and the register file, so that an access held through a cfg reset is made
+once. Its section lists what differs from B.
 
 The figures of A come from the final layout ``rebuild-2``, which the flow of
 commit 72ccaa4 builds (DEF sha256 e54eca16...). Those of B come from the ECO
@@ -221,12 +224,13 @@ low for at least 5 ns at the block's pin, with a transition of at most 1 ns.
   included, to its reset state. ``pix_in_ready`` and ``drop_out_valid`` stay
   low, and no register access completes, until it ends.
 * A cfg reset alone clears only the register bridge, and halftoning goes on
-  with the current configuration. The register port's host must be reset
-  with ``cfg_rst_n`` too, or drop ``reg_req`` while ``cfg_rst_n`` is low. A
-  request held through a cfg reset is issued again when the bridge leaves
-  its reset, so an access that had already passed to the pixel side is made
-  twice, and an ``APPLY`` made twice can start a second apply (Design review,
-  DR18).
+  with the current configuration. In A, B and the 130 MHz grade the register
+  port's host must be reset with ``cfg_rst_n`` too, or drop ``reg_req`` while
+  ``cfg_rst_n`` is low. There a request held through a cfg reset is issued
+  again when the bridge leaves its reset, so an access that had already
+  passed to the pixel side is made twice, and an ``APPLY`` made twice can
+  start a second apply (Design review, DR18). C needs no such workaround
+  (Revision C).
 * ``reg_ack`` stays low during a cfg reset, and from the third ``cfg_clk``
   edge of a pixel reset until it ends. An acknowledge on the first two edges
   reports an access that the pixel reset then undoes, so the chip's register
@@ -451,11 +455,78 @@ For the chip the differences are these:
   chains keep their lengths, but a pattern set made for A does not fit the
   grade, whose flops are stitched in another order.
 
+Revision C
+----------
+
+C (``regulus_ht_c``) is a functional ECO on B's routed database
+(``make eco-c``, ``make gds-c``), with its own sign-off configuration under
+B's limits. It removes DR18, so an access that the host holds through a cfg
+reset is made once.
+
+No port changed. C has B's ports, with the same names, directions and
+widths, and B's pins in the same order and places, B's outline, macros and
+supply straps, clocks and port budgets. A chip floorplan made for B takes C
+unchanged, with the same TopMetal2 feed. The access tag that the ECO adds
+stays inside the block. What changed is the behaviour of the register port
+across a cfg reset ("Regulus-HT interface", Register port across a cfg
+reset):
+
++------------------------------------+--------------------------------------+--------------------------------------+
+| Case                               | A, B and the 130 MHz grade           | C                                    |
++====================================+======================================+======================================+
+| Access held through a cfg reset    | Issued again when the bridge leaves  | Made once and acknowledged after the |
+|                                    | the reset, so made twice if the      | reset                                |
+|                                    | pixel side had made it before (DR18) |                                      |
++------------------------------------+--------------------------------------+--------------------------------------+
+| Request raised during a cfg reset  | A new access, made once              | The same                             |
+| or in the first ``cfg_clk`` cycle  |                                      |                                      |
+| after it                           |                                      |                                      |
++------------------------------------+--------------------------------------+--------------------------------------+
+| Request lowered in a cfg reset     | A new access, made again             | The same                             |
+| before its acknowledge, then       |                                      |                                      |
+| raised again                       |                                      |                                      |
++------------------------------------+--------------------------------------+--------------------------------------+
+| Access cut short by a pixel reset  | Made again after it on the reset     | The same                             |
+|                                    | register file                        |                                      |
++------------------------------------+--------------------------------------+--------------------------------------+
+| Reset of the register port's host  | ``cfg_rst_n``, or ``reg_req``        | Any                                  |
+|                                    | lowered while ``cfg_rst_n`` is low   |                                      |
++------------------------------------+--------------------------------------+--------------------------------------+
+
+C needs no workaround, and its host may be on any reset. A, B and the grade
+still need it: their host must be reset with ``cfg_rst_n``, or lower
+``reg_req`` while ``cfg_rst_n`` is low. A host wired that way works
+unchanged with C, so a chip that may carry any of them can keep it. No
+register tells C from B, so software can't read the stepping.
+
+For the chip the other differences from B are these:
+
+* The netlist, the parasitics and the timing models change with the ECO, so
+  C's views replace B's as a set.
+* The ECO adds seven registers. The four on ``cfg_clk`` end chain 0 behind
+  its lockup latch with the bridge's other registers, and the three on
+  ``pix_clk`` join the same chain ahead of the latch. Chain 0 is therefore
+  seven flops longer than in B, and a pattern set made for B does not fit C.
+* The clock tree is B's, with the new registers as added sinks on existing
+  leaves, so ``cfg_clk`` drives 93 registers instead of 89.
+* Hold uncertainty (60 ps) and the maximum transition (1.0 ns) are B's.
+
+``make handoff-c`` writes C's views into ``build/handoff_c/`` from C's layout
+(``build/flow_c``) and C's constraints (``constraints/regulus_ht_c_func.sdc``
+and ``regulus_ht_c_shift.sdc``), under the same cell and file names as A's:
+``regulus_ht.gds``, ``regulus_ht.lef``, ``regulus_ht.v``,
+``regulus_ht_func.sdc``, ``regulus_ht_shift.sdc``, and
+``regulus_ht_CORNER.lib`` and ``regulus_ht_CORNER.spef`` at the three
+corners. Its checks are those of ``make handoff`` (Hand-off views).
+
 Hand-off views
 --------------
 
 ``make handoff`` writes A's views into ``build/handoff/`` from the final
 database and DEF of the flow, and runs the flow first if that is out of date.
+B's come from ``make handoff-b``, the grade's from ``make handoff-130`` and
+C's from ``make handoff-c``, each into its own folder with the same file
+names.
 The views and their checks took about 47 s on A (``handoff-a-2``) and 46 s on
 B (``handoff-b-1``), with 8 threads. Every view is checked at the end, and
 the target fails if a check fails.

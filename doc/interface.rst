@@ -4,6 +4,10 @@ Regulus-HT interface
 This is what is seen at the ports and registers of ``regulus_ht``. The function
 behind them is in "Regulus-HT plan and specification".
 
+Revisions A, B and C and the 130 MHz grade have the same ports and registers.
+They behave alike at them, except when the host holds ``reg_req`` through a
+cfg reset (Register port across a cfg reset).
+
 Ports
 -----
 
@@ -105,7 +109,9 @@ that way is refused because the staging copy was reset too. A pixel reset
 shorter than three ``cfg_clk`` cycles can end before the abort reaches the
 bridge, and the pixel side may then make the held access once on the reset
 register file before the bridge makes it again. The second making changes
-nothing, because no other access comes between the two.
+nothing, because no other access comes between the two. In A, B and the
+130 MHz grade a request held through a cfg reset is a second exception, which
+is a design fault (DR18, Register port across a cfg reset).
 
 Whatever its length, a pixel reset sorts an access by the ``cfg_clk`` edge on
 which ``reg_ack`` rises, counted from the fall of ``pix_rst_n``:
@@ -129,6 +135,49 @@ the fall. An ``APPLY`` that was pending or held across the reset is not
 repeated by the block: the driver stages the table again, clears
 ``APPLY_REFUSED`` and writes ``APPLY``. The simplest driver lets no access run
 while it drives ``pix_rst_n`` low.
+
+Register port across a cfg reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cfg reset clears the bridge and ``reg_ack`` but not the register file. A
+host that is reset with ``cfg_rst_n`` drops ``reg_req`` with the reset, and a
+host on another reset keeps it high until ``reg_ack``, as the handshake asks.
+The host may lower ``reg_req`` before its acknowledge only while ``cfg_rst_n``
+is low or in the first ``cfg_clk`` cycle after it rises. The block samples
+``reg_req`` on rising edges of ``cfg_clk``, so a request counts as lowered
+once such an edge has seen it low. A host clocked by ``cfg_clk``, as the port
+budgets assume, always gives that edge.
+
+In revision C the pixel side makes every access exactly once, whatever
+``reg_req`` does across a cfg reset:
+
+* An access that ``reg_req`` holds up through a cfg reset is made once and
+  acknowledged after the reset. This holds wherever the reset falls, from
+  before the first ``cfg_clk`` edge that sees the request until ``reg_ack``
+  rises. A read returns the register's value at its acknowledge.
+* A request raised while ``cfg_rst_n`` is low, or in the first ``cfg_clk``
+  cycle after it rises, is a new access. It is made once and acknowledged
+  after the reset. The same holds for a 5 ns reset with no ``cfg_clk`` edge
+  inside it.
+* A request that is lowered before its acknowledge is withdrawn. The pixel
+  side makes it at most once, whole or not at all, and never later. If the
+  host raises ``reg_req`` again, that is a new access, which is made again.
+  So a host that repeats a command after a cfg reset has it made a second
+  time.
+* A pixel reset keeps its rule (Register port), also when it overlaps a cfg
+  reset. An access that it cuts short is made again after it, on the reset
+  register file, while the host holds ``reg_req``.
+
+C has the ports of A and B, and its access tag and the register file's kept
+tag are internal (Regulus-HT plan and specification, Revision C).
+
+In A, B and the 130 MHz grade the bridge leaves a cfg reset with no record of
+the access that it had passed to the pixel side, and issues a held request
+again as new. An access that the pixel side made before the reset is then
+made twice (DR18), and an ``APPLY`` made twice can start a second apply. The
+other rules above hold for them as well. Their host must therefore be reset
+with ``cfg_rst_n``, or lower ``reg_req`` while ``cfg_rst_n`` is low
+("Regulus-HT integration notes", Clocks and resets).
 
 Resets
 ~~~~~~
@@ -224,6 +273,24 @@ Requests that meet
 +---------------------------------------------+-----------------------------------------------------------+
 | Access during a cfg reset                   | Not acknowledged; a transfer already passed to the pixel  |
 |                                             | side is done whole or not at all                          |
++---------------------------------------------+-----------------------------------------------------------+
+| Access held through a cfg reset, in A       | Issued again as new when the bridge leaves the reset, so  |
+|                                             | an access that the pixel side made before the reset is    |
+|                                             | made twice (DR18). Acknowledged after the reset           |
++---------------------------------------------+-----------------------------------------------------------+
+| Access held through a cfg reset, in B       | As in A (DR18)                                            |
++---------------------------------------------+-----------------------------------------------------------+
+| Access held through a cfg reset, in the     | As in A (DR18)                                            |
+| 130 MHz grade                               |                                                           |
++---------------------------------------------+-----------------------------------------------------------+
+| Access held through a cfg reset, in C       | Made once and acknowledged after the reset, wherever the  |
+|                                             | reset falls                                               |
++---------------------------------------------+-----------------------------------------------------------+
+| Request raised during a cfg reset or in the | A new access, made once and acknowledged after the reset  |
+| first ``cfg_clk`` cycle after it            |                                                           |
++---------------------------------------------+-----------------------------------------------------------+
+| Request lowered in a cfg reset before its   | The withdrawn access is made at most once, and the new    |
+| acknowledge, then raised again              | one once                                                  |
 +---------------------------------------------+-----------------------------------------------------------+
 | Pixel reset in mid-traffic                  | Codes in flight are lost; ``drop_out_valid`` and          |
 |                                             | ``pix_in_ready`` fall with the reset                      |

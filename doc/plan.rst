@@ -7,6 +7,8 @@ light M) into 12-bit drop codes by vector error diffusion. It is one flat block,
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. The printer controller places it four
 times, once per stripe of the print bar. A second speed grade,
 ``regulus_ht_130``, builds the same RTL at 130 MHz (Speed grade at 130 MHz).
+The C stepping, ``regulus_ht_c``, is an ECO on B's layout that changes the
+register bridge and the register file (Revision C).
 
 This document is the specification. The ports and the register map are in
 the interface description ("Regulus-HT interface"). The bit-exact reference model in
@@ -767,3 +769,193 @@ repair, and their worst edge read 0.76 to 0.89 ns at sign-off on
 ``g130-route-3``, ``g130-route-4``, ``g130-tp-1`` to ``g130-tp-4``,
 ``g130-tp-7`` and ``g130-route-8``. Runs (grade-130) has every run, and the
 README the status.
+
+Revision C
+----------
+
+Release 1.3 lists one design fault, DR18. In A, B and the 130 MHz grade a
+host that holds ``reg_req`` through a cfg reset gets its access made twice.
+The bridge had passed the transfer to the pixel side, which makes it, and the
+bridge then leaves its reset in ``IDLE`` with the request still up and issues
+it again. An ``APPLY`` made twice can start a second apply. The C stepping,
+``regulus_ht_c``, removes the fault in silicon. Its behaviour at the register
+port is given in the interface ("Regulus-HT interface", Register port across
+a cfg reset). Its ports, registers, clocks, budgets and slot are B's.
+
+C is a functional ECO on B's routed database. The RTL change is a patch,
+``eco/c/rtl.patch``, to the bridge, the register file and the top level.
+``make c-rtl`` applies it to a copy of ``rtl/`` in ``build/rtl_c/``, which
+``design_c.json`` lists with the same bench as ``design.json``, and
+``make synth-c`` synthesizes that copy. The released RTL, A's flow, B's ECO
+and the grade stay as they are, and A, B and the grade rebuild byte for byte.
+C has its own constraints (``constraints/regulus_ht_c_func.sdc`` and
+``regulus_ht_c_shift.sdc``, which take B's), its own sign-off configuration
+``signoff/regulus_ht_c.toml`` and its own limits.
+
+Access tag
+~~~~~~~~~~
+
+Each access carries a one-bit tag, ``xfer_tag``, across the crossing. It is a
+holding register of the bridge, like the address and data, and it is held
+while the request is up. The register file captures it
+with the command (``command_tag``) and keeps the tag of the last access that
+it made, read or write, in ``kept_tag``, with the valid bit ``kept_valid``.
+An access whose tag equals a valid kept tag is a repeat. A repeated write is
+acknowledged without being made, and a repeated read is made again, since no
+read has a side effect.
+
+The bridge tells a new access from a held one by ``request_fresh``, which is
+set at every ``cfg_clk`` edge with ``reg_req`` low and cleared by an issue.
+
+* A new access carries the complement of the register file's kept tag.
+  ``kept_tag`` returns to the bridge as ``xfer_kept`` through the two-flop
+  synchronizer ``u_kept_sync``, and the tag follows its complement at every
+  edge with ``request_fresh`` set and no request up. The issue that clears
+  ``request_fresh`` therefore finds the tag already loaded.
+* A held request, issued again after a cfg reset, keeps its tag. If the pixel
+  side made it before the reset, the tag equals the kept tag and a write is
+  not made again. If not, the tag differs and the access is made.
+
+A normal access costs no extra cycle, because ``reg_req`` is low on the edge
+at which ``DONE`` returns to ``IDLE``, and that edge sets ``request_fresh``.
+
+The plan first had the bridge toggle its own tag for every new access. An
+access that the bridge issued and a cfg reset withdrew before the pixel side
+made it, and that the host then abandoned, left the bridge's tag toggled and
+the kept tag as it was. The next new access toggled the tag back to the kept
+one, and a write was acknowledged and not made (DR25). The complement of the
+kept tag differs from the last access made, whatever was withdrawn before.
+
+The tag does not load on issue, because a cfg reset that falls on a clock
+edge can cut ``issue`` there, since ``issue`` comes from registers that the
+cfg reset clears at once. ``request_fresh`` could then take the issue and
+the tag miss it, and the held request would go out again with the old tag,
+equal to the kept one, so that a held write was acknowledged and not made
+(DR26). With the tag loaded while no request is up, only ``request_fresh``
+depends on ``issue``, and either outcome of the race is consistent.
+
+The kept tag follows reads as well as writes (DR24). With a toggled tag, a
+write, a read and a write carry tags 1, 0 and 1, and a register file that
+kept only write tags took the second write for a repeat. With the complement
+of the kept tag such a register file behaves the same at the ports, so the
+access checker holds the kept tag itself to the last access made.
+
+``kept_tag`` changes only on the edge that raises the register file's
+acknowledge. In normal traffic the bridge issues a new access only after it
+has seen that acknowledge through its own synchronizer and passed
+``CONFIRM_FIRST``, ``CONFIRM_SECOND``, ``DONE`` and four quiet cycles, so the
+synchronized tag has long settled. A transfer withdrawn by a cfg reset is the
+close case, because the pixel side can still make it up to three ``pix_clk``
+cycles (26 ns) after the reset pulls the request down. The bridge leaves its
+reset on the second ``cfg_clk`` edge after ``cfg_rst_n`` rises, its abort
+clears two edges later, and it then counts four quiet cycles. Its first issue
+comes on the ninth edge after the rise and uses the kept tag that
+``u_kept_sync`` sampled on the seventh, more than 125 ns after the reset fell
+even for a 5 ns reset.
+
+Resets of the new registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``request_fresh``, ``xfer_tag`` and ``u_kept_sync`` are not cleared by a cfg
+reset, which is what lets them see through it. They are cleared by a pixel
+reset instead, through the output of the abort reset synchronizer
+``u_abort_reset_sync`` (``pixel_reset_released``), as an asynchronous reset:
+``request_fresh`` to 1, the tag and both synchronizer stages to 0. That
+synchronizer is asserted by ``pix_rst_n`` alone and released on
+``cfg_clk``, so a pixel reset wins over an issue in the same cycle and its
+release is synchronous to the bridge (DR21). The bridge's ``abort`` can't
+serve here, because ``u_abort_sync`` is cleared by the cfg reset, so
+``abort`` is high during every cfg reset and for two edges after it. In
+``test_mode`` the synchronizer is bypassed by ``pix_rst_n``, as every reset
+synchronizer is.
+
+``kept_tag`` and ``kept_valid`` are cleared by the pixel domain's own reset.
+After a pixel reset no tag is valid, every access is new, and the released
+replay rule stands. The power-up reset applies both resets, so every new
+register is known after it, with the clocks running or stopped.
+``command_tag`` has no reset, like the rest of the command it is loaded with.
+
+New registers
+~~~~~~~~~~~~~
+
+The patch adds seven registers, four in the bridge on ``cfg_clk`` and three in
+the register file on ``pix_clk``.
+
++---------------------------------+---------------------+-------------+--------------------------------+
+| Register                        | Module              | Clock       | Reset                          |
++=================================+=====================+=============+================================+
+| ``request_fresh``               | ``rht_reg_bridge``  | ``cfg_clk`` | ``pixel_reset_released``, to 1 |
++---------------------------------+---------------------+-------------+--------------------------------+
+| ``xfer_tag``                    | ``rht_reg_bridge``  | ``cfg_clk`` | ``pixel_reset_released``, to 0 |
++---------------------------------+---------------------+-------------+--------------------------------+
+| ``u_kept_sync.stage1``,         | ``rht_reg_bridge``  | ``cfg_clk`` | ``pixel_reset_released``, to 0 |
+| ``u_kept_sync.stage2``          | (``rht_sync``)      |             |                                |
++---------------------------------+---------------------+-------------+--------------------------------+
+| ``command_tag``                 | ``rht_regs``        | ``pix_clk`` | none                           |
++---------------------------------+---------------------+-------------+--------------------------------+
+| ``kept_tag``                    | ``rht_regs``        | ``pix_clk`` | pixel reset, to 0              |
++---------------------------------+---------------------+-------------+--------------------------------+
+| ``kept_valid``                  | ``rht_regs``        | ``pix_clk`` | pixel reset, to 0              |
++---------------------------------+---------------------+-------------+--------------------------------+
+
+Synthesis builds ``request_fresh`` as a flop with a reset that holds its
+inverse. In the layout every new register is a scan flop with an asynchronous
+reset, and that of ``command_tag`` is tied off.
+
+The ECO places them by query. The bridge's registers sit beside its state
+registers at the west end, are clocked from the nearest ``cfg_clk`` leaf
+buffer, and are stitched behind the lockup latch among the ``cfg_clk`` flops
+that end chain 0. The register file's sit beside its access logic, are
+clocked from the nearest ``pix_clk`` leaf, and are stitched among the
+``pix_clk`` flops of the same chain, ahead of the latch. Chain 0 so keeps its
+one change of clock at the latch, and the other chains stay on ``pix_clk``
+alone (DR23).
+
+What is frozen, and the budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from B's final database and keeps, from B:
+
+* the macros and their placement,
+* the pins, their order, the outline and the ports,
+* the power grid (Metal1 rails, Metal5 and TopMetal1 straps),
+* the clock tree, whose only exceptions are the new registers as added sinks
+  on existing leaves.
+
+The netlist change is made by a script at the nets that the patch changes,
+with every object found by query, and copies a re-synthesized cone only where
+a hand change is not clear. Setup, hold and slew repair, incremental global
+and detailed routing, antenna repair, fill and GDS follow on sign-off's
+parasitics, as in B.
+
++--------------------------------------+--------------------------------------------+
+| Item                                 | Limit                                      |
++======================================+============================================+
+| Cells added or resized               | at most 200 (C's own goal)                 |
++--------------------------------------+--------------------------------------------+
+| Cells moved                          | at most 50 (C's own goal)                  |
++--------------------------------------+--------------------------------------------+
+| Setup WNS, slow corner               | at or above zero                           |
++--------------------------------------+--------------------------------------------+
+| Hold buffers                         | under 8% of standard-cell area             |
++--------------------------------------+--------------------------------------------+
+| Hold uncertainty                     | 60 ps in ``func`` and ``shift`` (B's)      |
++--------------------------------------+--------------------------------------------+
+| Core-net maximum transition          | 1.0 ns (B's)                               |
++--------------------------------------+--------------------------------------------+
+
+The reviewer counted about 55 cells in the changed cones of the plan's first
+version, and the tag, which also reaches the register file, counts against
+the goal again there. DR25's synchronizer adds two flops and a little logic.
+The goal of 200 leaves the rest for repair around the new paths. The ECO's
+run record gives the measured figures against each limit.
+
+The proof of the patched RTL against the released RTL holds the register
+file's repeat signal low. It shows that the patch changes nothing but the
+suppression of a repeated write, and it can't tell a wrong tag or
+``request_fresh`` logic from a right one (DR22). That logic is judged by the
+held-request test, the access checker's assertions and broken copies of the
+patch, as the verification notes describe.
+
+The 130 MHz grade keeps DR18 as a listed miss in this release. It is a
+separate build from the RTL, and it takes the patch at its next build.
