@@ -42,3 +42,18 @@ regulus_ht_b,setup_slack_ns,0.519711
 regulus_ht_b,synth_cells,34813
 regulus_ht_b,timed_endpoints,29151
 regulus_ht_b,wire_length_um,3.87774e+06
+regulus_ht_c,bench_cycles_per_pixel,3
+regulus_ht_c,cell_area_um2,682135
+regulus_ht_c,cells_added_or_resized,24
+regulus_ht_c,core_area_um2,3.43945e+06
+regulus_ht_c,die_area_um2,3.54358e+06
+regulus_ht_c,excepted_endpoints,8060
+regulus_ht_c,exceptions,14
+regulus_ht_c,hold_slack_ns,0.041248
+regulus_ht_c,max_delays_ns,28.695
+regulus_ht_c,period_ns,8.695
+regulus_ht_c,power_mw,29.8607
+regulus_ht_c,setup_slack_ns,0.521161
+regulus_ht_c,synth_cells,34891
+regulus_ht_c,timed_endpoints,29191
+regulus_ht_c,wire_length_um,3.87899e+06
