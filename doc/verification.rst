@@ -307,6 +307,160 @@ check" gives the runs.
   offers a base sum while a pixel is in L3, so the term is redundant. Proved
   equivalent from reset by the equivalence checker.
 
+Revision C
+----------
+
+C's RTL is the released RTL with ``eco/c/rtl.patch`` applied to a copy
+(``make c-rtl``). The locked bench and its vectors are unchanged. C's
+checker, tests and broken copies are patches and files in ``eco/c/``,
+applied to copies by make, so the released files serve A, B and the grade
+as they are.
+
+Sign-off's function checks of C, run ``whole-c-1`` on commit 244c6a0:
+
++-------------------------+--------------------------------------------+
+| Check                   | Result                                     |
++=========================+============================================+
+| bench                   | 12 of 12 runs pass                         |
++-------------------------+--------------------------------------------+
+| coverage                | 100% of 515 lines, 100% of 229 branches    |
++-------------------------+--------------------------------------------+
+| mutants, all modules    | 29 of 30 caught (4 set aside); survivor 29 |
++-------------------------+--------------------------------------------+
+| mutants, control logic  | 18 of 20 caught; survivors 94 and 104      |
++-------------------------+--------------------------------------------+
+| gate-level simulation   | 24 of 24 (synthesized and final netlist)   |
++-------------------------+--------------------------------------------+
+
+The draw holds one mutant of the new logic, 104 (``kept_valid`` stuck at 0,
+which makes every held write twice). Mutant 29 is A's mutant 29 (``!ack``
+ignored in ``u_regs.start``), which A's ``apply`` run catches because the
+repeated ``APPLY`` starts a second apply. In C the repeated access carries
+the kept tag, so the repeated write is not made and the locked bench, which
+sees the ports only, passes. C's figure for all modules is therefore below
+A's 100%, a listed miss. The patched access checker and the held-request test
+catch 104, and the own mutants below include both.
+
+The access checks of C
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make access-checks-c`` runs the locked bench's 12 runs at 8.695 and
+7.692 ns on C's RTL with the checker patched for C
+(``eco/c/access_checks.patch``). The patched checker counts every making
+and holds C to exactly one making of each access with no pixel reset between,
+whatever the cfg resets do. A repeated write counts as acknowledged without a
+making. It asserts that ``request_fresh`` is 1 at every ``cfg_clk`` edge after
+one that saw ``reg_req`` low with no issue since, and that ``kept_tag`` equals
+the tag of the last access made, read or write. All 24 runs pass.
+
+Two of the released checker's rules are looser in C's copy, because the
+held-request host raises its next request on the edge that lowers
+``reg_ack``. An access closes on the edge that sees ``reg_req`` low, and
+``reg_ack`` must then be low by the next edge. ``reg_req`` may fall up to two
+edges after a cfg reset, one more than the interface's first cycle.
+
+The held-request test
+~~~~~~~~~~~~~~~~~~~~~
+
+``make held-request-c`` runs ``eco/c/tests/held_request_tb.sv`` on C's RTL
+with the patched checker bound in. A host that is not on ``cfg_rst_n`` holds
+``reg_req`` until ``reg_ack`` through a cfg reset of 5 ns and of 64.35 ns,
+for a write, a read and an ``APPLY``. The reset's fall moves on a 0.5 ns grid
+plus points 50 ps either side of every ``cfg_clk`` and ``pix_clk`` edge, from
+just after the request rises (before the first edge that sees it) to just
+before ``reg_ack`` rises, and every reset change stays 10 ps clear of both
+clocks. Each case counts the makings, the acknowledges and the read value,
+and the host's next access, raised in the first cycle after ``reg_req`` falls,
+must be made once. Further groups take a pixel reset in the cycle of an
+issue, a pixel reset overlapping a cfg reset, a request raised during and
+just after a cfg reset, a request lowered before its acknowledge and raised
+again, a write, a read and a write (DR24), and an access withdrawn by a cfg
+reset and abandoned, followed by a write (DR25). Each group runs at three
+phases of ``pix_clk``. On the released patch all 32,945 cases passed in
+20 s. After DR26's change (commit a1098ce) all 21 runs passed again.
+
+``make held-request-broken`` passes only if the test fails on B's RTL and on
+every broken copy in ``eco/c/broken/`` (191 s, all 8 designs fail):
+
++-------------------------------+---------------------------------------------+
+| Design                        | Caught by                                   |
++===============================+=============================================+
+| B's RTL (released)            | the held sweep: made twice, ``APPLY``       |
+|                               | copied twice                                |
++-------------------------------+---------------------------------------------+
+| ``request_fresh`` re-armed on | the held sweep, as B                        |
+| abort                         |                                             |
++-------------------------------+---------------------------------------------+
+| every repeated write made     | the held sweep                              |
++-------------------------------+---------------------------------------------+
+| tag never changes             | every group: new writes taken for repeats   |
++-------------------------------+---------------------------------------------+
+| kept tag follows writes only  | the checker's kept-tag assertion only; it   |
+|                               | is equal to C at the ports (DR24, DR25)     |
++-------------------------------+---------------------------------------------+
+| the plan's toggling tag       | the withdrawn group (DR25) and the lowered  |
+|                               | and raised-again group                      |
++-------------------------------+---------------------------------------------+
+| ``request_fresh`` never set,  | the checker's rules on ``request_fresh``    |
+| ``reg_ack`` held late         | and on ``reg_ack``'s fall                   |
++-------------------------------+---------------------------------------------+
+
+The released ``make access-cfg-hold`` stays a listed miss of A, B and the
+grade (DR18).
+
+Proofs of revision C
+~~~~~~~~~~~~~~~~~~~~
+
+Three make targets of ``tools/c_proofs.mk`` prove C by equivalence. Each
+passes only on the checker's answer, and a run that ends without one fails.
+
+* ``make proof-c`` proves C's final netlist equal to the patched RTL from
+  both resets with ``scan_en`` low, with the job of A's own proof and the
+  synthesis stages of the patched RTL as hints. It passed on ``eco-c-4`` in
+  158 s. Sign-off's ``equiv`` also passed in ``whole-c-1``.
+* ``make proof-c-released`` proves the patched RTL with the register file's
+  repeat signal held low (``eco/c/proof/repeat_low.patch``) equal to the
+  released RTL, both ways (16 s each). It shows that the patch changes
+  nothing but the suppression of a repeated write. It can't tell a wrong tag
+  or ``request_fresh`` logic from a right one (DR22), so that logic is judged
+  by the held-request test, the checker and the broken copies.
+* ``make proof-c-bad`` passes only if both proofs fail on a bad input: one
+  gate of the new logic inverted in a copy of the netlist, found as a reader
+  of ``u_regs.kept_valid``, and a copy of the repeat-low RTL that decodes the
+  control register's write on seven address bits. Both failed, in 47 s and
+  129 s, on ``eco-c-4``'s netlist.
+
+C's layout checks
+~~~~~~~~~~~~~~~~~
+
+``make checks-c`` (``scripts/c_checks.mk``) traces C's four chains in its
+final netlist (1,289, 1,282, 1,282 and 1,280 flops), checks one clock change
+on chain 0 at ``scan_lockup`` and none elsewhere, and shifts every chain in
+the simulator (5,188 cycles, no bit wrong). It runs the four-state check on
+the final netlist and on the patched RTL, with the clocks running and with
+both clocks stopped during the power-up reset (no control output unknown in
+any), the hold-buffer share (0.20%), the floorplan against B (outline, rows,
+tracks, macros, pins and their order, grid and supply pins equal), the clock
+sinks against B, and the power sources. Each of its checks was seen to fail
+on a bad input (``build/checks_c/bad``). It passed on ``eco-c-4`` in 30 s.
+
+Weaknesses of C's verification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* DR26, a cfg reset that cuts ``issue`` on a clock edge, can't be shown by a
+  zero-delay simulation, and no test of the project's own shows it. The
+  review showed it on a delay model outside the repository.
+* The held-request test and the access checker run on the RTL in the
+  project's simulator only. The netlist runs only the locked bench.
+* The test counts writes, copies and register values through internal
+  signals, and most of its groups do not tell B from C: B fails only the
+  held sweep.
+* Some checker messages were never seen to fail on a bad input: a withdrawn
+  access made twice, the guard that the DR25 case was reached, and two of
+  the repeat messages.
+* ``make proof-c-released`` removes the tag logic with the repeat signal
+  held low, so any tag logic passes it (DR22).
+
 Known weaknesses
 ----------------
 

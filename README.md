@@ -7,10 +7,14 @@ Floyd-Steinberg weights and ten programmable drop combinations. It is one flat
 block, `regulus_ht`, in IHP SG13G2 with eight 512x64 SRAMs as ping-pong line
 buffers, and the printer controller places it four times.
 
-Two revisions and a speed grade are delivered. A is the routed layout of the
-flow, closed to the base limits. B is a hold and transition ECO on A's routed
-database for the B stepping (hold uncertainty 60 ps, transition 1.0 ns), with
-the clock tree, macros, pins, flops and grid frozen. The 130 MHz grade
+Three revisions and a speed grade are delivered. A is the routed layout of
+the flow, closed to the base limits. B is a hold and transition ECO on A's
+routed database for the B stepping (hold uncertainty 60 ps, transition
+1.0 ns), with the clock tree, macros, pins, flops and grid frozen. C is a
+functional ECO on B's routed database for the C stepping, which makes every
+register access exactly once through a cfg reset (DR18), with B's limits,
+ports, macros, pins, placement, grid and clock tree (seven new sinks aside).
+Its RTL is the released RTL with the patch `eco/c/rtl.patch`. The 130 MHz grade
 `regulus_ht_130` is A's RTL built again from synthesis with a 7.692 ns pixel
 clock (43.3 Mpixel/s) into A's outline, macros, pins and grid, under B's
 limits.
@@ -29,30 +33,35 @@ Figures come from the runs named; `release-2` is the whole sign-off of both
 revisions on commit 88498e2 (`release-3` on 4ae3c7b, `release-4` on 00ac660
 and `release-5` on af719cd gave the same), whose
 layouts are those of `rebuild-2` (A, flow of commit 72ccaa4) and `eco-b-3`
-(B). The grade's figures come from its whole sign-off run `g130-whole-2` on
-layout `g130-route-8` (Runs, grade-130), on commit af719cd. Timing is with extracted parasitics,
+(B). C's figures come from its whole sign-off run `whole-c-1` on layout
+`eco-c-4` (Runs, eco-c), on commit 244c6a0. The grade's figures come from its
+whole sign-off run `g130-whole-2` on layout `g130-route-8` (Runs, grade-130),
+on commit af719cd. Timing is with extracted parasitics,
 5% OCV derates and the specification's uncertainties. The sign-off command's
 own bars are listed with release 1.0 in the [release notes](doc/release_notes.rst).
 
-| Target | Specification | A | B | 130 MHz grade | Run |
-| --- | --- | --- | --- | --- | --- |
-| Throughput | one pixel every 3 cycles | 3.000 cycles a pixel | same RTL | 3.000 at 7.692 ns | bench `workload`, `release-2`, `g130-whole-2` |
-| Logic cells | about 32,000, `N_COMB` 8 to 12 | 32,392 at `N_COMB` = 10 | same netlist | 33,056 | `synth-n10`, 89372e7; grade's synthesis |
-| pix_clk setup, slow corner | 115 MHz (A, B), 130 MHz (grade), 3% uncertainty | +0.490 ns | +0.520 ns | +0.460 ns | `release-2`, `g130-whole-2` |
-| Hold, fast corner, both modes | 40 ps (A), 60 ps (B, grade) uncertainty | +0.063 ns | +0.042 ns | +0.054 ns | `release-2`, `g130-whole-2` |
-| Scan shift setup, slow corner | 25 MHz | +9.452 ns | +9.452 ns | +9.530 ns | `release-2`, `g130-whole-2` |
-| Core-net max transition | 1.5 ns (A), 1.0 ns (B, grade) | worst 1.366 ns | worst 0.962 ns | worst 0.836 ns | `release-2`, `g130-whole-2` (electrical) |
-| Static IR drop, each rail | 3% | 0.127% VDD, 0.098% VSS | 0.128% VDD, 0.099% VSS | 0.06% VDD, 0.03% VSS | `release-2`, `g130-whole-2` |
-| Hold buffers | under 8% of cell area | 0.05% | 0.20% | 0.13% | `make checks`, `checks-b`, `checks-grade` |
-| Utilization | 53% (A), beside A's (grade) | 53.6% after global placement | unchanged outline | 54.0% after global placement, 55.1% final | `rebuild-2`, `make checks-grade` |
-| Outline | 4:1, long edges north and south | 3,764.88 x 941.22 um, 3,543,580 um2 | frozen | A's | RTL freeze, 77d05dd; `g130-whole-2` (frozen) |
-| Pins | pixels north, drops south, port, clocks and scan west | as specified | frozen | A's, in A's order | `release-2`; `g130-whole-2` (frozen), `floorplan-compare` |
-| Macros and grid | Metal5 and TopMetal1 | as specified | frozen | A's | `release-2`; `floorplan-compare` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | frozen | as specified | `release-2`, `g130-whole-2` (routing, grid) |
-| Scan | full scan, four chains | 1,282 / 1,282 / 1,282 / 1,280 flops, shift simulation passes | same chains | same lengths, shift passes | `make checks`, `checks-b`, `checks-grade` |
-| B ECO allowance | at most 1,500 added or resized, 500 moved | | 195 added, 35 resized, 5 moved | | `eco-b-3`, `release-2` (goals) |
-| B equal to A | proved | | equivalent, 28,110 points | | `make equiv-b`, `release-2` |
-| Grade equal to the RTL | proved from reset, `scan_en` low | | | equivalent | `make equiv-130` on `g130-route-8` |
+| Target | Specification | A | B | C | 130 MHz grade | Run |
+| --- | --- | --- | --- | --- | --- | --- |
+| Throughput | one pixel every 3 cycles | 3.000 cycles a pixel | same RTL | 3.000 | 3.000 at 7.692 ns | bench `workload`, `release-2`, `whole-c-1`, `g130-whole-2` |
+| Logic cells | about 32,000, `N_COMB` 8 to 12 | 32,392 at `N_COMB` = 10 | same netlist | B's and 17 cells of the patch | 33,056 | `synth-n10`, 89372e7; `eco-c-4`; grade's synthesis |
+| pix_clk setup, slow corner | 115 MHz (A, B, C), 130 MHz (grade), 3% uncertainty | +0.490 ns | +0.520 ns | +0.521 ns | +0.460 ns | `release-2`, `whole-c-1`, `g130-whole-2` |
+| Hold, fast corner, both modes | 40 ps (A), 60 ps (B, C, grade) uncertainty | +0.063 ns | +0.042 ns | +0.041 ns | +0.054 ns | `release-2`, `whole-c-1`, `g130-whole-2` |
+| Scan shift setup, slow corner | 25 MHz | +9.452 ns | +9.452 ns | +9.451 ns | +9.530 ns | `release-2`, `whole-c-1`, `g130-whole-2` |
+| Core-net max transition | 1.5 ns (A), 1.0 ns (B, C, grade) | worst 1.366 ns | worst 0.962 ns | worst 0.898 ns | worst 0.836 ns | `release-2`, `whole-c-1`, `g130-whole-2` (electrical) |
+| Static IR drop, each rail | 3% | 0.127% VDD, 0.098% VSS | 0.128% VDD, 0.099% VSS | 0.128% VDD, 0.099% VSS | 0.06% VDD, 0.03% VSS | `release-2`, `whole-c-1`, `g130-whole-2` |
+| Hold buffers | under 8% of cell area | 0.05% | 0.20% | 0.20% | 0.13% | `make checks`, `checks-b`, `checks-c`, `checks-grade` |
+| Utilization | 53% (A), beside A's (grade) | 53.6% after global placement | unchanged outline | unchanged outline | 54.0% after global placement, 55.1% final | `rebuild-2`, `make checks-grade` |
+| Outline | 4:1, long edges north and south | 3,764.88 x 941.22 um, 3,543,580 um2 | frozen | frozen | A's | RTL freeze, 77d05dd; `whole-c-1`, `g130-whole-2` (frozen) |
+| Pins | pixels north, drops south, port, clocks and scan west | as specified | frozen | frozen, in B's order | A's, in A's order | `release-2`; `whole-c-1` (frozen), `g130-whole-2` (frozen), `floorplan-compare` |
+| Macros and grid | Metal5 and TopMetal1 | as specified | frozen | frozen | A's | `release-2`; `whole-c-1` (frozen), `checks-c`, `floorplan-compare` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | frozen | frozen | as specified | `release-2`, `whole-c-1`, `g130-whole-2` (routing, grid) |
+| Scan | full scan, four chains | 1,282 / 1,282 / 1,282 / 1,280 flops, shift simulation passes | same chains | 1,289 / 1,282 / 1,282 / 1,280, one clock change at the lockup latch, shift passes | same lengths, shift passes | `make checks`, `checks-b`, `checks-c`, `checks-grade` |
+| B ECO allowance | at most 1,500 added or resized, 500 moved | | 195 added, 35 resized, 5 moved | | | `eco-b-3`, `release-2` (goals) |
+| C ECO allowance | at most 200 added or resized, 50 moved | | | 23 added, 1 resized, 0 moved | | `eco-c-4`, `whole-c-1` (goals) |
+| B equal to A | proved | | equivalent, 28,110 points | | | `make equiv-b`, `release-2` |
+| C equal to its RTL | proved from reset, `scan_en` low | | | equivalent to the patched RTL; patched RTL with the repeat held low equal to the released RTL | | `make proof-c`, `proof-c-released`, `whole-c-1` (equiv) |
+| Grade equal to the RTL | proved from reset, `scan_en` low | | | | equivalent | `make equiv-130` on `g130-route-8` |
+| Access held through a cfg reset | made once | made twice (DR18) | made twice (DR18) | made once | made twice (DR18) | `make held-request-c`, `access-cfg-hold` |
 
 ## Slack by path group
 
@@ -78,6 +87,11 @@ group, and Runs (grade-130) the grade's.
 | Recovery into every other register | | | +1.192 | +0.290 |
 | Scan data pins | +1.001 | +0.063 | +0.806 | +0.074 |
 
+C's setup and hold by path group are those of B within 7 ps, but for the
+register port's hold (+0.052 ns) and the removal into the bridge's new
+registers (+0.269 ns), and its clock insertion and skew are B's but for
+cfg_clk's skew (0.015 ns at slow against 0.009 ns), Runs (eco-c).
+
 Pixel-clock skew over the registers in A is 0.277 ns at slow and 0.156 ns at
 fast against the tree's target of 0.3 ns (`make clock-report` on
 `rebuild-2`). The grade has 0.206 ns at slow and 0.124 ns at fast, with
@@ -100,11 +114,25 @@ Open, or not checked:
 
 * Density rules are not checked. The block has no metal fill, which is left
   to the chip.
-* A host that holds `reg_req` through a cfg reset gets its access made
-  twice (DR18). The RTL is frozen in this release, so the fault stays open,
-  and the integration notes ask the chip to reset the host with `cfg_rst_n`
-  or drop `reg_req` while it is low. `make access-cfg-hold` fails on it as a
-  listed miss (Runs, access-checks).
+* In A, B and the grade a host that holds `reg_req` through a cfg reset gets
+  its access made twice (DR18). Their RTL and layouts are frozen, so the fault
+  stays open for them, and the integration notes ask the chip to reset the
+  host with `cfg_rst_n` or drop `reg_req` while it is low. `make
+  access-cfg-hold` fails on it as a listed miss (Runs, access-checks). C
+  removes it (DR19 to DR26), and the grade takes the patch at its next build.
+* C's mutant figure for all modules is 29 of 30, below A's 30 of 30. Mutant
+  29 (`!ack` ignored in the register file's start) makes a second access that
+  C's repeat suppression leaves unmade, so the locked bench, which sees the
+  ports only, can't catch it on C (Verification, Revision C).
+* DR26, a cfg reset that cuts `issue` on a clock edge, is fixed by reasoning
+  and was shown only on the review's delay model outside the repository. No
+  test of the project's own can show it in zero-delay simulation.
+* In C a register file that kept only write tags is equal at the ports, so
+  only the access checker's assertion on the kept tag catches that broken
+  copy. The held-request test and the checker run on the RTL in the project's
+  simulator only, and C's copy of the checker lets `reg_req` fall up to two
+  edges after a cfg reset, one more than the interface's first cycle.
+* C's ECO check reuses B's corner script, whose failure message names B.
 * The grade's functional nets keep the 10% slew margin of design repair,
   which does not by itself keep them 5% inside the 1.0 ns limit, since
   sign-off read functional edges up to 1.19 times the global-route estimate.
@@ -153,7 +181,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs three lanes side by side. The first runs the model's self-test,
+It runs four lanes side by side. The first runs the model's self-test,
 checks the committed vectors against the model, sign-off's function checks
 (lock, design, bench, coverage, mutants), the bench in both simulators and
 the mutant proofs. The second builds A through placement with the floorplan
@@ -166,14 +194,18 @@ layout checks with the frozen comparison. Beside it, the 130 MHz grade runs
 its bench at 7.692 ns, is placed with its own settings, and gets sign-off's
 early checks, the floorplan comparison with A and scan shift through its four
 chains. The function lane also runs the bench in both simulators at 7.692 ns
-and the register access checks at both periods. CI figures for this release
-are in Release 1.3 above.
+and the register access checks at both periods. The fourth applies C's patch,
+runs sign-off's bench on C's RTL, the access checks of C at both periods, the
+held-request test and its broken copies, and the proof of the patched RTL
+against the released RTL. After B, the third lane builds C by its ECO on B's
+layout and runs sign-off's early checks on C's final DEF.
 
     make signoff
 
-rebuilds A, B and the 130 MHz grade from a clean checkout, runs the whole
-sign-off of each and the own checks on each (for the grade also its clock
-report), and passes only if all three pass. It took 44 minutes from the
+rebuilds A, B, C and the 130 MHz grade from a clean checkout, runs the whole
+sign-off of each and the own checks on each (for B its proof against A, for C
+its proof against the patched RTL and `make checks-c`, for the grade its clock
+report), and passes only if all four pass. It took 44 minutes from the
 clone in run `release-5` (with `--release`, which leaves the kit's extra DRC
 rules out). The whole runs `whole-a`, `whole-b` and `g130-whole-2`, which
 run them, took about 36, 38 and 39 minutes each.
@@ -184,7 +216,11 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make checks-b`, `make path-groups`, `make clock-report`, `make handoff`,
 `make handoff-b`, `make proof-retime`, `make mutant-proofs`,
 `make select-checks`, `make access-checks`, `make access-checks-broken`,
-`make eco-check`, `make bench-sims` (`BENCH_PERIOD=7.692` for the grade's
+`make eco-check`, for C `make c-rtl`, `make synth-c`, `make eco-c`,
+`make gds-c`, `make picture-c`, `make proof-c`, `make proof-c-released`,
+`make proof-c-bad`, `make checks-c`, `make handoff-c`, `make access-checks-c`,
+`make held-request-c`, `make held-request-broken`, `make bench-c`,
+`make bench-c-netlist`, `make mutants-c`, `make bench-sims` (`BENCH_PERIOD=7.692` for the grade's
 period), `make race-repro`, and `make access-cfg-hold`, a listed miss that
 fails on DR18. Any target with `-130` appended runs with the 130 MHz
 grade's settings into `build/flow_130` (`make gds-130`, `make handoff-130`,
@@ -213,13 +249,14 @@ Verilator as sign-off runs it as well as in the project's simulator.
 | `tb/`, `tests/cases/` | testbench and its generated vectors |
 | `tests/mutants/` | mutant patches and proof harnesses |
 | `model/` | reference model, vector generator, model self-test |
-| `constraints/` | one SDC per mode, for A, B and the 130 MHz grade |
+| `constraints/` | one SDC per mode, for A, B, C and the 130 MHz grade |
 | `flow/` | layout scripts by stage and their settings (`config.mk` for A, `config_130.mk` for the grade) |
-| `eco/` | the B stepping's ECO stage |
-| `signoff/` | sign-off configurations of A, B and the grade and the specification's limits |
+| `eco/` | the B stepping's ECO stage; `eco/c/` the C stepping's RTL patch, ECO stages, tests, broken copies and proof inputs |
+| `signoff/` | sign-off configurations of A, B, C and the grade and the specification's limits |
 | `runs/` | run table, run records and layout pictures |
 | `scripts/` | the project's own checks and reports on the layout |
 | `proof/` | the retiming proof's first stage split |
 | `handoff.mk` | hand-off views for chip integration |
 | `grade_130.mk`, `design_130.json` | the 130 MHz grade's make targets and design file |
+| `design_c.json` | revision C's design file, naming its patched RTL |
 | `tools/` | tool-specific scripts, make includes and notes |
