@@ -17,7 +17,9 @@ its own beside this table: ``place-1``, ``route-1`` to ``route-4``,
 (``g130-*``) are recorded in ``grade-130``, its own checks in
 ``checks-130``, and ``release-4`` (release 1.2) has a record of its own.
 ``bench-placement`` records the bench's reset placement and the cfg reset at
-its 5 ns minimum.
+its 5 ns minimum. Revision C's builds (``eco-c-1`` to ``eco-c-4``) are
+recorded in ``eco-c``, and its whole run ``whole-c-1``, which wrote C's
+figures to ``signoff.csv``, in ``whole-c-1.txt``.
 ``signoff.csv`` also holds the grade's figures of ``g130-whole-2``, which
 replaced those of ``g130-whole-1``. ``signoff.csv`` is written by ``signoff run --record`` and holds
 the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
@@ -198,4 +200,22 @@ the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 |                       |         | function checks of A |        |       |        |          |     |             |
 |                       |         | and the grade, gate- |        |       |        |          |     |             |
 |                       |         | level A, B, grade    |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``eco-c-1``           | 2b0f75f | C ECO on B; whole    | +0.528 | 0.000 | +0.041 | 0        | 0   | 682,420     |
+|                       |         | sign-off FAIL on     |        |       |        |          |     |             |
+|                       |         | frozen (no except)   |        |       |        |          |     |             |
+|                       |         | and record only      |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``eco-c-2``           | a1098ce | C ECO, DR26's tag;   |        |       |        |          |     |             |
+|                       |         | one register on an   |        |       |        |          |     |             |
+|                       |         | upper clock tap      |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``eco-c-3``           | 78977d3 | C ECO, register      |        |       |        |          |     |             |
+|                       |         | leaves only; 35 hold |        |       |        |          |     |             |
+|                       |         | buffers at 40 ps     |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``eco-c-4``,          | 244c6a0 | C ECO, 20 ps hold    | +0.521 | 0.000 | +0.041 | 0        | 0   | 682,130     |
+| ``whole-c-1``         |         | margin; whole sign-  |        |       |        |          |     |             |
+|                       |         | off recorded,        |        |       |        |          |     |             |
+|                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
