@@ -357,3 +357,30 @@ Not run on the final layouts
   the target. The present scripts neither write nor remove them, and they
   are not views of ``rebuild-2``. A copy of the view set must leave them out.
 * No whole sign-off run has been made on ``rebuild-2`` or ``eco-b-3``.
+
+Revision C
+----------
+
+``make handoff-c`` wrote C's views from ``eco-c-4`` (commit 244c6a0) into
+``build/handoff_c`` under A's file names: GDS, LEF, netlist, SPEF and
+Liberty at the three corners, and SDC for ``func`` and ``shift``. Its checks
+passed with the same outline, pins and straps as B's:
+
+.. code-block:: text
+
+   Outline: 3764.88 x 941.22 um
+   Pins west Metal3     89, from 233.10 to 664.02 um
+   Pins south Metal4    17, from 1946.40 to 2023.20 um
+   Pins north Metal4    53, from 2026.08 to 2108.64 um
+   Supply VDD: 49 straps on TopMetal1, 5.00 um wide, from x 66.78 to 3695.58 um, pitch 75.60 um
+   Supply VSS: 50 straps on TopMetal1, 5.00 um wide, from x 28.98 to 3733.38 um, pitch 75.60 um
+   Clock to output at slow_1p08V_125C   54 outputs, earliest 3.253 ns, latest 5.718 ns
+   Clock to output at typ_1p20V_25C     54 outputs, earliest 2.035 ns, latest 3.434 ns
+   Clock to output at fast_1p32V_m40C   54 outputs, earliest 1.351 ns, latest 2.168 ns
+   Hand-off views: all checks pass
+
+The twelve arcs compared with the block's own timing agree within 6.0 ps
+(``build/handoff_c/check_views.log``). B's views were not rebuilt for this
+comparison. The port list
+and pin order are B's, so C's LEF and Liberty replace B's in the chip with no
+other change.
