@@ -1,15 +1,16 @@
 Release notes
 =============
 
-Regulus-HT has had four releases. Release 1.0 delivered the block in two
+Regulus-HT has had five releases. Release 1.0 delivered the block in two
 revisions, A at the base limits and B by a hold and transition ECO on A's
 routed database. Release 1.1 kept both layouts and changed the bench, the
 interface and the ECO's own check. Release 1.2 added the 130 MHz grade
-``regulus_ht_130`` beside them, not signed off, and release 1.3 signs it
-off. Each release is a commit on which ``make signoff
+``regulus_ht_130`` beside them, not signed off, and release 1.3 signed it
+off. Release 1.4 adds revision C, a functional ECO on B's routed database,
+and its note is in the README. Each release is a commit on which ``make signoff
 SIGNOFF_ARGS=--release`` ran from a fresh clone, and Runs (release-2),
-Runs (release-3), Runs (release-4) and Runs (release-5) hold the lines that
-it printed. What is still open is listed in the README under Status.
+Runs (release-3), Runs (release-4), Runs (release-5) and Runs (release-6) hold the lines
+that it printed. What is still open is listed in the README under Status.
 
 Release 1.3
 -----------

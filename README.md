@@ -31,7 +31,7 @@ The grade's routed layout (run `g130-route-8`, same floorplan) is
 
 Figures come from the runs named; `release-2` is the whole sign-off of both
 revisions on commit 88498e2 (`release-3` on 4ae3c7b, `release-4` on 00ac660
-and `release-5` on af719cd gave the same), whose
+`release-5` on af719cd and `release-6` on 9962884 gave the same), whose
 layouts are those of `rebuild-2` (A, flow of commit 72ccaa4) and `eco-b-3`
 (B). C's figures come from its whole sign-off run `whole-c-1` on layout
 `eco-c-4` (Runs, eco-c), on commit 244c6a0. The grade's figures come from its
@@ -101,12 +101,12 @@ release notes give the insertion delays.
 
 ## Status
 
-Signed off: revisions A and B and the 130 MHz grade, each by a whole
+Signed off: revisions A, B and C and the 130 MHz grade, each by a whole
 sign-off run under the release bars that ended in `SIGNOFF PASS`, with
-every own check passed (`release-5` for release 1.3, on commit af719cd). A
+every own check passed (`release-6` for release 1.4, on commit 9962884). A
 and B were signed off in every release since 1.0 (`release-2` to
-`release-4`). The grade was delivered not signed off in release 1.2, on the
-bench's `short_reset` run, which the corrected bench now passes.
+`release-5`), and the grade since release 1.3. C was signed off first by
+`whole-c-1`, which recorded its figures.
 
 The work closed in each release is listed in the release notes.
 
@@ -161,19 +161,22 @@ Open, or not checked:
   transitions differ from sign-off's. The hand-off and the ECO read
   sign-off's extraction instead. The grade's flow takes the kit's values.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit af719cd. It signs off the 130 MHz grade and leaves A
-and B as they were, byte for byte (DEF sha256 e54eca16... and 0f943ec6...).
-The bench places every reset clear of both clocks' edges at any period and
-runs the cfg reset at its 5 ns minimum, and a checker counts the makings of
-every register access (Runs, bench-placement; Runs, access-checks). The
-grade's clock tree and test-port trees were rebuilt (Runs, grade-130).
-`make signoff SIGNOFF_ARGS=--release` on a fresh clone of af719cd signed off
-A, B and the grade, each with `SIGNOFF PASS`, and passed every own check, in
-44 minutes from the clone (Runs, release-5). CI on a clean clone of af719cd
-passed 22 of 22 steps in 935 s. Later commits add only records and
-documents. Earlier releases are in the [release notes](doc/release_notes.rst).
+Release 1.4 is commit 9962884. It adds revision C, a functional ECO on B's
+routed database that makes every register access exactly once through a cfg
+reset (DR18 closed for C), and leaves A, B and the 130 MHz grade as they were,
+byte for byte (DEF sha256 e54eca16..., 0f943ec6... and a45cb302...). C's
+RTL is the released RTL with `eco/c/rtl.patch`, whose mechanism and review
+are in the plan (Revision C) and the design review (DR19 to DR26). The ECO
+added 23 cells and resized one, moved none, and kept B's macros, pins,
+placement, grid and clock tree but for seven new sinks (Runs, eco-c).
+`make signoff SIGNOFF_ARGS=--release` on a fresh clone of 9962884 signed
+off A, B, C and the grade, each with `SIGNOFF PASS`, and passed every own
+check, in 48 minutes from the clone (Runs, release-6). CI on a clean clone
+of 86a51c2, just before it, passed 27 of 27 steps in 866 s. Later commits add
+only records, documents and C's own bench and mutant targets. Earlier
+releases are in the [release notes](doc/release_notes.rst).
 
 ## Building and testing
 
@@ -205,10 +208,9 @@ layout and runs sign-off's early checks on C's final DEF.
 rebuilds A, B, C and the 130 MHz grade from a clean checkout, runs the whole
 sign-off of each and the own checks on each (for B its proof against A, for C
 its proof against the patched RTL and `make checks-c`, for the grade its clock
-report), and passes only if all four pass. It took 44 minutes from the
-clone in run `release-5` (with `--release`, which leaves the kit's extra DRC
-rules out). The whole runs `whole-a`, `whole-b` and `g130-whole-2`, which
-run them, took about 36, 38 and 39 minutes each.
+report), and passes only if all four pass. It took 48 minutes from the
+clone in run `release-6` (with `--release`, which leaves the kit's extra DRC
+rules out), about 10 minutes a level for sign-off and its checks.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make eco`, `make gds-b`, `make picture`,
