@@ -1,0 +1,11 @@
+--- a/rtl/rht_regs.sv
++++ b/rtl/rht_regs.sv
+@@ -113,7 +113,7 @@
+   end
+ 
+   assign repeat_access = kept_valid && command_tag == kept_tag;
+-  assign xfer_kept     = kept_tag;
++  assign xfer_kept     = !kept_tag;
+ 
+   // ADDRESS DECODE
+   logic              write_access;

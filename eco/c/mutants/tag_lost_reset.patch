@@ -1,0 +1,17 @@
+--- a/rtl/rht_reg_bridge.sv
++++ b/rtl/rht_reg_bridge.sv
+@@ -158,10 +158,10 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk or negedge pixel_reset_released) begin
+-    if (!pixel_reset_released) begin
+-      xfer_tag <= 1'b0;
+-    end else if (request_fresh && !request) begin
++  initial xfer_tag = 1'b1;
++
++  always @(posedge clk) begin
++    if (request_fresh && !request) begin
+       xfer_tag <= !kept_synced;
+     end
+   end
