@@ -341,6 +341,35 @@ sees the ports only, passes. C's figure for all modules is therefore below
 A's 100%, a listed miss. The patched access checker and the held-request test
 catch 104, and the own mutants below include both.
 
+The locked bench in two simulators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-c`` runs the locked bench's 12 runs on C's RTL in the project's
+simulator and in Verilator, and ``make bench-c-netlist`` runs them on C's
+final netlist with the scan inputs low (``tools/c_bench.mk``). Both pass
+only if every run passes in both simulators and prints the same lines. On
+``eco-c-4`` (netlist sha256 1dc7d4f1...) both passed, in 13 s and 152 s.
+
+Own mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutants-c`` applies 39 mutants of the patch (``eco/c/mutants/``) to
+copies of C's RTL: each new register stuck at 0 and at 1, inverted where it
+is read and without its reset, each condition inverted, and sign-off's
+survivor 29. Each copy runs the locked bench's 12 runs and the held-request
+test's 21 runs in the project's simulator. The target fails on an unlisted
+survivor and on a listed survivor that is caught. In the run on commit
+244c6a0's RTL, 34 were caught (20 of them by the locked bench too) and 5
+survived, as listed in the target with the reason of each: ``request_fresh``,
+the tag, the kept-tag synchronizer and the kept tag without their reset, and
+``command_tag`` loaded in every cycle but the start. Each of these changes
+nothing that a port or the register file's makings show, because
+``kept_valid`` clears on every pixel reset and the bridge's tag follows the
+kept tag before any issue, and no better test was found in this release.
+Sign-off's survivor 29 is caught by the held-request test's checker, which
+finds a write taken for a repeat with no host access open. Sign-off's
+survivor 104 (``kept_valid`` stuck at 0) is caught by the held sweep.
+
 The access checks of C
 ~~~~~~~~~~~~~~~~~~~~~~
 
