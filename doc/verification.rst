@@ -332,8 +332,10 @@ Sign-off's function checks of C, run ``whole-c-1`` on commit 244c6a0:
 | gate-level simulation   | 24 of 24 (synthesized and final netlist)   |
 +-------------------------+--------------------------------------------+
 
-The draw holds one mutant of the new logic, 104 (``kept_valid`` stuck at 0,
-which makes every held write twice). Mutant 29 is A's mutant 29 (``!ack``
+The draw holds two mutants of the patched logic: 19 in ``write_access``,
+whose definition the patch changed, which the bench catches, and 104
+(``kept_valid`` stuck at 0, which makes every held write twice), which it
+can't, since the bench's host never holds a request through a cfg reset. Mutant 29 is A's mutant 29 (``!ack``
 ignored in ``u_regs.start``), which A's ``apply`` run catches because the
 repeated ``APPLY`` starts a second apply. In C the repeated access carries
 the kept tag, so the repeated write is not made and the locked bench, which
