@@ -4,7 +4,7 @@ set rtl_files [lrange $argv 2 end]
 file mkdir $out_dir
 
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram $env(SYNTH_SRAM)
 
 # RUN
 set_thread_count 8

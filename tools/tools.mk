@@ -13,7 +13,9 @@ tool-commands:
 # LIBRARIES
 KIT_LIBS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB  := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIB  := $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+# The line-buffer macro, which a derivative sets to its own
+SYNTH_SRAM ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LIB    = $(KIT_LIBS)/sg13g2_sram/lib/$(SYNTH_SRAM)_slow_1p08V_125C.lib
 
 # SOURCES
 RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null)
@@ -33,12 +35,12 @@ synth: $(SYNTH_DIR)/regulus_ht.v
 SYNTH_SUM = $(SYNTH_DIR).sum
 
 $(SYNTH_SUM): FORCE
-	$(call update_sum,md5sum tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES); echo '$(RTL_FILES)')
+	$(call update_sum,md5sum tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES); echo '$(RTL_FILES) $(SYNTH_SRAM)')
 
 $(SYNTH_DIR)/regulus_ht.v: $(SYNTH_SUM)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_SRAM=$(SYNTH_SRAM) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h -e '^ERROR' -e '^Warning' -e 'FLOW-040' $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/summary.txt
