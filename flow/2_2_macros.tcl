@@ -13,19 +13,20 @@ set core_y1 [microns [$core yMax]]
 # Buffer P0 takes the north strip and P1 the south one, and bank b sits in
 # column b.  Hierarchy separators may be '.' or '/', so only the p and b
 # fields of the name are read.
+set columns $::env(MACRO_COLUMNS)
 array set bank {}
 foreach inst [find_macros] {
   set name [$inst getName]
-  if {![regexp {p([01])[^0-9a-zA-Z]*b([0-3])} $name -> buffer column]} {
-    error "Macro $name has no buffer and bank in its name"
+  if {![regexp {p([01])[^0-9a-zA-Z]*b([0-9]+)} $name -> buffer column] || $column >= $columns} {
+    error "Macro $name has no buffer and bank of $columns columns in its name"
   }
   if {[info exists bank($buffer,$column)]} {
     error "Macros [$bank($buffer,$column) getName] and $name share buffer $buffer bank $column"
   }
   set bank($buffer,$column) $inst
 }
-if {[array size bank] != 8} {
-  error "Expected 8 line-buffer macros, found [array size bank]"
+if {[array size bank] != 2 * $columns} {
+  error "Expected [expr {2 * $columns}] line-buffer macros, found [array size bank]"
 }
 
 set master [$bank(0,0) getMaster]
@@ -34,15 +35,22 @@ set height [microns [$master getHeight]]
 set gap $::env(MACRO_GAP)
 
 # COLUMNS
-# Columns 0 and 1 are flush with the west core edge, 2 and 3 with the east
-# one, and the center channel takes what is left.
-set column_x(0) $core_x0
-set column_x(1) [expr {$core_x0 + $width + $gap}]
-set column_x(2) [expr {$core_x1 - 2 * $width - $gap}]
-set column_x(3) [expr {$core_x1 - $width}]
-set channel [expr {$column_x(2) - $column_x(1) - $width}]
+# The western half of the columns stands flush with the west core edge and
+# the eastern half with the east one, each a gap apart, and the center
+# channel takes what is left.
+set half [expr {$columns / 2}]
+if {$columns % 2} {
+  error "MACRO_COLUMNS must be even, not $columns"
+}
+for {set column 0} {$column < $half} {incr column} {
+  set column_x($column) [expr {$core_x0 + $column * ($width + $gap)}]
+  set east [expr {$columns - 1 - $column}]
+  set column_x($east) [expr {$core_x1 - $width - $column * ($width + $gap)}]
+}
+set last_west [expr {$half - 1}]
+set channel [expr {$column_x($half) - $column_x($last_west) - $width}]
 puts [format "Center channel: %.2f um (x %.2f to %.2f)" $channel \
-  [expr {$column_x(1) + $width}] $column_x(2)]
+  [expr {$column_x($last_west) + $width}] $column_x($half)]
 if {$channel < $::env(MIN_CHANNEL)} {
   error [format "Center channel of %.2f um is under %s um" $channel $::env(MIN_CHANNEL)]
 }
@@ -50,7 +58,7 @@ if {$channel < $::env(MIN_CHANNEL)} {
 # PLACEMENT
 # P0 stands in R0 along the north edge and P1 in MX along the south edge, so
 # that the pin edge of every macro, the bottom one in its LEF, faces the band.
-for {set column 0} {$column < 4} {incr column} {
+for {set column 0} {$column < $columns} {incr column} {
   set x [format %.3f $column_x($column)]
   place_macro -macro_name [$bank(0,$column) getName] -exact -orientation R0 \
     -location [list $x [format %.3f [expr {$core_y1 - $height}]]]
@@ -76,8 +84,14 @@ foreach inst [find_macros] {
   set box [$inst getBBox]
   odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
+set neighbors {}
+for {set column 0} {$column < $columns - 1} {incr column} {
+  if {$column != $last_west} {
+    lappend neighbors $column [expr {$column + 1}]
+  }
+}
 foreach buffer {0 1} {
-  foreach {west east} {0 1 2 3} {
+  foreach {west east} $neighbors {
     set left [[$bank($buffer,$west) getBBox] xMax]
     set right [[$bank($buffer,$east) getBBox] xMin]
     set box [$bank($buffer,$west) getBBox]

@@ -26,6 +26,14 @@ foreach inst [find_macros] {
   }
 }
 set inset [expr {$::env(PIN_END_SPACE) + $::env(MACRO_HALO)}]
+
+# A channel wider than PIN_SPAN takes its north and south pins over its
+# middle only, where the input and output stages stand.
+if {[info exists ::env(PIN_SPAN)] && $::env(PIN_SPAN) ne ""} {
+  set span [expr {round($::env(PIN_SPAN) / 2.0 * [$block getDbUnitsPerMicron])}]
+  set channel_x0 [expr {max($channel_x0, [$core xCenter] - $span)}]
+  set channel_x1 [expr {min($channel_x1, [$core xCenter] + $span)}]
+}
 set channel [format "%.2f-%.2f" [expr {[microns $channel_x0] + $inset}] [expr {[microns $channel_x1] - $inset}]]
 set band [format "%.2f-%.2f" [expr {[microns $band_y0] + $inset}] [expr {[microns $band_y1] - $inset}]]
 puts "North and south pins in x $channel, west pins in y $band"

@@ -37,7 +37,7 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # repeat every 24 um to cross both kinds in every column.  The offset keeps
 # each strap clear of the ends of those columns, where a sliver of overlap
 # gets no via.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x64.*} -grid_over_boundary
+define_pdn_grid -name sram -macro -cells [list [string map {* .*} $::env(MACRO_MASTER)]] -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 2.4 -pitch 24.0 -offset 8.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -19,8 +19,10 @@ foreach inst [find_macros] {
 
 # LOOP CLUSTER
 # The distance units and the select form the loop, which must stay tight, so
-# they share one region across the band at the middle of the core.  The
-# region's width gives the cluster the density LOOP_DENSITY.
+# they share one region at the middle of the core.  It spans the band
+# between the strips, or the whole height of the center channel where
+# LOOP_SPAN is channel, and its width gives the cluster the density
+# LOOP_DENSITY.
 set cluster {}
 set cluster_area 0.0
 foreach inst [$block getInsts] {
@@ -37,10 +39,15 @@ if {[llength $cluster] == 0} {
   error "No instance matches the loop cluster patterns $::env(LOOP_CLUSTER)"
 }
 
-lassign [logic_band] band_y0 band_y1
-set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
-set band_y0 [expr {$band_y0 + $halo}]
-set band_y1 [expr {$band_y1 - $halo}]
+if {$::env(LOOP_SPAN) eq "channel"} {
+  set band_y0 [$core yMin]
+  set band_y1 [$core yMax]
+} else {
+  lassign [logic_band] band_y0 band_y1
+  set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+  set band_y0 [expr {$band_y0 + $halo}]
+  set band_y1 [expr {$band_y1 - $halo}]
+}
 set width [expr {$cluster_area / ($::env(LOOP_DENSITY) * [microns [expr {$band_y1 - $band_y0}]])}]
 set half [expr {round($width / 2.0 * [$block getDbUnitsPerMicron])}]
 

@@ -281,18 +281,32 @@ def check_utilization(design, masters, label):
 
 def find_macros(design, masters):
     pattern = setting("MACRO_MASTER")
+    columns = int(setting("MACRO_COLUMNS"))
     banks = {}
     for name, component in design["components"].items():
+        if masters[component["master"]]["class"].startswith("BLOCK") and \
+                not fnmatch.fnmatch(component["master"], pattern):
+            fail(f"macro {name} is a {component['master']}, not a {pattern}")
+            continue
         if not fnmatch.fnmatch(component["master"], pattern):
             continue
-        match = re.search(r"p([01])[^0-9a-zA-Z]*b([0-3])", name)
-        if not match:
-            fail(f"macro {name} has no buffer and bank in its name")
+        match = re.search(r"p([01])[^0-9a-zA-Z]*b([0-9]+)", name)
+        if not match or int(match.group(2)) >= columns:
+            fail(f"macro {name} has no buffer and bank of {columns} columns in its name")
             continue
         banks[(int(match.group(1)), int(match.group(2)))] = (name, component)
-    if len(banks) != 8:
-        fail(f"{len(banks)} line-buffer macros found, 8 expected")
+    if len(banks) != 2 * columns:
+        fail(f"{len(banks)} line-buffer macros found, {2 * columns} expected")
     return banks
+
+
+def column_sides(columns):
+    """West and east columns, and the pairs of neighbours on each side."""
+    half = columns // 2
+    west = list(range(half))
+    east = list(range(half, columns))
+    neighbors = [(column, column + 1) for side in (west, east) for column in side[:-1]]
+    return west, east, neighbors
 
 
 def check_macros(design, masters, banks, core):
@@ -322,22 +336,24 @@ def check_macros(design, masters, banks, core):
             fail(f"{name} is not flush with the south core edge")
         if component["halo"] is None or min(component["halo"]) < round(float(setting("MACRO_HALO")) * dbu):
             fail(f"{name} has no halo of {setting('MACRO_HALO')} um")
-    if len(boxes) != 8:
+    columns = int(setting("MACRO_COLUMNS"))
+    if len(boxes) != 2 * columns or columns % 2:
         return boxes
-    for column in range(4):
+    west_side, east_side, neighbors = column_sides(columns)
+    for column in range(columns):
         if boxes[(0, column)][0] != boxes[(1, column)][0]:
             fail(f"bank {column} of P0 is not directly above bank {column} of P1")
     for buffer in (0, 1):
-        row = [boxes[(buffer, column)] for column in range(4)]
+        row = [boxes[(buffer, column)] for column in range(columns)]
         if row[0][0] != core[0]:
             fail(f"bank 0 of P{buffer} is not flush with the west core edge")
-        if row[3][2] != core[2]:
-            fail(f"bank 3 of P{buffer} is not flush with the east core edge")
-        for west, east in ((0, 1), (2, 3)):
+        if row[-1][2] != core[2]:
+            fail(f"bank {columns - 1} of P{buffer} is not flush with the east core edge")
+        for west, east in neighbors:
             gap = row[east][0] - row[west][2]
             if gap < 0 or gap > gap_limit:
                 fail(f"gap of {gap / dbu:.2f} um between banks {west} and {east} of P{buffer}")
-        channel = (row[2][0] - row[1][2]) / dbu
+        channel = (row[east_side[0]][0] - row[west_side[-1]][2]) / dbu
         if channel < float(setting("MIN_CHANNEL")):
             fail(f"center channel of P{buffer} is {channel:.2f} um, under {setting('MIN_CHANNEL')} um")
         else:
@@ -354,7 +370,7 @@ def check_keepouts(design, masters, boxes):
         if not covered(box, hard):
             fail(f"no hard placement blockage covers bank {key[1]} of P{key[0]}")
     for buffer in (0, 1):
-        for west, east in ((0, 1), (2, 3)):
+        for west, east in column_sides(int(setting("MACRO_COLUMNS")))[2]:
             if (buffer, west) not in boxes or (buffer, east) not in boxes:
                 continue
             left = boxes[(buffer, west)][2]
@@ -388,6 +404,10 @@ def check_pins(design, boxes, core):
     south = [box for key, box in boxes.items() if key[0] == 1]
     channel = (max(box[2] for box in north if box[2] < (core[0] + core[2]) / 2),
                min(box[0] for box in north if box[0] > (core[0] + core[2]) / 2))
+    if os.environ.get("PIN_SPAN"):
+        middle = (core[0] + core[2]) / 2
+        span = float(setting("PIN_SPAN")) / 2 * design["dbu"]
+        channel = (max(channel[0], middle - span), min(channel[1], middle + span))
     band = (max(box[3] for box in south), min(box[1] for box in north))
     counts = {"north": 0, "south": 0, "west": 0}
     for name, pin in design["pins"].items():

@@ -33,6 +33,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # MACROS
 export MACRO_MASTER   = RM_IHPSG13_1P_512x64*
+export MACRO_COLUMNS  = 4
 export MACRO_GAP      = 5.0
 export MACRO_HALO     = 10.0
 export MIN_CHANNEL    = 440
@@ -60,6 +61,8 @@ export PLACE_DENSITY     = 0.45
 export LOOP_CLUSTER      = *u_distance_unit* *u_select*
 export LOOP_SEED         = *u_select*
 export LOOP_DENSITY      = 0.40
+# The loop's region spans the band between the strips, or the channel's height
+export LOOP_SPAN        ?= band
 export SETUP_WNS_LIMIT   = -0.43
 # Reset pins split off the reset net before repair, or none
 export RESET_BRANCH_PINS ?=
