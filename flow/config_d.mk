@@ -1,0 +1,87 @@
+# DERIVATIVE D
+# A's stages and settings, unless set again below.
+include flow/config.mk
+
+CHECK_DESIGN := design_d.json
+RTL_FILES    := $(shell python3 -c 'import json; print(*json.load(open("$(CHECK_DESIGN)"))["files"])')
+SYNTH_DIR    := build/synth_d
+SYNTH_SDC    := constraints/regulus_ht_d_func.sdc
+SYNTH_SRAM   := RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# DESIGN
+export NETLIST     = $(SYNTH_DIR)/regulus_ht.v
+export SDC_FILE    = constraints/regulus_ht_d_func.sdc
+export RESULTS_DIR = build/flow_d
+
+# LIBRARIES
+# The kit's via resistance, as sign-off reads it
+export SET_RC_TCL      = flow/set_rc_kit_vias.tcl
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SYNTH_SRAM).lef
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(PLATFORM_DIR)/lib/$(SYNTH_SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(PLATFORM_DIR)/lib/$(SYNTH_SRAM)_fast_1p32V_m55C.lib
+
+# FLOORPLAN
+# Sized from the scan netlist at 53 % and 4:1 until D's RTL freeze
+export DIE_AREA  =
+export CORE_AREA =
+
+# MACROS
+# Two columns of two 1024x64 SRAMs, flush with the west and east core edges
+export MACRO_MASTER  = RM_IHPSG13_1P_1024x64*
+export MACRO_COLUMNS = 2
+export MIN_CHANNEL   = 1500
+
+# PINS
+# The pixel and drop pins stand over the middle of the wide channel
+export PIN_SPAN = 600
+
+# PLACEMENT
+# The band beside each column is under 200 um high, so the loop's region
+# spans the channel's height instead.  The line-buffer controller's
+# address registers, bank requests and address mux, and the weighting
+# stage that holds the write data, share the region, because from the
+# channel's east end their half-cycle wires to bank 0 were over 2 mm long.
+export LOOP_SPAN    = channel
+export LOOP_CLUSTER = *u_distance_unit* *u_select* u_weighting.* \
+                      u_line_buffer._* u_line_buffer.read_* u_line_buffer.write_* u_line_buffer.bank_*
+
+# RESET BRANCH
+export RESET_BRANCH_PINS = u_line_buffer.u_bank_p*_b*.enable_pin*/RESET_B
+
+# CLOCK TREE
+export CTS_INSIDE_FENCE     = 1
+export BALANCE_LATEST_FIRST = 1
+# The 1024x64's read access is 0.9 ns longer than the 512x64's at slow, so
+# each SRAM clock pin leads its capture registers.
+export SRAM_CLOCK_LEAD      = 0.3
+export SRAM_CLOCK_MARGIN    = 0.05
+
+# TIMING REPAIR
+export SHIFT_SDC_FILE = constraints/regulus_ht_d_shift.sdc
+# Slew margin in percent of the 1.0 ns limit, and hold margin over the 60 ps
+# of uncertainty
+export SLEW_MARGIN = 10
+export HOLD_MARGIN = 0.04
+# scan_en and test_mode get trees of their own after the clock tree
+export TEST_PORT_TREE        = 1
+export TEST_PORT_TREE_CELL   = sg13g2_buf_4
+export TEST_PORT_TRUNK_CELL  = sg13g2_buf_8
+export TEST_PORT_TREE_REACH  = 400
+export TEST_PORT_SLEW_MARGIN = 36
+
+# SIGN-OFF VIEWS
+export GDS_CELL_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                        $(PLATFORM_DIR)/gds/$(SYNTH_SRAM).gds
+
+# REPORTS
+CHECKS_DIR          = build/checks_d
+PATH_GROUPS_SIGNOFF = build/signoff/regulus_ht_d
+CLOCK_SPEF_DIR      = build/signoff/regulus_ht_d/parasitics
+
+# PROOF, PICTURE AND HAND-OFF
+EQUIV_DIR      = build/equiv_d
+ROUTED_PICTURE = runs/routed_d.png
+HANDOFF        = build/handoff_d
+SIGNOFF_TOML        = signoff/regulus_ht_d.toml
