@@ -12,7 +12,7 @@ include handoff.mk
 include bench.mk
 -include scripts/timing_reports.mk scripts/clock_reports.mk eco/eco.mk eco/c/c.mk tools/mutants.mk tools/access_checks.mk
 -include tools/c_tests.mk tools/c_bench.mk tools/c_proofs.mk scripts/c_checks.mk
--include d/d.mk
+-include d/d.mk tools/d_tests.mk tools/d_bench.mk tools/d_proofs.mk
 include grade_130.mk
 
 export THREADS
@@ -175,28 +175,33 @@ $(RESULTS)/6_final.gds: $(SUMS)/6_2_gds.sum flow/6_2_gds.py $(RESULTS)/6_final.o
 	@tail -n 2 $(LOGS)/6_2_gds.log
 
 # SIGN-OFF
-# The three revisions and the 130 MHz grade are built first, A by the flow,
-# B by the ECO on A's database, C by the ECO on B's and the grade by the flow
-# with its own settings.  Then each gets the whole sign-off run and the
-# project's own checks, B also its proof against A and C its proof against
-# the patched RTL.  Every part runs whatever the verdicts before it, and the
-# target passes only on SIGNOFF PASS for all four with every check passed.
+# The three revisions, the 130 MHz grade and derivative D are built first, A
+# by the flow, B by the ECO on A's database, C by the ECO on B's, and the
+# grade and D by the flow with their own settings.  Then each gets the whole
+# sign-off run and the project's own checks, B also its proof against A, C
+# and D theirs against their RTL.  Every part runs whatever the verdicts
+# before it, and the target passes only on SIGNOFF PASS for all five with
+# every check passed.
 SIGNOFF_OUT     ?= build/signoff/$(DESIGN_NAME)
 SIGNOFF_B_OUT   ?= build/signoff/$(DESIGN_NAME)_b
 SIGNOFF_130_OUT ?= build/signoff/$(DESIGN_NAME)_130
 SIGNOFF_C_OUT   ?= build/signoff/$(DESIGN_NAME)_c
+SIGNOFF_D_OUT   ?= build/signoff/$(DESIGN_NAME)_d
 SIGNOFF_ARGS    ?=
 
-signoff: gds gds-b gds-130 gds-c synth-c
-	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_B_OUT)) $(dir $(SIGNOFF_130_OUT)) $(dir $(SIGNOFF_C_OUT))
+signoff: gds gds-b gds-130 gds-c synth-c gds-d
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_B_OUT)) $(dir $(SIGNOFF_130_OUT)) $(dir $(SIGNOFF_C_OUT)) \
+	  $(dir $(SIGNOFF_D_OUT))
 	@start=$$(date +%s); failed=""; \
-	for revision in a b c 130; do \
+	for revision in a b c 130 d; do \
 	  if [ $$revision = a ]; then \
 	    config=signoff/$(DESIGN_NAME).toml; out=$(SIGNOFF_OUT); checks="checks"; \
 	  elif [ $$revision = b ]; then \
 	    config=signoff/$(DESIGN_NAME)_b.toml; out=$(SIGNOFF_B_OUT); checks="equiv-b checks-b"; \
 	  elif [ $$revision = c ]; then \
 	    config=signoff/$(DESIGN_NAME)_c.toml; out=$(SIGNOFF_C_OUT); checks="proof-c checks-c"; \
+	  elif [ $$revision = d ]; then \
+	    config=signoff/$(DESIGN_NAME)_d.toml; out=$(SIGNOFF_D_OUT); checks="proof-d checks-d"; \
 	  else \
 	    config=signoff/$(DESIGN_NAME)_130.toml; out=$(SIGNOFF_130_OUT); checks="checks-grade clock-report-130"; \
 	  fi; \
@@ -210,7 +215,7 @@ signoff: gds gds-b gds-130 gds-c synth-c
 	done; \
 	echo "make signoff took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "Not passed:$$failed"; exit 1; fi; \
-	echo "The three revisions and the grade signed off, and every own check passed"
+	echo "The three revisions, the grade and D signed off, and every own check passed"
 
 # CHECKS AND PICTURE
 check-floorplan: $(RESULTS)/3_3_place_detail.odb

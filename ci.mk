@@ -1,8 +1,8 @@
 # CONTINUOUS INTEGRATION
-# Four lanes run side by side: the function checks, revision C's function
-# checks, revision A's layout and, once A's GDS is built, revision B's ECO
-# with C's on top of it beside the 130 MHz grade, which runs to global
-# placement.  Each step runs even when an earlier one failed, and the
+# Five lanes run side by side: the function checks, revision C's function
+# checks, derivative D's function checks and placement, revision A's layout
+# and, once A's GDS is built, revision B's ECO with C's on top of it beside
+# the 130 MHz grade, which runs to global placement.  Each step runs even when an earlier one failed, and the
 # closing line counts them.
 CI_DIR ?= build/ci
 
@@ -12,9 +12,11 @@ CI_A_STEPS        = ci-equiv ci-checks ci-handoff ci-signoff-layout ci-reports
 CI_B_STEPS        = ci-eco ci-equiv-b ci-checks-b ci-signoff-layout-b ci-eco-c ci-early-c
 CI_C_STEPS        = ci-function-c ci-tests-c ci-proof-c
 CI_GRADE_STEPS    = ci-grade-function ci-grade-place ci-grade-early ci-grade-floorplan ci-grade-scan
+CI_D_STEPS        = ci-function-d ci-bench-d ci-bank-d ci-place-d ci-early-d
 
 .PHONY: ci ci-lane-function ci-lane-layout ci-lane-a ci-lane-b ci-lane-grade \
-        ci-lane-c $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS) $(CI_C_STEPS)
+        ci-lane-c ci-lane-d $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS) \
+        $(CI_C_STEPS) $(CI_D_STEPS)
 
 # $(1) steps, each logged to CI_DIR/STEP.log and judged in CI_DIR/verdicts.txt
 define ci_steps
@@ -28,19 +30,22 @@ endef
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 3 ci-lane-function ci-lane-c ci-lane-layout; \
+	$(MAKE) --no-print-directory -j 4 ci-lane-function ci-lane-c ci-lane-d ci-lane-layout; \
 	for step in $$(awk '$$1 == "FAIL" { print $$2 }' $(CI_DIR)/verdicts.txt); do \
 	  echo "---- $$step"; tail -n 40 $(CI_DIR)/$$step.log; \
 	done; \
 	passed=$$(grep -c '^PASS' $(CI_DIR)/verdicts.txt); failed=$$(grep -c '^FAIL' $(CI_DIR)/verdicts.txt); \
 	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
-	test $$failed -eq 0 && test $$passed -eq $(words $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS) $(CI_C_STEPS))
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS) $(CI_C_STEPS) $(CI_D_STEPS))
 
 ci-lane-function:
 	$(call ci_steps,$(CI_FUNCTION_STEPS))
 
 ci-lane-c:
 	$(call ci_steps,$(CI_C_STEPS))
+
+ci-lane-d:
+	$(call ci_steps,$(CI_D_STEPS))
 
 # A and B share A's GDS, so their lanes start only once it is built; without
 # it their steps are counted as failed and not run, rather than building it twice.
@@ -188,3 +193,29 @@ ci-grade-floorplan: ci-grade-place
 ci-grade-scan: ci-grade-place
 	$(MAKE) --no-print-directory scan-sim-130 SCAN_NETLIST=build/flow_130/3_3_place_detail.v \
 	  SCAN_DIR=$(CI_DIR)/grade_scan
+
+# DERIVATIVE D
+# D's patch applies and its RTL runs the bench in both simulators and the
+# bank-boundary test, which fails on its broken copies. D's layout runs to
+# detailed placement, where the floorplan check and sign-off's early checks
+# judge it.
+ci-function-d:
+	$(MAKE) --no-print-directory d-rtl
+	signoff run signoff/regulus_ht_d.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(CI_DIR)/function_d | tee $(CI_DIR)/function_d.txt
+	tail -n 1 $(CI_DIR)/function_d.txt | grep -q '^SIGNOFF PARTIAL'
+
+ci-bench-d:
+	$(MAKE) --no-print-directory bench-d
+
+ci-bank-d:
+	$(MAKE) --no-print-directory bank-boundary-d bank-boundary-broken-d
+
+ci-place-d:
+	$(MAKE) --no-print-directory place-d
+	$(MAKE) --no-print-directory check-floorplan-d
+
+ci-early-d: ci-place-d
+	signoff run signoff/regulus_ht_d.toml --early build/flow_d/3_3_place_detail.def -j $(THREADS) \
+	  --out $(CI_DIR)/early_d | tee $(CI_DIR)/early_d.txt
+	tail -n 1 $(CI_DIR)/early_d.txt | grep -q '^SIGNOFF PARTIAL'

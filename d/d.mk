@@ -48,3 +48,96 @@ D_FLOW = $(MAKE) --no-print-directory FLOW_CONFIG=flow/config_d.mk
 
 %-d: d-rtl
 	@$(D_FLOW) $*
+
+# OWN CHECKS
+# checks-d runs our own checks on D's final layout with D's settings. Every
+# check runs even when one fails.
+D_RESULTS    = build/flow_d
+D_LAYOUT     = $(D_RESULTS)/6_final
+D_CHECKS_DIR = build/checks_d
+D_SIGNOFF    = build/signoff/regulus_ht_d
+D_SDC        = constraints/regulus_ht_d_func.sdc constraints/regulus_ht_d_shift.sdc
+
+.PHONY: checks-d scan-chains-d scan-sim-d xcheck-d hold-share-d limits-d utilization-d clock-report-d \
+        power-check-d power-compare-d
+
+checks-d: d-rtl
+	@test -s $(D_LAYOUT).def && test -s $(D_LAYOUT).v || { echo "No layout of D at $(D_LAYOUT)"; exit 1; }
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k scan-sim-d xcheck-d hold-share-d limits-d utilization-d clock-report-d \
+	  power-check-d power-compare-d; status=$$?; \
+	echo "checks-d took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# SCAN CHAINS
+# The chains are traced in D's final netlist, each held to one clock change
+# at most, at its lockup latch, and then shifted through in simulation.
+scan-chains-d:
+	@mkdir -p $(D_CHECKS_DIR)/scan
+	@$(D_FLOW) -s --eval 'scan-chains-trace: ; $$(PYTHON) scripts/scan_chains_c.py $(D_LAYOUT).v \
+	  --liberty $$(SLOW_LIB_FILES) --chains $$(SCAN_CHAINS) --lockup-cell $$(SCAN_LOCKUP_CELL) \
+	  --not-last "$$(SCAN_NOT_LAST)" --report $(D_CHECKS_DIR)/scan/chains.log' scan-chains-trace
+
+scan-sim-d: scan-chains-d
+	@$(D_FLOW) scan-sim SCAN_NETLIST=$(D_LAYOUT).v SCAN_REPORT=$(D_CHECKS_DIR)/scan/chains.log \
+	  SCAN_DIR=$(D_CHECKS_DIR)/scan KIT_MODELS=$(D_KIT_MODELS)
+
+# UNKNOWN OUTPUTS AFTER RESET
+# D's final netlist and its RTL, each with the clocks running through the
+# power-up reset and with both clocks held low until the reset ends.
+xcheck-d: d-rtl
+	@status=0; \
+	for source in netlist rtl; do \
+	  if [ $$source = netlist ]; then files="$(D_LAYOUT).v"; else files="$(D_RTL_FILES)"; fi; \
+	  for clocks in running stopped; do \
+	    dir=$(D_CHECKS_DIR)/xcheck/$$source-$$clocks; \
+	    mkdir -p $$dir; \
+	    echo "Four-state run of the $$source, clocks $$clocks during the power-up reset"; \
+	    $(PYTHON) scripts/xcheck_bench.py --design $(D_DESIGN) $$([ $$clocks = stopped ] && echo --clocks-stopped) \
+	      --output $$dir/xcheck_tb.sv $$files || { status=1; continue; }; \
+	    $(D_FLOW) -s xcheck -o xcheck-bench XCHECK_DIR=$$dir XCHECK_FILES="$$files" \
+	      KIT_MODELS=$(D_KIT_MODELS) || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# HOLD-BUFFER SHARE
+hold-share-d:
+	@$(D_FLOW) hold-share HOLD_DEF=$(D_LAYOUT).def
+
+# RELIABILITY LIMITS
+# D is built to B's limits, so the readiness count of hold endpoints and
+# transitions over 1.0 ns must come out at none, on sign-off's parasitics.
+limits-d:
+	@$(D_FLOW) b-limits CHECK_LAYOUT=$(D_LAYOUT) CHECKS_DIR=$(D_CHECKS_DIR) READINESS_SDC="$(D_SDC)" \
+	  READINESS_SPEF_DIR=$(D_SIGNOFF)/parasitics
+
+# UTILIZATION
+# On the plan's basis after global placement and as routed, beside A's,
+# each with its own macros' views.
+utilization-d:
+	@$(D_FLOW) utilization UTILIZATION_PLAN_DEF=$(D_RESULTS)/3_1_place_global.def \
+	  UTILIZATION_FINAL_DEF=$(D_LAYOUT).def
+	@mkdir -p $(D_CHECKS_DIR)
+	@$(MAKE) --no-print-directory -s utilization UTILIZATION_PLAN_DEF=build/flow/3_1_place_global.def \
+	  UTILIZATION_FINAL_DEF=build/flow/6_final.def > $(D_CHECKS_DIR)/utilization_a.log 2>&1 \
+	  || { cat $(D_CHECKS_DIR)/utilization_a.log; exit 1; }
+	@echo "A, for comparison: build/flow/3_1_place_global.def and build/flow/6_final.def"
+	@sed -n 's/^FIGURE /A: /p' $(D_CHECKS_DIR)/utilization_a.log
+
+# CLOCK TREES
+# Skew within the tree's bound, and every SRAM clock pin leading its capture
+# registers by D's SRAM_CLOCK_LEAD at slow, on sign-off's parasitics.
+clock-report-d:
+	@$(D_FLOW) clock-report CHECK_LAYOUT=$(D_LAYOUT) CLOCK_REPORT_DIR=$(D_CHECKS_DIR)/clocks
+
+# POWER SOURCES, POWER AND IR BESIDE A
+power-check-d:
+	$(PYTHON) scripts/power_sources.py $(D_LAYOUT).def signoff/regulus_ht_d.toml --check
+
+# A's figures come from a sign-off run of A, whole or of its power and ir
+# checks alone.
+D_POWER_REFERENCE ?= build/signoff/regulus_ht/report.json
+
+power-compare-d:
+	$(PYTHON) scripts/power_compare.py --reference $(D_POWER_REFERENCE) --report $(D_SIGNOFF)/report.json

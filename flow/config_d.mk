@@ -23,9 +23,11 @@ export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
                          $(PLATFORM_DIR)/lib/$(SYNTH_SRAM)_fast_1p32V_m55C.lib
 
 # FLOORPLAN
-# Sized from the scan netlist at 53 % and 4:1 until D's RTL freeze
-export DIE_AREA  =
-export CORE_AREA =
+# The outline was sized from the scan netlist at 53 % and 4:1, as A's, and
+# is fixed at D's RTL freeze at the figures that the floorplan printed:
+# die 3,553.20 x 888.30 um (3,156,307.56 um2), core 3,532.80 x 865.62 um.
+export DIE_AREA  = 0 0 3553.20 888.30
+export CORE_AREA = 10.08 11.34 3542.88 876.96
 
 # MACROS
 # Two columns of two 1024x64 SRAMs, flush with the west and east core edges
