@@ -2,6 +2,7 @@
 # Revision A's views come from the flow's final layout.  Revision B's come
 # from the ECO's layout with B's constraints: make handoff REV=b, or
 # make handoff-b.  Revision C's come from C's ECO with C's: make handoff-c.
+# D's come from D's layout with D's settings: make handoff-d.
 REV ?= a
 ifeq ($(REV),c)
 HANDOFF           ?= build/handoff_c
@@ -32,7 +33,7 @@ VIEW_EXTRACTOR ?= openroad -no_init -no_splash -exit
 # CORNERS
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+TYP_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                 $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 
 # Libraries and extraction corner of each view.  The slow corner takes the

@@ -87,3 +87,5 @@ EQUIV_DIR      = build/equiv_d
 ROUTED_PICTURE = runs/routed_d.png
 HANDOFF        = build/handoff_d
 SIGNOFF_TOML        = signoff/regulus_ht_d.toml
+TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(PLATFORM_DIR)/lib/$(SYNTH_SRAM)_typ_1p20V_25C.lib
