@@ -17,6 +17,46 @@ foreach inst [find_macros] {
   }
 }
 
+# LINE-BUFFER CONTROLLER
+# Where CONTROLLER_CLUSTER is set, the cells that launch the half-cycle bank
+# inputs get a region of their own at the core's middle across the band, so
+# that their wires to the banks of both sides are alike in length.  The
+# loop's region, made after it, overlaps it and leaves its cells out.
+if {[info exists ::env(CONTROLLER_CLUSTER)] && $::env(CONTROLLER_CLUSTER) ne ""} {
+  set controller {}
+  set controller_area 0.0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL"} {
+      continue
+    }
+    foreach pattern $::env(CONTROLLER_CLUSTER) {
+      if {[string match $pattern [$inst getName]]} {
+        lappend controller $inst
+        set controller_area [expr {$controller_area + [master_area [$inst getMaster]]}]
+        break
+      }
+    }
+  }
+  if {[llength $controller] == 0} {
+    error "No instance matches the controller patterns $::env(CONTROLLER_CLUSTER)"
+  }
+  lassign [logic_band] controller_y0 controller_y1
+  set controller_halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+  set controller_y0 [expr {$controller_y0 + $controller_halo}]
+  set controller_y1 [expr {$controller_y1 - $controller_halo}]
+  set controller_width [expr {$controller_area / ($::env(CONTROLLER_DENSITY) * [microns [expr {$controller_y1 - $controller_y0}]])}]
+  set controller_half [expr {round($controller_width / 2.0 * [$block getDbUnitsPerMicron])}]
+  set controller_region [odb::dbRegion_create $block line_buffer_controller]
+  $controller_region setRegionType INCLUSIVE
+  odb::dbBox_create $controller_region [expr {[$core xCenter] - $controller_half}] $controller_y0 \
+    [expr {[$core xCenter] + $controller_half}] $controller_y1
+  foreach inst $controller {
+    $controller_region addInst $inst
+  }
+  puts [format "Line-buffer controller: %d cells, %.0f um2, region %.1f um wide" \
+    [llength $controller] $controller_area $controller_width]
+}
+
 # LOOP CLUSTER
 # The distance units and the select form the loop, which must stay tight, so
 # they share one region at the middle of the core.  It spans the band
@@ -27,6 +67,9 @@ set cluster {}
 set cluster_area 0.0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[$inst getRegion] ne "NULL"} {
+    continue
+  }
   foreach pattern $::env(LOOP_CLUSTER) {
     if {[string match $pattern $name]} {
       lappend cluster $inst

@@ -41,13 +41,17 @@ export PIN_SPAN = 600
 
 # PLACEMENT
 # The band beside each column is under 200 um high, so the loop's region
-# spans the channel's height instead.  The line-buffer controller's
-# address registers, bank requests and address mux, and the weighting
-# stage that holds the write data, share the region, because from the
-# channel's east end their half-cycle wires to bank 0 were over 2 mm long.
-export LOOP_SPAN    = channel
-export LOOP_CLUSTER = *u_distance_unit* *u_select* u_weighting.* \
-                      u_line_buffer._* u_line_buffer.read_* u_line_buffer.write_* u_line_buffer.bank_*
+# spans the channel's height instead, and takes the weighting stage too.
+# The cells that launch the half-cycle bank inputs (the line-buffer
+# controller's address registers, bank requests and address mux, and the
+# weighting stage's write data) stand in a region of their own at the
+# core's middle across the band, because the placer had put them at the
+# channel's east end, over 2 mm from bank 0.
+export LOOP_SPAN          = channel
+export LOOP_CLUSTER       = *u_distance_unit* *u_select* u_weighting.*
+export CONTROLLER_CLUSTER = u_line_buffer._* u_line_buffer.read_* u_line_buffer.write_* u_line_buffer.bank_* \
+                            u_weighting.completed*
+export CONTROLLER_DENSITY = 0.6
 
 # RESET BRANCH
 export RESET_BRANCH_PINS = u_line_buffer.u_bank_p*_b*.enable_pin*/RESET_B

@@ -15,7 +15,11 @@ D's or A's own settings (design review, DR27):
 - the loop fence spans the band between the strips (``LOOP_SPAN = band``,
   A) or the whole height of the channel (``channel``, D);
 - the north and south pins can be held to the middle of a wide channel
-  (``PIN_SPAN``, unset for A).
+  (``PIN_SPAN``, unset for A);
+- the cells that launch the half-cycle bank inputs can get a region of
+  their own at the core's middle across the band (``CONTROLLER_CLUSTER``
+  and ``CONTROLLER_DENSITY``, unset for A), which the loop's region then
+  leaves out.
 
 Rebuild ``fp-general-1`` (commit of this record, before any run of D was
 judged): A's flow from its macro stage and the grade's from its floorplan
@@ -42,3 +46,7 @@ found, eight expected, and the missing gap blockages) and with a pin span
 of 100 um (70 misses, the pixel pins outside it). The macro placement, run
 by mistake on A with ``MACRO_COLUMNS = 2``, stopped on the first macro whose
 bank lies beyond two columns.
+
+Rebuild ``fp-general-2`` (after the controller's region was added for D's
+second pass, ``d-2``): A's and the grade's flows from global placement, and
+B's and C's ECOs on them, gave the same four hashes again.
