@@ -47,8 +47,8 @@ bench-c-netlist: $(C_BENCH_DIR)/cells.v
 
 # OWN MUTANTS OF THE NEW LOGIC
 # Each register of the patch stuck at 0 and at 1, inverted where it is read
-# and without its reset, each condition inverted, and the one survivor of
-# sign-off's draw outside the new logic. A patch of eco/c/mutants/ is applied
+# and without its reset, each condition inverted, command_tag loaded in
+# every cycle, and the one survivor of sign-off's draw outside the new logic. A patch of eco/c/mutants/ is applied
 # to a copy of C's RTL, and the copy runs the locked bench's runs and the
 # held-request test's groups in the simulator. A mutant without its reset
 # starts at the complement of its reset value, since an unknown start would
@@ -60,33 +60,21 @@ C_MUTANTS = fresh_stuck_0 fresh_stuck_1 fresh_inverted fresh_lost_reset fresh_cl
             tag_stuck_0 tag_stuck_1 tag_inverted tag_lost_reset tag_condition_inverted tag_request_inverted \
             tag_value_inverted kept_sync_stuck_0 kept_sync_stuck_1 kept_sync_inverted kept_sync_lost_reset \
             command_tag_stuck_0 command_tag_stuck_1 command_tag_inverted command_tag_enable_inverted \
-            kept_tag_stuck_0 kept_tag_stuck_1 kept_tag_inverted kept_tag_lost_reset \
+            command_tag_every_cycle kept_tag_stuck_0 kept_tag_stuck_1 kept_tag_inverted kept_tag_lost_reset \
             kept_valid_stuck_0 kept_valid_stuck_1 kept_valid_inverted kept_valid_lost_reset kept_condition_inverted \
             repeat_stuck_0 repeat_stuck_1 repeat_compare_inverted repeat_valid_stuck_1 write_repeat_inverted \
             kept_output_stuck_0 kept_output_stuck_1 kept_output_inverted drawn_29_start_ignores_ack
 
-# SURVIVORS
-# The target fails on an unlisted survivor and on a listed one that is
-# caught. Each of these changes nothing that a port or the register file's
-# makings can show, as follows.
-# - fresh_lost_reset: after every pixel reset kept_valid is 0, so the first
-#   access after it is made whatever tag request_fresh let it keep, and the
-#   first cfg_clk edge with reg_req low sets request_fresh again.
-# - tag_lost_reset: request_fresh is set and the request is low at reset, so
-#   xfer_tag is loaded from the kept tag at the first cfg_clk edge after it,
-#   at least four edges before the next issue.
-# - kept_sync_lost_reset: the register file clears its kept tag at once, and
-#   the abort and the quiet count keep the bridge from issuing until the two
-#   stages have taken that value. The stages start unknown in this run.
-# - kept_tag_lost_reset: kept_valid is cleared, so the first access after a
-#   reset is made whatever the kept tag, and the bridge's tag follows the
-#   kept tag through the synchronizer before it issues.
-# - command_tag_enable_inverted: the bridge holds xfer_tag from the edge that
-#   raises xfer_req until the request falls, and the register file starts two
-#   pix_clk edges after the rise, so command_tag has the same value at the
-#   access whether it loads at the start or in every other cycle.
-C_MUTANTS_SURVIVING = fresh_lost_reset tag_lost_reset kept_sync_lost_reset kept_tag_lost_reset \
-                      command_tag_enable_inverted
+# EQUIVALENT MUTANTS
+# make mutant-proofs-c proves these five unobservable at the ports from
+# reset, so they are reported as equivalent, not as misses. The target
+# fails on any other survivor and on a listed one that is caught. A lost
+# reset starts free in the proof, and the proof assumes what
+# tools/c_proofs.mk states. fresh_lost_reset, which the proof finds
+# changed, is caught by the checker's rule on the request that the bridge
+# issues again after a short pixel reset.
+C_MUTANTS_EQUIVALENT = tag_lost_reset kept_sync_lost_reset kept_tag_lost_reset command_tag_enable_inverted \
+                       command_tag_every_cycle
 
 # $(1) mutant
 define c_mutant
@@ -120,7 +108,8 @@ define c_mutant
 	    fi; \
 	  done; \
 	done; \
-	if [ -n "$$broken" ]; then verdict=broken; elif [ -n "$$bench$$held" ]; then verdict=caught; else verdict=survived; fi; \
+	if [ -n "$$broken" ]; then verdict=broken; elif [ -n "$$bench$$held" ]; then verdict=caught; \
+	elif echo " $(C_MUTANTS_EQUIVALENT) " | grep -q " $(1) "; then verdict=equivalent; else verdict=survived; fi; \
 	echo "$$verdict $(1): bench $$(echo $$bench | wc -w) of $(words $(C_LOCKED_RUNS)), held-request $$(echo $$held | wc -w) of $(words $(foreach group,$(C_HELD_GROUPS),$(C_HELD_PHASES)))$${bench:+, bench runs:$$bench}$${held:+, held-request groups: $$(echo $$held | tr " " "\n" | cut -d@ -f1 | sort -u | xargs)}" \
 	  | tee -a $(C_MUTANT_DIR)/summary.txt; \
 	test -z "$$first" || echo "  $$first" | cut -c1-220 | tee -a $(C_MUTANT_DIR)/summary.txt; \
@@ -138,9 +127,11 @@ mutants-c: c-rtl c-checker
 	@total=$(words $(C_MUTANTS)); \
 	caught=$$(grep -c '^caught' $(C_MUTANT_DIR)/summary.txt); \
 	by_bench=$$(grep '^caught' $(C_MUTANT_DIR)/summary.txt | grep -c -v ': bench 0 of'); \
+	equivalent=$$(grep '^equivalent' $(C_MUTANT_DIR)/summary.txt | cut -d' ' -f2 | tr -d : | sort | xargs); \
 	survivors=$$(grep '^survived' $(C_MUTANT_DIR)/summary.txt | cut -d' ' -f2 | tr -d : | sort | xargs); \
 	broken=$$(grep -c '^broken' $(C_MUTANT_DIR)/summary.txt); \
-	echo "mutants-c: $$caught of $$total caught ($$by_bench by the locked bench), survivors: $${survivors:-none}, in $$(( $$(date +%s) - $$(cat $(C_MUTANT_DIR)/start) )) s"; \
+	echo "mutants-c: $$caught of $$total caught ($$by_bench by the locked bench), equivalent by proof: $${equivalent:-none}, survivors: $${survivors:-none}, in $$(( $$(date +%s) - $$(cat $(C_MUTANT_DIR)/start) )) s"; \
 	test $$broken -eq 0 || { echo "mutants-c: $$broken mutants gave a run with no verdict"; exit 1; }; \
-	test "$$survivors" = "$$(echo $(filter $(C_MUTANTS),$(C_MUTANTS_SURVIVING)) | tr ' ' '\n' | sort | xargs)" \
-	  || { echo "mutants-c: the survivors differ from the listed ones ($(or $(filter $(C_MUTANTS),$(C_MUTANTS_SURVIVING)),none))"; exit 1; }
+	test -z "$$survivors" || { echo "mutants-c: survivors with neither a test nor a proof"; exit 1; }; \
+	test "$$equivalent" = "$$(echo $(filter $(C_MUTANTS),$(C_MUTANTS_EQUIVALENT)) | tr ' ' '\n' | sort | xargs)" \
+	  || { echo "mutants-c: a mutant proved equivalent was caught ($(or $(filter $(C_MUTANTS),$(C_MUTANTS_EQUIVALENT)),none) listed)"; exit 1; }

@@ -98,3 +98,76 @@ proof-c-bad: $(C_RTL_SUM) synth-c
 	$(call c_rtl_copy,$(C_BAD_WRITE_DIR),$(C_LOW_PATCH) $(C_BAD_WRITE))
 	$(call c_rtl_job,$(C_PROOF_DIR)/bad_write,$(RTL_FILES),$(C_BAD_WRITE_FILES))
 	$(call c_proof_run,$(C_PROOF_DIR)/bad_write,1)
+
+# OWN MUTANTS OF THE PATCH PROVED EQUIVALENT
+# Five survivors of make mutants-c are proved unobservable at the ports
+# from reset: C's register port (both reset synchronizers, the bridge and
+# the register file, eco/c/proof/rht_register_port.sv) against the same
+# port on the mutant's RTL, with the core's inputs free and test_mode low
+# (the port's RTL has no scan). The harness (rht_port_harness.sv) holds the
+# assumptions: the run starts in both resets, which are free after the
+# first step and act at once; pix_clk rises at least twice in every
+# cfg_clk period unless the pixel reset is low in it; and the host keeps
+# its command as the handshake asks. The mutant's start values are
+# removed, so a register that lost its reset starts free. It compares
+# reg_ack, the bridge's read capture and the register file's makings with
+# their command, which give equal ports because everything else of the
+# register file is reset by the pixel reset and follows these alone.
+# eqcheck can't take the clock ratio. On this port it gave no answer in
+# 450 s for two of them and a difference for the other three, though the
+# trace it wrote for command_tag_enable_inverted shows none when replayed in
+# the simulator, and without the ratio the model checker finds that mutant
+# changed too. So the model checker stands in for it, as for A's mutant 94.
+C_MUTANT_PROOF_DIR  ?= $(C_PROOF_DIR)/mutants
+C_MUTANT_PROOF_WALL ?= 1200
+C_PORT_PROOF         = eco/c/proof/port.sby
+C_PORT_MUTANTS       = eco/c/mutants
+C_PROVED_MUTANTS     = tag_lost_reset kept_sync_lost_reset kept_tag_lost_reset command_tag_enable_inverted \
+                       command_tag_every_cycle
+
+.PHONY: mutant-proofs-c mutant-proofs-c-bad
+
+# $(1) folder, $(2) mutant, $(3) task (prove compares the makings, ports
+# every output), $(4) the verdict that passes, PASS or FAIL. A run that
+# ends in neither, out of time or broken, fails either way, and a FAIL
+# counts only with the assertion that failed.
+define c_mutant_proof
+	@folder=$(1)/$(2); \
+	rm -rf $$folder; \
+	mkdir -p $$folder/rtl; \
+	cp $(C_RTL_DIR)/*.sv $$folder/rtl/; \
+	patch -s -p2 -d $$folder/rtl --no-backup-if-mismatch < $(C_PORT_MUTANTS)/$(2).patch \
+	  || { echo "$(C_PORT_MUTANTS)/$(2).patch does not apply to C's RTL"; exit 1; }; \
+	sed -e 's|@GOLDEN@|$(C_RTL_DIR)|' -e "s|@MUTANT@|$$folder/rtl|" $(C_PORT_PROOF) > $$folder/port.sby; \
+	start=$$(date +%s); \
+	timeout $(C_MUTANT_PROOF_WALL) $(SBY) -f -d $$folder/$(3) $$folder/port.sby $(3) > $$folder/$(3).log 2>&1; \
+	verdict=$$(grep -h -o 'DONE ([A-Z]*' $$folder/$(3).log | tail -n 1 | cut -d '(' -f 2); \
+	failed=$$(grep -h -o 'failed assertion .* step [0-9]*' $$folder/$(3).log | head -n 1 | sed 's/.*\(rht_port_harness.sv:[0-9]*\).* \(step [0-9]*\)/\1 at \2/'); \
+	test "$$verdict" != FAIL -o -n "$$failed" || verdict="FAIL with no failed assertion"; \
+	echo "$(2), $(3): $${verdict:-no verdict}$${failed:+ ($$failed)} after $$(( $$(date +%s) - start )) s" \
+	  | tee -a $(1)/summary.txt; \
+	test "$$verdict" = $(4) || { grep -h -e ERROR -e 'DONE' $$folder/$(3).log | tail -n 4; exit 1; }
+
+endef
+
+mutant-proofs-c: $(C_RTL_SUM)
+	rm -rf $(C_MUTANT_PROOF_DIR)/proved
+	mkdir -p $(C_MUTANT_PROOF_DIR)/proved
+	@date +%s > $(C_MUTANT_PROOF_DIR)/proved/start
+	$(foreach mutant,$(C_PROVED_MUTANTS),$(call c_mutant_proof,$(C_MUTANT_PROOF_DIR)/proved,$(mutant),prove,PASS))
+	@echo "mutant-proofs-c: $(words $(C_PROVED_MUTANTS)) mutants proved equivalent at the register port, in $$(( $$(date +%s) - $$(cat $(C_MUTANT_PROOF_DIR)/proved/start) )) s"
+
+# BAD INPUTS
+# The same proof fails on tag_stuck_0, which the tests catch, and on
+# fresh_lost_reset, whose counterexample (a held write made twice after a
+# short pixel reset on C, once on the mutant) became the checker's rule on
+# the bridge's request after a short pixel reset. With every output
+# compared it fails on sign-off's mutant 29, which is not equivalent on C:
+# reg_rdata during a write's acknowledge shows the value written instead of
+# the value before it.
+mutant-proofs-c-bad: $(C_RTL_SUM)
+	rm -rf $(C_MUTANT_PROOF_DIR)/bad
+	mkdir -p $(C_MUTANT_PROOF_DIR)/bad
+	$(call c_mutant_proof,$(C_MUTANT_PROOF_DIR)/bad,tag_stuck_0,prove,FAIL)
+	$(call c_mutant_proof,$(C_MUTANT_PROOF_DIR)/bad,fresh_lost_reset,prove,FAIL)
+	$(call c_mutant_proof,$(C_MUTANT_PROOF_DIR)/bad,drawn_29_start_ignores_ack,ports,FAIL)

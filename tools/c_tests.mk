@@ -8,7 +8,7 @@ C_CHECKER        = $(C_TEST_DIR)/tb/rht_access_checks.sv
 C_BENCH_RUNS    := $(shell python3 -c 'import json; print(*[",".join(p.replace("+", "").split()) for p in json.load(open("$(C_DESIGN)"))["bench"]["plusargs"]])' 2>/dev/null)
 C_COMMA         := ,
 
-.PHONY: c-checker access-checks-c held-request-c held-request-broken
+.PHONY: c-checker access-checks-c held-request-c held-request-broken held-request-late-host
 
 # PATCHED CHECKER
 c-checker:
@@ -62,7 +62,7 @@ access-checks-c: c-rtl c-checker
 C_HELD_BENCH    = eco/c/tests/held_request_tb.sv
 C_RELEASED_BIND = eco/c/tests/released_bind.sv
 C_HELD_DIR      = $(C_TEST_DIR)/held_request
-C_HELD_GROUPS   = held pixel_issue overlap raise lower write_read_write withdrawn
+C_HELD_GROUPS   = held pixel_issue overlap raise lower write_read_write withdrawn first_write
 C_HELD_PHASES   = 1.3 4.0 7.1
 
 # $(1) folder, $(2) group, $(3) phase, $(4) sources before the bench, $(5) sources after it
@@ -91,6 +91,26 @@ held-request-c: c-rtl c-checker
 	failed=$$(grep -h -o '[0-9]* failed' $(C_HELD_DIR)/summary.txt | awk '{ total += $$1 } END { print total + 0 }'); \
 	echo "held-request-c: $$passed of $$expected runs passed, $$cases cases, $$failed failed, in $$(( $$(date +%s) - $$(cat $(C_HELD_DIR)/start) )) s"; \
 	test $$passed -eq $$expected
+
+# LATE HOST
+# C's checker lets reg_req fall before reg_ack only on an edge in a cfg
+# reset or on the first edge after it, as the interface asks. With
+# +late_lower the lower group's host lowers it 1 ns after that first edge,
+# one cycle too late, and every run must fail on the checker's report.
+C_LATE_DIR = $(C_TEST_DIR)/late_host
+
+held-request-late-host: c-rtl c-checker
+	rm -rf $(C_LATE_DIR)
+	mkdir -p $(C_LATE_DIR)
+	@for phase in $(C_HELD_PHASES); do \
+	  log=$(C_LATE_DIR)/lower.$$phase.log; \
+	  $(SIM) sim $(SIM_OPTIONS) -f $(KIT_MODELS) $(C_RTL_FILES) $(C_HELD_BENCH) $(C_CHECKER) \
+	    --top held_request_tb +group=lower +pix_first=$$phase +late_lower > $$log 2>&1; \
+	  reports=$$(grep -c 'reg_req fell before reg_ack after the first cycle' $$log); \
+	  echo "lower at pix_first $$phase ns with the late host: $$(grep -h '^HELD-REQUEST lower ' $$log | sed 's/^HELD-REQUEST lower //'), $$reports checker messages of a late fall (20 at most are printed)"; \
+	  grep -q '^ACCESS CHECKS FAIL' $$log && test $$reports -gt 0 \
+	    || { echo "held-request-late-host: the checker passed a host that lowers reg_req one cycle late"; exit 1; }; \
+	done
 
 # BROKEN COPIES
 # The held-request test must fail on B's RTL and on each broken copy of
