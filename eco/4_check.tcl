@@ -1,9 +1,9 @@
 source flow/common.tcl
 
 # ONE CORNER
-# B's final DEF at one corner, on the parasitics that sign-off's extraction
-# gives for it.  Other corners run in sessions of their own, because with
-# several corners loaded the clock latencies mix.
+# The ECO's final DEF at one corner, on the parasitics that sign-off's
+# extraction gives for it.  Other corners run in sessions of their own,
+# because with several corners loaded the clock latencies mix.
 set corner $::env(ECO_CHECK_CORNER)
 foreach lib $::env(ECO_CHECK_LIBS) {
   read_liberty $lib
@@ -163,6 +163,8 @@ set expected [expr {1 + 6 * [dict size $modes]}]
 if {[llength $verdicts] != $expected} {
   error "[llength $verdicts] targets judged at $corner, not $expected"
 }
+# B's rule leaves the level unset, C's names it
+set level [expr {[info exists ::env(ECO_CHECK_LEVEL)] ? $::env(ECO_CHECK_LEVEL) : "B"}]
 if {$missed > 0} {
-  error "B misses $missed of its targets at $corner on sign-off's extraction"
+  error "$level misses $missed of its targets at $corner on sign-off's extraction"
 }

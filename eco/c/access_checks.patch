@@ -34,7 +34,15 @@
    int unsigned largest;
    int unsigned errors;
  
-@@ -58,6 +70,13 @@
+@@ -50,6 +62,7 @@
+   int unsigned epoch_makings;
+   int unsigned epoch_first_issue;
+   int unsigned epoch_held_issue;        // last request before the abort, 0 for none
++  int unsigned epoch_taken_issue;       // request of the last making or repeat, 0 for none
+   bit          epoch_short;
+   int unsigned previous_epoch_makings;
+   realtime     fall_time;
+@@ -58,6 +71,13 @@
    realtime     last_cfg_edge;
    realtime     cfg_period;
  
@@ -48,7 +56,7 @@
    initial begin
      phase = NO_ACCESS;
      accesses = 0;
-@@ -65,6 +84,15 @@
+@@ -65,6 +85,15 @@
      withdrawn_accesses = 0;
      made_times = '{default: 0};
      short_repeats = 0;
@@ -64,7 +72,15 @@
      largest = 0;
      errors = 0;
      epoch_makings = 0;
-@@ -130,6 +158,28 @@
+@@ -118,6 +147,7 @@
+     epoch_makings = 0;
+     epoch_first_issue = 0;
+     epoch_held_issue = 0;
++    epoch_taken_issue = 0;
+     previous_epoch_makings = 0;
+     if ($isunknown({reg_we, reg_addr}) || (reg_we && $isunknown(reg_wdata))) begin
+       report($sformatf("%s: command unknown", describe()));
+@@ -130,6 +160,28 @@
      end
      last_cfg_edge = $realtime;
      edges_since_fall++;
@@ -93,19 +109,23 @@
  
      if (cfg_rst_n === 1'b1 && $isunknown({reg_req, reg_ack})) begin
        report("reg_req or reg_ack unknown");
-@@ -142,7 +192,10 @@
+@@ -142,17 +194,27 @@
          end
          OPEN: begin
            if (!reg_req) begin
 -            if (!cfg_reset_seen) begin
+-              report($sformatf("%s: reg_req fell before reg_ack with no cfg reset", describe()));
 +            // The host may lower reg_req while cfg_rst_n is low or in the
-+            // first cycle after it rises, also for a reset before the
-+            // first edge that saw the request.
-+            if (!cfg_reset_seen && cfg_edges_since_reset > 2) begin
-               report($sformatf("%s: reg_req fell before reg_ack with no cfg reset", describe()));
++            // first cycle after it rises, so the edge that sees it low is
++            // one in the reset or the first after it, also for a reset
++            // before the first edge that saw the request.
++            if (cfg_edges_since_reset > 1) begin
++              report($sformatf("%s: reg_req fell before reg_ack %0s", describe(),
++                               cfg_edges_since_reset < 1000 ? "after the first cycle that follows a cfg reset"
++                                                            : "with no cfg reset"));
              end
              phase = WITHDRAWN;
-@@ -150,9 +203,13 @@
+             withdrawn_accesses++;
              crossed_accesses += crossed;
            end
          end
@@ -120,7 +140,7 @@
            end
          end
          default: report("the checker's own phase is unknown");
-@@ -180,6 +237,7 @@
+@@ -180,6 +242,7 @@
    end
  
    always @(negedge cfg_rst_n) begin
@@ -128,7 +148,15 @@
      if (phase == OPEN) begin
        cfg_reset_seen = 1'b1;
      end
-@@ -233,6 +291,12 @@
+@@ -219,6 +282,7 @@
+     epoch_first_issue = 0;
+     epoch_short = 1'b0;
+     epoch_held_issue = 0;
++    epoch_taken_issue = 0;
+     if (phase == OPEN || phase == WITHDRAWN) begin
+       epoch_held_issue = bridge_request === 1'b1 ? issues : 0;
+       resets++;
+@@ -233,6 +297,21 @@
    end
  
    // MAKINGS ON THE PIXEL SIDE
@@ -138,10 +166,27 @@
 +
 +  assign making = write_access || (access && !command_we && !repeat_access);
 +
++  // The pixel side takes each request of the bridge once, as a making or
++  // a repeat. Only a pixel reset lets the request in flight be taken again.
++  function automatic void take_request();
++    if (issues != 0 && issues == epoch_taken_issue) begin
++      report($sformatf("%s: the register file took one request of the bridge twice", describe()));
++    end
++    epoch_taken_issue = issues;
++  endfunction
++
    function automatic void count_making();
      if (command_we !== access_we || command_addr !== access_addr
          || (access_we && command_wdata !== access_wdata)) begin
-@@ -260,6 +324,26 @@
+@@ -242,6 +321,7 @@
+     if (issues == 0) begin
+       report($sformatf("%s: made before the bridge requested it", describe()));
+     end
++    take_request();
+     makings++;
+ 
+     // A pixel reset under three cfg_clk cycles can end before the abort
+@@ -260,6 +340,31 @@
      epoch_makings++;
    endfunction
  
@@ -162,13 +207,18 @@
 +                       command_we ? "a write to" : "a read of", command_addr));
 +    end else if (epoch_makings == 0) begin
 +      report($sformatf("%s: taken for a repeat with no making of it since the last pixel reset", describe()));
++    end else if (epoch_makings == 1 && epoch_short && epoch_held_issue != 0
++                 && epoch_first_issue == epoch_held_issue && issues == epoch_first_issue + 1) begin
++      report($sformatf("%s: the request issued again after a short pixel reset was taken for a repeat of its making on the reset register file",
++                       describe()));
 +    end
++    take_request();
 +  endfunction
 +
    always @(posedge pix_clk) begin
      if (pixel_rst_n === 1'b1) begin
        if ($isunknown(making)) begin
-@@ -271,12 +355,33 @@
+@@ -271,12 +376,33 @@
            default: report($sformatf("the register file made %0s %02h with no host access open",
                                      command_we ? "a write to" : "a read of", command_addr));
          endcase
@@ -202,7 +252,7 @@
    // SUMMARY
    final begin
      if (phase == WITHDRAWN) begin
-@@ -288,13 +393,15 @@
+@@ -288,13 +414,15 @@
      if (accesses == 0) begin
        report("no host access was seen");
      end
@@ -220,7 +270,7 @@
  bind regulus_ht rht_access_checks u_access_checks (
    .cfg_clk       (cfg_clk),
    .pix_clk       (pix_clk),
-@@ -310,8 +417,15 @@
+@@ -310,8 +438,15 @@
    .bridge_state  (u_reg_bridge.state),
    .bridge_issue  (u_reg_bridge.issue),
    .bridge_request(u_reg_bridge.request),

@@ -170,6 +170,7 @@ $(C_CHECK_DIR)/5_check.txt: private ECO_CHECK_DIR = $(C_CHECK_DIR)
 $(C_CHECK_DIR)/5_check.txt: private ECO_CHECK_SDC = $(C_SDC_FILE)
 $(C_CHECK_DIR)/5_check.txt: private ECO_CHECK_SHIFT_SDC = $(C_SHIFT_SDC_FILE)
 $(C_CHECK_DIR)/5_check.txt: private ECO_THREADS = $(C_THREADS)
+$(C_CHECK_DIR)/5_check.txt: export ECO_CHECK_LEVEL = C
 $(C_CHECK_DIR)/5_check.txt: $(C_CHECK_DIR)/5_check.sum $(C_CHECK_SPEF)
 	@rm -f $@ $@.new
 	@echo "ECO C step 5_check"

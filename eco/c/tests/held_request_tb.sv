@@ -172,6 +172,23 @@ module held_request_tb;
   endfunction
 
   // HOST
+  // A host lowering reg_req after a cfg reset does so in the first cycle
+  // after its rise, 1 ns after it or halfway to the next edge if that comes
+  // sooner. With +late_lower it lowers it 1 ns after that edge instead, one
+  // cycle too late, which the checker must report.
+  bit      late_lower;
+  realtime last_cfg_rise;
+
+  always @(posedge cfg_clk) begin
+    last_cfg_rise = $realtime;
+  end
+
+  function automatic real lower_delay();
+    real to_edge;
+    to_edge = last_cfg_rise + CFG_PERIOD - $realtime;
+    return to_edge < 2.0 ? to_edge / 2.0 : 1.0;
+  endfunction
+
   // The host is clocked by cfg_clk and is not reset with the bridge. It
   // raises a request on the edge it is called at and holds it until an edge
   // sees reg_ack, on which it lowers it.
@@ -414,7 +431,12 @@ module held_request_tb;
       if (c.mode == LOWER_AFTER_RESET) begin
         wait (cfg_rst_n === 1'b0);
         wait (cfg_rst_n === 1'b1);
-        #1.0;
+        if (late_lower) begin
+          @(posedge cfg_clk);
+          #1.0;
+        end else begin
+          #(lower_delay());
+        end
       end else begin
         wait (cfg_rst_n === 1'b0);
         #(c.cfg_length / 2.0);
@@ -829,6 +851,63 @@ module held_request_tb;
     close_group("");
   endtask
 
+  // A write to ENTRY_9_CMYK from the power-up reset, with no reset and with
+  // a 5 ns pixel reset that falls in the cycle before reg_ack rises, so that
+  // the reset clears the write made before it. This is the counterexample
+  // of the port proof for sign-off's mutant 29, in which the register file
+  // starts the access again while its acknowledge is up.
+  task automatic first_write_group();
+    localparam logic [7:0]  ADDR_ENTRY_9 = 8'h22;
+    localparam logic [31:0] DATA         = 32'h8000_0000;
+    int unsigned errors_before;
+    int unsigned acks_before;
+    int unsigned made_before;
+    bit          acked;
+    logic [31:0] rdata;
+    logic [31:0] expected;
+
+    open_group("first_write");
+    for (int round = 0; round < 2; round++) begin
+      recover();
+      errors_before = checker_errors();
+      case_name = round == 0 ? "write with no reset" : "write with a pixel reset before reg_ack";
+      @(posedge cfg_clk);
+      pix_delay = pix_first;
+      -> pix_restart;
+      @(posedge cfg_clk);
+      acks_before = ack_rises;
+      made_before = makings_of(ADDR_ENTRY_9, DATA);
+      raise(1'b1, ADDR_ENTRY_9, DATA);
+      if (round == 1) begin
+        fork
+          begin
+            wait (dut.u_reg_bridge.state === 3'd3);
+            #3.3 pix_rst_n = 1'b0;
+            #(SHORT_RESET) pix_rst_n = 1'b1;
+          end
+        join_none
+      end
+      wait_ack(acked, rdata);
+      settle();
+      expected = round == 0 ? DATA : '0;
+      if (checker_errors() != errors_before) begin
+        problem("checker", $sformatf("the access checker reported %0d errors", checker_errors() - errors_before));
+      end
+      if (!acked || ack_rises - acks_before != 1) begin
+        problem("acknowledges", $sformatf("the write was acknowledged %0d times", ack_rises - acks_before));
+      end
+      if (makings_of(ADDR_ENTRY_9, DATA) - made_before != 1) begin
+        problem("makings", $sformatf("the write was made %0d times", makings_of(ADDR_ENTRY_9, DATA) - made_before));
+      end
+      if (dut.u_regs.staged_color[9*48 +: 32] !== expected) begin
+        problem("entry words", $sformatf("ENTRY_9_CMYK holds %h, expected %h", dut.u_regs.staged_color[9*48 +: 32], expected));
+      end
+      close_case(1'b0);
+    end
+    recover();
+    close_group("");
+  endtask
+
   // DR25: an access issued and withdrawn by a cfg reset, often before the
   // pixel side made it, then lowered; the next write must be made
   task automatic withdrawn_group();
@@ -876,6 +955,7 @@ module held_request_tb;
     if (!$value$plusargs("group=%s", group)) begin
       group = "held";
     end
+    late_lower = $test$plusargs("late_lower");
     if (!$value$plusargs("pix_first=%f", pix_first)) begin
       pix_first = 4.0;
     end
@@ -891,6 +971,7 @@ module held_request_tb;
       "lower":            lower_group();
       "write_read_write": write_read_group();
       "withdrawn":        withdrawn_group();
+      "first_write":      first_write_group();
       default: begin
         $display("HELD-REQUEST FAIL: no group %s", group);
         total_failed++;
