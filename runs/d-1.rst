@@ -1,5 +1,5 @@
-D's first full pass
-===================
+D's first two passes
+====================
 
 Run ``d-1`` built derivative D from synthesis to GDS with the general
 floorplan scripts (commit c2ffe29, D's settings in ``flow/config_d.mk``,
@@ -105,3 +105,53 @@ Not checked here: the flow's density of fill (sign-off notes that density
 was not checked), and the grid's six places where a TopMetal1 strap overlaps
 the end of a Metal5 strap by 0.08 um beside the east column and gets no via
 (PDN-0110); sign-off's grid and IR checks pass with them.
+
+Second pass, d-2
+----------------
+
+In ``d-1`` the controller's registers stood in the loop's region but at its
+east edge (x = 2,234 um), still 1.8 mm from bank 0's far pins, so the plan's
+placement at the channel's middle (DR28) was not met. ``d-2`` (commit
+373edfa) gives the half-cycle sources a region of their own at the core's
+middle across the band, 167 um wide at a density of 0.6: the controller's
+address registers, bank requests and glue logic and the weighting stage's
+write-data registers (``u_weighting.completed``). The rest of the weighting
+stage stays in the loop's region. The address registers now stand at
+x = 1,702 to 1,769 um and the write data at x = 1,728 to 1,808 um, against a
+core middle of 1,776 um. Three trials on scratch folders came first: the
+whole controller and weighting stage in a region at the loop's density
+(681 um wide) split the distance units and left L2 at -0.672 ns placed; at
+a density of 0.8 L2 kept +0.017 ns; with the write data left in the loop's
+region the write-data registers stayed at its east edge.
+
+Sign-off's parasitics of the routed layouts (``whole-d-2`` for ``d-1``,
+``whole-d-3`` for ``d-2``), setup at slow:
+
++-----------------------------------------------------------+-----------+-----------+
+| Group                                                     | ``d-1``   | ``d-2``   |
++===========================================================+===========+===========+
+| Loop stage L1                                             | +1.035    | +0.968    |
++-----------------------------------------------------------+-----------+-----------+
+| Loop stage L2                                             | +0.807    | +0.417    |
++-----------------------------------------------------------+-----------+-----------+
+| Loop stage L3                                             | +0.996    | +0.674    |
++-----------------------------------------------------------+-----------+-----------+
+| SRAM read capture                                         | +0.735    | +0.714    |
++-----------------------------------------------------------+-----------+-----------+
+| Bank inputs into the falling-edge registers (half cycle)  | +0.876    | +0.808    |
++-----------------------------------------------------------+-----------+-----------+
+| Falling-edge registers to the SRAM (half cycle)           | +1.553    | +1.849    |
++-----------------------------------------------------------+-----------+-----------+
+| All paths (hold at fast)                                  | +0.735    | +0.417    |
+|                                                           | (+0.085)  | (+0.073)  |
++-----------------------------------------------------------+-----------+-----------+
+
+The half-cycle group hardly moved. Its worst path now runs to bank 1's far
+data pin (``u_bank_p1_b1.data_pin[22]``) instead of bank 0's, because the
+pin-edge registers spread along the whole 784 um pin edge of each macro, so
+the far pins of both columns lie about 1.75 mm from the middle whichever
+side the controller takes. The middle balances the two columns, as the plan
+asks, at the cost of 0.39 ns on L2, whose units now wrap round the
+controller's region. We keep ``d-2``, which follows the plan, and every
+group keeps over 0.4 ns at slow. The tree gave the SRAM clock pins leads of
+0.358 to 0.422 ns over their capture registers at slow.
