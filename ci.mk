@@ -147,8 +147,9 @@ ci-signoff-layout-b: gds-b
 
 # REVISION C
 # The patch applies and C's RTL runs the bench, the held-request test passes
-# on C and fails on B's RTL and every broken copy, and the patched RTL with
-# its repeat signal held low equals the released RTL.  C's ECO then runs on
+# on C and fails on B's RTL, every broken copy and a host that lowers reg_req
+# late, the patched RTL with its repeat signal held low equals the released
+# RTL, and the own mutants that survive the tests are proved equivalent.  C's ECO then runs on
 # B's layout, and its constraints are held to the limits on its layout.
 ci-function-c:
 	$(MAKE) --no-print-directory c-rtl
@@ -157,10 +158,11 @@ ci-function-c:
 	tail -n 1 $(CI_DIR)/function_c.txt | grep -q '^SIGNOFF PARTIAL'
 
 ci-tests-c:
-	$(MAKE) --no-print-directory access-checks-c held-request-c held-request-broken
+	$(MAKE) --no-print-directory access-checks-c held-request-c held-request-broken held-request-late-host
 
 ci-proof-c:
 	$(MAKE) --no-print-directory proof-c-released C_PROOF_DIR=$(CI_DIR)/proof_c
+	$(MAKE) --no-print-directory mutant-proofs-c
 
 ci-eco-c: gds-b
 	$(MAKE) --no-print-directory gds-c
