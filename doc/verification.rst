@@ -355,22 +355,78 @@ only if every run passes in both simulators and prints the same lines. On
 Own mutants of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make mutants-c`` applies 39 mutants of the patch (``eco/c/mutants/``) to
+``make mutants-c`` applies 40 mutants of the patch (``eco/c/mutants/``) to
 copies of C's RTL: each new register stuck at 0 and at 1, inverted where it
-is read and without its reset, each condition inverted, and sign-off's
-survivor 29. Each copy runs the locked bench's 12 runs and the held-request
-test's 21 runs in the project's simulator. The target fails on an unlisted
-survivor and on a listed survivor that is caught. In the run on commit
-244c6a0's RTL, 34 were caught (20 of them by the locked bench too) and 5
-survived, as listed in the target with the reason of each: ``request_fresh``,
-the tag, the kept-tag synchronizer and the kept tag without their reset, and
-``command_tag`` loaded in every cycle but the start. Each of these changes
-nothing that a port or the register file's makings show, because
-``kept_valid`` clears on every pixel reset and the bridge's tag follows the
-kept tag before any issue, and no better test was found in this release.
-Sign-off's survivor 29 is caught by the held-request test's checker, which
-finds a write taken for a repeat with no host access open. Sign-off's
-survivor 104 (``kept_valid`` stuck at 0) is caught by the held sweep.
+is read and without its reset, each condition inverted, ``command_tag``
+loaded in every cycle and in every cycle but the start, and sign-off's
+mutant 29. Each copy runs the locked bench's 12 runs and the held-request
+test's 24 runs in the project's simulator. A mutant without its reset
+starts at the complement of its reset value. The target fails on a
+survivor with neither a test nor a proof, and on a mutant proved
+equivalent that a test catches.
+
++------------------------------+-----------------------------------------------+
+| Outcome                      | Mutants                                       |
++==============================+===============================================+
+| caught by the locked bench   | 20                                            |
++------------------------------+-----------------------------------------------+
+| caught by the held-request   | 15, among them ``fresh_lost_reset`` and       |
+| test only                    | mutant 29 by the checker's two new rules      |
++------------------------------+-----------------------------------------------+
+| proved equivalent            | 5: the tag, the kept-tag synchronizer and the |
+|                              | kept tag without their reset, and             |
+|                              | ``command_tag`` loaded in every cycle and in  |
+|                              | every cycle but the start                     |
++------------------------------+-----------------------------------------------+
+
+``make mutant-proofs-c`` proves the five equivalent from reset at C's
+register port (``eco/c/proof/``): both reset synchronizers, the bridge and
+the register file of C against the same port with the mutant, the core's
+inputs free. Each proof assumes that:
+
+* the run starts in both resets, which are free after the first step and
+  act at once, with or without a clock edge;
+* a register that lost its reset starts at any value;
+* ``pix_clk`` rises at least twice in every ``cfg_clk`` period, unless the
+  pixel reset is low in it, at any phase (8.695 ns and 7.692 ns against
+  20 ns);
+* the host keeps its command from the first edge that sees ``reg_req``
+  high until ``reg_ack`` rises, unless an edge has seen ``reg_req`` low.
+
+The proof compares ``reg_ack``, the bridge's capture of read data and
+every making of the register file with its command. Everything else of
+the register file is reset by the pixel reset and follows those alone, and
+a read takes its value at the access, so equal makings give equal ports.
+Without the clock ratio the proof fails on ``command_tag`` loaded in every
+cycle but the start, so that mutant is equivalent only for the clocks that
+the specification gives. The equivalence checker can't take the ratio, and
+gave no answer on two of the mutants. ``make mutant-proofs-c`` passed in
+310 s, between 44 s and 81 s a mutant. ``make mutant-proofs-c-bad`` passes
+only if the same proof fails on ``tag_stuck_0`` and on ``fresh_lost_reset``,
+and the proof that compares every output fails on mutant 29 (7 min 22 s).
+
+``fresh_lost_reset`` is not equivalent at the making. After a pixel reset
+shorter than three ``cfg_clk`` cycles, C makes the held write on the reset
+register file and again when the bridge issues it after the abort. The
+mutant's ``request_fresh`` has been cleared by that issue, so the bridge's
+request keeps the tag of the first making and is taken for a repeat. The
+checker now reports a request issued again after a short pixel reset that
+is taken for a repeat of its making on the reset register file, which the
+interface excludes ("before the bridge makes it again"), and the
+``pixel_issue`` group catches the mutant at all three phases.
+
+Sign-off's mutant 29 (``!ack`` ignored in ``u_regs.start``) is not an
+equivalent mutant on C. The proof that compares every output of the port
+fails after 55 steps: the register file starts a write again while its
+acknowledge is up, takes it for a repeat and does not make it, but loads
+its read data again, so ``reg_rdata`` during the write's acknowledge shows
+the value written where C shows the value before the write. The interface
+defines ``reg_rdata`` for reads only, so no port rule catches it. The
+held-request test replays the counterexample in its ``first_write`` group
+(a write to ``ENTRY_9_CMYK`` from reset, with and without a pixel reset
+before ``reg_ack``), and the checker reports that the register file took
+one request of the bridge twice, in every group. Sign-off's figure for C
+stays 29 of 30, because the locked bench and the draw are unchanged.
 
 The access checks of C
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -384,11 +440,24 @@ making. It asserts that ``request_fresh`` is 1 at every ``cfg_clk`` edge after
 one that saw ``reg_req`` low with no issue since, and that ``kept_tag`` equals
 the tag of the last access made, read or write. All 24 runs pass.
 
-Two of the released checker's rules are looser in C's copy, because the
-held-request host raises its next request on the edge that lowers
-``reg_ack``. An access closes on the edge that sees ``reg_req`` low, and
-``reg_ack`` must then be low by the next edge. ``reg_req`` may fall up to two
-edges after a cfg reset, one more than the interface's first cycle.
+C's copy of the checker holds ``reg_req`` to the interface: it may fall
+before ``reg_ack`` only on an edge in a cfg reset or on the first edge
+after it, whether or not the reset came after the access opened. One rule
+stays looser than the released checker's, because the held-request host
+raises its next request on the edge that lowers ``reg_ack``: an access
+closes on the edge that sees ``reg_req`` low, and ``reg_ack`` must then be
+low by the next edge. Two rules are new. The register file takes each
+request of the bridge once, as a making or a repeat, and only a pixel
+reset lets the request in flight be taken again. A request issued again
+after a short pixel reset must be made, not taken for a repeat of the
+making on the reset register file.
+
+The held-request host that lowers ``reg_req`` after a cfg reset does so
+1 ns after the rise, or halfway to the next edge when that comes sooner.
+``make held-request-late-host`` runs the ``lower`` group with a host that
+lowers it 1 ns after that first edge, and passes only if every run fails
+on the checker's report. It passed (926 to 932 failing cases a phase, 8 s).
+The checker with the old allowance passes the same host.
 
 The held-request test
 ~~~~~~~~~~~~~~~~~~~~~
@@ -491,6 +560,205 @@ Weaknesses of C's verification
   the repeat messages.
 * ``make proof-c-released`` removes the tag logic with the repeat signal
   held low, so any tag logic passes it (DR22).
+* The proofs of C's own mutants compare the register file's makings and
+  acknowledges, not every port. That equal makings give equal ports is an
+  argument written above, since a proof of every output gave no answer in
+  30 minutes. ``fresh_lost_reset`` and sign-off's mutant 29 are caught by
+  checker rules on internal signals, not by a port check.
+* A trace of those proofs showed the bridge's tag reloading while
+  ``request_fresh`` is set and no request is up, one pixel cycle before the
+  register file captured a request that a pixel-reset abort had withdrawn.
+  Either captured value ends with the access made once, by reasoning, but
+  the capture is of a changing bit, which the tag's crossing entry as a
+  held register does not describe. Nothing was changed, and the case is
+  open.
+
+Derivative D
+------------
+
+D's RTL is C's patched RTL with ``d/rtl.patch`` applied on top, in a copy
+(``make d-rtl``). The patch reaches the line buffer and the bank wrapper
+only. D's simulation model list ``d/kit_models.f`` takes the 1024x64 SRAM
+model in place of the 512x64 of the locked list. The locked bench, its
+vectors, C's checker and C's tests run on D unchanged.
+
+Sign-off's function checks of D, run ``whole-d-3`` on commit 373edfa:
+
++-------------------------+--------------------------------------------+
+| Check                   | Result                                     |
++=========================+============================================+
+| bench                   | 12 of 12 runs pass, 3.000 cycles a pixel   |
++-------------------------+--------------------------------------------+
+| coverage                | 100% of 515 lines, 100% of 229 branches    |
++-------------------------+--------------------------------------------+
+| mutants, all modules    | 29 of 30 caught; survivor 24               |
++-------------------------+--------------------------------------------+
+| mutants, control logic  | 17 of 20 caught; survivors 92, 104 and 109 |
++-------------------------+--------------------------------------------+
+| gate-level simulation   | 24 of 24 (synthesized and final netlist)   |
++-------------------------+--------------------------------------------+
+
+Both mutant figures are below A's 30 of 30 and 18 of 20. The survivors are
+the mutants that A and C leave: 24 is C's 29 (``!ack`` ignored in
+``u_regs.start``), 92 is A's 94 in D's bank wrapper (``enable_pin`` without
+its reset), 104 is C's (``kept_valid`` stuck at 0), and 109 is A's
+(``!select_phase`` stuck at 1 in the input stage's loop start). The draw
+holds no mutant of D's line-buffer patch but 92, so D's own mutants below
+stand in for it.
+
+The locked bench and C's tests on D
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-d`` runs the locked bench's 12 runs on D's RTL in the
+project's simulator and in Verilator, and ``make bench-d-netlist`` on D's
+final netlist with the scan inputs low (``tools/d_bench.mk``). Both pass
+only if every run passes in both simulators and prints the same lines. On
+``d-2`` (netlist sha256 e1593cb6...) both passed, in 16 s and 188 s.
+
+``make access-checks-d`` runs the 12 runs at 8.695 and 7.692 ns with C's
+checker (24 of 24 passed), ``make held-request-d`` runs C's held-request
+test with the checker and groups of this release (24 of 24 runs, 32,951
+cases), and ``make held-request-broken-d`` applies C's seven broken copies
+to copies of D's RTL, each of which fails.
+
+The bank-boundary test
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make bank-boundary-d`` runs a testbench of D's own
+(``d/tests/bank_boundary_tb.sv``) against vectors that the reference model
+writes into the build folder (``d/tests/gen_bank_boundary.py``). It sends
+pages of lines of 1,023, 1,024, 1,025, 1,027 and 2,048 pixels, whose lines
+alternate direction, at full rate and with random stalls on both streams,
+and compares every drop code and flag. A second set of 2,048-pixel pages
+puts one ``drop_out_ready`` stall at each of 144 line turns, swept over its
+start cycle and length, so that a read and a write meet in one bank of a
+buffer at the turn, and the same is done on 1,027-pixel lines and with input
+gaps. Fourteen cases in all, among them page starts that cut a line while
+its reads are in bank 1, in both directions, at a line end with reads in
+flight, and with an ``APPLY`` that changes the line length. The register
+port configures every case. Probes at the bank wrappers check that lines of
+1,024 pixels or fewer never touch bank 1, that reads are held by a write to
+their bank at the turns, and that every cut has bank-1 reads around its
+``sof``. All 14 cases pass on D's RTL, 794,610 codes, in 25 s once the
+vectors are written (45 s).
+
+``make bank-boundary-broken-d`` applies five broken copies after D's patch,
+and each fails:
+
++-----------------------------------+--------------------------------------------+
+| Broken copy                       | Caught by                                  |
++===================================+============================================+
+| bank selected from ``x[9]``       | 1,027 and 2,048-pixel lines, the turn      |
+|                                   | sweeps and every cut; at 1,023 and 1,024   |
+|                                   | only by the bank-1 probe                   |
++-----------------------------------+--------------------------------------------+
+| write buffer bit inverted         | all 14 cases                               |
++-----------------------------------+--------------------------------------------+
+| write buffer bit taken from the   | all 14 cases                               |
+| read side                         |                                            |
++-----------------------------------+--------------------------------------------+
+| collision hold removed            | 13 cases                                   |
++-----------------------------------+--------------------------------------------+
+| reads in flight kept across a     | the cuts at a line end only                |
+| page start                        |                                            |
++-----------------------------------+--------------------------------------------+
+
+The copy that selects the bank from ``x[9]`` gives correct codes on lines
+of up to 1,025 pixels, because the last position of a line is never
+written, so nothing aliases. At 1,025 pixels nothing catches it.
+
+Own mutants of the line-buffer patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutants-d`` applies 16 mutants of D's patch (``d/mutants/``) to
+copies of D's RTL: the bank bit of reads and writes stuck or inverted or
+taken from ``x[9]``, address bit 9 stuck at 0 on either side, the bank of a
+request or of the write flag swapped, the collision check on the wrong bank
+or without the bank bit, the stage bank bit stuck, and the transport column
+and buffer selects inverted. Each copy runs the locked bench's 12 runs and
+the bank-boundary test, which must first pass on D's RTL unchanged. 15 are
+caught, each by both. One survives and is listed with its reason: a
+collision check without the bank bit only holds a read behind a write to the
+other bank of its buffer, and the held read returns the same data in time.
+The bench never reaches that wait and the bank-boundary test reaches it 47
+times. A per-cycle comparison of every port in all 12 runs and the
+bank-boundary test, made once outside the repository, showed no difference.
+No proof was run on it.
+
+Proofs of D
+~~~~~~~~~~~
+
+* ``make proof-d-c`` proves D's RTL equal to C's from both resets with the
+  line buffer (``u_line_buffer``) as a black box in both, in both
+  directions, with ``scan_en`` free. The box's ports are written from each
+  design's RTL as a stub, and the two stubs are compared, because the
+  reader accepted a wider port on a narrower connection without a word
+  when tried. It shows that D changes nothing outside the line buffer and
+  that the line buffer keeps C's ports (17 s and 19 s). The line buffer
+  itself is judged by the bench, the bank-boundary test and the mutants.
+* ``make proof-d`` proves D's final netlist equal to D's RTL from reset with
+  ``scan_en`` low, the four SRAMs compared at their pins. It passed on
+  ``d-2`` in 192 s, and sign-off's ``equiv`` passed in ``whole-d-3``.
+* ``make proof-d-bad`` passes only if both proofs fail on a bad input: a
+  copy of D's RTL that also applies on writes to 0x81 (failed in 125 s) and
+  a copy of the netlist with one gate inverted, found as a reader of
+  ``u_regs.staging_locked`` (failed in 55 s). A gate inverted inside the
+  line buffer gave no answer within the 30-minute budget, since its effect
+  needs a configured page of traffic, so the bad gate is in the register
+  file.
+
+No RTL change of D was needed after its first pass, so no proof of one RTL
+of D against an earlier one exists.
+
+D's layout checks
+~~~~~~~~~~~~~~~~~
+
+``make checks-d`` (``d/d.mk``) on ``d-2`` and ``whole-d-3``'s parasitics:
+
++-----------------------------------+-------------------------------------------------+
+| Check                             | Result                                          |
++===================================+=================================================+
+| scan chains, traced in the final  | 1,119 / 1,119 / 1,119 / 1,118 flops, one clock  |
+| netlist, and shift simulation     | change on chain 0 at its lockup latch; 4,508    |
+|                                   | cycles a chain, no bit wrong                    |
++-----------------------------------+-------------------------------------------------+
+| four-state run, netlist and RTL,  | no control output unknown after reset in any    |
+| clocks running and stopped        | of the four                                     |
++-----------------------------------+-------------------------------------------------+
+| hold buffers                      | 0.14% of cell area                              |
++-----------------------------------+-------------------------------------------------+
+| reliability limits                | no hold endpoint below 0 ps and no net over     |
+|                                   | 1.0 ns in either mode                           |
++-----------------------------------+-------------------------------------------------+
+| utilization                       | 54.1% after global placement, 55.2% final       |
+|                                   | (A: 53.6% and 54.7%)                            |
++-----------------------------------+-------------------------------------------------+
+| clock trees                       | skew within 0.3 ns at slow and fast; SRAM clock |
+|                                   | leads 0.361 to 0.418 ns at slow                 |
++-----------------------------------+-------------------------------------------------+
+| power sources                     | 790 sources match the final DEF                 |
++-----------------------------------+-------------------------------------------------+
+| power and IR beside A             | 27.048 mW against 29.814 mW; IR drop 0.040%     |
+|                                   | against 0.127%                                  |
++-----------------------------------+-------------------------------------------------+
+
+The floorplan check (``make check-floorplan-d``) passes on D's placed
+layout. The checks of ``checks-d`` are A's, the grade's and C's own scripts
+with D's settings, each seen to fail on a bad input when it was written.
+The new comparison of power reads the figures of two sign-off runs and
+fails when one is missing.
+
+Weaknesses of D's verification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bank-boundary test runs on the RTL in the project's simulator at
+  8.695 ns only. Its probes read internal names of the line buffer.
+* Its turn coverage asks for one event of each kind, and mid-line page
+  starts never find reads in flight, so only the cuts at a line end catch a
+  copy that keeps them.
+* The own mutant ``collision_buffer_only`` survives with a reason and no
+  proof.
+* Sign-off's mutant figures of D are below A's, as listed above.
 
 Known weaknesses
 ----------------

@@ -19,7 +19,11 @@ its own beside this table: ``place-1``, ``route-1`` to ``route-4``,
 ``bench-placement`` records the bench's reset placement and the cfg reset at
 its 5 ns minimum. Revision C's builds (``eco-c-1`` to ``eco-c-4``) are
 recorded in ``eco-c``, and its whole run ``whole-c-1``, which wrote C's
-figures to ``signoff.csv``, in ``whole-c-1.txt``.
+figures to ``signoff.csv``, in ``whole-c-1.txt``. Derivative D's runs
+(``d-0`` to ``d-2``) are recorded in ``d-1``, the rebuilds of A, B, C and
+the grade with the general floorplan scripts in ``floorplan-general``, and
+D's whole run ``whole-d-3``, which wrote D's figures to ``signoff.csv``
+(``whole-d-2`` wrote them first, for ``d-1``), in ``whole-d-3.txt``.
 ``signoff.csv`` also holds the grade's figures of ``g130-whole-2``, which
 replaced those of ``g130-whole-1``. ``signoff.csv`` is written by ``signoff run --record`` and holds
 the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
@@ -217,5 +221,25 @@ the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 | ``eco-c-4``,          | 244c6a0 | C ECO, 20 ps hold    | +0.521 | 0.000 | +0.041 | 0        | 0   | 682,130     |
 | ``whole-c-1``         |         | margin; whole sign-  |        |       |        |          |     |             |
 |                       |         | off recorded,        |        |       |        |          |     |             |
+|                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``fp-general-1``,     | 9a92441,| A, B, C and the      |        |       |        |          |     |             |
+| ``fp-general-2``      | 373edfa | grade rebuilt with   |        |       |        |          |     |             |
+|                       |         | the general floorplan|        |       |        |          |     |             |
+|                       |         | scripts, byte for    |        |       |        |          |     |             |
+|                       |         | byte                 |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``d-0``               | c2ffe29+| D placed, A's loop   | +0.444 | 0.000 | +0.101 |          |     |             |
+|                       |         | cluster (estimated)  |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``d-1``,              | c2ffe29 | D to GDS; whole      | +0.735 | 0.000 | +0.085 | 0        | 0   | 630,468     |
+| ``whole-d-1``,        |         | sign-off PASS but    |        |       |        |          |     |             |
+| ``whole-d-2``         |         | record, then         |        |       |        |          |     |             |
+|                       |         | recorded, PASS       |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``d-2``,              | 373edfa | D, half-cycle        | +0.417 | 0.000 | +0.073 | 0        | 0   | 632,830     |
+| ``whole-d-3``         |         | sources at the       |        |       |        |          |     |             |
+|                       |         | middle; whole        |        |       |        |          |     |             |
+|                       |         | sign-off recorded,   |        |       |        |          |     |             |
 |                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
