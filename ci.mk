@@ -12,7 +12,7 @@ CI_A_STEPS        = ci-equiv ci-checks ci-handoff ci-signoff-layout ci-reports
 CI_B_STEPS        = ci-eco ci-equiv-b ci-checks-b ci-signoff-layout-b ci-eco-c ci-early-c
 CI_C_STEPS        = ci-function-c ci-tests-c ci-proof-c
 CI_GRADE_STEPS    = ci-grade-function ci-grade-place ci-grade-early ci-grade-floorplan ci-grade-scan
-CI_D_STEPS        = ci-function-d ci-bench-d ci-bank-d ci-place-d ci-early-d
+CI_D_STEPS        = ci-function-d ci-bench-d ci-bank-d ci-survivors-d ci-place-d ci-early-d
 
 .PHONY: ci ci-lane-function ci-lane-layout ci-lane-a ci-lane-b ci-lane-grade \
         ci-lane-c ci-lane-d $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS) \
@@ -198,7 +198,8 @@ ci-grade-scan: ci-grade-place
 
 # DERIVATIVE D
 # D's patch applies and its RTL runs the bench in both simulators and the
-# bank-boundary test, which fails on its broken copies. D's layout runs to
+# bank-boundary test, which fails on its broken copies, and sign-off's
+# surviving mutants are proved or caught. D's layout runs to
 # detailed placement, where the floorplan check and sign-off's early checks
 # judge it.
 ci-function-d:
@@ -212,6 +213,11 @@ ci-bench-d:
 
 ci-bank-d:
 	$(MAKE) --no-print-directory bank-boundary-d bank-boundary-broken-d
+
+# Sign-off's survivors on D: two proved equivalent, two caught by C's
+# held-request test on D's RTL
+ci-survivors-d:
+	$(MAKE) --no-print-directory mutant-proofs-d survivors-d
 
 ci-place-d:
 	$(MAKE) --no-print-directory place-d

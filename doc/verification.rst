@@ -606,6 +606,24 @@ its reset), 104 is C's (``kept_valid`` stuck at 0), and 109 is A's
 holds no mutant of D's line-buffer patch but 92, so D's own mutants below
 stand in for it.
 
+``make mutant-proofs-d`` (``tools/d_mutants.mk``) proves 109 and 92
+unobservable from reset. 109 runs A's proof of the loop front on D's copies,
+after ``cmp`` shows that the four files it reads are those of the released
+RTL (7 s each way). 92 runs A's proof of mutant 94 on D's bank wrapper, with
+a 1024x64 stand-in and a miter with a 10-bit address in ``d/proof/`` (4 s,
+and the cover reaches the one case where the two banks differ).
+``make mutant-proofs-d-bad`` passes only if the 109 job fails on mutant 14
+(``square_phase`` stuck at 0) and the bank miter on mutant 3 (``read_pin``
+stuck at 0), both of which the bench catches. ``make survivors-d`` applies
+C's patches of 24 and 104 to copies of D's RTL and passes only if the
+held-request test fails on each: 104 makes a held write twice and fails
+every run, and 24 fails every run on the checker's rule that the register
+file took one request of the bridge twice. Neither is equivalent: C's
+register-port proof fails on 24 at ``reg_rdata`` during a write's
+acknowledge (step 52, 735 s), where the interface defines no value. The
+locked bench passes both, so sign-off's figures for D stay at 29 of 30 and
+17 of 20, below A's, and that is a listed miss.
+
 The locked bench and C's tests on D
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -758,7 +776,9 @@ Weaknesses of D's verification
   copy that keeps them.
 * The own mutant ``collision_buffer_only`` survives with a reason and no
   proof.
-* Sign-off's mutant figures of D are below A's, as listed above.
+* Sign-off's mutant figures of D are below A's, as listed above: 24 and
+  104 are caught only by C's held-request test, 24 only by a checker rule
+  on internal signals. No proof shows whether 24 can change a read.
 
 Known weaknesses
 ----------------

@@ -19,13 +19,21 @@ Its RTL is the released RTL with the patch `eco/c/rtl.patch`. The 130 MHz grade
 clock (43.3 Mpixel/s) into A's outline, macros, pins and grid, under B's
 limits.
 
+Derivative D, `regulus_ht_d`, is C's function with its line buffers in four
+1024x64 SRAMs instead of eight 512x64, built from synthesis into its own
+4:1 outline at 53%, 10.9% smaller than A's, under B's limits. Its RTL is C's
+with the patch `d/rtl.patch` on the line buffer and the bank wrapper. D is
+signed off but not released, and its die-area goal joins its locked limits
+at the next review.
+
 ![Routed layout of revision A](runs/routed.png)
 
 Routed layout of revision A (run `rebuild-2`), buffer P0 in the north SRAM strip and P1 in the south.
 
 The grade's routed layout (run `g130-route-8`, same floorplan) is
-[runs/routed_130.png](runs/routed_130.png), and A's placed layout (run
-`place-1`) is [runs/placed.png](runs/placed.png).
+[runs/routed_130.png](runs/routed_130.png), D's (run `d-2`, two columns of
+two SRAMs) is [runs/routed_d.png](runs/routed_d.png), and A's placed layout
+(run `place-1`) is [runs/placed.png](runs/placed.png).
 
 ## Targets of the specification
 
@@ -36,61 +44,70 @@ layouts are those of `rebuild-2` (A, flow of commit 72ccaa4) and `eco-b-3`
 (B). C's figures come from its whole sign-off run `whole-c-1` on layout
 `eco-c-4` (Runs, eco-c), on commit 244c6a0. The grade's figures come from its
 whole sign-off run `g130-whole-2` on layout `g130-route-8` (Runs, grade-130),
-on commit af719cd. Timing is with extracted parasitics,
+on commit af719cd. D's figures come from its whole sign-off run `whole-d-3`
+on layout `d-2` (Runs, d-1), on commit 373edfa. Timing is with extracted parasitics,
 5% OCV derates and the specification's uncertainties. The sign-off command's
 own bars are listed with release 1.0 in the [release notes](doc/release_notes.rst).
 
-| Target | Specification | A | B | C | 130 MHz grade | Run |
-| --- | --- | --- | --- | --- | --- | --- |
-| Throughput | one pixel every 3 cycles | 3.000 cycles a pixel | same RTL | 3.000 | 3.000 at 7.692 ns | bench `workload`, `release-2`, `whole-c-1`, `g130-whole-2` |
-| Logic cells | about 32,000, `N_COMB` 8 to 12 | 32,392 at `N_COMB` = 10 | same netlist | B's and 17 cells of the patch | 33,056 | `synth-n10`, 89372e7; `eco-c-4`; grade's synthesis |
-| pix_clk setup, slow corner | 115 MHz (A, B, C), 130 MHz (grade), 3% uncertainty | +0.490 ns | +0.520 ns | +0.521 ns | +0.460 ns | `release-2`, `whole-c-1`, `g130-whole-2` |
-| Hold, fast corner, both modes | 40 ps (A), 60 ps (B, C, grade) uncertainty | +0.063 ns | +0.042 ns | +0.041 ns | +0.054 ns | `release-2`, `whole-c-1`, `g130-whole-2` |
-| Scan shift setup, slow corner | 25 MHz | +9.452 ns | +9.452 ns | +9.451 ns | +9.530 ns | `release-2`, `whole-c-1`, `g130-whole-2` |
-| Core-net max transition | 1.5 ns (A), 1.0 ns (B, C, grade) | worst 1.366 ns | worst 0.962 ns | worst 0.898 ns | worst 0.836 ns | `release-2`, `whole-c-1`, `g130-whole-2` (electrical) |
-| Static IR drop, each rail | 3% | 0.127% VDD, 0.098% VSS | 0.128% VDD, 0.099% VSS | 0.128% VDD, 0.099% VSS | 0.06% VDD, 0.03% VSS | `release-2`, `whole-c-1`, `g130-whole-2` |
-| Hold buffers | under 8% of cell area | 0.05% | 0.20% | 0.20% | 0.13% | `make checks`, `checks-b`, `checks-c`, `checks-grade` |
-| Utilization | 53% (A), beside A's (grade) | 53.6% after global placement | unchanged outline | unchanged outline | 54.0% after global placement, 55.1% final | `rebuild-2`, `make checks-grade` |
-| Outline | 4:1, long edges north and south | 3,764.88 x 941.22 um, 3,543,580 um2 | frozen | frozen | A's | RTL freeze, 77d05dd; `whole-c-1`, `g130-whole-2` (frozen) |
-| Pins | pixels north, drops south, port, clocks and scan west | as specified | frozen | frozen, in B's order | A's, in A's order | `release-2`; `whole-c-1` (frozen), `g130-whole-2` (frozen), `floorplan-compare` |
-| Macros and grid | Metal5 and TopMetal1 | as specified | frozen | frozen | A's | `release-2`; `whole-c-1` (frozen), `checks-c`, `floorplan-compare` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | frozen | frozen | as specified | `release-2`, `whole-c-1`, `g130-whole-2` (routing, grid) |
-| Scan | full scan, four chains | 1,282 / 1,282 / 1,282 / 1,280 flops, shift simulation passes | same chains | 1,289 / 1,282 / 1,282 / 1,280, one clock change at the lockup latch, shift passes | same lengths, shift passes | `make checks`, `checks-b`, `checks-c`, `checks-grade` |
-| B ECO allowance | at most 1,500 added or resized, 500 moved | | 195 added, 35 resized, 5 moved | | | `eco-b-3`, `release-2` (goals) |
-| C ECO allowance | at most 200 added or resized, 50 moved | | | 23 added, 1 resized, 0 moved | | `eco-c-4`, `whole-c-1` (goals) |
-| B equal to A | proved | | equivalent, 28,110 points | | | `make equiv-b`, `release-2` |
-| C equal to its RTL | proved from reset, `scan_en` low | | | equivalent to the patched RTL; patched RTL with the repeat held low equal to the released RTL | | `make proof-c`, `proof-c-released`, `whole-c-1` (equiv) |
-| Grade equal to the RTL | proved from reset, `scan_en` low | | | | equivalent | `make equiv-130` on `g130-route-8` |
-| Access held through a cfg reset | made once | made twice (DR18) | made twice (DR18) | made once | made twice (DR18) | `make held-request-c`, `access-cfg-hold` |
+| Target | Specification | A | B | C | 130 MHz grade | D (not released) | Run |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Throughput | one pixel every 3 cycles | 3.000 cycles a pixel | same RTL | 3.000 | 3.000 at 7.692 ns | 3.000 | bench `workload`, `release-2`, `whole-c-1`, `g130-whole-2`, `whole-d-3` |
+| Logic cells | about 32,000, `N_COMB` 8 to 12 | 32,392 at `N_COMB` = 10 | same netlist | B's and 17 cells of the patch | 33,056 | 32,105 | `synth-n10`, 89372e7; `eco-c-4`; grade's synthesis, `synth-d` |
+| pix_clk setup, slow corner | 115 MHz (A, B, C, D), 130 MHz (grade), 3% uncertainty | +0.490 ns | +0.520 ns | +0.521 ns | +0.460 ns | +0.417 ns | `release-2`, `whole-c-1`, `g130-whole-2`, `whole-d-3` |
+| Hold, fast corner, both modes | 40 ps (A), 60 ps (B, C, grade, D) uncertainty | +0.063 ns | +0.042 ns | +0.041 ns | +0.054 ns | +0.073 ns | `release-2`, `whole-c-1`, `g130-whole-2`, `whole-d-3` |
+| Scan shift setup, slow corner | 25 MHz | +9.452 ns | +9.452 ns | +9.451 ns | +9.530 ns | +9.439 ns | `release-2`, `whole-c-1`, `g130-whole-2`, `whole-d-3` |
+| Core-net max transition | 1.5 ns (A), 1.0 ns (B, C, grade, D) | worst 1.366 ns | worst 0.962 ns | worst 0.898 ns | worst 0.836 ns | worst 0.942 ns | `release-2`, `whole-c-1`, `g130-whole-2` (electrical), `whole-d-3` |
+| Static IR drop, each rail | 3% | 0.127% VDD, 0.098% VSS | 0.128% VDD, 0.099% VSS | 0.128% VDD, 0.099% VSS | 0.06% VDD, 0.03% VSS | 0.039% VDD, 0.040% VSS | `release-2`, `whole-c-1`, `g130-whole-2`, `whole-d-3` |
+| Hold buffers | under 8% of cell area | 0.05% | 0.20% | 0.20% | 0.13% | 0.14% | `make checks`, `checks-b`, `checks-c`, `checks-grade`, `checks-d` |
+| Utilization | 53% (A, D), beside A's (grade) | 53.6% after global placement | unchanged outline | unchanged outline | 54.0% after global placement, 55.1% final | 54.1% after global placement, 55.2% final | `rebuild-2`, `make checks-grade`, `checks-d` |
+| Outline | 4:1, long edges north and south | 3,764.88 x 941.22 um, 3,543,580 um2 | frozen | frozen | A's | 3,553.20 x 888.30 um, 3,156,307.56 um2 (goal not yet locked) | RTL freeze, 77d05dd; `whole-c-1`, `g130-whole-2` (frozen), D's RTL freeze, c2ffe29 |
+| Pins | pixels north, drops south, port, clocks and scan west | as specified | frozen | frozen, in B's order | A's, in A's order | as specified, pixel and drop pins at the channel's middle | `release-2`; `whole-c-1` (frozen), `g130-whole-2` (frozen), `floorplan-compare`, `make check-floorplan-d` |
+| Macros and grid | Metal5 and TopMetal1 | as specified | frozen | frozen | A's | four 1024x64, as specified | `release-2`; `whole-c-1` (frozen), `checks-c`, `floorplan-compare`, `whole-d-3` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | frozen | frozen | as specified | as specified | `release-2`, `whole-c-1`, `g130-whole-2` (routing, grid), `whole-d-3` |
+| Scan | full scan, four chains | 1,282 / 1,282 / 1,282 / 1,280 flops, shift simulation passes | same chains | 1,289 / 1,282 / 1,282 / 1,280, one clock change at the lockup latch, shift passes | same lengths, shift passes | 1,119 / 1,119 / 1,119 / 1,118 flops, shift passes | `make checks`, `checks-b`, `checks-c`, `checks-grade`, `checks-d` |
+| B ECO allowance | at most 1,500 added or resized, 500 moved | | 195 added, 35 resized, 5 moved | | |  | `eco-b-3`, `release-2` (goals) |
+| C ECO allowance | at most 200 added or resized, 50 moved | | | 23 added, 1 resized, 0 moved |  | | `eco-c-4`, `whole-c-1` (goals) |
+| B equal to A | proved | | equivalent, 28,110 points | | |  | `make equiv-b`, `release-2` |
+| C equal to its RTL | proved from reset, `scan_en` low | | | equivalent to the patched RTL; patched RTL with the repeat held low equal to the released RTL |  | | `make proof-c`, `proof-c-released`, `whole-c-1` (equiv) |
+| Grade equal to the RTL | proved from reset, `scan_en` low | | | | equivalent |  | `make equiv-130` on `g130-route-8` |
+| D equal to its RTL | proved from reset, `scan_en` low | | | | | equivalent; D's RTL equal to C's with the line buffer as a black box | `make proof-d`, `proof-d-c`, `whole-d-3` (equiv) |
+| Access held through a cfg reset | made once | made twice (DR18) | made twice (DR18) | made once | made twice (DR18) | made once | `make held-request-c`, `access-cfg-hold`, `held-request-d` |
 
 ## Slack by path group
 
 Setup at slow and hold at fast by path group, from `make path-groups` with
 sign-off's parasitics: A on `rebuild-2`, the grade on `g130-route-8` (`make
-path-groups-130`). The plan (Sizes and margins) names A's worst path of each
-group, and Runs (grade-130) the grade's.
+path-groups-130`), D on `d-2` with the parasitics of `whole-d-3` (`make
+path-groups-d`). The plan (Sizes and margins) names A's worst path of each
+group, Runs (grade-130) the grade's and Runs (d-1) D's.
 
-| Group | A setup (ns) | A hold (ns) | Grade setup (ns) | Grade hold (ns) |
-| --- | --- | --- | --- | --- |
-| Loop stage L1 | +1.367 | +0.136 | +0.721 | +0.195 |
-| Loop stage L2 | +1.255 | +0.148 | +0.511 | +0.189 |
-| Loop stage L3 | +1.056 | +0.237 | +0.460 | +0.209 |
-| SRAM read capture | +1.163 | +2.079 | +0.513 | +2.076 |
-| SRAM address and data, into the falling-edge registers (half cycle) | +0.489 | +4.492 | +0.552 | +4.031 |
-| Falling-edge registers to the SRAM (half cycle) | +1.467 | +4.070 | +1.919 | +3.545 |
-| Pixel ports | +1.552 | +0.111 | +0.761 | +0.085 |
-| Drop ports | +2.313 | +0.149 | +1.496 | +0.096 |
-| Register port | +7.616 | +0.090 | +7.276 | +0.054 |
-| Crossings | +7.347 | +0.127 | +6.288 | +0.093 |
-| Recovery and removal | +0.756 | +0.316 | +0.967 | +0.290 |
-| Recovery into the falling-edge bank enables (half cycle) | | | +0.967 | +4.194 |
-| Recovery into every other register | | | +1.192 | +0.290 |
-| Scan data pins | +1.001 | +0.063 | +0.806 | +0.074 |
+| Group | A setup (ns) | A hold (ns) | Grade setup (ns) | Grade hold (ns) | D setup (ns) | D hold (ns) |
+| --- | --- | --- | --- | --- | --- | --- |
+| Loop stage L1 | +1.367 | +0.136 | +0.721 | +0.195 | +0.968 | +0.135 |
+| Loop stage L2 | +1.255 | +0.148 | +0.511 | +0.189 | +0.417 | +0.133 |
+| Loop stage L3 | +1.056 | +0.237 | +0.460 | +0.209 | +0.674 | +0.176 |
+| SRAM read capture | +1.163 | +2.079 | +0.513 | +2.076 | +0.714 | +2.335 |
+| SRAM address and data, into the falling-edge registers (half cycle) | +0.489 | +4.492 | +0.552 | +4.031 | +0.808 | +4.737 |
+| Falling-edge registers to the SRAM (half cycle) | +1.467 | +4.070 | +1.919 | +3.545 | +1.849 | +4.147 |
+| Pixel ports | +1.552 | +0.111 | +0.761 | +0.085 | +1.496 | +0.137 |
+| Drop ports | +2.313 | +0.149 | +1.496 | +0.096 | +1.498 | +0.163 |
+| Register port | +7.616 | +0.090 | +7.276 | +0.054 | +7.358 | +0.098 |
+| Crossings | +7.347 | +0.127 | +6.288 | +0.093 | +6.982 | +0.154 |
+| Recovery and removal | +0.756 | +0.316 | +0.967 | +0.290 | +1.027 | +0.281 |
+| Recovery into the falling-edge bank enables (half cycle) | | | +0.967 | +4.194 | +1.027 | +4.651 |
+| Recovery into every other register | | | +1.192 | +0.290 | +2.036 | +0.281 |
+| Scan data pins | +1.001 | +0.063 | +0.806 | +0.074 | +0.984 | +0.073 |
 
 C's setup and hold by path group are those of B within 7 ps, but for the
 register port's hold (+0.052 ns) and the removal into the bridge's new
 registers (+0.269 ns), and its clock insertion and skew are B's but for
 cfg_clk's skew (0.015 ns at slow against 0.009 ns), Runs (eco-c).
+
+D's SRAM read capture keeps +0.714 ns with each SRAM clock pin 0.361 to
+0.418 ns ahead of its capture registers at slow, and the half-cycle bank
+inputs +0.808 ns, so neither of the plan's fallbacks was taken. Its
+pixel-clock skew is within the tree's 0.3 ns at both corners (`make
+clock-report-d`).
 
 Pixel-clock skew over the registers in A is 0.277 ns at slow and 0.156 ns at
 fast against the tree's target of 0.3 ns (`make clock-report` on
@@ -108,9 +125,37 @@ and B were signed off in every release since 1.0 (`release-2` to
 `release-5`), and the grade since release 1.3. C was signed off first by
 `whole-c-1`, which recorded its figures.
 
+Derivative D is signed off by its whole run `whole-d-3` (`SIGNOFF PASS` under
+its locked limits, recorded in `runs/signoff.csv`), on commit 373edfa, and
+`make checks-d` and its tests and proofs pass on that layout. It is not
+released, and that run was not made under the release bars. Its RTL froze at
+commit c2ffe29, and its outline of 3,553.20 x 888.30 um (3,156,307.56 um2)
+is fixed for the die-area goal that joins its locked limits at the next
+review. A, B, C and the grade rebuild byte for byte with the floorplan
+scripts made general for D (Runs, floorplan-general).
+
 The work closed in each release is listed in the release notes.
 
 Open, or not checked:
+
+* D's die-area goal is not yet in its locked limits, and D is not released.
+* D's sign-off mutant figures are 29 of 30 over all modules and 17 of 20 on
+  control logic, below A's 30 of 30 and 18 of 20, a listed miss. Of the four
+  survivors, A's 109 and 94 (92 in D) are proved unobservable on D, and C's
+  29 (24 in D) and 104 are caught by the held-request test, which the locked
+  bench is not (Verification, Derivative D). D's own mutant
+  `collision_buffer_only` survives with a reason and no proof.
+* D's bank-boundary test runs on the RTL in the project's simulator at
+  8.695 ns only, and the copy that selects the bank from `x[9]` gives right
+  codes on lines of up to 1,025 pixels, where only the test's bank-1 probe
+  (at 1,023 and 1,024) or nothing (at 1,025) sees it.
+* On D, L2 keeps +0.417 ns at slow after the half-cycle sources moved to the
+  middle (DR28), against +0.807 ns with them at the channel's east end,
+  where the half-cycle group had +0.876 ns against +0.808 ns now (Runs, d-1).
+* In C and D, after a pixel-reset abort the bridge's tag can reload while the
+  pixel side may still capture the withdrawn request. Either value ends with
+  the access made once, by reasoning, but the tag's crossing entry describes
+  it as held (Verification, Revision C).
 
 * Density rules are not checked. The block has no metal fill, which is left
   to the chip.
@@ -121,18 +166,23 @@ Open, or not checked:
   access-cfg-hold` fails on it as a listed miss (Runs, access-checks). C
   removes it (DR19 to DR26), and the grade takes the patch at its next build.
 * C's mutant figure for all modules is 29 of 30, below A's 30 of 30. Mutant
-  29 (`!ack` ignored in the register file's start) makes a second access that
-  C's repeat suppression leaves unmade, so the locked bench, which sees the
-  ports only, can't catch it on C (Verification, Revision C).
+  29 (`!ack` ignored in the register file's start) is not equivalent on C:
+  a write's acknowledge then shows the written value on `reg_rdata`, which
+  the interface leaves undefined, so the locked bench can't catch it. The
+  held-request test's `first_write` case and its checker catch it
+  (Verification, Revision C).
 * DR26, a cfg reset that cuts `issue` on a clock edge, is fixed by reasoning
   and was shown only on the review's delay model outside the repository. No
   test of the project's own can show it in zero-delay simulation.
 * In C a register file that kept only write tags is equal at the ports, so
   only the access checker's assertion on the kept tag catches that broken
   copy. The held-request test and the checker run on the RTL in the project's
-  simulator only, and C's copy of the checker lets `reg_req` fall up to two
-  edges after a cfg reset, one more than the interface's first cycle.
-* C's ECO check reuses B's corner script, whose failure message names B.
+  simulator only.
+* Four of C's own mutants are proved equivalent at the register port under
+  the specification's clock ratio, comparing the register file's makings,
+  and the step from there to the chip's ports is a written argument.
+  `fresh_lost_reset` and mutant 29 are caught by checker rules on internal
+  signals.
 * The grade's functional nets keep the 10% slew margin of design repair,
   which does not by itself keep them 5% inside the 1.0 ns limit, since
   sign-off read functional edges up to 1.19 times the global-route estimate.
@@ -184,7 +234,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs four lanes side by side. The first runs the model's self-test,
+It runs five lanes side by side. The first runs the model's self-test,
 checks the committed vectors against the model, sign-off's function checks
 (lock, design, bench, coverage, mutants), the bench in both simulators and
 the mutant proofs. The second builds A through placement with the floorplan
@@ -201,16 +251,23 @@ and the register access checks at both periods. The fourth applies C's patch,
 runs sign-off's bench on C's RTL, the access checks of C at both periods, the
 held-request test and its broken copies, and the proof of the patched RTL
 against the released RTL. After B, the third lane builds C by its ECO on B's
-layout and runs sign-off's early checks on C's final DEF.
+layout and runs sign-off's early checks on C's final DEF. The fifth applies
+D's patch, runs sign-off's bench on D's RTL, the bench in both simulators
+and the bank-boundary test with its broken copies, and places D with the
+floorplan check and sign-off's early checks, and proves or catches
+sign-off's surviving mutants of D. The fourth lane also runs the
+late-host case of C's checker and the proofs of C's equivalent own mutants.
 
     make signoff
 
-rebuilds A, B, C and the 130 MHz grade from a clean checkout, runs the whole
-sign-off of each and the own checks on each (for B its proof against A, for C
-its proof against the patched RTL and `make checks-c`, for the grade its clock
-report), and passes only if all four pass. It took 48 minutes from the
+rebuilds A, B, C, the 130 MHz grade and D from a clean checkout, runs the
+whole sign-off of each and the own checks on each (for B its proof against
+A, for C its proof against the patched RTL and `make checks-c`, for the grade
+its clock report, for D its proof against its RTL and `make checks-d`), and
+passes only if all five pass. It took 48 minutes from the
 clone in run `release-6` (with `--release`, which leaves the kit's extra DRC
-rules out), about 10 minutes a level for sign-off and its checks.
+rules out), about 10 minutes a level for sign-off and its checks, before D
+was added. D's whole run took 45 minutes on a shared machine (`whole-d-3`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make eco`, `make gds-b`, `make picture`,
@@ -228,7 +285,17 @@ fails on DR18. Any target with `-130` appended runs with the 130 MHz
 grade's settings into `build/flow_130` (`make gds-130`, `make handoff-130`,
 `make equiv-130 EQUIV_NETLIST=build/flow_130/6_final.v`,
 `make path-groups-130`, `make clock-report-130`), and `make checks-grade`
-and `make floorplan-compare` check the grade against A.
+and `make floorplan-compare` check the grade against A. For D: `make d-rtl`,
+`make synth-d`, and any flow or check target with `-d` appended runs with
+D's settings into `build/flow_d` (`make gds-d`, `make check-floorplan-d`,
+`make handoff-d`, `make path-groups-d`, `make routed-picture-d`), besides
+`make checks-d`, `make proof-d`, `make proof-d-c`, `make proof-d-bad`,
+`make bench-d`, `make bench-d-netlist`, `make access-checks-d`,
+`make held-request-d`, `make held-request-broken-d`, `make mutants-d`,
+`make bank-boundary-d`, `make bank-boundary-broken-d`, `make mutant-proofs-d`,
+`make mutant-proofs-d-bad` and `make survivors-d`; for C also
+`make mutant-proofs-c`, `make mutant-proofs-c-bad` and
+`make held-request-late-host`.
 
 ## Tools
 
@@ -239,7 +306,8 @@ simulation and equivalence run through the make variables of
 `tools/tools.mk`, and the notes in `tools/` name the tools, their versions
 and which one runs each step. OpenROAD draws the pictures, extracts the
 hand-off parasitics and times the B readiness count, KLayout merges the GDS,
-SymbiYosys proves the select's retiming and mutant 94, and the bench runs in
+SymbiYosys proves the select's retiming, mutant 94 (and its copy 92 in D)
+and C's own equivalent mutants, and the bench runs in
 Verilator as sign-off runs it as well as in the project's simulator.
 
 ## Layout of the repository
@@ -251,14 +319,15 @@ Verilator as sign-off runs it as well as in the project's simulator.
 | `tb/`, `tests/cases/` | testbench and its generated vectors |
 | `tests/mutants/` | mutant patches and proof harnesses |
 | `model/` | reference model, vector generator, model self-test |
-| `constraints/` | one SDC per mode, for A, B, C and the 130 MHz grade |
-| `flow/` | layout scripts by stage and their settings (`config.mk` for A, `config_130.mk` for the grade) |
+| `constraints/` | one SDC per mode, for A, B, C, the 130 MHz grade and D |
+| `flow/` | layout scripts by stage and their settings (`config.mk` for A, `config_130.mk` for the grade, `config_d.mk` for D) |
 | `eco/` | the B stepping's ECO stage; `eco/c/` the C stepping's RTL patch, ECO stages, tests, broken copies and proof inputs |
-| `signoff/` | sign-off configurations of A, B, C and the grade and the specification's limits |
+| `signoff/` | sign-off configurations of A, B, C, the grade and D and the specification's limits |
+| `d/` | derivative D's RTL patch, make targets, model list, bank-boundary test, broken copies, mutants and proof inputs |
 | `runs/` | run table, run records and layout pictures |
 | `scripts/` | the project's own checks and reports on the layout |
 | `proof/` | the retiming proof's first stage split |
 | `handoff.mk` | hand-off views for chip integration |
 | `grade_130.mk`, `design_130.json` | the 130 MHz grade's make targets and design file |
-| `design_c.json` | revision C's design file, naming its patched RTL |
+| `design_c.json`, `design_d.json` | the design files of revision C and derivative D, naming their patched RTL |
 | `tools/` | tool-specific scripts, make includes and notes |
