@@ -8,7 +8,8 @@ plan and the requirements added DR10 to DR12. The plan's section on the
 which added DR15 to DR17. DR18 was found in verification, by the register
 access checker. The plan's section on revision C was reviewed in the same way,
 which added DR19 to DR24, and DR25 was found in that plan while its RTL patch
-was written. Each finding below is fixed in the specification or
+was written. The plan's section on derivative D was reviewed in the same way,
+which added DR27 to DR29. Each finding below is fixed in the specification or
 the floorplan, or kept with its reason, and each names the test or run that
 covers it. Bench runs are those of the top-level testbench
 (``tb/regulus_ht_tb.sv``).
@@ -169,6 +170,33 @@ covers it. Bench runs are those of the top-level testbench
 |      | request then goes out again with the kept   |          | ``issue``.                                       | zero-delay test can show it   |
 |      | tag, and a held write is acknowledged and   |          |                                                  | (listed)                      |
 |      | not made.                                   |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR27 | A's floorplan scripts build only A. With    | high     | The macro placement, floorplan check, grid and   | Runs, floorplan-general (A,   |
+|      | D's four 1024x64 macros the macro placement |          | fence take their columns, macro master and fence | B, C and the grade byte for   |
+|      | and the floorplan check stop at "Expected 8 |          | from the settings, the macro list and the        | byte, the floorplan check     |
+|      | line-buffer macros, found 4", the grid      |          | channel (``MACRO_COLUMNS``, ``MACRO_MASTER``,    | seen to fail). D's floorplan  |
+|      | straps only macros of the 512x64's name and |          | ``LOOP_SPAN``). D's fence spans the channel's    | check (``make                 |
+|      | leaves the 1024x64's Metal4 supplies        |          | height. A, B, C and the grade rebuild byte for   | check-floorplan-d``) and      |
+|      | unconnected, and a loop fence sized on D's  |          | byte with the new scripts.                       | ``signoff run --early`` in    |
+|      | 173 um band needs about 4,200 um of width,  |          |                                                  | CI. Sign-off's grid and IR    |
+|      | more than the core.                         |          |                                                  | checks on D                   |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR28 | With the line-buffer controller at the      | medium   | The controller's address registers, bank         | half-cycle bank-input group   |
+|      | channel's east end, bank 0's half-cycle     |          | requests and mux and the weighting stage's       | on D's placed and routed runs |
+|      | inputs cross about 2.2 mm, about 0.7 mm     |          | write-data registers have a region of their own  | (``make path-groups-d``),     |
+|      | more than A's worst path, which projects to |          | at the core's middle across the band             | +1.308 ns placed and +0.808   |
+|      | about -0.7 ns at slow.                      |          | (``CONTROLLER_CLUSTER`` in                       | ns routed at slow on ``d-2``  |
+|      |                                             |          | ``flow/config_d.mk``), which the loop's region   |                               |
+|      |                                             |          | leaves out. Below 0.1 ns on a placed run, the    |                               |
+|      |                                             |          | grade's rising-edge register set per column is   |                               |
+|      |                                             |          | taken, with the read queue's refill shown to     |                               |
+|      |                                             |          | hold. Not needed.                                |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR29 | The two-cycle read fallback spaced only     | medium   | No access of any kind reaches a bank in the      | Not used. Read capture kept   |
+|      | reads. A write that a stall delays can      |          | cycle after a read of it, a read waits while the | +0.714 ns at slow on the      |
+|      | reach a bank in the cycle after a read of   |          | weighting stage's next write points at the same  | routed ``d-2`` (+0.441 ns     |
+|      | it and change the SRAM's output before the  |          | bank, and an assertion in the RTL checks it. The | placed), so the two-cycle     |
+|      | capture.                                    |          | rule stands as the fallback's requirement.       | read is not in D's RTL        |
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
 
 Notes
@@ -449,3 +477,123 @@ settling against the quiet count, a pixel reset in the issue cycle, power-up
 with the clocks stopped, ``test_mode``, reads against writes and ``APPLY``. It
 did not run gate-level or timing simulation, the locked testbench, the
 proofs or the ECO.
+
+Derivative D
+------------
+
+One reviewer who had no part in the plan got the requirements and the whole
+plan, with read access to the released specification, line buffer, bank
+wrapper, floorplan, pin and grid scripts, integration notes and the kit's
+SRAM views. It worked cases in ordinary operation, at limits and against the
+budgets, and found three faults, which the plan fixes as the table says. The
+figures are those of D's final layout ``d-2``, on the placed run with ideal
+clocks and on the routed layout with the parasitics of its whole sign-off
+run ``whole-d-3`` (Runs, d-1). Those of the first pass ``d-1`` are given
+where they compare.
+
+DR27. A's scripts assume A's macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With D's four 1024x64 macros, the macro placement stopped with "Expected 8
+line-buffer macros, found 4", and the floorplan check did too. The grid
+built macro straps only for cells that match the 512x64's name, so the
+1024x64's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` were left unconnected.
+The loop fence was sized on the band between the strips, which is 173 um
+high in D. At a density of 0.40 the loop's 0.29 mm2 of cells then needs
+about 4,200 um of width, more than the 3,533 um core, and the fence would
+have filled the bands where the bank registers and the west-pin logic must
+stand.
+
+The scripts now take the number of columns from the settings
+(``MACRO_COLUMNS``) and find the banks by name in the macro list. The grid's
+macro pattern follows ``MACRO_MASTER``, and the fence spans the band in A and
+the channel's height in D (``LOOP_SPAN``). Before anything of D was judged,
+A, B, C and the grade were rebuilt with the new scripts and came out byte
+for byte as released. The floorplan check was seen to fail on D with four
+columns set and with a pin span of 100 um (Runs, floorplan-general). On
+``d-2`` D's fence is 923.5 um wide on the channel's height, with the
+controller's region of DR28 inside it.
+
+Covered by that run record, by D's floorplan check (``make
+check-floorplan-d``) and ``signoff run --early`` on D's placed layout in CI,
+and by sign-off's grid and IR checks on D. Both pass on ``whole-d-3``, with
+a static drop of 0.0385% on VDD and 0.0404% on VSS.
+
+DR28. The half-cycle bank inputs need their source at the middle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's first drawing put the line-buffer controller at the channel's
+east end, at about x = 2,500 to 2,750 um. Bank 0's address pins lie near
+x = 400 um, so its half-cycle wires would be about 2.1 to 2.3 mm long,
+against A's worst of 1.48 mm. A's worst path in the group
+(``write_address[2]`` to ``u_bank_p1_b0.address_pin[2]``) had +0.489 ns at
+about 1.7 ns a mm of wire, so 0.7 mm more gives about -0.7 ns at slow.
+
+The cells that launch the half-cycle bank inputs now have a region of
+their own at the core's middle across the band (``CONTROLLER_CLUSTER`` in
+``flow/config_d.mk``). They are the controller's address registers, bank
+requests and address mux and the weighting stage's write-data registers
+(``u_weighting.completed``), 1,300 cells and 17,311 um2. At a density of
+0.6 the region is 167.1 um wide and centered on x = 1,776 um. The loop's
+region is made after it and leaves its cells out. On ``d-2`` the address
+registers stand at x = 1,702 to 1,769 um and the write-data registers at
+x = 1,728 to 1,808 um, so the placement that the fix asks for is met.
+
+The group has +1.308 ns on the placed run and +0.808 ns on the routed
+layout at slow, against A's +0.489 ns, and its worst path now runs to bank 1
+(``u_weighting.completed[22]`` to ``u_bank_p1_b1.data_pin[22]``). A
+placement without any region had put the controller's registers at
+x = 2,510 um, as the finding warned. The first pass ``d-1`` put them in the
+loop's region, where they stood at its east edge, and had +0.974 ns placed
+and +0.876 ns routed. The middle gains little over that, because the
+pin-edge registers spread along the whole 784 um pin edge of each macro, so
+the far pins of both columns lie about 1.75 mm from the middle. It costs
+loop stage L2 0.39 ns (+0.417 ns routed, against +0.807 ns on ``d-1``),
+because the distance units now wrap round the controller's region. The
+grade's per-column register set, the fallback below 0.1 ns, was not needed.
+
+Covered by the half-cycle bank-input group on D's placed and routed runs
+(``make path-groups-d``).
+
+DR29. The two-cycle read must keep writes out too
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Line ``n`` of 2,048 pixels runs left to right. Pixel 2,045 enters the loop
+at cycle S, its write of x = 2,044 (bank 1 of P0) comes at S + 5, and line
+``n + 1``'s read of x = 2,044 issues at S + 6. ``drop_out_ready`` falls for
+one cycle, so the write of x = 2,045, in the same bank, comes at S + 9. A
+rule that only spaces reads lets the read of x = 2,043 issue at S + 8. The
+SRAM then sees the read at S + 9 and the write at S + 10, before the read's
+capture at S + 11, and timing under the two-cycle exception no longer
+checks that.
+
+The fallback's rule is now that no access of any kind reaches a bank in the
+cycle after a read of it, that a read waits while the weighting stage's
+next write points at the same bank, and that an assertion in the RTL checks
+it. Throughput holds, because a popped queue entry is refilled in 7 cycles,
+within the 9 that the queue's three credits cover.
+
+The fallback is not used. Read capture kept +0.441 ns on the placed run and
++0.714 ns on the routed layout at slow, so D's RTL reads in one cycle and
+has no two-cycle exception. The rule stands as the requirement on the
+fallback, should a later change of D need it.
+
+The reviewer also worked these through and found them sound:
+
+* the bank mapping (``b = x[10]``, address ``x[9:0]``) for reads, writes,
+  the prefetch, tail forwarding, serpentine lines, the page start and the
+  collision of a read and a write at a line turn, at every line length from
+  1 to 2,048,
+* the west pins, whose 89 signals need about 74 um at A's spacing where the
+  band leaves about 133 um,
+* the grid straps over the taller macros,
+* read capture hold at fast,
+* the fallback's throughput.
+
+Its lesser points were taken into the plan. The outline at 4:1 comes to
+about 3,553 x 888 um, with a band of 193 um and a channel of 1,964 um. The
+access time at the tree's clock edge is about 7.33 ns. The SRAM clock lead
+costs the falling-edge registers to the SRAM what it gains (about +1.17 ns
+left) and adds the same to hold at the SRAM inputs. D's bank-boundary test
+includes a line of 1,027 pixels, the length at which a line-turn write
+reaches bank 1 while the reads stay in bank 0.

@@ -18,7 +18,9 @@ differs. The 130 MHz grade is A's RTL built again for a 7.692 ns pixel
 clock into the same slot, and its own section lists what differs from A. C
 is a functional ECO on B's routed database that changes the register bridge
 and the register file, so that an access held through a cfg reset is made
-once. Its section lists what differs from B.
+once. Its section lists what differs from B. The derivative D has C's ports
+and function, with four 1024x64 SRAMs in a smaller outline of its own. It
+is not released yet, and its section lists what differs from C.
 
 The figures of A come from the final layout ``rebuild-2``, which the flow of
 commit 72ccaa4 builds (DEF sha256 e54eca16...). Those of B come from the ECO
@@ -518,6 +520,221 @@ and ``regulus_ht_c_shift.sdc``), under the same cell and file names as A's:
 ``regulus_ht_func.sdc``, ``regulus_ht_shift.sdc``, and
 ``regulus_ht_CORNER.lib`` and ``regulus_ht_CORNER.spef`` at the three
 corners. Its checks are those of ``make handoff`` (Hand-off views).
+
+Derivative D
+------------
+
+D (``regulus_ht_d``) halftones as C does. It has C's ports, register port,
+clocks, modes, resets, port budgets and scan ports, with the same names,
+directions, widths and edges ("Regulus-HT interface"). Its line buffers are
+four RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs in place of eight 512x64, and it
+has an outline of its own, 10.9% smaller than A's. D does not fit A's slot,
+so the chip's floorplan must take D's outline, pin positions and supply
+straps below. It is built from the RTL by the flow with its own settings
+(``make gds-d``), and it is not released yet. The figures come from its
+final layout ``d-2`` (commit 373edfa, DEF sha256 3ed77170...) and from the
+whole sign-off run ``whole-d-3`` on that layout, which ends in SIGNOFF
+PASS. ``d-2`` keeps the outline, macros, pins and grid of the first pass
+``d-1``, and gives the line-buffer controller a placement region of its own
+at the core's middle (Runs, d-1).
+
+Outline, macros and pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is a rectangle with the origin at the south-west corner. As in
+A, the abstract closes every layer from Metal1 to TopMetal1 over the whole
+outline, so the chip can route across the block only on TopMetal2.
+
++--------------------+----------------------------------------------+
+| Item               | Value                                        |
++====================+==============================================+
+| Die                | 3,553.20 x 888.30 um, 3,156,307.56 um2       |
+|                    | (A: 3,764.88 x 941.22 um, 3,543,580 um2)     |
++--------------------+----------------------------------------------+
+| Core               | (10.08, 11.34) to (3,542.88, 876.96) um      |
++--------------------+----------------------------------------------+
+| Signal layers      | Metal1 to Metal5                             |
++--------------------+----------------------------------------------+
+| Supply pins        | TopMetal1 straps                             |
++--------------------+----------------------------------------------+
+| Free for routing   | TopMetal2                                    |
++--------------------+----------------------------------------------+
+
+The four SRAMs stand in two columns, flush with the west and east core
+edges. Each is 784.48 x 336.46 um with a halo of 10 um, and the pin edges
+face the band between the two macros of a column.
+
++---------------------------------------+------------------------+-------------+-------------+
+| Macro                                 | Lower-left corner (um) | Orientation | Pins facing |
++=======================================+========================+=============+=============+
+| ``u_line_buffer.u_bank_p0_b0.u_sram`` | (10.08, 540.50)        | R0          | south       |
++---------------------------------------+------------------------+-------------+-------------+
+| ``u_line_buffer.u_bank_p1_b0.u_sram`` | (10.08, 11.34)         | MX          | north       |
++---------------------------------------+------------------------+-------------+-------------+
+| ``u_line_buffer.u_bank_p0_b1.u_sram`` | (2,758.40, 540.50)     | R0          | south       |
++---------------------------------------+------------------------+-------------+-------------+
+| ``u_line_buffer.u_bank_p1_b1.u_sram`` | (2,758.40, 11.34)      | MX          | north       |
++---------------------------------------+------------------------+-------------+-------------+
+
+All 159 signal pins lie on three edges, and the east edge has none. Each is
+a 0.20 um wide shape that reaches 0.72 um into the die, as in A. The north
+and south pins stand at least 0.96 um apart and the west pins 0.84 um.
+Exact positions are in the abstract. The positions below are read from the
+final DEF of ``d-2``.
+
++-------+--------+------+--------------------------+-----------------------------------------------+
+| Edge  | Layer  | Pins | Span along the edge (um) | Ports                                         |
++=======+========+======+==========================+===============================================+
+| North | Metal4 | 53   | x 1,908.00 to 1,997.28   | ``pix_in_valid``, ``pix_in_ready``,           |
+|       |        |      |                          | ``pix_in_data[47:0]``, ``pix_in_sol``,        |
+|       |        |      |                          | ``pix_in_eol``, ``pix_in_sof``                |
++-------+--------+------+--------------------------+-----------------------------------------------+
+| South | Metal4 | 17   | x 1,506.72 to 1,530.72   | ``drop_out_valid``, ``drop_out_ready``,       |
+|       |        |      |                          | ``drop_out_code[11:0]``, ``drop_out_sol``,    |
+|       |        |      |                          | ``drop_out_eol``, ``drop_out_sof``            |
++-------+--------+------+--------------------------+-----------------------------------------------+
+| West  | Metal3 | 89   | y 378.42 to 452.34       | clocks, resets, register port, test and scan  |
++-------+--------+------+--------------------------+-----------------------------------------------+
+
++-------------------------------------------------------+--------------------+
+| West ports                                            | y (um)             |
++=======================================================+====================+
+| ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, | 378.42 to 441.42   |
+| ``reg_ack``, ``reg_rdata``, ``cfg_rst_n``             |                    |
++-------------------------------------------------------+--------------------+
+| ``scan_en``, ``cfg_clk``, ``pix_rst_n``,              | 442.26 to 445.62   |
+| ``test_mode``, ``pix_clk``                            |                    |
++-------------------------------------------------------+--------------------+
+| ``scan_out[3:0]``                                     | 446.46 to 448.98   |
++-------------------------------------------------------+--------------------+
+| ``scan_in[3:0]``                                      | 449.82 to 452.34   |
++-------------------------------------------------------+--------------------+
+
+The north and south pins are held within 600 um at the middle of the
+channel between the columns, over the loop, and not at A's positions. The
+macros block Metal1 to Metal4 above and below the west band (y 347.80 to
+540.50 um), so the west pins lie within it, and each copy needs its own
+routing channel along its west edge at that height, as in A.
+
+Supplies and the TopMetal2 feed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is A's. Metal1 rails follow the rows, Metal5 straps run east-west
+over the macros, the bands and the channel, and vertical TopMetal1 straps
+are the supply pins. The straps keep A's width, pitch and offsets, and D's
+narrower die holds fewer of them.
+
++------+--------+------------+------------+------------------------------------+
+| Net  | Straps | Width (um) | Pitch (um) | Centers (um)                       |
++======+========+============+============+====================================+
+| VSS  | 47     | 5.0        | 75.6       | x = 28.98 + 75.6 k, k = 0 to 46    |
++------+--------+------------+------------+------------------------------------+
+| VDD  | 46     | 5.0        | 75.6       | x = 66.78 + 75.6 k, k = 0 to 45    |
++------+--------+------------+------------+------------------------------------+
+
+Each strap runs from y = 11.12 to 877.18 um. The chip feeds D as it feeds A,
+from east-west TopMetal2 straps with one VDD and one VSS strap in every
+100 um of the block's height, at least 5.0 um wide, with a TopVia2 array at
+every crossing of two straps of the same net (Supplies and the TopMetal2
+feed). Sign-off's analysis placed VDD at y = 50 + 100 k um and VSS at
+y = 100 + 100 k um, which gives D 414 feed points on VDD and 376 on VSS,
+against A's 441 and 450.
+
+SRAMs, power and IR
+~~~~~~~~~~~~~~~~~~~
+
+The SRAMs take 4 x 263,946 um2 = 1,055,785 um2, against A's 1,200,819 um2.
+As in A, ``A_DLY`` is tied high, the BIST pins are tied off, no SRAM pin
+reaches a port, and in ``test_mode`` every bank is held disabled. One bank
+is read and one is written at a time, and the other two have their clocks
+gated. The block's GDS contains the kit's 1024x64 layout.
+
+Power is that of the testbench workload at the typical corner, and the IR
+drop is sign-off's static analysis with the feed above.
+
++----------------------------------+----------------------------+----------------------------+
+| Figure                           | A (``record-a``)           | D (``whole-d-3``)          |
++==================================+============================+============================+
+| Power, workload, typical         | 29.8 mW                    | 27.0 mW                    |
++----------------------------------+----------------------------+----------------------------+
+| of which the clock               | 8.0 mW                     | 6.2 mW                     |
++----------------------------------+----------------------------+----------------------------+
+| of which the registers           | 16.0 mW                    | 14.6 mW                    |
++----------------------------------+----------------------------+----------------------------+
+| of which the logic               | 4.7 mW                     | 5.0 mW                     |
++----------------------------------+----------------------------+----------------------------+
+| of which the SRAMs               | 1.2 mW                     | 1.3 mW                     |
++----------------------------------+----------------------------+----------------------------+
+| Energy of the workload           | 6,730 nJ                   | 6,106 nJ                   |
++----------------------------------+----------------------------+----------------------------+
+| Four copies (estimate)           | about 119 mW               | about 108 mW               |
++----------------------------------+----------------------------+----------------------------+
+| Feed points, VDD / VSS           | 441 / 450                  | 414 / 376                  |
++----------------------------------+----------------------------+----------------------------+
+| Static drop, VDD                 | 0.127 % (1.52 mV)          | 0.0385 % (0.46 mV)         |
++----------------------------------+----------------------------+----------------------------+
+| Static drop, VSS                 | 0.098 % (1.18 mV)          | 0.0404 % (0.49 mV)         |
++----------------------------------+----------------------------+----------------------------+
+
+A 1024x64 access costs more than a 512x64 one, but D has half as many
+SRAMs, so their share stays about the same. With 651 registers fewer, the
+clock takes 1.7 mW less and the registers 1.4 mW less, and the whole copy
+draws about 9% less. The logic takes 0.3 mW more. The worst VDD point is a
+buffer of the clock root at the channel's middle, at (1,775, 348) um, and
+the worst VSS point a clock leaf buffer beside it, at (1,789, 351) um, both
+just south of the controller's region (``whole-d-3``).
+
+D keeps the whole 3% per rail, as A does (Design review, DR17).
+
+Clocks and port timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+D's clocks arrive about 0.4 ns earlier than A's at slow. The insertion
+delay is sign-off's mean clock arrival at the registers, as for A (Clocks
+and resets), and the port budgets count from it as they do for A.
+The port slacks are the worst of each path group on sign-off's parasitics,
+setup at slow and hold at fast, with D's 60 ps of hold uncertainty (A's are
+those of the plan's Slack by path group).
+
++----------------------------------------------+--------------------------+--------------------------+
+| Figure                                       | A                        | D (``whole-d-3``)        |
++==============================================+==========================+==========================+
+| ``pix_clk`` insertion, slow / typ / fast     | 2.717 / 1.691 / 1.117    | 2.299 / 1.451 / 0.973    |
+| (ns)                                         |                          |                          |
++----------------------------------------------+--------------------------+--------------------------+
+| ``cfg_clk`` insertion, slow / typ / fast     | 2.595 / 1.620 / 1.097    | 2.219 / 1.373 / 0.919    |
+| (ns)                                         |                          |                          |
++----------------------------------------------+--------------------------+--------------------------+
+| ``pix_clk`` skew, sign-off's figure (ns)     | 0.279                    | 0.256                    |
++----------------------------------------------+--------------------------+--------------------------+
+| Pixel ports, setup / hold (ns)               | +1.552 / +0.111          | +1.496 / +0.137          |
++----------------------------------------------+--------------------------+--------------------------+
+| Drop ports, setup / hold (ns)                | +2.313 / +0.149          | +1.498 / +0.163          |
++----------------------------------------------+--------------------------+--------------------------+
+| Register port, setup / hold (ns)             | +7.616 / +0.090          | +7.358 / +0.098          |
++----------------------------------------------+--------------------------+--------------------------+
+
+``make clock-report-d`` holds ``pix_clk`` skew within 0.3 ns at slow and at
+fast on ``d-2``.
+
+Other differences from C
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the chip the other differences from C are these:
+
+* The netlist, the parasitics and the timing models are D's own, under
+  the same cell and file names as A's.
+* D has 4,475 registers, 651 fewer than A, so its four scan chains are
+  shorter, and a pattern set made for A, B or C does not fit D.
+* Hold uncertainty (60 ps) and the maximum transition (1.0 ns) are those of
+  B and C.
+
+D's four scan chains hold 1,119, 1,119, 1,119 and 1,118 flops, with the
+cfg_clk flops at the end of chain 0 behind its lockup latch (``make
+checks-d``). The timing models of ``make handoff-d`` on ``d-2`` give clock to
+output from 2.839 to 5.323 ns at slow, 1.796 to 3.211 ns at typical and
+1.210 to 2.036 ns at fast, and their arcs agree with the block's timing
+within 5.4 ps at every corner.
 
 Hand-off views
 --------------

@@ -8,6 +8,13 @@ Revisions A, B and C and the 130 MHz grade have the same ports and registers.
 They behave alike at them, except when the host holds ``reg_req`` through a
 cfg reset (Register port across a cfg reset).
 
+The derivative D (``regulus_ht_d``) behaves exactly as C at its ports and
+registers. Its ports, register map, clocks, modes, resets and pin sides are
+C's, and every rule that this description gives for C applies to D
+unchanged, the register port across a cfg reset included. D differs from C
+only inside the block, where its line buffers use four 1024x64 SRAMs in
+place of eight 512x64 ("Regulus-HT plan and specification", Derivative D).
+
 Ports
 -----
 

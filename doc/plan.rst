@@ -8,7 +8,9 @@ RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. The printer controller places it four
 times, once per stripe of the print bar. A second speed grade,
 ``regulus_ht_130``, builds the same RTL at 130 MHz (Speed grade at 130 MHz).
 The C stepping, ``regulus_ht_c``, is an ECO on B's layout that changes the
-register bridge and the register file (Revision C).
+register bridge and the register file (Revision C). The derivative
+``regulus_ht_d`` builds C's function with four 1024x64 SRAMs in a smaller
+outline of its own (Derivative D).
 
 This document is the specification. The ports and the register map are in
 the interface description ("Regulus-HT interface"). The bit-exact reference model in
@@ -959,3 +961,376 @@ patch, as the verification notes describe.
 
 The 130 MHz grade keeps DR18 as a listed miss in this release. It is a
 separate build from the RTL, and it takes the patch at its next build.
+
+Derivative D
+------------
+
+The derivative ``regulus_ht_d`` is a cost-down version of the block for the
+printer controller's next chip. It halftones as revision C does, with C's
+register port and the same ports, clocks, modes, resets and pin sides
+("Regulus-HT interface"). Its line buffers use four
+RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs in place of eight 512x64. Fewer and
+taller macros leave most of both long edges to logic, and the die comes out
+10.9% smaller than A's. D is a new implementation from synthesis, with its
+own floorplan, macros, pins, grid, placement, clock tree and routing, and
+not an ECO. The released RTL, A's flow, the ECOs of B and C and the grade
+stay as they are, and they rebuild byte for byte with the general floorplan
+scripts (Runs, floorplan-general).
+
+D's RTL is C's with one more patch, ``d/rtl.patch``, to the line buffer, the
+bank wrapper and their instances. ``make d-rtl`` applies C's patch and then
+D's to a copy of ``rtl/`` in ``build/rtl_d/``, which ``design_d.json``
+lists, and ``make synth-d`` synthesizes that copy with the 1024x64 macro.
+``N_COMB`` stays 10, since D's function is C's. D has its own constraints
+(``constraints/regulus_ht_d_func.sdc`` and ``regulus_ht_d_shift.sdc``), its
+own SRAM model list for the simulators (``d/kit_models.f``), its own sign-off
+configuration ``signoff/regulus_ht_d.toml`` and its own limits. Its layout
+settings (``flow/config_d.mk``) take A's and change only what they name.
+``make NAME-d`` runs a make target with them, into ``build/flow_d``.
+
+D is built to the reliability review's limits from its first run, as the
+grade is: hold uncertainty 60 ps in ``func`` and ``shift`` and a core-net
+transition of 1.0 ns. Everything else is A's. That covers ``pix_clk`` at
+8.695 ns with 3% setup uncertainty, ``cfg_clk`` at 20 ns, ``shift`` at
+40 ns, the port budgets, IR drop of 3% per rail for the one level, signals
+on Metal1 to Metal5, the grid on Metal5 and TopMetal1, the throughput goal,
+the ceiling of 64,000 cells and hold buffers under 8%.
+
+Memories and bank mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ping-pong buffer holds one line of 2,048 down errors in two banks.
+Position ``x`` lies in bank ``b = x[10]`` at address ``x[9:0]``, and the
+word is A's. The bank wrappers are ``u_bank_p0_b0``, ``u_bank_p0_b1``,
+``u_bank_p1_b0`` and ``u_bank_p1_b1`` in ``rht_line_buffer``, named by
+buffer and bank.
+
++--------------------+------+-------------------+
+| Positions ``x``    | Bank | Address           |
++====================+======+===================+
+| 0 to 1,023         | b0   | ``x``             |
++--------------------+------+-------------------+
+| 1,024 to 2,047     | b1   | ``x - 1,024``     |
++--------------------+------+-------------------+
+
+Line ``n`` reads the buffer that line ``n - 1`` wrote and writes the other
+one, as in A. Lines of 1,024 pixels or fewer use bank 0 alone. One bank is
+read and one is written at a time, and the other two have their clocks
+gated and ``A_MEN`` low. The read prefetch, the write queue, the tail
+forwarding and the page start are A's, with the bank taken from ``x[10]``.
+
+The 1024x64's input pins have the setup and hold times of the 512x64, so
+the falling-edge input registers at each bank's pin edge stay as they are.
+The read access does not. Clock to ``A_DOUT`` is about 7.33 ns at the slow
+corner at a clock edge of 0.12 ns (7.27 to 7.58 ns over the table), against
+6.45 ns for the 512x64, and 2.67 ns against 2.35 ns at fast. ``A_DLY`` is
+tied high, the BIST pins are tied off, and in ``test_mode`` every bank is
+held disabled, as in A.
+
+Sizes and outline
+~~~~~~~~~~~~~~~~~
+
+The outline follows A's rule (Sizes and margins). It is 4:1 with the long
+edges north and south, and its core is sized at 53% on the plan's basis,
+which is the standard-cell area of the scan netlist plus the SRAM area
+over the core area. The floorplan stage computes it as it did for A:
+
+* The target core area is (563,950 + 1,055,785) / 0.53 = 3,056,104 um2.
+* The margins are 10.08 um (21 sites of 0.48 um) at the west and east
+  edges and 11.34 um (3 rows of 3.78 um) at the north and south edges.
+* The die height that gives the target core at 4:1 is 887.99 um. That is
+  228.9 rows of core, rounded up to 229, so the die is 229 x 3.78 +
+  2 x 11.34 = 888.30 um high and 4 x 888.30 = 3,553.20 um wide.
+* The core holds the whole sites that fit, 7,360 of them, so it is
+  3,532.80 um wide.
+
++----------------------------------------------+----------------------------+----------------------------+
+| Figure                                       | A                          | D                          |
++==============================================+============================+============================+
+| SRAMs                                        | 8 x 150,102 um2 =          | 4 x 263,946 um2 =          |
+|                                              | 1,200,819 um2              | 1,055,785 um2              |
++----------------------------------------------+----------------------------+----------------------------+
+| SRAM size                                    | 784.48 x 191.34 um         | 784.48 x 336.46 um         |
++----------------------------------------------+----------------------------+----------------------------+
+| Cells at synthesis, and sign-off's logic     | 34,821, 32,392             | 33,990, 32,105             |
+| cells                                        |                            |                            |
++----------------------------------------------+----------------------------+----------------------------+
+| Registers                                    | 5,126                      | 4,475                      |
++----------------------------------------------+----------------------------+----------------------------+
+| Standard-cell area at synthesis              |                            | 498,794 um2                |
++----------------------------------------------+----------------------------+----------------------------+
+| Standard-cell area of the scan netlist       | 609,903 um2                | 563,950 um2                |
++----------------------------------------------+----------------------------+----------------------------+
+| Core                                         | 3,744.48 x 918.54 um,      | 3,532.80 x 865.62 um,      |
+|                                              | 3,439,455 um2              | 3,058,062 um2, 229 rows,   |
+|                                              |                            | from (10.08, 11.34) to     |
+|                                              |                            | (3,542.88, 876.96) um      |
++----------------------------------------------+----------------------------+----------------------------+
+| Die                                          | 3,764.88 x 941.22 um,      | 3,553.20 x 888.30 um,      |
+|                                              | 3,543,580 um2              | **3,156,307.56 um2**       |
++----------------------------------------------+----------------------------+----------------------------+
+| Utilization at the floorplan                 | 52.6%                      | 53.0%                      |
++----------------------------------------------+----------------------------+----------------------------+
+| Utilization after global placement (the      | 53.6%                      | 54.1% (599,351 um2 of      |
+| plan's basis, port buffers and ties in)      |                            | cells)                     |
++----------------------------------------------+----------------------------+----------------------------+
+| Utilization of the final layout              | 54.7% (679,968 um2 of      | 55.2% (632,830 um2 of      |
+|                                              | cells)                     | cells)                     |
++----------------------------------------------+----------------------------+----------------------------+
+| Center channel between the SRAM columns      | 596.56 um                  | 1,963.84 um, full height   |
++----------------------------------------------+----------------------------+----------------------------+
+| Logic band between the SRAMs of a column     | 535.86 um                  | 192.70 um                  |
++----------------------------------------------+----------------------------+----------------------------+
+
+D has four bank wrappers and two transport columns fewer than A, and 651
+registers and 45,953 um2 of scan netlist less. The figures of D are those of
+its final layout ``d-2``, which keeps the netlist, outline, macros, pins and
+grid of the first pass ``d-1`` and places the line-buffer controller anew
+(Runs, d-1).
+
+Floorplan
+~~~~~~~~~
+
+Two columns of two SRAMs stand flush with the west and east core edges, P0
+north in R0 with its pins facing south and P1 south in MX with its pins
+facing north. Bank ``b`` stands in column ``b``, so the read and the write
+bank of one position share a column. Each macro has a 10 um halo, and its
+area carries a placement blockage as in A.
+
++---------------------------------------+------------------------+-------------+
+| Macro                                 | Lower-left corner (um) | Orientation |
++=======================================+========================+=============+
+| ``u_line_buffer.u_bank_p0_b0.u_sram`` | (10.08, 540.50)        | R0          |
++---------------------------------------+------------------------+-------------+
+| ``u_line_buffer.u_bank_p1_b0.u_sram`` | (10.08, 11.34)         | MX          |
++---------------------------------------+------------------------+-------------+
+| ``u_line_buffer.u_bank_p0_b1.u_sram`` | (2,758.40, 540.50)     | R0          |
++---------------------------------------+------------------------+-------------+
+| ``u_line_buffer.u_bank_p1_b1.u_sram`` | (2,758.40, 11.34)      | MX          |
++---------------------------------------+------------------------+-------------+
+
+::
+
+                     north edge: pix_in_ pins, x 1,908.00 to 1,997.28
+    y 876.96   +--------------+-------------------------------------------------------------------+--------------+
+               | P0 b0  R0    |                :            loop region            :              | P0 b1  R0    |
+               | pins south   |                :          distance units,          :              | pins south   |
+    y 540.50   +--------------+                :         select, weighting         :              +--------------+
+     W pins    | bank 0 band, | register       :          +------------+           : input stage, | bank 1 band  |
+     y 378.42  | bridge       | file           :          | controller |           : read queue   |              |
+     to 452.34 |              |                :          | addresses, |           :              |              |
+               |              |                :          | requests,  |           :              |              |
+               |              |                :          | mux, write |           :              |              |
+               |              |                :          | data       |           :              |              |
+               |              |                :          +------------+           :              |              |
+    y 347.80   +--------------+                :                                   :              +--------------+
+               | P1 b0  MX    |                :                                   :              | P1 b1  MX    |
+               | pins north   |                :                                   :              | pins north   |
+    y 11.34    +--------------+-------------------------------------------------------------------+--------------+
+      x      10.08         794.56          1,314.72   1,692.95     1,860.01    2,238.24       2,758.40       3,542.88
+                     south edge: drop_out_ pins, x 1,506.72 to 1,530.72
+
+The center channel runs the full height between the columns, 1,963.84 um
+wide (x 794.56 to 2,758.40 um). The band beside each column, between its two
+macros, is 192.70 um high (y 347.80 to 540.50 um) and holds that column's
+pin-edge registers and its transport stage to the center. The west pins
+(89) lie within the west band's height, because the macros block Metal1 to
+Metal4 above and below it. At A's pitch of 0.84 um they take 73.92 um of the
+band's 192.70 um. The pixel pins (53, north) and the drop pins (17, south)
+are held within 600 um at the channel's middle (``PIN_SPAN``), over the
+loop.
+
+The loop's region spans the channel's height instead of the band, which in
+D is too low for it (DR27). The cells that launch the half-cycle bank inputs
+have a region of their own inside it, at the core's middle across the band
+(DR28). That region is made first, and the loop's region leaves its cells
+out. Both are centered on x = 1,776.48 um, the middle of the core and of the
+channel.
+
++--------------------------+--------------------------------+-----------+----------+-------------------------+
+| Region                   | Holds (layout setting)         | Density   | Cells,   | Extent (um)             |
+|                          |                                |           | area     |                         |
++==========================+================================+===========+==========+=========================+
+| Line-buffer controller   | address registers, bank        | 0.6       | 1,300,   | x 1,692.95 to 1,860.01, |
+|                          | requests and address mux, and  |           | 17,311   | y 357.80 to 530.50      |
+|                          | the weighting stage's write    |           | um2      | (167.1 um wide, the     |
+|                          | data ``u_weighting.completed`` |           |          | band less the halos)    |
+|                          | (``CONTROLLER_CLUSTER``)       |           |          |                         |
++--------------------------+--------------------------------+-----------+----------+-------------------------+
+| Loop                     | distance units, select and the | 0.40      | 23,845,  | x 1,314.72 to 2,238.24, |
+|                          | rest of the weighting stage    | (A's)     | 319,764  | the core's height       |
+|                          | (``LOOP_CLUSTER``)             |           | um2      | (923.5 um wide)         |
++--------------------------+--------------------------------+-----------+----------+-------------------------+
+
+Outside the regions, ``d-2`` placed the bridge in the west band beside its
+pins, most of the register file west of the loop's region, the output stage
+just west of it at the south edge, and the input stage and the read queue
+east of it, as the drawing shows.
+
+The ``pix_clk`` root comes in from its west pin through the west band to
+the channel's middle, and the tree balances both columns. The grid is A's,
+with Metal1 followpins, Metal5 straps over the bands and the macros, and
+TopMetal1 straps as the supply pins, which the chip feeds from TopMetal2
+("Regulus-HT integration notes", Derivative D). The flow keeps the grade's
+practice: the kit's via resistance, the tree built with both regions
+lifted, the trees of ``scan_en`` and ``test_mode``, the reset branch of the
+falling-edge bank enables, and hold repair at 60 ps of uncertainty with a
+margin of 0.04 ns.
+
+Read capture and the SRAM clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read capture is the path to design for. With the 5% late derate the
+1024x64's access is about 0.9 ns longer than the 512x64's at slow, so A's
++1.163 ns would shrink to about +0.26 ns on a tree like A's. The capture
+registers stay at each bank's pin edge with no logic in front of them, and
+the clock tree gives every SRAM clock pin a lead over the mean arrival of
+its own capture registers, as the grade's tree does. The target is 0.3 ns
+at slow (``SRAM_CLOCK_LEAD``), and the tree aims 0.05 ns past it
+(``SRAM_CLOCK_MARGIN``). That projects read capture to about +0.55 ns.
+``make clock-report-d`` checks the lead on sign-off's parasitics and fails
+where a pin leads its capture registers by less than 0.3 ns at slow.
+
+The SRAM clock lead takes from the falling-edge registers to the SRAM what
+it gives to read capture, and adds the same to the hold margin at the SRAM
+inputs. A's +1.467 ns on that group projected to about +1.17 ns.
+
+On ``d-2``, ``make clock-report-d`` measures leads of 0.361 to 0.418 ns at
+slow on sign-off's parasitics (p0_b0 0.409, p0_b1 0.373, p1_b0 0.418 and
+p1_b1 0.361 ns), and 0.146 to 0.178 ns at fast. On the placed run, with
+ideal clocks and no lead, read capture had +0.441 ns. On the routed layout
+it has +0.714 ns, and the falling-edge registers to the SRAM +1.849 ns
+(first pass ``d-1``: +0.735 and +1.553 ns).
+
+Half-cycle bank inputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bank inputs (both addresses through their mux, ``bank_write``,
+``bank_request`` and the 60 bits of write data) are launched on the rising
+edge in the channel and captured by the falling-edge registers at the
+bank's pin edge, half a period later. The column centers lie about 1.37 mm
+from the die's center, a little nearer than A's outer columns (1.48 mm).
+That holds for these wires only if their source sits at the channel's
+middle, not at one end. The controller's address registers, bank requests
+and address mux, and the weighting stage's write-data registers
+(``u_weighting.completed``), therefore have a region of their own at the
+core's middle across the band (DR28, ``CONTROLLER_CLUSTER`` in the layout
+settings). The rest of the weighting stage stays in the loop's region.
+
+On ``d-2`` the address registers stand at x = 1,702 to 1,769 um and the
+write-data registers at x = 1,728 to 1,808 um, against the core's middle at
+1,776 um. The group has +1.308 ns on the placed run and +0.808 ns on the
+routed layout at slow, against A's +0.489 ns. The worst path runs from
+``u_weighting.completed[22]`` to ``u_line_buffer.u_bank_p1_b1.data_pin[22]``,
+at the far end of bank 1's pin edge.
+
+Note that the middle shortens the longest of these wires only a little. The
+pin-edge registers spread along the whole 784 um pin edge of each macro, so
+the far pins of both columns lie about 1.75 mm from the middle, more than
+A's 1.48 mm. In the first pass ``d-1`` the controller stood at the east edge
+of the loop's region (x = 2,080 to 2,250 um), and the group had +0.974 ns
+placed and +0.876 ns routed, with its worst path to the far end of bank 0.
+The middle balances the two columns. It costs 0.39 ns on loop stage L2
+(+0.807 ns on ``d-1``, +0.417 ns on ``d-2``, routed), whose distance units
+now wrap round the controller's region, and every group keeps over 0.4 ns
+at slow.
+
+Fallbacks
+~~~~~~~~~
+
+Two fallbacks stand ready, each taken only if a placed run leaves its group
+under 0.1 ns at slow. Each RTL change of D is proved equal to D's RTL before
+it, from reset.
+
+* Half-cycle bank inputs: the grade's planned change. The mux and one
+  rising-edge register set per column move to the strip edge, with the same
+  reset values, as the read-data transport stage already is. The long wire
+  then gets a full cycle, and only a local hop stays in the half cycle. The
+  read queue must be shown to refill at one more cycle of latency.
+* Read capture: a read of two cycles. The capture register loads in the
+  second cycle, and no access of any kind reaches a bank in the cycle after
+  a read of it. A read also waits while the weighting stage's next write,
+  one cycle ahead of ``write_valid``, points at the same bank, because a
+  write after a stall could otherwise land in that cycle (DR29). The
+  two-cycle path gets a timing exception with its reason, and an assertion
+  in the RTL checks that no bank is accessed in the cycle after a read. A
+  popped queue entry is then refilled in 7 cycles, within the 9 that the
+  queue's three credits cover.
+
+Neither was needed. The placed run of ``d-2`` gave read capture +0.441 ns
+and the half-cycle group +1.308 ns (``d-1``: +0.442 and +0.974 ns), so D's
+RTL has neither change.
+
+Path groups
+~~~~~~~~~~~
+
+The final layout ``d-2`` timed by path group with the parasitics of the
+whole sign-off run ``whole-d-3`` (``make path-groups-d``). Setup is at slow
+and hold at fast, each the worse of ``func`` and ``shift``. A's figures are
+those of ``rebuild-2`` (Slack by path group). The placed figures are
+estimates on ``d-2``'s detailed placement with ideal clocks, before the tree.
+
++---------------------------------------------+---------------+---------------+---------------+---------------+
+| Group                                       | A, setup /    | D placed,     | D routed,     | First pass    |
+|                                             | hold (ns)     | setup (ns)    | setup / hold  | ``d-1``,      |
+|                                             |               |               | (ns)          | routed, setup |
+|                                             |               |               |               | (ns)          |
++=============================================+===============+===============+===============+===============+
+| Loop stage L1                               | +1.367 /      | +0.663        | +0.968 /      | +1.035        |
+|                                             | +0.136        |               | +0.135        |               |
++---------------------------------------------+---------------+---------------+---------------+---------------+
+| Loop stage L2                               | +1.255 /      | +0.298        | +0.417 /      | +0.807        |
+|                                             | +0.148        |               | +0.133        |               |
++---------------------------------------------+---------------+---------------+---------------+---------------+
+| Loop stage L3                               | +1.056 /      | +0.717        | +0.674 /      | +0.996        |
+|                                             | +0.237        |               | +0.176        |               |
++---------------------------------------------+---------------+---------------+---------------+---------------+
+| SRAM read capture                           | +1.163 /      | +0.441        | +0.714 /      | +0.735        |
+|                                             | +2.079        |               | +2.335        |               |
++---------------------------------------------+---------------+---------------+---------------+---------------+
+| SRAM address and data into the falling-edge | +0.489 /      | +1.308        | +0.808 /      | +0.876        |
+| registers (half cycle)                      | +4.492        |               | +4.737        |               |
++---------------------------------------------+---------------+---------------+---------------+---------------+
+| Falling-edge registers to the SRAM (half    | +1.467 /      |               | +1.849 /      | +1.553        |
+| cycle)                                      | +4.070        |               | +4.147        |               |
++---------------------------------------------+---------------+---------------+---------------+---------------+
+| Pixel ports                                 | +1.552 /      |               | +1.496 /      | +1.420        |
+|                                             | +0.111        |               | +0.137        |               |
++---------------------------------------------+---------------+---------------+---------------+---------------+
+| Drop ports                                  | +2.313 /      |               | +1.498 /      | +1.462        |
+|                                             | +0.149        |               | +0.163        |               |
++---------------------------------------------+---------------+---------------+---------------+---------------+
+| Register port                               | +7.616 /      |               | +7.358 /      |               |
+|                                             | +0.090        |               | +0.098        |               |
++---------------------------------------------+---------------+---------------+---------------+---------------+
+| Crossings (setup against the 8.695 ns       | +7.347 /      |               | +6.982 /      |               |
+| bound)                                      | +0.127        |               | +0.154        |               |
++---------------------------------------------+---------------+---------------+---------------+---------------+
+| Recovery into the falling-edge bank enables | +0.756        |               | +1.027        | +1.049        |
+| (half cycle)                                |               |               |               |               |
++---------------------------------------------+---------------+---------------+---------------+---------------+
+| All paths                                   | +0.489 /      | +0.298        | +0.417 /      | +0.735        |
+|                                             | +0.063        |               | +0.073        |               |
++---------------------------------------------+---------------+---------------+---------------+---------------+
+
+Loop stage L2 is D's worst setup path (``g_unit[3]`` ``difference[44]`` to
+``distance[18]``), as it was on the placed run. The worst hold path is a
+scan step, from ``g_unit[5]`` ``candidate[53]`` into the scan data pin of
+``u_select.winner[5]``.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+D's RTL is frozen at commit c2ffe29, which holds ``d/rtl.patch`` as it
+stands, on C's patched RTL with ``N_COMB`` = 10. The outline is fixed at the
+figures of ``d-1`` in D's layout settings (``DIE_AREA`` and ``CORE_AREA`` in
+``flow/config_d.mk``): die 3,553.20 x 888.30 um, 3,156,307.56 um2, and core
+(10.08, 11.34) to (3,542.88, 876.96) um. The flow run again on the fixed
+outline gave the same DEF.
+
+The final layout ``d-2`` (commit 373edfa, DEF sha256 3ed77170...) changes
+only global placement, which gains the controller's region of DR28, and
+keeps the RTL, the outline, the macros, the pins and the grid. Its whole
+sign-off run ``whole-d-3`` ends in SIGNOFF PASS and is recorded in
+``runs/signoff.csv``. D's die-area goal joins D's locked limits at the next
+review. D is not released yet.
