@@ -17,44 +17,55 @@ foreach inst [find_macros] {
   }
 }
 
-# LINE-BUFFER CONTROLLER
-# Where CONTROLLER_CLUSTER is set, the cells that launch the half-cycle bank
-# inputs get a region of their own at the core's middle across the band, so
-# that their wires to the banks of both sides are alike in length.  The
-# loop's region, made after it, overlaps it and leaves its cells out.
-if {[info exists ::env(CONTROLLER_CLUSTER)] && $::env(CONTROLLER_CLUSTER) ne ""} {
-  set controller {}
-  set controller_area 0.0
+# REGIONS
+# A region centered on the core's middle between two heights, holding every
+# cell that matches one of the patterns and stands in no region yet, at the
+# given density.
+proc center_region {name label patterns density y0 y1} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set cells {}
+  set area 0.0
   foreach inst [$block getInsts] {
     if {[$inst getRegion] ne "NULL"} {
       continue
     }
-    foreach pattern $::env(CONTROLLER_CLUSTER) {
+    foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
-        lappend controller $inst
-        set controller_area [expr {$controller_area + [master_area [$inst getMaster]]}]
+        lappend cells $inst
+        set area [expr {$area + [master_area [$inst getMaster]]}]
         break
       }
     }
   }
-  if {[llength $controller] == 0} {
-    error "No instance matches the controller patterns $::env(CONTROLLER_CLUSTER)"
+  if {[llength $cells] == 0} {
+    error "No instance matches the $label patterns $patterns"
   }
-  lassign [logic_band] controller_y0 controller_y1
-  set controller_halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
-  set controller_y0 [expr {$controller_y0 + $controller_halo}]
-  set controller_y1 [expr {$controller_y1 - $controller_halo}]
-  set controller_width [expr {$controller_area / ($::env(CONTROLLER_DENSITY) * [microns [expr {$controller_y1 - $controller_y0}]])}]
-  set controller_half [expr {round($controller_width / 2.0 * [$block getDbUnitsPerMicron])}]
-  set controller_region [odb::dbRegion_create $block line_buffer_controller]
-  $controller_region setRegionType INCLUSIVE
-  odb::dbBox_create $controller_region [expr {[$core xCenter] - $controller_half}] $controller_y0 \
-    [expr {[$core xCenter] + $controller_half}] $controller_y1
-  foreach inst $controller {
-    $controller_region addInst $inst
+  set width [expr {$area / ($density * [microns [expr {$y1 - $y0}]])}]
+  set half [expr {round($width / 2.0 * [$block getDbUnitsPerMicron])}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {[$core xCenter] - $half}] $y0 [expr {[$core xCenter] + $half}] $y1
+  foreach inst $cells {
+    $region addInst $inst
   }
-  puts [format "Line-buffer controller: %d cells, %.0f um2, region %.1f um wide" \
-    [llength $controller] $controller_area $controller_width]
+  return [list [llength $cells] $area $width]
+}
+
+lassign [logic_band] band_y0 band_y1
+set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+set band_y0 [expr {$band_y0 + $halo}]
+set band_y1 [expr {$band_y1 - $halo}]
+
+# LINE-BUFFER CONTROLLER
+# Where CONTROLLER_CLUSTER is set, the cells that launch the half-cycle bank
+# inputs get a region of their own across the band, so that their wires to
+# the banks of both sides are alike in length.  The loop's region, made
+# after it, overlaps it and leaves its cells out.
+if {[info exists ::env(CONTROLLER_CLUSTER)] && $::env(CONTROLLER_CLUSTER) ne ""} {
+  lassign [center_region line_buffer_controller controller $::env(CONTROLLER_CLUSTER) \
+    $::env(CONTROLLER_DENSITY) $band_y0 $band_y1] count area width
+  puts [format "Line-buffer controller: %d cells, %.0f um2, region %.1f um wide" $count $area $width]
 }
 
 # LOOP CLUSTER
@@ -63,46 +74,16 @@ if {[info exists ::env(CONTROLLER_CLUSTER)] && $::env(CONTROLLER_CLUSTER) ne ""}
 # between the strips, or the whole height of the center channel where
 # LOOP_SPAN is channel, and its width gives the cluster the density
 # LOOP_DENSITY.
-set cluster {}
-set cluster_area 0.0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getRegion] ne "NULL"} {
-    continue
-  }
-  foreach pattern $::env(LOOP_CLUSTER) {
-    if {[string match $pattern $name]} {
-      lappend cluster $inst
-      set cluster_area [expr {$cluster_area + [master_area [$inst getMaster]]}]
-      break
-    }
-  }
-}
-if {[llength $cluster] == 0} {
-  error "No instance matches the loop cluster patterns $::env(LOOP_CLUSTER)"
-}
-
 if {$::env(LOOP_SPAN) eq "channel"} {
-  set band_y0 [$core yMin]
-  set band_y1 [$core yMax]
+  set loop_y0 [$core yMin]
+  set loop_y1 [$core yMax]
 } else {
-  lassign [logic_band] band_y0 band_y1
-  set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
-  set band_y0 [expr {$band_y0 + $halo}]
-  set band_y1 [expr {$band_y1 - $halo}]
+  set loop_y0 $band_y0
+  set loop_y1 $band_y1
 }
-set width [expr {$cluster_area / ($::env(LOOP_DENSITY) * [microns [expr {$band_y1 - $band_y0}]])}]
-set half [expr {round($width / 2.0 * [$block getDbUnitsPerMicron])}]
-
-set region [odb::dbRegion_create $block loop_cluster]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {[$core xCenter] - $half}] $band_y0 \
-  [expr {[$core xCenter] + $half}] $band_y1
-foreach inst $cluster {
-  $region addInst $inst
-}
-puts [format "Loop cluster: %d cells, %.0f um2, region %.1f um wide" \
-  [llength $cluster] $cluster_area $width]
+lassign [center_region loop_cluster "loop cluster" $::env(LOOP_CLUSTER) $::env(LOOP_DENSITY) \
+  $loop_y0 $loop_y1] count area width
+puts [format "Loop cluster: %d cells, %.0f um2, region %.1f um wide" $count $area $width]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

@@ -49,4 +49,6 @@ bank lies beyond two columns.
 
 Rebuild ``fp-general-2`` (after the controller's region was added for D's
 second pass, ``d-2``): A's and the grade's flows from global placement, and
-B's and C's ECOs on them, gave the same four hashes again.
+B's and C's ECOs on them, gave the same four hashes again. The same four hashes came out once more after the
+two regions' code was folded into one procedure, and D's placed DEF stayed
+as it was.
