@@ -132,7 +132,8 @@ released, and that run was not made under the release bars. Its RTL froze at
 commit c2ffe29, and its outline of 3,553.20 x 888.30 um (3,156,307.56 um2)
 is fixed for the die-area goal that joins its locked limits at the next
 review. A, B, C and the grade rebuild byte for byte with the floorplan
-scripts made general for D (Runs, floorplan-general).
+scripts made general for D (Runs, floorplan-general). CI on a clean clone of
+2fb6ad9, with D's lane, passed 33 of 33 steps in 1,252 s.
 
 The work closed in each release is listed in the release notes.
 
