@@ -69,3 +69,8 @@ load_ff = 15
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 3156250
+max = 3156350
