@@ -26,7 +26,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.2 -offset [expr {14 * $row_height}] \
   -spacing [expr {13 * $row_height - 1.2}] -pitch [expr {28 * $row_height}]
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 18.9
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 75.6 -offset $::env(GRID_TOP_OFFSET)
 add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 4.8 Metal3 4.8 Metal4 4.8}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

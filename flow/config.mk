@@ -45,6 +45,10 @@ export PIN_END_SPACE = 20
 # A layout whose signal pins are copied as they stand, or none to place them
 export PIN_LAYOUT   ?=
 
+# GRID
+# Offset of the first VSS TopMetal1 strap from the core's west edge
+export GRID_TOP_OFFSET ?= 18.9
+
 # SCAN
 export SCAN_ENABLE         = scan_en
 export SCAN_IN             = scan_in

@@ -35,23 +35,28 @@ export MACRO_MASTER  = RM_IHPSG13_1P_1024x64*
 export MACRO_COLUMNS = 2
 export MIN_CHANNEL   = 1500
 
+# GRID
+# With A's offset a VSS TopMetal1 strap straddled the end of the core's
+# Metal5 straps at the east column's halo by 0.08 um, too little for a via.
+# At this offset every TopMetal1 strap stands at least 5 um clear of the
+# Metal5 ends and the macro edges of both columns.
+export GRID_TOP_OFFSET = 8.7
+
 # PINS
 # The pixel and drop pins stand over the middle of the wide channel
 export PIN_SPAN = 600
 
 # PLACEMENT
 # The band beside each column is under 200 um high, so the loop's region
-# spans the channel's height instead, and takes the weighting stage too.
-# The cells that launch the half-cycle bank inputs (the line-buffer
-# controller's address registers, bank requests and address mux, and the
-# weighting stage's write data) stand in a region of their own at the
-# core's middle across the band, because the placer had put them at the
-# channel's east end, over 2 mm from bank 0.
-export LOOP_SPAN          = channel
-export LOOP_CLUSTER       = *u_distance_unit* *u_select* u_weighting.*
-export CONTROLLER_CLUSTER = u_line_buffer._* u_line_buffer.read_* u_line_buffer.write_* u_line_buffer.bank_* \
-                            u_weighting.completed*
-export CONTROLLER_DENSITY = 0.6
+# spans the channel's height instead.  The line-buffer controller's
+# address registers, bank requests and address mux, and the weighting
+# stage that holds the write data, share the region, because from the
+# channel's east end their half-cycle wires to bank 0 were over 2 mm long.
+# A region of their own at the core's middle gained the half-cycle group
+# nothing and cost the loop 0.39 ns (layout d-2), so they stay here.
+export LOOP_SPAN    = channel
+export LOOP_CLUSTER = *u_distance_unit* *u_select* u_weighting.* \
+                      u_line_buffer._* u_line_buffer.read_* u_line_buffer.write_* u_line_buffer.bank_*
 
 # RESET BRANCH
 export RESET_BRANCH_PINS = u_line_buffer.u_bank_p*_b*.enable_pin*/RESET_B
@@ -89,6 +94,9 @@ CLOCK_SPEF_DIR      = build/signoff/regulus_ht_d/parasitics
 # PROOF, PICTURE AND HAND-OFF
 EQUIV_DIR      = build/equiv_d
 ROUTED_PICTURE = runs/routed_d.png
+export PICTURE_WIRES      = 0
+export PICTURE_BANKS      = u_line_buffer.u_bank_*
+export PICTURE_CONTROLLER = u_line_buffer._* u_line_buffer.read_* u_line_buffer.write_* u_line_buffer.bank_*
 HANDOFF        = build/handoff_d
 SIGNOFF_TOML        = signoff/regulus_ht_d.toml
 TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
