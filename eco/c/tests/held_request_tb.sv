@@ -908,6 +908,96 @@ module held_request_tb;
     close_group("");
   endtask
 
+  // A write or APPLY acknowledged on the first or second cfg_clk edge of a
+  // 5 ns pixel reset, as the bridge leaves CONFIRM_FIRST or CONFIRM_SECOND.
+  // The host lowers reg_req on the edge after it sees reg_ack, or holds it
+  // ten cycles longer, which the handshake allows. The access was made
+  // before the reset, which undoes it, and nothing may be made after it.
+  // This is the counterexample of the register-port proof with a host that
+  // lowers reg_req on the eighth edge after reg_ack rose: the abort returns
+  // the bridge to IDLE, which issues the held request again.
+  task automatic slow_host_group();
+    operation_t  operations [2] = '{WRITE, APPLY};
+    logic [2:0]  states [2] = '{3'd2, 3'd3};
+    int          holds [2] = '{0, 10};
+    int unsigned errors_before;
+    int unsigned acks_before;
+    int unsigned made_before;
+    logic [7:0]  addr;
+    logic [31:0] data;
+    bit          acked;
+    int          ack_edge;
+
+    open_group("slow_host");
+    foreach (operations[o]) begin
+      foreach (states[s]) begin
+        foreach (holds[h]) begin
+          case_name = $sformatf("%s, pixel reset in %0s, reg_req held %0d cycles after reg_ack",
+                                operation_name(operations[o]), states[s] == 3'd2 ? "CONFIRM_FIRST" : "CONFIRM_SECOND",
+                                holds[h] + 1);
+          errors_before = checker_errors();
+          if (needs_setup) begin
+            setup();
+          end
+          settle();
+          @(posedge cfg_clk);
+          pix_delay = pix_first;
+          -> pix_restart;
+          @(posedge cfg_clk);
+          pix_fall_seen = 1'b0;
+          addr = operations[o] == WRITE ? ADDR_WRITE : ADDR_APPLY;
+          data = new_data();
+          acks_before = ack_rises;
+          made_before = makings_of(addr, data);
+          raise(1'b1, addr, data);
+          fork
+            begin
+              wait (dut.u_reg_bridge.state === states[s]);
+              #3.3 pix_rst_n = 1'b0;
+              #(SHORT_RESET) pix_rst_n = 1'b1;
+            end
+          join_none
+
+          acked = 1'b0;
+          for (int edges = 0; edges < ACK_TIMEOUT && !acked; edges++) begin
+            @(posedge cfg_clk);
+            acked = reg_ack === 1'b1;
+          end
+          ack_edge = last_ack_edge;
+          repeat (holds[h]) @(posedge cfg_clk);
+          reg_req <= 1'b0;
+          settle();
+          repeat (10) @(posedge cfg_clk);
+
+          if (!acked) begin
+            problem("acknowledges", "the access was never acknowledged");
+          end else if (ack_edge < 1 || ack_edge > 2) begin
+            problem("placement", $sformatf("reg_ack rose on edge %0d of the pixel reset, not on the first or second", ack_edge));
+          end
+          if (checker_errors() != errors_before) begin
+            problem("checker", $sformatf("the access checker reported %0d errors", checker_errors() - errors_before));
+          end
+          if (ack_rises - acks_before != 1) begin
+            problem("acknowledges", $sformatf("the access was acknowledged %0d times", ack_rises - acks_before));
+          end
+          if (makings_of(addr, data) - made_before != 1) begin
+            problem("makings", $sformatf("the access was made %0d times", makings_of(addr, data) - made_before));
+          end
+          if (operations[o] == WRITE && register_value(0) !== '0) begin
+            problem("entry words", $sformatf("entry word 0 holds %h after the pixel reset, expected 0", register_value(0)));
+          end
+          if (operations[o] == APPLY && dut.u_regs.apply_refused !== 1'b0) begin
+            problem("apply refused", "APPLY_REFUSED is set after the pixel reset with no APPLY written since");
+          end
+          model = '{default: '0};
+          needs_setup = 1'b1;
+          close_case(1'b0);
+        end
+      end
+    end
+    close_group("");
+  endtask
+
   // DR25: an access issued and withdrawn by a cfg reset, often before the
   // pixel side made it, then lowered; the next write must be made
   task automatic withdrawn_group();
@@ -972,6 +1062,7 @@ module held_request_tb;
       "write_read_write": write_read_group();
       "withdrawn":        withdrawn_group();
       "first_write":      first_write_group();
+      "slow_host":        slow_host_group();
       default: begin
         $display("HELD-REQUEST FAIL: no group %s", group);
         total_failed++;
