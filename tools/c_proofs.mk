@@ -171,3 +171,75 @@ mutant-proofs-c-bad: $(C_RTL_SUM)
 	$(call c_mutant_proof,$(C_MUTANT_PROOF_DIR)/bad,tag_stuck_0,prove,FAIL)
 	$(call c_mutant_proof,$(C_MUTANT_PROOF_DIR)/bad,fresh_lost_reset,prove,FAIL)
 	$(call c_mutant_proof,$(C_MUTANT_PROOF_DIR)/bad,drawn_29_start_ignores_ack,ports,FAIL)
+
+# TAG ACROSS A PIXEL-RESET ABORT
+# C's register port, as in the mutant proofs, held to the interface's count
+# of makings from both resets with the pixel reset free and the cfg reset
+# ended after the first step (eco/c/proof/rht_tag_abort_check.sv). Every
+# making is of the host's access in hand and of a request not yet taken,
+# once after each pixel reset, but for the pair that a reset of under three
+# cfg_clk cycles allows. reg_ack rises only after a making, before the
+# reset when it rises on the reset's first two edges and after it
+# otherwise, and a read returns the value of its last access. The covers
+# reach that pair with and without the capture of a reloaded tag. The host
+# lowers reg_req in time for the seventh edge after reg_ack rose. One edge
+# later the bridge issues the acknowledged access again after an abort
+# that cut its acknowledge short, which the held-request test's slow_host
+# group replays, so that run must fail on the issue with no access open.
+C_TAG_ABORT_DIR   ?= $(C_PROOF_DIR)/tag_abort
+C_TAG_ABORT_WALL  ?= 1800
+C_TAG_ABORT_DEPTH  = 90
+C_TAG_ABORT_HOST   = 7
+C_TAG_ABORT_LATE   = 8
+C_TAG_ABORT_PROOF  = eco/c/proof/tag_abort.sby
+C_TAG_ABORT_BAD    = eco/c/proof/tag_on_abort.patch
+
+.PHONY: tag-abort-proof-c tag-abort-proof-c-bad
+
+# $(1) folder, $(2) RTL folder, $(3) task, $(4) host edges, $(5) the verdict
+# that passes, PASS or FAIL, $(6) the line of the assertion that must fail.
+# A run that ends in neither, out of time or broken, fails either way.
+define c_tag_abort_run
+	@mkdir -p $(1)
+	@sed -e 's|@RTL@|$(2)|' -e 's|@DEPTH@|$(C_TAG_ABORT_DEPTH)|' -e 's|@HOST_EDGES@|$(4)|' \
+	  $(C_TAG_ABORT_PROOF) > $(1)/tag_abort.sby
+	@start=$$(date +%s); \
+	timeout $(C_TAG_ABORT_WALL) $(SBY) -f -d $(1)/$(3) $(1)/tag_abort.sby $(3) > $(1)/$(3).log 2>&1; \
+	verdict=$$(grep -h -o 'DONE ([A-Z]*' $(1)/$(3).log | tail -n 1 | cut -d '(' -f 2); \
+	failed=$$(grep -h -o 'failed assertion .* step [0-9]*' $(1)/$(3).log | head -n 1 \
+	  | sed 's/.*\(rht_tag_abort_check.sv:[0-9]*\).* \(step [0-9]*\)/\1 at \2/'); \
+	test $(3) != cover || covers=", $$(grep -c 'Reached cover statement' $(1)/$(3).log) covers reached"; \
+	test "$$verdict" != FAIL -o -n "$$failed" -o $(3) = cover || verdict="FAIL with no failed assertion"; \
+	echo "$(notdir $(1)), $(3), host lowering reg_req by edge $(4): $${verdict:-no verdict}$${failed:+ ($$failed)}$$covers, after $$(( $$(date +%s) - start )) s" \
+	  | tee -a $(1)/summary.txt; \
+	test "$$verdict" = $(5) || { grep -h -e ERROR -e 'DONE' -e 'Unreached' $(1)/$(3).log | tail -n 4; exit 1; }; \
+	test -z "$(6)" || echo "$$failed" | grep -q 'rht_tag_abort_check.sv:$(6) ' \
+	  || { echo "expected the assertion at line $(6) to fail"; exit 1; }
+endef
+
+# Line of the assertion that the bridge issues only for an open access
+C_TAG_ABORT_ISSUE_LINE = $(shell grep -n 'assert .!issue_now' eco/c/proof/rht_tag_abort_check.sv | cut -d : -f 1)
+
+tag-abort-proof-c: $(C_RTL_SUM)
+	rm -rf $(C_TAG_ABORT_DIR)/c
+	mkdir -p $(C_TAG_ABORT_DIR)/c
+	@date +%s > $(C_TAG_ABORT_DIR)/c/start
+	$(call c_tag_abort_run,$(C_TAG_ABORT_DIR)/c,$(C_RTL_DIR),prove,$(C_TAG_ABORT_HOST),PASS,)
+	$(call c_tag_abort_run,$(C_TAG_ABORT_DIR)/c,$(C_RTL_DIR),cover,$(C_TAG_ABORT_HOST),PASS,)
+	$(call c_tag_abort_run,$(C_TAG_ABORT_DIR)/c_late_host,$(C_RTL_DIR),prove,$(C_TAG_ABORT_LATE),FAIL,$(C_TAG_ABORT_ISSUE_LINE))
+	@echo "tag-abort-proof-c: PASS, every access made as the interface counts across pixel-reset aborts, in $$(( $$(date +%s) - $$(cat $(C_TAG_ABORT_DIR)/c/start) )) s"
+
+# BAD INPUT
+# A bridge that loads its tag when the request falls (on the acknowledge or
+# the abort) and holds it, rather than following the kept tag while a new
+# access waits. The capture of a withdrawn request after the load then
+# leaves the request issued again after the reset with the kept tag.
+C_TAG_ABORT_BAD_DIR = $(C_TAG_ABORT_DIR)/bad
+
+tag-abort-proof-c-bad: $(C_RTL_SUM)
+	rm -rf $(C_TAG_ABORT_BAD_DIR)
+	mkdir -p $(C_TAG_ABORT_BAD_DIR)/rtl
+	cp $(C_RTL_DIR)/*.sv $(C_TAG_ABORT_BAD_DIR)/rtl/
+	patch -s -p2 -d $(C_TAG_ABORT_BAD_DIR)/rtl --no-backup-if-mismatch < $(C_TAG_ABORT_BAD) \
+	  || { echo "$(C_TAG_ABORT_BAD) does not apply to C's RTL"; exit 1; }
+	$(call c_tag_abort_run,$(C_TAG_ABORT_BAD_DIR),$(C_TAG_ABORT_BAD_DIR)/rtl,prove,$(C_TAG_ABORT_HOST),FAIL,)

@@ -8,7 +8,7 @@ C_CHECKER        = $(C_TEST_DIR)/tb/rht_access_checks.sv
 C_BENCH_RUNS    := $(shell python3 -c 'import json; print(*[",".join(p.replace("+", "").split()) for p in json.load(open("$(C_DESIGN)"))["bench"]["plusargs"]])' 2>/dev/null)
 C_COMMA         := ,
 
-.PHONY: c-checker access-checks-c held-request-c held-request-broken held-request-late-host
+.PHONY: c-checker access-checks-c held-request-c held-request-broken held-request-late-host held-request-slow-host
 
 # PATCHED CHECKER
 c-checker:
@@ -111,6 +111,24 @@ held-request-late-host: c-rtl c-checker
 	  grep -q '^ACCESS CHECKS FAIL' $$log && test $$reports -gt 0 \
 	    || { echo "held-request-late-host: the checker passed a host that lowers reg_req one cycle late"; exit 1; }; \
 	done
+
+# SLOW HOST AFTER A PIXEL RESET
+# A listed miss, kept out of CI. A write or APPLY acknowledged on the first
+# or second cfg_clk edge of a 5 ns pixel reset is made before the reset. A
+# host that still holds reg_req when the bridge leaves the abort gets it
+# issued again, made on the reset register file and acknowledged a second
+# time, which the interface's count does not allow. The slow_host group
+# holds reg_req for 1 and for 11 cycles after it sees reg_ack, and the
+# target passes only when every case passes at every phase.
+C_SLOW_DIR = $(C_TEST_DIR)/slow_host
+
+held-request-slow-host: c-rtl c-checker
+	rm -rf $(C_SLOW_DIR)
+	mkdir -p $(C_SLOW_DIR)
+	$(foreach phase,$(C_HELD_PHASES),$(call held_request_run,$(C_SLOW_DIR),slow_host,$(phase),$(C_RTL_FILES),$(C_CHECKER)))
+	@passed=$$(grep -c '^PASS' $(C_SLOW_DIR)/summary.txt); \
+	echo "held-request-slow-host: $$passed of $(words $(C_HELD_PHASES)) runs passed"; \
+	test $$passed -eq $(words $(C_HELD_PHASES))
 
 # BROKEN COPIES
 # The held-request test must fail on B's RTL and on each broken copy of

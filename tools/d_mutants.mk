@@ -214,3 +214,18 @@ survivors-d: d-rtl c-rtl $(D_SURVIVOR_CHECKER)
 	@caught=$$(grep -c '^caught' $(D_SURVIVOR_DIR)/survivors.txt); \
 	echo "survivors-d: $$caught of $(words $(D_SURVIVORS_SIMULATED)) caught, in $$(( $$(date +%s) - $$(cat $(D_SURVIVOR_DIR)/start) )) s"; \
 	test $$caught -eq $(words $(D_SURVIVORS_SIMULATED)) || { echo "survivors-d: a survivor is neither caught nor proved"; exit 1; }
+
+# TAG ACROSS A PIXEL-RESET ABORT ON D
+# make tag-abort-proof-c's proof on D's copies of the register port, which
+# must be equal to C's.
+D_TAG_ABORT_DIR = $(D_SURVIVOR_DIR)/tag_abort
+
+.PHONY: tag-abort-proof-d
+
+tag-abort-proof-d: d-rtl c-rtl
+	@for file in $(D_REGISTER_PORT_FILES); do \
+	  cmp $(D_RTL_DIR)/$$file $(C_RTL_DIR)/$$file || { echo "D's $$file differs from C's"; exit 1; }; \
+	done
+	@echo "D's $(D_REGISTER_PORT_FILES) are equal to C's"
+	rm -rf $(D_TAG_ABORT_DIR)
+	$(call c_tag_abort_run,$(D_TAG_ABORT_DIR),$(D_RTL_DIR),prove,$(C_TAG_ABORT_HOST),PASS,)
