@@ -9,7 +9,8 @@ which added DR15 to DR17. DR18 was found in verification, by the register
 access checker. The plan's section on revision C was reviewed in the same way,
 which added DR19 to DR24, and DR25 was found in that plan while its RTL patch
 was written. The plan's section on derivative D was reviewed in the same way,
-which added DR27 to DR29. Each finding below is fixed in the specification or
+which added DR27 to DR29. DR30 was found by the proof of the register
+port across a pixel-reset abort. Each finding below is fixed in the specification or
 the floorplan, or kept with its reason, and each names the test or run that
 covers it. Bench runs are those of the top-level testbench
 (``tb/regulus_ht_tb.sv``).
@@ -181,22 +182,37 @@ covers it. Bench runs are those of the top-level testbench
 |      | 173 um band needs about 4,200 um of width,  |          |                                                  | CI. Sign-off's grid and IR    |
 |      | more than the core.                         |          |                                                  | checks on D                   |
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
-| DR28 | With the line-buffer controller at the      | medium   | The controller's address registers, bank         | half-cycle bank-input group   |
-|      | channel's east end, bank 0's half-cycle     |          | requests and mux and the weighting stage's       | on D's placed and routed runs |
-|      | inputs cross about 2.2 mm, about 0.7 mm     |          | write-data registers have a region of their own  | (``make path-groups-d``),     |
-|      | more than A's worst path, which projects to |          | at the core's middle across the band             | +1.308 ns placed and +0.808   |
-|      | about -0.7 ns at slow.                      |          | (``CONTROLLER_CLUSTER`` in                       | ns routed at slow on ``d-2``  |
-|      |                                             |          | ``flow/config_d.mk``), which the loop's region   |                               |
-|      |                                             |          | leaves out. Below 0.1 ns on a placed run, the    |                               |
-|      |                                             |          | grade's rising-edge register set per column is   |                               |
-|      |                                             |          | taken, with the read queue's refill shown to     |                               |
-|      |                                             |          | hold. Not needed.                                |                               |
+| DR28 | With the line-buffer controller at the      | medium   | First fix: the controller's address registers,   | half-cycle group and loop     |
+|      | channel's east end, bank 0's half-cycle     |          | bank requests and mux and the weighting stage's  | stages on D's routed runs at  |
+|      | inputs cross about 2.2 mm, about 0.7 mm     |          | write-data registers in a region of their own at | slow (make path-groups-d):    |
+|      | more than A's worst path, which projects to |          | the core's middle (d-2). As measured, the middle | half-cycle +0.876, +0.808 and |
+|      | about -0.7 ns at slow.                      |          | gained the group nothing and cost the loop 0.39  | +0.991 ns and L2 +0.807,      |
+|      |                                             |          | ns, so the fix is amended: the controller's      | +0.417 and +0.826 ns on d-1,  |
+|      |                                             |          | place is chosen by the measured slack of the     | d-2 and d-3                   |
+|      |                                             |          | half-cycle group and the loop stages together,   |                               |
+|      |                                             |          | and the release layout is the one with the       |                               |
+|      |                                             |          | larger margin in both. D is released from d-3,   |                               |
+|      |                                             |          | with the controller in the loop's region. Below  |                               |
+|      |                                             |          | 0.1 ns on a placed run, the grade's rising-edge  |                               |
+|      |                                             |          | register set per column is taken, with the read  |                               |
+|      |                                             |          | queue's refill shown to hold. Not needed.        |                               |
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
 | DR29 | The two-cycle read fallback spaced only     | medium   | No access of any kind reaches a bank in the      | Not used. Read capture kept   |
-|      | reads. A write that a stall delays can      |          | cycle after a read of it, a read waits while the | +0.714 ns at slow on the      |
-|      | reach a bank in the cycle after a read of   |          | weighting stage's next write points at the same  | routed ``d-2`` (+0.441 ns     |
+|      | reads. A write that a stall delays can      |          | cycle after a read of it, a read waits while the | +0.806 ns at slow on the      |
+|      | reach a bank in the cycle after a read of   |          | weighting stage's next write points at the same  | routed d-3 (+0.442 ns         |
 |      | it and change the SRAM's output before the  |          | bank, and an assertion in the RTL checks it. The | placed), so the two-cycle     |
 |      | capture.                                    |          | rule stands as the fallback's requirement.       | read is not in D's RTL        |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR30 | An access acknowledged on the first or      | medium   | None in the RTL, which is frozen in every level  | make tag-abort-proof-c and -d |
+|      | second cfg_clk edge of a pixel reset was    |          | (A, B, C, the grade and D all have the bridge's  | (hold for a host within seven |
+|      | made before the reset. The abort returns    |          | state machine). The integration notes ask the    | edges, fail at eight), make   |
+|      | the bridge to idle, and a host that still   |          | host to lower reg_req within seven cfg_clk edges | held-request-slow-host, a     |
+|      | holds reg_req once the quiet count has run  |          | of reg_ack rising. Open.                         | listed miss                   |
+|      | out (the ninth edge after the fall) gets    |          |                                                  |                               |
+|      | the access made again on the reset register |          |                                                  |                               |
+|      | file and acknowledged twice. A write lands  |          |                                                  |                               |
+|      | after the reset, and an APPLY sets          |          |                                                  |                               |
+|      | APPLY_REFUSED.                              |          |                                                  |                               |
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
 
 Notes
@@ -539,21 +555,50 @@ region is made after it and leaves its cells out. On ``d-2`` the address
 registers stand at x = 1,702 to 1,769 um and the write-data registers at
 x = 1,728 to 1,808 um, so the placement that the fix asks for is met.
 
-The group has +1.308 ns on the placed run and +0.808 ns on the routed
-layout at slow, against A's +0.489 ns, and its worst path now runs to bank 1
+The group had +1.308 ns on the placed run and +0.808 ns on the routed
+layout at slow, against A's +0.489 ns, and its worst path ran to bank 1
 (``u_weighting.completed[22]`` to ``u_bank_p1_b1.data_pin[22]``). A
 placement without any region had put the controller's registers at
 x = 2,510 um, as the finding warned. The first pass ``d-1`` put them in the
 loop's region, where they stood at its east edge, and had +0.974 ns placed
-and +0.876 ns routed. The middle gains little over that, because the
-pin-edge registers spread along the whole 784 um pin edge of each macro, so
-the far pins of both columns lie about 1.75 mm from the middle. It costs
-loop stage L2 0.39 ns (+0.417 ns routed, against +0.807 ns on ``d-1``),
-because the distance units now wrap round the controller's region. The
-grade's per-column register set, the fallback below 0.1 ns, was not needed.
+and +0.876 ns routed.
 
-Covered by the half-cycle bank-input group on D's placed and routed runs
-(``make path-groups-d``).
+As measured, the middle gained the group nothing. The falling-edge
+registers that the half-cycle inputs reach spread along the whole 784 um
+pin edge of each macro, so the far pins of both columns stand about
+1.75 mm from the middle as well, and the estimate of 1.7 ns a mm held for
+the wire but not for the distance. The region cost loop stage L2 0.39 ns
+(+0.417 ns routed, against +0.807 ns on ``d-1``) and L3 0.32 ns, because
+the distance units wrapped round it. The fix is therefore amended as the
+plan now states it: the controller's place is chosen by the measured slack
+of the half-cycle group and the loop stages together, and the release
+layout is the one with the larger margin in both. The fallback threshold
+stays.
+
+D is released from ``d-3``, which is ``d-1``'s placement settings rebuilt
+from the committed files, with only the grid's TopMetal1 offset changed
+(Runs, d-3). Its placement is ``d-1``'s cell for cell. With sign-off's
+parasitics at slow:
+
++-----------------------------------------------+-----------+-----------+-----------+
+| Group, setup at slow (ns)                     | ``d-1``   | ``d-2``   | ``d-3``   |
++===============================================+===========+===========+===========+
+| Loop stage L1                                 | +1.035    | +0.968    | +1.038    |
++-----------------------------------------------+-----------+-----------+-----------+
+| Loop stage L2                                 | +0.807    | +0.417    | +0.826    |
++-----------------------------------------------+-----------+-----------+-----------+
+| Loop stage L3                                 | +0.996    | +0.674    | +0.874    |
++-----------------------------------------------+-----------+-----------+-----------+
+| SRAM read capture                             | +0.735    | +0.714    | +0.806    |
++-----------------------------------------------+-----------+-----------+-----------+
+| Half-cycle bank inputs                        | +0.876    | +0.808    | +0.991    |
++-----------------------------------------------+-----------+-----------+-----------+
+
+The grade's per-column register set, the fallback below 0.1 ns, was not
+needed.
+
+Covered by the half-cycle bank-input group and the loop stages on D's
+placed and routed runs (``make path-groups-d``).
 
 DR29. The two-cycle read must keep writes out too
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -573,10 +618,43 @@ next write points at the same bank, and that an assertion in the RTL checks
 it. Throughput holds, because a popped queue entry is refilled in 7 cycles,
 within the 9 that the queue's three credits cover.
 
-The fallback is not used. Read capture kept +0.441 ns on the placed run and
-+0.714 ns on the routed layout at slow, so D's RTL reads in one cycle and
+The fallback is not used. Read capture kept +0.442 ns on the placed run and
++0.806 ns on the routed release layout ``d-3`` at slow, so D's RTL reads in one cycle and
 has no two-cycle exception. The rule stands as the requirement on the
 fallback, should a later change of D need it.
+
+Register port after a pixel reset
+---------------------------------
+
+The proof that settled the bridge's tag across a pixel-reset abort in C and
+D (release 1.5) found one fault that no review had named.
+
+DR30. A slow host after a pixel reset gets its access made twice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proof of C's register port across a pixel-reset abort (Verification,
+The tag across a pixel-reset abort) holds only for a host that lowers
+``reg_req`` by the seventh ``cfg_clk`` edge after ``reg_ack`` rises. With
+eight edges it fails. An access acknowledged on the first or second edge of
+a pixel reset was made before the reset. The abort then sends the bridge
+from DONE back to IDLE and forgets the acknowledge, as the plan asks, and
+once the quiet count has run out, on the ninth edge after the fall at the
+earliest, a ``reg_req`` that is still high is issued as a new access. It is
+made on the reset register file and acknowledged a second time, so a write
+lands after the reset and an ``APPLY`` sets ``APPLY_REFUSED``. The
+interface gives the host no time limit for lowering ``reg_req``.
+
+The released bridge of A, B and the grade has the same state machine, so it
+has the fault too, by reading (not run). Every level's RTL is frozen, so the
+fault stays open in all of them. The integration notes ask the chip's host
+to lower ``reg_req`` within seven ``cfg_clk`` edges of ``reg_ack`` rising,
+which a four-phase host that answers on the next edge meets.
+
+Covered by ``make tag-abort-proof-c`` and ``make tag-abort-proof-d``, whose
+host bound is part of the proof and fails at eight edges, and by the
+held-request test's ``slow_host`` group (``make held-request-slow-host``),
+a listed miss that fails on the four cases whose host holds ``reg_req`` for
+11 cycles.
 
 The reviewer also worked these through and found them sound:
 

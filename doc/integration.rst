@@ -20,7 +20,7 @@ is a functional ECO on B's routed database that changes the register bridge
 and the register file, so that an access held through a cfg reset is made
 once. Its section lists what differs from B. The derivative D has C's ports
 and function, with four 1024x64 SRAMs in a smaller outline of its own. It
-is not released yet, and its section lists what differs from C.
+is released since release 1.5, and its section lists what differs from C.
 
 The figures of A come from the final layout ``rebuild-2``, which the flow of
 commit 72ccaa4 builds (DEF sha256 e54eca16...). Those of B come from the ECO
@@ -238,6 +238,10 @@ low for at least 5 ns at the block's pin, with a transition of at most 1 ns.
   reports an access that the pixel reset then undoes, so the chip's register
   driver must write the configuration again after every pixel reset, as the
   interface describes.
+* The host must lower ``reg_req`` within seven ``cfg_clk`` edges of
+  ``reg_ack`` rising, in every level. A host that holds it longer after an
+  acknowledge on the first two edges of a pixel reset gets the access made
+  again on the reset register file (Design review, DR30, open).
 
 The Regulus-HT plan and specification (Clocks, resets and modes) and the
 Regulus-HT interface (Register port) give the exact behaviour.
@@ -531,12 +535,11 @@ four RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs in place of eight 512x64, and it
 has an outline of its own, 10.9% smaller than A's. D does not fit A's slot,
 so the chip's floorplan must take D's outline, pin positions and supply
 straps below. It is built from the RTL by the flow with its own settings
-(``make gds-d``), and it is not released yet. The figures come from its
-final layout ``d-2`` (commit 373edfa, DEF sha256 3ed77170...) and from the
-whole sign-off run ``whole-d-3`` on that layout, which ends in SIGNOFF
-PASS. ``d-2`` keeps the outline, macros, pins and grid of the first pass
-``d-1``, and gives the line-buffer controller a placement region of its own
-at the core's middle (Runs, d-1).
+(``make gds-d``), and released in release 1.5. The figures come from its
+release layout ``d-3`` (commit 4e4c657, DEF sha256 bb9ec7eb...) and from
+the whole sign-off run ``whole-d-4`` on that layout, which ends in SIGNOFF
+PASS. ``d-3`` keeps the outline, macros and pins of the first pass ``d-1``
+and its placement, and moves the grid's TopMetal1 straps (Runs, d-3).
 
 Outline, macros and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -580,7 +583,7 @@ All 159 signal pins lie on three edges, and the east edge has none. Each is
 a 0.20 um wide shape that reaches 0.72 um into the die, as in A. The north
 and south pins stand at least 0.96 um apart and the west pins 0.84 um.
 Exact positions are in the abstract. The positions below are read from the
-final DEF of ``d-2``.
+final DEF of ``d-3``.
 
 +-------+--------+------+--------------------------+-----------------------------------------------+
 | Edge  | Layer  | Pins | Span along the edge (um) | Ports                                         |
@@ -621,15 +624,16 @@ Supplies and the TopMetal2 feed
 
 The grid is A's. Metal1 rails follow the rows, Metal5 straps run east-west
 over the macros, the bands and the channel, and vertical TopMetal1 straps
-are the supply pins. The straps keep A's width, pitch and offsets, and D's
-narrower die holds fewer of them.
+are the supply pins. The straps keep A's width and pitch. Their offset from
+the core's west edge is 8.7 um instead of A's 18.9 um, so that no strap
+straddles the end of a Metal5 strap at either column's halo (Runs, d-3).
 
 +------+--------+------------+------------+------------------------------------+
 | Net  | Straps | Width (um) | Pitch (um) | Centers (um)                       |
 +======+========+============+============+====================================+
-| VSS  | 47     | 5.0        | 75.6       | x = 28.98 + 75.6 k, k = 0 to 46    |
+| VSS  | 47     | 5.0        | 75.6       | x = 18.78 + 75.6 k, k = 0 to 46    |
 +------+--------+------------+------------+------------------------------------+
-| VDD  | 46     | 5.0        | 75.6       | x = 66.78 + 75.6 k, k = 0 to 45    |
+| VDD  | 47     | 5.0        | 75.6       | x = 56.58 + 75.6 k, k = 0 to 46    |
 +------+--------+------------+------------+------------------------------------+
 
 Each strap runs from y = 11.12 to 877.18 um. The chip feeds D as it feeds A,
@@ -637,7 +641,7 @@ from east-west TopMetal2 straps with one VDD and one VSS strap in every
 100 um of the block's height, at least 5.0 um wide, with a TopVia2 array at
 every crossing of two straps of the same net (Supplies and the TopMetal2
 feed). Sign-off's analysis placed VDD at y = 50 + 100 k um and VSS at
-y = 100 + 100 k um, which gives D 414 feed points on VDD and 376 on VSS,
+y = 100 + 100 k um, which gives D 423 feed points on VDD and 376 on VSS,
 against A's 441 and 450.
 
 SRAMs, power and IR
@@ -653,43 +657,55 @@ Power is that of the testbench workload at the typical corner, and the IR
 drop is sign-off's static analysis with the feed above.
 
 +----------------------------------+----------------------------+----------------------------+
-| Figure                           | A (``record-a``)           | D (``whole-d-3``)          |
+| Figure                           | A (``record-a``)           | D (``whole-d-4``)          |
 +==================================+============================+============================+
-| Power, workload, typical         | 29.8 mW                    | 27.0 mW                    |
+| Power, workload, typical         | 29.8 mW                    | 26.7 mW                    |
 +----------------------------------+----------------------------+----------------------------+
-| of which the clock               | 8.0 mW                     | 6.2 mW                     |
+| of which the clock               | 8.0 mW                     | 6.6 mW                     |
 +----------------------------------+----------------------------+----------------------------+
-| of which the registers           | 16.0 mW                    | 14.6 mW                    |
+| of which the registers           | 16.0 mW                    | 14.5 mW                    |
 +----------------------------------+----------------------------+----------------------------+
-| of which the logic               | 4.7 mW                     | 5.0 mW                     |
+| of which the logic               | 4.7 mW                     | 4.3 mW                     |
 +----------------------------------+----------------------------+----------------------------+
 | of which the SRAMs               | 1.2 mW                     | 1.3 mW                     |
 +----------------------------------+----------------------------+----------------------------+
-| Energy of the workload           | 6,730 nJ                   | 6,106 nJ                   |
+| Energy of the workload           | 6,730 nJ                   | 6,029 nJ                   |
 +----------------------------------+----------------------------+----------------------------+
-| Four copies (estimate)           | about 119 mW               | about 108 mW               |
+| Four copies (estimate)           | about 119 mW               | about 107 mW               |
 +----------------------------------+----------------------------+----------------------------+
-| Feed points, VDD / VSS           | 441 / 450                  | 414 / 376                  |
+| Feed points, VDD / VSS           | 441 / 450                  | 423 / 376                  |
 +----------------------------------+----------------------------+----------------------------+
-| Static drop, VDD                 | 0.127 % (1.52 mV)          | 0.0385 % (0.46 mV)         |
+| Static drop, VDD                 | 0.127 % (1.52 mV)          | 0.032 % (0.39 mV)          |
 +----------------------------------+----------------------------+----------------------------+
-| Static drop, VSS                 | 0.098 % (1.18 mV)          | 0.0404 % (0.49 mV)         |
+| Static drop, VSS                 | 0.098 % (1.18 mV)          | 0.028 % (0.34 mV)          |
 +----------------------------------+----------------------------+----------------------------+
 
 A 1024x64 access costs more than a 512x64 one, but D has half as many
 SRAMs, so their share stays about the same. With 651 registers fewer, the
-clock takes 1.7 mW less and the registers 1.4 mW less, and the whole copy
-draws about 9% less. The logic takes 0.3 mW more. The worst VDD point is a
-buffer of the clock root at the channel's middle, at (1,775, 348) um, and
-the worst VSS point a clock leaf buffer beside it, at (1,789, 351) um, both
-just south of the controller's region (``whole-d-3``).
+clock takes 1.3 mW less, the registers 1.5 mW less and the logic 0.3 mW
+less, and the whole copy draws about 10% less (``make power-compare-d``).
+
+D's drop is a quarter of A's with the same grid and feed, because the drop
+follows the current drawn under one grid cell more than the grid. A's worst
+VDD point, at (1,595, 733) um, lies under four clock buffers (three
+sg13g2_buf_16 and one sg13g2_buf_8, about 200 uW) that the tree placed
+within 40 um of each other on the band's top rows at the mouth of the
+center channel, and the 75.6 x 105.8 um window that holds it (one TopMetal1
+pitch by one Metal5 pitch) draws 0.43 mW, the most of any window in A. D's
+worst VDD point, at (1,765, 447) um beside the clock root's buffers at the
+channel's middle, has 0.15 mW in its window, and no window of D draws
+more than 0.33 mW, because D's tree spreads its buffers over the full-height
+channel. The worst VSS point is a clock leaf buffer at (1,629, 480) um.
+Figures are from the power and IR reports of ``whole-d-4`` and of a run of
+A's power and IR checks alone on A's layout (``pi_a``, equal to
+``record-a``).
 
 D keeps the whole 3% per rail, as A does (Design review, DR17).
 
 Clocks and port timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-D's clocks arrive about 0.4 ns earlier than A's at slow. The insertion
+D's clocks arrive about 0.7 ns earlier than A's at slow. The insertion
 delay is sign-off's mean clock arrival at the registers, as for A (Clocks
 and resets), and the port budgets count from it as they do for A.
 The port slacks are the worst of each path group on sign-off's parasitics,
@@ -697,25 +713,26 @@ setup at slow and hold at fast, with D's 60 ps of hold uncertainty (A's are
 those of the plan's Slack by path group).
 
 +----------------------------------------------+--------------------------+--------------------------+
-| Figure                                       | A                        | D (``whole-d-3``)        |
+| Figure                                       | A                        | D (``whole-d-4``)        |
 +==============================================+==========================+==========================+
-| ``pix_clk`` insertion, slow / typ / fast     | 2.717 / 1.691 / 1.117    | 2.299 / 1.451 / 0.973    |
+| ``pix_clk`` insertion, slow / typ / fast     | 2.717 / 1.691 / 1.117    | 2.032 / 1.271 / 0.844    |
 | (ns)                                         |                          |                          |
 +----------------------------------------------+--------------------------+--------------------------+
-| ``cfg_clk`` insertion, slow / typ / fast     | 2.595 / 1.620 / 1.097    | 2.219 / 1.373 / 0.919    |
+| ``cfg_clk`` insertion, slow / typ / fast     | 2.595 / 1.620 / 1.097    | 1.976 / 1.225 / 0.821    |
 | (ns)                                         |                          |                          |
 +----------------------------------------------+--------------------------+--------------------------+
-| ``pix_clk`` skew, sign-off's figure (ns)     | 0.279                    | 0.256                    |
+| ``pix_clk`` skew over the registers, slow    | 0.277                    | 0.209                    |
+| (ns, ``make clock-report``)                  |                          |                          |
 +----------------------------------------------+--------------------------+--------------------------+
-| Pixel ports, setup / hold (ns)               | +1.552 / +0.111          | +1.496 / +0.137          |
+| Pixel ports, setup / hold (ns)               | +1.552 / +0.111          | +1.506 / +0.086          |
 +----------------------------------------------+--------------------------+--------------------------+
-| Drop ports, setup / hold (ns)                | +2.313 / +0.149          | +1.498 / +0.163          |
+| Drop ports, setup / hold (ns)                | +2.313 / +0.149          | +1.495 / +0.135          |
 +----------------------------------------------+--------------------------+--------------------------+
-| Register port, setup / hold (ns)             | +7.616 / +0.090          | +7.358 / +0.098          |
+| Register port, setup / hold (ns)             | +7.616 / +0.090          | +6.988 / +0.112          |
 +----------------------------------------------+--------------------------+--------------------------+
 
 ``make clock-report-d`` holds ``pix_clk`` skew within 0.3 ns at slow and at
-fast on ``d-2``.
+fast on ``d-3`` (0.209 and 0.125 ns).
 
 Other differences from C
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -731,10 +748,10 @@ For the chip the other differences from C are these:
 
 D's four scan chains hold 1,119, 1,119, 1,119 and 1,118 flops, with the
 cfg_clk flops at the end of chain 0 behind its lockup latch (``make
-checks-d``). The timing models of ``make handoff-d`` on ``d-2`` give clock to
-output from 2.839 to 5.323 ns at slow, 1.796 to 3.211 ns at typical and
-1.210 to 2.036 ns at fast, and their arcs agree with the block's timing
-within 5.4 ps at every corner.
+checks-d``). The timing models of ``make handoff-d`` on ``d-3`` give clock to
+output from 2.570 to 4.764 ns at slow, 1.602 to 2.877 ns at typical and
+1.061 to 1.827 ns at fast, and their arcs agree with the block's timing
+within 6.1 ps at every corner.
 
 Hand-off views
 --------------

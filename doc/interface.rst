@@ -107,6 +107,13 @@ reset, and the reset then clears it like any earlier write. An access that a
 pixel reset cuts short before the pixel side answers is made again after that
 reset ends, as long as the host holds ``reg_req``.
 
+The host must lower ``reg_req`` within seven ``cfg_clk`` edges of the rise of
+``reg_ack``. An acknowledge that rises on the first two edges of a pixel reset
+is followed by the bridge's abort, and a request still high once the abort's
+quiet count has run out, on the ninth edge after the fall of ``pix_rst_n`` at
+the earliest, is taken for a new access and made again on the reset register
+file. This is a fault of every level, open (DR30).
+
 The pixel side makes each access exactly once, at one instant between the
 rise of ``reg_req`` and the rise of ``reg_ack``. Not every access can be made
 twice unseen: an ``APPLY`` made again after its copy would start a second

@@ -1074,7 +1074,7 @@ over the core area. The floorplan stage computes it as it did for A:
 | Utilization after global placement (the      | 53.6%                      | 54.1% (599,351 um2 of      |
 | plan's basis, port buffers and ties in)      |                            | cells)                     |
 +----------------------------------------------+----------------------------+----------------------------+
-| Utilization of the final layout              | 54.7% (679,968 um2 of      | 55.2% (632,830 um2 of      |
+| Utilization of the final layout              | 54.7% (679,968 um2 of      | 55.3% (635,111 um2 of      |
 |                                              | cells)                     | cells)                     |
 +----------------------------------------------+----------------------------+----------------------------+
 | Center channel between the SRAM columns      | 596.56 um                  | 1,963.84 um, full height   |
@@ -1084,9 +1084,8 @@ over the core area. The floorplan stage computes it as it did for A:
 
 D has four bank wrappers and two transport columns fewer than A, and 651
 registers and 45,953 um2 of scan netlist less. The figures of D are those of
-its final layout ``d-2``, which keeps the netlist, outline, macros, pins and
-grid of the first pass ``d-1`` and places the line-buffer controller anew
-(Runs, d-1).
+its release layout ``d-3``, which keeps the netlist, outline, macros and pins
+of the first pass ``d-1`` and its placement cell for cell (Runs, d-1, d-3).
 
 Floorplan
 ~~~~~~~~~
@@ -1113,21 +1112,19 @@ area carries a placement blockage as in A.
 
                      north edge: pix_in_ pins, x 1,908.00 to 1,997.28
     y 876.96   +--------------+-------------------------------------------------------------------+--------------+
-               | P0 b0  R0    |                :            loop region            :              | P0 b1  R0    |
-               | pins south   |                :          distance units,          :              | pins south   |
-    y 540.50   +--------------+                :         select, weighting         :              +--------------+
-     W pins    | bank 0 band, | register       :          +------------+           : input stage, | bank 1 band  |
-     y 378.42  | bridge       | file           :          | controller |           : read queue   |              |
-     to 452.34 |              |                :          | addresses, |           :              |              |
-               |              |                :          | requests,  |           :              |              |
-               |              |                :          | mux, write |           :              |              |
-               |              |                :          | data       |           :              |              |
-               |              |                :          +------------+           :              |              |
-    y 347.80   +--------------+                :                                   :              +--------------+
-               | P1 b0  MX    |                :                                   :              | P1 b1  MX    |
-               | pins north   |                :                                   :              | pins north   |
+               | P0 b0  R0    |               :            loop region              :             | P0 b1  R0    |
+               | pins south   |               :     distance units, select,         :             | pins south   |
+    y 540.50   +--------------+               :     weighting            +---------+:             +--------------+
+     W pins    | bank 0 band, | register      :                          | control-|: input stage,| bank 1 band  |
+     y 378.42  | bridge       | file          :                          | ler,    |: read queue  |              |
+     to 452.34 |              |               :                          | write   |:             |              |
+               |              |               :                          | data    |:             |              |
+               |              |               :                          +---------+:             |              |
+    y 347.80   +--------------+               :                                     :             +--------------+
+               | P1 b0  MX    |               :                                     :             | P1 b1  MX    |
+               | pins north   |               :                                     :             | pins north   |
     y 11.34    +--------------+-------------------------------------------------------------------+--------------+
-      x      10.08         794.56          1,314.72   1,692.95     1,860.01    2,238.24       2,758.40       3,542.88
+      x      10.08         794.56         1,289.73                  2,066    2,263.24        2,758.40       3,542.88
                      south edge: drop_out_ pins, x 1,506.72 to 1,530.72
 
 The center channel runs the full height between the columns, 1,963.84 um
@@ -1141,39 +1138,40 @@ are held within 600 um at the channel's middle (``PIN_SPAN``), over the
 loop.
 
 The loop's region spans the channel's height instead of the band, which in
-D is too low for it (DR27). The cells that launch the half-cycle bank inputs
-have a region of their own inside it, at the core's middle across the band
-(DR28). That region is made first, and the loop's region leaves its cells
-out. Both are centered on x = 1,776.48 um, the middle of the core and of the
-channel.
+D is too low for it (DR27). It is centered on x = 1,776.48 um, the middle of
+the core and of the channel, and holds the cells that launch the half-cycle
+bank inputs as well (DR28).
 
 +--------------------------+--------------------------------+-----------+----------+-------------------------+
 | Region                   | Holds (layout setting)         | Density   | Cells,   | Extent (um)             |
 |                          |                                |           | area     |                         |
 +==========================+================================+===========+==========+=========================+
-| Line-buffer controller   | address registers, bank        | 0.6       | 1,300,   | x 1,692.95 to 1,860.01, |
-|                          | requests and address mux, and  |           | 17,311   | y 357.80 to 530.50      |
-|                          | the weighting stage's write    |           | um2      | (167.1 um wide, the     |
-|                          | data ``u_weighting.completed`` |           |          | band less the halos)    |
-|                          | (``CONTROLLER_CLUSTER``)       |           |          |                         |
-+--------------------------+--------------------------------+-----------+----------+-------------------------+
-| Loop                     | distance units, select and the | 0.40      | 23,845,  | x 1,314.72 to 2,238.24, |
-|                          | rest of the weighting stage    | (A's)     | 319,764  | the core's height       |
-|                          | (``LOOP_CLUSTER``)             |           | um2      | (923.5 um wide)         |
+| Loop                     | distance units, select,        | 0.40      | 25,145,  | x 1,289.73 to 2,263.24, |
+|                          | weighting stage, and the       | (A's)     | 337,076  | the core's height       |
+|                          | line-buffer controller's       |           | um2      | (973.5 um wide)         |
+|                          | address registers, bank        |           |          |                         |
+|                          | requests and address mux       |           |          |                         |
+|                          | (``LOOP_CLUSTER``)             |           |          |                         |
 +--------------------------+--------------------------------+-----------+----------+-------------------------+
 
-Outside the regions, ``d-2`` placed the bridge in the west band beside its
+Outside the region, ``d-3`` placed the bridge in the west band beside its
 pins, most of the register file west of the loop's region, the output stage
 just west of it at the south edge, and the input stage and the read queue
-east of it, as the drawing shows.
+east of it, as the drawing shows. Inside it, the placer put the
+controller's address registers and bank requests at x = 2,217 to 2,244 um
+and the write-data registers at x = 2,066 to 2,214 um, at the region's east
+edge (``runs/routed_d.png``).
 
 The ``pix_clk`` root comes in from its west pin through the west band to
 the channel's middle, and the tree balances both columns. The grid is A's,
 with Metal1 followpins, Metal5 straps over the bands and the macros, and
 TopMetal1 straps as the supply pins, which the chip feeds from TopMetal2
-("Regulus-HT integration notes", Derivative D). The flow keeps the grade's
-practice: the kit's via resistance, the tree built with both regions
-lifted, the trees of ``scan_en`` and ``test_mode``, the reset branch of the
+("Regulus-HT integration notes", Derivative D). Only the TopMetal1 straps'
+offset differs (8.7 um from the core's west edge instead of 18.9 um,
+``GRID_TOP_OFFSET``), because A's put one strap across the ends of six
+Metal5 straps beside the east column with an overlap too narrow for a via
+(Runs, d-3). The flow keeps the grade's practice: the kit's via resistance,
+the tree built with the region lifted, the trees of ``scan_en`` and ``test_mode``, the reset branch of the
 falling-edge bank enables, and hold repair at 60 ps of uncertainty with a
 margin of 0.04 ns.
 
@@ -1195,12 +1193,12 @@ The SRAM clock lead takes from the falling-edge registers to the SRAM what
 it gives to read capture, and adds the same to the hold margin at the SRAM
 inputs. A's +1.467 ns on that group projected to about +1.17 ns.
 
-On ``d-2``, ``make clock-report-d`` measures leads of 0.361 to 0.418 ns at
-slow on sign-off's parasitics (p0_b0 0.409, p0_b1 0.373, p1_b0 0.418 and
-p1_b1 0.361 ns), and 0.146 to 0.178 ns at fast. On the placed run, with
-ideal clocks and no lead, read capture had +0.441 ns. On the routed layout
-it has +0.714 ns, and the falling-edge registers to the SRAM +1.849 ns
-(first pass ``d-1``: +0.735 and +1.553 ns).
+On ``d-3``, ``make clock-report-d`` measures leads of 0.443 to 0.462 ns at
+slow on sign-off's parasitics (p0_b0 0.448, p0_b1 0.452, p1_b0 0.462 and
+p1_b1 0.443 ns), and 0.184 to 0.192 ns at fast. On the placed run, with
+ideal clocks and no lead, read capture had +0.442 ns. On the routed layout
+it has +0.806 ns, and the falling-edge registers to the SRAM +1.502 ns
+(``d-2``: +0.714 and +1.849 ns).
 
 Half-cycle bank inputs
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1210,30 +1208,27 @@ The bank inputs (both addresses through their mux, ``bank_write``,
 edge in the channel and captured by the falling-edge registers at the
 bank's pin edge, half a period later. The column centers lie about 1.37 mm
 from the die's center, a little nearer than A's outer columns (1.48 mm).
-That holds for these wires only if their source sits at the channel's
-middle, not at one end. The controller's address registers, bank requests
-and address mux, and the weighting stage's write-data registers
-(``u_weighting.completed``), therefore have a region of their own at the
-core's middle across the band (DR28, ``CONTROLLER_CLUSTER`` in the layout
-settings). The rest of the weighting stage stays in the loop's region.
+The first estimate (DR28) took the source's distance from the columns as
+what sets this group: from the channel's east end, bank 0's wires would
+have been over 2 mm long.
 
-On ``d-2`` the address registers stand at x = 1,702 to 1,769 um and the
-write-data registers at x = 1,728 to 1,808 um, against the core's middle at
-1,776 um. The group has +1.308 ns on the placed run and +0.808 ns on the
+As measured on D's first two layouts, the group is set by the far pins of
+the far column more than by the controller's place. The falling-edge
+registers spread along each macro's 784 um pin edge, so the far pins of
+both columns stand about 1.75 mm from the middle as well. With the
+controller at the east edge of the loop's region (``d-1``, x about
+2,234 um) the group had +0.876 ns at sign-off, and with it in a region of
+its own at the middle (``d-2``) +0.808 ns, while the loop's units wrapped
+round that region and L2 fell from +0.807 to +0.417 ns and L3 from +0.996
+to +0.674 ns. The controller's place is therefore chosen by the measured
+slack of the half-cycle group and the loop stages together, and the
+release layout is the one with the larger margin in both (DR28, as
+measured). That is ``d-1``'s placement, which ``d-3`` keeps.
+
+On ``d-3`` the group has +0.974 ns on the placed run and +0.991 ns on the
 routed layout at slow, against A's +0.489 ns. The worst path runs from
-``u_weighting.completed[22]`` to ``u_line_buffer.u_bank_p1_b1.data_pin[22]``,
-at the far end of bank 1's pin edge.
-
-Note that the middle shortens the longest of these wires only a little. The
-pin-edge registers spread along the whole 784 um pin edge of each macro, so
-the far pins of both columns lie about 1.75 mm from the middle, more than
-A's 1.48 mm. In the first pass ``d-1`` the controller stood at the east edge
-of the loop's region (x = 2,080 to 2,250 um), and the group had +0.974 ns
-placed and +0.876 ns routed, with its worst path to the far end of bank 0.
-The middle balances the two columns. It costs 0.39 ns on loop stage L2
-(+0.807 ns on ``d-1``, +0.417 ns on ``d-2``, routed), whose distance units
-now wrap round the controller's region, and every group keeps over 0.4 ns
-at slow.
+``u_weighting.completed[43]`` to ``u_line_buffer.u_bank_p1_b0.data_pin[43]``,
+from the region's east edge to the west column.
 
 Fallbacks
 ~~~~~~~~~
@@ -1257,66 +1252,72 @@ it, from reset.
   popped queue entry is then refilled in 7 cycles, within the 9 that the
   queue's three credits cover.
 
-Neither was needed. The placed run of ``d-2`` gave read capture +0.441 ns
-and the half-cycle group +1.308 ns (``d-1``: +0.442 and +0.974 ns), so D's
-RTL has neither change.
+Neither was needed. The placed run of ``d-3`` (``d-1``'s placement) gave
+read capture +0.442 ns and the half-cycle group +0.974 ns (``d-2``: +0.441
+and +1.308 ns), so D's RTL has neither change.
 
 Path groups
 ~~~~~~~~~~~
 
-The final layout ``d-2`` timed by path group with the parasitics of the
-whole sign-off run ``whole-d-3`` (``make path-groups-d``). Setup is at slow
+The release layout ``d-3`` timed by path group with the parasitics of its
+whole sign-off run ``whole-d-4`` (``make path-groups-d``). Setup is at slow
 and hold at fast, each the worse of ``func`` and ``shift``. A's figures are
 those of ``rebuild-2`` (Slack by path group). The placed figures are
-estimates on ``d-2``'s detailed placement with ideal clocks, before the tree.
+estimates on ``d-3``'s detailed placement with ideal clocks, before the
+tree, and the last column gives ``d-2`` with the controller's region at
+the middle.
 
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Group                                       | A, setup /    | D placed,     | D routed,     | First pass    |
-|                                             | hold (ns)     | setup (ns)    | setup / hold  | ``d-1``,      |
-|                                             |               |               | (ns)          | routed, setup |
-|                                             |               |               |               | (ns)          |
+| Group                                       | A, setup /    | D placed,     | D routed,     | ``d-2``       |
+|                                             | hold (ns)     | setup (ns)    | setup / hold  | routed, setup |
+|                                             |               |               | (ns)          | (ns)          |
 +=============================================+===============+===============+===============+===============+
-| Loop stage L1                               | +1.367 /      | +0.663        | +0.968 /      | +1.035        |
-|                                             | +0.136        |               | +0.135        |               |
+| Loop stage L1                               | +1.367 /      | +0.536        | +1.038 /      | +0.968        |
+|                                             | +0.136        |               | +0.191        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Loop stage L2                               | +1.255 /      | +0.298        | +0.417 /      | +0.807        |
-|                                             | +0.148        |               | +0.133        |               |
+| Loop stage L2                               | +1.255 /      | +0.623        | +0.826 /      | +0.417        |
+|                                             | +0.148        |               | +0.143        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Loop stage L3                               | +1.056 /      | +0.717        | +0.674 /      | +0.996        |
-|                                             | +0.237        |               | +0.176        |               |
+| Loop stage L3                               | +1.056 /      | +0.636        | +0.874 /      | +0.674        |
+|                                             | +0.237        |               | +0.211        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| SRAM read capture                           | +1.163 /      | +0.441        | +0.714 /      | +0.735        |
+| SRAM read capture                           | +1.163 /      | +0.442        | +0.806 /      | +0.714        |
 |                                             | +2.079        |               | +2.335        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| SRAM address and data into the falling-edge | +0.489 /      | +1.308        | +0.808 /      | +0.876        |
-| registers (half cycle)                      | +4.492        |               | +4.737        |               |
+| SRAM address and data into the falling-edge | +0.489 /      | +0.974        | +0.991 /      | +0.808        |
+| registers (half cycle)                      | +4.492        |               | +4.544        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Falling-edge registers to the SRAM (half    | +1.467 /      |               | +1.849 /      | +1.553        |
-| cycle)                                      | +4.070        |               | +4.147        |               |
+| Falling-edge registers to the SRAM (half    | +1.467 /      | +2.139        | +1.502 /      | +1.849        |
+| cycle)                                      | +4.070        |               | +4.153        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Pixel ports                                 | +1.552 /      |               | +1.496 /      | +1.420        |
-|                                             | +0.111        |               | +0.137        |               |
+| Pixel ports                                 | +1.552 /      | +1.317        | +1.506 /      | +1.496        |
+|                                             | +0.111        |               | +0.086        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Drop ports                                  | +2.313 /      |               | +1.498 /      | +1.462        |
-|                                             | +0.149        |               | +0.163        |               |
+| Drop ports                                  | +2.313 /      | +1.318        | +1.495 /      | +1.498        |
+|                                             | +0.149        |               | +0.135        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Register port                               | +7.616 /      |               | +7.358 /      |               |
-|                                             | +0.090        |               | +0.098        |               |
+| Register port                               | +7.616 /      | +6.338        | +6.988 /      | +7.358        |
+|                                             | +0.090        |               | +0.112        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Crossings (setup against the 8.695 ns       | +7.347 /      |               | +6.982 /      |               |
-| bound)                                      | +0.127        |               | +0.154        |               |
+| Crossings (setup against the 8.695 ns       | +7.347 /      | +7.341        | +7.202 /      | +6.982        |
+| bound)                                      | +0.127        |               | +0.140        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Recovery into the falling-edge bank enables | +0.756        |               | +1.027        | +1.049        |
-| (half cycle)                                |               |               |               |               |
+| Recovery and removal                        | +0.756 /      | +0.149        | +0.746 /      | +1.027        |
+|                                             | +0.316        |               | +0.228        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| All paths                                   | +0.489 /      | +0.298        | +0.417 /      | +0.735        |
-|                                             | +0.063        |               | +0.073        |               |
+| Recovery into the falling-edge bank enables | +0.756        | +0.644        | +1.244 /      | +1.027        |
+| (half cycle)                                |               |               | +4.732        |               |
++---------------------------------------------+---------------+---------------+---------------+---------------+
+| All paths                                   | +0.489 /      | +0.149        | +0.746 /      | +0.417        |
+|                                             | +0.063        |               | +0.086        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
 
-Loop stage L2 is D's worst setup path (``g_unit[3]`` ``difference[44]`` to
-``distance[18]``), as it was on the placed run. The worst hold path is a
-scan step, from ``g_unit[5]`` ``candidate[53]`` into the scan data pin of
-``u_select.winner[5]``.
+The worst setup path of ``d-3`` is a recovery check into a distance unit
+(``u_pix_reset_sync.stage2`` to ``g_unit[4]`` ``candidate[35]``), and the
+worst loop path lies in L2 inside ``g_unit[1]`` (``difference[10]`` to
+``distance[18]``). On the placed run the reset net has no tree yet, so
+recovery reads +0.149 ns there. The worst hold path is the pixel input
+``pix_in_data[41]`` into the input stage's skid register.
 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1328,9 +1329,11 @@ figures of ``d-1`` in D's layout settings (``DIE_AREA`` and ``CORE_AREA`` in
 (10.08, 11.34) to (3,542.88, 876.96) um. The flow run again on the fixed
 outline gave the same DEF.
 
-The final layout ``d-2`` (commit 373edfa, DEF sha256 3ed77170...) changes
-only global placement, which gains the controller's region of DR28, and
-keeps the RTL, the outline, the macros, the pins and the grid. Its whole
-sign-off run ``whole-d-3`` ends in SIGNOFF PASS and is recorded in
-``runs/signoff.csv``. D's die-area goal joins D's locked limits at the next
-review. D is not released yet.
+D's die-area goal in its locked limits holds this outline (3,156,250 to
+3,156,350 um2). The release layout ``d-3`` (commit 4e4c657, DEF sha256
+bb9ec7eb...) keeps the RTL, the outline, the macros, the pins and ``d-1``'s
+placement, and moves only the grid's TopMetal1 straps. Its whole sign-off
+run ``whole-d-4`` ends in SIGNOFF PASS with the goal passing and is recorded
+in ``runs/signoff.csv``. D is released in release 1.5. The second layout
+``d-2`` (commit 373edfa), with the controller's region at the middle, was
+signed off by ``whole-d-3`` and is not released (DR28, as measured).

@@ -155,3 +155,7 @@ asks, at the cost of 0.39 ns on L2, whose units now wrap round the
 controller's region. We keep ``d-2``, which follows the plan, and every
 group keeps over 0.4 ns at slow. The tree gave the SRAM clock pins leads of
 0.358 to 0.422 ns over their capture registers at slow.
+
+The plan's rule was later amended to choose the controller's place by the
+measured margin of the half-cycle group and the loop stages together. D is
+released from ``d-3``, which keeps ``d-1``'s placement (Runs, d-3).
