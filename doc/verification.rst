@@ -544,6 +544,50 @@ tracks, macros, pins and their order, grid and supply pins equal), the clock
 sinks against B, and the power sources. Each of its checks was seen to fail
 on a bad input (``build/checks_c/bad``). It passed on ``eco-c-4`` in 30 s.
 
+The tag across a pixel-reset abort
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trace of the mutant proofs showed the bridge's tag reloading one pixel
+cycle before the register file captured a request that a pixel-reset abort
+had withdrawn. ``make tag-abort-proof-c`` settles it on C's register port,
+with the files and clock assumptions of the mutant proofs, from both resets,
+with the pixel reset free at every step and the cfg reset inactive after
+power-up (``eco/c/proof/rht_tag_abort_check.sv``). Every making must be of
+the host's access in hand and of a request of the bridge not yet taken.
+After each pixel reset the access is made once, except for the pair that a
+reset of under three ``cfg_clk`` cycles allows. ``reg_ack`` must report a
+making before the reset when it rises on the reset's first two edges and a
+making after it otherwise, and a read returns the value of its last access.
+The model checker proved this in 234 s. Its covers reached the pair in
+176 s, once with the capture of a withdrawn request after the reload. The
+reload is harmless, because that capture is made on the reset register file
+whatever the tag, and the bridge then issues the access again with the
+complement of the kept tag, which is made too. The tag's crossing entry in
+C's and D's configurations now says so. ``make tag-abort-proof-c-bad``
+fails in 18 s on a bridge that loads its tag on the acknowledge or the
+abort and holds it, where the request issued again after a short pixel
+reset is taken for a repeat. ``make tag-abort-proof-d`` proves the same on
+D's copies of the port, which equal C's (205 s).
+
+The proof holds for a host that lowers ``reg_req`` in time for the seventh
+``cfg_clk`` edge after ``reg_ack`` rose. With one edge more it fails in
+8 s, on a fault of the bridge. The released bridge of A, B and the grade
+has the same state machine, so it has the fault too (read, not run). An access
+acknowledged on the first or second edge of a pixel reset was made before
+the reset. The abort then returns the bridge from DONE to IDLE, and when its
+quiet count has run out, on the ninth edge after the fall at the earliest,
+a ``reg_req`` still high is issued as a new access. It is made on the reset
+register file and acknowledged again, so a write lands after the reset and
+an ``APPLY`` sets ``APPLY_REFUSED``. The interface gives the host no time
+limit for lowering ``reg_req``. The held-request test's ``slow_host`` group
+replays the case for a write and an ``APPLY``, with the reset falling in
+``CONFIRM_FIRST`` and in ``CONFIRM_SECOND``. The four cases whose host
+lowers ``reg_req`` on the edge after it sees ``reg_ack`` pass, and the four
+whose host holds it 11 cycles fail at all three phases (made twice,
+acknowledged twice, and the checker's "made again after reg_ack rose").
+``make held-request-slow-host`` is a listed miss, kept out of CI, and the
+RTL is unchanged.
+
 Weaknesses of C's verification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -565,13 +609,13 @@ Weaknesses of C's verification
   argument written above, since a proof of every output gave no answer in
   30 minutes. ``fresh_lost_reset`` and sign-off's mutant 29 are caught by
   checker rules on internal signals, not by a port check.
-* A trace of those proofs showed the bridge's tag reloading while
-  ``request_fresh`` is set and no request is up, one pixel cycle before the
-  register file captured a request that a pixel-reset abort had withdrawn.
-  Either captured value ends with the access made once, by reasoning, but
-  the capture is of a changing bit, which the tag's crossing entry as a
-  held register does not describe. Nothing was changed, and the case is
-  open.
+* A host that holds ``reg_req`` past the seventh ``cfg_clk`` edge after an
+  acknowledge that a pixel reset cut short gets its access made again on
+  the reset register file. ``make held-request-slow-host`` is a listed miss
+  (The tag across a pixel-reset abort).
+* The proof of the tag across a pixel-reset abort keeps the cfg reset
+  inactive after power-up, so it says nothing of a pixel reset that
+  overlaps a cfg reset.
 
 Derivative D
 ------------
@@ -582,7 +626,8 @@ only. D's simulation model list ``d/kit_models.f`` takes the 1024x64 SRAM
 model in place of the 512x64 of the locked list. The locked bench, its
 vectors, C's checker and C's tests run on D unchanged.
 
-Sign-off's function checks of D, run ``whole-d-3`` on commit 373edfa:
+Sign-off's function checks of D, run ``whole-d-4`` on commit 4e4c657
+(``whole-d-3`` on commit 373edfa gave the same):
 
 +-------------------------+--------------------------------------------+
 | Check                   | Result                                     |
@@ -631,7 +676,8 @@ The locked bench and C's tests on D
 project's simulator and in Verilator, and ``make bench-d-netlist`` on D's
 final netlist with the scan inputs low (``tools/d_bench.mk``). Both pass
 only if every run passes in both simulators and prints the same lines. On
-``d-2`` (netlist sha256 e1593cb6...) both passed, in 16 s and 188 s.
+the release layout ``d-3`` (netlist sha256 7b4455be...) both passed, the
+netlist's runs in 207 s (``d-2``: 16 s and 188 s).
 
 ``make access-checks-d`` runs the 12 runs at 8.695 and 7.692 ns with C's
 checker (24 of 24 passed), ``make held-request-d`` runs C's held-request
@@ -699,9 +745,64 @@ caught, each by both. One survives and is listed with its reason: a
 collision check without the bank bit only holds a read behind a write to the
 other bank of its buffer, and the held read returns the same data in time.
 The bench never reaches that wait and the bank-boundary test reaches it 47
-times. A per-cycle comparison of every port in all 12 runs and the
-bank-boundary test, made once outside the repository, showed no difference.
-No proof was run on it.
+times.
+
+``make port-compare-d-collision`` (``tools/d_collision.mk``) runs D's RTL
+and a copy with the mutant through the locked bench's 12 runs and the
+bank-boundary test in the project's simulator. A module bound into
+``regulus_ht`` (``d/tests/port_dump.sv``) writes every port of the block at
+each rising edge of ``pix_clk`` and of ``cfg_clk``, and the line buffer's
+ports at each rising edge of ``pix_clk``, with ``queue_data`` only while
+``queue_valid`` is high. The two copies' dumps of each run are compared
+line by line, and a run without a verdict or a dump fails the target. All
+13 runs gave equal ports in every cycle, at the block and at the line
+buffer (3,453,107 samples of the block in the bank-boundary test), in 61 s
+(77 s beside the proof runs). ``make port-compare-d-collision-bad`` runs
+the same on ``collision_bank_inverted`` and passes only if a run differs:
+the block's ports differ in 9 of the 13 runs and the line buffer's in all
+13 (64 s). Neither target is in CI.
+
+``make mutant-proof-collision-d`` tries to prove the mutant unobservable
+from reset in the model checker, and it has not succeeded. The miter
+(``d/proof/rht_collision_miter.sv``) holds D's line buffer and the
+mutant's, each with a stand-in of the SRAM that keeps only the word at one
+free address (``d/proof/rht_sram_tracked.sv``), inside D's own input stage,
+loop, output stage and weighting stage. The register file is modelled by
+what it gives the pixel side (``ENABLE`` and its set pulse, and the staged
+and working line length with ``APPLY``), and the distance units' outputs,
+the pixel data and the write data are free, so the miter has every
+behaviour of D and more. The pixel reset is free after the first two
+cycles, and ``scan_en`` and ``test_mode`` are low. The assertions cover
+what the input stage reads of the line buffer: ``queue_valid`` in every
+cycle where it decides ``base_load`` for a pixel that takes the queue, and
+``queue_data`` in every pop. The line buffer reaches the rest of D only
+through its ports, and the input stage reads its outputs nowhere else, so
+if these agree in every cycle, every register outside the line buffer
+holds the same value in D and in the mutant's copy, and so does every
+port. We ran:
+
+* A first miter of the line buffer alone, with free inputs and writes and
+  pops at most one in three cycles. It failed in 23 steps on a write to the
+  other bank of the read buffer right after a page start, which the
+  weighting stage never makes, so the environment was added.
+* The cover of the target: the mutant holds a read that D's copy issues, at
+  step 37, after an ``APPLY`` shortens the line at a page cut (10 s).
+* The property-directed prover on the miter: no answer in 1,800 s (the
+  target's run). On the same model, ABC's register correspondence followed
+  by the prover gave none in 800 s, and its ``dprove`` none in 900 s. An
+  earlier miter with a free ``ENABLE`` and ``APPLY`` gave none in 25
+  minutes, its queue assertion alone none in 25 minutes, and k-induction
+  at depth 40 failed its induction step.
+* ``make mutant-proof-collision-d-bad``: the miter's bounded check fails on
+  ``read_bank_inverted``, which the bench catches, at step 57, the first
+  pop of a 4-pixel page's second line (232 s). On ``collision_bank_inverted``
+  it was at step 57 with no answer after 7 minutes, since that mutant needs
+  a longer line, so the bad input is ``read_bank_inverted``.
+
+The target therefore fails, and the mutant stays a survivor with its
+reason and the comparison above, but no proof. An inductive proof needs
+invariants that tie the input stage's place in its line to the line
+buffer's read and write counts, and they were not written.
 
 Proofs of D
 ~~~~~~~~~~~
@@ -716,7 +817,8 @@ Proofs of D
   itself is judged by the bench, the bank-boundary test and the mutants.
 * ``make proof-d`` proves D's final netlist equal to D's RTL from reset with
   ``scan_en`` low, the four SRAMs compared at their pins. It passed on
-  ``d-2`` in 192 s, and sign-off's ``equiv`` passed in ``whole-d-3``.
+  ``d-3`` in 187 s (``d-2``: 192 s), and sign-off's ``equiv`` passed in
+  ``whole-d-4``.
 * ``make proof-d-bad`` passes only if both proofs fail on a bad input: a
   copy of D's RTL that also applies on writes to 0x81 (failed in 125 s) and
   a copy of the netlist with one gate inverted, found as a reader of
@@ -731,7 +833,9 @@ of D against an earlier one exists.
 D's layout checks
 ~~~~~~~~~~~~~~~~~
 
-``make checks-d`` (``d/d.mk``) on ``d-2`` and ``whole-d-3``'s parasitics:
+``make checks-d`` (``d/d.mk``) on ``d-3`` and ``whole-d-4``'s parasitics, in
+138 s, with A's figures from a run of A's power and IR checks alone
+(``D_POWER_REFERENCE``):
 
 +-----------------------------------+-------------------------------------------------+
 | Check                             | Result                                          |
@@ -743,20 +847,20 @@ D's layout checks
 | four-state run, netlist and RTL,  | no control output unknown after reset in any    |
 | clocks running and stopped        | of the four                                     |
 +-----------------------------------+-------------------------------------------------+
-| hold buffers                      | 0.14% of cell area                              |
+| hold buffers                      | 0.01% of cell area (13 cells)                   |
 +-----------------------------------+-------------------------------------------------+
 | reliability limits                | no hold endpoint below 0 ps and no net over     |
 |                                   | 1.0 ns in either mode                           |
 +-----------------------------------+-------------------------------------------------+
-| utilization                       | 54.1% after global placement, 55.2% final       |
+| utilization                       | 54.1% after global placement, 55.3% final       |
 |                                   | (A: 53.6% and 54.7%)                            |
 +-----------------------------------+-------------------------------------------------+
 | clock trees                       | skew within 0.3 ns at slow and fast; SRAM clock |
-|                                   | leads 0.361 to 0.418 ns at slow                 |
+|                                   | leads 0.443 to 0.462 ns at slow                 |
 +-----------------------------------+-------------------------------------------------+
-| power sources                     | 790 sources match the final DEF                 |
+| power sources                     | 799 sources match the final DEF                 |
 +-----------------------------------+-------------------------------------------------+
-| power and IR beside A             | 27.048 mW against 29.814 mW; IR drop 0.040%     |
+| power and IR beside A             | 26.710 mW against 29.814 mW; IR drop 0.032%     |
 |                                   | against 0.127%                                  |
 +-----------------------------------+-------------------------------------------------+
 
@@ -774,8 +878,10 @@ Weaknesses of D's verification
 * Its turn coverage asks for one event of each kind, and mid-line page
   starts never find reads in flight, so only the cuts at a line end catch a
   copy that keeps them.
-* The own mutant ``collision_buffer_only`` survives with a reason and no
-  proof.
+* The own mutant ``collision_buffer_only`` survives. Its ports equal D's
+  in every cycle of the bench and the bank-boundary test, but its proof
+  gave no answer in 30 minutes, so nothing shows it unobservable in other
+  traffic.
 * Sign-off's mutant figures of D are below A's, as listed above: 24 and
   104 are caught only by C's held-request test, 24 only by a checker rule
   on internal signals. No proof shows whether 24 can change a read.
