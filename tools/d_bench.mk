@@ -173,7 +173,11 @@ D_MUTANTS = read_bank_stuck_0 read_bank_inverted write_bank_stuck_0 write_bank_i
 #   its buffer. The read then issues in a later cycle with the same data,
 #   since a position is written once a line, and the queue's three credits
 #   still cover the input stage's one pop in three cycles. The bank-boundary
-#   test reaches such a wait, and the ports showed no change in any cycle.
+#   test reaches such a wait 47 times. make port-compare-d-collision finds
+#   the block's and the line buffer's ports equal in every cycle of the 12
+#   runs and the bank-boundary test (61 s), and its -bad target finds a
+#   difference on collision_bank_inverted. make mutant-proof-collision-d
+#   gave no answer in 1,800 s, so the survivor has no proof.
 D_MUTANTS_SURVIVING = collision_buffer_only
 
 # $(1) mutant
