@@ -1,16 +1,34 @@
 Release notes
 =============
 
-Regulus-HT has had five releases. Release 1.0 delivered the block in two
+Regulus-HT has had six releases. Release 1.0 delivered the block in two
 revisions, A at the base limits and B by a hold and transition ECO on A's
 routed database. Release 1.1 kept both layouts and changed the bench, the
 interface and the ECO's own check. Release 1.2 added the 130 MHz grade
 ``regulus_ht_130`` beside them, not signed off, and release 1.3 signed it
-off. Release 1.4 adds revision C, a functional ECO on B's routed database,
-and its note is in the README. Each release is a commit on which ``make signoff
-SIGNOFF_ARGS=--release`` ran from a fresh clone, and Runs (release-2),
-Runs (release-3), Runs (release-4), Runs (release-5) and Runs (release-6) hold the lines
-that it printed. What is still open is listed in the README under Status.
+off. Release 1.4 added revision C, a functional ECO on B's routed database.
+Release 1.5 adds derivative D, ``regulus_ht_d``, with four 1024x64 SRAMs,
+and its note is in the README. Each release is a commit on which ``make
+signoff SIGNOFF_ARGS=--release`` ran from a fresh clone, and Runs
+(release-2) to Runs (release-7) hold the lines that it printed. What is
+still open is listed in the README under Status.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 9962884. It adds revision C, a functional ECO on B's
+routed database that makes every register access exactly once through a cfg
+reset (DR18 closed for C), and leaves A, B and the 130 MHz grade as they
+were, byte for byte (DEF sha256 e54eca16..., 0f943ec6... and a45cb302...).
+C's RTL is the released RTL with ``eco/c/rtl.patch``, whose mechanism and
+review are in the plan (Revision C) and the design review (DR19 to DR26).
+The ECO added 23 cells and resized one, moved none, and kept B's macros,
+pins, placement, grid and clock tree but for seven new sinks (Runs, eco-c).
+``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of 9962884 signed
+off A, B, C and the grade, each with ``SIGNOFF PASS``, and passed every own
+check, in 48 minutes from the clone (Runs, release-6). CI on a clean clone
+of 86a51c2, just before it, passed 27 of 27 steps in 866 s. Later commits
+added only records, documents and C's own bench and mutant targets.
 
 Release 1.3
 -----------

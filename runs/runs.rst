@@ -22,8 +22,11 @@ recorded in ``eco-c``, and its whole run ``whole-c-1``, which wrote C's
 figures to ``signoff.csv``, in ``whole-c-1.txt``. Derivative D's runs
 (``d-0`` to ``d-2``) are recorded in ``d-1``, the rebuilds of A, B, C and
 the grade with the general floorplan scripts in ``floorplan-general``, and
-D's whole run ``whole-d-3``, which wrote D's figures to ``signoff.csv``
-(``whole-d-2`` wrote them first, for ``d-1``), in ``whole-d-3.txt``.
+D's whole run ``whole-d-3`` (``whole-d-2`` wrote D's figures first, for
+``d-1``), in ``whole-d-3.txt``. D's release layout ``d-3``, its rebuild of
+``d-1`` (``d-1r``) and the grid fix are recorded in ``d-3``, and its whole
+run ``whole-d-4``, which wrote D's figures to ``signoff.csv`` last, in
+``whole-d-4.txt``. ``release-7`` (release 1.5) has a record of its own.
 ``signoff.csv`` also holds the grade's figures of ``g130-whole-2``, which
 replaced those of ``g130-whole-1``. ``signoff.csv`` is written by ``signoff run --record`` and holds
 the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
@@ -242,4 +245,24 @@ the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 |                       |         | middle; whole        |        |       |        |          |     |             |
 |                       |         | sign-off recorded,   |        |       |        |          |     |             |
 |                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``d-1r``              | 4e4c657 | d-1's settings with  |        |       |        |          |     |             |
+|                       |         | A's TopMetal1        |        |       |        |          |     |             |
+|                       |         | offset, scratch      |        |       |        |          |     |             |
+|                       |         | folder; d-1's DEF    |        |       |        |          |     |             |
+|                       |         | byte for byte        |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``d-3``,              | 4e4c657 | D's release layout,  | +0.748 | 0.000 | +0.087 | 0        | 0   | 635,111     |
+| ``whole-d-4``         |         | d-1's placement,     |        |       |        |          |     |             |
+|                       |         | TopMetal1 offset 8.7 |        |       |        |          |     |             |
+|                       |         | um; whole sign-off   |        |       |        |          |     |             |
+|                       |         | with the die-area    |        |       |        |          |     |             |
+|                       |         | goal recorded,       |        |       |        |          |     |             |
+|                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``release-7``         | 7e5e45a | make signoff         |        |       |        |          |     |             |
+|                       |         | --release on a fresh |        |       |        |          |     |             |
+|                       |         | clone, A, B, C,      |        |       |        |          |     |             |
+|                       |         | grade and D, SIGNOFF |        |       |        |          |     |             |
+|                       |         | PASS each            |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
