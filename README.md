@@ -23,91 +23,93 @@ Derivative D, `regulus_ht_d`, is C's function with its line buffers in four
 1024x64 SRAMs instead of eight 512x64, built from synthesis into its own
 4:1 outline at 53%, 10.9% smaller than A's, under B's limits. Its RTL is C's
 with the patch `d/rtl.patch` on the line buffer and the bank wrapper. D is
-signed off but not released, and its die-area goal joins its locked limits
-at the next review.
+released in release 1.5, with its outline locked as its die-area goal.
 
 ![Routed layout of revision A](runs/routed.png)
 
 Routed layout of revision A (run `rebuild-2`), buffer P0 in the north SRAM strip and P1 in the south.
 
 The grade's routed layout (run `g130-route-8`, same floorplan) is
-[runs/routed_130.png](runs/routed_130.png), D's (run `d-2`, two columns of
-two SRAMs) is [runs/routed_d.png](runs/routed_d.png), and A's placed layout
+[runs/routed_130.png](runs/routed_130.png), D's (run `d-3`, two columns of
+two SRAMs, drawn without the wires so that its regions, cell groups, macros
+and pins show) is [runs/routed_d.png](runs/routed_d.png), and A's placed layout
 (run `place-1`) is [runs/placed.png](runs/placed.png).
 
 ## Targets of the specification
 
 Figures come from the runs named; `release-2` is the whole sign-off of both
-revisions on commit 88498e2 (`release-3` on 4ae3c7b, `release-4` on 00ac660
-`release-5` on af719cd and `release-6` on 9962884 gave the same), whose
+revisions on commit 88498e2 (`release-3` on 4ae3c7b, `release-4` on 00ac660,
+`release-5` on af719cd, `release-6` on 9962884 and `release-7` on 7e5e45a
+gave the same), whose
 layouts are those of `rebuild-2` (A, flow of commit 72ccaa4) and `eco-b-3`
 (B). C's figures come from its whole sign-off run `whole-c-1` on layout
 `eco-c-4` (Runs, eco-c), on commit 244c6a0. The grade's figures come from its
 whole sign-off run `g130-whole-2` on layout `g130-route-8` (Runs, grade-130),
-on commit af719cd. D's figures come from its whole sign-off run `whole-d-3`
-on layout `d-2` (Runs, d-1), on commit 373edfa. Timing is with extracted parasitics,
+on commit af719cd. D's figures come from its whole sign-off run `whole-d-4`
+on its release layout `d-3` (Runs, d-3), on commit 4e4c657. Timing is with extracted parasitics,
 5% OCV derates and the specification's uncertainties. The sign-off command's
 own bars are listed with release 1.0 in the [release notes](doc/release_notes.rst).
 
-| Target | Specification | A | B | C | 130 MHz grade | D (not released) | Run |
+| Target | Specification | A | B | C | 130 MHz grade | D | Run |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Throughput | one pixel every 3 cycles | 3.000 cycles a pixel | same RTL | 3.000 | 3.000 at 7.692 ns | 3.000 | bench `workload`, `release-2`, `whole-c-1`, `g130-whole-2`, `whole-d-3` |
+| Throughput | one pixel every 3 cycles | 3.000 cycles a pixel | same RTL | 3.000 | 3.000 at 7.692 ns | 3.000 | bench `workload`, `release-2`, `whole-c-1`, `g130-whole-2`, `whole-d-4` |
 | Logic cells | about 32,000, `N_COMB` 8 to 12 | 32,392 at `N_COMB` = 10 | same netlist | B's and 17 cells of the patch | 33,056 | 32,105 | `synth-n10`, 89372e7; `eco-c-4`; grade's synthesis, `synth-d` |
-| pix_clk setup, slow corner | 115 MHz (A, B, C, D), 130 MHz (grade), 3% uncertainty | +0.490 ns | +0.520 ns | +0.521 ns | +0.460 ns | +0.417 ns | `release-2`, `whole-c-1`, `g130-whole-2`, `whole-d-3` |
-| Hold, fast corner, both modes | 40 ps (A), 60 ps (B, C, grade, D) uncertainty | +0.063 ns | +0.042 ns | +0.041 ns | +0.054 ns | +0.073 ns | `release-2`, `whole-c-1`, `g130-whole-2`, `whole-d-3` |
-| Scan shift setup, slow corner | 25 MHz | +9.452 ns | +9.452 ns | +9.451 ns | +9.530 ns | +9.439 ns | `release-2`, `whole-c-1`, `g130-whole-2`, `whole-d-3` |
-| Core-net max transition | 1.5 ns (A), 1.0 ns (B, C, grade, D) | worst 1.366 ns | worst 0.962 ns | worst 0.898 ns | worst 0.836 ns | worst 0.942 ns | `release-2`, `whole-c-1`, `g130-whole-2` (electrical), `whole-d-3` |
-| Static IR drop, each rail | 3% | 0.127% VDD, 0.098% VSS | 0.128% VDD, 0.099% VSS | 0.128% VDD, 0.099% VSS | 0.06% VDD, 0.03% VSS | 0.039% VDD, 0.040% VSS | `release-2`, `whole-c-1`, `g130-whole-2`, `whole-d-3` |
-| Hold buffers | under 8% of cell area | 0.05% | 0.20% | 0.20% | 0.13% | 0.14% | `make checks`, `checks-b`, `checks-c`, `checks-grade`, `checks-d` |
-| Utilization | 53% (A, D), beside A's (grade) | 53.6% after global placement | unchanged outline | unchanged outline | 54.0% after global placement, 55.1% final | 54.1% after global placement, 55.2% final | `rebuild-2`, `make checks-grade`, `checks-d` |
-| Outline | 4:1, long edges north and south | 3,764.88 x 941.22 um, 3,543,580 um2 | frozen | frozen | A's | 3,553.20 x 888.30 um, 3,156,307.56 um2 (goal not yet locked) | RTL freeze, 77d05dd; `whole-c-1`, `g130-whole-2` (frozen), D's RTL freeze, c2ffe29 |
+| pix_clk setup, slow corner | 115 MHz (A, B, C, D), 130 MHz (grade), 3% uncertainty | +0.490 ns | +0.520 ns | +0.521 ns | +0.460 ns | +0.748 ns | `release-2`, `whole-c-1`, `g130-whole-2`, `whole-d-4` |
+| Hold, fast corner, both modes | 40 ps (A), 60 ps (B, C, grade, D) uncertainty | +0.063 ns | +0.042 ns | +0.041 ns | +0.054 ns | +0.087 ns | `release-2`, `whole-c-1`, `g130-whole-2`, `whole-d-4` |
+| Scan shift setup, slow corner | 25 MHz | +9.452 ns | +9.452 ns | +9.451 ns | +9.530 ns | +9.530 ns | `release-2`, `whole-c-1`, `g130-whole-2`, `whole-d-4` |
+| Core-net max transition | 1.5 ns (A), 1.0 ns (B, C, grade, D) | worst 1.366 ns | worst 0.962 ns | worst 0.898 ns | worst 0.836 ns | worst 0.880 ns | `release-2`, `whole-c-1`, `g130-whole-2` (electrical), `whole-d-4` |
+| Static IR drop, each rail | 3% | 0.127% VDD, 0.098% VSS | 0.128% VDD, 0.099% VSS | 0.128% VDD, 0.099% VSS | 0.06% VDD, 0.03% VSS | 0.032% VDD, 0.028% VSS | `release-2`, `whole-c-1`, `g130-whole-2`, `whole-d-4` |
+| Hold buffers | under 8% of cell area | 0.05% | 0.20% | 0.20% | 0.13% | 0.01% | `make checks`, `checks-b`, `checks-c`, `checks-grade`, `checks-d` |
+| Utilization | 53% (A, D), beside A's (grade) | 53.6% after global placement | unchanged outline | unchanged outline | 54.0% after global placement, 55.1% final | 54.1% after global placement, 55.3% final | `rebuild-2`, `make checks-grade`, `checks-d` |
+| Outline | 4:1, long edges north and south | 3,764.88 x 941.22 um, 3,543,580 um2 | frozen | frozen | A's | 3,553.20 x 888.30 um, 3,156,307.56 um2, within its locked goal | RTL freeze, 77d05dd; `whole-c-1`, `g130-whole-2` (frozen), D's RTL freeze, c2ffe29, `whole-d-4` (goals) |
 | Pins | pixels north, drops south, port, clocks and scan west | as specified | frozen | frozen, in B's order | A's, in A's order | as specified, pixel and drop pins at the channel's middle | `release-2`; `whole-c-1` (frozen), `g130-whole-2` (frozen), `floorplan-compare`, `make check-floorplan-d` |
-| Macros and grid | Metal5 and TopMetal1 | as specified | frozen | frozen | A's | four 1024x64, as specified | `release-2`; `whole-c-1` (frozen), `checks-c`, `floorplan-compare`, `whole-d-3` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | frozen | frozen | as specified | as specified | `release-2`, `whole-c-1`, `g130-whole-2` (routing, grid), `whole-d-3` |
+| Macros and grid | Metal5 and TopMetal1 | as specified | frozen | frozen | A's | four 1024x64, as specified, every TopMetal1 strap clear of the Metal5 ends | `release-2`; `whole-c-1` (frozen), `checks-c`, `floorplan-compare`, `whole-d-4` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | frozen | frozen | as specified | as specified | `release-2`, `whole-c-1`, `g130-whole-2` (routing, grid), `whole-d-4` |
 | Scan | full scan, four chains | 1,282 / 1,282 / 1,282 / 1,280 flops, shift simulation passes | same chains | 1,289 / 1,282 / 1,282 / 1,280, one clock change at the lockup latch, shift passes | same lengths, shift passes | 1,119 / 1,119 / 1,119 / 1,118 flops, shift passes | `make checks`, `checks-b`, `checks-c`, `checks-grade`, `checks-d` |
 | B ECO allowance | at most 1,500 added or resized, 500 moved | | 195 added, 35 resized, 5 moved | | |  | `eco-b-3`, `release-2` (goals) |
 | C ECO allowance | at most 200 added or resized, 50 moved | | | 23 added, 1 resized, 0 moved |  | | `eco-c-4`, `whole-c-1` (goals) |
 | B equal to A | proved | | equivalent, 28,110 points | | |  | `make equiv-b`, `release-2` |
 | C equal to its RTL | proved from reset, `scan_en` low | | | equivalent to the patched RTL; patched RTL with the repeat held low equal to the released RTL |  | | `make proof-c`, `proof-c-released`, `whole-c-1` (equiv) |
 | Grade equal to the RTL | proved from reset, `scan_en` low | | | | equivalent |  | `make equiv-130` on `g130-route-8` |
-| D equal to its RTL | proved from reset, `scan_en` low | | | | | equivalent; D's RTL equal to C's with the line buffer as a black box | `make proof-d`, `proof-d-c`, `whole-d-3` (equiv) |
+| D equal to its RTL | proved from reset, `scan_en` low | | | | | equivalent; D's RTL equal to C's with the line buffer as a black box | `make proof-d`, `proof-d-c`, `whole-d-4` (equiv) |
 | Access held through a cfg reset | made once | made twice (DR18) | made twice (DR18) | made once | made twice (DR18) | made once | `make held-request-c`, `access-cfg-hold`, `held-request-d` |
 
 ## Slack by path group
 
 Setup at slow and hold at fast by path group, from `make path-groups` with
 sign-off's parasitics: A on `rebuild-2`, the grade on `g130-route-8` (`make
-path-groups-130`), D on `d-2` with the parasitics of `whole-d-3` (`make
+path-groups-130`), D on `d-3` with the parasitics of `whole-d-4` (`make
 path-groups-d`). The plan (Sizes and margins) names A's worst path of each
-group, Runs (grade-130) the grade's and Runs (d-1) D's.
+group, Runs (grade-130) the grade's and the plan (Derivative D) D's.
 
 | Group | A setup (ns) | A hold (ns) | Grade setup (ns) | Grade hold (ns) | D setup (ns) | D hold (ns) |
 | --- | --- | --- | --- | --- | --- | --- |
-| Loop stage L1 | +1.367 | +0.136 | +0.721 | +0.195 | +0.968 | +0.135 |
-| Loop stage L2 | +1.255 | +0.148 | +0.511 | +0.189 | +0.417 | +0.133 |
-| Loop stage L3 | +1.056 | +0.237 | +0.460 | +0.209 | +0.674 | +0.176 |
-| SRAM read capture | +1.163 | +2.079 | +0.513 | +2.076 | +0.714 | +2.335 |
-| SRAM address and data, into the falling-edge registers (half cycle) | +0.489 | +4.492 | +0.552 | +4.031 | +0.808 | +4.737 |
-| Falling-edge registers to the SRAM (half cycle) | +1.467 | +4.070 | +1.919 | +3.545 | +1.849 | +4.147 |
-| Pixel ports | +1.552 | +0.111 | +0.761 | +0.085 | +1.496 | +0.137 |
-| Drop ports | +2.313 | +0.149 | +1.496 | +0.096 | +1.498 | +0.163 |
-| Register port | +7.616 | +0.090 | +7.276 | +0.054 | +7.358 | +0.098 |
-| Crossings | +7.347 | +0.127 | +6.288 | +0.093 | +6.982 | +0.154 |
-| Recovery and removal | +0.756 | +0.316 | +0.967 | +0.290 | +1.027 | +0.281 |
-| Recovery into the falling-edge bank enables (half cycle) | | | +0.967 | +4.194 | +1.027 | +4.651 |
-| Recovery into every other register | | | +1.192 | +0.290 | +2.036 | +0.281 |
-| Scan data pins | +1.001 | +0.063 | +0.806 | +0.074 | +0.984 | +0.073 |
+| Loop stage L1 | +1.367 | +0.136 | +0.721 | +0.195 | +1.038 | +0.191 |
+| Loop stage L2 | +1.255 | +0.148 | +0.511 | +0.189 | +0.826 | +0.143 |
+| Loop stage L3 | +1.056 | +0.237 | +0.460 | +0.209 | +0.874 | +0.211 |
+| SRAM read capture | +1.163 | +2.079 | +0.513 | +2.076 | +0.806 | +2.335 |
+| SRAM address and data, into the falling-edge registers (half cycle) | +0.489 | +4.492 | +0.552 | +4.031 | +0.991 | +4.544 |
+| Falling-edge registers to the SRAM (half cycle) | +1.467 | +4.070 | +1.919 | +3.545 | +1.502 | +4.153 |
+| Pixel ports | +1.552 | +0.111 | +0.761 | +0.085 | +1.506 | +0.086 |
+| Drop ports | +2.313 | +0.149 | +1.496 | +0.096 | +1.495 | +0.135 |
+| Register port | +7.616 | +0.090 | +7.276 | +0.054 | +6.988 | +0.112 |
+| Crossings | +7.347 | +0.127 | +6.288 | +0.093 | +7.202 | +0.140 |
+| Recovery and removal | +0.756 | +0.316 | +0.967 | +0.290 | +0.746 | +0.228 |
+| Recovery into the falling-edge bank enables (half cycle) | | | +0.967 | +4.194 | +1.244 | +4.732 |
+| Recovery into every other register | | | +1.192 | +0.290 | +0.746 | +0.228 |
+| Scan data pins | +1.001 | +0.063 | +0.806 | +0.074 | +1.076 | +0.087 |
 
 C's setup and hold by path group are those of B within 7 ps, but for the
 register port's hold (+0.052 ns) and the removal into the bridge's new
 registers (+0.269 ns), and its clock insertion and skew are B's but for
 cfg_clk's skew (0.015 ns at slow against 0.009 ns), Runs (eco-c).
 
-D's SRAM read capture keeps +0.714 ns with each SRAM clock pin 0.361 to
-0.418 ns ahead of its capture registers at slow, and the half-cycle bank
-inputs +0.808 ns, so neither of the plan's fallbacks was taken. Its
-pixel-clock skew is within the tree's 0.3 ns at both corners (`make
-clock-report-d`).
+D's SRAM read capture keeps +0.806 ns with each SRAM clock pin 0.443 to
+0.462 ns ahead of its capture registers at slow, and the half-cycle bank
+inputs +0.991 ns, so neither of the plan's fallbacks was taken. Its
+pixel-clock skew is 0.209 ns at slow and 0.125 ns at fast over the
+registers, within the tree's 0.3 ns (`make clock-report-d`). Its worst setup
+path is a recovery check into a distance unit.
 
 Pixel-clock skew over the registers in A is 0.277 ns at slow and 0.156 ns at
 fast against the tree's target of 0.3 ns (`make clock-report` on
@@ -118,46 +120,46 @@ release notes give the insertion delays.
 
 ## Status
 
-Signed off: revisions A, B and C and the 130 MHz grade, each by a whole
-sign-off run under the release bars that ended in `SIGNOFF PASS`, with
-every own check passed (`release-6` for release 1.4, on commit 9962884). A
-and B were signed off in every release since 1.0 (`release-2` to
-`release-5`), and the grade since release 1.3. C was signed off first by
-`whole-c-1`, which recorded its figures.
-
-Derivative D is signed off by its whole run `whole-d-3` (`SIGNOFF PASS` under
-its locked limits, recorded in `runs/signoff.csv`), on commit 373edfa, and
-`make checks-d` and its tests and proofs pass on that layout. It is not
-released, and that run was not made under the release bars. Its RTL froze at
-commit c2ffe29, and its outline of 3,553.20 x 888.30 um (3,156,307.56 um2)
-is fixed for the die-area goal that joins its locked limits at the next
-review. A, B, C and the grade rebuild byte for byte with the floorplan
-scripts made general for D (Runs, floorplan-general). CI on a clean clone of
-2fb6ad9, with D's lane, passed 33 of 33 steps in 1,252 s.
+Signed off: revisions A, B and C, the 130 MHz grade and derivative D, each by
+a whole sign-off run under the release bars that ended in `SIGNOFF PASS`,
+with every own check passed (`release-7` for release 1.5, on commit
+7e5e45a). A and B were signed off in every release since 1.0
+(`release-2` to `release-6`), the grade since release 1.3 and C since
+release 1.4. D's whole run `whole-d-4` on its release layout `d-3` recorded
+its figures, with its die-area goal passing. A, B, C and the grade rebuild
+byte for byte as released (DEF sha256 e54eca16..., 0f943ec6..., 07e316c1...
+and a45cb302...). CI on a clean clone of
+5e12cc0, after the release run's commit, passed 33 of 33 steps in 1,107 s.
 
 The work closed in each release is listed in the release notes.
 
 Open, or not checked:
 
-* D's die-area goal is not yet in its locked limits, and D is not released.
+* A host that holds `reg_req` for eight or more `cfg_clk` edges after an
+  acknowledge on the first two edges of a pixel reset gets its access made
+  again on the reset register file (DR30), in every level by reading and in
+  C and D by proof. Every RTL is frozen, so the fault stays open, and the
+  interface and integration notes ask the host to lower `reg_req` within
+  seven edges. `make held-request-slow-host` fails on it as a listed miss.
 * D's sign-off mutant figures are 29 of 30 over all modules and 17 of 20 on
-  control logic, below A's 30 of 30 and 18 of 20, a listed miss. Of the four
-  survivors, A's 109 and 94 (92 in D) are proved unobservable on D, and C's
-  29 (24 in D) and 104 are caught by the held-request test, which the locked
-  bench is not (Verification, Derivative D). D's own mutant
-  `collision_buffer_only` survives with a reason and no proof.
+  control logic, below A's 30 of 30 and 18 of 20, a listed miss with the
+  bench locked. Of the four survivors, A's 109 and 94 (92 in D) are proved
+  unobservable on D, and C's 29 (24 in D) and 104 are caught by the
+  held-request test, which the locked bench is not (Verification,
+  Derivative D).
+* D's own mutant `collision_buffer_only` survives. `make
+  port-compare-d-collision` finds its ports and the line buffer's equal to
+  D's in every cycle of the bench's 12 runs and the bank-boundary test, but
+  `make mutant-proof-collision-d` gave no answer in 1,800 s, so it fails and
+  nothing shows the mutant unobservable in other traffic (Verification,
+  Derivative D).
 * D's bank-boundary test runs on the RTL in the project's simulator at
   8.695 ns only, and the copy that selects the bank from `x[9]` gives right
   codes on lines of up to 1,025 pixels, where only the test's bank-1 probe
   (at 1,023 and 1,024) or nothing (at 1,025) sees it.
-* On D, L2 keeps +0.417 ns at slow after the half-cycle sources moved to the
-  middle (DR28), against +0.807 ns with them at the channel's east end,
-  where the half-cycle group had +0.876 ns against +0.808 ns now (Runs, d-1).
-* In C and D, after a pixel-reset abort the bridge's tag can reload while the
-  pixel side may still capture the withdrawn request. Either value ends with
-  the access made once, by reasoning, but the tag's crossing entry describes
-  it as held (Verification, Revision C).
-
+* The proof of the register port across a pixel-reset abort keeps the cfg
+  reset inactive after power-up, so a pixel reset that overlaps a cfg reset
+  is not covered by it.
 * Density rules are not checked. The block has no metal fill, which is left
   to the chip.
 * In A, B and the grade a host that holds `reg_req` through a cfg reset gets
@@ -212,22 +214,24 @@ Open, or not checked:
   transitions differ from sign-off's. The hand-off and the ECO read
   sign-off's extraction instead. The grade's flow takes the kit's values.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 9962884. It adds revision C, a functional ECO on B's
-routed database that makes every register access exactly once through a cfg
-reset (DR18 closed for C), and leaves A, B and the 130 MHz grade as they were,
-byte for byte (DEF sha256 e54eca16..., 0f943ec6... and a45cb302...). C's
-RTL is the released RTL with `eco/c/rtl.patch`, whose mechanism and review
-are in the plan (Revision C) and the design review (DR19 to DR26). The ECO
-added 23 cells and resized one, moved none, and kept B's macros, pins,
-placement, grid and clock tree but for seven new sinks (Runs, eco-c).
-`make signoff SIGNOFF_ARGS=--release` on a fresh clone of 9962884 signed
-off A, B, C and the grade, each with `SIGNOFF PASS`, and passed every own
-check, in 48 minutes from the clone (Runs, release-6). CI on a clean clone
-of 86a51c2, just before it, passed 27 of 27 steps in 866 s. Later commits add
-only records, documents and C's own bench and mutant targets. Earlier
-releases are in the [release notes](doc/release_notes.rst).
+Release 1.5 is commit 7e5e45a. It releases derivative D from its
+release layout `d-3`, with its outline of 3,553.20 x 888.30 um
+(3,156,307.56 um2) locked as its die-area goal, and leaves A, B, C and the
+130 MHz grade as they were, byte for byte. `d-3` is the first pass `d-1`'s
+placement, which measured the larger margin in every group that limits D
+(DR28, as measured), rebuilt from the committed files with the grid's
+TopMetal1 straps moved clear of the Metal5 ends, so no strap overlap is
+left without a via (Runs, d-3). D's whole run `whole-d-4` ended in
+`SIGNOFF PASS` with the goal passing and recorded its figures. The register
+port's tag across a pixel-reset abort is settled by proof in C and D, and
+that proof found DR30, which stays open. `make signoff
+SIGNOFF_ARGS=--release` on a fresh clone signed off A, B, C, the grade and
+D, each with `SIGNOFF PASS`, and passed every own check, in 73 minutes from
+the clone (Runs, release-7). Later commits add only records, documents and
+the targets of D's survivor `collision_buffer_only`, which is not settled.
+Earlier releases are in the [release notes](doc/release_notes.rst).
 
 ## Building and testing
 
@@ -265,10 +269,9 @@ rebuilds A, B, C, the 130 MHz grade and D from a clean checkout, runs the
 whole sign-off of each and the own checks on each (for B its proof against
 A, for C its proof against the patched RTL and `make checks-c`, for the grade
 its clock report, for D its proof against its RTL and `make checks-d`), and
-passes only if all five pass. It took 48 minutes from the
-clone in run `release-6` (with `--release`, which leaves the kit's extra DRC
-rules out), about 10 minutes a level for sign-off and its checks, before D
-was added. D's whole run took 45 minutes on a shared machine (`whole-d-3`).
+passes only if all five pass. It took 73 minutes from the clone in run
+`release-7` (with `--release`, which leaves the kit's extra DRC rules out),
+60 of them for sign-off and the own checks of the five levels.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make eco`, `make gds-b`, `make picture`,
@@ -295,8 +298,13 @@ D's settings into `build/flow_d` (`make gds-d`, `make check-floorplan-d`,
 `make held-request-d`, `make held-request-broken-d`, `make mutants-d`,
 `make bank-boundary-d`, `make bank-boundary-broken-d`, `make mutant-proofs-d`,
 `make mutant-proofs-d-bad` and `make survivors-d`; for C also
-`make mutant-proofs-c`, `make mutant-proofs-c-bad` and
-`make held-request-late-host`.
+`make mutant-proofs-c`, `make mutant-proofs-c-bad`,
+`make held-request-late-host`, `make tag-abort-proof-c`,
+`make tag-abort-proof-c-bad` and `make tag-abort-proof-d`, and the listed
+miss `make held-request-slow-host`; for D's survivor also
+`make port-compare-d-collision`, `make port-compare-d-collision-bad`,
+`make mutant-proof-collision-d` (undecided, so it fails) and
+`make mutant-proof-collision-d-bad`.
 
 ## Tools
 
