@@ -741,11 +741,12 @@ request or of the write flag swapped, the collision check on the wrong bank
 or without the bank bit, the stage bank bit stuck, and the transport column
 and buffer selects inverted. Each copy runs the locked bench's 12 runs and
 the bank-boundary test, which must first pass on D's RTL unchanged. 15 are
-caught, each by both. One survives and is listed with its reason: a
-collision check without the bank bit only holds a read behind a write to the
-other bank of its buffer, and the held read returns the same data in time.
-The bench never reaches that wait and the bank-boundary test reaches it 47
-times.
+caught, each by both. The sixteenth, ``collision_buffer_only``, is proved
+equivalent below: a collision check without the bank bit only holds a read
+behind a write to the other bank of its buffer, and the held read returns
+the same data in time. The bench never reaches that wait and the
+bank-boundary test reaches it 47 times (a count carried over from the first
+pass, not made again).
 
 ``make port-compare-d-collision`` (``tools/d_collision.mk``) runs D's RTL
 and a copy with the mutant through the locked bench's 12 runs and the
@@ -762,8 +763,8 @@ the same on ``collision_bank_inverted`` and passes only if a run differs:
 the block's ports differ in 9 of the 13 runs and the line buffer's in all
 13 (64 s). Neither target is in CI.
 
-``make mutant-proof-collision-d`` tries to prove the mutant unobservable
-from reset in the model checker, and it has not succeeded. The miter
+``make mutant-proof-collision-d`` proves the mutant unobservable at D's
+ports from reset in the model checker. The miter
 (``d/proof/rht_collision_miter.sv``) holds D's line buffer and the
 mutant's, each with a stand-in of the SRAM that keeps only the word at one
 free address (``d/proof/rht_sram_tracked.sv``), inside D's own input stage,
@@ -779,30 +780,65 @@ cycle where it decides ``base_load`` for a pixel that takes the queue, and
 through its ports, and the input stage reads its outputs nowhere else, so
 if these agree in every cycle, every register outside the line buffer
 holds the same value in D and in the mutant's copy, and so does every
-port. We ran:
+port.
 
-* A first miter of the line buffer alone, with free inputs and writes and
-  pops at most one in three cycles. It failed in 23 steps on a write to the
-  other bank of the read buffer right after a page start, which the
-  weighting stage never makes, so the environment was added.
-* The cover of the target: the mutant holds a read that D's copy issues, at
-  step 37, after an ``APPLY`` shortens the line at a page cut (10 s).
-* The property-directed prover on the miter: no answer in 1,800 s (the
-  target's run). On the same model, ABC's register correspondence followed
-  by the prover gave none in 800 s, and its ``dprove`` none in 900 s. An
-  earlier miter with a free ``ENABLE`` and ``APPLY`` gave none in 25
-  minutes, its queue assertion alone none in 25 minutes, and k-induction
-  at depth 40 failed its induction step.
-* ``make mutant-proof-collision-d-bad``: the miter's bounded check fails on
-  ``read_bank_inverted``, which the bench catches, at step 57, the first
-  pop of a 4-pixel page's second line (232 s). On ``collision_bank_inverted``
-  it was at step 57 with no answer after 7 minutes, since that mutant needs
-  a longer line, so the bad input is ``read_bank_inverted``.
+The two assertions are not inductive alone, so the miter adds lemmas on
+ghost registers:
 
-The target therefore fails, and the mutant stays a survivor with its
-reason and the comparison above, but no proof. An inductive proof needs
-invariants that tie the input stage's place in its line to the line
-buffer's read and write counts, and they were not written.
+* control lemmas: the pixel index of the base, loop and weighting
+  registers, which ties the weighting stage's line and index to the line
+  buffers' write count and lead, and the input stage's position to each
+  copy's credits; that a pixel taking the queue finds the line buffers on
+  its own page and line length; the spacing of the pipeline; and the queue
+  supply of each copy, so neither queue is empty where a pixel takes it,
+  which implies the ``queue_valid`` assertion;
+* data lemmas: a tag on every read in flight or queued carries its bank and
+  address, each tagged read holds the current word at its address, no
+  pending write targets it, its address follows the read pointer, reads of
+  the same age have the same address in both copies, and the mutant lags by
+  at most two reads, only at a lead of one line on lines longer than 1,024
+  pixels and never at the first read of a line. The ``queue_data``
+  assertion is lemma 1.
+
+The miter's parameter ``LEMMA`` selects what a run proves. One run proves
+the control lemmas by k-induction at depth 24. The 45 data runs each
+assume the control lemmas and prove one data lemma, or one read slot of it
+(and for the data word one slot and bank), by k-induction at depth 4, while
+assuming the other data lemmas as they held before the last clock edge. No
+lemma can then be the first to fail, so together the runs prove every lemma
+and both assertions. Each data run is small, whereas the data lemmas in a
+single run at depth 32 had given no answer to the first induction step in
+1,200 s. The target runs the control lemmas beside the data runs, which go
+one after another, and fails on any run that does not pass, within a wall
+budget of 1,800 s for the whole target. We ran:
+
+* The target: the control lemmas passed in 504 s and the 45 data runs in
+  434 s together (3 s to 104 s each), 663 s with the cover. A second run
+  from the committed files, on a loaded machine, passed 46 of 46 in 945 s.
+* The cover, with every lemma assumed: the mutant holds a read that D's
+  copy issues, at step 37, after an ``APPLY`` shortens the line at a page
+  cut (158 s). So the lemmas leave room for the mutant's extra wait.
+* The target with ``COLLISION_MUTANT=read_bank_inverted``, once by hand:
+  the control lemmas still pass (1,167 s), but 7 of the 45 data runs give
+  no proof (the lemma relating the two copies, and the mutant's read order
+  and pixel index in every slot), so the target fails (1,333 s).
+* ``make mutant-proof-collision-d-bad``: the miter's bounded check, with
+  the two assertions alone, fails on ``read_bank_inverted``, which the
+  bench catches, at step 57, the first pop of a 4-pixel page's second line
+  (230 s). On ``collision_bank_inverted`` it was at step 57 with no answer
+  after 7 minutes, since that mutant needs a longer line, so the bad input
+  is ``read_bank_inverted``.
+* Before the lemmas, ABC's property-directed prover gave no answer in
+  1,800 s, its register correspondence followed by the prover none in
+  800 s and its ``dprove`` none in 900 s, and k-induction at depth 40
+  failed its induction step. An earlier miter with a free ``ENABLE`` and
+  ``APPLY`` gave none in 25 minutes. A first miter of the line buffer
+  alone, with free inputs, failed in 23 steps on a write that the weighting
+  stage never makes, so the environment was added.
+
+``make mutants-d`` therefore reports the mutant as equivalent by proof
+instead of as a survivor, and fails if it is caught: 15 of 16 caught,
+``collision_buffer_only`` equivalent, in 444 s.
 
 Proofs of D
 ~~~~~~~~~~~
@@ -878,10 +914,14 @@ Weaknesses of D's verification
 * Its turn coverage asks for one event of each kind, and mid-line page
   starts never find reads in flight, so only the cuts at a line end catch a
   copy that keeps them.
-* The own mutant ``collision_buffer_only`` survives. Its ports equal D's
-  in every cycle of the bench and the bank-boundary test, but its proof
-  gave no answer in 30 minutes, so nothing shows it unobservable in other
-  traffic.
+* The proof of ``collision_buffer_only`` holds for the miter's model of
+  the block's surroundings, in which the register file is reduced to what
+  it gives the pixel side and each SRAM keeps one tracked word. It rests on
+  lemmas written by hand (about 150 control and 60 data checks), and the
+  argument that joins the 46 runs (each data run assumes the other lemmas
+  one clock edge back) is ours, not checked by the tool. The miter's step
+  clock is free in the reader, so the model also holds traces where the
+  clock stands still.
 * Sign-off's mutant figures of D are below A's, as listed above: 24 and
   104 are caught only by C's held-request test, 24 only by a checker rule
   on internal signals. No proof shows whether 24 can change a read.

@@ -147,12 +147,11 @@ Open, or not checked:
   unobservable on D, and C's 29 (24 in D) and 104 are caught by the
   held-request test, which the locked bench is not (Verification,
   Derivative D).
-* D's own mutant `collision_buffer_only` survives. `make
-  port-compare-d-collision` finds its ports and the line buffer's equal to
-  D's in every cycle of the bench's 12 runs and the bank-boundary test, but
-  `make mutant-proof-collision-d` gave no answer in 1,800 s, so it fails and
-  nothing shows the mutant unobservable in other traffic (Verification,
-  Derivative D).
+* D's own mutant `collision_buffer_only` is proved equivalent by `make
+  mutant-proof-collision-d` on a miter of D's pipeline whose register file
+  and SRAMs are reduced models, in 46 runs of hand-written lemmas that
+  assume one another one clock edge back. That joining argument is ours,
+  not checked by the tool (Verification, Derivative D).
 * D's bank-boundary test runs on the RTL in the project's simulator at
   8.695 ns only, and the copy that selects the bank from `x[9]` gives right
   codes on lines of up to 1,025 pixels, where only the test's bank-1 probe
@@ -230,7 +229,8 @@ that proof found DR30, which stays open. `make signoff
 SIGNOFF_ARGS=--release` on a fresh clone signed off A, B, C, the grade and
 D, each with `SIGNOFF PASS`, and passed every own check, in 73 minutes from
 the clone (Runs, release-7). Later commits add only records, documents and
-the targets of D's survivor `collision_buffer_only`, which is not settled.
+the targets and the proof of D's own mutant `collision_buffer_only`, now
+proved equivalent.
 Earlier releases are in the [release notes](doc/release_notes.rst).
 
 ## Building and testing
@@ -303,7 +303,7 @@ D's settings into `build/flow_d` (`make gds-d`, `make check-floorplan-d`,
 `make tag-abort-proof-c-bad` and `make tag-abort-proof-d`, and the listed
 miss `make held-request-slow-host`; for D's survivor also
 `make port-compare-d-collision`, `make port-compare-d-collision-bad`,
-`make mutant-proof-collision-d` (undecided, so it fails) and
+`make mutant-proof-collision-d` and
 `make mutant-proof-collision-d-bad`.
 
 ## Tools
