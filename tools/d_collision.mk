@@ -109,8 +109,15 @@ port-compare-d-collision-bad: d-rtl $(D_BANK_PIXELS)
 # D's line buffer and the mutant's, both with the tracked-word stand-in of
 # the SRAM, inside the real input stage, loop, output stage and weighting
 # stage, in the model checker. The miter's comments give why agreement at
-# what the input stage reads is agreement at the block's ports.
+# what the input stage reads is agreement at the block's ports, and how the
+# lemma runs combine into the proof.
 COLLISION_WALL ?= 1800
+
+# Lemma 1 is the ports' data. A lemma with a part is run once per part, a
+# read's slot (0 to 2), or its slot and bank (4 * slot + bank).
+COLLISION_LEMMAS ?= 1 2 3 4 9 10 13 14 15 \
+  $(foreach lemma,5 6 11 12,$(foreach part,0 1 2,$(lemma):$(part))) \
+  $(foreach lemma,7 8,$(foreach part,0 1 2 3 4 5 6 7 8 9 10 11,$(lemma):$(part)))
 
 # $(1) folder, $(2) mutant
 define collision_miter_copy
@@ -133,12 +140,41 @@ define collision_miter_run
 	@grep -h -e 'summary: .*reached' -e 'summary: .*failed assertion' -e 'returned' $(1)/$(3).log | tail -n 4
 endef
 
-# The cover shows the mutant holding a read that D's copy issues.
+# $(1) folder, $(2) mutant. The control lemmas run in the background while
+# the other lemmas run one after another, each with what is left of the
+# wall since $(1)/start. Every run must pass.
+define collision_lemma_runs
+	@start=$$(cat $(1)/start); rm -f $(1)/lemmas.txt; \
+	( timeout $$(( $(COLLISION_WALL) - $$(date +%s) + start )) $(SBY) -f -d $(1)/prove $(1)/collision.sby prove > $(1)/prove.log 2>&1 ) & \
+	for run in $(COLLISION_LEMMAS); do \
+	  lemma=$${run%%:*}; part=-1; case $$run in *:*) part=$${run#*:};; esac; \
+	  name=lemma_$$lemma; [ $$part = -1 ] || name=lemma_$${lemma}_$$part; \
+	  sed -e "s/@LEMMA@/$$lemma/" -e "s/@PART@/$$part/" $(1)/collision.sby > $(1)/$$name.sby; \
+	  left=$$(( $(COLLISION_WALL) - $$(date +%s) + start )); \
+	  if [ $$left -le 0 ]; then echo "$$name: out of time" >> $(1)/lemmas.txt; continue; fi; \
+	  begin=$$(date +%s); \
+	  timeout $$left $(SBY) -f -d $(1)/$$name $(1)/$$name.sby lemma > $(1)/$$name.log 2>&1; \
+	  verdict=$$(grep -h -o 'DONE ([A-Z]*' $(1)/$$name.log | tail -n 1 | cut -d '(' -f 2); \
+	  echo "$$name: $${verdict:-no verdict} after $$(( $$(date +%s) - begin )) s" >> $(1)/lemmas.txt; \
+	done; \
+	wait; \
+	verdict=$$(grep -h -o 'DONE ([A-Z]*' $(1)/prove.log | tail -n 1 | cut -d '(' -f 2); \
+	echo "prove: $${verdict:-no verdict} after $$(( $$(date +%s) - start )) s" >> $(1)/lemmas.txt; \
+	passed=$$(grep -c ': PASS after' $(1)/lemmas.txt); \
+	echo "$(2), lemmas: $$passed of $(words $(COLLISION_LEMMAS) prove) runs passed, $$(( $$(date +%s) - start )) s for the target" | tee -a $(COLLISION_DIR)/proof_times.txt; \
+	grep -v ': PASS after' $(1)/lemmas.txt || true; \
+	test $$passed -eq $(words $(COLLISION_LEMMAS) prove)
+	@grep -h 'summary: successful proof' $(1)/prove.log
+endef
+
+# The cover shows the mutant holding a read that D's copy issues, with
+# every lemma assumed.
 mutant-proof-collision-d: d-rtl
 	@mkdir -p $(COLLISION_DIR)
 	$(call collision_miter_copy,$(COLLISION_DIR)/proof/$(COLLISION_MUTANT),$(COLLISION_MUTANT))
+	@date +%s > $(COLLISION_DIR)/proof/$(COLLISION_MUTANT)/start
 	$(call collision_miter_run,$(COLLISION_DIR)/proof/$(COLLISION_MUTANT),$(COLLISION_MUTANT),cover,PASS)
-	$(call collision_miter_run,$(COLLISION_DIR)/proof/$(COLLISION_MUTANT),$(COLLISION_MUTANT),prove,PASS)
+	$(call collision_lemma_runs,$(COLLISION_DIR)/proof/$(COLLISION_MUTANT),$(COLLISION_MUTANT))
 
 # The miter must fail on a mutant that the bench and the bank-boundary test
 # catch. read_bank_inverted fails at the first pop of a 4-pixel page's
