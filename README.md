@@ -129,7 +129,7 @@ release 1.4. D's whole run `whole-d-4` on its release layout `d-3` recorded
 its figures, with its die-area goal passing. A, B, C and the grade rebuild
 byte for byte as released (DEF sha256 e54eca16..., 0f943ec6..., 07e316c1...
 and a45cb302...). CI on a clean clone of
-5e12cc0, after the release run's commit, passed 33 of 33 steps in 1,107 s.
+9278f76, after the release run's commit, passed 33 of 33 steps in 1,068 s.
 
 The work closed in each release is listed in the release notes.
 
