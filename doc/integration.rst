@@ -239,9 +239,15 @@ low for at least 5 ns at the block's pin, with a transition of at most 1 ns.
   driver must write the configuration again after every pixel reset, as the
   interface describes.
 * The host must lower ``reg_req`` within seven ``cfg_clk`` edges of
-  ``reg_ack`` rising, in every level. A host that holds it longer after an
-  acknowledge on the first two edges of a pixel reset gets the access made
-  again on the reset register file (Design review, DR30, open).
+  ``reg_ack`` rising, in A, B, C, the 130 MHz grade and D. A host that holds
+  it longer after an acknowledge on the first two edges of a pixel reset gets
+  the access made again on the reset register file (Design review, DR30, open
+  in those levels).
+* Revision D1 drops that rule. Its bridge waits for ``reg_req`` low after
+  every acknowledge, through a pixel reset or a cfg reset. The rule stays only
+  for a host that holds an acknowledged request while a cfg reset overlaps a
+  pixel reset, which clears the wait as power-up does (Regulus-HT interface,
+  Register port in revision D1).
 
 The Regulus-HT plan and specification (Clocks, resets and modes) and the
 Regulus-HT interface (Register port) give the exact behaviour.

@@ -15,6 +15,11 @@ unchanged, the register port across a cfg reset included. D differs from C
 only inside the block, where its line buffers use four 1024x64 SRAMs in
 place of eight 512x64 ("Regulus-HT plan and specification", Derivative D).
 
+Revision D1 (``regulus_ht_d1``) is D with DR30 fixed in the metal layers. It
+has D's ports, registers, clocks and modes, and behaves as D except when an
+acknowledged request is still held as a pixel reset aborts the bridge
+(Register port in revision D1).
+
 Ports
 -----
 
@@ -112,7 +117,8 @@ The host must lower ``reg_req`` within seven ``cfg_clk`` edges of the rise of
 is followed by the bridge's abort, and a request still high once the abort's
 quiet count has run out, on the ninth edge after the fall of ``pix_rst_n`` at
 the earliest, is taken for a new access and made again on the reset register
-file. This is a fault of every level, open (DR30).
+file. This is a fault of every level but D1, open there (DR30). Revision D1
+has no such host rule (Register port in revision D1).
 
 The pixel side makes each access exactly once, at one instant between the
 rise of ``reg_req`` and the rise of ``reg_ack``. Not every access can be made
@@ -192,6 +198,69 @@ made twice (DR18), and an ``APPLY`` made twice can start a second apply. The
 other rules above hold for them as well. Their host must therefore be reset
 with ``cfg_rst_n``, or lower ``reg_req`` while ``cfg_rst_n`` is low
 ("Regulus-HT integration notes", Clocks and resets).
+
+Register port in revision D1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In D1 the bridge keeps a wait after each acknowledge. The wait is set on the
+``cfg_clk`` edge on which ``reg_ack`` rises if that edge sees ``reg_req``
+high, and it is cleared on every edge that sees ``reg_req`` low. No access is
+issued to the pixel side while it is set. A pixel reset or a cfg reset alone
+leaves it as it is. Only the two resets low at the same instant clear it,
+as they do at power-up. A normal access sets the wait while ``reg_ack`` is
+high and clears it on the edge that lowers ``reg_ack``, so it costs no cycle.
+
+The port rule of D1 follows: once ``reg_ack`` has risen for an access, that
+access is not issued to the pixel side again until a ``cfg_clk`` edge has seen
+``reg_req`` low, however long the host holds it and whichever single reset
+falls between. Every other rule of the register port and of the port across
+a cfg reset holds for D1 as for D.
+
++---------------------------------------+------------------------------------------------------+
+| Case in D1                            | Outcome                                              |
++=======================================+======================================================+
+| ``reg_ack`` rises in DONE on the      | The access is made once, before the reset, which     |
+| first or second edge of a pixel       | then clears what it wrote. The abort returns the     |
+| reset, and the host holds ``reg_req`` | bridge to IDLE with the wait set. Nothing is issued  |
+|                                       | and ``reg_ack`` stays low until an edge sees         |
+|                                       | ``reg_req`` low                                      |
++---------------------------------------+------------------------------------------------------+
+| The abort arrives in CONFIRM_SECOND   | The access was made and is not acknowledged. It is   |
+|                                       | made again after the reset, on the reset register    |
+|                                       | file, while the host holds ``reg_req``, as in D      |
++---------------------------------------+------------------------------------------------------+
+| ``reg_ack`` rises on the edge on      | ``reg_ack`` is high for one cycle and the wait is    |
+| which the abort's synchronizer        | set. The access is made once, before the reset       |
+| output rises, so the next edge aborts |                                                      |
+| DONE                                  |                                                      |
++---------------------------------------+------------------------------------------------------+
+| ``reg_req`` falls during the abort    | The wait clears on the first edge that sees it low.  |
+| or the wait                           | A request raised on the next edge is a new access,   |
+|                                       | made and acknowledged once the pixel reset and the   |
+|                                       | abort's quiet count have ended                       |
++---------------------------------------+------------------------------------------------------+
+| A cfg reset during the wait, with or  | The cfg reset returns the state to IDLE and keeps    |
+| without the pixel reset still low     | the wait. The held access is not made again          |
++---------------------------------------+------------------------------------------------------+
+| A pixel reset overlapping a cfg reset | The wait is cleared as at power-up. A request still  |
+| (both low at one instant, each        | held after both is a new access and is made on the   |
+| counted until the second ``cfg_clk``  | reset register file                                  |
+| edge after its pin rises)             |                                                      |
++---------------------------------------+------------------------------------------------------+
+| Power-up                              | Both resets are low, so the wait is clear when they  |
+|                                       | rise, and the first request is made as in D          |
++---------------------------------------+------------------------------------------------------+
+
+``reg_ack`` never rises from the third ``cfg_clk`` edge of a pixel reset until
+the abort has cleared, nor while ``cfg_rst_n`` is low. On the first two edges
+of a pixel reset it may rise, for an access that the pixel side made before
+the reset (runs ``reset_race`` and ``short_reset`` of the testbench).
+
+A host that holds ``reg_req`` across two overlapping resets therefore still
+has its access made twice, as in D. D1 keeps the host rule of the register
+port for that case alone: the host lowers ``reg_req`` within seven edges of
+``reg_ack``, or does not let a cfg reset overlap a pixel reset while it holds
+an acknowledged request.
 
 Resets
 ~~~~~~
