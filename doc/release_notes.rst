@@ -7,11 +7,137 @@ routed database. Release 1.1 kept both layouts and changed the bench, the
 interface and the ECO's own check. Release 1.2 added the 130 MHz grade
 ``regulus_ht_130`` beside them, not signed off, and release 1.3 signed it
 off. Release 1.4 added revision C, a functional ECO on B's routed database.
-Release 1.5 adds derivative D, ``regulus_ht_d``, with four 1024x64 SRAMs,
-and its note is in the README. Each release is a commit on which ``make
-signoff SIGNOFF_ARGS=--release`` ran from a fresh clone, and Runs
-(release-2) to Runs (release-7) hold the lines that it printed. What is
-still open is listed in the README under Status.
+Release 1.5 added derivative D, ``regulus_ht_d``, with four 1024x64 SRAMs.
+Each release is a commit on which ``make signoff SIGNOFF_ARGS=--release``
+ran from a fresh clone, and Runs (release-2) to Runs (release-7) hold the
+lines that it printed. What is still open is listed in Open items.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 7e5e45a. It releases derivative D from its release
+layout ``d-3``, with its outline of 3,553.20 x 888.30 um (3,156,307.56 um2)
+locked as its die-area goal, and leaves A, B, C and the 130 MHz grade as
+they were, byte for byte (DEF sha256 e54eca16..., 0f943ec6..., 07e316c1...
+and a45cb302...). D's RTL is C's with ``d/rtl.patch`` on the line buffer and
+the bank wrapper, built from synthesis into its own 4:1 outline at 53%
+under B's limits.
+
+* ``d-3`` is the placement of the first pass ``d-1``, which measured the
+  larger margin in every group that limits D (DR28, as measured), rebuilt
+  from the committed files with the grid's TopMetal1 straps moved clear of
+  the Metal5 ends, so no strap overlap is left without a via (Runs, d-3).
+* D's whole run ``whole-d-4`` ended in ``SIGNOFF PASS`` with the goal
+  passing and recorded its figures.
+* The register port's tag across a pixel-reset abort is settled by proof in
+  C and D. That proof found DR30, which stays open (Open items).
+
++------------------+----------------+------------------------------------------------+
+| Run              | Level          | Result                                         |
++==================+================+================================================+
+| ``release-7``    | A              | ``SIGNOFF PASS``, every own check passed       |
++------------------+----------------+------------------------------------------------+
+| ``release-7``    | B              | ``SIGNOFF PASS``, every own check passed,      |
+|                  |                | proved equal to A                              |
++------------------+----------------+------------------------------------------------+
+| ``release-7``    | C              | ``SIGNOFF PASS``, ``proof-c`` and ``checks-c`` |
+|                  |                | passed                                         |
++------------------+----------------+------------------------------------------------+
+| ``release-7``    | 130 MHz grade  | ``SIGNOFF PASS``, every own check and the      |
+|                  |                | clock report passed                            |
++------------------+----------------+------------------------------------------------+
+| ``release-7``    | D              | ``SIGNOFF PASS`` with the die-area goal        |
+|                  |                | passing, ``proof-d`` and ``checks-d`` passed,  |
+|                  |                | DEF equal to ``d-3``                           |
++------------------+----------------+------------------------------------------------+
+| ``whole-d-4``    | D              | ``SIGNOFF PASS`` with the goal passing,        |
+|                  |                | recorded                                       |
++------------------+----------------+------------------------------------------------+
+
+Run ``release-7`` took 73 minutes from the clone, 60 of them for sign-off and
+the own checks of the five levels. It ran with ``--release``, which leaves
+the kit's extra DRC rules out. A and B have been
+signed off in every release since 1.0 (``release-2`` to ``release-6``), the
+grade since release 1.3 and C since release 1.4. Later commits add only
+records, documents and the targets and the proof of D's own mutant
+``collision_buffer_only``, now proved equivalent.
+
+Slack by path group
+~~~~~~~~~~~~~~~~~~~
+
+Setup at slow and hold at fast by path group, in ns, with sign-off's
+parasitics: A on ``rebuild-2`` (``make path-groups``), the grade on
+``g130-route-8`` (``make path-groups-130``) and D on ``d-3`` with the
+parasitics of ``whole-d-4`` (``make path-groups-d``). The plan names A's
+worst path of each group (Sizes and margins) and D's (Derivative D), and
+Runs (grade-130) the grade's.
+
++------------------------------------+---------+--------+-------------+------------+---------+--------+
+| Group                              | A setup | A hold | Grade setup | Grade hold | D setup | D hold |
++====================================+=========+========+=============+============+=========+========+
+| Loop stage L1                      | +1.367  | +0.136 | +0.721      | +0.195     | +1.038  | +0.191 |
++------------------------------------+---------+--------+-------------+------------+---------+--------+
+| Loop stage L2                      | +1.255  | +0.148 | +0.511      | +0.189     | +0.826  | +0.143 |
++------------------------------------+---------+--------+-------------+------------+---------+--------+
+| Loop stage L3                      | +1.056  | +0.237 | +0.460      | +0.209     | +0.874  | +0.211 |
++------------------------------------+---------+--------+-------------+------------+---------+--------+
+| SRAM read capture                  | +1.163  | +2.079 | +0.513      | +2.076     | +0.806  | +2.335 |
++------------------------------------+---------+--------+-------------+------------+---------+--------+
+| SRAM address and data, into the    | +0.489  | +4.492 | +0.552      | +4.031     | +0.991  | +4.544 |
+| falling-edge registers (half       |         |        |             |            |         |        |
+| cycle)                             |         |        |             |            |         |        |
++------------------------------------+---------+--------+-------------+------------+---------+--------+
+| Falling-edge registers to the SRAM | +1.467  | +4.070 | +1.919      | +3.545     | +1.502  | +4.153 |
+| (half cycle)                       |         |        |             |            |         |        |
++------------------------------------+---------+--------+-------------+------------+---------+--------+
+| Pixel ports                        | +1.552  | +0.111 | +0.761      | +0.085     | +1.506  | +0.086 |
++------------------------------------+---------+--------+-------------+------------+---------+--------+
+| Drop ports                         | +2.313  | +0.149 | +1.496      | +0.096     | +1.495  | +0.135 |
++------------------------------------+---------+--------+-------------+------------+---------+--------+
+| Register port                      | +7.616  | +0.090 | +7.276      | +0.054     | +6.988  | +0.112 |
++------------------------------------+---------+--------+-------------+------------+---------+--------+
+| Crossings                          | +7.347  | +0.127 | +6.288      | +0.093     | +7.202  | +0.140 |
++------------------------------------+---------+--------+-------------+------------+---------+--------+
+| Recovery and removal               | +0.756  | +0.316 | +0.967      | +0.290     | +0.746  | +0.228 |
++------------------------------------+---------+--------+-------------+------------+---------+--------+
+| Recovery into the falling-edge     |         |        | +0.967      | +4.194     | +1.244  | +4.732 |
+| bank enables (half cycle)          |         |        |             |            |         |        |
++------------------------------------+---------+--------+-------------+------------+---------+--------+
+| Recovery into every other register |         |        | +1.192      | +0.290     | +0.746  | +0.228 |
++------------------------------------+---------+--------+-------------+------------+---------+--------+
+| Scan data pins                     | +1.001  | +0.063 | +0.806      | +0.074     | +1.076  | +0.087 |
++------------------------------------+---------+--------+-------------+------------+---------+--------+
+
+C's setup and hold by path group are those of B within 7 ps, but for the
+register port's hold (+0.052 ns) and the removal into the bridge's new
+registers (+0.269 ns), Runs (eco-c).
+
+D's SRAM read capture keeps +0.806 ns with each SRAM clock pin 0.443 to
+0.462 ns ahead of its capture registers at slow, and the half-cycle bank
+inputs +0.991 ns, so neither of the plan's fallbacks was taken. Its worst
+setup path is a recovery check into a distance unit.
+
+Clock skew
+~~~~~~~~~~
+
+The tree's target is 0.3 ns of pixel-clock skew over the registers.
+
++----------------+------------------+--------------+--------------+------------------------+
+| Level          | Layout           | Slow (ns)    | Fast (ns)    | Report                 |
++================+==================+==============+==============+========================+
+| A              | ``rebuild-2``    | 0.277        | 0.156        | ``make clock-report``  |
++----------------+------------------+--------------+--------------+------------------------+
+| 130 MHz grade  | ``g130-route-8`` | 0.206        | 0.124        | ``make                 |
+|                |                  |              |              | clock-report-130``     |
++----------------+------------------+--------------+--------------+------------------------+
+| D              | ``d-3``          | 0.209        | 0.125        | ``make                 |
+|                |                  |              |              | clock-report-d``       |
++----------------+------------------+--------------+--------------+------------------------+
+
+In the grade every SRAM clock pin is at least 0.277 ns ahead of its capture
+registers against the plan's 0.2 ns. C's clock insertion and skew are B's
+but for ``cfg_clk``'s skew (0.015 ns at slow against 0.009 ns), Runs
+(eco-c). The notes of releases 1.0 and 1.2 give the insertion delays.
 
 Release 1.4
 -----------

@@ -1,0 +1,195 @@
+Building and testing
+====================
+
+Regulus-HT builds from its own checkout with make, the installed tools and
+the IHP SG13G2 PDK under ``$PDK_ROOT``. Every level is built into its own
+folder under ``build/``: A into ``build/flow``, B into ``build/flow_b``, C
+into ``build/flow_c``, the 130 MHz grade into ``build/flow_130`` and D into
+``build/flow_d``.
+
+Continuous integration
+----------------------
+
+``make ci`` is the test command, which CI runs on every landing. It runs
+five lanes side by side:
+
+* The function lane runs the model's self-test, checks the committed
+  vectors against the model, and runs sign-off's function checks (lock,
+  design, bench, coverage, mutants), the bench in both simulators at
+  8.695 ns and 7.692 ns, the mutant proofs and the register access checks at
+  both periods.
+* The layout lane builds A through placement with the floorplan and early
+  checks and on to GDS, proves the final netlist equal to the RTL, and runs
+  the own checks, the hand-off views, sign-off's layout checks (all but DRC,
+  LVS and gate-level simulation) and the path-group and clock reports.
+* Once A's GDS is built, the third lane builds B by the ECO, judges its
+  timing and limits on sign-off's extraction, and runs its proof against A,
+  its own checks and sign-off's layout checks with the frozen comparison.
+  After B it builds C by its ECO on B's layout and runs sign-off's early
+  checks on C's final DEF. Beside it, the 130 MHz grade runs its bench at
+  7.692 ns, is placed with its own settings, and gets sign-off's early
+  checks, the floorplan comparison with A and scan shift through its four
+  chains.
+* The C lane applies C's patch and runs sign-off's bench on C's RTL, the
+  access checks of C at both periods, the held-request test and its broken
+  copies, the late-host case of C's checker, the proof of the patched RTL
+  against the released RTL and the proofs of C's equivalent own mutants.
+* The D lane applies D's patch and runs sign-off's bench on D's RTL, the
+  bench in both simulators, the bank-boundary test with its broken copies
+  and the proofs and tests that settle sign-off's surviving mutants of D. It
+  then places D with the floorplan check and sign-off's early checks.
+
+Every step runs even when an earlier one failed, and the last line counts
+the steps that passed.
+
+Sign-off
+--------
+
+``make signoff`` rebuilds A, B, C, the 130 MHz grade and D from a clean
+checkout, runs the whole sign-off of each and the own checks on each, and
+passes only if all five pass. The own checks are:
+
+* for A, ``make checks``
+* for B, its proof against A and ``make checks-b``
+* for C, its proof against the patched RTL and ``make checks-c``
+* for the grade, ``make checks-grade`` and its clock report
+* for D, its proof against its RTL and ``make checks-d``
+
+It took 73 minutes from the clone in run ``release-7`` (with ``--release``,
+which leaves the kit's extra DRC rules out), 60 of them for sign-off and the
+own checks of the five levels. It runs outside CI.
+
+Make targets
+------------
+
+Any target with ``-130`` appended runs with the 130 MHz grade's settings
+into ``build/flow_130``, and any flow or check target with ``-d`` appended
+runs with D's settings into ``build/flow_d``. ``make bench-sims`` takes
+``BENCH_PERIOD=7.692`` for the grade's period. A listed miss fails while its
+fault stays (Open items).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Level
+     - Targets
+   * - A
+     - ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``,
+       ``picture``, ``check-floorplan``, ``equiv``, ``checks``,
+       ``path-groups``, ``clock-report``, ``handoff``, ``proof-retime``,
+       ``mutant-proofs``, ``select-checks``, ``broken-copies``,
+       ``access-checks``, ``access-checks-broken``, ``bench-sims``,
+       ``race-repro``, and ``access-cfg-hold``, a listed miss that fails on
+       DR18
+   * - B
+     - ``eco``, ``gds-b``, ``equiv-b``, ``checks-b``, ``handoff-b``,
+       ``eco-check``
+   * - C
+     - ``c-rtl``, ``synth-c``, ``eco-c``, ``gds-c``, ``picture-c``,
+       ``proof-c``, ``proof-c-released``, ``proof-c-bad``, ``checks-c``,
+       ``handoff-c``, ``access-checks-c``, ``held-request-c``,
+       ``held-request-broken``, ``held-request-late-host``, ``bench-c``,
+       ``bench-c-netlist``, ``mutants-c``, ``mutant-proofs-c``,
+       ``mutant-proofs-c-bad``, ``tag-abort-proof-c``,
+       ``tag-abort-proof-c-bad``, and ``held-request-slow-host``, a listed
+       miss that fails on DR30
+   * - 130 MHz grade
+     - ``gds-130``, ``handoff-130``, ``equiv-130
+       EQUIV_NETLIST=build/flow_130/6_final.v``, ``path-groups-130``,
+       ``clock-report-130``, and ``checks-grade`` and ``floorplan-compare``,
+       which check the grade against A
+   * - D
+     - ``d-rtl``, ``synth-d``, ``gds-d``, ``check-floorplan-d``,
+       ``handoff-d``, ``path-groups-d``, ``clock-report-d``,
+       ``routed-picture-d``, ``checks-d``, ``proof-d``, ``proof-d-c``,
+       ``proof-d-bad``, ``bench-d``, ``bench-d-netlist``,
+       ``access-checks-d``, ``held-request-d``, ``held-request-broken-d``,
+       ``mutants-d``, ``bank-boundary-d``, ``bank-boundary-broken-d``,
+       ``mutant-proofs-d``, ``mutant-proofs-d-bad``, ``survivors-d``,
+       ``tag-abort-proof-d``
+   * - D's survivor ``collision_buffer_only``
+     - ``port-compare-d-collision``, ``port-compare-d-collision-bad``,
+       ``mutant-proof-collision-d``, ``mutant-proof-collision-d-bad``
+
+Tools
+-----
+
+Besides the sign-off command, synthesis, place and route, simulation and
+equivalence run through the make variables of ``tools/tools.mk``, and the
+notes in ``tools/`` name the tools, their versions and which one runs each
+step. Open tools do the rest. OpenROAD draws the pictures,
+extracts the hand-off parasitics and times the B readiness count, and
+KLayout merges the GDS. SymbiYosys proves the select's retiming, mutant 94
+(and its copy 92 in D) and C's own equivalent mutants. The bench runs in
+Verilator, as sign-off runs it, as well as in the project's simulator.
+
+Layout of the repository
+------------------------
+
++-----------------------------+------------------------------------------------------+
+| Folder or file              | Contents                                             |
++=============================+======================================================+
+| ``doc/``                    | plan and specification, interface, design review,    |
+|                             | verification and integration notes, release notes,   |
+|                             | open items and these notes                           |
++-----------------------------+------------------------------------------------------+
+| ``rtl/``                    | SystemVerilog, one module per file                   |
++-----------------------------+------------------------------------------------------+
+| ``tb/``, ``tests/cases/``   | testbench and its generated vectors                  |
++-----------------------------+------------------------------------------------------+
+| ``tests/mutants/``          | mutant patches and proof harnesses                   |
++-----------------------------+------------------------------------------------------+
+| ``model/``                  | reference model, vector generator, model self-test   |
++-----------------------------+------------------------------------------------------+
+| ``constraints/``            | one SDC per mode, for A, B, C, the 130 MHz grade and |
+|                             | D                                                    |
++-----------------------------+------------------------------------------------------+
+| ``flow/``                   | layout scripts by stage and their settings           |
+|                             | (``config.mk`` for A, ``config_130.mk`` for the      |
+|                             | grade, ``config_d.mk`` for D)                        |
++-----------------------------+------------------------------------------------------+
+| ``eco/``                    | the B stepping's ECO stage, and in ``eco/c/`` the C  |
+|                             | stepping's RTL patch, ECO stages, tests, broken      |
+|                             | copies and proof inputs                              |
++-----------------------------+------------------------------------------------------+
+| ``signoff/``                | sign-off configurations of A, B, C, the grade and D  |
+|                             | and the specification's limits                       |
++-----------------------------+------------------------------------------------------+
+| ``d/``                      | derivative D's RTL patch, make targets, model list,  |
+|                             | bank-boundary test, broken copies, mutants and proof |
+|                             | inputs                                               |
++-----------------------------+------------------------------------------------------+
+| ``runs/``                   | run table, run records and layout pictures           |
++-----------------------------+------------------------------------------------------+
+| ``scripts/``                | the project's own checks and reports on the layout   |
++-----------------------------+------------------------------------------------------+
+| ``proof/``                  | the retiming proof's first stage split               |
++-----------------------------+------------------------------------------------------+
+| ``handoff.mk``              | hand-off views for chip integration                  |
++-----------------------------+------------------------------------------------------+
+| ``grade_130.mk``,           | the 130 MHz grade's make targets and design file     |
+| ``design_130.json``         |                                                      |
++-----------------------------+------------------------------------------------------+
+| ``design_c.json``,          | the design files of revision C and derivative D,     |
+| ``design_d.json``           | naming their patched RTL                             |
++-----------------------------+------------------------------------------------------+
+| ``tools/``                  | tool-specific scripts, make includes and notes       |
++-----------------------------+------------------------------------------------------+
+
+The layout pictures in ``runs/`` are:
+
++----------------------+------------------------------------------------------------+
+| Picture              | Layout                                                     |
++======================+============================================================+
+| ``routed.png``       | A routed (run ``rebuild-2``), buffer P0 in the north SRAM  |
+|                      | strip and P1 in the south                                  |
++----------------------+------------------------------------------------------------+
+| ``routed_130.png``   | the grade routed (run ``g130-route-8``, A's floorplan)     |
++----------------------+------------------------------------------------------------+
+| ``routed_d.png``     | D routed (run ``d-3``), two columns of two SRAMs, drawn    |
+|                      | without the wires so that its regions, cell groups, macros |
+|                      | and pins show                                              |
++----------------------+------------------------------------------------------------+
+| ``placed.png``       | A placed (run ``place-1``)                                 |
++----------------------+------------------------------------------------------------+

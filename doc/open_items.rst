@@ -1,0 +1,142 @@
+Open items
+==========
+
+Every level of release 1.5 is signed off. A, B, C, the 130 MHz grade and D
+each ended in ``SIGNOFF PASS`` with every own check passed (Runs,
+release-7). What stays open is listed here: two design faults that frozen
+RTL keeps, mutant figures below A's, and what a proof or a check rests on or
+leaves out. Each item gives its reason and the make target that shows it.
+A listed miss stays listed while its cause stays. Where it has a make
+target of its own, that target fails on it and is kept out of CI.
+
+Open faults
+-----------
+
+* DR30. A host that holds ``reg_req`` for eight or more ``cfg_clk`` edges
+  after an acknowledge on the first two edges of a pixel reset gets its
+  access made again on the reset register file. Every level has the fault,
+  seen by reading in A, B and the grade and by proof in C and D. Every RTL
+  is frozen, so the fault stays open, and the interface and integration
+  notes ask the host to lower ``reg_req`` within seven edges. Revision D1 is
+  to fix it for D in the metal layers. ``make held-request-slow-host``
+  fails on it as a listed miss (Verification, The tag across a pixel-reset
+  abort).
+* DR18. In A, B and the grade a host that holds ``reg_req`` through a cfg
+  reset gets its access made twice. Their RTL and layouts are frozen, so the
+  fault stays open for them, and the integration notes ask the chip to reset
+  the host with ``cfg_rst_n`` or drop ``reg_req`` while it is low. C removes
+  it (DR19 to DR26), D keeps C's fix, and the grade takes the patch at its
+  next build. ``make access-cfg-hold`` fails on it as a listed miss (Runs,
+  access-checks). ``make held-request-c`` and ``make held-request-d`` show
+  the access made once in C and D.
+
+Mutant figures below A's
+------------------------
+
+* D's sign-off mutant figures are 29 of 30 over all modules and 17 of 20 on
+  control logic, below A's 30 of 30 and 18 of 20. This is a listed miss,
+  because the bench is locked. Of the four survivors, A's 109 and 94 (92 in
+  D) are proved unobservable on D by ``make mutant-proofs-d``. C's 29 (24 in
+  D) and 104 are caught by the held-request test, which the locked bench is
+  not, and ``make survivors-d`` shows both caught. The figures are those of
+  sign-off's mutant check in ``make signoff`` (runs ``whole-d-4`` and
+  ``release-7``), Verification (Derivative D).
+* C's mutant figure for all modules is 29 of 30, below A's 30 of 30, a
+  listed miss for the same reason. Mutant 29 (``!ack`` ignored in the
+  register file's start) is not equivalent on C. A write's acknowledge then
+  shows the written value on ``reg_rdata``, which the interface leaves
+  undefined, so the locked bench can't catch it. The held-request test's
+  ``first_write`` case and its checker catch it (``make held-request-c``),
+  and ``make mutant-proofs-c-bad`` shows the proof of every port output
+  failing on it, Verification (Revision C).
+
+Proofs that rest on a model or an argument
+------------------------------------------
+
+* D's own mutant ``collision_buffer_only`` is proved equivalent by ``make
+  mutant-proof-collision-d`` on a miter of D's pipeline whose register file
+  and SRAMs are reduced models, in 46 runs of hand-written lemmas that
+  assume one another one clock edge back. That joining argument is ours,
+  not checked by the tool. ``make port-compare-d-collision`` shows the
+  ports equal in every cycle of 13 runs, Verification (Own mutants of the
+  line-buffer patch).
+* The proof of the register port across a pixel-reset abort keeps the cfg
+  reset inactive after power-up, so a pixel reset that overlaps a cfg reset
+  is not covered by it. ``make tag-abort-proof-c`` and ``make
+  tag-abort-proof-d`` run it.
+* Five of C's own mutants are proved equivalent at the register port by
+  ``make mutant-proofs-c``, comparing the register file's makings, one of
+  them only under the specification's clock ratio. The step from there to
+  the chip's ports is a written argument, because a proof of every output
+  gave no answer in 30 minutes. ``fresh_lost_reset`` and mutant 29 are
+  caught by checker rules on internal signals (``make held-request-c``).
+* DR26, a cfg reset that cuts ``issue`` on a clock edge, is fixed by
+  reasoning and was shown only on the review's delay model outside the
+  repository. No test of the project's own can show it in zero-delay
+  simulation, so no make target shows it. ``make held-request-c`` passes on
+  the fixed RTL.
+* Sign-off's ``rtl`` comparison rests 150 of 17,708 points on random
+  cycles. The project's own proof of the final netlist covers them (``make
+  equiv``).
+
+Checks on the RTL alone
+-----------------------
+
+* D's bank-boundary test runs on the RTL in the project's simulator at
+  8.695 ns only. The copy that selects the bank from ``x[9]`` gives right
+  codes on lines of up to 1,025 pixels, where only the test's bank-1 probe
+  (at 1,023 and 1,024) or nothing (at 1,025) sees it. ``make
+  bank-boundary-d`` runs the test and ``make bank-boundary-broken-d`` its
+  broken copies.
+* In C a register file that kept only write tags is equal at the ports, so
+  only the access checker's assertion on the kept tag catches that broken
+  copy (``make held-request-broken``). The held-request test and the checker
+  run on the RTL in the project's simulator only (``make held-request-c``).
+* The access checker counts the pixel side's makings on the RTL in the
+  project's simulator only, because a netlist has none of the signals that
+  it reads. The bench itself still judges each access by what it leaves in
+  the registers, and the reset placement is derived for zero-delay
+  simulation. ``make access-checks`` runs the checker.
+* Mutant 22 is caught only from the all-ones start that sign-off uses for
+  its mutant runs. From zeros its skid count starts empty and it passes.
+  Sign-off's mutant check in ``make ci`` (step ``ci-function``) shows it
+  caught.
+
+Layout and hand-off
+-------------------
+
+* Density rules are not checked. The block has no metal fill, which is left
+  to the chip, and sign-off's runs report density as not checked. No make
+  target checks it.
+* The grade's functional nets keep the 10% slew margin of design repair,
+  which does not by itself keep them 5% inside the 1.0 ns limit, since
+  sign-off read functional edges up to 1.19 times the global-route estimate.
+  Their worst edge was 0.76 to 0.89 ns on every grade layout measured, and
+  0.836 ns on ``g130-route-8``. ``make checks-grade`` fails on any net over
+  1.0 ns, and sign-off's electrical check in ``make signoff`` reads the
+  worst edge.
+* The IR figure assumes chip TopMetal2 straps at 100 um per net, which the
+  integration notes state as a requirement. With straps at 200 um the drop
+  was 0.225% (Runs, ir-feed). The block keeps the whole 3% per rail, and
+  the chip's drop down to its TopMetal2 crossings is the chip's own (DR17).
+  ``make power-check`` holds sign-off's feed points to the final DEF, and
+  the IR check of ``make signoff`` gives the figure.
+* The timing models carry the 5% derates on their checks but not on
+  clock-to-output, so the chip must derate the copies' cell delays as the
+  integration notes say. The models agree with the block within 6.3 ps.
+  ``make handoff`` writes the models and times them against the block.
+* The ECO's check times B in the layout tool's timer on sign-off's
+  extraction. On ``eco-b-3`` it read setup up to 3.5 ps away from
+  sign-off's, hold within 0.2 ps and slew within 0.8 ps, so a result within
+  about 4 ps of zero is left to sign-off (Runs, eco-b, eco-check-1). ``make
+  eco-check`` runs it.
+* A's flow keeps via resistance at a tenth of the kit's, so its slack and
+  transitions differ from sign-off's. The hand-off and the ECO read
+  sign-off's extraction instead (``make handoff``, ``make eco-check``), and
+  ``make path-groups`` and ``make clock-report`` time A on sign-off's
+  parasitics. The grade's flow takes the kit's values.
+
+The verification notes list further weaknesses of the bench and the tests
+(Verification, Known weaknesses, Weaknesses of C's verification and
+Weaknesses of D's verification), and the integration notes list what the
+block's checks leave to the chip (Integration notes, What is not checked).
