@@ -59,13 +59,13 @@ D_SIGNOFF    = build/signoff/regulus_ht_d
 D_SDC        = constraints/regulus_ht_d_func.sdc constraints/regulus_ht_d_shift.sdc
 
 .PHONY: checks-d scan-chains-d scan-sim-d xcheck-d hold-share-d limits-d utilization-d clock-report-d \
-        power-check-d power-compare-d
+        power-check-d power-compare-d spare-distance-d spare-distance-d-bad
 
 checks-d: d-rtl
 	@test -s $(D_LAYOUT).def && test -s $(D_LAYOUT).v || { echo "No layout of D at $(D_LAYOUT)"; exit 1; }
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k scan-sim-d xcheck-d hold-share-d limits-d utilization-d clock-report-d \
-	  power-check-d power-compare-d; status=$$?; \
+	  power-check-d power-compare-d spare-distance-d; status=$$?; \
 	echo "checks-d took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
@@ -76,7 +76,8 @@ scan-chains-d:
 	@mkdir -p $(D_CHECKS_DIR)/scan
 	@$(D_FLOW) -s --eval 'scan-chains-trace: ; $$(PYTHON) scripts/scan_chains_c.py $(D_LAYOUT).v \
 	  --liberty $$(SLOW_LIB_FILES) --chains $$(SCAN_CHAINS) --lockup-cell $$(SCAN_LOCKUP_CELL) \
-	  --not-last "$$(SCAN_NOT_LAST)" --report $(D_CHECKS_DIR)/scan/chains.log' scan-chains-trace
+	  --not-last "$$(SCAN_NOT_LAST)" --leave-out "$$(SPARE_PREFIX)" --report $(D_CHECKS_DIR)/scan/chains.log' \
+	  scan-chains-trace
 
 scan-sim-d: scan-chains-d
 	@$(D_FLOW) scan-sim SCAN_NETLIST=$(D_LAYOUT).v SCAN_REPORT=$(D_CHECKS_DIR)/scan/chains.log \
@@ -124,6 +125,39 @@ utilization-d:
 	  || { cat $(D_CHECKS_DIR)/utilization_a.log; exit 1; }
 	@echo "A, for comparison: build/flow/3_1_place_global.def and build/flow/6_final.def"
 	@sed -n 's/^FIGURE /A: /p' $(D_CHECKS_DIR)/utilization_a.log
+
+# SPARE CELLS
+# Every spare kind must be in D's final layout, off the macros and their
+# halos, and each register of the bridge, the register file and the
+# line-buffer controller gets its distance to the nearest spare of each
+# kind.  The bad inputs are the final DEF without its spares and one cut
+# off inside its components, and both must fail.
+D_SPARE_REGISTERS = --registers bridge 'u_reg_bridge.*' --registers register_file 'u_regs.*' \
+                    --registers controller 'u_line_buffer.*' '!u_line_buffer.u_bank_*'
+D_SPARE_DIR       = $(D_CHECKS_DIR)/spares
+
+spare-distance-d:
+	@$(D_FLOW) spare-distance SPARE_DEF=$(D_LAYOUT).def SPARE_REGISTERS="$(D_SPARE_REGISTERS)" \
+	  SPARE_REPORT=$(D_SPARE_DIR)/distance.tsv
+
+spare-distance-d-bad:
+	@mkdir -p $(D_SPARE_DIR)
+	@awk '/^COMPONENTS / {inside = 1} /^END COMPONENTS/ {inside = 0} \
+	  inside && $$1 == "-" && index($$2, "$(SPARE_PREFIX)") == 1 {next} {print}' $(D_LAYOUT).def > $(D_SPARE_DIR)/no_spares.def
+	@kept=$$(awk '/^COMPONENTS / {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" {count++} \
+	  END {print count}' $(D_SPARE_DIR)/no_spares.def); \
+	sed -i "s/^COMPONENTS [0-9]* ;/COMPONENTS $$kept ;/" $(D_SPARE_DIR)/no_spares.def
+	@awk '{print} /^COMPONENTS / {inside = 1} inside && ++count > 1000 {exit}' $(D_LAYOUT).def > $(D_SPARE_DIR)/cut.def
+	@status=0; \
+	for bad in no_spares cut; do \
+	  echo "Bad input $(D_SPARE_DIR)/$$bad.def"; \
+	  if $(D_FLOW) -s spare-distance SPARE_DEF=$(D_SPARE_DIR)/$$bad.def SPARE_REGISTERS="$(D_SPARE_REGISTERS)" \
+	      SPARE_REPORT=$(D_SPARE_DIR)/$$bad.tsv > $(D_SPARE_DIR)/$$bad.log 2>&1; then \
+	    echo "spare-distance passed on $$bad.def"; status=1; \
+	  fi; \
+	  grep '^FAIL' $(D_SPARE_DIR)/$$bad.log | head -n 4; \
+	done; \
+	test $$status -eq 0 && echo "spare-distance-d-bad: both bad inputs failed"
 
 # CLOCK TREES
 # Skew within the tree's bound, and every SRAM clock pin leading its capture

@@ -57,6 +57,10 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
     continue
   }
+  # Spare flops, whose clock is tied low, stay off the chains
+  if {[string first $::env(SPARE_PREFIX) [$inst getName]] == 0} {
+    continue
+  }
   lassign [clock_of $inst] port inverted
   if {$port eq $::env(SCAN_TAIL_CLOCK)} {
     lappend tail $inst
@@ -225,6 +229,261 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   $port connect $previous
   puts "Chain $chain: [llength $order] flops, [llength $head] falling-edge at the head"
+}
+
+# SPARE CELLS
+# Where SPARE_CELLS lists a group's masters, groups of spare cells go in
+# after the chains are stitched, so that no chain takes their flops.  Each
+# group ties every input to a tie cell of its own and leaves its outputs
+# open.  The clusters of SPARE_CLUSTERS (name, groups, register patterns,
+# where a leading ! leaves registers out) get groups among their registers
+# as global placement left them, and a grid of SPARE_GRID_PITCH covers the
+# channel and the bands beside the macro columns, each of its points
+# dropped where a cluster's group already stands in its cell.  Detailed
+# placement legalizes them.
+proc matches {name patterns} {
+  set found 0
+  foreach pattern $patterns {
+    if {[string index $pattern 0] eq "!"} {
+      if {[string match [string range $pattern 1 end] $name]} {
+        return 0
+      }
+    } elseif {[string match $pattern $name]} {
+      set found 1
+    }
+  }
+  return $found
+}
+
+proc spare_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "No master $name for the spare cells"
+  }
+  return $master
+}
+
+if {$::env(SPARE_CELLS) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  lassign $::env(SPARE_TIE_CELL_AND_PORT) spare_tie_cell spare_tie_port
+
+  # Group layout: rows as wide as the widest cell and the tie cell, filled
+  # widest first
+  set spare_cells {}
+  foreach name $::env(SPARE_CELLS) {
+    lappend spare_cells [list $name [[spare_master $name] getWidth]]
+  }
+  set spare_cells [lsort -integer -decreasing -index 1 $spare_cells]
+  lappend spare_cells [list $spare_tie_cell [[spare_master $spare_tie_cell] getWidth]]
+  set row_limit [expr {[lindex $spare_cells 0 1] + [lindex $spare_cells end 1]}]
+  set row_ends {}
+  set group_layout {}
+  foreach cell $spare_cells {
+    lassign $cell name width
+    set row 0
+    while {$row < [llength $row_ends] && [lindex $row_ends $row] + $width > $row_limit} {
+      incr row
+    }
+    if {$row == [llength $row_ends]} {
+      lappend row_ends 0
+    }
+    lappend group_layout [list $name [lindex $row_ends $row] $row]
+    lset row_ends $row [expr {[lindex $row_ends $row] + $width}]
+  }
+  set group_width [tcl::mathfunc::max {*}$row_ends]
+  set group_height [expr {[llength $row_ends] * $row_height}]
+
+  # Free areas: the channel between the macro columns' halos, over the
+  # core's height, and the band beside each column between its macros' halos
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  lassign [logic_band] band_y0 band_y1
+  set channel_x0 [$core xMin]
+  set channel_x1 [$core xMax]
+  foreach macro [find_macros] {
+    set box [$macro getBBox]
+    if {[$box xCenter] < [$core xCenter]} {
+      set channel_x0 [expr {max($channel_x0, [$box xMax] + $halo)}]
+    } else {
+      set channel_x1 [expr {min($channel_x1, [$box xMin] - $halo)}]
+    }
+  }
+  set free_areas [list \
+    [list $channel_x0 [$core yMin] $channel_x1 [$core yMax]] \
+    [list [$core xMin] [expr {$band_y0 + $halo}] $channel_x0 [expr {$band_y1 - $halo}]] \
+    [list $channel_x1 [expr {$band_y0 + $halo}] [$core xMax] [expr {$band_y1 - $halo}]]]
+
+  # A group's lower left corner on the rows and sites, with the whole group
+  # inside the free area nearest to the center asked for
+  proc snap {value low origin step} {
+    set value [expr {$origin + int(floor(double($value - $origin) / $step)) * $step}]
+    return [expr {$value < $low ? $value + $step : $value}]
+  }
+
+  proc group_corner {x y} {
+    set best ""
+    foreach area $::free_areas {
+      lassign $area x0 y0 x1 y1
+      set corner_x [expr {min(max($x - $::group_width / 2, $x0), $x1 - $::group_width)}]
+      set corner_y [expr {min(max($y - $::group_height / 2, $y0), $y1 - $::group_height)}]
+      set corner_x [snap $corner_x $x0 [$::core xMin] $::site_width]
+      set corner_y [snap $corner_y $y0 [$::core yMin] $::row_height]
+      set shift [expr {abs($corner_x + $::group_width / 2 - $x) + abs($corner_y + $::group_height / 2 - $y)}]
+      if {$best eq "" || $shift < [lindex $best 2]} {
+        set best [list $corner_x $corner_y $shift]
+      }
+    }
+    return [lrange $best 0 1]
+  }
+
+  set spare_count 0
+  set spare_area 0.0
+  set group_centers {}
+  proc add_group {name x y} {
+    set block [ord::get_db_block]
+    lassign [group_corner $x $y] corner_x corner_y
+    set prefix $::env(SPARE_PREFIX)$name
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
+    set index 0
+    foreach cell $::group_layout {
+      lassign $cell master offset row
+      if {$index == [llength $::group_layout] - 1} {
+        set inst [odb::dbInst_create $block [spare_master $master] ${prefix}_tie]
+        [$inst findITerm $::spare_tie_port] connect $tie_net
+      } else {
+        set inst [odb::dbInst_create $block [spare_master $master] ${prefix}_$index]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect $tie_net
+          }
+        }
+      }
+      $inst setLocation [expr {$corner_x + $offset}] [expr {$corner_y + $row * $::row_height}]
+      $inst setPlacementStatus PLACED
+
+      # Flops are left free, since a dont_touch flop stops the tree builder
+      if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
+        $inst setDoNotTouch 1
+      }
+      incr ::spare_count
+      set ::spare_area [expr {$::spare_area + [master_area [$inst getMaster]]}]
+      incr index
+    }
+    $tie_net setDoNotTouch 1
+    lappend ::group_centers [list [expr {$corner_x + $::group_width / 2}] [expr {$corner_y + $::group_height / 2}]]
+  }
+
+  # Clusters: the first group goes beside the register nearest the middle
+  # of the cluster, each next one beside the register farthest from the
+  # groups so far, so that the longest way to a spare is short.  Then each
+  # group moves to the middle of the registers that it is nearest to.
+  proc span {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  }
+
+  proc middle_register {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set middle [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    set best [lindex $points 0]
+    foreach point $points {
+      if {[span $point $middle] < [span $best $middle]} {
+        set best $point
+      }
+    }
+    return $best
+  }
+
+  proc nearest_site {point sites} {
+    set best 0
+    for {set index 1} {$index < [llength $sites]} {incr index} {
+      if {[span $point [lindex $sites $index]] < [span $point [lindex $sites $best]]} {
+        set best $index
+      }
+    }
+    return $best
+  }
+
+  proc cluster_sites {points groups} {
+    set sites [list [middle_register $points]]
+    while {[llength $sites] < $groups} {
+      set farthest [lindex $points 0]
+      set farthest_span -1
+      foreach point $points {
+        set near [span $point [lindex $sites [nearest_site $point $sites]]]
+        if {$near > $farthest_span} {
+          set farthest $point
+          set farthest_span $near
+        }
+      }
+      lappend sites $farthest
+    }
+    for {set round 0} {$round < 3} {incr round} {
+      set members [lrepeat [llength $sites] {}]
+      foreach point $points {
+        set index [nearest_site $point $sites]
+        lset members $index [concat [lindex $members $index] [list $point]]
+      }
+      for {set index 0} {$index < [llength $sites]} {incr index} {
+        if {[llength [lindex $members $index]]} {
+          lset sites $index [middle_register [lindex $members $index]]
+        }
+      }
+    }
+    return $sites
+  }
+
+  foreach {label groups patterns} $::env(SPARE_CLUSTERS) {
+    set points {}
+    foreach inst [$block getInsts] {
+      if {[$inst findITerm SCD] ne "NULL" && [matches [$inst getName] $patterns]} {
+        lappend points [center_of $inst]
+      }
+    }
+    if {[llength $points] < $groups} {
+      error "Spare cluster $label has [llength $points] registers for $groups groups"
+    }
+    set group 0
+    foreach site [cluster_sites $points $groups] {
+      add_group ${label}_[incr group] {*}$site
+    }
+    puts "Spare cluster $label: $groups groups among [llength $points] registers"
+  }
+
+  # Grid
+  set pitch [expr {$::env(SPARE_GRID_PITCH) * $dbu}]
+  set cluster_centers $group_centers
+  set grid_groups 0
+  foreach area $free_areas {
+    lassign $area x0 y0 x1 y1
+    set columns [expr {max(1, round(($x1 - $x0) / $pitch))}]
+    set rows [expr {max(1, round(($y1 - $y0) / $pitch))}]
+    set cell_width [expr {double($x1 - $x0) / $columns}]
+    set cell_height [expr {double($y1 - $y0) / $rows}]
+    for {set row 0} {$row < $rows} {incr row} {
+      for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {round($x0 + ($column + 0.5) * $cell_width)}]
+        set y [expr {round($y0 + ($row + 0.5) * $cell_height)}]
+        set taken 0
+        foreach center $cluster_centers {
+          lassign $center center_x center_y
+          if {abs($center_x - $x) <= $cell_width / 2 && abs($center_y - $y) <= $cell_height / 2} {
+            set taken 1
+          }
+        }
+        if {!$taken} {
+          add_group grid_[incr grid_groups] $x $y
+        }
+      }
+    }
+  }
+  puts "Spare grid: $grid_groups groups at a pitch of $::env(SPARE_GRID_PITCH) um"
+  puts [format "Spare cells: %d in %d groups of %d, %.0f um2" $spare_count [llength $group_centers] \
+    [llength $group_layout] $spare_area]
 }
 
 global_connect

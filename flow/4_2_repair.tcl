@@ -34,10 +34,14 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # Timing repair strings buffers and inverters behind some tie cells, and
 # the constant nets then reach far with weak edges, which no timed repair
 # sees.  Each load of such a tree gets a tie cell of its own beside it.
+# The spare groups' ties are left as they are: their inverters and buffer
+# are spares with open outputs, not a tree, and a metal fix takes a spare's
+# input off its group's tie.
 set db [ord::get_db]
 set tie_cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $::env(TIE_CELLS)} {
+  if {[[$inst getMaster] getName] in $::env(TIE_CELLS)
+      && [string first $::env(SPARE_PREFIX) [$inst getName]] != 0} {
     lappend tie_cells $inst
   }
 }

@@ -108,15 +108,30 @@ foreach inst [$block getInsts] {
 lassign [plan_areas] plan_cells macro_area
 puts [format "Standard-cell area: %.0f um2, hold buffers %.0f um2 (%.2f %%)" \
   $cell_area $hold_area [expr {100.0 * $hold_area / $cell_area}]]
+
+# The spare cells are counted apart from the logic
+set spare_cells 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string first $::env(SPARE_PREFIX) [$inst getName]] == 0} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+  }
+}
+if {$spare_cells} {
+  puts [format "Spare cells: %d, %.0f um2 (%.2f %% of the standard-cell area)" \
+    $spare_cells $spare_area [expr {100.0 * $spare_area / $cell_area}]]
+}
 puts [format "Utilization, cells and macros over core: %.1f %%" \
   [expr {100.0 * ($cell_area + $macro_area) / [core_area]}]]
 
 # CONSTANT NETS
 # The timer gives nets below a tie cell no edge, so buffers there would go
-# unchecked.
+# unchecked.  The spare groups' inverters and buffers hang from their ties
+# with open outputs, and are left out.
 set buffered_ties 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $::env(TIE_CELLS)} {
+  if {[[$inst getMaster] getName] ni $::env(TIE_CELLS) || [string first $::env(SPARE_PREFIX) [$inst getName]] == 0} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -459,11 +459,16 @@ def check_layers(design):
 def check_scan(design, masters):
     start = len(failures)
     components = design["components"]
-    plain = [name for name, component in components.items()
+
+    # Spare flops, with their clock tied low, stay off the chains
+    spare_prefix = os.environ.get("SPARE_PREFIX", "")
+    registers = {name: component for name, component in components.items()
+                 if not (spare_prefix and name.startswith(spare_prefix))}
+    plain = [name for name, component in registers.items()
              if any(fnmatch.fnmatch(component["master"], pattern) for pattern in PLAIN_FLOPS)]
     if plain:
         fail(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
-    flops = {name for name, component in components.items()
+    flops = {name for name, component in registers.items()
              if any(fnmatch.fnmatch(component["master"], pattern) for pattern in SCAN_FLOPS)}
 
     # Connectivity by pin

@@ -59,6 +59,16 @@ export SCAN_NOT_LAST       = *sync*stage1*
 export SCAN_LOCKUP_CELL    = sg13g2_dllrq_1
 export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
 
+# SPARE CELLS
+# Groups of spare cells go in after scan stitching where SPARE_CELLS lists
+# a group's masters, or none where it is empty.  The prefix names them, and
+# the stitcher, the scan and clock checks and the tie repair leave it out.
+export SPARE_CELLS             ?=
+export SPARE_PREFIX            ?= spare_
+export SPARE_TIE_CELL_AND_PORT ?= sg13g2_tielo L_LO
+export SPARE_CLUSTERS          ?=
+export SPARE_GRID_PITCH        ?=
+
 # PLACEMENT
 export PORT_BUFFER_CELL  = sg13g2_buf_1
 export PLACE_DENSITY     = 0.45

@@ -58,6 +58,26 @@ export LOOP_SPAN    = channel
 export LOOP_CLUSTER = *u_distance_unit* *u_select* u_weighting.* \
                       u_line_buffer._* u_line_buffer.read_* u_line_buffer.write_* u_line_buffer.bank_*
 
+# SPARE CELLS
+# Each group holds what a fix of control logic takes, with DR18's and DR30's
+# fixes as the model.  The kinds that DR18's fix used and the group lacks
+# (A21O, NAND2B, AND2, XNOR2) are each one of its gates with an inverter.
+# The bridge and the register file's port get seven groups, as many flops
+# as DR18's fix took there.
+export SPARE_CELLS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand3_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+                     sg13g2_nor3_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_1 \
+                     sg13g2_dlygate4sd3_1 sg13g2_sdfrbpq_1
+export SPARE_CLUSTERS = \
+  bridge 4 {u_reg_bridge.*} \
+  register_file 3 {u_regs.access* u_regs.ack* u_regs.command_* u_regs.kept_* u_regs.rdata_hold* \
+                   u_regs.u_request_sync.* u_regs.apply_* u_regs.staging_locked*} \
+  controller 4 {u_line_buffer.* !u_line_buffer.u_bank_*} \
+  select 3 {u_select.*} \
+  input_stage 3 {u_input_stage.dropping* u_input_stage.page_running* u_input_stage.skid_count* \
+                 u_input_stage.pix_in_ready* u_input_stage.count_* u_input_stage.base_valid* \
+                 u_input_stage.base_sof* u_input_stage.base_first* u_input_stage.base_last*}
+export SPARE_GRID_PITCH = 260
+
 # RESET BRANCH
 export RESET_BRANCH_PINS = u_line_buffer.u_bank_p*_b*.enable_pin*/RESET_B
 
@@ -97,6 +117,7 @@ ROUTED_PICTURE = runs/routed_d.png
 export PICTURE_WIRES      = 0
 export PICTURE_BANKS      = u_line_buffer.u_bank_*
 export PICTURE_CONTROLLER = u_line_buffer._* u_line_buffer.read_* u_line_buffer.write_* u_line_buffer.bank_*
+export PICTURE_SPARES     = $(SPARE_PREFIX)*
 HANDOFF        = build/handoff_d
 SIGNOFF_TOML        = signoff/regulus_ht_d.toml
 TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

@@ -16,7 +16,8 @@ proc env_list {name} {
 # are drawn as highlights: the loop cluster in green, the select in yellow.
 # A layout whose channel is all logic is drawn without its wires and fill,
 # so that its regions, groups and pins show: the bank wrappers in cyan, the
-# line-buffer controller in magenta and the SRAMs in olive.
+# line-buffer controller in magenta and the SRAMs in olive.  Spare cells
+# (PICTURE_SPARES) are red.
 proc draw_placement {} {
   gui::fit
   gui::set_display_controls "Nets/Power" visible false
@@ -47,6 +48,9 @@ proc draw_placement {} {
     select -type Inst -name $pattern -highlight 3
   }
   select -type Inst -name $::env(LOOP_SEED) -highlight 1
+  foreach pattern [env_list PICTURE_SPARES] {
+    select -type Inst -name $pattern -highlight 4
+  }
   gui::clear_selections
   save_image -width 1000 [file normalize $::env(PICTURE_FILE)]
 }

@@ -8,7 +8,7 @@ CHECK_DESIGN  ?= design.json
 TIMER         ?= openroad -no_init -no_splash -exit
 
 .PHONY: checks scan-sim scan-bench xcheck xcheck-bench hold-share b-readiness utilization power-sources power-check \
-        frozen-compare checks-b b-limits checks-grade grade-utilization floorplan-compare
+        frozen-compare checks-b b-limits checks-grade grade-utilization floorplan-compare spare-distance
 
 checks: scan-sim xcheck hold-share b-readiness utilization power-check
 
@@ -23,7 +23,7 @@ scan-sim: scan-bench
 scan-bench:
 	@mkdir -p $(SCAN_DIR)
 	$(PYTHON) scripts/scan_bench.py --design $(CHECK_DESIGN) --netlist $(SCAN_NETLIST) \
-	  --report $(SCAN_REPORT) --output $(SCAN_DIR)/scan_tb.sv
+	  --report $(SCAN_REPORT) --leave-out '$(SPARE_PREFIX)' --output $(SCAN_DIR)/scan_tb.sv
 
 # UNKNOWN OUTPUTS AFTER RESET
 XCHECK_FILES ?= $(RTL_FILES)
@@ -84,6 +84,17 @@ UTILIZATION_FINAL_DEF ?= $(CHECK_LAYOUT).def
 
 utilization:
 	$(PYTHON) scripts/utilization.py $(UTILIZATION_PLAN_DEF) $(UTILIZATION_FINAL_DEF)
+
+# SPARE CELLS
+# Distance from each register of the groups in SPARE_REGISTERS (--registers
+# NAME PATTERN ...) to the nearest spare of each kind in SPARE_CELLS.
+SPARE_DEF       ?= $(CHECK_LAYOUT).def
+SPARE_REGISTERS ?=
+SPARE_REPORT    ?= $(CHECKS_DIR)/spares/distance.tsv
+
+spare-distance:
+	$(PYTHON) scripts/spare_distance.py $(SPARE_DEF) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --cells $(SPARE_CELLS) --prefix $(SPARE_PREFIX) $(SPARE_REGISTERS) --report $(SPARE_REPORT)
 
 # POWER SOURCES
 # The sign-off configuration's [power] sources are the crossings of the

@@ -138,11 +138,16 @@ proc microns {dbu} {
 
 # SINKS
 # Register clock pins, latches aside, and the SRAMs' clock pins, which the
-# timer counts among the registers
+# timer counts among the registers.  Spare flops, whose clock is tied low,
+# are no sinks.
 set sink_pins [all_registers -edge_triggered -clock_pins]
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
 
 set rows {}
 foreach pin $sink_pins {
+  if {[string first $spare_prefix [get_full_name $pin]] == 0} {
+    continue
+  }
   set edge [active_edge $pin]
   if {$edge eq ""} {
     error "[get_full_name $pin] has no clock-to-output arc"
@@ -174,8 +179,9 @@ if {$parasitics ne "placement"} {
     if {$pin eq ""} {
       error "unannotated driver $name not found in the layout"
     }
+    # An open output, such as a spare cell's, has no net
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [info exists traced([get_full_name $net])]} {
+    if {$net ni {"" NULL} && [info exists traced([get_full_name $net])]} {
       lappend missing $name
     }
   }

@@ -8,7 +8,7 @@ sys.dont_write_bytecode = True
 from xcheck_bench import top_ports
 
 CHAIN_LINE = re.compile(r"^Chain (\d+): (\d+) flops, (\d+) falling-edge at the head", re.M)
-SCAN_FLOP = re.compile(r"^\s*(sg13g2_sdf\w+)\s", re.M)
+SCAN_FLOP = re.compile(r"^\s*sg13g2_sdf\w+\s+\\?(\S+)", re.M)
 
 
 def read_chains(report):
@@ -30,11 +30,14 @@ def main():
                         help="inputs held at a value while shifting, as NAME=VALUE")
     parser.add_argument("--period", type=float, default=40.0, help="shift clock period in ns")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--leave-out", default="", metavar="PREFIX",
+                        help="name prefix of spare flops, which stay off the chains")
     arguments = parser.parse_args()
 
     chains = read_chains(arguments.report)
     with open(arguments.netlist) as netlist:
-        flops = len(SCAN_FLOP.findall(netlist.read()))
+        flops = len([name for name in SCAN_FLOP.findall(netlist.read())
+                     if not (arguments.leave_out and name.startswith(arguments.leave_out))])
     stitched = sum(length for index, length, falling in chains)
     if flops != stitched:
         sys.exit(f"{arguments.netlist} has {flops} scan flops, the chains in {arguments.report} hold {stitched}")
