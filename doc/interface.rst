@@ -202,36 +202,41 @@ with ``cfg_rst_n``, or lower ``reg_req`` while ``cfg_rst_n`` is low
 Register port in revision D1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In D1 the bridge keeps a wait after each acknowledge. The wait is set on the
-``cfg_clk`` edge on which ``reg_ack`` rises if that edge sees ``reg_req``
-high, and it is cleared on every edge that sees ``reg_req`` low. No access is
-issued to the pixel side while it is set. A pixel reset or a cfg reset alone
-leaves it as it is. Only the two resets low at the same instant clear it,
-as they do at power-up. A normal access sets the wait while ``reg_ack`` is
-high and clears it on the edge that lowers ``reg_ack``, so it costs no cycle.
+In D1 the bridge keeps a wait after each acknowledge. The wait is set on
+every ``cfg_clk`` edge that sees ``reg_ack`` and ``reg_req`` both high, which
+is the first edge at which a host on ``cfg_clk`` can have seen the
+acknowledge, and it is cleared on every edge that sees ``reg_req`` low. No
+access is issued to the pixel side while it is set. A pixel reset or a cfg
+reset alone leaves it as it is. Only the two resets low at the same instant
+clear it, as they do at power-up. A normal access sets the wait while
+``reg_ack`` is high and clears it on the edge that lowers ``reg_ack``, so it
+costs no cycle.
 
-The port rule of D1 follows: once ``reg_ack`` has risen for an access, that
-access is not issued to the pixel side again until a ``cfg_clk`` edge has seen
-``reg_req`` low, however long the host holds it and whichever single reset
-falls between. Every other rule of the register port and of the port across
-a cfg reset holds for D1 as for D.
+The port rule of D1 follows: once an edge has seen ``reg_ack`` high for an
+access, that access is not issued to the pixel side again until an edge has
+seen ``reg_req`` low, however long the host holds it and whichever single
+reset falls between. An acknowledge that a cfg reset clears before any edge
+sees it is taken back: the held request is issued again after the reset and
+the pixel side does not make it a second time, as in D. Every other rule of
+the register port and of the port across a cfg reset holds for D1 as for D.
 
 +---------------------------------------+------------------------------------------------------+
 | Case in D1                            | Outcome                                              |
 +=======================================+======================================================+
-| ``reg_ack`` rises in DONE on the      | The access is made once, before the reset, which     |
-| first or second edge of a pixel       | then clears what it wrote. The abort returns the     |
-| reset, and the host holds ``reg_req`` | bridge to IDLE with the wait set. Nothing is issued  |
-|                                       | and ``reg_ack`` stays low until an edge sees         |
-|                                       | ``reg_req`` low                                      |
+| ``reg_ack`` rises on the first or     | The access is made once, before the reset, which     |
+| second edge of a pixel reset, and the | then clears what it wrote. The wait is set on the    |
+| host holds ``reg_req``                | next edge, which the abort may share, and the abort  |
+|                                       | returns the bridge to IDLE. Nothing is issued and    |
+|                                       | ``reg_ack`` stays low until an edge sees ``reg_req`` |
+|                                       | low                                                  |
 +---------------------------------------+------------------------------------------------------+
 | The abort arrives in CONFIRM_SECOND   | The access was made and is not acknowledged. It is   |
 |                                       | made again after the reset, on the reset register    |
 |                                       | file, while the host holds ``reg_req``, as in D      |
 +---------------------------------------+------------------------------------------------------+
-| ``reg_ack`` rises on the edge on      | ``reg_ack`` is high for one cycle and the wait is    |
-| which the abort's synchronizer        | set. The access is made once, before the reset       |
-| output rises, so the next edge aborts |                                                      |
+| ``reg_ack`` rises on the edge on      | ``reg_ack`` is high for one cycle, and the edge that |
+| which the abort's synchronizer        | aborts DONE sets the wait. The access is made once,  |
+| output rises, so the next edge aborts | before the reset                                     |
 | DONE                                  |                                                      |
 +---------------------------------------+------------------------------------------------------+
 | ``reg_req`` falls during the abort    | The wait clears on the first edge that sees it low.  |
@@ -239,8 +244,13 @@ a cfg reset holds for D1 as for D.
 |                                       | made and acknowledged once the pixel reset and the   |
 |                                       | abort's quiet count have ended                       |
 +---------------------------------------+------------------------------------------------------+
-| A cfg reset during the wait, with or  | The cfg reset returns the state to IDLE and keeps    |
-| without the pixel reset still low     | the wait. The held access is not made again          |
+| A cfg reset during the wait, while    | The cfg reset returns the state to IDLE and keeps    |
+| the pixel reset is high               | the wait. The held access is not made again          |
++---------------------------------------+------------------------------------------------------+
+| A cfg reset in the cycle after        | No edge has seen ``reg_ack``, so the wait is not     |
+| ``reg_ack`` rises                     | set. The held request is issued again after the      |
+|                                       | reset, the pixel side takes it as a repeat and does  |
+|                                       | not make it, and ``reg_ack`` rises for it, as in D   |
 +---------------------------------------+------------------------------------------------------+
 | A pixel reset overlapping a cfg reset | The wait is cleared as at power-up. A request still  |
 | (both low at one instant, each        | held after both is a new access and is made on the   |
