@@ -76,7 +76,7 @@ scan-chains-d:
 	@mkdir -p $(D_CHECKS_DIR)/scan
 	@$(D_FLOW) -s --eval 'scan-chains-trace: ; $$(PYTHON) scripts/scan_chains_c.py $(D_LAYOUT).v \
 	  --liberty $$(SLOW_LIB_FILES) --chains $$(SCAN_CHAINS) --lockup-cell $$(SCAN_LOCKUP_CELL) \
-	  --not-last "$$(SCAN_NOT_LAST)" --leave-out "$$(SPARE_PREFIX)" --report $(D_CHECKS_DIR)/scan/chains.log' \
+	  --not-last "$$(SCAN_NOT_LAST)" --leave-out "$$(SPARE_PREFIX)" --add-back $(SPARE_SCANNED) --report $(D_CHECKS_DIR)/scan/chains.log' \
 	  scan-chains-trace
 
 scan-sim-d: scan-chains-d

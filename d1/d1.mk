@@ -25,3 +25,41 @@ $(D1_RTL_SUM): $(D_RTL_SUM) FORCE
 	$(call update_sum,md5sum $(D1_RTL_PATCH) $(D1_RTL_FILES))
 
 $(D1_RTL_FILES): $(D1_RTL_SUM) ;
+
+# SYNTHESIS OF THE PATCHED RTL
+# Sign-off's equivalence compares D1's routed netlist with it.
+D1_SYNTH_DIR = build/synth_d1
+
+.PHONY: synth-d1
+
+synth-d1: $(D1_RTL_SUM)
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(D1_SYNTH_DIR) RTL_FILES="$(D1_RTL_FILES)" \
+	  SYNTH_SDC=constraints/regulus_ht_d_func.sdc SYNTH_SRAM=$(D_SRAM)
+-include d1/eco.mk
+
+# OWN CHECKS
+# checks-d1 runs D's own checks on D1's final layout, with the spare flop
+# that the ECO stitched counted again in the scan checks, and the layer
+# comparison against d-4.  Every check runs even when one fails.
+D1_LAYOUT     = $(D1_RESULTS)/6_final
+D1_CHECKS_DIR = build/checks_d1
+D1_SIGNOFF    = build/signoff/regulus_ht_d1
+D1_SCANNED    = $(shell awk '$$1 == "flop" {print $$2}' $(D1_RESULTS)/used_spares.txt 2>/dev/null)
+D1_CHECK_VARS = D_LAYOUT=$(D1_LAYOUT) D_CHECKS_DIR=$(D1_CHECKS_DIR) D_SIGNOFF=$(D1_SIGNOFF) \
+                D_DESIGN=$(D1_DESIGN) D_RTL_FILES="$(D1_RTL_FILES)" CLOCK_SPEF_DIR=$(D1_SIGNOFF)/parasitics \
+                SPARE_SCANNED="$(D1_SCANNED)"
+
+.PHONY: checks-d1 power-check-d1
+
+checks-d1: d1-rtl
+	@test -s $(D1_LAYOUT).def && test -s $(D1_LAYOUT).v || { echo "No layout of D1 at $(D1_LAYOUT)"; exit 1; }
+	@test -n "$(D1_SCANNED)" || { echo "No stitched spare flop in $(D1_RESULTS)/used_spares.txt"; exit 1; }
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k scan-sim-d xcheck-d hold-share-d limits-d utilization-d clock-report-d \
+	  $(D1_CHECK_VARS); status=$$?; \
+	$(MAKE) --no-print-directory power-check-d1 layer-compare-d1 || status=1; \
+	echo "checks-d1 took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+power-check-d1:
+	$(PYTHON) scripts/power_sources.py $(D1_LAYOUT).def signoff/regulus_ht_d1.toml --check

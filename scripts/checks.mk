@@ -20,10 +20,13 @@ SCAN_DIR     ?= $(CHECKS_DIR)/scan
 
 scan-sim: scan-bench
 
+# Spare flops that an ECO stitched into a chain
+SPARE_SCANNED ?=
+
 scan-bench:
 	@mkdir -p $(SCAN_DIR)
 	$(PYTHON) scripts/scan_bench.py --design $(CHECK_DESIGN) --netlist $(SCAN_NETLIST) \
-	  --report $(SCAN_REPORT) --leave-out '$(SPARE_PREFIX)' --output $(SCAN_DIR)/scan_tb.sv
+	  --report $(SCAN_REPORT) --leave-out '$(SPARE_PREFIX)' --add-back $(SPARE_SCANNED) --output $(SCAN_DIR)/scan_tb.sv
 
 # UNKNOWN OUTPUTS AFTER RESET
 XCHECK_FILES ?= $(RTL_FILES)

@@ -32,12 +32,15 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--leave-out", default="", metavar="PREFIX",
                         help="name prefix of spare flops, which stay off the chains")
+    parser.add_argument("--add-back", nargs="*", default=[], metavar="NAME",
+                        help="spare flops that an ECO put on a chain, which count again")
     arguments = parser.parse_args()
 
     chains = read_chains(arguments.report)
     with open(arguments.netlist) as netlist:
         flops = len([name for name in SCAN_FLOP.findall(netlist.read())
-                     if not (arguments.leave_out and name.startswith(arguments.leave_out))])
+                     if name in arguments.add_back
+                     or not (arguments.leave_out and name.startswith(arguments.leave_out))])
     stitched = sum(length for index, length, falling in chains)
     if flops != stitched:
         sys.exit(f"{arguments.netlist} has {flops} scan flops, the chains in {arguments.report} hold {stitched}")

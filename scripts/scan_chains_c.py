@@ -300,6 +300,8 @@ def main():
     parser.add_argument("--not-last", default="*sync*stage1*", help="registers that must not end a chain")
     parser.add_argument("--leave-out", default="", metavar="PREFIX",
                         help="name prefix of spare flops, which stay off the chains")
+    parser.add_argument("--add-back", nargs="*", default=[], metavar="NAME",
+                        help="spare flops that an ECO put on a chain, which count again")
     parser.add_argument("--reference", help="netlist whose chains, less the added registers, the chains must equal")
     parser.add_argument("--report", required=True, help="chain lengths, as the stitching stage prints them")
     arguments = parser.parse_args()
@@ -325,7 +327,8 @@ def main():
     failures = list(failures)
     scan_flops = {name for name, cell in netlist["cells"].items()
                   if "SCD" in directions[cell["master"]] and cell["master"] != arguments.lockup_cell
-                  and not (arguments.leave_out and name.startswith(arguments.leave_out))}
+                  and (name in arguments.add_back
+                       or not (arguments.leave_out and name.startswith(arguments.leave_out)))}
     stitched = [name for order in chains for name in order if name in scan_flops]
     print(f"netlist: {arguments.netlist}")
     if len(stitched) != len(scan_flops) or len(set(stitched)) != len(stitched):
