@@ -10,10 +10,11 @@ include tools/sim.mk
 include scripts/checks.mk
 include handoff.mk
 include bench.mk
+include layer_compare.mk
 -include scripts/timing_reports.mk scripts/clock_reports.mk eco/eco.mk eco/c/c.mk tools/mutants.mk tools/access_checks.mk
 -include tools/c_tests.mk tools/c_bench.mk tools/c_proofs.mk scripts/c_checks.mk
 -include d/d.mk tools/d_tests.mk tools/d_bench.mk tools/d_proofs.mk tools/d_mutants.mk tools/d_collision.mk
--include d1/d1.mk
+-include d1/d1.mk tools/d1_proofs.mk tools/d1_bench.mk
 include grade_130.mk
 
 export THREADS
