@@ -58,16 +58,16 @@ regulus_ht_c,synth_cells,34891
 regulus_ht_c,timed_endpoints,29191
 regulus_ht_c,wire_length_um,3.87899e+06
 regulus_ht_d,bench_cycles_per_pixel,3
-regulus_ht_d,cell_area_um2,635111
+regulus_ht_d,cell_area_um2,637375
 regulus_ht_d,core_area_um2,3.05806e+06
 regulus_ht_d,die_area_um2,3.15631e+06
 regulus_ht_d,excepted_endpoints,7784
 regulus_ht_d,exceptions,14
-regulus_ht_d,hold_slack_ns,0.087303
+regulus_ht_d,hold_slack_ns,0.081716
 regulus_ht_d,max_delays_ns,28.695
 regulus_ht_d,period_ns,8.695
-regulus_ht_d,power_mw,26.7097
-regulus_ht_d,setup_slack_ns,0.747734
+regulus_ht_d,power_mw,26.4453
+regulus_ht_d,setup_slack_ns,0.681843
 regulus_ht_d,synth_cells,33986
 regulus_ht_d,timed_endpoints,25979
-regulus_ht_d,wire_length_um,3.15882e+06
+regulus_ht_d,wire_length_um,3.16248e+06
