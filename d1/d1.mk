@@ -63,3 +63,15 @@ checks-d1: d1-rtl
 
 power-check-d1:
 	$(PYTHON) scripts/power_sources.py $(D1_LAYOUT).def signoff/regulus_ht_d1.toml --check
+
+# PATH GROUPS AND HAND-OFF VIEWS
+# D's reports and views, taken from D1's layout with the parasitics of D1's
+# sign-off run.
+.PHONY: path-groups-d1 handoff-d1
+
+path-groups-d1:
+	@$(D_FLOW) path-groups PATH_GROUPS_DB=$(D1_LAYOUT).odb PATH_GROUPS_SIGNOFF=$(D1_SIGNOFF) \
+	  PATH_GROUPS_DIR=$(D1_CHECKS_DIR)/path_groups
+
+handoff-d1:
+	@$(D_FLOW) handoff HANDOFF=build/handoff_d1 HANDOFF_LAYOUT=$(D1_RESULTS)
