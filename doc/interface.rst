@@ -248,9 +248,12 @@ the register port and of the port across a cfg reset holds for D1 as for D.
 | the pixel reset is high               | the wait. The held access is not made again          |
 +---------------------------------------+------------------------------------------------------+
 | A cfg reset in the cycle after        | No edge has seen ``reg_ack``, so the wait is not     |
-| ``reg_ack`` rises                     | set. The held request is issued again after the      |
-|                                       | reset, the pixel side takes it as a repeat and does  |
-|                                       | not make it, and ``reg_ack`` rises for it, as in D   |
+| ``reg_ack`` rises                     | set, and the held request is issued again after the  |
+|                                       | reset, as in D. The pixel side takes it as a repeat  |
+|                                       | and does not make it, unless a pixel reset has fallen|
+|                                       | since the making, when it is made on the reset       |
+|                                       | register file as the pixel reset's table says.       |
+|                                       | ``reg_ack`` then rises for it                        |
 +---------------------------------------+------------------------------------------------------+
 | A pixel reset overlapping a cfg reset | The wait is cleared as at power-up. A request still  |
 | (both low at one instant, each        | held after both is a new access and is made on the   |
