@@ -1,0 +1,30 @@
+// D's bridge has no wait, so D1's checker runs on it with the wait's rules
+// off and the port rule on.
+bind regulus_ht rht_access_checks #(.WAIT(1'b0)) u_access_checks (
+  .cfg_clk       (cfg_clk),
+  .pix_clk       (pix_clk),
+  .pix_rst_n     (pix_rst_n),
+  .cfg_rst_n     (cfg_rst_n),
+  .bridge_rst_n  (cfg_sync_rst_n),
+  .pixel_rst_n   (rst_n),
+  .reg_req       (reg_req),
+  .reg_we        (reg_we),
+  .reg_addr      (reg_addr),
+  .reg_wdata     (reg_wdata),
+  .reg_ack       (reg_ack),
+  .bridge_state  (u_reg_bridge.state),
+  .bridge_issue  (u_reg_bridge.issue),
+  .bridge_request(u_reg_bridge.request),
+  .access        (u_regs.access),
+  .write_access  (u_regs.write_access),
+  .repeat_access (u_regs.repeat_access),
+  .command_tag   (u_regs.command_tag),
+  .kept_tag      (u_regs.kept_tag),
+  .kept_valid    (u_regs.kept_valid),
+  .request_fresh (u_reg_bridge.request_fresh),
+  .ack_wait      (1'b0),
+  .bridge_abort  (u_reg_bridge.abort),
+  .command_we    (u_regs.command_we),
+  .command_addr  (u_regs.command_addr),
+  .command_wdata (u_regs.command_wdata)
+);
