@@ -1,22 +1,24 @@
 # CONTINUOUS INTEGRATION
-# Five lanes run side by side: the function checks, revision C's function
-# checks, derivative D's function checks and placement, revision A's layout
-# and, once A's GDS is built, revision B's ECO with C's on top of it beside
-# the 130 MHz grade, which runs to global placement.  Each step runs even when an earlier one failed, and the
+# Six lanes run side by side: the function checks, revision C's function
+# checks, derivative D's function checks and placement, revision D1's
+# function checks, revision A's layout and, once A's GDS is built, revision
+# B's ECO with C's on top of it beside the 130 MHz grade, which runs to
+# global placement.  Each step runs even when an earlier one failed, and the
 # closing line counts them.
 CI_DIR ?= build/ci
 
 CI_FUNCTION_STEPS = ci-model ci-vectors ci-function ci-bench-sims ci-mutants
 CI_BUILD_STEPS    = ci-flow ci-early ci-layout
-CI_A_STEPS        = ci-equiv ci-checks ci-handoff ci-signoff-layout ci-reports
+CI_A_STEPS        = ci-equiv ci-checks ci-handoff ci-signoff-layout ci-reports ci-layer-compare
 CI_B_STEPS        = ci-eco ci-equiv-b ci-checks-b ci-signoff-layout-b ci-eco-c ci-early-c
 CI_C_STEPS        = ci-function-c ci-tests-c ci-proof-c
 CI_GRADE_STEPS    = ci-grade-function ci-grade-place ci-grade-early ci-grade-floorplan ci-grade-scan
 CI_D_STEPS        = ci-function-d ci-bench-d ci-bank-d ci-survivors-d ci-place-d ci-early-d
+CI_D1_STEPS       = ci-function-d1 ci-tests-d1 ci-proof-d1
 
 .PHONY: ci ci-lane-function ci-lane-layout ci-lane-a ci-lane-b ci-lane-grade \
-        ci-lane-c ci-lane-d $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS) \
-        $(CI_C_STEPS) $(CI_D_STEPS)
+        ci-lane-c ci-lane-d ci-lane-d1 $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) \
+        $(CI_GRADE_STEPS) $(CI_C_STEPS) $(CI_D_STEPS) $(CI_D1_STEPS)
 
 # $(1) steps, each logged to CI_DIR/STEP.log and judged in CI_DIR/verdicts.txt
 define ci_steps
@@ -30,13 +32,13 @@ endef
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 4 ci-lane-function ci-lane-c ci-lane-d ci-lane-layout; \
+	$(MAKE) --no-print-directory -j 5 ci-lane-function ci-lane-c ci-lane-d ci-lane-d1 ci-lane-layout; \
 	for step in $$(awk '$$1 == "FAIL" { print $$2 }' $(CI_DIR)/verdicts.txt); do \
 	  echo "---- $$step"; tail -n 40 $(CI_DIR)/$$step.log; \
 	done; \
 	passed=$$(grep -c '^PASS' $(CI_DIR)/verdicts.txt); failed=$$(grep -c '^FAIL' $(CI_DIR)/verdicts.txt); \
 	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
-	test $$failed -eq 0 && test $$passed -eq $(words $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS) $(CI_C_STEPS) $(CI_D_STEPS))
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS) $(CI_C_STEPS) $(CI_D_STEPS) $(CI_D1_STEPS))
 
 ci-lane-function:
 	$(call ci_steps,$(CI_FUNCTION_STEPS))
@@ -46,6 +48,9 @@ ci-lane-c:
 
 ci-lane-d:
 	$(call ci_steps,$(CI_D_STEPS))
+
+ci-lane-d1:
+	$(call ci_steps,$(CI_D1_STEPS))
 
 # A and B share A's GDS, so their lanes start only once it is built; without
 # it their steps are counted as failed and not run, rather than building it twice.
@@ -129,6 +134,11 @@ ci-reports: gds
 	$(MAKE) --no-print-directory path-groups PATH_GROUPS_SIGNOFF=$(CI_DIR)/layout PATH_GROUPS_DIR=$(CI_DIR)/path_groups
 	$(MAKE) --no-print-directory clock-report CLOCK_SPEF_DIR=$(CI_DIR)/layout/parasitics \
 	  CLOCK_REPORT_DIR=$(CI_DIR)/clocks
+
+# The layer comparison of a metal-only revision must fail on a copy of A's
+# GDS with one cell moved and on one with a master swapped.
+ci-layer-compare: gds
+	$(MAKE) --no-print-directory layer-compare-bad LAYER_COMPARE_BAD_FROM=$(RESULTS)/6_final.gds
 
 # REVISION B
 ci-eco: gds
@@ -227,3 +237,21 @@ ci-early-d: ci-place-d
 	signoff run signoff/regulus_ht_d.toml --early build/flow_d/3_3_place_detail.def -j $(THREADS) \
 	  --out $(CI_DIR)/early_d | tee $(CI_DIR)/early_d.txt
 	tail -n 1 $(CI_DIR)/early_d.txt | grep -q '^SIGNOFF PARTIAL'
+
+# REVISION D1
+# D1's patch applies on D's RTL and runs the bench in both simulators with
+# D1's access checker, which must report each bad input.  The held-request
+# test passes on D1's RTL and its slow-host groups still fail on D's, and
+# the register port's proofs on D1 pass and fail on their bad inputs.
+ci-function-d1:
+	$(MAKE) --no-print-directory d1-rtl
+	signoff run signoff/regulus_ht_d1.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(CI_DIR)/function_d1 | tee $(CI_DIR)/function_d1.txt
+	tail -n 1 $(CI_DIR)/function_d1.txt | grep -q '^SIGNOFF PARTIAL'
+
+ci-tests-d1:
+	$(MAKE) --no-print-directory bench-d1 access-checks-d1 access-checks-d1-bad held-request-d1 \
+	  held-request-slow-host-d
+
+ci-proof-d1:
+	$(MAKE) --no-print-directory port-proof-d1 port-proof-d1-bad wait-clear-proof-d1
