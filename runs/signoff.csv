@@ -71,3 +71,18 @@ regulus_ht_d,setup_slack_ns,0.681843
 regulus_ht_d,synth_cells,33986
 regulus_ht_d,timed_endpoints,25979
 regulus_ht_d,wire_length_um,3.16248e+06
+regulus_ht_d1,bench_cycles_per_pixel,3
+regulus_ht_d1,cell_area_um2,637375
+regulus_ht_d1,cells_added_or_resized,0
+regulus_ht_d1,core_area_um2,3.05806e+06
+regulus_ht_d1,die_area_um2,3.15631e+06
+regulus_ht_d1,excepted_endpoints,7786
+regulus_ht_d1,exceptions,14
+regulus_ht_d1,hold_slack_ns,0.081716
+regulus_ht_d1,max_delays_ns,28.695
+regulus_ht_d1,period_ns,8.695
+regulus_ht_d1,power_mw,26.4486
+regulus_ht_d1,setup_slack_ns,0.681501
+regulus_ht_d1,synth_cells,33836
+regulus_ht_d1,timed_endpoints,25985
+regulus_ht_d1,wire_length_um,3.16285e+06
