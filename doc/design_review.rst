@@ -10,9 +10,11 @@ access checker. The plan's section on revision C was reviewed in the same way,
 which added DR19 to DR24, and DR25 was found in that plan while its RTL patch
 was written. The plan's section on derivative D was reviewed in the same way,
 which added DR27 to DR29. DR30 was found by the proof of the register
-port across a pixel-reset abort. Each finding below is fixed in the specification or
-the floorplan, or kept with its reason, and each names the test or run that
-covers it. Bench runs are those of the top-level testbench
+port across a pixel-reset abort. The plan's section on revision D1 was
+reviewed in the same way, which added DR31 to DR35, and DR36 was found in
+verification of D1, by the held-request test. Each finding below is fixed in
+the specification or the floorplan, or kept with its reason, and each names
+the test or run that covers it. Bench runs are those of the top-level testbench
 (``tb/regulus_ht_tb.sv``).
 
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
@@ -203,16 +205,68 @@ covers it. Bench runs are those of the top-level testbench
 |      | it and change the SRAM's output before the  |          | bank, and an assertion in the RTL checks it. The | placed), so the two-cycle     |
 |      | capture.                                    |          | rule stands as the fallback's requirement.       | read is not in D's RTL        |
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
-| DR30 | An access acknowledged on the first or      | medium   | None in the RTL, which is frozen in every level  | make tag-abort-proof-c and -d |
-|      | second cfg_clk edge of a pixel reset was    |          | (A, B, C, the grade and D all have the bridge's  | (hold for a host within seven |
-|      | made before the reset. The abort returns    |          | state machine). The integration notes ask the    | edges, fail at eight), make   |
-|      | the bridge to idle, and a host that still   |          | host to lower reg_req within seven cfg_clk edges | held-request-slow-host, a     |
-|      | holds reg_req once the quiet count has run  |          | of reg_ack rising. Open.                         | listed miss                   |
-|      | out (the ninth edge after the fall) gets    |          |                                                  |                               |
-|      | the access made again on the reset register |          |                                                  |                               |
-|      | file and acknowledged twice. A write lands  |          |                                                  |                               |
-|      | after the reset, and an APPLY sets          |          |                                                  |                               |
-|      | APPLY_REFUSED.                              |          |                                                  |                               |
+| DR30 | An access acknowledged on the first or      | medium   | None in the RTL of A, B, C, the grade and D,     | make tag-abort-proof-c and -d |
+|      | second cfg_clk edge of a pixel reset was    |          | which is frozen and has the bridge's state       | (hold for a host within seven |
+|      | made before the reset. The abort returns    |          | machine in every level. The integration notes    | edges, fail at eight), make   |
+|      | the bridge to idle, and a host that still   |          | ask their host to lower ``reg_req`` within seven | held-request-slow-host, a     |
+|      | holds reg_req once the quiet count has run  |          | ``cfg_clk`` edges of ``reg_ack`` rising. Open in | listed miss. D1: ``make       |
+|      | out (the ninth edge after the fall) gets    |          | those levels. Fixed in D1 by the wait of DR31,   | port-proof-d1`` with no host  |
+|      | the access made again on the reset register |          | DR32 and DR36, made of spare cells in the metal  | bound, and the ``slow_host``  |
+|      | file and acknowledged twice. A write lands  |          | layers.                                          | group of ``make               |
+|      | after the reset, and an APPLY sets          |          |                                                  | held-request-d1``, which      |
+|      | APPLY_REFUSED.                              |          |                                                  | still fails on D (``make      |
+|      |                                             |          |                                                  | held-request-slow-host-d``)   |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR31 | A slow host writes ``APPLY``, acknowledged  | high     | The wait is a register of its own on ``cfg_clk`` | ``make port-proof-d1``, the   |
+|      | on the first edge of a pixel reset, and the |          | (a spare flop in D1), cleared at every edge that | register-port proof with both |
+|      | bridge waits from the abort on. After the   |          | sees ``reg_req`` low and asynchronously only     | resets free; ``make           |
+|      | pixel reset, with ``reg_req`` still high, a |          | while both resets are in force at once.          | held-request-d1``, group      |
+|      | 5 ns cfg reset returns the bridge to        |          | ``issue`` requires it clear. After two           | ``wait_cfg_reset``            |
+|      | ``IDLE``. The pixel reset had set           |          | overlapping resets a held request is new, and    |                               |
+|      | ``request_fresh`` and cleared               |          | the seven-edge host rule stays for that case     |                               |
+|      | ``kept_valid``, so the ``APPLY`` is issued  |          | alone.                                           |                               |
+|      | as a new access, made on the reset register |          |                                                  |                               |
+|      | file and acknowledged a second time.        |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR32 | ``reg_ack`` rises at E2 of a pixel reset. A | high     | The wait is set only at an edge that sees        | ``make held-request-d1``,     |
+|      | host on ``cfg_clk`` lowers ``reg_req`` for  |          | ``reg_req`` high and cleared at every edge that  | group ``fast_host``; the      |
+|      | E3 and raises its next request for E4. A    |          | sees it low, during the abort too. The           | acknowledge bound of ``make   |
+|      | wait entered as the abort meets ``DONE``    |          | register-port proof bounds the acknowledge.      | port-proof-d1`` (17 edges)    |
+|      | sees ``reg_req`` high at every edge from    |          |                                                  |                               |
+|      | E4, so the bridge and the host wait for     |          |                                                  |                               |
+|      | each other for ever. A proof that counts    |          |                                                  |                               |
+|      | makings passes the hang.                    |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR33 | The locked access checker reports every     | medium   | D1 carries its own checker patch,                | ``make access-checks-d1`` and |
+|      | bridge state code above ``DONE``, so a wait |          | ``d1/access_checks.patch``, applied after C's to | ``make held-request-d1`` with |
+|      | kept in a new state code fails every run of |          | a copy of the locked checker. It follows the     | the patched checker, seen to  |
+|      | the slow-host group.                        |          | wait and reports an issue while it is set. The   | fail by ``make                |
+|      |                                             |          | locked file is not changed.                      | access-checks-d1-bad``        |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR34 | A spare flop breaks D's base flow: a        | medium   | Spares go in after scan stitching. Gates and     | D's base flow to GDS with the |
+|      | ``dont_touch`` flop stops the tree builder, |          | ties are ``dont_touch`` and flops are not, with  | spares (layout d-4); ``make   |
+|      | the stitcher stops on a clock that passes a |          | every flop input tied low, the clock included.   | checks-d`` on d-4 and ``make  |
+|      | tie cell, and the scan checks count a spare |          | The stitcher, the scan checks and the tie repair | checks-d1`` on D1             |
+|      | scan flop as one off the chains with its    |          | leave the prefix ``spare_`` out. D1 counts the   |                               |
+|      | scan enable not on ``scan_en``.             |          | one spare flop that it stitches.                 |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR35 | The plan said that ``reg_ack`` never rises  | low      | Rule reworded: ``reg_ack`` does not rise from    | bench runs ``reset_race`` and |
+|      | during either reset, while an acknowledge   |          | the third ``cfg_clk`` edge of a pixel reset      | ``short_reset``; the          |
+|      | on the first two edges of a pixel reset is  |          | until the abort clears, nor while ``cfg_rst_n``  | interface's ``reg_ack`` rule  |
+|      | the released behavior. A checker written    |          | is low.                                          | (Register port in revision    |
+|      | from that rule flags the bench runs that    |          |                                                  | D1)                           |
+|      | produce it.                                 |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR36 | The wait was first set as ``reg_ack`` rose. | high     | The wait is set only at an edge that sees        | Found by ``make               |
+|      | A cfg reset in the next cycle clears        |          | ``reg_ack`` and ``reg_req`` high. An acknowledge | held-request-missed-ack-d1``, |
+|      | ``reg_ack`` before any ``cfg_clk`` edge     |          | that no edge saw leaves it clear, and the held   | the held-request test's       |
+|      | sees it. A host on ``cfg_clk`` that is not  |          | request is answered again as in D. Fixed in D1's | ``missed_ack`` group, which   |
+|      | reset with ``cfg_rst_n`` then holds         |          | RTL patch and the interface.                     | covers it                     |
+|      | ``reg_req`` for an acknowledge that it      |          |                                                  |                               |
+|      | never saw, while the wait, kept through the |          |                                                  |                               |
+|      | cfg reset, waits for ``reg_req`` low, so    |          |                                                  |                               |
+|      | both hang. D answers the held request again |          |                                                  |                               |
+|      | as a repeat.                                |          |                                                  |                               |
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
 
 Notes
@@ -623,6 +677,26 @@ The fallback is not used. Read capture kept +0.442 ns on the placed run and
 has no two-cycle exception. The rule stands as the requirement on the
 fallback, should a later change of D need it.
 
+The reviewer also worked these through and found them sound:
+
+* the bank mapping (``b = x[10]``, address ``x[9:0]``) for reads, writes,
+  the prefetch, tail forwarding, serpentine lines, the page start and the
+  collision of a read and a write at a line turn, at every line length from
+  1 to 2,048,
+* the west pins, whose 89 signals need about 74 um at A's spacing where the
+  band leaves about 133 um,
+* the grid straps over the taller macros,
+* read capture hold at fast,
+* the fallback's throughput.
+
+Its lesser points were taken into the plan. The outline at 4:1 comes to
+about 3,553 x 888 um, with a band of 193 um and a channel of 1,964 um. The
+access time at the tree's clock edge is about 7.33 ns. The SRAM clock lead
+costs the falling-edge registers to the SRAM what it gains (about +1.17 ns
+left) and adds the same to hold at the SRAM inputs. D's bank-boundary test
+includes a line of 1,027 pixels, the length at which a line-turn write
+reaches bank 1 while the reads stay in bank 0.
+
 Register port after a pixel reset
 ---------------------------------
 
@@ -645,33 +719,186 @@ lands after the reset and an ``APPLY`` sets ``APPLY_REFUSED``. The
 interface gives the host no time limit for lowering ``reg_req``.
 
 The released bridge of A, B and the grade has the same state machine, so it
-has the fault too, by reading (not run). Every level's RTL is frozen, so the
-fault stays open in all of them. The integration notes ask the chip's host
-to lower ``reg_req`` within seven ``cfg_clk`` edges of ``reg_ack`` rising,
-which a four-phase host that answers on the next edge meets.
+has the fault too, by reading (not run). The RTL of A, B, C, the grade and
+D is frozen, so the fault stays open in all of them. The integration notes
+ask their host to lower ``reg_req`` within seven ``cfg_clk`` edges of
+``reg_ack`` rising, which a four-phase host that answers on the next edge
+meets. Revision D1 fixes it for D in the metal layers, with the wait of
+DR31, DR32 and DR36 below.
 
 Covered by ``make tag-abort-proof-c`` and ``make tag-abort-proof-d``, whose
 host bound is part of the proof and fails at eight edges, and by the
 held-request test's ``slow_host`` group (``make held-request-slow-host``),
 a listed miss that fails on the four cases whose host holds ``reg_req`` for
-11 cycles.
+11 cycles. In D1 the register-port proof needs no host bound
+(``make port-proof-d1``), and the ``slow_host`` group is part of
+``make held-request-d1``. The same group still fails on D
+(``make held-request-slow-host-d``).
+
+Revision D1
+-----------
+
+One reviewer who had no part in the plan got the requirements and the
+whole plan, with read access to the released bridge and register file, C's
+patch, the interface, this table and the locked access checker. It worked
+cases in ordinary operation, across pixel and cfg resets and their
+overlaps, and against the metal-only rule and the budgets, and found five
+faults, DR31 to DR35. The plan's wait was fixed as the table says. DR36 was
+then found in verification of D1's first patch. E0, E1 and so on are
+successive rising edges of ``cfg_clk``, as in the review of revision C.
+
+DR31. A cfg reset during the wait
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slow host, not on ``cfg_rst_n``, writes ``APPLY``. ``pix_rst_n`` falls
+3 ns after E0 and ``reg_ack`` rises at E1, so the write was made before the
+reset. At E3 the abort arrives and the bridge starts to wait. The pixel
+reset ends with ``reg_req`` still high, and a 5 ns cfg reset then returns
+the state to ``IDLE``. The pixel reset had set ``request_fresh`` and
+cleared ``kept_valid``, so about nine edges later the held ``APPLY`` is
+issued as a new access, made on the reset register file, where it sets
+``APPLY_REFUSED``, and acknowledged again. A cfg reset that overlaps the
+pixel reset in ``DONE`` fails the same way, and so does a wait kept by
+``DONE`` ignoring the abort.
+
+The wait is therefore a register of its own, ``u_reg_bridge.ack_wait`` on
+``cfg_clk``, which either reset alone leaves as it is. It is cleared
+asynchronously only while the bridge's synchronized cfg reset and the abort
+reset synchronizer's output are low at once, as at power-up, and ``issue``
+requires it clear. After two overlapping resets a held request is a new
+access and is made on the reset register file, so D1 keeps the seven-edge
+host rule for that case alone (Regulus-HT interface, Register port in
+revision D1).
+
+Covered by ``make port-proof-d1``, which proves the register port with both
+resets free and the host bound only by the handshake, and by the
+``wait_cfg_reset`` group of ``make held-request-d1``, which fails on D
+(``make held-request-slow-host-d``). Copies of D1's RTL whose wait either
+reset clears alone fail the proof (``make port-proof-d1-bad``).
+
+DR32. A fast host across the abort
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_ack`` rises at E2 of a pixel reset. A host on ``cfg_clk`` lowers
+``reg_req`` for E3 and raises its next request for E4, as the handshake
+allows. With the wait entered as the abort meets ``DONE``, every edge from
+E4 sees ``reg_req`` high, so the bridge waits for a low that never comes
+and the host for an acknowledge that never comes. The proof of the port
+counted makings, so the hang passed it, and neither the locked bench's host
+nor the slow-host group behaves this way.
+
+The wait is set only at an edge that sees ``reg_req`` high and is cleared
+at every edge that sees it low, during the abort too. The host's next
+request is then made and acknowledged once the pixel reset and the abort
+have ended. The register-port proof also bounds the acknowledge: an edge
+must see ``reg_ack`` for a held request by the 17th ``cfg_clk`` edge after
+the later of its first edge and the last rise of a reset pin.
+
+Covered by the ``fast_host`` group of ``make held-request-d1`` and by the
+acknowledge bound of ``make port-proof-d1``. A copy whose wait is set when
+the abort meets ``DONE``, whatever ``reg_req`` does, fails that bound, and
+so does D1 with a bound of 16 edges (``make port-proof-d1-bad``).
+
+DR33. The locked access checker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked access checker reports any bridge state code above ``DONE``. A
+wait kept in a spare state code would fail every run of the slow-host group
+under it. D1 keeps the wait in a register of its own and D's state codes,
+and still needs a checker that knows the wait. Its patch,
+``d1/access_checks.patch``, is applied after C's to a copy of the locked
+checker, as C's is. It compares the bridge's wait with the one that the
+port's signals call for, and reports an issue while the wait is set, a held
+access issued again after ``reg_ack`` rose, and an acknowledge on an edge
+that DR35's rule forbids. The locked file is not changed.
+
+Covered by ``make access-checks-d1``, the locked bench's runs with D1's
+checker at both pixel-clock periods, and by ``make held-request-d1``.
+``make access-checks-d1-bad`` shows each new report on a broken copy of
+D1's RTL.
+
+DR34. Spare flops in D's base flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``dont_touch`` flop stops the clock tree builder. Spares inserted before
+scan stitching stop the stitcher on a clock that passes a tie cell.
+Inserted after it, the scan checks count each spare scan flop as one off
+the chains whose scan enable is not on ``scan_en``.
+
+The spares of ``d-4`` go in after stitching. Gates and ties are
+``dont_touch`` and the flops are not, and every flop input is tied low, its
+clock and reset included, so a spare flop is no sink of the tree. The
+stitcher, the scan checks, the clock report and the tie repair leave the
+prefix ``spare_`` out (``SPARE_PREFIX``). Without that, both scan checks
+failed on ``d-4`` with 4,475 of 4,510 scan flops on the chains (Runs, d-4).
+D1's checks count again the one spare flop that its ECO stitches.
+
+Covered by D's base flow to GDS with the spares (layout ``d-4``), by
+``make checks-d`` on ``d-4``, whose chains hold D's 1,119, 1,119, 1,119 and
+1,118 flops, and by ``make checks-d1`` on D1.
+
+DR35. reg_ack during a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's port rule for D1 said that ``reg_ack`` never rises during either
+reset. An acknowledge on the first or second ``cfg_clk`` edge of a pixel
+reset is the released behavior, which the bench runs ``reset_race`` and
+``short_reset`` produce, and a checker written from that rule would flag
+them. The rule now reads as the note on DR4 does: ``reg_ack``
+does not rise from the third edge of a pixel reset until the abort clears,
+nor while ``cfg_rst_n`` is low. The interface states it in these words for
+D1 (Register port in revision D1), and D1's checker and the register-port
+proof hold the design to it.
+
+Covered by the bench runs ``reset_race`` and ``short_reset``.
+
+DR36. An acknowledge that no edge saw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version of D1's patch set the wait as ``reg_ack`` rose, in state
+``CONFIRM_SECOND`` without abort, as the plan worded it. A cfg reset in the
+cycle after ``reg_ack`` rises clears ``reg_ack`` before any ``cfg_clk``
+edge sees it. A host on ``cfg_clk`` that is not reset with ``cfg_rst_n``
+never sees the acknowledge and keeps ``reg_req`` high, while the wait, which
+the cfg reset leaves set, waits for ``reg_req`` low. Host and bridge hang.
+D answers the same held request again, and the register file takes it for
+a repeat. The held-request test's new ``missed_ack`` group found it (``make
+held-request-missed-ack-d1``), and the register-port proof's bound on the
+acknowledge failed on it too (``make port-proof-d1``, whose bad input
+``wait_on_rise`` keeps that form).
+
+The wait is now set only at an edge that sees ``reg_ack`` (``ack_out``) and
+``reg_req`` high, the first edge at which a host on ``cfg_clk`` can have
+seen the acknowledge. An acknowledge that a cfg reset takes back before
+then leaves the wait clear, and the held request is answered as in D. A
+normal access now sets the wait while ``reg_ack`` is high and clears it on
+the edge that lowers ``reg_ack``, so it still costs no cycle. The fix is in
+D1's RTL patch and the interface, and the register-port proof's first check
+starts from an edge that saw ``reg_ack``. A copy that sets the wait as
+``reg_ack`` rises fails the acknowledge bound (``make port-proof-d1-bad``).
+
+Covered by the held-request test's ``missed_ack`` group (``make
+held-request-missed-ack-d1``).
 
 The reviewer also worked these through and found them sound:
 
-* the bank mapping (``b = x[10]``, address ``x[9:0]``) for reads, writes,
-  the prefetch, tail forwarding, serpentine lines, the page start and the
-  collision of a read and a write at a line turn, at every line length from
-  1 to 2,048,
-* the west pins, whose 89 signals need about 74 um at A's spacing where the
-  band leaves about 133 um,
-* the grid straps over the taller macros,
-* read capture hold at fast,
-* the fallback's throughput.
+* the netlist keeps the bridge's three state flops in binary, so codes 5
+  to 7 are free,
+* the abort arrives on the third edge of a pixel reset, so an acknowledge
+  on E1 or E2 means that the access was made before the reset,
+* ``request`` is low during the wait, so the tag can move, and the next new
+  access takes the complement of the kept tag,
+* an access cut short before its acknowledge is still issued again,
+* a normal access costs no cycle,
+* ``cfg_clk`` setup has about 7 ns of slack, and a new hold path from
+  ``reg_req`` can be mended with a spare delay cell,
+* spares at 1% add about 0.2 points of utilization inside D's locked die
+  area, and only leakage to the IR analysis,
+* the frozen check's placement and clock-tree items fit a metal-only change,
+* antenna repair by layer change, and the layer comparison and the two
+  equivalence proofs in kind.
 
-Its lesser points were taken into the plan. The outline at 4:1 comes to
-about 3,553 x 888 um, with a band of 193 um and a channel of 1,964 um. The
-access time at the tree's clock edge is about 7.33 ns. The SRAM clock lead
-costs the falling-edge registers to the SRAM what it gains (about +1.17 ns
-left) and adds the same to hold at the SRAM inputs. D's bank-boundary test
-includes a line of 1,027 pixels, the length at which a line-turn write
-reaches bank 1 while the reads stay in bank 0.
+Its point that the changed nets are local held for every net but
+``reg_req``'s, which runs from the west pin on Metal4 and Metal5. That net
+gains a load, is routed again whole, and changes both layers (Regulus-HT
+plan and specification, Revision D1).

@@ -926,6 +926,501 @@ Weaknesses of D's verification
   104 are caught only by C's held-request test, 24 only by a checker rule
   on internal signals. No proof shows whether 24 can change a read.
 
+Revision D1
+-----------
+
+D1's RTL is D's RTL with ``d1/rtl.patch`` applied on top, in a copy
+(``make d1-rtl``). The patch adds one register to the bridge,
+``u_reg_bridge.ack_wait``. It is set at every ``cfg_clk`` edge that sees
+``reg_ack`` and ``reg_req`` both high, cleared at every edge that sees
+``reg_req`` low, and cleared asynchronously only while both resets are held,
+and ``issue`` requires it clear. An acknowledge that a cfg reset clears before
+any edge has seen it therefore leaves the wait clear, and the held request is
+answered again as in D. Every other file equals D's. The locked bench, C's
+checker rules and the held-request test run on D1 as they do on D, and D1
+adds its own checker rules and test groups. The targets are in
+``tools/d1_bench.mk``.
+
+The first version of the patch set the wait as ``reg_ack`` rose. The
+``missed_ack`` group found that it hangs a host when a cfg reset falls in the
+cycle after ``reg_ack`` rises (DR36). The patch, the interface, the checker
+and the test now follow the rule above, and the first rule is kept as the
+mutant ``wait_set_on_rise``.
+
+D1's access checker
+~~~~~~~~~~~~~~~~~~~
+
+D1's checker is the locked checker with C's patch and then
+``d1/access_checks.patch`` applied to a copy (``build/d1_tests/tb``). A reset
+counts as held from the fall of its pin to the second ``cfg_clk`` edge after
+its rise, as the bridge's synchronizers see it. The patch adds these rules:
+
+* Nothing is issued to the pixel side while ``ack_wait`` is set.
+* Once an edge has seen ``reg_ack`` high for an access, a request of the
+  bridge before an edge has seen ``reg_req`` low is an error, whatever single
+  reset fell between. The message names the resets since the acknowledge.
+  When a pixel reset and a cfg reset are held at one instant after the
+  acknowledge, the request still held is taken as a new access.
+* A cfg reset that falls while ``reg_ack`` is high and no edge has seen it
+  takes the acknowledge back. The access is open again, its count of
+  makings is kept, and its next acknowledge is judged like any other, so a
+  second making without a pixel reset between is still an error.
+* ``ack_wait`` follows the interface's definition at every ``cfg_clk`` edge,
+  judged one edge later. It must not be unknown once both reset pins are
+  high.
+* ``reg_ack`` does not rise while ``cfg_rst_n`` is low, nor at an edge that
+  sees the bridge's abort, nor from the third edge of a pixel reset while
+  ``pix_rst_n`` is still low (DR35).
+
+``reg_ack`` and the wait are read at an edge as they were before that time
+step, because in a netlist without delays a flop's output can change in the
+edge's time step before the checker runs. The patch also gives the checker a
+parameter that turns the wait's rules off for D, which has no wait, a guard
+that lets a run give its own bind (D's RTL, netlists), and a plusarg for the
+number of messages printed (``+access_messages``, 20 by default). Its summary
+now counts acknowledges taken back.
+
+``make access-checks-d1`` runs the locked bench's 12 runs at 8.695 and
+7.692 ns on D1's RTL with this checker: 24 of 24 passed in 22 s. The bench's
+``reset_cfg`` runs reach the new case: 1 acknowledge taken back in each
+``reset_cfg`` run and 4 in each ``reset_cfg,cfg_pulse_ns=5`` run, each
+answered again and made once.
+
+``make access-checks-d1-bad`` passes only if each rule is reported on a bad
+input, a copy of D1's RTL with a patch of ``d1/mutants/`` or ``d1/broken/``.
+It passed in 14 s:
+
++-------------------------------+-----------------------------+--------------------------------------------+
+| Bad input                     | Run                         | Rule reported (times)                      |
++===============================+=============================+============================================+
+| ``issue_ignores_wait``        | held-request ``slow_host``  | issued while the wait was set (4)          |
++-------------------------------+-----------------------------+--------------------------------------------+
+| ``wait_reset_by_cfg``         | ``wait_cfg_reset``          | issued again after an edge saw ``reg_ack`` |
+|                               |                             | high, with a cfg reset since (2,120)       |
++-------------------------------+-----------------------------+--------------------------------------------+
+| ``wait_cleared_late``         | ``write_read_write``        | wait 1 where 0 is expected (64)            |
++-------------------------------+-----------------------------+--------------------------------------------+
+| ``wait_set_on_rise``          | ``write_read_write``        | wait 1 where 0 is expected (64)            |
++-------------------------------+-----------------------------+--------------------------------------------+
+| ``wait_lost_reset``           | ``power_up``                | wait unknown with both resets inactive     |
+|                               |                             | (111)                                      |
++-------------------------------+-----------------------------+--------------------------------------------+
+| ``ack_in_abort`` (``reg_ack`` | ``pixel_access``            | ``reg_ack`` at an edge that saw the abort  |
+| rises when the abort meets    |                             | (312)                                      |
+| CONFIRM_SECOND)               |                             |                                            |
++-------------------------------+-----------------------------+--------------------------------------------+
+| ``ack_in_abort``              | bench ``reset_race``        | ``reg_ack`` on edge 3 of a pixel reset     |
+|                               |                             | (10)                                       |
++-------------------------------+-----------------------------+--------------------------------------------+
+| ``bridge_without_cfg_reset``  | ``held``                    | ``reg_ack`` while ``cfg_rst_n`` was low    |
+|                               |                             | (561)                                      |
++-------------------------------+-----------------------------+--------------------------------------------+
+
+The taking back has no bad input of its own. It only stops the port rule
+from firing, and ``wait_reset_by_cfg`` shows that it does not hide an
+acknowledge that an edge saw. The port rule is also seen on D's RTL, below.
+
+The held-request test on D1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D1 runs ``eco/c/tests/held_request_tb.sv``, which holds D1's groups next to
+C's. C's and D's targets run only their own groups, which we did not change.
+D1's groups:
+
+* ``pixel_access``: a pixel reset of 5 ns and of 70.45 ns falling anywhere
+  from the cycle after the issue to just after ``reg_ack``, so that the abort
+  meets REQUEST, both confirm states and DONE.
+* ``wait_cfg_reset`` (DR31): a write or ``APPLY`` acknowledged on the first
+  or second edge of a 5 ns pixel reset, then a 5 ns or 64.35 ns cfg reset,
+  falling from the pixel reset's release to 12 edges after it, while the
+  host still holds ``reg_req``. Also an acknowledge with no reset before it,
+  followed by a cfg reset or a pixel reset alone, or one of each in turn
+  without overlap.
+* ``fast_host`` (DR32): ``reg_ack`` on edge 1 or 2 of a 5 ns or 70.45 ns
+  pixel reset. The host lowers ``reg_req`` for the next edge and raises its
+  next request for the edge after. That request must be acknowledged within
+  16 edges.
+* ``overlap_wait``: a cfg reset after an acknowledge on edge 1 or 2 of a
+  pixel reset, swept from the acknowledge past the pixel reset's release,
+  and both resets after an acknowledge with no reset before it.
+* ``missed_ack`` (DR36): a write, read or ``APPLY`` held by a host on
+  ``cfg_clk`` that sees ``reg_ack`` only at an edge. A 5 ns or 64.35 ns cfg
+  reset falls anywhere in the two cycles after ``reg_ack`` rises.
+* ``power_up``: a write held from time zero through the power-up resets, then
+  through both resets applied again and released in either order. It is made
+  once after the resets.
+
+The wait groups work out each case's outcome from the places of its resets:
+
+* Where a pixel reset and a cfg reset are held at one instant after the
+  acknowledge, the held request is made again on the reset register file (a
+  write lands, an ``APPLY`` is refused) and acknowledged again.
+* Where a cfg reset falls before the first edge after ``reg_ack`` rises, the
+  acknowledge is taken back and the held request is answered again. It is
+  made again only if a pixel reset has reset the register file since the
+  making, either the pixel reset that raised ``reg_ack`` on its second edge
+  or one that follows the cfg reset. Otherwise it is taken as a repeat and
+  not made.
+* Otherwise nothing is made again, and the host lowers ``reg_req`` 12 edges
+  after the last release.
+
+Every request answered again must be acknowledged within 16 edges of the
+later of the last release and the first edge that sees it. The largest seen
+was 14 edges. In ``missed_ack`` the host must see ``reg_ack`` once, the
+held access must be acknowledged twice where the acknowledge was taken back
+and once where the cfg reset fell after the edge that saw it, a read must
+return the register's value, a write or ``APPLY`` must be made once, and an
+``APPLY`` must be copied once and not refused.
+
+``make held-request-d1`` now runs ``missed_ack`` with the others: C's eight
+groups, ``slow_host`` and D1's six groups at the three phases of
+``pix_clk``.
+
++--------------------+------------------+------------------+-----------------------------------------------+
+| Group              | Cases at each    | Result           | Outcomes at each phase                        |
+|                    | phase            |                  |                                               |
++====================+==================+==================+===============================================+
+| C's eight and      | as before        | pass             | as on D                                       |
+| ``slow_host``      |                  |                  |                                               |
++--------------------+------------------+------------------+-----------------------------------------------+
+| ``pixel_access``   | 1,911 to 1,923   | pass             |                                               |
++--------------------+------------------+------------------+-----------------------------------------------+
+| ``wait_cfg_reset`` | 2,280            | pass             | 100 acknowledges taken back, 80 of those made |
+|                    |                  |                  | again after a pixel reset                     |
++--------------------+------------------+------------------+-----------------------------------------------+
+| ``fast_host``      | 328              | pass             | next request at most 14 edges                 |
++--------------------+------------------+------------------+-----------------------------------------------+
+| ``overlap_wait``   | 2,696            | pass             | 1,904 made again, 352 acknowledges taken back |
++--------------------+------------------+------------------+-----------------------------------------------+
+| ``missed_ack``     | 504              | pass             | 252 acknowledges taken back, none made again  |
++--------------------+------------------+------------------+-----------------------------------------------+
+| ``power_up``       | 5                | pass             |                                               |
++--------------------+------------------+------------------+-----------------------------------------------+
+
+45 of 45 runs passed, 56,165 cases, in 55 s. ``make
+held-request-missed-ack-d1`` is kept and runs ``missed_ack`` alone: 3 of 3
+runs, 1,512 cases, in 2 s. D also passes ``missed_ack`` (504 cases at each
+phase, run by hand with D1's checker, wait rules off), which is the outcome
+that the interface asks of D1.
+
+``make held-request-slow-host-d`` runs ``slow_host`` and ``wait_cfg_reset``
+on D's RTL with D1's checker, the wait's rules off, and passes only when
+every run fails and the checker reports its port rule in each. It passed in
+13 s: ``slow_host`` fails the four 11-cycle cases at each phase, and
+``wait_cfg_reset`` fails 2,180 of 2,280 cases. The 100 that pass on D match
+the 100 acknowledges taken back, which D1 answers as D does.
+
+The test on a netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+On a flat netlist the test and the checker read the flops of the bridge and
+the register file under the RTL's names. ``d1/tests/netlist_bind.py`` finds
+each flop by its register's name and writes binds of the probe modules in
+``d1/tests/netlist_probes.sv``. ``issue`` is rebuilt as the request flop's
+data input high while its output is low, ``copy_now`` as ``apply_pending``
+falling, and a register that resets to 1 on a cell with a reset pin only is
+read inverted (``request_fresh``). The wait is read from the net named by
+``D1_WAIT_NET``, ``u_reg_bridge.ack_wait``, which the ECO drives from the
+spare flop ``spare_bridge_4_0``. The netlist runs without the cells' timing.
+
++--------------------------------------+----------------------------------------------+----------+
+| Target, netlist                      | Result                                       | Time     |
++======================================+==============================================+==========+
+| ``held-request-d1-netlist``, D1's    | 45 of 45 runs, 56,165 cases, every test and  | 160 s    |
+| routed netlist                       | checker summary equal to the RTL's           |          |
+| ``build/flow_d1/6_final.v``          |                                              |          |
+| (sha256 ``7295f495af2105d1``)        |                                              |          |
++--------------------------------------+----------------------------------------------+----------+
+| ``bench-d1-netlist``, the same       | 12 runs alike in both simulators             | 201 s    |
++--------------------------------------+----------------------------------------------+----------+
+| ``held-request-d-netlist``, D's      | 24 of 24 runs, 32,951 cases                  | 82 s     |
+| ``build/flow_d/6_final.v``           |                                              |          |
+| (sha256 ``853bcdcfd63ce17b``)        |                                              |          |
++--------------------------------------+----------------------------------------------+----------+
+| ``held-request-slow-host-d-netlist`` | 6 of 6 runs fail as on D's RTL, each with    | 30 s     |
+|                                      | the port rule                                |          |
++--------------------------------------+----------------------------------------------+----------+
+
+The locked bench
+~~~~~~~~~~~~~~~~
+
+``make bench-d1`` runs the 12 runs of ``design_d1.json`` on D1's RTL in the
+project's simulator and in Verilator: all passed alike, in 25 s.
+
+Sign-off's function checks of D1, run ``whole-d1-1`` on commit ece936f:
+
++-------------------------+--------------------------------------------+
+| Check                   | Result                                     |
++=========================+============================================+
+| bench                   | 12 of 12 runs pass, 3.000 cycles a pixel   |
++-------------------------+--------------------------------------------+
+| coverage                | 100% of 522 lines, 100% of 233 branches    |
++-------------------------+--------------------------------------------+
+| mutants, all modules    | 29 of 30 caught; survivor 24, as in D      |
++-------------------------+--------------------------------------------+
+| mutants, control logic  | 17 of 20 caught; survivors 92, 104 and     |
+|                         | 109, as in D                               |
++-------------------------+--------------------------------------------+
+| gatesim                 | the bench passes on the synthesized and    |
+|                         | the final netlist from three random starts |
+|                         | and from all ones                          |
++-------------------------+--------------------------------------------+
+| equiv, rtl              | D1's netlist equal to the synthesized      |
+|                         | patched RTL, and to the RTL with 150       |
+|                         | compare points on random cycles            |
++-------------------------+--------------------------------------------+
+
+Sign-off drew D1's mutants as it drew D's, and set aside 10 and 26 by its
+rule as on D. A partial run on the first form of the patch read 27 of 30,
+because its analysis of 10 and 26 ran out of time there.
+
+Own mutants of the wait
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutants-d1`` applies the thirteen patches of ``d1/mutants/`` to copies
+of D1's RTL. Each copy runs the locked bench's 12 runs and the 45
+held-request runs with D1's checker. All thirteen were caught, in 896 s. The
+checker's wait rule reports most of them in every group, so the table gives
+the groups whose own port-level checks fail as well.
+
++---------------------------------+------------------------------------------------------+
+| Mutant                          | Port-level failures                                  |
++=================================+======================================================+
+| ``wait_stuck_1``                | the locked bench (no access completes) and every     |
+|                                 | group                                                |
++---------------------------------+------------------------------------------------------+
+| ``wait_set_on_rise`` (the first | ``missed_ack``: the 252 acknowledges taken back at   |
+| rule, set as ``reg_ack`` rises) | each phase are never answered again                  |
++---------------------------------+------------------------------------------------------+
+| ``wait_set_on_aborted_confirm`` | the bench's ``reset_race`` and ``short_reset``,      |
+| (also set when the abort meets  | ``pixel_access``                                     |
+| CONFIRM_SECOND)                 |                                                      |
++---------------------------------+------------------------------------------------------+
+| ``wait_stuck_0``,               | ``slow_host``, ``wait_cfg_reset``, ``overlap_wait``: |
+| ``wait_clear_inverted``,        | made twice, acknowledged twice, ``APPLY`` refused    |
+| ``issue_ignores_wait``          |                                                      |
++---------------------------------+------------------------------------------------------+
+| ``wait_reset_by_cfg``,          | ``wait_cfg_reset`` and ``overlap_wait``              |
+| ``wait_reset_by_pixel``,        |                                                      |
+| ``wait_reset_by_either``        |                                                      |
++---------------------------------+------------------------------------------------------+
+| ``wait_lost_reset``             | ``power_up`` and ``overlap_wait``                    |
++---------------------------------+------------------------------------------------------+
+| ``wait_set_on_abort`` (set at   | ``fast_host``: the next request is never             |
+| an abort of DONE whatever       | acknowledged, and ``pixel_access``                   |
+| ``reg_req`` is, DR32's form)    |                                                      |
++---------------------------------+------------------------------------------------------+
+| ``wait_set_while_acked`` (set   | ``fast_host``, ``pixel_access``, ``held``, ``lower``,|
+| while ``reg_ack`` is high, even | ``overlap``, ``pixel_issue``, ``raise``: a request   |
+| at an edge with ``reg_req``     | raised on the edge that lowers ``reg_ack`` is never  |
+| low)                            | acknowledged                                         |
++---------------------------------+------------------------------------------------------+
+| ``wait_cleared_late``           | none, the checker's wait rule only                   |
++---------------------------------+------------------------------------------------------+
+
+``wait_cleared_late`` clears the wait one edge late. It delays by one edge a
+request raised on the edge after the previous one's ``reg_req`` fell and
+changes nothing else, so only the checker's rule on the wait sees it.
+
+Misses of the tests
+~~~~~~~~~~~~~~~~~~~
+
+* ``wait_cleared_late`` is caught by the checker's wait rule alone. No test
+  measures that a request raised on the edge after ``reg_req`` fell costs no
+  cycle.
+* The DR35 rule that ``reg_ack`` does not rise at an edge that sees the abort
+  reads the bridge's own abort. The port-level part covers only a pixel reset
+  whose pin is still low.
+* The tests run with no delays, in the project's simulator. Only the locked
+  bench runs in Verilator too.
+* The run times above were taken with other runs on the machine (load about
+  10 on 15 cores).
+
+The register port across both resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make port-proof-d1`` runs the model checker on D1's register port: both
+reset synchronizers, the bridge and the register file
+(``eco/c/proof/rht_register_port.sv``), with ``d1/proof/rht_ack_wait_check.sv``
+as the checker. The run starts in both resets. After the first step both
+resets change freely and act at once, and ``pix_clk`` rises at least twice in
+every ``cfg_clk`` period unless the pixel reset is low in it, at any phase.
+The host's command is free. The only host rule is the interface's: an edge
+may see ``reg_req`` low before the acknowledge only with ``reg_ack`` high or
+while the cfg reset is in force. A reset is in force from the fall of its pin
+to the second ``cfg_clk`` edge after the pin rises, where the bridge's
+synchronizers release it.
+
+Three checks are proved:
+
+* (a) Once a ``cfg_clk`` edge has seen ``reg_ack`` and ``reg_req`` high,
+  nothing is issued to the pixel side and the register file makes no access
+  until an edge sees ``reg_req`` low, however many pixel or cfg resets fall
+  between. The one exception is two resets in force at the same instant,
+  after which a request still held is a new access.
+* (b) A held request is seen acknowledged (an edge sees ``reg_ack`` high) by
+  the 17th ``cfg_clk`` edge after the later of the first edge that sees it
+  and the last rise of either reset pin. ``reg_ack`` therefore rises on the
+  16th edge at the latest. The worst case is a request held through both
+  resets: the abort clears on the 4th edge, the quiet count runs out on the
+  8th, the bridge issues on the 9th, the acknowledge is synchronized by the
+  12th and ``reg_ack`` rises in DONE on the 16th.
+* (c) ``reg_ack`` is low while ``cfg_rst_n`` is low, and from the third
+  ``cfg_clk`` edge after ``pix_rst_n`` falls until the abort has ended
+  (DR35).
+
+Six more runs show the cases that the checks are about reachable. In each,
+one assertion fails where the case is reached:
+
+#. ``reg_ack`` rising on the second edge of a pixel reset, with the pin low.
+#. A request acknowledged on the first or second edge of a pixel reset and
+   still waiting ten edges after the pin rose (DR30).
+#. The wait kept ten edges past a cfg reset alone (DR31).
+#. The wait kept past a cfg reset that falls in the abort after a pixel reset.
+#. The fast host of DR32: an acknowledge on the first two edges of a pixel
+   reset, ``reg_req`` low on the next edge and high on the one after, and that
+   new request acknowledged.
+#. A held request made a new access by two overlapping resets, and
+   acknowledged.
+
+``make port-proof-d1-bad`` passes only when every bad input fails the check
+named:
+
++-----------------------------------------------------------+-------+---------------+
+| Bad input                                                 | Check | Failed after  |
++===========================================================+=======+===============+
+| D's RTL                                                   | (a)   | 5 s           |
++-----------------------------------------------------------+-------+---------------+
+| D's RTL, no cfg reset, host lowers ``reg_req`` by the     | (a)   | 8 s           |
+| eighth edge after ``reg_ack`` rose (DR30)                 |       |               |
++-----------------------------------------------------------+-------+---------------+
+| Wait also set when the abort meets DONE, whatever         | (b)   | 7 s           |
+| ``reg_req`` does (DR32's hang)                            |       |               |
++-----------------------------------------------------------+-------+---------------+
+| Wait not cleared by ``reg_req`` low                       | (b)   | 7 s           |
++-----------------------------------------------------------+-------+---------------+
+| Wait set on the edge on which ``reg_ack`` rises           | (b)   | 7 s           |
++-----------------------------------------------------------+-------+---------------+
+| Wait cleared by the cfg reset alone (DR31)                | (a)   | 5 s           |
++-----------------------------------------------------------+-------+---------------+
+| Wait cleared by the pixel reset alone                     | (a)   | 7 s           |
++-----------------------------------------------------------+-------+---------------+
+| Bridge that takes the abort a cycle late                  | (c)   | 4 s           |
++-----------------------------------------------------------+-------+---------------+
+| D1 with a bound of 16 edges                               | (b)   | 6 s           |
++-----------------------------------------------------------+-------+---------------+
+| D1 with the overlap narrowed to both pins low at once     | (a)   | 5 s           |
++-----------------------------------------------------------+-------+---------------+
+
+The proof took 6 s and the six cases 3 to 5 s each, 34 s for the target.
+The bad inputs took 61 s. Each run has a wall budget of 600 s
+(``D1_PORT_WALL``). Run by hand, D's RTL passes (a) with no cfg reset and a
+host that lowers ``reg_req`` by the seventh edge, so D fails from the eighth
+edge, as ``make tag-abort-proof-d`` shows. D also holds (b) at 17 edges and
+(c).
+
+The first form of the patch set the wait on the edge on which ``reg_ack``
+rises. The proof failed (b) on it in 9 s. A cfg reset that falls on that
+edge, or anywhere in the cycle after it, clears ``reg_ack`` before a host on
+``cfg_clk`` has seen it, returns the bridge to IDLE and leaves the wait set.
+A host that holds ``reg_req`` across the cfg reset, as the interface allows,
+is then never acknowledged. The patch now sets the wait on an edge that sees
+``reg_ack`` high, and the first form is kept as a bad input. In that case the
+held request is answered under C's rule: it is issued again with its own tag,
+a write is not made twice, a read is made again, and ``reg_ack`` rises again.
+
+The proof rests on:
+
+* the register port's files as D1 builds them, with ``test_mode`` low;
+* the clock assumption above (two ``pix_clk`` rises in every ``cfg_clk``
+  period outside a pixel reset), on which the bound of 17 edges depends;
+* synchronizers with a fixed latency of two edges, as the RTL models them;
+* the interface's rule on lowering ``reg_req`` before the acknowledge.
+
+Patched RTL with the wait held clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make wait-clear-proof-d1`` proves a copy of D1's RTL whose wait is cleared
+on every edge (``d1/proof/wait_clear.patch``) equal to D's RTL from both
+resets, in the equivalence checker, both ways and with the line buffer as a
+box at its pins, as ``make proof-d-c`` does. ``scan_en`` is free. The wait
+resets to 0 and is never set, so it is held clear from the first reset. The
+equivalence checker holds only inputs at a constant, so the wait is held by a patch, as
+C's repeat signal is. A first copy held the wait's clear asserted instead. The
+reference writer then dropped that clear and left a register that no reset
+sets, and the checker gave no answer in 1,243 s for that direction, on a
+loaded machine.
+
+The two directions took 81 s and 93 s, 3 minutes for the target.
+``make wait-clear-proof-d1-bad`` runs D1's RTL without the force against D's
+and must find a difference. It found one at ``reg_ack`` in 107 s.
+
+Netlist against the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make proof-d1`` proves D1's netlist (``D1_NETLIST``, by default
+``build/flow_d1/6_final.v``) equal to D1's RTL from reset with ``scan_en``
+held at 0, as ``make proof-d`` does for D, with the stages of
+``make synth-d1`` as hints. Registers are matched by behaviour, so the wait
+needs no name map when it sits in a spare flop.
+
+On D1's routed netlist (run ``d1-1``) it passed in 192 s. It was first run
+on two netlists of our own, and the bad input on two of D's:
+
++------------------------------------------------------------+----------------+-------+
+| Netlist                                                    | Result         | Time  |
++============================================================+================+=======+
+| D1's routed netlist ``build/flow_d1/6_final.v``            | equal          | 192 s |
++------------------------------------------------------------+----------------+-------+
+| D1's RTL synthesized by the project's script               | equal          | 10 s  |
++------------------------------------------------------------+----------------+-------+
+| The same, with the wait in a scan flop                     | equal          | 273 s |
+| (``sg13g2_sdfrbpq_1``) named ``spare_bridge_1_0``, its     |                |       |
+| scan enable on ``scan_en``, its scan input from another    |                |       |
+| bridge flop and its net renamed                            |                |       |
++------------------------------------------------------------+----------------+-------+
+| D's routed netlist with spares (``build/flow_d``)          | differs at     | 133 s |
+|                                                            | ``reg_ack``    |       |
++------------------------------------------------------------+----------------+-------+
+| D's release netlist ``d-3`` (``build/d3_ref``)             | differs at     | 101 s |
+|                                                            | ``reg_ack``    |       |
++------------------------------------------------------------+----------------+-------+
+
+``make proof-d1-bad`` runs the first of D's netlists by default
+(``D1_BAD_NETLIST``), and the checker names ``u_reg_bridge.issue`` among the
+suspects. The unused spare cells of that netlist did not stop the checker.
+Both targets have a wall budget of 600 s (``D1_PROOF_WALL``).
+
+Weaknesses
+~~~~~~~~~~
+
+* The port proof runs on the RTL only, with ``test_mode`` low and
+  synchronizers of fixed latency. A synchronizer that resolves one edge late
+  moves the bound of (b) by an edge at each crossing.
+* (b) holds only while ``pix_clk`` runs at least twice as fast as
+  ``cfg_clk`` outside a pixel reset.
+* The host may not lower ``reg_req`` before its acknowledge outside a cfg
+  reset. Without that rule the proof fails: a request lowered and raised
+  again while the bridge is in REQUEST takes the acknowledge of the withdrawn
+  one.
+* (a) starts from the edge that sees ``reg_ack``, as a host on ``cfg_clk``
+  does. A host that reacts to ``reg_ack`` between edges and keeps ``reg_req``
+  high sees a second acknowledge after a cfg reset that cut the first one
+  short.
+* The port proof counts issues, makings and acknowledges. It does not check
+  what a read returns or which command is made. ``make tag-abort-proof-d``
+  checks those, with the cfg reset inactive after power-up.
+* The wait-clear proof shows that the patch changes nothing but the wait. It
+  can't tell a right wait from a wrong one, which the port proof covers.
+* ``scan_en`` is held at 0 in the netlist proof, so the spare flop's scan
+  path is left to the scan shift simulation of ``make checks-d1``.
+* Synthesis of D1's RTL warns that the wait's clear is the OR of two
+  ``cfg_clk`` register outputs (both reset synchronizers), which could pulse.
+  In function both only rise on an edge and fall with their pins, and in test
+  mode the bypass multiplexers give the raw pins, so we expect no pulse. No
+  proof shows it, since the equivalence runs do not look for glitches on
+  clocks and resets.
+
 Known weaknesses
 ----------------
 
