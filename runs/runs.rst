@@ -27,6 +27,11 @@ D's whole run ``whole-d-3`` (``whole-d-2`` wrote D's figures first, for
 ``d-1`` (``d-1r``) and the grid fix are recorded in ``d-3``, and its whole
 run ``whole-d-4``, which wrote D's figures to ``signoff.csv`` last, in
 ``whole-d-4.txt``. ``release-7`` (release 1.5) has a record of its own.
+D's base with spare cells ``d-4`` is recorded in ``d-4`` and its whole run
+``whole-d-5``, which wrote D's figures to ``signoff.csv`` last, in
+``whole-d-5.txt``. D1's metal-only ECO ``d1-1`` is recorded in ``d1-1`` and
+its whole run ``whole-d1-1``, which wrote D1's figures, in
+``whole-d1-1.txt``.
 ``signoff.csv`` also holds the grade's figures of ``g130-whole-2``, which
 replaced those of ``g130-whole-1``. ``signoff.csv`` is written by ``signoff run --record`` and holds
 the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
@@ -265,4 +270,18 @@ the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 |                       |         | clone, A, B, C,      |        |       |        |          |     |             |
 |                       |         | grade and D, SIGNOFF |        |       |        |          |     |             |
 |                       |         | PASS each            |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``d-4``,              | 6431a97 | D's base with 35     | +0.682 | 0.000 | +0.082 | 0        | 0   | 637,375     |
+| ``whole-d-5``         |         | spare groups, d-3's  |        |       |        |          |     |             |
+|                       |         | flow; whole sign-off |        |       |        |          |     |             |
+|                       |         | with the die-area    |        |       |        |          |     |             |
+|                       |         | goal recorded,       |        |       |        |          |     |             |
+|                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``d1-1``,             | ece936f | D1, metal-only ECO   | +0.682 | 0.000 | +0.082 | 0        | 0   | 637,375     |
+| ``whole-d1-1``        |         | on d-4 with six      |        |       |        |          |     |             |
+|                       |         | spares; whole        |        |       |        |          |     |             |
+|                       |         | sign-off with frozen |        |       |        |          |     |             |
+|                       |         | and goals recorded,  |        |       |        |          |     |             |
+|                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
