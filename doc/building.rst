@@ -4,14 +4,14 @@ Building and testing
 Regulus-HT builds from its own checkout with make, the installed tools and
 the IHP SG13G2 PDK under ``$PDK_ROOT``. Every level is built into its own
 folder under ``build/``: A into ``build/flow``, B into ``build/flow_b``, C
-into ``build/flow_c``, the 130 MHz grade into ``build/flow_130`` and D into
-``build/flow_d``.
+into ``build/flow_c``, the 130 MHz grade into ``build/flow_130``, D into
+``build/flow_d`` and D1 into ``build/flow_d1``.
 
 Continuous integration
 ----------------------
 
 ``make ci`` is the test command, which CI runs on every landing. It runs
-five lanes side by side:
+six lanes side by side:
 
 * The function lane runs the model's self-test, checks the committed
   vectors against the model, and runs sign-off's function checks (lock,
@@ -21,7 +21,8 @@ five lanes side by side:
 * The layout lane builds A through placement with the floorplan and early
   checks and on to GDS, proves the final netlist equal to the RTL, and runs
   the own checks, the hand-off views, sign-off's layout checks (all but DRC,
-  LVS and gate-level simulation) and the path-group and clock reports.
+  LVS and gate-level simulation), the path-group and clock reports, and the
+  layer comparison's bad inputs on A's GDS.
 * Once A's GDS is built, the third lane builds B by the ECO, judges its
   timing and limits on sign-off's extraction, and runs its proof against A,
   its own checks and sign-off's layout checks with the frozen comparison.
@@ -38,6 +39,11 @@ five lanes side by side:
   bench in both simulators, the bank-boundary test with its broken copies
   and the proofs and tests that settle sign-off's surviving mutants of D. It
   then places D with the floorplan check and sign-off's early checks.
+* The D1 lane applies D1's patch on D's RTL and runs sign-off's bench on it,
+  the bench in both simulators, D1's access checks and their bad inputs, the
+  held-request test on D1's RTL, the slow-host groups that must still fail on
+  D's, the register-port proof with its bad inputs and the proof of the
+  patched RTL with the wait held clear against D's RTL.
 
 Every step runs even when an earlier one failed, and the last line counts
 the steps that passed.
@@ -45,15 +51,20 @@ the steps that passed.
 Sign-off
 --------
 
-``make signoff`` rebuilds A, B, C, the 130 MHz grade and D from a clean
+``make signoff`` rebuilds A, B, C, the 130 MHz grade, D and D1 from a clean
 checkout, runs the whole sign-off of each and the own checks on each, and
-passes only if all five pass. The own checks are:
+passes only if all six pass. The own checks are:
 
 * for A, ``make checks``
 * for B, its proof against A and ``make checks-b``
-* for C, its proof against the patched RTL and ``make checks-c``
+* for C, its proof against the patched RTL, ``make checks-c`` and the
+  register-port proof across a pixel-reset abort (``tag-abort-proof-c``)
 * for the grade, ``make checks-grade`` and its clock report
-* for D, its proof against its RTL and ``make checks-d``
+* for D, its proof against its RTL, ``make checks-d``, the register-port
+  proof (``tag-abort-proof-d``) and the proof of ``collision_buffer_only``
+* for D1, its proof against the patched RTL, ``make checks-d1`` (with the
+  layer comparison against D), the register-port proof ``port-proof-d1`` and
+  the proof with the wait held clear
 
 It took 73 minutes from the clone in run ``release-7`` (with ``--release``,
 which leaves the kit's extra DRC rules out), 60 of them for sign-off and the
@@ -107,7 +118,19 @@ fault stays (Open items).
        ``access-checks-d``, ``held-request-d``, ``held-request-broken-d``,
        ``mutants-d``, ``bank-boundary-d``, ``bank-boundary-broken-d``,
        ``mutant-proofs-d``, ``mutant-proofs-d-bad``, ``survivors-d``,
-       ``tag-abort-proof-d``
+       ``tag-abort-proof-d``, ``spare-distance-d``,
+       ``spare-distance-d-bad``
+   * - D1
+     - ``d1-rtl``, ``synth-d1``, ``eco-d1``, ``gds-d1``, ``eco-d1-check``,
+       ``checks-d1``, ``path-groups-d1``, ``handoff-d1``, ``proof-d1``,
+       ``proof-d1-bad``, ``wait-clear-proof-d1``,
+       ``wait-clear-proof-d1-bad``, ``port-proof-d1``,
+       ``port-proof-d1-bad``, ``bench-d1``, ``bench-d1-netlist``,
+       ``access-checks-d1``, ``access-checks-d1-bad``, ``held-request-d1``,
+       ``held-request-d1-netlist``, ``held-request-missed-ack-d1``,
+       ``mutants-d1``, ``layer-compare-d1``, ``layer-compare-bad``, and on
+       D, ``held-request-d-netlist``, and ``held-request-slow-host-d`` and
+       ``held-request-slow-host-d-netlist``, which pass only while D fails
    * - D's survivor ``collision_buffer_only``
      - ``port-compare-d-collision``, ``port-compare-d-collision-bad``,
        ``mutant-proof-collision-d``, ``mutant-proof-collision-d-bad``
