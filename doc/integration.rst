@@ -21,6 +21,9 @@ and the register file, so that an access held through a cfg reset is made
 once. Its section lists what differs from B. The derivative D has C's ports
 and function, with four 1024x64 SRAMs in a smaller outline of its own. It
 is released since release 1.5, and its section lists what differs from C.
+D1 is a metal-only ECO on D's layout that makes the register port safe for
+a host that holds ``reg_req`` after an acknowledge, and its section lists
+what differs from D.
 
 The figures of A come from the final layout ``rebuild-2``, which the flow of
 commit 72ccaa4 builds (DEF sha256 e54eca16...). Those of B come from the ECO
@@ -541,11 +544,16 @@ four RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs in place of eight 512x64, and it
 has an outline of its own, 10.9% smaller than A's. D does not fit A's slot,
 so the chip's floorplan must take D's outline, pin positions and supply
 straps below. It is built from the RTL by the flow with its own settings
-(``make gds-d``), and released in release 1.5. The figures come from its
-release layout ``d-3`` (commit 4e4c657, DEF sha256 bb9ec7eb...) and from
-the whole sign-off run ``whole-d-4`` on that layout, which ends in SIGNOFF
-PASS. ``d-3`` keeps the outline, macros and pins of the first pass ``d-1``
-and its placement, and moves the grid's TopMetal1 straps (Runs, d-3).
+(``make gds-d``). Release 1.5 released D from the layout ``d-3`` (commit
+4e4c657, DEF sha256 bb9ec7eb...), which keeps the outline, macros and pins
+of the first pass ``d-1`` and its placement, and moves the grid's TopMetal1
+straps (Runs, d-3). Release 1.6 releases D from ``d-4``, which the flow of
+commit 6431a97 builds from the same RTL with spare cells in its base (DEF
+sha256 ce6156bc...). Its whole sign-off run ``whole-d-5`` ends in SIGNOFF
+PASS. The outline, macros, pins and grid of ``d-4`` are those of ``d-3``.
+The spares change the placement, so the timing, clock, power and IR figures
+below, which are those of ``d-4`` and ``whole-d-5``, differ slightly from
+release 1.5's (Runs, d-4).
 
 Outline, macros and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -588,8 +596,9 @@ face the band between the two macros of a column.
 All 159 signal pins lie on three edges, and the east edge has none. Each is
 a 0.20 um wide shape that reaches 0.72 um into the die, as in A. The north
 and south pins stand at least 0.96 um apart and the west pins 0.84 um.
-Exact positions are in the abstract. The positions below are read from the
-final DEF of ``d-3``.
+Exact positions are in the abstract. The positions below were read from the
+final DEF of ``d-3``, and ``d-4`` keeps them (the hand-off check of
+``d-4`` reads the same spans).
 
 +-------+--------+------+--------------------------+-----------------------------------------------+
 | Edge  | Layer  | Pins | Span along the edge (um) | Ports                                         |
@@ -663,33 +672,33 @@ Power is that of the testbench workload at the typical corner, and the IR
 drop is sign-off's static analysis with the feed above.
 
 +----------------------------------+----------------------------+----------------------------+
-| Figure                           | A (``record-a``)           | D (``whole-d-4``)          |
+| Figure                           | A (``record-a``)           | D (``whole-d-5``)          |
 +==================================+============================+============================+
-| Power, workload, typical         | 29.8 mW                    | 26.7 mW                    |
+| Power, workload, typical         | 29.8 mW                    | 26.4 mW                    |
 +----------------------------------+----------------------------+----------------------------+
-| of which the clock               | 8.0 mW                     | 6.6 mW                     |
+| of which the clock               | 8.0 mW                     | 6.4 mW                     |
 +----------------------------------+----------------------------+----------------------------+
-| of which the registers           | 16.0 mW                    | 14.5 mW                    |
+| of which the registers           | 16.0 mW                    | 14.4 mW                    |
 +----------------------------------+----------------------------+----------------------------+
 | of which the logic               | 4.7 mW                     | 4.3 mW                     |
 +----------------------------------+----------------------------+----------------------------+
 | of which the SRAMs               | 1.2 mW                     | 1.3 mW                     |
 +----------------------------------+----------------------------+----------------------------+
-| Energy of the workload           | 6,730 nJ                   | 6,029 nJ                   |
+| Energy of the workload           | 6,730 nJ                   | 5,969 nJ                   |
 +----------------------------------+----------------------------+----------------------------+
-| Four copies (estimate)           | about 119 mW               | about 107 mW               |
+| Four copies (estimate)           | about 119 mW               | about 106 mW               |
 +----------------------------------+----------------------------+----------------------------+
 | Feed points, VDD / VSS           | 441 / 450                  | 423 / 376                  |
 +----------------------------------+----------------------------+----------------------------+
-| Static drop, VDD                 | 0.127 % (1.52 mV)          | 0.032 % (0.39 mV)          |
+| Static drop, VDD                 | 0.127 % (1.52 mV)          | 0.034 % (0.40 mV)          |
 +----------------------------------+----------------------------+----------------------------+
-| Static drop, VSS                 | 0.098 % (1.18 mV)          | 0.028 % (0.34 mV)          |
+| Static drop, VSS                 | 0.098 % (1.18 mV)          | 0.032 % (0.38 mV)          |
 +----------------------------------+----------------------------+----------------------------+
 
 A 1024x64 access costs more than a 512x64 one, but D has half as many
 SRAMs, so their share stays about the same. With 651 registers fewer, the
-clock takes 1.3 mW less, the registers 1.5 mW less and the logic 0.3 mW
-less, and the whole copy draws about 10% less (``make power-compare-d``).
+clock takes 1.5 mW less, the registers 1.5 mW less and the logic 0.3 mW
+less, and the whole copy draws about 11% less (``make power-compare-d``).
 
 D's drop is a quarter of A's with the same grid and feed, because the drop
 follows the current drawn under one grid cell more than the grid. A's worst
@@ -697,21 +706,24 @@ VDD point, at (1,595, 733) um, lies under four clock buffers (three
 sg13g2_buf_16 and one sg13g2_buf_8, about 200 uW) that the tree placed
 within 40 um of each other on the band's top rows at the mouth of the
 center channel, and the 75.6 x 105.8 um window that holds it (one TopMetal1
-pitch by one Metal5 pitch) draws 0.43 mW, the most of any window in A. D's
-worst VDD point, at (1,765, 447) um beside the clock root's buffers at the
-channel's middle, has 0.15 mW in its window, and no window of D draws
-more than 0.33 mW, because D's tree spreads its buffers over the full-height
-channel. The worst VSS point is a clock leaf buffer at (1,629, 480) um.
-Figures are from the power and IR reports of ``whole-d-4`` and of a run of
-A's power and IR checks alone on A's layout (``pi_a``, equal to
-``record-a``).
+pitch by one Metal5 pitch) draws 0.43 mW, the most of any window in A. In
+``d-3`` the worst VDD point, at (1,765, 447) um beside the clock root's
+buffers at the channel's middle, had 0.15 mW in its window, and no window
+drew more than 0.33 mW, because D's tree spreads its buffers over the
+full-height channel. The windows were not measured again on ``d-4``, so
+these two window figures are those of ``d-3``. In ``d-4`` the worst VDD
+point is at (1,166, 462) um, at the first buffer of bank p0_b0's inverted
+clock for its falling-edge registers, and the worst VSS point at
+(885, 419) um, at a buffer of the ``pix_clk`` tree. Figures are from the
+power and IR reports of ``whole-d-5`` and of a run of A's power and IR
+checks alone on A's layout (``pi_a``, equal to ``record-a``).
 
 D keeps the whole 3% per rail, as A does (Design review, DR17).
 
 Clocks and port timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-D's clocks arrive about 0.7 ns earlier than A's at slow. The insertion
+D's clocks arrive 0.41 to 0.46 ns earlier than A's at slow. The insertion
 delay is sign-off's mean clock arrival at the registers, as for A (Clocks
 and resets), and the port budgets count from it as they do for A.
 The port slacks are the worst of each path group on sign-off's parasitics,
@@ -719,26 +731,26 @@ setup at slow and hold at fast, with D's 60 ps of hold uncertainty (A's are
 those of the plan's Slack by path group).
 
 +----------------------------------------------+--------------------------+--------------------------+
-| Figure                                       | A                        | D (``whole-d-4``)        |
+| Figure                                       | A                        | D (``whole-d-5``)        |
 +==============================================+==========================+==========================+
-| ``pix_clk`` insertion, slow / typ / fast     | 2.717 / 1.691 / 1.117    | 2.032 / 1.271 / 0.844    |
+| ``pix_clk`` insertion, slow / typ / fast     | 2.717 / 1.691 / 1.117    | 2.254 / 1.405 / 0.932    |
 | (ns)                                         |                          |                          |
 +----------------------------------------------+--------------------------+--------------------------+
-| ``cfg_clk`` insertion, slow / typ / fast     | 2.595 / 1.620 / 1.097    | 1.976 / 1.225 / 0.821    |
+| ``cfg_clk`` insertion, slow / typ / fast     | 2.595 / 1.620 / 1.097    | 2.186 / 1.355 / 0.907    |
 | (ns)                                         |                          |                          |
 +----------------------------------------------+--------------------------+--------------------------+
-| ``pix_clk`` skew over the registers, slow    | 0.277                    | 0.209                    |
+| ``pix_clk`` skew over the registers, slow    | 0.277                    | 0.193                    |
 | (ns, ``make clock-report``)                  |                          |                          |
 +----------------------------------------------+--------------------------+--------------------------+
-| Pixel ports, setup / hold (ns)               | +1.552 / +0.111          | +1.506 / +0.086          |
+| Pixel ports, setup / hold (ns)               | +1.552 / +0.111          | +1.382 / +0.102          |
 +----------------------------------------------+--------------------------+--------------------------+
-| Drop ports, setup / hold (ns)                | +2.313 / +0.149          | +1.495 / +0.135          |
+| Drop ports, setup / hold (ns)                | +2.313 / +0.149          | +1.495 / +0.144          |
 +----------------------------------------------+--------------------------+--------------------------+
-| Register port, setup / hold (ns)             | +7.616 / +0.090          | +6.988 / +0.112          |
+| Register port, setup / hold (ns)             | +7.616 / +0.090          | +6.957 / +0.108          |
 +----------------------------------------------+--------------------------+--------------------------+
 
 ``make clock-report-d`` holds ``pix_clk`` skew within 0.3 ns at slow and at
-fast on ``d-3`` (0.209 and 0.125 ns).
+fast on ``d-4`` (0.193 and 0.111 ns).
 
 Other differences from C
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -754,10 +766,112 @@ For the chip the other differences from C are these:
 
 D's four scan chains hold 1,119, 1,119, 1,119 and 1,118 flops, with the
 cfg_clk flops at the end of chain 0 behind its lockup latch (``make
-checks-d``). The timing models of ``make handoff-d`` on ``d-3`` give clock to
-output from 2.570 to 4.764 ns at slow, 1.602 to 2.877 ns at typical and
-1.061 to 1.827 ns at fast, and their arcs agree with the block's timing
-within 6.1 ps at every corner.
+checks-d``). The timing models of ``make handoff-d`` on ``d-4`` give clock to
+output from 2.828 to 4.993 ns at slow, 1.758 to 3.024 ns at typical and
+1.163 to 1.935 ns at fast, and their arcs agree with the block's timing
+within 5.9 ps at every corner.
+
+Spare cells
+~~~~~~~~~~~
+
+D's base layout ``d-4`` holds 35 groups of spare cells, 490 cells and
+6,350 um2 in all (1.0% of the standard-cell area), so that a later fix of D
+can be made in the metal layers alone, as D1's is. They are a provision of
+the layout, like the tap cells, and have no function. They are in the
+final netlist and in every hand-off view, and their instance names begin
+with ``spare_``. Every input is tied low by a tie cell of its own group and
+every output is left unconnected, so a connectivity check at the chip may
+report open outputs on them, which are intended. The 35 spare scan flops
+have their clock and reset tied low, are no sinks of the clock tree and
+are on no scan chain, so the chains keep the lengths above.
+
+Revision D1
+-----------
+
+D1 (``regulus_ht_d1``) is a metal-only ECO on D's base layout ``d-4``
+(``make gds-d1``), with its own sign-off configuration under D's limits.
+It removes DR30 with a wait in the register bridge, built from spare
+cells, so a host may hold ``reg_req`` after an acknowledge for as long as
+it likes, unless a cfg reset overlaps a pixel reset meanwhile.
+
+D1 has D's ports, pins in the same order and places, outline, macros,
+supply straps, TopMetal2 feed, clocks, port budgets and scan ports, and its
+hand-off views are D's set under the same cell and file names. A chip
+floorplan made for D takes D1 unchanged. The netlist, the parasitics and
+the timing models change with the ECO, so D1's views replace D's as a set.
+What changed is the register port's behaviour after an acknowledge, and
+with it the host rule (Clocks and resets, and "Regulus-HT interface",
+Register port in revision D1):
+
++------------------------------------------+------------------------------------+------------------------------------+
+| Case                                     | D                                  | D1                                 |
++==========================================+====================================+====================================+
+| ``reg_ack`` rises on the first two edges | Made again on the reset register   | Made once. Nothing is issued until |
+| of a pixel reset, and the host holds     | file if the host holds ``reg_req`` | an edge sees ``reg_req`` low       |
+| ``reg_req``                              | for eight edges or more (DR30)     |                                    |
++------------------------------------------+------------------------------------+------------------------------------+
+| A cfg reset after an edge has seen       | Issued again as a repeat. A write  | Not issued again, and ``reg_ack``  |
+| ``reg_ack``, while the host holds        | is not made again, and ``reg_ack`` | stays low until the host lowers    |
+| ``reg_req``                              | rises again                        | ``reg_req``                        |
++------------------------------------------+------------------------------------+------------------------------------+
+| A pixel reset and a cfg reset overlap    | Made again on the reset register   | The same                           |
+| while the host holds an acknowledged     | file                               |                                    |
+| request                                  |                                    |                                    |
++------------------------------------------+------------------------------------+------------------------------------+
+| Host rule                                | ``reg_req`` low within seven edges | The same, for overlapping resets   |
+|                                          | of ``reg_ack`` rising              | only                               |
++------------------------------------------+------------------------------------+------------------------------------+
+
+For the chip the other differences from D are these:
+
+* The ECO uses six spare cells of the group nearest the bridge, a scan flop
+  and five gates, which keep their ``spare_`` names. The other 484 spares
+  stay as in D. No cell is added, removed, moved or resized.
+* The spare flop that holds the wait is stitched into chain 0 among the
+  ``cfg_clk`` flops behind the lockup latch, so chain 0 is one flop longer
+  than in D. D1's chains hold 1,120, 1,119, 1,119 and 1,118 flops, and a
+  pattern set made for D does not fit D1.
+* The clock tree is D's, with the spare flop as an added sink on the
+  nearest ``cfg_clk`` leaf.
+* D1 differs from ``d-4`` in eight masks: Via1, Metal2, Via2, Metal3,
+  Via3, Metal4, Via4 and Metal5. Metal1, TopVia1, TopMetal1 and every layer
+  below Metal1 are those of ``d-4``.
+* Hold uncertainty (60 ps) and the maximum transition (1.0 ns) are D's.
+
+D1's timing, clocks, power and IR stay close to those of ``d-4``. Its
+whole sign-off run ``whole-d1-1`` ends in SIGNOFF PASS. The port slacks are
+those of ``make path-groups-d1`` on that run's parasitics, and the clock to
+output is that of the timing models of ``make handoff-d1``, whose arcs agree
+with the block's timing within 5.9 ps at every corner.
+
++----------------------------------------------+--------------------------+--------------------------+
+| Figure                                       | D (``whole-d-5``)        | D1 (``whole-d1-1``)      |
++==============================================+==========================+==========================+
+| Setup at slow / hold at fast, all paths (ns) | +0.682 / +0.082          | +0.682 / +0.082          |
++----------------------------------------------+--------------------------+--------------------------+
+| ``pix_clk`` insertion, slow / typ / fast     | 2.254 / 1.405 / 0.932    | 2.256 / 1.406 / 0.932    |
+| (ns)                                         |                          |                          |
++----------------------------------------------+--------------------------+--------------------------+
+| ``cfg_clk`` insertion, slow / typ / fast     | 2.186 / 1.355 / 0.907    | 2.186 / 1.355 / 0.907    |
+| (ns)                                         |                          |                          |
++----------------------------------------------+--------------------------+--------------------------+
+| Pixel ports, setup / hold (ns)               | +1.382 / +0.102          | +1.382 / +0.102          |
++----------------------------------------------+--------------------------+--------------------------+
+| Drop ports, setup / hold (ns)                | +1.495 / +0.144          | +1.494 / +0.144          |
++----------------------------------------------+--------------------------+--------------------------+
+| Register port, setup / hold (ns)             | +6.957 / +0.108          | +6.952 / +0.095          |
++----------------------------------------------+--------------------------+--------------------------+
+| Clock to output, slow / typ / fast (ns)      | 2.828 to 4.993 /         | 2.830 to 4.992 /         |
+|                                              | 1.758 to 3.024 /         | 1.760 to 3.024 /         |
+|                                              | 1.163 to 1.935           | 1.163 to 1.935           |
++----------------------------------------------+--------------------------+--------------------------+
+| Power, workload, typical (mW)                | 26.4                     | 26.4                     |
++----------------------------------------------+--------------------------+--------------------------+
+| Static drop, VDD / VSS                       | 0.034 % / 0.032 %        | 0.034 % / 0.032 %        |
++----------------------------------------------+--------------------------+--------------------------+
+
+The register port's worst hold path in D1 is the new one from ``reg_req``
+into the wait's flop (``spare_bridge_4_0``), 13 ps below D's worst.
 
 Hand-off views
 --------------

@@ -10,7 +10,8 @@ times, once per stripe of the print bar. A second speed grade,
 The C stepping, ``regulus_ht_c``, is an ECO on B's layout that changes the
 register bridge and the register file (Revision C). The derivative
 ``regulus_ht_d`` builds C's function with four 1024x64 SRAMs in a smaller
-outline of its own (Derivative D).
+outline of its own (Derivative D). Revision D1, ``regulus_ht_d1``, fixes
+DR30 in D's metal layers, on spare cells in D's base (Revision D1).
 
 This document is the specification. The ports and the register map are in
 the interface description ("Regulus-HT interface"). The bit-exact reference model in
@@ -1071,10 +1072,10 @@ over the core area. The floorplan stage computes it as it did for A:
 +----------------------------------------------+----------------------------+----------------------------+
 | Utilization at the floorplan                 | 52.6%                      | 53.0%                      |
 +----------------------------------------------+----------------------------+----------------------------+
-| Utilization after global placement (the      | 53.6%                      | 54.1% (599,351 um2 of      |
+| Utilization after global placement (the      | 53.6%                      | 54.1% (597,799 um2 of      |
 | plan's basis, port buffers and ties in)      |                            | cells)                     |
 +----------------------------------------------+----------------------------+----------------------------+
-| Utilization of the final layout              | 54.7% (679,968 um2 of      | 55.3% (635,111 um2 of      |
+| Utilization of the final layout              | 54.7% (679,968 um2 of      | 55.4% (637,375 um2 of      |
 |                                              | cells)                     | cells)                     |
 +----------------------------------------------+----------------------------+----------------------------+
 | Center channel between the SRAM columns      | 596.56 um                  | 1,963.84 um, full height   |
@@ -1083,9 +1084,11 @@ over the core area. The floorplan stage computes it as it did for A:
 +----------------------------------------------+----------------------------+----------------------------+
 
 D has four bank wrappers and two transport columns fewer than A, and 651
-registers and 45,953 um2 of scan netlist less. The figures of D are those of
-its release layout ``d-3``, which keeps the netlist, outline, macros and pins
-of the first pass ``d-1`` and its placement cell for cell (Runs, d-1, d-3).
+registers and 45,953 um2 of scan netlist less. The layout figures of D are
+those of ``d-4``, its release layout since release 1.6. Like ``d-3``, it
+keeps the synthesized netlist, outline, macros and pins of the first pass
+``d-1`` and its global placement, and it adds 35 groups of spare cells
+after that (Runs, d-1, d-3, d-4).
 
 Floorplan
 ~~~~~~~~~
@@ -1140,7 +1143,8 @@ loop.
 The loop's region spans the channel's height instead of the band, which in
 D is too low for it (DR27). It is centered on x = 1,776.48 um, the middle of
 the core and of the channel, and holds the cells that launch the half-cycle
-bank inputs as well (DR28).
+bank inputs as well (DR28). The region's cell count and area below are
+those of ``d-3``, and were not measured again on ``d-4``.
 
 +--------------------------+--------------------------------+-----------+----------+-------------------------+
 | Region                   | Holds (layout setting)         | Density   | Cells,   | Extent (um)             |
@@ -1160,7 +1164,8 @@ just west of it at the south edge, and the input stage and the read queue
 east of it, as the drawing shows. Inside it, the placer put the
 controller's address registers and bank requests at x = 2,217 to 2,244 um
 and the write-data registers at x = 2,066 to 2,214 um, at the region's east
-edge (``runs/routed_d.png``).
+edge. These places were measured on ``d-3``. ``d-4`` has the same global
+placement, and ``runs/routed_d.png`` shows ``d-4`` with its spare groups.
 
 The ``pix_clk`` root comes in from its west pin through the west band to
 the channel's middle, and the tree balances both columns. The grid is A's,
@@ -1193,12 +1198,14 @@ The SRAM clock lead takes from the falling-edge registers to the SRAM what
 it gives to read capture, and adds the same to the hold margin at the SRAM
 inputs. A's +1.467 ns on that group projected to about +1.17 ns.
 
-On ``d-3``, ``make clock-report-d`` measures leads of 0.443 to 0.462 ns at
-slow on sign-off's parasitics (p0_b0 0.448, p0_b1 0.452, p1_b0 0.462 and
-p1_b1 0.443 ns), and 0.184 to 0.192 ns at fast. On the placed run, with
-ideal clocks and no lead, read capture had +0.442 ns. On the routed layout
-it has +0.806 ns, and the falling-edge registers to the SRAM +1.502 ns
-(``d-2``: +0.714 and +1.849 ns).
+On the release layout ``d-4``, ``make clock-report-d`` measures leads of
+0.376 to 0.399 ns at slow on sign-off's parasitics (p0_b0 0.384, p0_b1
+0.399, p1_b0 0.376 and p1_b1 0.386 ns), and 0.154 to 0.162 ns at fast
+(``d-3``: 0.443 to 0.462 and 0.184 to 0.192 ns). On ``d-3``'s placed run,
+with ideal clocks and no lead, read capture had +0.442 ns. On the routed
+layout ``d-4`` it has +0.720 ns, and the falling-edge registers to the
+SRAM +1.299 ns (``d-3``: +0.806 and +1.502 ns, ``d-2``: +0.714
+and +1.849 ns).
 
 Half-cycle bank inputs
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1223,12 +1230,16 @@ round that region and L2 fell from +0.807 to +0.417 ns and L3 from +0.996
 to +0.674 ns. The controller's place is therefore chosen by the measured
 slack of the half-cycle group and the loop stages together, and the
 release layout is the one with the larger margin in both (DR28, as
-measured). That is ``d-1``'s placement, which ``d-3`` keeps.
+measured). That is ``d-1``'s placement, which ``d-3`` keeps, and ``d-4``
+keeps its global placement.
 
-On ``d-3`` the group has +0.974 ns on the placed run and +0.991 ns on the
-routed layout at slow, against A's +0.489 ns. The worst path runs from
-``u_weighting.completed[43]`` to ``u_line_buffer.u_bank_p1_b0.data_pin[43]``,
-from the region's east edge to the west column.
+The group had +0.974 ns on ``d-3``'s placed run. On the routed release
+layout ``d-4`` it has +0.681 ns at slow (``d-3``: +0.991 ns), against
+A's +0.489 ns. The worst path runs from ``u_weighting.completed[40]`` to
+``u_line_buffer.u_bank_p0_b0.data_pin[40]``, from the region's east edge to
+the west column. In ``d-3`` the same path had +1.237 ns. In ``d-4`` two of
+its repair inverters stayed at the smaller size, and the weighting stage's
+gated clock arrives 0.24 ns later (Runs, d-4).
 
 Fallbacks
 ~~~~~~~~~
@@ -1254,69 +1265,74 @@ it, from reset.
 
 Neither was needed. The placed run of ``d-3`` (``d-1``'s placement) gave
 read capture +0.442 ns and the half-cycle group +0.974 ns (``d-2``: +0.441
-and +1.308 ns), so D's RTL has neither change.
+and +1.308 ns), so D's RTL has neither change. On the routed release layout
+``d-4`` the two groups keep +0.720 and +0.681 ns.
 
 Path groups
 ~~~~~~~~~~~
 
-The release layout ``d-3`` timed by path group with the parasitics of its
-whole sign-off run ``whole-d-4`` (``make path-groups-d``). Setup is at slow
+The release layout ``d-4`` timed by path group with the parasitics of its
+whole sign-off run ``whole-d-5`` (``make path-groups-d``). Setup is at slow
 and hold at fast, each the worse of ``func`` and ``shift``. A's figures are
 those of ``rebuild-2`` (Slack by path group). The placed figures are
 estimates on ``d-3``'s detailed placement with ideal clocks, before the
-tree, and the last column gives ``d-2`` with the controller's region at
-the middle.
+tree, and were not taken again on ``d-4``. The last column gives ``d-2``
+with the controller's region at the middle.
 
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Group                                       | A, setup /    | D placed,     | D routed,     | ``d-2``       |
-|                                             | hold (ns)     | setup (ns)    | setup / hold  | routed, setup |
-|                                             |               |               | (ns)          | (ns)          |
+| Group                                       | A, setup /    | ``d-3``       | ``d-4``       | ``d-2``       |
+|                                             | hold (ns)     | placed, setup | routed, setup | routed, setup |
+|                                             |               | (ns)          | / hold (ns)   | (ns)          |
 +=============================================+===============+===============+===============+===============+
-| Loop stage L1                               | +1.367 /      | +0.536        | +1.038 /      | +0.968        |
-|                                             | +0.136        |               | +0.191        |               |
+| Loop stage L1                               | +1.367 /      | +0.536        | +0.934 /      | +0.968        |
+|                                             | +0.136        |               | +0.221        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Loop stage L2                               | +1.255 /      | +0.623        | +0.826 /      | +0.417        |
-|                                             | +0.148        |               | +0.143        |               |
+| Loop stage L2                               | +1.255 /      | +0.623        | +0.809 /      | +0.417        |
+|                                             | +0.148        |               | +0.182        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Loop stage L3                               | +1.056 /      | +0.636        | +0.874 /      | +0.674        |
-|                                             | +0.237        |               | +0.211        |               |
+| Loop stage L3                               | +1.056 /      | +0.636        | +0.821 /      | +0.674        |
+|                                             | +0.237        |               | +0.208        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| SRAM read capture                           | +1.163 /      | +0.442        | +0.806 /      | +0.714        |
-|                                             | +2.079        |               | +2.335        |               |
+| SRAM read capture                           | +1.163 /      | +0.442        | +0.720 /      | +0.714        |
+|                                             | +2.079        |               | +2.359        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| SRAM address and data into the falling-edge | +0.489 /      | +0.974        | +0.991 /      | +0.808        |
-| registers (half cycle)                      | +4.492        |               | +4.544        |               |
+| SRAM address and data into the falling-edge | +0.489 /      | +0.974        | +0.681 /      | +0.808        |
+| registers (half cycle)                      | +4.492        |               | +4.563        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Falling-edge registers to the SRAM (half    | +1.467 /      | +2.139        | +1.502 /      | +1.849        |
-| cycle)                                      | +4.070        |               | +4.153        |               |
+| Falling-edge registers to the SRAM (half    | +1.467 /      | +2.139        | +1.299 /      | +1.849        |
+| cycle)                                      | +4.070        |               | +4.151        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Pixel ports                                 | +1.552 /      | +1.317        | +1.506 /      | +1.496        |
-|                                             | +0.111        |               | +0.086        |               |
+| Pixel ports                                 | +1.552 /      | +1.317        | +1.382 /      | +1.496        |
+|                                             | +0.111        |               | +0.102        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
 | Drop ports                                  | +2.313 /      | +1.318        | +1.495 /      | +1.498        |
-|                                             | +0.149        |               | +0.135        |               |
+|                                             | +0.149        |               | +0.144        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Register port                               | +7.616 /      | +6.338        | +6.988 /      | +7.358        |
-|                                             | +0.090        |               | +0.112        |               |
+| Register port                               | +7.616 /      | +6.338        | +6.957 /      | +7.358        |
+|                                             | +0.090        |               | +0.108        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Crossings (setup against the 8.695 ns       | +7.347 /      | +7.341        | +7.202 /      | +6.982        |
-| bound)                                      | +0.127        |               | +0.140        |               |
+| Crossings (setup against the 8.695 ns       | +7.347 /      | +7.341        | +7.241 /      | +6.982        |
+| bound)                                      | +0.127        |               | +0.116        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Recovery and removal                        | +0.756 /      | +0.149        | +0.746 /      | +1.027        |
-|                                             | +0.316        |               | +0.228        |               |
+| Recovery and removal                        | +0.756 /      | +0.149        | +0.715 /      | +1.027        |
+|                                             | +0.316        |               | +0.226        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| Recovery into the falling-edge bank enables | +0.756        | +0.644        | +1.244 /      | +1.027        |
-| (half cycle)                                |               |               | +4.732        |               |
+| Recovery into the falling-edge bank enables | +0.756        | +0.644        | +1.096 /      | +1.027        |
+| (half cycle)                                |               |               | +4.743        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
-| All paths                                   | +0.489 /      | +0.149        | +0.746 /      | +0.417        |
-|                                             | +0.063        |               | +0.086        |               |
+| All paths                                   | +0.489 /      | +0.149        | +0.681 /      | +0.417        |
+|                                             | +0.063        |               | +0.082        |               |
 +---------------------------------------------+---------------+---------------+---------------+---------------+
 
-The worst setup path of ``d-3`` is a recovery check into a distance unit
-(``u_pix_reset_sync.stage2`` to ``g_unit[4]`` ``candidate[35]``), and the
-worst loop path lies in L2 inside ``g_unit[1]`` (``difference[10]`` to
-``distance[18]``). On the placed run the reset net has no tree yet, so
-recovery reads +0.149 ns there. The worst hold path is the pixel input
+The worst setup path of ``d-4`` is the half-cycle path from
+``u_weighting.completed[40]`` to ``u_bank_p0_b0.data_pin[40]``. The worst
+recovery check runs into a distance unit (``u_pix_reset_sync.stage2`` to
+``g_unit[4]`` ``candidate[35]``), as it did in ``d-3``, where it was the
+worst setup path, and the worst loop path lies in L2 inside ``g_unit[3]``
+(``difference[2]`` to ``distance[18]``). On ``d-3``'s placed run the reset
+net had no tree yet, so recovery read +0.149 ns there. The worst hold path
+runs from ``g_unit[4]`` ``difference[43]`` into the scan data pin of
+``u_select.meta_first``. In ``d-3`` it was the pixel input
 ``pix_in_data[41]`` into the input stage's skid register.
 
 RTL freeze and outline
@@ -1330,10 +1346,219 @@ figures of ``d-1`` in D's layout settings (``DIE_AREA`` and ``CORE_AREA`` in
 outline gave the same DEF.
 
 D's die-area goal in its locked limits holds this outline (3,156,250 to
-3,156,350 um2). The release layout ``d-3`` (commit 4e4c657, DEF sha256
-bb9ec7eb...) keeps the RTL, the outline, the macros, the pins and ``d-1``'s
-placement, and moves only the grid's TopMetal1 straps. Its whole sign-off
-run ``whole-d-4`` ends in SIGNOFF PASS with the goal passing and is recorded
-in ``runs/signoff.csv``. D is released in release 1.5. The second layout
-``d-2`` (commit 373edfa), with the controller's region at the middle, was
-signed off by ``whole-d-3`` and is not released (DR28, as measured).
+3,156,350 um2). Release 1.5 released D from ``d-3`` (commit 4e4c657, DEF
+sha256 bb9ec7eb...), which keeps the RTL, the outline, the macros, the pins
+and ``d-1``'s placement, and moves only the grid's TopMetal1 straps. Its
+whole sign-off run ``whole-d-4`` ended in SIGNOFF PASS with the goal
+passing. Release 1.6 releases D from ``d-4`` (flow of commit 6431a97, DEF
+sha256 ce6156bc...), which is ``d-3`` with spare cells in its base (Revision
+D1). Its whole sign-off run ``whole-d-5`` ends in SIGNOFF PASS with the goal
+passing. Both runs were recorded, and ``runs/signoff.csv`` now holds the
+figures of ``whole-d-5``. The second layout ``d-2`` (commit 373edfa), with
+the controller's region at the middle, was signed off by ``whole-d-3`` and
+is not released (DR28, as measured).
+
+Revision D1
+-----------
+
+D is the block that the printer controller's next chip takes, and DR30 is
+the one open fault of its logic: a host that holds ``reg_req`` for eight or
+more ``cfg_clk`` edges after an acknowledge on the first two edges of a
+pixel reset gets its access made again on the reset register file. D's
+base layers are now fixed, so the fix is made in the metal layers alone.
+D is laid out again with spare cells in its base (layout ``d-4``, D's
+release layout since release 1.6), and revision D1 (``regulus_ht_d1``) is
+a metal-only ECO on ``d-4``'s routed database that builds the fix from
+those spares. D1 has D's ports, outline, pins, clocks and budgets. Its
+behaviour at the register port is given in the interface ("Regulus-HT
+interface", Register port in revision D1). A, B, C, the grade and D keep
+DR30, with the host rule of the integration notes.
+
+The RTL change is a patch on D's RTL, ``d1/rtl.patch``. ``make d1-rtl``
+applies it to a copy of D's RTL in ``build/rtl_d1/``, which
+``design_d1.json`` lists, and ``make synth-d1`` synthesizes that copy for
+the equivalence checks. D's RTL stays frozen at c2ffe29. D1 has its own
+sign-off configuration ``signoff/regulus_ht_d1.toml`` under D's limits and
+die-area goal.
+
+The wait
+~~~~~~~~
+
+After an acknowledge the bridge keeps a wait, one register on ``cfg_clk``,
+and issues nothing to the pixel side while it is set.
+
++----------------+--------------------+-------------+----------------------------------------------+
+| Register       | Module             | Clock       | Reset                                        |
++================+====================+=============+==============================================+
+| ``ack_wait``   | ``rht_reg_bridge`` | ``cfg_clk`` | to 0, only while ``rst_n`` and               |
+|                |                    |             | ``pixel_reset_released`` are both low        |
++----------------+--------------------+-------------+----------------------------------------------+
+
+* It is set at every edge that sees ``reg_ack`` (``ack_out``) and
+  ``reg_req`` both high.
+* It is cleared at every edge that sees ``reg_req`` low, during an abort
+  too.
+* ``issue`` requires it clear.
+
+The state register can't hold the wait, because a cfg reset during it
+returns the bridge to ``IDLE`` after the pixel reset has already set
+``request_fresh`` and cleared the kept tag (DR31). The wait is therefore
+cleared by neither reset alone: ``rst_n`` is the bridge's synchronized cfg
+reset and ``pixel_reset_released`` the abort reset synchronizer's output.
+Both are low at power-up, so the wait starts clear. Two overlapping resets
+clear it too, and a request held through both is then a new access, made
+on the reset register file. The seven-edge host rule stays for that case
+alone.
+
+The wait is entered only with ``reg_req`` high and left at the first edge
+with ``reg_req`` low, whatever the abort does, so a host that lowers and
+raises ``reg_req`` across the abort is served (DR32). It is set at an edge
+that sees ``reg_ack`` and not as ``reg_ack`` rises, because a cfg reset in
+the cycle after the rise clears ``reg_ack`` before a host on ``cfg_clk``
+can see it, and the held request must then be answered again, as in D
+(DR36). A normal access sets the wait while ``reg_ack`` is high and clears
+it on the edge that lowers ``reg_ack``, so it costs no cycle.
+
+Spare cells in D's base
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``d-4`` is D built again from its frozen RTL with ``d-3``'s flow and
+settings and 35 groups of spare cells (Runs, d-4). A group holds what a fix
+of control logic takes, with DR18's and DR30's fixes as the model: two
+inverters, a NAND2, a NAND3, two NOR2, a NOR3, an AND-OR (``a21oi``), an
+OR-AND (``o21ai``), a two-input multiplexer, a buffer, a delay cell
+(``dlygate4sd3_1``) and a scan flop with asynchronous reset
+(``sdfrbpq_1``), with one tie-low cell for all their inputs. The 490 cells
+take 6,350 um2, 1.0% of the standard-cell area, and are counted apart from
+the synthesized netlist, which they don't change.
+
++-------------------------------------------------------------+--------+
+| Place                                                       | Groups |
++=============================================================+========+
+| Register bridge                                             | 4      |
++-------------------------------------------------------------+--------+
+| Register file's port and apply                              | 3      |
++-------------------------------------------------------------+--------+
+| Line-buffer controller                                      | 4      |
++-------------------------------------------------------------+--------+
+| Select                                                      | 3      |
++-------------------------------------------------------------+--------+
+| Input stage's frame and apply control                       | 3      |
++-------------------------------------------------------------+--------+
+| Grid at a pitch of 260 um over the channel and both bands   | 18     |
++-------------------------------------------------------------+--------+
+
+The groups are inserted after scan stitching, at places taken from the
+registers after global placement, and none stands on a macro or its halo.
+Every input is tied low and every output is open, and the instance names
+begin with ``spare_`` (``SPARE_PREFIX``), so an ECO finds them by query.
+Gates and ties are ``dont_touch``. Flops are not, because a ``dont_touch``
+flop stops the tree builder, and their clock and reset are tied low, so
+they are no sinks of the tree. The stitcher, the scan checks and the tie
+repair leave the prefix out (DR34). The settings are ``SPARE_CELLS``,
+``SPARE_CLUSTERS`` and ``SPARE_GRID_PITCH`` in ``flow/config_d.mk``. A, B,
+C and the grade have no spares, and rebuild byte for byte with the spare
+scripts. The utilization on the plan's basis is read before the spares go
+in and stays at 54.1%. The spares add 0.21 points to it, and the final
+figure is 55.4%, against 55.3% on ``d-3``. ``make spare-distance-d``
+measures the distance from each register of the bridge, the register file
+and the controller to the nearest spare of each kind.
+
+The metal-only ECO
+~~~~~~~~~~~~~~~~~~
+
+The ECO is a script of three stages in ``d1/eco/`` on ``d-4``'s routed
+database (``make gds-d1``): the netlist change, the routing of the changed
+nets, and a final stage that checks the cells against ``d-4``, times the
+layout on sign-off's extraction and writes the GDS. Nets and spares are
+found by query. The netlist change takes six spares from the group nearest
+the bridge's state register.
+
++------------------------------------+------------------------------------------------------+
+| Spare                              | Use                                                  |
++====================================+======================================================+
+| ``sg13g2_sdfrbpq_1``               | ``ack_wait``                                         |
++------------------------------------+------------------------------------------------------+
+| ``sg13g2_o21ai_1``,                | the wait's next state, ``reg_req`` and either the    |
+| ``sg13g2_inv_1``                   | wait or ``reg_ack``                                  |
++------------------------------------+------------------------------------------------------+
+| ``sg13g2_nor3_1``                  | in place of the NOR of ``IDLE`` into the issue gate, |
+|                                    | with the wait as its third input                     |
++------------------------------------+------------------------------------------------------+
+| ``sg13g2_nor2_1``,                 | the wait's reset, the OR of the two resets           |
+| ``sg13g2_inv_1``                   |                                                      |
++------------------------------------+------------------------------------------------------+
+
+The flop takes its clock from the nearest ``cfg_clk`` leaf, the clock
+tree's one exception. It joins chain 0 among the ``cfg_clk`` registers
+behind the lockup latch (DR23), and takes its scan enable from the nearest
+branch of the ``scan_en`` tree that has room.
+
+Frozen from ``d-4`` are every instance with its master, place and
+orientation (fill, taps, decap and the spares included), the macros, the
+pins and their order, the outline, the ports, the grid, the clock tree but
+for the flop's clock, and every layer below Metal1. No cell is added,
+removed, moved or resized, and D1's own sign-off goals hold both counts at
+0. The 17 changed nets are routed again with every other net's wires held.
+Antennas are repaired by layer changes, since no diode can be added, and a
+hold miss would be mended with a spare delay cell or by routing. The bars
+are D's: setup WNS at or above zero at slow, hold at 60 ps of uncertainty
+and a transition of 1.0 ns.
+
+D1's whole sign-off run ``whole-d1-1`` gives setup +0.682 ns at slow,
+hold +0.082 ns at fast and a worst transition of 0.730 ns, as ``d-4``'s
+does. Setup by path group stays within 5 ps of ``d-4``'s. The register
+port's hold falls from +0.108 to +0.095 ns on the new path from ``reg_req``
+into the wait's flop, and no spare delay cell was needed (Runs, d1-1).
+
+Against ``d-4`` eight masks change: Via1, Metal2, Via2, Metal3, Via3,
+Metal4, Via4 and Metal5. Metal1, TopVia1, TopMetal1 and every layer below
+Metal1 are unchanged. The aim of holding Metal4 and everything above it was
+not met. A changed net is routed again whole, and the net of ``reg_req``,
+which gains the wait's load, runs on Metal4 and Metal5 from the west pin.
+
+Checks of D1
+~~~~~~~~~~~~
+
++---------------------------------------------------------+-------------------------------------+
+| Check                                                   | Target                              |
++=========================================================+=====================================+
+| D1's netlist equal to the patched RTL from reset, with  | ``make proof-d1``                   |
+| ``scan_en`` low                                         |                                     |
++---------------------------------------------------------+-------------------------------------+
+| The patched RTL with the wait held clear equal to D's   | ``make wait-clear-proof-d1``        |
+| RTL                                                     |                                     |
++---------------------------------------------------------+-------------------------------------+
+| Register port with both resets free and no host bound,  | ``make port-proof-d1``              |
+| with an acknowledge within 17 edges                     |                                     |
++---------------------------------------------------------+-------------------------------------+
+| Held-request test with C's groups and D1's own          | ``make held-request-d1``,           |
+| (``slow_host``, ``pixel_access``, ``wait_cfg_reset``,   | ``make held-request-d1-netlist``    |
+| ``fast_host``, ``overlap_wait``, ``power_up``), on the  |                                     |
+| RTL and the netlist                                     |                                     |
++---------------------------------------------------------+-------------------------------------+
+| The slow-host and cfg-reset groups failing on D         | ``make held-request-slow-host-d``   |
++---------------------------------------------------------+-------------------------------------+
+| Acknowledge cleared by a cfg reset before an edge saw   | ``make held-request-missed-ack-d1`` |
+| it (DR36)                                               |                                     |
++---------------------------------------------------------+-------------------------------------+
+| Locked bench with D1's access checker                   | ``make access-checks-d1``           |
++---------------------------------------------------------+-------------------------------------+
+| Locked bench in both simulators, RTL and netlist, and   | ``make bench-d1``,                  |
+| mutants of the wait                                     | ``make bench-d1-netlist``,          |
+|                                                         | ``make mutants-d1``                 |
++---------------------------------------------------------+-------------------------------------+
+| Layer comparison of D1's GDS with ``d-4``'s             | ``make layer-compare-d1``           |
++---------------------------------------------------------+-------------------------------------+
+| D's own checks on D1's layout, with the stitched spare  | ``make checks-d1``                  |
+| flop counted                                            |                                     |
++---------------------------------------------------------+-------------------------------------+
+
+Each check of the project's own is seen to fail on a bad input
+(``make port-proof-d1-bad``, ``make wait-clear-proof-d1-bad``,
+``make proof-d1-bad``, ``make access-checks-d1-bad`` and
+``make layer-compare-bad``, which fails on a copy with one cell moved and
+on one with one master swapped). D1 is signed off as its own level. The
+frozen check of its configuration starts from ``d-4``'s final DEF, holds
+its placement, pins, outline, ports, clock tree, base layers, TopVia1 and
+TopMetal1, and lists the flop's clock as its one exception.
