@@ -31,7 +31,7 @@ D's base with spare cells ``d-4`` is recorded in ``d-4`` and its whole run
 ``whole-d-5``, which wrote D's figures to ``signoff.csv`` last, in
 ``whole-d-5.txt``. D1's metal-only ECO ``d1-1`` is recorded in ``d1-1`` and
 its whole run ``whole-d1-1``, which wrote D1's figures, in
-``whole-d1-1.txt``.
+``whole-d1-1.txt``. ``release-8`` (release 1.6) has a record of its own.
 ``signoff.csv`` also holds the grade's figures of ``g130-whole-2``, which
 replaced those of ``g130-whole-1``. ``signoff.csv`` is written by ``signoff run --record`` and holds
 the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
@@ -284,4 +284,10 @@ the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 |                       |         | sign-off with frozen |        |       |        |          |     |             |
 |                       |         | and goals recorded,  |        |       |        |          |     |             |
 |                       |         | SIGNOFF PASS         |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``release-8``         | 4f1c89f | make signoff         |        |       |        |          |     |             |
+|                       |         | --release on a fresh |        |       |        |          |     |             |
+|                       |         | clone, A, B, C,      |        |       |        |          |     |             |
+|                       |         | grade, D and D1,     |        |       |        |          |     |             |
+|                       |         | SIGNOFF PASS each    |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
