@@ -1,26 +1,35 @@
 Open items
 ==========
 
-Every level of release 1.5 is signed off. A, B, C, the 130 MHz grade and D
-each ended in ``SIGNOFF PASS`` with every own check passed (Runs,
-release-7). What stays open is listed here: two design faults that frozen
-RTL keeps, mutant figures below A's, and what a proof or a check rests on or
-leaves out. Each item gives its reason and the make target that shows it.
-A listed miss stays listed while its cause stays. Where it has a make
-target of its own, that target fails on it and is kept out of CI.
+Every level of release 1.6 is signed off. A, B, C, the 130 MHz grade, D on
+its base with spare cells and revision D1 each ended in ``SIGNOFF PASS``
+with every own check passed (Runs, release-8). What stays open is listed
+here: design faults that frozen RTL or layout keeps, mutant figures below
+A's, and what a proof or a check rests on or leaves out. Each item gives its
+reason and the make target that shows it. A listed miss stays listed while
+its cause stays. Where it has a make target of its own, that target fails
+on it and is kept out of CI.
 
 Open faults
 -----------
 
 * DR30. A host that holds ``reg_req`` for eight or more ``cfg_clk`` edges
   after an acknowledge on the first two edges of a pixel reset gets its
-  access made again on the reset register file. Every level has the fault,
-  seen by reading in A, B and the grade and by proof in C and D. Every RTL
-  is frozen, so the fault stays open, and the interface and integration
-  notes ask the host to lower ``reg_req`` within seven edges. Revision D1 is
-  to fix it for D in the metal layers. ``make held-request-slow-host``
-  fails on it as a listed miss (Verification, The tag across a pixel-reset
-  abort).
+  access made again on the reset register file. A, B, C, the grade and D
+  have the fault, seen by reading in A, B and the grade and by proof in C
+  and D. Their RTL is frozen, so it stays open there, and the interface and
+  integration notes ask their host to lower ``reg_req`` within seven edges.
+  ``make held-request-slow-host`` fails on it as a listed miss on C (and
+  ``make held-request-slow-host-d`` passes only because D still fails).
+  Revision D1 fixes it in the metal layers (``make port-proof-d1``, ``make
+  held-request-d1``).
+* D1 keeps one case of DR30. Two resets low at one instant clear D1's wait,
+  as power-up does, so a host that holds an acknowledged request while a cfg
+  reset overlaps a pixel reset gets the access made again on the reset
+  register file. The seven-edge host rule stays for that case alone
+  (Interface, Register port in revision D1). The ``overlap_wait`` group of
+  ``make held-request-d1`` checks that outcome, and ``make port-proof-d1``
+  proves the port rule with that exception.
 * DR18. In A, B and the grade a host that holds ``reg_req`` through a cfg
   reset gets its access made twice. Their RTL and layouts are frozen, so the
   fault stays open for them, and the integration notes ask the chip to reset
@@ -50,8 +59,24 @@ Mutant figures below A's
   and ``make mutant-proofs-c-bad`` shows the proof of every port output
   failing on it, Verification (Revision C).
 
+* D1's sign-off mutant figures equal D's (29 of 30 and 17 of 20, run
+  ``whole-d1-1``), with the same survivors. The mutant of D1's own patch
+  that clears the wait one edge late (``wait_cleared_late``) is caught only
+  by the access checker's rule on the wait, since at the ports it costs one
+  edge of latency and no test measures that (``make mutants-d1``).
+
 Proofs that rest on a model or an argument
 ------------------------------------------
+
+* D1's register-port proof (``make port-proof-d1``) runs on the RTL with
+  ``test_mode`` low, synchronizers of fixed latency and ``pix_clk`` at least
+  twice as fast as ``cfg_clk``, on which its bound of 17 edges on the
+  acknowledge depends. It counts issues, makings and acknowledges, not what
+  a read returns.
+* D1's wait is cleared by the OR of the two reset synchronizers' outputs.
+  Both rise only on a ``cfg_clk`` edge and fall with their pins, so no pulse
+  is expected, but no proof shows it, and synthesis warns of it. ``make
+  proof-d1`` proves the function with ``scan_en`` low only.
 
 * D's own mutant ``collision_buffer_only`` is proved equivalent by ``make
   mutant-proof-collision-d`` on a miter of D's pipeline whose register file
@@ -105,6 +130,16 @@ Checks on the RTL alone
 Layout and hand-off
 -------------------
 
+* D1's ECO was to hold Metal4 and everything above as in ``d-4``. It holds
+  TopVia1 and TopMetal1, but Metal4, Via4 and Metal5 change with Via1 to
+  Via3, Metal2 and Metal3 (eight masks), because the router routes a changed
+  net whole and ``reg_req``'s net runs on Metal4 and Metal5 from the west
+  pin (Runs, d1-1). ``make layer-compare-d1`` lists the masks.
+* D's spare groups serve the register file's stores only from the 260 um
+  grid, up to 290 um away, and the grid groups at the bands' far ends stand
+  where no logic is near (Runs, d-4). ``make spare-distance-d`` gives every
+  register's distances.
+
 * Density rules are not checked. The block has no metal fill, which is left
   to the chip, and sign-off's runs report density as not checked. No make
   target checks it.
@@ -137,6 +172,7 @@ Layout and hand-off
   parasitics. The grade's flow takes the kit's values.
 
 The verification notes list further weaknesses of the bench and the tests
-(Verification, Known weaknesses, Weaknesses of C's verification and
-Weaknesses of D's verification), and the integration notes list what the
+(Verification, Known weaknesses, Weaknesses of C's verification,
+Weaknesses of D's verification, and D1's Misses of the tests and
+Weaknesses), and the integration notes list what the
 block's checks leave to the chip (Integration notes, What is not checked).

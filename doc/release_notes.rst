@@ -1,16 +1,144 @@
 Release notes
 =============
 
-Regulus-HT has had six releases. Release 1.0 delivered the block in two
+Regulus-HT has had seven releases. Release 1.0 delivered the block in two
 revisions, A at the base limits and B by a hold and transition ECO on A's
 routed database. Release 1.1 kept both layouts and changed the bench, the
 interface and the ECO's own check. Release 1.2 added the 130 MHz grade
 ``regulus_ht_130`` beside them, not signed off, and release 1.3 signed it
 off. Release 1.4 added revision C, a functional ECO on B's routed database.
-Release 1.5 added derivative D, ``regulus_ht_d``, with four 1024x64 SRAMs.
-Each release is a commit on which ``make signoff SIGNOFF_ARGS=--release``
-ran from a fresh clone, and Runs (release-2) to Runs (release-7) hold the
-lines that it printed. What is still open is listed in Open items.
+Release 1.5 added derivative D, ``regulus_ht_d``, with four 1024x64 SRAMs,
+and release 1.6 gave D's base spare cells and added revision D1,
+``regulus_ht_d1``, a metal-only ECO on it. Each release is a commit on
+which ``make signoff SIGNOFF_ARGS=--release`` ran from a fresh clone, and
+Runs (release-2) to Runs (release-8) hold the lines that it printed. What
+is still open is listed in Open items.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 4f1c89f. It releases derivative D from its base with
+spare cells, layout ``d-4`` (DEF sha256 ce6156bc...), and adds revision D1,
+``regulus_ht_d1``, D with DR30 fixed as a metal-only ECO on that base. A, B,
+C and the 130 MHz grade stay as they were, byte for byte (DEF sha256
+e54eca16..., 0f943ec6..., 07e316c1... and a45cb302...).
+
+* ``d-4`` is D built again from its frozen RTL with ``d-3``'s flow and 35
+  groups of spare cells inserted after scan stitching, clustered at the
+  bridge, the register file's port, the line-buffer controller, the select
+  and the input stage's frame and apply control, and on a 260 um grid
+  (Runs, d-4). They take 1.0% of the standard-cell area, and utilization on
+  the plan's basis stays 54.1% (55.4% final). Its whole run ``whole-d-5``
+  ended in ``SIGNOFF PASS`` with D's die-area goal and was recorded.
+* D1's RTL is D's with ``d1/rtl.patch``: a wait after each acknowledge that
+  keeps a held request from being issued again until an edge sees
+  ``reg_req`` low, through a pixel reset or a cfg reset (Interface, Register
+  port in revision D1). Review findings DR31 to DR35 and DR36, found by the
+  held-request test and the register-port proof, shaped it.
+* D1's ECO (Runs, d1-1) takes six spares of one group at the bridge, hangs
+  the flop on a ``cfg_clk`` leaf and in chain 0, and routes 17 nets with
+  every other net held. No cell was added, removed, moved or resized, and
+  eight masks change (Via1 to Metal5). Its whole run ``whole-d1-1`` ended in
+  ``SIGNOFF PASS`` with the frozen check and its goals at 0, and was
+  recorded.
+* D1 is proved equal to its patched RTL, the patched RTL with the wait held
+  clear equal to D's, and the register port proved across both resets with
+  a bound on the acknowledge. The held-request slow-host groups pass on D1
+  and still fail on D.
+* The release run now also runs the register-port proofs across a
+  pixel-reset abort on C and D and the proof of ``collision_buffer_only``.
+* The README is short, and the open items moved to Open items.
+
++------------------+----------------+------------------------------------------------+
+| Run              | Level          | Result                                         |
++==================+================+================================================+
+| ``release-8``    | A              | ``SIGNOFF PASS``, every own check passed       |
++------------------+----------------+------------------------------------------------+
+| ``release-8``    | B              | ``SIGNOFF PASS``, every own check passed,      |
+|                  |                | proved equal to A                              |
++------------------+----------------+------------------------------------------------+
+| ``release-8``    | C              | ``SIGNOFF PASS``, ``proof-c``, ``checks-c``    |
+|                  |                | and the register-port proof passed             |
++------------------+----------------+------------------------------------------------+
+| ``release-8``    | 130 MHz grade  | ``SIGNOFF PASS``, every own check and the      |
+|                  |                | clock report passed                            |
++------------------+----------------+------------------------------------------------+
+| ``release-8``    | D              | ``SIGNOFF PASS`` with the die-area goal        |
+|                  |                | passing, ``proof-d``, ``checks-d``, the        |
+|                  |                | register-port proof and the proof of           |
+|                  |                | ``collision_buffer_only`` passed, DEF equal to |
+|                  |                | ``d-4``                                        |
++------------------+----------------+------------------------------------------------+
+| ``release-8``    | D1             | ``SIGNOFF PASS`` with the frozen check and its |
+|                  |                | goals passing, ``proof-d1``, ``checks-d1``     |
+|                  |                | with the layer comparison, the register-port   |
+|                  |                | proof and the proof with the wait held clear   |
+|                  |                | passed, DEF equal to ``d1-1``                  |
++------------------+----------------+------------------------------------------------+
+| ``whole-d-5``    | D              | ``SIGNOFF PASS`` with the goal passing,        |
+|                  |                | recorded                                       |
++------------------+----------------+------------------------------------------------+
+| ``whole-d1-1``   | D1             | ``SIGNOFF PASS`` with the frozen check and the |
+|                  |                | goals passing, recorded                        |
++------------------+----------------+------------------------------------------------+
+
+Run ``release-8`` took 131 minutes from the clone, 116 of them for sign-off
+and the own checks of the six levels. It ran with ``--release``, which
+leaves the kit's extra DRC rules out. A and B have been signed off in every
+release since 1.0, the grade since release 1.3, C since release 1.4 and D
+since release 1.5.
+
+Slack by path group and clock skew of D and D1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup at slow and hold at fast by path group, in ns, with sign-off's
+parasitics of ``whole-d-5`` on ``d-4`` (``make path-groups-d``) and of
+``whole-d1-1`` on ``d1-1`` (``make path-groups-d1``). A's and the grade's
+are those of release 1.5 below.
+
++------------------------------------+---------+--------+----------+---------+
+| Group                              | D setup | D hold | D1 setup | D1 hold |
++====================================+=========+========+==========+=========+
+| Loop stage L1                      | +0.934  | +0.221 | +0.934   | +0.221  |
++------------------------------------+---------+--------+----------+---------+
+| Loop stage L2                      | +0.809  | +0.182 | +0.809   | +0.182  |
++------------------------------------+---------+--------+----------+---------+
+| Loop stage L3                      | +0.821  | +0.208 | +0.821   | +0.208  |
++------------------------------------+---------+--------+----------+---------+
+| SRAM read capture                  | +0.720  | +2.359 | +0.720   | +2.359  |
++------------------------------------+---------+--------+----------+---------+
+| SRAM address and data, into the    | +0.681  | +4.563 | +0.680   | +4.563  |
+| falling-edge registers             |         |        |          |         |
++------------------------------------+---------+--------+----------+---------+
+| SRAM address and data,             | +1.299  | +4.151 | +1.300   | +4.151  |
+| falling-edge registers to the SRAM |         |        |          |         |
++------------------------------------+---------+--------+----------+---------+
+| Pixel ports                        | +1.382  | +0.102 | +1.382   | +0.102  |
++------------------------------------+---------+--------+----------+---------+
+| Drop ports                         | +1.495  | +0.144 | +1.494   | +0.144  |
++------------------------------------+---------+--------+----------+---------+
+| Register port                      | +6.957  | +0.108 | +6.952   | +0.095  |
++------------------------------------+---------+--------+----------+---------+
+| Crossings                          | +7.241  | +0.116 | +7.241   | +0.115  |
++------------------------------------+---------+--------+----------+---------+
+| Recovery and removal               | +0.715  | +0.226 | +0.715   | +0.236  |
++------------------------------------+---------+--------+----------+---------+
+| Recovery and removal, falling-edge | +1.096  | +4.743 | +1.096   | +4.743  |
+| bank enables                       |         |        |          |         |
++------------------------------------+---------+--------+----------+---------+
+| Recovery and removal, rising-edge  | +0.715  | +0.226 | +0.715   | +0.236  |
+| registers                          |         |        |          |         |
++------------------------------------+---------+--------+----------+---------+
+| Scan chains (scan data pins)       | +0.981  | +0.082 | +0.980   | +0.082  |
++------------------------------------+---------+--------+----------+---------+
+| All paths                          | +0.681  | +0.082 | +0.680   | +0.082  |
++------------------------------------+---------+--------+----------+---------+
+
+``pix_clk`` skew is 0.193 ns at slow and 0.111 ns at fast on ``d-4``, and
+each SRAM clock pin leads its capture registers by 0.376 to 0.399 ns at
+slow (``make clock-report-d``). D1 keeps D's tree but for the one stitched
+spare flop on a ``cfg_clk`` leaf, and ``make checks-d1`` passes the same
+clock report on D1.
 
 Release 1.5
 -----------
