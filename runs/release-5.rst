@@ -62,7 +62,7 @@ Printed lines, shortened::
    PASS hold share 0.05 % is within 8.0 %
    Sign-off of b: signoff/regulus_ht_b.toml
    SIGNOFF PASS regulus_ht_b: 31 passed; not applicable: rebuilt, levels, faults
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ...
+   ... Verdict: EQUIVALENT (exit 0) ...
    PASS macros, registers and grid are unchanged
    Sign-off of 130: signoff/regulus_ht_130.toml
    SIGNOFF PASS regulus_ht_130: 31 passed; not applicable: rebuilt, levels, faults
