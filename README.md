@@ -92,8 +92,7 @@ The test command, which CI runs on every landing, is
 It runs six lanes side by side: the function checks and proofs of A, C, D
 and D1, A's flow to GDS with sign-off's layout checks and the layer
 comparison's bad inputs, B's and C's ECOs, and the grade and D through
-placement. On a clean clone of db83e74 it passed 37 of 37 steps in 1,259 s,
-on a machine that was running the release run beside it.
+placement. On a clean clone of ca42f2d it passed 37 of 37 steps in 992 s.
 
     make signoff
 
