@@ -102,7 +102,9 @@ mask does not change. The aim to hold Metal4 and everything above as in
 ``d-4`` was not met. The router routes a changed net whole, and
 ``reg_req``'s net runs on Metal4 and Metal5 from the west pin to the
 bridge. Three other changed nets took short Metal4 jogs. TopVia1 and
-TopMetal1 are unchanged, and sign-off's frozen check holds them.
+TopMetal1 are unchanged, and sign-off's frozen check holds them. The
+grid is unchanged too: the special nets of D1's DEF equal ``d-4``'s byte for
+byte (md5 of the SPECIALNETS section), Metal5 straps included.
 
 Timing
 ------
