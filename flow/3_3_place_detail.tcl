@@ -127,6 +127,42 @@ if {$::env(RESET_BRANCH_PINS) ne ""} {
   puts "Reset branch: [llength $branch_iterms] pins off [$root getName], [llength $clusters] taps"
 }
 
+# CLOCK GATES AT THEIR GROUPS
+# The placer pulls a gate toward the decode that drives its enable, up to
+# 400 um from the registers that it clocks.  Gates named in
+# GATE_AT_CENTROID are put at the centroid of their registers, so that the
+# tree below each gate starts among its sinks.
+if {$::env(GATE_AT_CENTROID) ne ""} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $::env(GATE_AT_CENTROID) $name] || [$inst findITerm GCLK] eq "NULL"} {
+      continue
+    }
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        set box [[$iterm getInst] getBBox]
+        incr x [$box xCenter]
+        incr y [$box yCenter]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "Clock gate $name clocks nothing"
+    }
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x / $count - [$box getDX] / 2}] [expr {$y / $count - [$box getDY] / 2}]
+    incr moved
+  }
+  if {$moved == 0} {
+    error "No clock gate matches $::env(GATE_AT_CENTROID)"
+  }
+  puts "Clock gates at their groups' centroids: $moved"
+}
+
 repair_design
 repair_timing -setup
 global_connect

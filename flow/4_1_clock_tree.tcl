@@ -122,8 +122,24 @@ if {$fence} {
   }
 }
 
+# The tree builder moves clock gates back toward their enables, so the
+# gates that placement put at their registers' centroid are held there.
+set held_gates {}
+if {$::env(GATE_AT_CENTROID) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[string match $::env(GATE_AT_CENTROID) [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} {
+      $inst setPlacementStatus FIRM
+      lappend held_gates $inst
+    }
+  }
+}
+
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+
+foreach inst $held_gates {
+  $inst setPlacementStatus PLACED
+}
 
 foreach entry $regions {
   lassign $entry name type boxes members

@@ -82,6 +82,8 @@ export SETUP_WNS_LIMIT   = -0.43
 export RESET_BRANCH_PINS ?=
 export RESET_BRANCH_CELL ?= sg13g2_buf_16
 export RESET_BRANCH_REACH ?= 200
+# Clock gates put at the centroid of their registers, or none
+export GATE_AT_CENTROID ?=
 
 # CLOCK TREE
 # Distances in um, times in ns at the slow corner
