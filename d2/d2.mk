@@ -37,8 +37,14 @@ synth-d2: $(D2_RTL_SUM)
 # NAME-d2 runs make's NAME with D2's settings, once D2's RTL is there.
 D2_FLOW = $(MAKE) --no-print-directory FLOW_CONFIG=flow/config_d2.mk
 
-%-d2: d2-rtl
+%-d2: d2-rtl $(D_RESULTS)/2_3_pins.def
 	@$(D2_FLOW) $*
+
+# D's pins, which D2 takes, from D's own flow
+ifneq ($(RESULTS_DIR),$(D_RESULTS))
+$(D_RESULTS)/2_3_pins.def: FORCE | d-rtl
+	@$(D_FLOW) $(D_RESULTS)/2_3_pins.odb
+endif
 
 # CLOCK GATES AT THEIR GROUPS
 # Each register-file gate of D2's final layout must stand within
@@ -62,3 +68,43 @@ gate-centroid-d2-bad:
 	  echo "gate-centroid-d2-bad: the global placement passed"; exit 1; fi
 	@tail -n 1 $(D2_CHECKS_DIR)/gate_centroid_bad.log
 	@echo "gate-centroid-d2-bad: the global placement failed, as it must"
+
+# FLOORPLAN AGAINST D
+# D2 must fit D's slot, so its outline, rows and tracks, macros, pins and
+# their order, and the grid on Metal5 and TopMetal1 with the supply pins
+# must be those of d-4.
+floorplan-compare-d2:
+	@$(D2_FLOW) -s --eval 'floorplan-compare-d2-run: ; $$(PYTHON) scripts/floorplan_compare.py $(D_LAYOUT).def \
+	  $(D2_RESULTS)/6_final.def --lef $$(SC_LEF) $$(ADDITIONAL_LEFS) --names D D2' floorplan-compare-d2-run
+
+# OWN CHECKS
+# checks-d2 runs D's own checks on D2's final layout, with the parasitics of
+# D2's sign-off run, and the gates' and floorplan's checks above.  Every
+# check runs even when one fails.
+D2_LAYOUT     = $(D2_RESULTS)/6_final
+D2_SIGNOFF    = build/signoff/regulus_ht_d2
+D2_CHECK_VARS = D_LAYOUT=$(D2_LAYOUT) D_RESULTS=$(D2_RESULTS) D_CHECKS_DIR=$(D2_CHECKS_DIR) \
+                D_SIGNOFF=$(D2_SIGNOFF) D_DESIGN=$(D2_DESIGN) D_RTL_FILES="$(D2_RTL_FILES)" \
+                CLOCK_SPEF_DIR=$(D2_SIGNOFF)/parasitics
+
+.PHONY: checks-d2 power-check-d2 path-groups-d2 handoff-d2 floorplan-compare-d2
+
+checks-d2: d2-rtl
+	@test -s $(D2_LAYOUT).def && test -s $(D2_LAYOUT).v || { echo "No layout of D2 at $(D2_LAYOUT)"; exit 1; }
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k scan-sim-d xcheck-d hold-share-d limits-d utilization-d clock-report-d \
+	  $(D2_CHECK_VARS); status=$$?; \
+	$(MAKE) --no-print-directory -k power-check-d2 gate-centroid-d2 floorplan-compare-d2 || status=1; \
+	echo "checks-d2 took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+power-check-d2:
+	$(PYTHON) scripts/power_sources.py $(D2_LAYOUT).def signoff/regulus_ht_d2.toml --check
+
+# PATH GROUPS AND HAND-OFF VIEWS
+path-groups-d2:
+	@$(D2_FLOW) path-groups PATH_GROUPS_DB=$(D2_LAYOUT).odb PATH_GROUPS_SIGNOFF=$(D2_SIGNOFF) \
+	  PATH_GROUPS_DIR=$(D2_CHECKS_DIR)/path_groups
+
+handoff-d2:
+	@$(D2_FLOW) handoff HANDOFF=build/handoff_d2 HANDOFF_LAYOUT=$(D2_RESULTS)

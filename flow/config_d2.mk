@@ -9,6 +9,11 @@ SYNTH_DIR    := build/synth_d2
 # DESIGN
 export RESULTS_DIR = build/flow_d2
 
+# PINS
+# The pin placer follows the netlist, so D2 takes every pin's layer and box
+# from D's floorplan
+export PIN_LAYOUT = build/flow_d/2_3_pins.def
+
 # PLACEMENT
 # The register file's gates stand among the registers that they clock
 export GATE_AT_CENTROID = u_regs.*u_gate
