@@ -16,6 +16,9 @@ include layer_compare.mk
 -include d/d.mk tools/d_tests.mk tools/d_bench.mk tools/d_proofs.mk tools/d_mutants.mk tools/d_collision.mk
 -include d1/d1.mk tools/d1_proofs.mk tools/d1_bench.mk
 -include d2/d2.mk
+-include tools/d2_bench.mk
+-include tools/d2_proofs.mk
+-include scripts/power_groups.mk
 include grade_130.mk
 
 export THREADS

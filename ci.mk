@@ -1,7 +1,8 @@
 # CONTINUOUS INTEGRATION
-# Six lanes run side by side: the function checks, revision C's function
-# checks, derivative D's function checks and placement, revision D1's
-# function checks, revision A's layout and, once A's GDS is built, revision
+# Seven lanes run side by side: the function checks, revision C's function
+# checks, derivative D's function checks and placement with D2's placement
+# behind it, revision D1's function checks, revision D2's function checks
+# and proof against D1, revision A's layout and, once A's GDS is built, revision
 # B's ECO with C's on top of it beside the 130 MHz grade, which runs to
 # global placement.  Each step runs even when an earlier one failed, and the
 # closing line counts them.
@@ -13,12 +14,13 @@ CI_A_STEPS        = ci-equiv ci-checks ci-handoff ci-signoff-layout ci-reports c
 CI_B_STEPS        = ci-eco ci-equiv-b ci-checks-b ci-signoff-layout-b ci-eco-c ci-early-c
 CI_C_STEPS        = ci-function-c ci-tests-c ci-proof-c
 CI_GRADE_STEPS    = ci-grade-function ci-grade-place ci-grade-early ci-grade-floorplan ci-grade-scan
-CI_D_STEPS        = ci-function-d ci-bench-d ci-bank-d ci-survivors-d ci-place-d ci-early-d
+CI_D_STEPS        = ci-function-d ci-bench-d ci-bank-d ci-survivors-d ci-place-d ci-early-d ci-place-d2
 CI_D1_STEPS       = ci-function-d1 ci-tests-d1 ci-proof-d1
+CI_D2_STEPS       = ci-function-d2 ci-proof-d2
 
 .PHONY: ci ci-lane-function ci-lane-layout ci-lane-a ci-lane-b ci-lane-grade \
-        ci-lane-c ci-lane-d ci-lane-d1 $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) \
-        $(CI_GRADE_STEPS) $(CI_C_STEPS) $(CI_D_STEPS) $(CI_D1_STEPS)
+        ci-lane-c ci-lane-d ci-lane-d1 ci-lane-d2 $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) \
+        $(CI_GRADE_STEPS) $(CI_C_STEPS) $(CI_D_STEPS) $(CI_D1_STEPS) $(CI_D2_STEPS)
 
 # $(1) steps, each logged to CI_DIR/STEP.log and judged in CI_DIR/verdicts.txt
 define ci_steps
@@ -32,13 +34,13 @@ endef
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 5 ci-lane-function ci-lane-c ci-lane-d ci-lane-d1 ci-lane-layout; \
+	$(MAKE) --no-print-directory -j 6 ci-lane-function ci-lane-c ci-lane-d ci-lane-d1 ci-lane-d2 ci-lane-layout; \
 	for step in $$(awk '$$1 == "FAIL" { print $$2 }' $(CI_DIR)/verdicts.txt); do \
 	  echo "---- $$step"; tail -n 40 $(CI_DIR)/$$step.log; \
 	done; \
 	passed=$$(grep -c '^PASS' $(CI_DIR)/verdicts.txt); failed=$$(grep -c '^FAIL' $(CI_DIR)/verdicts.txt); \
 	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
-	test $$failed -eq 0 && test $$passed -eq $(words $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS) $(CI_C_STEPS) $(CI_D_STEPS) $(CI_D1_STEPS))
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_FUNCTION_STEPS) $(CI_BUILD_STEPS) $(CI_A_STEPS) $(CI_B_STEPS) $(CI_GRADE_STEPS) $(CI_C_STEPS) $(CI_D_STEPS) $(CI_D1_STEPS) $(CI_D2_STEPS))
 
 ci-lane-function:
 	$(call ci_steps,$(CI_FUNCTION_STEPS))
@@ -51,6 +53,9 @@ ci-lane-d:
 
 ci-lane-d1:
 	$(call ci_steps,$(CI_D1_STEPS))
+
+ci-lane-d2:
+	$(call ci_steps,$(CI_D2_STEPS))
 
 # A and B share A's GDS, so their lanes start only once it is built; without
 # it their steps are counted as failed and not run, rather than building it twice.
@@ -255,3 +260,19 @@ ci-tests-d1:
 
 ci-proof-d1:
 	$(MAKE) --no-print-directory port-proof-d1 port-proof-d1-bad wait-clear-proof-d1
+
+# REVISION D2
+# D2's patch applies on D1's RTL and runs the bench with sign-off's own
+# runner, its RTL is proved equal to D1's with its bad inputs failing, and
+# its netlist is placed with D's pins once D's lane has placed D.
+ci-function-d2:
+	$(MAKE) --no-print-directory d2-rtl
+	signoff run signoff/regulus_ht_d2.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(CI_DIR)/function_d2 | tee $(CI_DIR)/function_d2.txt
+	tail -n 1 $(CI_DIR)/function_d2.txt | grep -q '^SIGNOFF PARTIAL'
+
+ci-proof-d2:
+	$(MAKE) --no-print-directory rtl-proof-d2 rtl-proof-d2-bad
+
+ci-place-d2:
+	$(MAKE) --no-print-directory place-d2
