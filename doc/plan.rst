@@ -1562,3 +1562,129 @@ on one with one master swapped). D1 is signed off as its own level. The
 frozen check of its configuration starts from ``d-4``'s final DEF, holds
 its placement, pins, outline, ports, clock tree, base layers, TopVia1 and
 TopMetal1, and lists the flop's clock as its one exception.
+
+Revision D2
+-----------
+
+D draws 26.45 mW at the workload (run ``whole-d-5``), and 9.56 mW of it is
+in the register file. Its staging and working copies and its read-data hold
+are clocked on every ``pix_clk`` edge and hold through multiplexers, while
+they load only on a register write, at an apply or once an access. Revision
+D2 (``regulus_ht_d2``) is D's next full-mask stepping. It gates those
+clocks, carries D1's wait in its RTL, and is laid out again in D's
+floorplan, so the chip places it where it places D1. D2's ports and
+registers behave as D1's ("Regulus-HT interface", Register port in revision
+D1), and D, D1 and every released level stay as released.
+
+The RTL change is a patch on D1's RTL, ``d2/rtl.patch``, applied by
+``make d2-rtl`` to a copy in ``build/rtl_d2/`` that ``design_d2.json``
+lists. D2 has its own sign-off configuration ``signoff/regulus_ht_d2.toml``
+under D's limits, D's die-area goal and a goal of at most 22.0 mW.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The split of D's power by module and by register group is in Runs, power-d,
+from the power report and workload activity of ``whole-d-5``. A held scan
+flop draws about 4.9 uW inside the cell at 115 MHz, and its leaf buffer adds
+about 1.2 uW. The register file's 1,468 flops of the planned groups load in
+under 0.1% of the cycles, and gating them was estimated to save 8.8 mW,
+which would put D2 near 17.6 mW. That is more than the plan's first estimate
+of 5 mW, which took 21 fJ for a flop's clock pin.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is an ``rht_clock_gate`` with its test enable from ``scan_en``.
+The enable is formed from registers of ``pix_clk`` in the cycle before the
+edge that it gates, and the gate's latch holds it through the high phase,
+so a gated register captures on exactly the edges on which D1's enabled
+register captures. The gated registers lose their hold multiplexers.
+
+Every gate of a group with a reset is also open while the register file's
+reset is asserted. The registers reset asynchronously as in D1, but a
+simulator applies such a reset only at an edge of the reset or the clock,
+and the testbench's power-up reset is low from time zero. With the gates
+shut through the reset, the first D2 build read 0 for the line length and
+the upper limits after power-up in sign-off's bench (run ``regs``). The
+read-data hold has no reset, and its gate stays shut, so that it holds as
+in D1 and the proof against D1 holds.
+
++-------------------------------------------+-------+-------+-------------------------------------------+
+| Group                                     | Gates | Flops | Enable                                    |
++===========================================+=======+=======+===========================================+
+| Each entry's first word                   | 10    | 32    | staging write to 0x10 + 2k                |
++-------------------------------------------+-------+-------+-------------------------------------------+
+| Each entry's second word                  | 10    | 28    | staging write to 0x11 + 2k                |
++-------------------------------------------+-------+-------+-------------------------------------------+
+| Limit words (0x06 to 0x09)                | 4     | 32,   | staging write to the word's address       |
+|                                           |       | 16,   |                                           |
+|                                           |       | 32,   |                                           |
+|                                           |       | 16    |                                           |
++-------------------------------------------+-------+-------+-------------------------------------------+
+| Line length (0x04), entry enables (0x05)  | 2     | 12,   | staging write to the word's address       |
+|                                           |       | 10    |                                           |
++-------------------------------------------+-------+-------+-------------------------------------------+
+| Working line length, enables and limits   | 1     | 118   | the apply's copy (``copy_now``)           |
++-------------------------------------------+-------+-------+-------------------------------------------+
+| Working entries, two to a gate            | 5     | 120   | the apply's copy (``copy_now``)           |
++-------------------------------------------+-------+-------+-------------------------------------------+
+| Read-data hold                            | 1     | 32    | ``access``                                |
++-------------------------------------------+-------+-------+-------------------------------------------+
+
+A staging write is a write that is not a repeat while no apply is pending,
+as in D1. A gate never spans two words, since a gated register would take
+the other word's write data (DR37). The command address, write data, write
+enable and tag keep D1's hold multiplexers, because they capture the
+bridge's ``cfg_clk`` holding registers and the multiplexer's select is that
+crossing's qualifier (DR40). Other groups that meet the rule by the
+workload's figures are left as they are: the input stage's skid and count
+and the controller's addresses load once a pixel and fall under a third
+only by the workload's idle slots, and the output stage's second entry
+loads only when ``drop_out_ready`` falls, which the workload never does
+(Runs, power-d).
+
+Layout
+~~~~~~
+
+D2 is built by D's scripts and settings with D2's netlist
+(``flow/config_d2.mk``, ``make gds-d2``). Outline, macros, halos, grid,
+regions and spare groups come out as D's. The pin placer follows the
+netlist, so D2 takes every pin's layer and box from D's floorplan
+(``PIN_LAYOUT``), as the grade takes A's. The tree builder moved the new
+gates back toward their enables, up to 435 um from their registers, so the
+detailed placement stage puts each register-file gate at the centroid of
+its registers (``GATE_AT_CENTROID``) and the clock tree stage holds it there
+while the tree is built. The tree is balanced with D's target skew.
+``make gate-centroid-d2`` measures each gate against its registers, and
+``make floorplan-compare-d2`` holds outline, macros, pins, their order and
+the upper grid to ``d-4``'s.
+
+Checks of D2
+~~~~~~~~~~~~
+
++---------------------------------------------------------+-------------------------------------+
+| Check                                                   | Target                              |
++=========================================================+=====================================+
+| D2's RTL equal to D1's RTL at the register file's       | ``make rtl-proof-d2``               |
+| outputs from reset, the gate's latch and AND in the     |                                     |
+| model, every other file checked to be D1's              |                                     |
++---------------------------------------------------------+-------------------------------------+
+| D2's netlist equal to D2's RTL from reset, with         | ``make proof-d2``                   |
+| ``scan_en`` low                                         |                                     |
++---------------------------------------------------------+-------------------------------------+
+| D1's register-port proof on D2's RTL                    | ``make port-proof-d2``              |
++---------------------------------------------------------+-------------------------------------+
+| Locked bench, D1's access checker and held-request      | ``make bench-d2``,                  |
+| groups on D2's RTL and netlist                          | ``make access-checks-d2``,          |
+|                                                         | ``make held-request-d2``            |
++---------------------------------------------------------+-------------------------------------+
+| Power by module and group against D's                   | ``make power-groups-d2``            |
++---------------------------------------------------------+-------------------------------------+
+| Gates at their registers, floorplan against ``d-4``     | ``make gate-centroid-d2``,          |
+|                                                         | ``make floorplan-compare-d2``       |
++---------------------------------------------------------+-------------------------------------+
+
+The bad inputs are ``make rtl-proof-d2-bad`` (a gate across two words, an
+enable a cycle late, the latch taken out), ``make proof-d2-bad``,
+``make port-proof-d2-bad`` and ``make gate-centroid-d2-bad``.
