@@ -12,7 +12,8 @@ was written. The plan's section on derivative D was reviewed in the same way,
 which added DR27 to DR29. DR30 was found by the proof of the register
 port across a pixel-reset abort. The plan's section on revision D1 was
 reviewed in the same way, which added DR31 to DR35, and DR36 was found in
-verification of D1, by the held-request test. Each finding below is fixed in
+verification of D1, by the held-request test. The plan's D2 section was
+reviewed in the same way, which added DR37 to DR40. Each finding below is fixed in
 the specification or the floorplan, or kept with its reason, and each names
 the test or run that covers it. Bench runs are those of the top-level testbench
 (``tb/regulus_ht_tb.sv``).
@@ -267,6 +268,24 @@ the test or run that covers it. Bench runs are those of the top-level testbench
 |      | cfg reset, waits for ``reg_req`` low, so    |          |                                                  |                               |
 |      | both hang. D answers the held request again |          |                                                  |                               |
 |      | as a repeat.                                |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR37 | A staging gate across two register words    | high     | One gate for each register word, opened by a     | make rtl-proof-d2, whose bad  |
+|      | loads the other word with the write's data, |          | staging write to that word's address (D2's RTL   | input gate_two_words fails;   |
+|      | since a gated register has no hold          |          | patch).                                          | the write and read-back case  |
+|      | multiplexer. A write of entry 2's second    |          |                                                  | of every entry and limit word |
+|      | word then overwrites its first.             |          |                                                  | (make write-read-d2)          |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR38 | Both resets together clear the wait, so an  | medium   | None to the design. D1's listed exception, kept  | make port-proof-d2 and the    |
+|      | access held through overlapping resets is   |          | in D2 with the seven-edge host rule for that     | overlap_wait group of make    |
+|      | made again on the reset register file.      |          | case alone.                                      | held-request-d2               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR39 | Had D1 shipped the state-code fallback of   | low      | None needed. D1 landed in the register form,     | make rtl-proof-d2 against     |
+|      | the wait, D2 proved equal to it would keep  |          | which is D2's reference.                         | D1's RTL                      |
+|      | a cfg reset during the wait as a fault.     |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR40 | Gating the command registers would take     | medium   | The command address, write data, write enable    | sign-off's crossing check on  |
+|      | away the hold multiplexer whose select      |          | and tag keep D1's hold multiplexers.             | D2 (run whole-d2-1)           |
+|      | qualifies the cfg_clk to pix_clk crossing.  |          |                                                  |                               |
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
 
 Notes

@@ -275,6 +275,16 @@ port for that case alone: the host lowers ``reg_req`` within seven edges of
 ``reg_ack``, or does not let a cfg reset overlap a pixel reset while it holds
 an acknowledged request.
 
+Revision D2
+~~~~~~~~~~~
+
+D2's ports, registers, reset values and register port behave exactly as
+D1's, the wait included. So does D1's one exception: a request held through
+a cfg reset that overlaps a pixel reset is made again on the reset register
+file, and the seven-edge host rule above stays for that case alone (DR38).
+D2 gates the clocks of the register file's staging and working copies and
+of its read-data hold, which a host can't observe at the ports.
+
 Resets
 ~~~~~~
 
