@@ -3,7 +3,8 @@ Open items
 
 Every level of release 1.6 is signed off. A, B, C, the 130 MHz grade, D on
 its base with spare cells and revision D1 each ended in ``SIGNOFF PASS``
-with every own check passed (Runs, release-8). What stays open is listed
+with every own check passed (Runs, release-8). Revision D2 is not signed off,
+and release 1.7 is not made. What stays open is listed
 here: design faults that frozen RTL or layout keeps, mutant figures below
 A's, and what a proof or a check rests on or leaves out. Each item gives its
 reason and the make target that shows it. A listed miss stays listed while
@@ -170,6 +171,57 @@ Layout and hand-off
   sign-off's extraction instead (``make handoff``, ``make eco-check``), and
   ``make path-groups`` and ``make clock-report`` time A on sign-off's
   parasitics. The grade's flow takes the kit's values.
+
+Revision D2
+-----------
+
+* D2 is not signed off. Its whole run ``whole-d2-1`` passed 29 of 30
+  checks, the power goal (17.23 mW), the die-area goal and throughput among
+  them, and failed the electrical check's port-buffer item: ``reg_req``
+  reaches four cells of the bridge with no buffer. The detailed placement
+  stage buffered it in D but not in D2, and the cause was not found (Runs,
+  d2-1). The run's figures are not in ``signoff.csv``.
+* D2's sign-off mutant figure is 28 of 30, one below D1's 29 of 30, so the
+  issue's bar of at least D1's figures is not met. Its control figure is 17
+  of 20, as D1's. Sign-off draws its mutants against the locked bench only.
+  ``make mutants-d2`` catches all 19 of the patch's own mutants, five of
+  them only through the write and read-back case's probe on the register
+  file. Two of those (the read-data gate late or stuck open) change
+  ``reg_rdata`` during a write's acknowledge, which the interface leaves
+  undefined. No mutant takes away a gate's opening during reset, and only
+  the bench in Verilator would see one.
+* Release 1.7 is not made. The fresh-clone run of all seven levels under
+  the release bars (``make signoff SIGNOFF_ARGS=--release``) was not run, so
+  the levels were not rebuilt side by side with D2's flow changes in one
+  run. D's DEF was
+  rebuilt after those changes and is ``d-4``'s byte for byte (``ce6156bc``).
+  A, B, C and the grade were not rebuilt since.
+* D2 keeps D1's exception (DR38). A request held through a cfg reset that
+  overlaps a pixel reset is made again on the reset register file, and the
+  seven-edge host rule stays for that case alone.
+* ``make rtl-proof-d2`` proves D2's register file equal to D1's with
+  ``scan_en`` low and a clock that toggles every step, and assumes that the
+  registers without a reset (the command registers and the read-data hold)
+  start equal in both. The rest of the block is taken as equal because the
+  target checks that every other file is D1's, and that ``regulus_ht.sv``
+  differs only by the register file's ``scan_en``. ``make proof-d2`` drops
+  the antenna diode on ``pix_rst_n`` and the other cells without outputs
+  from its copy of the netlist, and checks no glitch on the gated clocks.
+* The gates of the register file's groups with a reset are open while the
+  reset is asserted, which silicon does not need. A simulator needs it,
+  because the testbench's power-up reset has no falling edge. So the
+  working copy takes the staging copy's reset values on every edge of a
+  reset, and sign-off's mutant that never resets ``u_regs.entry_color``
+  survives.
+* The other groups that meet the plan's rule by the workload's figures
+  stay ungated (Runs, power-d). The input stage's skid and count and the
+  controller's addresses load once a pixel, and the output stage's second
+  entry loads only when ``drop_out_ready`` falls, which the workload never
+  does.
+* CI's D2 lane runs the bench through sign-off's runner, the RTL proof
+  against D1 with its bad inputs and D2's placement. The netlist proof, the
+  port proof, the held-request groups, the write and read-back case and the
+  mutants of the patch run by hand (Plan, Checks of D2).
 
 The verification notes list further weaknesses of the bench and the tests
 (Verification, Known weaknesses, Weaknesses of C's verification,

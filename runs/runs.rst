@@ -32,6 +32,10 @@ D's base with spare cells ``d-4`` is recorded in ``d-4`` and its whole run
 ``whole-d-5.txt``. D1's metal-only ECO ``d1-1`` is recorded in ``d1-1`` and
 its whole run ``whole-d1-1``, which wrote D1's figures, in
 ``whole-d1-1.txt``. ``release-8`` (release 1.6) has a record of its own.
+D's power split by module and register group is recorded in ``power-d``,
+and revision D2's layout ``d2-1`` in ``d2-1`` with its whole run
+``whole-d2-1`` (SIGNOFF FAIL on one electrical item, not recorded in
+``signoff.csv``) in ``whole-d2-1.txt``.
 ``signoff.csv`` also holds the grade's figures of ``g130-whole-2``, which
 replaced those of ``g130-whole-1``. ``signoff.csv`` is written by ``signoff run --record`` and holds
 the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
