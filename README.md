@@ -92,8 +92,7 @@ The test command, which CI runs on every landing, is
 It runs seven lanes side by side: the function checks and proofs of A, C,
 D, D1 and D2, A's flow to GDS with sign-off's layout checks and the layer
 comparison's bad inputs, B's and C's ECOs, and the grade, D and D2 through
-placement. On a clean clone of ca42f2d, before D2's lane, it passed 37 of
-37 steps in 992 s.
+placement. On a clean clone of a14ae2b it passed 40 of 40 steps in 1165 s.
 
     make signoff
 
