@@ -117,7 +117,10 @@ module rht_input_stage (
   // DROPPING AND PAGE STATE
   // ENABLE is clear after reset, and the write that sets it starts dropping,
   // so dropping can reset to 0 and STATUS reads its reset value.
-  assign drained = !head_valid && !base_valid && !loop_busy;
+  // pix_in_ready follows ENABLE a cycle late, so the port can still take a
+  // pixel on the edge after ENABLE falls. That pixel belongs to the page, which
+  // runs on until it has left the code lookup.
+  assign drained = !head_valid && !skid_push && !base_valid && !loop_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -72,7 +72,9 @@ module rht_reg_bridge (
   logic       issue;
   logic       ack_seen;
 
-  assign issue    = !abort && state == IDLE && reg_req && quiet_count == QUIET_CYCLES && !ack_synced;
+  logic       ack_wait;
+
+  assign issue    = !abort && state == IDLE && reg_req && quiet_count == QUIET_CYCLES && !ack_synced && !ack_wait;
   assign ack_seen = !abort && state == REQUEST && ack_synced;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -122,6 +124,28 @@ module rht_reg_bridge (
       quiet_count <= '0;
     end else if (quiet_count != QUIET_CYCLES) begin
       quiet_count <= quiet_count + 3'd1;
+    end
+  end
+
+  // WAIT FOR THE HOST AFTER AN ACKNOWLEDGE
+  // An acknowledged access is not issued again until an edge sees reg_req
+  // low, so a pixel reset that aborts DONE cannot take a held request for a
+  // new one.  The wait starts only at an edge that sees reg_ack, because a
+  // cfg reset can clear reg_ack before the host has seen it, and the held
+  // request must then be answered again.  Either reset alone leaves the wait
+  // as it is, since a cfg reset during it returns the state to IDLE.  Only
+  // both resets at once, as at power-up, clear it.
+  logic wait_rst_n;
+
+  assign wait_rst_n = rst_n || pixel_reset_released;
+
+  always_ff @(posedge clk or negedge wait_rst_n) begin
+    if (!wait_rst_n) begin
+      ack_wait <= 1'b0;
+    end else if (!reg_req) begin
+      ack_wait <= 1'b0;
+    end else if (ack_out) begin
+      ack_wait <= 1'b1;
     end
   end
 

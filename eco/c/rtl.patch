@@ -44,7 +44,7 @@
    input  logic        xfer_ack,
    input  logic [31:0] xfer_rdata
  );
-@@ -125,6 +127,45 @@
+@@ -149,6 +151,45 @@
      end
    end
  
