@@ -5,17 +5,10 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 
 # READ DATA NETS
-# Read data goes from each macro pin straight into its capture flop.  The
-# macro's Liberty gives the data outputs a capacitance limit of 6.4e-14 pF,
-# which no net can meet, so repairs would put a buffer into every read path.
-# Those nets are kept as synthesis wrote them.
-foreach inst [find_macros] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL"} {
-      $net setDoNotTouch 1
-    }
-  }
-}
+# Unplaced, every read data net is within the SRAM's limit and held
+# (common.tcl).
+estimate_parasitics -placement
+hold_read_data_nets 3_1
 
 # REGIONS
 # A region centered on the core's middle between two heights, holding every

@@ -10,27 +10,37 @@ estimate_parasitics -placement
 buffer_ports
 
 # Inputs under case analysis get no port buffer above, and clocks wait for
-# the tree.  Every other input that does not drive a lone buffer gets one.
+# the tree.  Every other input that does not drive a lone buffer gets one,
+# here and again after repair, which can take a port buffer out on a path
+# that it times as critical.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
   }
 }
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
-    continue
+
+proc port_buffers {clock_ports} {
+  set added 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [string match *_buf_* [$master getName]]} {
+      continue
+    }
+    puts "Port buffer on [$bterm getName]"
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
+      -buffer_name port_buffer -net_name port_net
+    incr added
   }
-  set loads [$net getITerms]
-  set master [[[lindex $loads 0] getInst] getMaster]
-  if {[llength $loads] == 1 && [string match *_buf_* [$master getName]]} {
-    continue
-  }
-  puts "Port buffer on [$bterm getName]"
-  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
-    -buffer_name port_buffer -net_name port_net
+  return $added
 }
+
+port_buffers $clock_ports
 
 # RESET BRANCH
 # Reset pins that have only half a period for recovery (RESET_BRANCH_PINS)
@@ -163,8 +173,10 @@ if {$::env(GATE_AT_CENTROID) ne ""} {
   puts "Clock gates at their groups' centroids: $moved"
 }
 
+hold_read_data_nets 3_3 1
 repair_design
 repair_timing -setup
+puts "Port buffers after repair: [port_buffers $clock_ports]"
 global_connect
 
 join_regions

@@ -24,6 +24,7 @@ estimate_parasitics -placement
 # Transport nets across the band are cut into lengths, rather than left to
 # one flop, and every edge is kept under 1.0 ns, so that a tighter
 # transition limit later finds little to mend.
+hold_read_data_nets 4_2
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN)
 
 # SETUP AND HOLD

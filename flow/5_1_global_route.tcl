@@ -27,6 +27,7 @@ foreach {layer share} $::env(ROUTING_ADJUSTMENT) {
 # FIRST ROUTE AND REPAIR
 global_route -congestion_report_file $reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
+hold_read_data_nets 5_1
 repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # TEST PORT TREES

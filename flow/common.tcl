@@ -91,6 +91,77 @@ proc find_macros {} {
   return $found
 }
 
+# READ DATA NETS
+# The SRAM's Liberty limits its data outputs to 64 fF (max_capacitance
+# 0.064 in pF units), and the router reads that limit as zero, so its
+# repairs would put a buffer into every read path: a path that arrives 6.4
+# to 6.8 ns after the macro's clock at the slow corner with no slack for a
+# buffer.  Each stage that repairs first holds the read data nets within the
+# true limit, which need no repair, and frees any net over it for repair.
+# Before the clock tree, a net over the limit stays held while one of its
+# registers lies farther than PIN_EDGE_REACH from the pin, since the
+# clock-tree stage moves those registers back to the pin edge.  Sign-off's
+# electrical check judges the true limit.
+proc far_register {iterm} {
+  set reach [expr {$::env(PIN_EDGE_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set pin_box [$iterm getBBox]
+  foreach load [[$iterm getNet] getITerms] {
+    set flop [$load getInst]
+    if {$flop eq [$iterm getInst] || [$flop findITerm SCD] eq "NULL"} {
+      continue
+    }
+    set box [$flop getBBox]
+    if {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter]) > $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc hold_read_data_nets {label {before_move 0}} {
+  set limit 0.064
+  set file [file join $::env(RESULTS_DIR) reports read_data_caps_$label.rpt]
+  file mkdir [file dirname $file]
+  report_check_types -max_capacitance -violators -digits 5 > $file
+  set caps [dict create]
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\S+/A_DOUT\[\d+\])\s+(\S+)\s+(\S+)\s+(\S+)} $line -> pin lib cap slack]} {
+      dict set caps $pin $cap
+    }
+  }
+  close $in
+  set held 0
+  set moving 0
+  set freed 0
+  foreach macro [find_macros] {
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      set pin [$macro getName]/[[$iterm getMTerm] getName]
+      # A pin that drives nothing has no capacitance to report
+      if {![dict exists $caps $pin]} {
+        if {[llength [$net getITerms]] > 1} {
+          error "No capacitance reported for the read data pin $pin"
+        }
+        dict set caps $pin 0.0
+      }
+      if {[dict get $caps $pin] <= $limit} {
+        $net setDoNotTouch 1
+        incr held
+      } elseif {$before_move && [far_register $iterm]} {
+        $net setDoNotTouch 1
+        incr moving
+      } else {
+        $net setDoNotTouch 0
+        incr freed
+      }
+    }
+  }
+  puts "Read data nets ($label): $held held within $limit pF, $moving over it held for the pin-edge move, $freed over it freed for repair"
+}
+
 # Lower and upper edge of the logic band between the SRAM strips, in
 # database units
 proc logic_band {} {

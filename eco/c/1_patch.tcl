@@ -257,23 +257,21 @@ if {$access_n eq ""} {
   error "no inverted copy of [$access getName] can take two more loads"
 }
 
+# The command's write bit is read only by the write enable, beside the
+# scan path, so each of its other loads takes the bit with repeats cut out
 set command_we [pin_net [register u_regs.command_we] Q]
-set write_pin ""
+set write_pins {}
 foreach iterm [loads $command_we] {
-  set inst [$iterm getInst]
-  if {[master_of $inst] ne "sg13g2_nand2_1"} {
-    continue
-  }
-  foreach pin {A B} {
-    if {[pin_net $inst $pin] eq $access} {
-      set write_pin $iterm
-    }
+  if {[[$iterm getMTerm] getName] ne "SCD"} {
+    lappend write_pins $iterm
   }
 }
-if {$write_pin eq ""} {
-  error "no gate combines [$access getName] and [$command_we getName]"
+if {[llength $write_pins] == 0} {
+  error "nothing but the scan path reads [$command_we getName]"
 }
-puts "Write enable at [[$write_pin getInst] getName] [[$write_pin getMTerm] getName]"
+foreach iterm $write_pins {
+  puts "Write enable at [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+}
 
 lassign [$access_reg getLocation] regs_x regs_y
 
@@ -396,7 +394,9 @@ gate sg13g2_nand2_1 u_regs.eco_c_repeat_access_n $regs_x $regs_y \
   [list A $kept_ok_q B $tag_equal Y $repeat_n]
 gate sg13g2_and2_1 u_regs.eco_c_write_we $regs_x $regs_y \
   [list A $command_we B $repeat_n X $write_we]
-connect [$write_pin getInst] [[$write_pin getMTerm] getName] $write_we
+foreach iterm $write_pins {
+  connect [$iterm getInst] [[$iterm getMTerm] getName] $write_we
+}
 connect $cmd_tag D $cmd_tag_d
 connect $kept_tag D $kept_d
 connect $kept_ok D $kept_ok_d
