@@ -1,5 +1,5 @@
-// D's bridge has no wait, so D1's checker runs on it with the wait's rules
-// off and the port rule on.
+// A copy of C's or D's RTL whose bridge has no wait runs D1's checker with
+// the wait's rules off and the port rule on.
 bind regulus_ht rht_access_checks #(.WAIT(1'b0)) u_access_checks (
   .cfg_clk       (cfg_clk),
   .pix_clk       (pix_clk),

@@ -56,18 +56,22 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--wait-net", default="u_reg_bridge.ack_wait",
-                        help="net of the bridge's wait, or 'none' for a level without it")
+                        help="register or net of the bridge's wait, or 'none' for a level without it")
     parser.add_argument("--entries", type=int, default=10)
     args = parser.parse_args()
 
     flops, wires, text = read_flops(args.netlist)
     probes = Probes(flops)
+    # A synthesized wait is read at its flop, whose output net the router
+    # may rename, and a wait made of spare cells at the net that drives it.
     if args.wait_net == "none":
         wait = "1'b0"
+    elif args.wait_net in flops:
+        wait = probes.pin(args.wait_net)
     elif args.wait_net in wires:
         wait = escaped(args.wait_net)
     else:
-        sys.exit("%s: no net %s for the bridge's wait; name it with the wait net's option" % (args.netlist, args.wait_net))
+        sys.exit("%s: no flop or net %s for the bridge's wait; name it with the wait net's option" % (args.netlist, args.wait_net))
     for mux in ("u_cfg_reset_sync.u_bypass", "u_pix_reset_sync.u_bypass"):
         if not re.search(r"\\%s\s*\(" % re.escape(mux), text):
             sys.exit("%s: no reset bypass %s" % (args.netlist, mux))
