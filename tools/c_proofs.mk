@@ -182,10 +182,11 @@ mutant-proofs-c-bad: $(C_RTL_SUM)
 # reset when it rises on the reset's first two edges and after it
 # otherwise, and a read returns the value of its last access. The covers
 # reach that pair with and without the capture of a reloaded tag. The host
-# lowers reg_req in time for the seventh edge after reg_ack rose. One edge
-# later the bridge issues the acknowledged access again after an abort
-# that cut its acknowledge short, which the held-request test's slow_host
-# group replays, so that run must fail on the issue with no access open.
+# lowers reg_req in time for the seventh edge after reg_ack rose, and in a
+# second run one edge later, which the bridge's wait after an acknowledge
+# allows (DR30). The bad inputs are a bridge that holds a loaded tag, and
+# the bridge without its wait, which issues the acknowledged access again
+# after an abort that cut its acknowledge short with the late host.
 C_TAG_ABORT_DIR   ?= $(C_PROOF_DIR)/tag_abort
 C_TAG_ABORT_WALL  ?= 1800
 C_TAG_ABORT_DEPTH  = 90
@@ -193,6 +194,7 @@ C_TAG_ABORT_HOST   = 7
 C_TAG_ABORT_LATE   = 8
 C_TAG_ABORT_PROOF  = eco/c/proof/tag_abort.sby
 C_TAG_ABORT_BAD    = eco/c/proof/tag_on_abort.patch
+C_TAG_ABORT_NO_WAIT = d1/mutants/bridge_without_wait.patch
 
 .PHONY: tag-abort-proof-c tag-abort-proof-c-bad
 
@@ -226,7 +228,7 @@ tag-abort-proof-c: $(C_RTL_SUM)
 	@date +%s > $(C_TAG_ABORT_DIR)/c/start
 	$(call c_tag_abort_run,$(C_TAG_ABORT_DIR)/c,$(C_RTL_DIR),prove,$(C_TAG_ABORT_HOST),PASS,)
 	$(call c_tag_abort_run,$(C_TAG_ABORT_DIR)/c,$(C_RTL_DIR),cover,$(C_TAG_ABORT_HOST),PASS,)
-	$(call c_tag_abort_run,$(C_TAG_ABORT_DIR)/c_late_host,$(C_RTL_DIR),prove,$(C_TAG_ABORT_LATE),FAIL,$(C_TAG_ABORT_ISSUE_LINE))
+	$(call c_tag_abort_run,$(C_TAG_ABORT_DIR)/c_late_host,$(C_RTL_DIR),prove,$(C_TAG_ABORT_LATE),PASS,)
 	@echo "tag-abort-proof-c: PASS, every access made as the interface counts across pixel-reset aborts, in $$(( $$(date +%s) - $$(cat $(C_TAG_ABORT_DIR)/c/start) )) s"
 
 # BAD INPUT
@@ -243,3 +245,8 @@ tag-abort-proof-c-bad: $(C_RTL_SUM)
 	patch -s -p2 -d $(C_TAG_ABORT_BAD_DIR)/rtl --no-backup-if-mismatch < $(C_TAG_ABORT_BAD) \
 	  || { echo "$(C_TAG_ABORT_BAD) does not apply to C's RTL"; exit 1; }
 	$(call c_tag_abort_run,$(C_TAG_ABORT_BAD_DIR),$(C_TAG_ABORT_BAD_DIR)/rtl,prove,$(C_TAG_ABORT_HOST),FAIL,)
+	mkdir -p $(C_TAG_ABORT_BAD_DIR)/no_wait/rtl
+	cp $(C_RTL_DIR)/*.sv $(C_TAG_ABORT_BAD_DIR)/no_wait/rtl/
+	patch -s -p2 -d $(C_TAG_ABORT_BAD_DIR)/no_wait/rtl --no-backup-if-mismatch < $(C_TAG_ABORT_NO_WAIT) \
+	  || { echo "$(C_TAG_ABORT_NO_WAIT) does not apply to C's RTL"; exit 1; }
+	$(call c_tag_abort_run,$(C_TAG_ABORT_BAD_DIR)/no_wait,$(C_TAG_ABORT_BAD_DIR)/no_wait/rtl,prove,$(C_TAG_ABORT_LATE),FAIL,$(C_TAG_ABORT_ISSUE_LINE))

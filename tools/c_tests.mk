@@ -113,22 +113,21 @@ held-request-late-host: c-rtl c-checker
 	done
 
 # SLOW HOST AFTER A PIXEL RESET
-# A listed miss, kept out of CI. A write or APPLY acknowledged on the first
-# or second cfg_clk edge of a 5 ns pixel reset is made before the reset. A
-# host that still holds reg_req when the bridge leaves the abort gets it
-# issued again, made on the reset register file and acknowledged a second
-# time, which the interface's count does not allow. The slow_host group
-# holds reg_req for 1 and for 11 cycles after it sees reg_ack, and the
-# target passes only when every case passes at every phase.
+# The slow_host group on C's RTL with D1's checker, whose port rule reports
+# a held request issued again before an edge saw reg_req low. A write, read
+# or APPLY is acknowledged on the first or second cfg_clk edge of a pixel
+# reset, and the host keeps reg_req high for up to 40 edges after it sees
+# reg_ack. The target passes only when every case passes at every phase.
+# held-request-slow-host-bad shows that the group fails on a bridge without
+# the wait.
 C_SLOW_DIR = $(C_TEST_DIR)/slow_host
 
-held-request-slow-host: c-rtl c-checker
+held-request-slow-host: c-rtl d1-checker
 	rm -rf $(C_SLOW_DIR)
 	mkdir -p $(C_SLOW_DIR)
-	$(foreach phase,$(C_HELD_PHASES),$(call held_request_run,$(C_SLOW_DIR),slow_host,$(phase),$(C_RTL_FILES),$(C_CHECKER)))
-	@passed=$$(grep -c '^PASS' $(C_SLOW_DIR)/summary.txt); \
-	echo "held-request-slow-host: $$passed of $(words $(C_HELD_PHASES)) runs passed"; \
-	test $$passed -eq $(words $(C_HELD_PHASES))
+	@date +%s > $(C_SLOW_DIR)/start
+	$(foreach phase,$(C_HELD_PHASES),$(call held_request_run,$(C_SLOW_DIR),slow_host,$(phase),$(C_RTL_FILES),$(D1_CHECKER)))
+	$(call d1_held_verdict,$(C_SLOW_DIR),slow_host,held-request-slow-host)
 
 # BROKEN COPIES
 # The held-request test must fail on B's RTL and on each broken copy of

@@ -7,9 +7,10 @@ D1_BENCH_DIR     = build/d1_bench
 D1_CHECKER_PATCH = d1/access_checks.patch
 D1_CHECKER       = $(D1_TEST_DIR)/tb/rht_access_checks.sv
 D1_D_BIND        = d1/tests/d_bind.sv
+D1_A_BIND        = d1/tests/a_bind.sv
 D1_PROBES        = d1/tests/netlist_probes.sv
 D1_NETLIST_BIND  = d1/tests/netlist_bind.py
-D1_NETLIST      ?= build/flow_d1/6_final.v
+D1_NETLIST      ?= $(D_NETLIST)
 D1_WAIT_NET     ?= u_reg_bridge.ack_wait
 D1_LOCKED_RUNS  := $(shell python3 -c 'import json; print(*[",".join(p.replace("+", "").split()) for p in json.load(open("$(D1_DESIGN)"))["bench"]["plusargs"]])' 2>/dev/null)
 D1_BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(D1_DESIGN)"))["clocks"][0]["period_ns"])' 2>/dev/null)
@@ -23,7 +24,7 @@ D1_TARGETS = access-checks-d1 access-checks-d1-bad held-request-d1 held-request-
              held-request-d-netlist held-request-slow-host-d-netlist held-request-missed-ack-d1 bench-d1 \
              bench-d1-netlist mutants-d1
 
-.PHONY: d1-checker $(D1_TARGETS)
+.PHONY: d1-checker $(D1_TARGETS) held-request-slow-host-a held-request-slow-host-bad
 
 $(D1_TARGETS): KIT_MODELS = $(D_KIT_MODELS)
 
@@ -76,7 +77,7 @@ access-checks-d1: d1-rtl $(D1_CHECKER)
 # Each rule that D1's patch adds must be reported on a copy of D1's RTL
 # with a patch of d1/mutants/ or d1/broken/, in one group of the
 # held-request test or one run of the locked bench. The port rule is also
-# seen on D's RTL by held-request-slow-host-d.
+# seen on the bridges without the wait by held-request-slow-host-bad.
 D1_BAD_DIR = $(D1_TEST_DIR)/bad_inputs
 
 # $(1) patch, $(2) group or bench run, $(3) part of the checker's message
@@ -134,33 +135,76 @@ held-request-d1: d1-rtl $(D1_CHECKER)
 	$(call d1_held_runs,$(D1_HELD_DIR),$(D1_HELD_GROUPS),$(D1_RTL_FILES),$(D1_CHECKER))
 	$(call d1_held_verdict,$(D1_HELD_DIR),$(D1_HELD_GROUPS),held-request-d1)
 
-# A HELD REQUEST ON D
-# D's bridge has no wait, so the slow host and a cfg reset during the wait
-# must fail on D's RTL. The target passes only when every run fails and D1's
-# checker reports its port rule in each.
+# A HELD REQUEST ON A AND D
+# The slow host and a cfg reset during the wait must pass on D's RTL and the
+# slow host on A's, which B and the 130 MHz grade share. A has no tags, so
+# the checker is bound with the tag assertions off.
 D1_ON_D_DIR = $(D1_TEST_DIR)/slow_host_d
-
-# $(1) folder, $(2) name
-define d1_expected_failures
-	@runs=$(words $(foreach group,$(D1_D_GROUPS),$(C_HELD_PHASES))); \
-	failed=$$(grep -c '^FAIL' $(1)/summary.txt); \
-	ported=$$(grep -l 'ACCESS: .*issued again after an edge saw reg_ack high' $(1)/*.log | wc -l); \
-	echo "$(2): $$failed of $$runs runs failed as they must, $$ported with the checker's port rule, in $$(( $$(date +%s) - $$(cat $(1)/start) )) s"; \
-	test $$failed -eq $$runs -a $$ported -eq $$runs
-endef
+D1_ON_A_DIR = $(D1_TEST_DIR)/slow_host_a
 
 held-request-slow-host-d: d-rtl $(D1_CHECKER)
-	$(call d1_held_runs,$(D1_ON_D_DIR),$(D1_D_GROUPS),+define+ACCESS_CHECKS_BOUND $(D_RTL_FILES),$(D1_CHECKER) $(D1_D_BIND))
-	$(call d1_expected_failures,$(D1_ON_D_DIR),held-request-slow-host-d)
+	@test -n "$(D_RTL_FILES)" || { echo "held-request-slow-host-d: no RTL files read from $(D_DESIGN)"; exit 1; }
+	$(call d1_held_runs,$(D1_ON_D_DIR),$(D1_D_GROUPS),$(D_RTL_FILES),$(D1_CHECKER))
+	$(call d1_held_verdict,$(D1_ON_D_DIR),$(D1_D_GROUPS),held-request-slow-host-d)
+
+held-request-slow-host-a: $(D1_CHECKER)
+	$(call d1_held_runs,$(D1_ON_A_DIR),slow_host,+define+ACCESS_CHECKS_BOUND $(RTL_FILES),$(D1_CHECKER) $(D1_A_BIND))
+	$(call d1_held_verdict,$(D1_ON_A_DIR),slow_host,held-request-slow-host-a)
+
+# BRIDGES WITHOUT THE WAIT
+# The slow_host group must fail on A's, C's and D's RTL with the wait taken
+# back out of the bridge, which gives each level's bridge as it was before
+# the wait. The target passes only when every run fails and D1's checker
+# reports its port rule in each.
+D1_WITHOUT_WAIT_DIR = $(D1_TEST_DIR)/without_wait
+D1_PORT_RULE        = issued again after an edge saw reg_ack high
+
+# $(1) level, $(2) RTL folder, $(3) RTL files, $(4) patch, $(5) kit models,
+# $(6) defines, $(7) bind
+define d1_without_wait
+	@mkdir -p $(D1_WITHOUT_WAIT_DIR)/$(1)/rtl
+	@cp $(2)/*.sv $(D1_WITHOUT_WAIT_DIR)/$(1)/rtl/
+	@patch -s -p2 -d $(D1_WITHOUT_WAIT_DIR)/$(1)/rtl --no-backup-if-mismatch < $(4) \
+	  || { echo "$(4) does not apply to $(1)'s RTL"; exit 1; }
+	@folder=$(D1_WITHOUT_WAIT_DIR)/$(1); failed=0; ported=0; \
+	for phase in $(C_HELD_PHASES); do \
+	  log=$$folder/slow_host.$$phase.log; \
+	  $(SIM) sim $(SIM_OPTIONS) -f $(5) +define+ACCESS_CHECKS_BOUND $(6) \
+	    $(patsubst $(2)/%,$(D1_WITHOUT_WAIT_DIR)/$(1)/rtl/%,$(3)) $(C_HELD_BENCH) $(D1_CHECKER) $(7) \
+	    --top held_request_tb +group=slow_host +pix_first=$$phase +access_messages=100000 > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^HELD-REQUEST PASS' $$log || ! grep -q '^ACCESS CHECKS PASS' $$log; then \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  grep -q 'ACCESS: .*$(D1_PORT_RULE)' $$log && ported=$$((ported + 1)); \
+	  echo "  pix_first $$phase ns: $$(grep -h '^HELD-REQUEST slow_host ' $$log | sed 's/^HELD-REQUEST slow_host //'), port rule reported $$(grep -c 'ACCESS: .*$(D1_PORT_RULE)' $$log) times"; \
+	done; \
+	echo "$(1) without the wait: $$failed of $(words $(C_HELD_PHASES)) runs failed, $$ported with the checker's port rule" \
+	  | tee -a $(D1_WITHOUT_WAIT_DIR)/summary.txt; \
+	grep -h -m 1 'ACCESS: .*$(D1_PORT_RULE)' $$folder/*.log | head -n 1 | sed 's/^.*ACCESS: /  /' | cut -c1-200
+
+endef
+
+held-request-slow-host-bad: c-rtl d-rtl $(D1_CHECKER)
+	rm -rf $(D1_WITHOUT_WAIT_DIR)
+	mkdir -p $(D1_WITHOUT_WAIT_DIR)
+	@date +%s > $(D1_WITHOUT_WAIT_DIR)/start
+	$(call d1_without_wait,A,rtl,$(RTL_FILES),d1/mutants/bridge_without_wait_a.patch,tb/kit_models.f,+define+BRIDGE_WITHOUT_WAIT,$(D1_A_BIND))
+	$(call d1_without_wait,C,$(C_RTL_DIR),$(C_RTL_FILES),d1/mutants/bridge_without_wait.patch,tb/kit_models.f,,$(D1_D_BIND))
+	$(call d1_without_wait,D,$(D_RTL_DIR),$(D_RTL_FILES),d1/mutants/bridge_without_wait.patch,$(D_KIT_MODELS),,$(D1_D_BIND))
+	@runs=$(words $(C_HELD_PHASES)); \
+	caught=$$(grep -c ": $$runs of $$runs runs failed, $$runs with" $(D1_WITHOUT_WAIT_DIR)/summary.txt); \
+	echo "held-request-slow-host-bad: $$caught of 3 levels fail every run with the checker's port rule, in $$(( $$(date +%s) - $$(cat $(D1_WITHOUT_WAIT_DIR)/start) )) s"; \
+	test $$caught -eq 3
 
 # NETLISTS
 # The binds of d1/tests/netlist_bind.py give the test and the checker the
 # netlist's flops under the RTL's names. The netlist runs without the cells'
-# timing, and its scan inputs stay low. D's netlist shows that the probes
-# read a netlist as the RTL: C's groups pass on it and the slow host fails.
+# timing, and its scan inputs stay low. D1's netlist is D's, whose wait is
+# the synthesized flop of u_reg_bridge.ack_wait, so D1's and D's netlist
+# targets read the same netlist.
 D_HELD_NETLIST ?= $(D_NETLIST)
 
-# $(1) netlist, $(2) folder, $(3) net of the wait or none
+# $(1) netlist, $(2) folder, $(3) register or net of the wait, or none
 define d1_netlist_bind
 	@test -f $(1) || { echo "no netlist $(1)"; exit 1; }
 	mkdir -p $(2)
@@ -169,20 +213,20 @@ define d1_netlist_bind
 endef
 
 held-request-d1-netlist: $(D1_CHECKER)
-	@test -f $(D1_NETLIST) || { echo "no netlist $(D1_NETLIST): D1's ECO writes it, or set D1_NETLIST"; exit 1; }
+	@test -f $(D1_NETLIST) || { echo "no netlist $(D1_NETLIST): D's layout writes it, or set D1_NETLIST"; exit 1; }
 	$(call d1_netlist_bind,$(D1_NETLIST),$(D1_TEST_DIR)/d1_netlist_bind,$(D1_WAIT_NET))
 	$(call d1_held_runs,$(D1_HELD_DIR)_netlist,$(D1_HELD_GROUPS),$(BENCH_NETLIST_OPTIONS) +define+ACCESS_CHECKS_BOUND $(D1_NETLIST),$(D1_CHECKER) $(D1_PROBES) $(D1_TEST_DIR)/d1_netlist_bind/netlist_bind.sv)
 	$(call d1_held_verdict,$(D1_HELD_DIR)_netlist,$(D1_HELD_GROUPS),held-request-d1-netlist)
 
 held-request-d-netlist: $(D1_CHECKER)
-	$(call d1_netlist_bind,$(D_HELD_NETLIST),$(D1_TEST_DIR)/d_netlist_bind,none)
+	$(call d1_netlist_bind,$(D_HELD_NETLIST),$(D1_TEST_DIR)/d_netlist_bind,$(D1_WAIT_NET))
 	$(call d1_held_runs,$(D1_TEST_DIR)/held_request_d_netlist,$(C_HELD_GROUPS),$(BENCH_NETLIST_OPTIONS) +define+ACCESS_CHECKS_BOUND $(D_HELD_NETLIST),$(D1_CHECKER) $(D1_PROBES) $(D1_TEST_DIR)/d_netlist_bind/netlist_bind.sv)
 	$(call d1_held_verdict,$(D1_TEST_DIR)/held_request_d_netlist,$(C_HELD_GROUPS),held-request-d-netlist)
 
 held-request-slow-host-d-netlist: $(D1_CHECKER)
-	$(call d1_netlist_bind,$(D_HELD_NETLIST),$(D1_TEST_DIR)/d_netlist_bind,none)
+	$(call d1_netlist_bind,$(D_HELD_NETLIST),$(D1_TEST_DIR)/d_netlist_bind,$(D1_WAIT_NET))
 	$(call d1_held_runs,$(D1_TEST_DIR)/slow_host_d_netlist,$(D1_D_GROUPS),$(BENCH_NETLIST_OPTIONS) +define+ACCESS_CHECKS_BOUND $(D_HELD_NETLIST),$(D1_CHECKER) $(D1_PROBES) $(D1_TEST_DIR)/d_netlist_bind/netlist_bind.sv)
-	$(call d1_expected_failures,$(D1_TEST_DIR)/slow_host_d_netlist,held-request-slow-host-d-netlist)
+	$(call d1_held_verdict,$(D1_TEST_DIR)/slow_host_d_netlist,$(D1_D_GROUPS),held-request-slow-host-d-netlist)
 
 # ACKNOWLEDGE TAKEN BACK BY A CFG RESET
 # The missed_ack group alone, which held-request-d1 also runs. A cfg reset
@@ -222,7 +266,7 @@ bench-d1: d1-rtl $(D1_BENCH_DIR)/cells.v
 	$(call d1_bench_sims,$(D1_BENCH_DIR)/rtl,$(D1_RTL_FILES),,)
 
 bench-d1-netlist: $(D1_BENCH_DIR)/cells.v
-	@test -f $(D1_NETLIST) || { echo "no netlist $(D1_NETLIST): D1's ECO writes it, or set D1_NETLIST"; exit 1; }
+	@test -f $(D1_NETLIST) || { echo "no netlist $(D1_NETLIST): D's layout writes it, or set D1_NETLIST"; exit 1; }
 	$(call d1_bench_sims,$(D1_BENCH_DIR)/netlist,$(D1_NETLIST),-DGATES,$(BENCH_NETLIST_OPTIONS))
 	@echo "netlist $(D1_NETLIST), sha256 $$(sha256sum < $(D1_NETLIST) | cut -c1-16)..."
 
