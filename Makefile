@@ -18,6 +18,7 @@ include layer_compare.mk
 -include d2/d2.mk
 -include tools/d2_bench.mk
 -include tools/d2_proofs.mk
+-include tools/enable_fall.mk
 -include scripts/power_groups.mk
 include grade_130.mk
 
@@ -186,29 +187,30 @@ $(RESULTS)/6_final.gds: $(SUMS)/6_2_gds.sum flow/6_2_gds.py $(RESULTS)/6_final.o
 	@tail -n 2 $(LOGS)/6_2_gds.log
 
 # SIGN-OFF
-# The three revisions, the 130 MHz grade, derivative D and its revision D1
-# are built first, A by the flow, B by the ECO on A's database, C by the
-# ECO on B's, the grade and D by the flow with their own settings, and D1
-# by the metal-only ECO on D's.  Then each gets the whole sign-off run and
-# the project's own checks: B its proof against A, C, D and D1 theirs
-# against their RTL, the register port's proofs across a pixel-reset abort
-# on C, D and D1, the proof of D's own mutant collision_buffer_only, and
-# D1's layer comparison with D.  Every part runs whatever the verdicts
-# before it, and the target passes only on SIGNOFF PASS for all six with
-# every check passed.
+# The three revisions, the 130 MHz grade, derivative D and its revisions D1
+# and D2 are built first, A by the flow, B by the ECO on A's database, C by
+# the ECO on B's, the grade, D and D2 by the flow with their own settings,
+# and D1 as D's layout, since its RTL is D's.  Then each gets the whole
+# sign-off run and the project's own checks: B its proof against A, C, D,
+# D1 and D2 theirs against their RTL, the register port's proofs across a
+# pixel-reset abort on C, D, D1 and D2, the proof of D's own mutant
+# collision_buffer_only, and D2's proof of its register file against D1's.
+# Every part runs whatever the verdicts before it, and the target passes
+# only on SIGNOFF PASS for all seven with every check passed.
 SIGNOFF_OUT     ?= build/signoff/$(DESIGN_NAME)
 SIGNOFF_B_OUT   ?= build/signoff/$(DESIGN_NAME)_b
 SIGNOFF_130_OUT ?= build/signoff/$(DESIGN_NAME)_130
 SIGNOFF_C_OUT   ?= build/signoff/$(DESIGN_NAME)_c
 SIGNOFF_D_OUT   ?= build/signoff/$(DESIGN_NAME)_d
 SIGNOFF_D1_OUT  ?= build/signoff/$(DESIGN_NAME)_d1
+SIGNOFF_D2_OUT  ?= build/signoff/$(DESIGN_NAME)_d2
 SIGNOFF_ARGS    ?=
 
-signoff: gds gds-b gds-130 gds-c synth-c gds-d gds-d1 synth-d1
+signoff: gds gds-b gds-130 gds-c synth-c gds-d gds-d1 synth-d1 gds-d2 synth-d2
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_B_OUT)) $(dir $(SIGNOFF_130_OUT)) $(dir $(SIGNOFF_C_OUT)) \
-	  $(dir $(SIGNOFF_D_OUT)) $(dir $(SIGNOFF_D1_OUT))
+	  $(dir $(SIGNOFF_D_OUT)) $(dir $(SIGNOFF_D1_OUT)) $(dir $(SIGNOFF_D2_OUT))
 	@start=$$(date +%s); failed=""; \
-	for revision in a b c 130 d d1; do \
+	for revision in a b c 130 d d1 d2; do \
 	  if [ $$revision = a ]; then \
 	    config=signoff/$(DESIGN_NAME).toml; out=$(SIGNOFF_OUT); checks="checks"; \
 	  elif [ $$revision = b ]; then \
@@ -220,7 +222,10 @@ signoff: gds gds-b gds-130 gds-c synth-c gds-d gds-d1 synth-d1
 	    checks="proof-d checks-d tag-abort-proof-d mutant-proof-collision-d"; \
 	  elif [ $$revision = d1 ]; then \
 	    config=signoff/$(DESIGN_NAME)_d1.toml; out=$(SIGNOFF_D1_OUT); \
-	    checks="proof-d1 checks-d1 port-proof-d1 wait-clear-proof-d1"; \
+	    checks="proof-d1 checks-d1 port-proof-d1"; \
+	  elif [ $$revision = d2 ]; then \
+	    config=signoff/$(DESIGN_NAME)_d2.toml; out=$(SIGNOFF_D2_OUT); \
+	    checks="proof-d2 rtl-proof-d2 checks-d2 port-proof-d2"; \
 	  else \
 	    config=signoff/$(DESIGN_NAME)_130.toml; out=$(SIGNOFF_130_OUT); checks="checks-grade clock-report-130"; \
 	  fi; \
@@ -234,7 +239,7 @@ signoff: gds gds-b gds-130 gds-c synth-c gds-d gds-d1 synth-d1
 	done; \
 	echo "make signoff took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "Not passed:$$failed"; exit 1; fi; \
-	echo "The three revisions, the grade, D and D1 signed off, and every own check passed"
+	echo "The three revisions, the grade, D, D1 and D2 signed off, and every own check passed"
 
 # CHECKS AND PICTURE
 check-floorplan: $(RESULTS)/3_3_place_detail.odb

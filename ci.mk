@@ -1,20 +1,21 @@
 # CONTINUOUS INTEGRATION
-# Seven lanes run side by side: the function checks, revision C's function
-# checks, derivative D's function checks and placement with D2's placement
-# behind it, revision D1's function checks, revision D2's function checks
-# and proof against D1, revision A's layout and, once A's GDS is built, revision
-# B's ECO with C's on top of it beside the 130 MHz grade, which runs to
-# global placement.  Each step runs even when an earlier one failed, and the
-# closing line counts them.
+# Seven lanes run side by side: the function checks with the ENABLE-fall
+# test of every level, revision C's function checks, derivative D's function
+# checks and placement with D2's placement and early checks behind it,
+# revision D1's function checks and early checks, revision D2's function
+# checks and proof against D1, revision A's layout and, once A's GDS is
+# built, revision B's ECO with C's on top of it beside the 130 MHz grade,
+# which runs to detailed placement.  Each step runs even when an earlier one
+# failed, and the closing line counts them.
 CI_DIR ?= build/ci
 
-CI_FUNCTION_STEPS = ci-model ci-vectors ci-function ci-bench-sims ci-mutants
+CI_FUNCTION_STEPS = ci-model ci-vectors ci-function ci-bench-sims ci-mutants ci-enable-fall
 CI_BUILD_STEPS    = ci-flow ci-early ci-layout
 CI_A_STEPS        = ci-equiv ci-checks ci-handoff ci-signoff-layout ci-reports ci-layer-compare
 CI_B_STEPS        = ci-eco ci-equiv-b ci-checks-b ci-signoff-layout-b ci-eco-c ci-early-c
 CI_C_STEPS        = ci-function-c ci-tests-c ci-proof-c
 CI_GRADE_STEPS    = ci-grade-function ci-grade-place ci-grade-early ci-grade-floorplan ci-grade-scan
-CI_D_STEPS        = ci-function-d ci-bench-d ci-bank-d ci-survivors-d ci-place-d ci-early-d ci-place-d2
+CI_D_STEPS        = ci-function-d ci-bench-d ci-bank-d ci-survivors-d ci-place-d ci-early-d ci-early-d1 ci-place-d2 ci-early-d2
 CI_D1_STEPS       = ci-function-d1 ci-tests-d1 ci-proof-d1
 CI_D2_STEPS       = ci-function-d2 ci-proof-d2
 
@@ -105,6 +106,11 @@ ci-mutants:
 	$(MAKE) --no-print-directory access-checks access-checks-broken ACCESS_CHECK_DIR=$(CI_DIR)/access
 
 # REVISION A
+# The pixel taken on the edge after ENABLE falls, at every level, and the
+# unmended input stage, which must fail at every level
+ci-enable-fall:
+	$(MAKE) --no-print-directory enable-fall enable-fall-c enable-fall-d enable-fall-d1 enable-fall-d2 enable-fall-bad
+
 ci-flow: flow-ci
 
 ci-early: flow-ci
@@ -162,8 +168,8 @@ ci-signoff-layout-b: gds-b
 
 # REVISION C
 # The patch applies and C's RTL runs the bench, the held-request test passes
-# on C and fails on B's RTL, every broken copy and a host that lowers reg_req
-# late, the patched RTL with its repeat signal held low equals the released
+# on C, its slow host included, and fails on B's RTL, every broken copy and a
+# host that lowers reg_req late, the patched RTL with its repeat signal held low equals the released
 # RTL, and the own mutants that survive the tests are proved equivalent.  C's ECO then runs on
 # B's layout, and its constraints are held to the limits on its layout.
 ci-function-c:
@@ -173,7 +179,8 @@ ci-function-c:
 	tail -n 1 $(CI_DIR)/function_c.txt | grep -q '^SIGNOFF PARTIAL'
 
 ci-tests-c:
-	$(MAKE) --no-print-directory access-checks-c held-request-c held-request-broken held-request-late-host
+	$(MAKE) --no-print-directory access-checks-c held-request-c held-request-broken held-request-late-host \
+	  held-request-slow-host
 
 ci-proof-c:
 	$(MAKE) --no-print-directory proof-c-released C_PROOF_DIR=$(CI_DIR)/proof_c
@@ -243,11 +250,19 @@ ci-early-d: ci-place-d
 	  --out $(CI_DIR)/early_d | tee $(CI_DIR)/early_d.txt
 	tail -n 1 $(CI_DIR)/early_d.txt | grep -q '^SIGNOFF PARTIAL'
 
+# D1's RTL and layout are D's, so D1's constraints are held to its limits
+# on D's placed DEF.
+ci-early-d1: ci-place-d
+	signoff run signoff/regulus_ht_d1.toml --early build/flow_d/3_3_place_detail.def -j $(THREADS) \
+	  --out $(CI_DIR)/early_d1 | tee $(CI_DIR)/early_d1.txt
+	tail -n 1 $(CI_DIR)/early_d1.txt | grep -q '^SIGNOFF PARTIAL'
+
 # REVISION D1
-# D1's patch applies on D's RTL and runs the bench in both simulators with
-# D1's access checker, which must report each bad input.  The held-request
-# test passes on D1's RTL and its slow-host groups still fail on D's, and
-# the register port's proofs on D1 pass and fail on their bad inputs.
+# D1's RTL is D's. It runs the bench in both simulators with D1's access
+# checker, which must report each bad input, and the held-request test. The
+# slow-host groups pass on A's, D's and D1's RTL and fail on every bridge
+# without the wait, and the register port's proofs on D1 pass and fail on
+# their bad inputs.
 ci-function-d1:
 	$(MAKE) --no-print-directory d1-rtl
 	signoff run signoff/regulus_ht_d1.toml --only lock,design,bench -j $(THREADS) \
@@ -256,10 +271,10 @@ ci-function-d1:
 
 ci-tests-d1:
 	$(MAKE) --no-print-directory bench-d1 access-checks-d1 access-checks-d1-bad held-request-d1 \
-	  held-request-slow-host-d
+	  held-request-slow-host-d held-request-slow-host-a held-request-slow-host-bad
 
 ci-proof-d1:
-	$(MAKE) --no-print-directory port-proof-d1 port-proof-d1-bad wait-clear-proof-d1
+	$(MAKE) --no-print-directory port-proof-d1 port-proof-d1-bad
 
 # REVISION D2
 # D2's patch applies on D1's RTL and runs the bench with sign-off's own
@@ -276,3 +291,9 @@ ci-proof-d2:
 
 ci-place-d2:
 	$(MAKE) --no-print-directory place-d2
+	$(MAKE) --no-print-directory check-floorplan-d2
+
+ci-early-d2: ci-place-d2
+	signoff run signoff/regulus_ht_d2.toml --early build/flow_d2/3_3_place_detail.def -j $(THREADS) \
+	  --out $(CI_DIR)/early_d2 | tee $(CI_DIR)/early_d2.txt
+	tail -n 1 $(CI_DIR)/early_d2.txt | grep -q '^SIGNOFF PARTIAL'
