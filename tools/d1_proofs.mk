@@ -93,59 +93,25 @@ port-proof-d1-bad: d1-rtl d-rtl
 	$(call d1_port_run,$(D1_PORT_DIR)/bad/overlap_at_pins,$(D1_PORT_RTL),-D ACK_EDGES=$(D1_ACK_EDGES) -D CHECKS=1 -D OVERLAP_AT_PINS,FAIL)
 	@echo "port-proof-d1-bad: every bad input failed its check, in $$(( $$(date +%s) - $$(cat $(D1_PORT_DIR)/bad/start) )) s"
 
-# WAIT HELD CLEAR AGAINST D
-# A copy of D1's RTL whose wait is cleared on every edge, so that it stays
-# at its reset value 0 (d1/proof/wait_clear.patch), is proved equal to D's
-# RTL from reset, both ways and with the line buffer as a box, as make
-# proof-d-c does. The checker holds only inputs at a constant, so the wait
-# is held by the patch, as C's repeat signal is. A copy that held the
-# wait's reset low instead lost that reset in the reference writer, and
-# the search then gave no answer. The bad input is D1's RTL as it is,
-# whose wait must show at the ports.
-D1_CLEAR_PATCH = d1/proof/wait_clear.patch
-D1_CLEAR_DIR   = $(D1_PROOF_DIR)/wait_clear_rtl
-D1_CLEAR_FILES = $(patsubst $(D1_RTL_DIR)/%,$(D1_CLEAR_DIR)/rtl/%,$(D1_RTL_FILES))
-
-.PHONY: wait-clear-proof-d1 wait-clear-proof-d1-bad
-
-wait-clear-proof-d1 wait-clear-proof-d1-bad proof-d1 proof-d1-bad: D_PROOF_WALL = $(D1_PROOF_WALL)
-
-wait-clear-proof-d1: d-rtl d1-rtl
-	rm -rf $(D1_CLEAR_DIR)
-	mkdir -p $(D1_CLEAR_DIR)/rtl
-	cp $(D1_RTL_FILES) $(D1_CLEAR_DIR)/rtl/
-	patch -s -p2 -d $(D1_CLEAR_DIR)/rtl --no-backup-if-mismatch < $(D1_CLEAR_PATCH) \
-	  || { echo "$(D1_CLEAR_PATCH) does not apply to D1's RTL"; exit 1; }
-	$(call d_box_job,$(D1_PROOF_DIR)/clear_d_d1,$(D_RTL_FILES),$(D1_CLEAR_FILES))
-	$(call d_proof_run,$(D1_PROOF_DIR)/clear_d_d1,0,1)
-	$(call d_box_job,$(D1_PROOF_DIR)/clear_d1_d,$(D1_CLEAR_FILES),$(D_RTL_FILES))
-	$(call d_proof_run,$(D1_PROOF_DIR)/clear_d1_d,0,1)
-	@echo "wait-clear-proof-d1: D1's RTL with the wait held clear equals D's, both ways"
-
-wait-clear-proof-d1-bad: d-rtl d1-rtl
-	$(call d_box_job,$(D1_PROOF_DIR)/clear_bad,$(D_RTL_FILES),$(D1_RTL_FILES))
-	$(call d_proof_run,$(D1_PROOF_DIR)/clear_bad,1)
-	@echo "wait-clear-proof-d1-bad: D1's RTL differs from D's"
-
 # NETLIST AGAINST D1'S RTL
 # Set up as make proof-d does, with the stages of D1's synthesis as hints.
-# Registers are matched by behaviour, so the wait may sit in a spare flop
-# of any name (spare_*) and needs no name map. The bad input is D's
-# netlist, which lacks the wait.
+# Registers are matched by behaviour and need no name map. The bad input is
+# D1's netlist against D1's RTL with the bridge's wait taken out.
 D1_NETLIST      ?= build/flow_d1/6_final.v
-D1_BAD_NETLIST  ?= $(D_NETLIST)
+D1_NO_WAIT_PATCH = d1/mutants/bridge_without_wait.patch
+D1_NO_WAIT_DIR   = $(D1_PROOF_DIR)/no_wait_rtl
 D1_PROOF_HINTS  ?= $(D1_SYNTH_DIR)/stages
 
 .PHONY: proof-d1 proof-d1-bad
 
-# $(1) folder, $(2) netlist
+# $(1) folder, $(2) netlist, $(3) RTL files of the reference
 define d1_netlist_job
 	test -f $(2) || { echo "no netlist $(2)"; exit 1; }
 	test -d $(D1_PROOF_HINTS) || { echo "no hints $(D1_PROOF_HINTS)"; exit 1; }
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	$(SYNTH) ref --threads $(D_PROOF_THREADS) --top regulus_ht --lib $(CELL_LIB) --lib $(D_SRAM_LIB) \
-	  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(D1_RTL_FILES) \
+	  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(3) \
 	  > $(1)/ref.log 2>&1 || { tail -n 12 $(1)/ref.log; exit 1; }
 	tclsh tools/remove_outputs.tcl $(2) $(1)/in/netlist.v regulus_ht scan_out
 	cp -r $(D1_PROOF_HINTS) $(1)/in/stages
@@ -155,10 +121,15 @@ define d1_netlist_job
 endef
 
 proof-d1: d1-rtl synth-d1
-	$(call d1_netlist_job,$(D1_PROOF_DIR)/netlist,$(D1_NETLIST))
+	$(call d1_netlist_job,$(D1_PROOF_DIR)/netlist,$(D1_NETLIST),$(D1_RTL_FILES))
 	$(call d_proof_run,$(D1_PROOF_DIR)/netlist,0,4)
 
 proof-d1-bad: d1-rtl synth-d1
-	$(call d1_netlist_job,$(D1_PROOF_DIR)/bad_netlist,$(D1_BAD_NETLIST))
+	rm -rf $(D1_NO_WAIT_DIR)
+	mkdir -p $(D1_NO_WAIT_DIR)
+	cp $(D1_RTL_FILES) $(D1_NO_WAIT_DIR)/
+	patch -s -p2 -d $(D1_NO_WAIT_DIR) --no-backup-if-mismatch < $(D1_NO_WAIT_PATCH) \
+	  || { echo "$(D1_NO_WAIT_PATCH) does not apply to D1's RTL"; exit 1; }
+	$(call d1_netlist_job,$(D1_PROOF_DIR)/bad_netlist,$(D1_NETLIST),$(patsubst $(D1_RTL_DIR)/%,$(D1_NO_WAIT_DIR)/%,$(D1_RTL_FILES)))
 	$(call d_proof_run,$(D1_PROOF_DIR)/bad_netlist,1)
-	@echo "proof-d1-bad: $(D1_BAD_NETLIST) differs from D1's RTL"
+	@echo "proof-d1-bad: $(D1_NETLIST) differs from D1's RTL without the wait"
