@@ -257,17 +257,53 @@ if {$access_n eq ""} {
   error "no inverted copy of [$access getName] can take two more loads"
 }
 
-# The command's write bit is read only by the write enable, beside the
-# scan path, so each of its other loads takes the bit with repeats cut out
-set command_we [pin_net [register u_regs.command_we] Q]
+# The command's write bit is read by the write enable and by its own hold
+# path, beside the scan path.  The hold path is the logic a few levels back
+# from the register's D pin, and each other load takes the bit with repeats
+# cut out.
+proc logic_cone {net depth} {
+  set found {}
+  if {$depth == 0} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
+    lappend found [$inst getName]
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend found {*}[logic_cone [$input getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set command_we_reg [register u_regs.command_we]
+set command_we [pin_net $command_we_reg Q]
+set hold_cone [logic_cone [pin_net $command_we_reg D] 3]
 set write_pins {}
 foreach iterm [loads $command_we] {
-  if {[[$iterm getMTerm] getName] ne "SCD"} {
-    lappend write_pins $iterm
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] eq "SCD" || [$inst getName] in $hold_cone} {
+    continue
   }
+  if {[string match sg13g2_buf_* [master_of $inst]]} {
+    foreach load [loads [output_net $inst]] {
+      if {[[$load getInst] getName] in $hold_cone} {
+        error "[$inst getName] feeds both the write enable and the hold path of [$command_we getName]"
+      }
+    }
+  }
+  lappend write_pins $iterm
 }
 if {[llength $write_pins] == 0} {
-  error "nothing but the scan path reads [$command_we getName]"
+  error "nothing but the scan and hold paths reads [$command_we getName]"
 }
 foreach iterm $write_pins {
   puts "Write enable at [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
