@@ -14,19 +14,19 @@ regulus_ht,synth_cells,34813
 regulus_ht,timed_endpoints,29151
 regulus_ht,wire_length_um,3.87636e+06
 regulus_ht_130,bench_cycles_per_pixel,3
-regulus_ht_130,cell_area_um2,693622
+regulus_ht_130,cell_area_um2,696819
 regulus_ht_130,core_area_um2,3.43945e+06
 regulus_ht_130,die_area_um2,3.54358e+06
-regulus_ht_130,excepted_endpoints,8044
+regulus_ht_130,excepted_endpoints,8046
 regulus_ht_130,exceptions,14
-regulus_ht_130,hold_slack_ns,0.053883
+regulus_ht_130,hold_slack_ns,0.046758
 regulus_ht_130,max_delays_ns,27.692
 regulus_ht_130,period_ns,7.692
-regulus_ht_130,power_mw,33.2024
-regulus_ht_130,setup_slack_ns,0.460335
-regulus_ht_130,synth_cells,35277
-regulus_ht_130,timed_endpoints,29151
-regulus_ht_130,wire_length_um,3.7933e+06
+regulus_ht_130,power_mw,33.489
+regulus_ht_130,setup_slack_ns,0.211478
+regulus_ht_130,synth_cells,35261
+regulus_ht_130,timed_endpoints,29157
+regulus_ht_130,wire_length_um,3.74735e+06
 regulus_ht_b,bench_cycles_per_pixel,3
 regulus_ht_b,cell_area_um2,681525
 regulus_ht_b,cells_added_or_resized,230
@@ -86,3 +86,17 @@ regulus_ht_d1,setup_slack_ns,0.681501
 regulus_ht_d1,synth_cells,33836
 regulus_ht_d1,timed_endpoints,25985
 regulus_ht_d1,wire_length_um,3.16285e+06
+regulus_ht_d2,bench_cycles_per_pixel,3
+regulus_ht_d2,cell_area_um2,608013
+regulus_ht_d2,core_area_um2,3.05806e+06
+regulus_ht_d2,die_area_um2,3.15631e+06
+regulus_ht_d2,excepted_endpoints,7850
+regulus_ht_d2,exceptions,14
+regulus_ht_d2,hold_slack_ns,0.073778
+regulus_ht_d2,max_delays_ns,28.695
+regulus_ht_d2,period_ns,8.695
+regulus_ht_d2,power_mw,17.1901
+regulus_ht_d2,setup_slack_ns,0.742372
+regulus_ht_d2,synth_cells,30328
+regulus_ht_d2,timed_endpoints,26051
+regulus_ht_d2,wire_length_um,3.01868e+06
