@@ -59,9 +59,9 @@ port-proof-d1: d1-rtl
 	@echo "port-proof-d1: PASS, checks (a) to (c) proved with an acknowledge within $(D1_ACK_EDGES) edges, $(words $(D1_PORT_CASES)) cases reached, in $$(( $$(date +%s) - $$(cat $(D1_PORT_DIR)/d1/start) )) s"
 
 # BAD INPUTS
-# Each must fail the check named: D's RTL (a), and (a) again with no cfg
-# reset and a host that lowers reg_req by the eighth edge after reg_ack
-# rose, which is DR30; copies of D1's RTL whose wait is also set when the
+# Each must fail the check named: D1's RTL without the wait (a), and (a)
+# again with no cfg reset and a host that lowers reg_req by the eighth edge
+# after reg_ack rose, which is DR30; copies of D1's RTL whose wait is also set when the
 # abort meets DONE whatever reg_req does (DR32's hang), is not cleared by
 # reg_req low, or is set on the edge on which reg_ack rises, where a cfg
 # reset in that cycle leaves it set with no acknowledge seen (b); whose
@@ -81,12 +81,15 @@ define d1_port_mutant
 	$(call d1_port_run,$(D1_PORT_DIR)/bad/$(1),$(D1_PORT_DIR)/bad/$(1)/rtl,-D ACK_EDGES=$(D1_ACK_EDGES) -D CHECKS=$(3),FAIL)
 endef
 
-port-proof-d1-bad: d1-rtl d-rtl
+port-proof-d1-bad: d1-rtl
 	rm -rf $(D1_PORT_DIR)/bad
-	mkdir -p $(D1_PORT_DIR)/bad
+	mkdir -p $(D1_PORT_DIR)/bad/no_wait_rtl
 	@date +%s > $(D1_PORT_DIR)/bad/start
-	$(call d1_port_run,$(D1_PORT_DIR)/bad/d,$(D_RTL_DIR),-D ACK_EDGES=$(D1_ACK_EDGES) -D CHECKS=1,FAIL)
-	$(call d1_port_run,$(D1_PORT_DIR)/bad/d_host_8,$(D_RTL_DIR),-D ACK_EDGES=$(D1_ACK_EDGES) -D CHECKS=1 -D PIXEL_RESET_ONLY -D HOST_EDGES=8,FAIL)
+	cp $(D1_PORT_RTL)/*.sv $(D1_PORT_DIR)/bad/no_wait_rtl/
+	patch -s -p2 -d $(D1_PORT_DIR)/bad/no_wait_rtl --no-backup-if-mismatch < d1/mutants/bridge_without_wait.patch \
+	  || { echo "d1/mutants/bridge_without_wait.patch does not apply to D1's RTL"; exit 1; }
+	$(call d1_port_run,$(D1_PORT_DIR)/bad/no_wait,$(D1_PORT_DIR)/bad/no_wait_rtl,-D ACK_EDGES=$(D1_ACK_EDGES) -D CHECKS=1,FAIL)
+	$(call d1_port_run,$(D1_PORT_DIR)/bad/no_wait_host_8,$(D1_PORT_DIR)/bad/no_wait_rtl,-D ACK_EDGES=$(D1_ACK_EDGES) -D CHECKS=1 -D PIXEL_RESET_ONLY -D HOST_EDGES=8,FAIL)
 	$(foreach mutant,$(D1_PORT_MUTANTS),$(call d1_port_mutant,$(word 1,$(subst :, ,$(mutant))),d1/proof/$(word 1,$(subst :, ,$(mutant))).patch,$(word 2,$(subst :, ,$(mutant)))))
 	$(call d1_port_mutant,late_abort,tests/mutants/bridge_late_abort.patch,4)
 	$(call d1_port_run,$(D1_PORT_DIR)/bad/edges_$(shell expr $(D1_ACK_EDGES) - 1),$(D1_PORT_RTL),-D ACK_EDGES=$(shell expr $(D1_ACK_EDGES) - 1) -D CHECKS=2,FAIL)

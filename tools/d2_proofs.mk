@@ -180,8 +180,9 @@ proof-d2-bad: d2-rtl synth-d2
 # D1's register-port proof and its six reached cases on D2's RTL, with
 # D1's checker and bound. D2's copy of the port (d2/proof/rht_register_port.sv)
 # ties the register file's scan_en low, and the proof reads the gate's model.
-# The bad inputs are D1's list on D2's RTL, with D's RTL as D's bridge under
-# D2's register file (d2/rtl.patch applied to D's RTL).
+# The bad inputs are D1's list on D2's RTL, with D2's RTL without the
+# bridge's wait (d2/rtl.patch and d1/mutants/bridge_without_wait.patch
+# applied to D's RTL).
 D2_PORT_DIR = $(D2_PROOF_DIR)/port
 D2_D_GATED  = $(D2_PORT_DIR)/bad/d_rtl
 
@@ -215,6 +216,8 @@ port-proof-d2-bad: d-rtl d2-rtl
 	cp $(D_RTL_DIR)/*.sv $(D2_D_GATED)/
 	patch -s -p2 -d $(D2_D_GATED) --no-backup-if-mismatch < $(D2_RTL_PATCH) \
 	  || { echo "$(D2_RTL_PATCH) does not apply to D's RTL"; exit 1; }
+	patch -s -p2 -d $(D2_D_GATED) --no-backup-if-mismatch < d1/mutants/bridge_without_wait.patch \
+	  || { echo "d1/mutants/bridge_without_wait.patch does not apply to D2's RTL"; exit 1; }
 	$(call d1_port_run,$(D2_PORT_DIR)/bad/d,$(D2_D_GATED),-D ACK_EDGES=$(D1_ACK_EDGES) -D CHECKS=1,FAIL)
 	$(call d1_port_run,$(D2_PORT_DIR)/bad/d_host_8,$(D2_D_GATED),-D ACK_EDGES=$(D1_ACK_EDGES) -D CHECKS=1 -D PIXEL_RESET_ONLY -D HOST_EDGES=8,FAIL)
 	$(foreach mutant,$(D1_PORT_MUTANTS),$(call d2_port_mutant,$(word 1,$(subst :, ,$(mutant))),d1/proof/$(word 1,$(subst :, ,$(mutant))).patch,$(word 2,$(subst :, ,$(mutant)))))
