@@ -80,5 +80,5 @@ path-groups-d1:
 	@$(D_FLOW) path-groups PATH_GROUPS_DB=$(D1_LAYOUT).odb PATH_GROUPS_SIGNOFF=$(D1_SIGNOFF) \
 	  PATH_GROUPS_DIR=$(D1_CHECKS_DIR)/path_groups
 
-handoff-d1:
+handoff-d1: gds-d1
 	@$(D_FLOW) handoff HANDOFF=build/handoff_d1 HANDOFF_LAYOUT=$(D1_RESULTS)
