@@ -5,19 +5,21 @@ Regulus-HT builds from its own checkout with make, the installed tools and
 the IHP SG13G2 PDK under ``$PDK_ROOT``. Every level is built into its own
 folder under ``build/``: A into ``build/flow``, B into ``build/flow_b``, C
 into ``build/flow_c``, the 130 MHz grade into ``build/flow_130``, D into
-``build/flow_d`` and D1 into ``build/flow_d1``.
+``build/flow_d``, D1 into ``build/flow_d1`` (a copy of D's final files, since
+D1's RTL is D's) and D2 into ``build/flow_d2``.
 
 Continuous integration
 ----------------------
 
 ``make ci`` is the test command, which CI runs on every landing. It runs
-six lanes side by side:
+seven lanes side by side:
 
 * The function lane runs the model's self-test, checks the committed
   vectors against the model, and runs sign-off's function checks (lock,
   design, bench, coverage, mutants), the bench in both simulators at
-  8.695 ns and 7.692 ns, the mutant proofs and the register access checks at
-  both periods.
+  8.695 ns and 7.692 ns, the mutant proofs, the register access checks at
+  both periods, and the ENABLE-fall test on the RTL of every level with its
+  unmended copies, which must fail.
 * The layout lane builds A through placement with the floorplan and early
   checks and on to GDS, proves the final netlist equal to the RTL, and runs
   the own checks, the hand-off views, sign-off's layout checks (all but DRC,
@@ -33,17 +35,23 @@ six lanes side by side:
   chains.
 * The C lane applies C's patch and runs sign-off's bench on C's RTL, the
   access checks of C at both periods, the held-request test and its broken
-  copies, the late-host case of C's checker, the proof of the patched RTL
+  copies, the late-host case of C's checker, the slow host of DR30, the
+  proof of the patched RTL
   against the released RTL and the proofs of C's equivalent own mutants.
 * The D lane applies D's patch and runs sign-off's bench on D's RTL, the
   bench in both simulators, the bank-boundary test with its broken copies
   and the proofs and tests that settle sign-off's surviving mutants of D. It
-  then places D with the floorplan check and sign-off's early checks.
-* The D1 lane applies D1's patch on D's RTL and runs sign-off's bench on it,
-  the bench in both simulators, D1's access checks and their bad inputs, the
-  held-request test on D1's RTL, the slow-host groups that must still fail on
-  D's, the register-port proof with its bad inputs and the proof of the
-  patched RTL with the wait held clear against D's RTL.
+  then places D with the floorplan check and sign-off's early checks under
+  D's and D1's limits, since D1's placement is D's, and places D2 with D's
+  pins, runs the floorplan check with D2's settings and sign-off's early
+  checks on D2's placed DEF.
+* The D1 lane copies D's RTL as D1's and runs sign-off's bench on it, the
+  bench in both simulators, D1's access checks and their bad inputs, the
+  held-request test on D1's RTL, the slow-host groups on D's and A's RTL and
+  their bad inputs without the wait, which must fail, and the register-port
+  proof with its bad inputs.
+* The D2 lane applies D2's patch and runs sign-off's bench on it, and the
+  proof of D2's register file against D1's with its bad inputs.
 
 Every step runs even when an earlier one failed, and the last line counts
 the steps that passed.
@@ -51,9 +59,9 @@ the steps that passed.
 Sign-off
 --------
 
-``make signoff`` rebuilds A, B, C, the 130 MHz grade, D and D1 from a clean
-checkout, runs the whole sign-off of each and the own checks on each, and
-passes only if all six pass. The own checks are:
+``make signoff`` rebuilds A, B, C, the 130 MHz grade, D, D1 and D2 from a
+clean checkout, runs the whole sign-off of each and the own checks on each,
+and passes only if all seven pass. The own checks are:
 
 * for A, ``make checks``
 * for B, its proof against A and ``make checks-b``
@@ -62,13 +70,13 @@ passes only if all six pass. The own checks are:
 * for the grade, ``make checks-grade`` and its clock report
 * for D, its proof against its RTL, ``make checks-d``, the register-port
   proof (``tag-abort-proof-d``) and the proof of ``collision_buffer_only``
-* for D1, its proof against the patched RTL, ``make checks-d1`` (with the
-  layer comparison against D), the register-port proof ``port-proof-d1`` and
-  the proof with the wait held clear
+* for D1, its proof against its RTL, ``make checks-d1`` and the
+  register-port proof ``port-proof-d1``
+* for D2, its proof against its RTL, the proof of its register file against
+  D1's (``rtl-proof-d2``), ``make checks-d2`` and the register-port proof
+  ``port-proof-d2``
 
-It took 73 minutes from the clone in run ``release-7`` (with ``--release``,
-which leaves the kit's extra DRC rules out), 60 of them for sign-off and the
-own checks of the five levels. It runs outside CI.
+It runs outside CI. Run records in ``runs/`` give its time on each release.
 
 Make targets
 ------------

@@ -13,7 +13,8 @@ which added DR27 to DR29. DR30 was found by the proof of the register
 port across a pixel-reset abort. The plan's section on revision D1 was
 reviewed in the same way, which added DR31 to DR35, and DR36 was found in
 verification of D1, by the held-request test. The plan's D2 section was
-reviewed in the same way, which added DR37 to DR40. Each finding below is fixed in
+reviewed in the same way, which added DR37 to DR40. DR41 was found by
+reading the input stage against the plan's rule for ``ENABLE``. Each finding below is fixed in
 the specification or the floorplan, or kept with its reason, and each names
 the test or run that covers it. Bench runs are those of the top-level testbench
 (``tb/regulus_ht_tb.sv``).
@@ -206,17 +207,16 @@ the test or run that covers it. Bench runs are those of the top-level testbench
 |      | it and change the SRAM's output before the  |          | bank, and an assertion in the RTL checks it. The | placed), so the two-cycle     |
 |      | capture.                                    |          | rule stands as the fallback's requirement.       | read is not in D's RTL        |
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
-| DR30 | An access acknowledged on the first or      | medium   | None in the RTL of A, B, C, the grade and D,     | make tag-abort-proof-c and -d |
-|      | second cfg_clk edge of a pixel reset was    |          | which is frozen and has the bridge's state       | (hold for a host within seven |
-|      | made before the reset. The abort returns    |          | machine in every level. The integration notes    | edges, fail at eight), make   |
-|      | the bridge to idle, and a host that still   |          | ask their host to lower ``reg_req`` within seven | held-request-slow-host, a     |
-|      | holds reg_req once the quiet count has run  |          | ``cfg_clk`` edges of ``reg_ack`` rising. Open in | listed miss. D1: ``make       |
-|      | out (the ninth edge after the fall) gets    |          | those levels. Fixed in D1 by the wait of DR31,   | port-proof-d1`` with no host  |
-|      | the access made again on the reset register |          | DR32 and DR36, made of spare cells in the metal  | bound, and the ``slow_host``  |
-|      | file and acknowledged twice. A write lands  |          | layers.                                          | group of ``make               |
-|      | after the reset, and an APPLY sets          |          |                                                  | held-request-d1``, which      |
-|      | APPLY_REFUSED.                              |          |                                                  | still fails on D (``make      |
-|      |                                             |          |                                                  | held-request-slow-host-d``)   |
+| DR30 | An access acknowledged on the first or      | medium   | Every level's bridge keeps a wait after each     | make held-request-slow-host   |
+|      | second cfg_clk edge of a pixel reset was    |          | acknowledge: an access that an edge has seen     | (C), -a (A, B and the grade's |
+|      | made before the reset. The abort returns    |          | acknowledged is not issued again until an edge   | RTL) and -d, the slow_host    |
+|      | the bridge to idle, and a host that still   |          | sees reg_req low (DR31, DR32 and DR36). The      | group with holds of 8 to 40   |
+|      | holds reg_req once the quiet count has run  |          | seven-edge host rule stays only for overlapping  | edges, which fails on every   |
+|      | out (the ninth edge after the fall) gets    |          | resets (DR38).                                   | bridge without the wait (make |
+|      | the access made again on the reset register |          |                                                  | held-request-slow-host-bad);  |
+|      | file and acknowledged twice. A write lands  |          |                                                  | make tag-abort-proof-c, with  |
+|      | after the reset, and an APPLY sets          |          |                                                  | a host of eight edges;        |
+|      | APPLY_REFUSED.                              |          |                                                  | make port-proof-d1            |
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
 | DR31 | A slow host writes ``APPLY``, acknowledged  | high     | The wait is a register of its own on ``cfg_clk`` | ``make port-proof-d1``, the   |
 |      | on the first edge of a pixel reset, and the |          | (a spare flop in D1), cleared at every edge that | register-port proof with both |
@@ -286,6 +286,14 @@ the test or run that covers it. Bench runs are those of the top-level testbench
 | DR40 | Gating the command registers would take     | medium   | The command address, write data, write enable    | sign-off's crossing check on  |
 |      | away the hold multiplexer whose select      |          | and tag keep D1's hold multiplexers.             | D2 (run whole-d2-1)           |
 |      | qualifies the cfg_clk to pix_clk crossing.  |          |                                                  |                               |
++------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
+| DR41 | ``pix_in_ready`` follows ``ENABLE`` a cycle | high     | The page runs on while the port takes a pixel:   | make enable-fall at every     |
+|      | late. A pixel taken on the edge after a     |          | the input stage's drained state also needs no    | level, which sweeps the pixel |
+|      | write that clears ``ENABLE``, with the      |          | push into the skid on that edge. The copy        | from three cycles before to   |
+|      | pipeline empty and an APPLY pending, ended  |          | follows once the pixel has left the code lookup. | three after; make             |
+|      | the page on that edge, so the copy was made |          |                                                  | enable-fall-bad fails on the  |
+|      | as the pixel entered the base stage and it  |          |                                                  | unmended input stage of every |
+|      | was coded with the next page's table.       |          |                                                  | level                         |
 +------+---------------------------------------------+----------+--------------------------------------------------+-------------------------------+
 
 Notes
@@ -737,22 +745,25 @@ made on the reset register file and acknowledged a second time, so a write
 lands after the reset and an ``APPLY`` sets ``APPLY_REFUSED``. The
 interface gives the host no time limit for lowering ``reg_req``.
 
-The released bridge of A, B and the grade has the same state machine, so it
-has the fault too, by reading (not run). The RTL of A, B, C, the grade and
-D is frozen, so the fault stays open in all of them. The integration notes
-ask their host to lower ``reg_req`` within seven ``cfg_clk`` edges of
-``reg_ack`` rising, which a four-phase host that answers on the next edge
-meets. Revision D1 fixes it for D in the metal layers, with the wait of
-DR31, DR32 and DR36 below.
+The released bridge of A, B and the grade had the same state machine, and
+so did D's. Every level now carries the wait that revision D1 first added
+for D (DR31, DR32 and DR36 below) in its bridge, so a held request that an
+edge has seen acknowledged is not issued again until an edge sees
+``reg_req`` low. The seven-edge host rule stays only for a request held
+through overlapping resets (DR38).
 
-Covered by ``make tag-abort-proof-c`` and ``make tag-abort-proof-d``, whose
-host bound is part of the proof and fails at eight edges, and by the
-held-request test's ``slow_host`` group (``make held-request-slow-host``),
-a listed miss that fails on the four cases whose host holds ``reg_req`` for
-11 cycles. In D1 the register-port proof needs no host bound
-(``make port-proof-d1``), and the ``slow_host`` group is part of
-``make held-request-d1``. The same group still fails on D
-(``make held-request-slow-host-d``).
+Covered by the held-request test's ``slow_host`` group, which holds
+``reg_req`` for 8 to 40 edges after an acknowledge on edge 1 or 2 of a pixel
+reset, for a write, a read and an ``APPLY``, on A's RTL (``make
+held-request-slow-host-a``, which is B's and the grade's RTL too), C's
+(``make held-request-slow-host``), D's (``make held-request-slow-host-d``)
+and D1's and D2's (``make held-request-d1``, ``make held-request-d2``).
+``make held-request-slow-host-bad`` shows the group failing on the bridges
+of A, C and D without the wait. ``make tag-abort-proof-c`` proves C's register
+port with a host that lowers ``reg_req`` by the seventh and by the eighth
+edge (``make tag-abort-proof-d`` by the seventh, on D's equal copies), and ``make
+tag-abort-proof-c-bad`` shows the eighth-edge proof failing on C's bridge
+without the wait. ``make port-proof-d1`` proves the port with no host bound.
 
 Revision D1
 -----------

@@ -21,9 +21,7 @@ and the register file, so that an access held through a cfg reset is made
 once. Its section lists what differs from B. The derivative D has C's ports
 and function, with four 1024x64 SRAMs in a smaller outline of its own. It
 is released since release 1.5, and its section lists what differs from C.
-D1 is a metal-only ECO on D's layout that makes the register port safe for
-a host that holds ``reg_req`` after an acknowledge, and its section lists
-what differs from D.
+D1 has D's RTL and layout, and its section says so.
 
 The figures of A come from the final layout ``rebuild-2``, which the flow of
 commit 72ccaa4 builds (DEF sha256 e54eca16...). Those of B come from the ECO
@@ -227,7 +225,8 @@ low for at least 5 ns at the block's pin, with a transition of at most 1 ns.
 
 * A pixel reset alone returns the whole pixel domain, the register file
   included, to its reset state. ``pix_in_ready`` and ``drop_out_valid`` stay
-  low, and no register access completes, until it ends.
+  low until the reset has ended and ``ENABLE`` is set again, and ``reg_ack``
+  follows the interface's rule (Regulus-HT interface, Register port).
 * A cfg reset alone clears only the register bridge, and halftoning goes on
   with the current configuration. In A, B and the 130 MHz grade the register
   port's host must be reset with ``cfg_rst_n`` too, or drop ``reg_req`` while
@@ -241,16 +240,14 @@ low for at least 5 ns at the block's pin, with a transition of at most 1 ns.
   reports an access that the pixel reset then undoes, so the chip's register
   driver must write the configuration again after every pixel reset, as the
   interface describes.
-* The host must lower ``reg_req`` within seven ``cfg_clk`` edges of
-  ``reg_ack`` rising, in A, B, C, the 130 MHz grade and D. A host that holds
-  it longer after an acknowledge on the first two edges of a pixel reset gets
-  the access made again on the reset register file (Design review, DR30, open
-  in those levels).
-* Revision D1 drops that rule. Its bridge waits for ``reg_req`` low after
-  every acknowledge, through a pixel reset or a cfg reset. The rule stays only
-  for a host that holds an acknowledged request while a cfg reset overlaps a
-  pixel reset, which clears the wait as power-up does (Regulus-HT interface,
-  Register port in revision D1).
+* At every level the bridge waits for ``reg_req`` low after every
+  acknowledge, through a pixel reset or a cfg reset, so the host may hold
+  ``reg_req`` as long as the four-phase handshake allows. The host must lower
+  ``reg_req`` within seven ``cfg_clk`` edges, counted from the first edge
+  that sees ``reg_ack`` high, only if a cfg reset can overlap a pixel reset
+  while it holds an acknowledged request, since both resets together clear
+  the wait as power-up does (Regulus-HT interface, Wait after an
+  acknowledge; Design review, DR38).
 
 The Regulus-HT plan and specification (Clocks, resets and modes) and the
 Regulus-HT interface (Register port) give the exact behaviour.
@@ -776,7 +773,7 @@ Spare cells
 
 D's base layout ``d-4`` holds 35 groups of spare cells, 490 cells and
 6,350 um2 in all (1.0% of the standard-cell area), so that a later fix of D
-can be made in the metal layers alone, as D1's is. They are a provision of
+can be made in the metal layers alone, as D1's was. They are a provision of
 the layout, like the tap cells, and have no function. They are in the
 final netlist and in every hand-off view, and their instance names begin
 with ``spare_``. Every input is tied low by a tie cell of its own group and
@@ -788,90 +785,13 @@ are on no scan chain, so the chains keep the lengths above.
 Revision D1
 -----------
 
-D1 (``regulus_ht_d1``) is a metal-only ECO on D's base layout ``d-4``
-(``make gds-d1``), with its own sign-off configuration under D's limits.
-It removes DR30 with a wait in the register bridge, built from spare
-cells, so a host may hold ``reg_req`` after an acknowledge for as long as
-it likes, unless a cfg reset overlaps a pixel reset meanwhile.
-
-D1 has D's ports, pins in the same order and places, outline, macros,
-supply straps, TopMetal2 feed, clocks, port budgets and scan ports, and its
-hand-off views are D's set under the same cell and file names. A chip
-floorplan made for D takes D1 unchanged. The netlist, the parasitics and
-the timing models change with the ECO, so D1's views replace D's as a set.
-What changed is the register port's behaviour after an acknowledge, and
-with it the host rule (Clocks and resets, and "Regulus-HT interface",
-Register port in revision D1):
-
-+------------------------------------------+------------------------------------+------------------------------------+
-| Case                                     | D                                  | D1                                 |
-+==========================================+====================================+====================================+
-| ``reg_ack`` rises on the first two edges | Made again on the reset register   | Made once. Nothing is issued until |
-| of a pixel reset, and the host holds     | file if the host holds ``reg_req`` | an edge sees ``reg_req`` low       |
-| ``reg_req``                              | for eight edges or more (DR30)     |                                    |
-+------------------------------------------+------------------------------------+------------------------------------+
-| A cfg reset after an edge has seen       | Issued again as a repeat. A write  | Not issued again, and ``reg_ack``  |
-| ``reg_ack``, while the host holds        | is not made again, and ``reg_ack`` | stays low until the host lowers    |
-| ``reg_req``                              | rises again                        | ``reg_req``                        |
-+------------------------------------------+------------------------------------+------------------------------------+
-| A pixel reset and a cfg reset overlap    | Made again on the reset register   | The same                           |
-| while the host holds an acknowledged     | file                               |                                    |
-| request                                  |                                    |                                    |
-+------------------------------------------+------------------------------------+------------------------------------+
-| Host rule                                | ``reg_req`` low within seven edges | The same, for overlapping resets   |
-|                                          | of ``reg_ack`` rising              | only                               |
-+------------------------------------------+------------------------------------+------------------------------------+
-
-For the chip the other differences from D are these:
-
-* The ECO uses six spare cells of the group nearest the bridge, a scan flop
-  and five gates, which keep their ``spare_`` names. The other 484 spares
-  stay as in D. No cell is added, removed, moved or resized.
-* The spare flop that holds the wait is stitched into chain 0 among the
-  ``cfg_clk`` flops behind the lockup latch, so chain 0 is one flop longer
-  than in D. D1's chains hold 1,120, 1,119, 1,119 and 1,118 flops, and a
-  pattern set made for D does not fit D1.
-* The clock tree is D's, with the spare flop as an added sink on the
-  nearest ``cfg_clk`` leaf.
-* D1 differs from ``d-4`` in eight masks: Via1, Metal2, Via2, Metal3,
-  Via3, Metal4, Via4 and Metal5. Metal1, TopVia1, TopMetal1 and every layer
-  below Metal1 are those of ``d-4``.
-* Hold uncertainty (60 ps) and the maximum transition (1.0 ns) are D's.
-
-D1's timing, clocks, power and IR stay close to those of ``d-4``. Its
-whole sign-off run ``whole-d1-1`` ends in SIGNOFF PASS. The port slacks are
-those of ``make path-groups-d1`` on that run's parasitics, and the clock to
-output is that of the timing models of ``make handoff-d1``, whose arcs agree
-with the block's timing within 5.9 ps at every corner.
-
-+----------------------------------------------+--------------------------+--------------------------+
-| Figure                                       | D (``whole-d-5``)        | D1 (``whole-d1-1``)      |
-+==============================================+==========================+==========================+
-| Setup at slow / hold at fast, all paths (ns) | +0.682 / +0.082          | +0.682 / +0.082          |
-+----------------------------------------------+--------------------------+--------------------------+
-| ``pix_clk`` insertion, slow / typ / fast     | 2.254 / 1.405 / 0.932    | 2.256 / 1.406 / 0.932    |
-| (ns)                                         |                          |                          |
-+----------------------------------------------+--------------------------+--------------------------+
-| ``cfg_clk`` insertion, slow / typ / fast     | 2.186 / 1.355 / 0.907    | 2.186 / 1.355 / 0.907    |
-| (ns)                                         |                          |                          |
-+----------------------------------------------+--------------------------+--------------------------+
-| Pixel ports, setup / hold (ns)               | +1.382 / +0.102          | +1.382 / +0.102          |
-+----------------------------------------------+--------------------------+--------------------------+
-| Drop ports, setup / hold (ns)                | +1.495 / +0.144          | +1.494 / +0.144          |
-+----------------------------------------------+--------------------------+--------------------------+
-| Register port, setup / hold (ns)             | +6.957 / +0.108          | +6.952 / +0.095          |
-+----------------------------------------------+--------------------------+--------------------------+
-| Clock to output, slow / typ / fast (ns)      | 2.828 to 4.993 /         | 2.830 to 4.992 /         |
-|                                              | 1.758 to 3.024 /         | 1.760 to 3.024 /         |
-|                                              | 1.163 to 1.935           | 1.163 to 1.935           |
-+----------------------------------------------+--------------------------+--------------------------+
-| Power, workload, typical (mW)                | 26.4                     | 26.4                     |
-+----------------------------------------------+--------------------------+--------------------------+
-| Static drop, VDD / VSS                       | 0.034 % / 0.032 %        | 0.034 % / 0.032 %        |
-+----------------------------------------------+--------------------------+--------------------------+
-
-The register port's worst hold path in D1 is the new one from ``reg_req``
-into the wait's flop (``spare_bridge_4_0``), 13 ps below D's worst.
+D1 (``regulus_ht_d1``) has D's RTL and D's layout. Every level's bridge
+carries the wait after an acknowledge in its RTL, D's included, so ``make
+gds-d1`` copies D's final layout, and
+D1's sign-off configuration judges it under D1's limits, with D's DEF as
+the frozen start. D1's ports, pins, outline, scan chains, timing, power and
+hand-off views are D's, and a chip floorplan made for D takes D1
+unchanged. The spare cells of D's base are all unused.
 
 Hand-off views
 --------------

@@ -15,10 +15,8 @@ unchanged, the register port across a cfg reset included. D differs from C
 only inside the block, where its line buffers use four 1024x64 SRAMs in
 place of eight 512x64 ("Regulus-HT plan and specification", Derivative D).
 
-Revision D1 (``regulus_ht_d1``) is D with DR30 fixed in the metal layers. It
-has D's ports, registers, clocks and modes, and behaves as D except when an
-acknowledged request is still held as a pixel reset aborts the bridge
-(Register port in revision D1).
+Revision D1 (``regulus_ht_d1``) has D's RTL and layout, and behaves as D at
+every port and register.
 
 Ports
 -----
@@ -67,7 +65,7 @@ Ports
 +----------------------+-----+------+-------------+-------+--------------------------------------------+
 | ``reg_wdata``        | in  | 32   | ``cfg_clk`` | west  | write data                                 |
 +----------------------+-----+------+-------------+-------+--------------------------------------------+
-| ``reg_ack``          | out | 1    | ``cfg_clk`` | west  | access done, read data valid               |
+| ``reg_ack``          | out | 1    | ``cfg_clk`` | west  | access done; read data valid for a read    |
 +----------------------+-----+------+-------------+-------+--------------------------------------------+
 | ``reg_rdata``        | out | 32   | ``cfg_clk`` | west  | read data                                  |
 +----------------------+-----+------+-------------+-------+--------------------------------------------+
@@ -98,11 +96,14 @@ The port is a four-phase handshake on ``cfg_clk``:
 1. The host drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
    ``reg_req``. It keeps them stable until ``reg_ack`` is high.
 2. The block makes the access in the pixel domain, then raises ``reg_ack``.
-   For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+   For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. For a write
+   its value is free.
 3. The host lowers ``reg_req``. The block then lowers ``reg_ack``, and the next
    request may follow.
 
-An access takes about ten ``cfg_clk`` cycles with ``pix_clk`` running.
+At the rated clocks ``reg_ack`` rises seven ``cfg_clk`` cycles after
+``reg_req`` rises, and falls one cycle after ``reg_req`` falls. An access that
+starts within ten ``cfg_clk`` cycles of the end of a reset can take longer.
 ``reg_rdata`` is zero while ``reg_ack`` is low. ``reg_ack`` stays low while
 ``cfg_rst_n`` is low. A pixel reset reaches the bridge through two
 synchronizers, so ``reg_ack`` is held low from the third ``cfg_clk`` edge after
@@ -112,13 +113,12 @@ reset, and the reset then clears it like any earlier write. An access that a
 pixel reset cuts short before the pixel side answers is made again after that
 reset ends, as long as the host holds ``reg_req``.
 
-The host must lower ``reg_req`` within seven ``cfg_clk`` edges of the rise of
-``reg_ack``. An acknowledge that rises on the first two edges of a pixel reset
-is followed by the bridge's abort, and a request still high once the abort's
-quiet count has run out, on the ninth edge after the fall of ``pix_rst_n`` at
-the earliest, is taken for a new access and made again on the reset register
-file. This is a fault of every level but D1, open there (DR30). Revision D1
-has no such host rule (Register port in revision D1).
+The host may hold ``reg_req`` as long as it likes after ``reg_ack`` rises.
+The bridge keeps a wait after each acknowledge, so that an acknowledge that
+rises on the first two edges of a pixel reset, and the bridge's abort that
+follows it, can't have a held request taken for a new access (Wait after an
+acknowledge). The one exception is a request held through a cfg reset that
+overlaps a pixel reset (DR38).
 
 The pixel side makes each access exactly once, at one instant between the
 rise of ``reg_req`` and the rise of ``reg_ack``. Not every access can be made
@@ -163,7 +163,7 @@ A cfg reset clears the bridge and ``reg_ack`` but not the register file. A
 host that is reset with ``cfg_rst_n`` drops ``reg_req`` with the reset, and a
 host on another reset keeps it high until ``reg_ack``, as the handshake asks.
 The host may lower ``reg_req`` before its acknowledge only while ``cfg_rst_n``
-is low or in the first ``cfg_clk`` cycle after it rises. The block samples
+is low or until the second ``cfg_clk`` edge after it rises. The block samples
 ``reg_req`` on rising edges of ``cfg_clk``, so a request counts as lowered
 once such an edge has seen it low. A host clocked by ``cfg_clk``, as the port
 budgets assume, always gives that edge.
@@ -175,14 +175,14 @@ In revision C the pixel side makes every access exactly once, whatever
   acknowledged after the reset. This holds wherever the reset falls, from
   before the first ``cfg_clk`` edge that sees the request until ``reg_ack``
   rises. A read returns the register's value at its acknowledge.
-* A request raised while ``cfg_rst_n`` is low, or in the first ``cfg_clk``
-  cycle after it rises, is a new access. It is made once and acknowledged
-  after the reset. The same holds for a 5 ns reset with no ``cfg_clk`` edge
-  inside it.
+* A request raised while ``cfg_rst_n`` is low, or until the second
+  ``cfg_clk`` edge after it rises, is a new access. It is made once and
+  acknowledged after the reset. The same holds for a 5 ns reset with no
+  ``cfg_clk`` edge inside it.
 * A request that is lowered before its acknowledge is withdrawn. The pixel
-  side makes it at most once, whole or not at all, and never later. If the
-  host raises ``reg_req`` again, that is a new access, which is made again.
-  So a host that repeats a command after a cfg reset has it made a second
+  side makes it at most once, whole or not at all, and never after the
+  host's next access. If the host raises ``reg_req`` again, that is a new
+  access, which is made again. So a host that repeats a command after a cfg reset has it made a second
   time.
 * A pixel reset keeps its rule (Register port), also when it overlaps a cfg
   reset. An access that it cuts short is made again after it, on the reset
@@ -199,29 +199,30 @@ other rules above hold for them as well. Their host must therefore be reset
 with ``cfg_rst_n``, or lower ``reg_req`` while ``cfg_rst_n`` is low
 ("Regulus-HT integration notes", Clocks and resets).
 
-Register port in revision D1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Wait after an acknowledge
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In D1 the bridge keeps a wait after each acknowledge. The wait is set on
+The bridge keeps a wait after each acknowledge, at every level. The wait is set on
 every ``cfg_clk`` edge that sees ``reg_ack`` and ``reg_req`` both high, which
 is the first edge at which a host on ``cfg_clk`` can have seen the
-acknowledge, and it is cleared on every edge that sees ``reg_req`` low. No
-access is issued to the pixel side while it is set. A pixel reset or a cfg
-reset alone leaves it as it is. Only the two resets low at the same instant
+acknowledge, and it is cleared on every edge that sees ``reg_req`` low. An
+edge during a cfg reset that sees ``reg_req`` low clears it too. No access is
+issued to the pixel side while it is set. A pixel reset or a cfg reset alone
+leaves it as it is. Only the two resets low at the same instant
 clear it, as they do at power-up. A normal access sets the wait while
 ``reg_ack`` is high and clears it on the edge that lowers ``reg_ack``, so it
 costs no cycle.
 
-The port rule of D1 follows: once an edge has seen ``reg_ack`` high for an
+The port rule follows: once an edge has seen ``reg_ack`` high for an
 access, that access is not issued to the pixel side again until an edge has
 seen ``reg_req`` low, however long the host holds it and whichever single
 reset falls between. An acknowledge that a cfg reset clears before any edge
-sees it is taken back: the held request is issued again after the reset and
-the pixel side does not make it a second time, as in D. Every other rule of
-the register port and of the port across a cfg reset holds for D1 as for D.
+sees it is taken back: the held request is issued again after the reset, and
+in C, D, D1 and D2 the pixel side does not make it a second time (Register
+port across a cfg reset). In A, B and the grade it is made again (DR18).
 
 +---------------------------------------+------------------------------------------------------+
-| Case in D1                            | Outcome                                              |
+| Case                                  | Outcome                                              |
 +=======================================+======================================================+
 | ``reg_ack`` rises on the first or     | The access is made once, before the reset, which     |
 | second edge of a pixel reset, and the | then clears what it wrote. The wait is set on the    |
@@ -232,7 +233,7 @@ the register port and of the port across a cfg reset holds for D1 as for D.
 +---------------------------------------+------------------------------------------------------+
 | The abort arrives in CONFIRM_SECOND   | The access was made and is not acknowledged. It is   |
 |                                       | made again after the reset, on the reset register    |
-|                                       | file, while the host holds ``reg_req``, as in D      |
+|                                       | file, while the host holds ``reg_req``               |
 +---------------------------------------+------------------------------------------------------+
 | ``reg_ack`` rises on the edge on      | ``reg_ack`` is high for one cycle, and the edge that |
 | which the abort's synchronizer        | aborts DONE sets the wait. The access is made once,  |
@@ -249,10 +250,11 @@ the register port and of the port across a cfg reset holds for D1 as for D.
 +---------------------------------------+------------------------------------------------------+
 | A cfg reset in the cycle after        | No edge has seen ``reg_ack``, so the wait is not     |
 | ``reg_ack`` rises                     | set, and the held request is issued again after the  |
-|                                       | reset, as in D. The pixel side takes it as a repeat  |
-|                                       | and does not make it, unless a pixel reset has fallen|
-|                                       | since the making, when it is made on the reset       |
-|                                       | register file as the pixel reset's table says.       |
+|                                       | reset. In C, D, D1 and D2 the pixel side takes it as |
+|                                       | a repeat and does not make it, unless a pixel reset  |
+|                                       | has fallen since the making, when it is made on the  |
+|                                       | reset register file as the pixel reset's table says. |
+|                                       | In A, B and the grade it is made again (DR18).       |
 |                                       | ``reg_ack`` then rises for it                        |
 +---------------------------------------+------------------------------------------------------+
 | A pixel reset overlapping a cfg reset | The wait is cleared as at power-up. A request still  |
@@ -261,7 +263,7 @@ the register port and of the port across a cfg reset holds for D1 as for D.
 | edge after its pin rises)             |                                                      |
 +---------------------------------------+------------------------------------------------------+
 | Power-up                              | Both resets are low, so the wait is clear when they  |
-|                                       | rise, and the first request is made as in D          |
+|                                       | rise, and the first request is made as any other     |
 +---------------------------------------+------------------------------------------------------+
 
 ``reg_ack`` never rises from the third ``cfg_clk`` edge of a pixel reset until
@@ -270,18 +272,16 @@ of a pixel reset it may rise, for an access that the pixel side made before
 the reset (runs ``reset_race`` and ``short_reset`` of the testbench).
 
 A host that holds ``reg_req`` across two overlapping resets therefore still
-has its access made twice, as in D. D1 keeps the host rule of the register
-port for that case alone: the host lowers ``reg_req`` within seven edges of
-``reg_ack``, or does not let a cfg reset overlap a pixel reset while it holds
-an acknowledged request.
+has its access made twice (DR38). For that case alone the host lowers
+``reg_req`` within seven edges, counted from the first edge that sees
+``reg_ack`` high, or does not let a cfg reset overlap a pixel reset while it
+holds an acknowledged request.
 
 Revision D2
 ~~~~~~~~~~~
 
 D2's ports, registers, reset values and register port behave exactly as
-D1's, the wait included. So does D1's one exception: a request held through
-a cfg reset that overlaps a pixel reset is made again on the reset register
-file, and the seven-edge host rule above stays for that case alone (DR38).
+D1's, the wait and its one exception included (DR38).
 D2 gates the clocks of the register file's staging and working copies and
 of its read-data hold, which a host can't observe at the ports.
 
@@ -319,7 +319,10 @@ registers are the line length, the entry enables, the limits and the entries.
 | 0x02      | ``STATUS``        | R/W1C  | bit 0 ``APPLY_PENDING`` (R), bit 1 ``APPLY_REFUSED``,  | 0 and      |
 |           |                   |        | bit 2 ``FLAG_ERROR``, bit 3 ``STAGING_LOCKED`` (these  | ``N_COMB`` |
 |           |                   |        | three sticky, cleared by writing 1), bit 4             |            |
-|           |                   |        | ``DROPPING`` (R), bits 11:8 ``N_COMB`` (R)             |            |
+|           |                   |        | ``DROPPING`` (R), bits 11:8 ``N_COMB`` (R).            |            |
+|           |                   |        | ``FLAG_ERROR`` is set by the time the pixel's drop     |            |
+|           |                   |        | code is offered. ``DROPPING`` is cleared only by an    |            |
+|           |                   |        | accepted ``sof`` or a pixel reset                      |            |
 +-----------+-------------------+--------+--------------------------------------------------------+------------+
 | 0x04      | ``LINE_LENGTH``   | RW     | bits 11:0, pixels a line, legal 1 to 2,048             | 2,048      |
 +-----------+-------------------+--------+--------------------------------------------------------+------------+
@@ -342,7 +345,8 @@ registers are the line length, the entry enables, the limits and the entries.
 Entries run from ``k = 0`` to 11 (0x10 to 0x27). Entry words at and above
 ``N_COMB`` read as zero and ignore writes. Addresses 0x03, 0x0A to 0x0F and
 0x28 to 0xFF read as zero and ignore writes. Reads of staging registers return
-the staging copy. The working copy is not readable.
+the staging copy. The working copy is not readable. It resets to the same
+values.
 
 Requests that meet
 ------------------
@@ -356,7 +360,8 @@ Requests that meet
 +---------------------------------------------+-----------------------------------------------------------+
 | ``APPLY`` while ``APPLY_PENDING``           | No effect                                                 |
 +---------------------------------------------+-----------------------------------------------------------+
-| ``APPLY`` with no page running              | Copied within a few cycles, once the pipeline is empty    |
+| ``APPLY`` with no page running              | Copied on the ``pix_clk`` cycle after it is made, once    |
+|                                             | the pipeline is empty                                     |
 +---------------------------------------------+-----------------------------------------------------------+
 | ``APPLY`` during a page                     | Copied when the next ``sof`` pixel reaches the loop, with |
 |                                             | every earlier pixel gone; that ``sof`` page uses it whole |
@@ -366,7 +371,9 @@ Requests that meet
 |                                             | apply is done. An apply is copied once                    |
 +---------------------------------------------+-----------------------------------------------------------+
 | ``ENABLE`` cleared during a page            | Input stops, accepted pixels are sent, the page ends;     |
-|                                             | a pending apply is then copied                            |
+|                                             | a pending apply is then copied. A pixel taken on the      |
+|                                             | ``pix_clk`` edge after the write belongs to the page and  |
+|                                             | is coded with its table before the copy                   |
 +---------------------------------------------+-----------------------------------------------------------+
 | ``ENABLE`` set again                        | Accepted pixels are dropped until the next ``sof``        |
 +---------------------------------------------+-----------------------------------------------------------+

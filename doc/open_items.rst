@@ -1,42 +1,34 @@
 Open items
 ==========
 
-Every level of release 1.6 is signed off. A, B, C, the 130 MHz grade, D on
-its base with spare cells and revision D1 each ended in ``SIGNOFF PASS``
-with every own check passed (Runs, release-8). Revision D2 is not signed off,
-and release 1.7 is not made. What stays open is listed
-here: design faults that frozen RTL or layout keeps, mutant figures below
-A's, and what a proof or a check rests on or leaves out. Each item gives its
-reason and the make target that shows it. A listed miss stays listed while
-its cause stays. Where it has a make target of its own, that target fails
-on it and is kept out of CI.
+What stays open is listed here: design faults that frozen RTL or layout
+keeps, mutant figures below A's, and what a proof or a check rests on or
+leaves out. Each item gives its reason and the make target that shows it.
+A listed miss stays listed while its cause stays. Where it has a make target
+of its own, that target fails on it and is kept out of CI. The README gives
+which levels are signed off, from which run.
 
 Open faults
 -----------
 
-* DR30. A host that holds ``reg_req`` for eight or more ``cfg_clk`` edges
-  after an acknowledge on the first two edges of a pixel reset gets its
-  access made again on the reset register file. A, B, C, the grade and D
-  have the fault, seen by reading in A, B and the grade and by proof in C
-  and D. Their RTL is frozen, so it stays open there, and the interface and
-  integration notes ask their host to lower ``reg_req`` within seven edges.
-  ``make held-request-slow-host`` fails on it as a listed miss on C (and
-  ``make held-request-slow-host-d`` passes only because D still fails).
-  Revision D1 fixes it in the metal layers (``make port-proof-d1``, ``make
-  held-request-d1``).
-* D1 keeps one case of DR30. Two resets low at one instant clear D1's wait,
-  as power-up does, so a host that holds an acknowledged request while a cfg
-  reset overlaps a pixel reset gets the access made again on the reset
-  register file. The seven-edge host rule stays for that case alone
-  (Interface, Register port in revision D1). The ``overlap_wait`` group of
-  ``make held-request-d1`` checks that outcome, and ``make port-proof-d1``
-  proves the port rule with that exception.
+* DR38. Two resets low at one instant clear the bridge's wait, as power-up
+  does, so a host that holds an acknowledged request while a cfg reset
+  overlaps a pixel reset gets the access made again on the reset register
+  file. This holds at every level, since every level's bridge has the wait.
+  The seven-edge host rule stays for that case alone (Interface, Wait after
+  an acknowledge). The ``overlap_wait`` group of ``make held-request-d1``
+  and ``make held-request-d2`` checks that outcome, and ``make
+  port-proof-d1`` proves the port rule with that exception. D's RTL is
+  D1's, and C's register port is D's file for file (``make
+  tag-abort-proof-d`` compares them). A's bridge, which B and the grade
+  share, has no tag and runs only the ``slow_host`` group (``make
+  held-request-slow-host-a``), not that group or that proof.
 * DR18. In A, B and the grade a host that holds ``reg_req`` through a cfg
-  reset gets its access made twice. Their RTL and layouts are frozen, so the
-  fault stays open for them, and the integration notes ask the chip to reset
-  the host with ``cfg_rst_n`` or drop ``reg_req`` while it is low. C removes
-  it (DR19 to DR26), D keeps C's fix, and the grade takes the patch at its
-  next build. ``make access-cfg-hold`` fails on it as a listed miss (Runs,
+  reset gets its access made twice. Their RTL takes only the mends of DR30
+  and DR41, so the fault stays open for them, and the integration notes ask
+  the chip to reset the host with ``cfg_rst_n`` or drop ``reg_req`` while it
+  is low. C removes it (DR19 to DR26), and D, D1 and D2 keep C's fix.
+  ``make access-cfg-hold`` fails on it as a listed miss (Runs,
   access-checks). ``make held-request-c`` and ``make held-request-d`` show
   the access made once in C and D.
 
@@ -74,10 +66,12 @@ Proofs that rest on a model or an argument
   twice as fast as ``cfg_clk``, on which its bound of 17 edges on the
   acknowledge depends. It counts issues, makings and acknowledges, not what
   a read returns.
-* D1's wait is cleared by the OR of the two reset synchronizers' outputs.
-  Both rise only on a ``cfg_clk`` edge and fall with their pins, so no pulse
-  is expected, but no proof shows it, and synthesis warns of it. ``make
-  proof-d1`` proves the function with ``scan_en`` low only.
+* The bridge's wait, at every level, is cleared by the OR of the two reset
+  synchronizers' outputs. Both rise only on a ``cfg_clk`` edge and fall with
+  their pins, so no pulse is expected, but no proof shows it, and synthesis
+  warns of it. The netlist proofs (``make equiv``, ``make proof-c``, ``make
+  proof-d``, ``make proof-d1``, ``make proof-d2``) prove the function with
+  ``scan_en`` low only.
 
 * D's own mutant ``collision_buffer_only`` is proved equivalent by ``make
   mutant-proof-collision-d`` on a miter of D's pipeline whose register file
@@ -131,11 +125,6 @@ Checks on the RTL alone
 Layout and hand-off
 -------------------
 
-* D1's ECO was to hold Metal4 and everything above as in ``d-4``. It holds
-  TopVia1 and TopMetal1, but Metal4, Via4 and Metal5 change with Via1 to
-  Via3, Metal2 and Metal3 (eight masks), because the router routes a changed
-  net whole and ``reg_req``'s net runs on Metal4 and Metal5 from the west
-  pin (Runs, d1-1). ``make layer-compare-d1`` lists the masks.
 * D's spare groups serve the register file's stores only from the 260 um
   grid, up to 290 um away, and the grid groups at the bands' far ends stand
   where no logic is near (Runs, d-4). ``make spare-distance-d`` gives every

@@ -141,6 +141,10 @@ arrives. The status bit ``DROPPING`` shows this. Dropped pixels are not
 compared with the count and never set ``FLAG_ERROR``. The ``sof`` pixel and all
 that follow are processed. A write that clears ``ENABLE`` stops the input from
 the next cycle on. Pixels already accepted are processed and sent.
+``pix_in_ready`` is registered from ``ENABLE``, so the port can still take a
+pixel on the ``pix_clk`` edge after the write. That pixel belongs to the
+running page and is processed with its configuration, and the page ends once
+it has left the code lookup.
 
 A page can run with no entry enabled only if ``ENABLE`` is set before the first
 accepted apply after a pixel reset. Every pixel then gets code 0 and an error
@@ -162,9 +166,10 @@ working copy:
   it is pending, writes to staging registers are ignored and set the sticky bit
   ``STAGING_LOCKED``, so the contents that were checked are the contents that
   are copied. A second write to ``APPLY`` while pending has no effect.
-* The copy is made when the pipeline is empty and no page is running. A page
-  runs from an accepted ``sof`` pixel until a pixel reset or until ``ENABLE``
-  is cleared and the pipeline has drained. So after reset, and while the block
+* The copy is made when the pipeline is empty and no page is running. The
+  pipeline is empty once every accepted pixel has left the code lookup. A page
+  runs from an accepted ``sof`` pixel until a pixel reset or until the pipeline
+  has drained while ``ENABLE`` is clear. So after reset, and while the block
   is disabled, the copy follows the apply within a few cycles.
 * While a page runs, the copy waits for the next ``sof`` pixel. That pixel is
   held at the input until every earlier pixel has left the loop and the code
@@ -179,8 +184,10 @@ Throughput
 ~~~~~~~~~~
 
 With input valid and output ready, one pixel is accepted every three
-``pix_clk`` cycles, on every line and across line ends. A page start with an
-apply pending costs the pipeline's depth once.
+``pix_clk`` cycles, on every line and across line ends. From an empty pipeline
+the first three pixels can be taken on consecutive cycles. A page start with
+an apply pending costs at most three cycles once. The ``sof`` is taken at the
+normal rate, and the pixels after it wait.
 
 Pipeline
 --------
@@ -287,9 +294,9 @@ Both resets are active low, asserted asynchronously and released through
 ``rht_reset_sync`` in their own domain.
 
 * A pixel reset returns the whole pixel domain, the register file included, to
-  its reset state. ``pix_in_ready`` and ``drop_out_valid`` stay low, and no
-  register access completes, until it ends and the host has configured and
-  enabled the block again.
+  its reset state. ``pix_in_ready`` and ``drop_out_valid`` stay low until the
+  reset has ended and ``ENABLE`` is set again, and ``reg_ack`` follows the
+  interface's rule ("Regulus-HT interface", Register port).
 * The pixel reset reaches the ``cfg_clk`` domain through a reset synchronizer
   whose output is synchronized once more by ``rht_sync``, so the bridge sees it
   as a synchronous abort. While it is seen, the bridge drops its request,

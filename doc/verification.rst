@@ -259,6 +259,89 @@ no access or an unknown request. ``make access-cfg-hold`` is a listed miss: a
 host that holds ``reg_req`` through a cfg reset gets its access made twice
 (DR18, Runs, access-checks).
 
+The pixel after ENABLE falls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/enable_fall/enable_fall_tb.sv`` checks DR41 at the ports of every
+level. It runs a page on table A (entry 0, code 0x10d, lines of four),
+stages table B (entry 3, code 0x80d, lines of three) and writes ``APPLY``,
+which stays pending, then clears ``ENABLE``. The write starts on a fixed
+``cfg_clk`` edge, so ``ENABLE`` falls on the same ``pix_clk`` edge n in every
+case, and a first run finds n from the fall of ``pix_in_ready``, which each
+case checks again. A pixel P is offered from n-3 to n+3, with the page's
+codes all sent (``quiet``), with ``drop_out_ready`` low across the fall
+(``stalled``) and with pixels offered back to back (``busy``): 21 cases.
+Every pixel taken must leave with table A's code and line flags, P must be
+taken if offered by n+1 and not after, ``pix_in_ready`` must stay low from
+n+2, as many codes must leave as pixels entered, the ``APPLY`` must then be
+copied, and the next page after ``ENABLE`` is set again must run on table B.
+The targets are in ``tools/enable_fall.mk``.
+
++------------------------+-----------------------------------------------+
+| Target                 | Result                                        |
++========================+===============================================+
+| ``enable-fall``        | A's RTL at 8.695 ns and at 7.692 ns (B's and  |
+|                        | the grade's RTL): 2 of 2 runs, 42 cases       |
++------------------------+-----------------------------------------------+
+| ``enable-fall-c``,     | 1 of 1 run, 21 cases, each                    |
+| ``-d``, ``-d1``,       |                                               |
+| ``-d2``                |                                               |
++------------------------+-----------------------------------------------+
+| ``enable-fall-bad``    | the input stage without the mend              |
+|                        | (``tests/enable_fall/unmended.patch``) fails  |
+|                        | at all six: ``quiet +1`` and ``stalled +1``,  |
+|                        | P sent with code 0x80d                        |
++------------------------+-----------------------------------------------+
+
+Each target takes about five seconds. The bench finds n from the ports, on
+the rule that ``pix_in_ready`` falls a cycle after ``ENABLE``, so a change
+that moved both alike would shift the sweep unseen. On the unmended RTL only
+the code shows the fault: P's line flags came out right. The ``busy`` cases
+pass on the unmended RTL as well, since other pixels are then still in the
+pipeline. The test runs on the RTL in the project's simulator only.
+
+The slow host at every level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The held-request test's ``slow_host`` group checks DR30 at every level's
+bridge with D1's access checker, whose port rule reports a held request
+issued again before an edge has seen ``reg_req`` low. An entry write, a
+``STATUS`` write, a read and an ``APPLY`` are each acknowledged on the first
+or second ``cfg_clk`` edge of a 5 ns or 40 ns pixel reset, and the host
+keeps ``reg_req`` high for 0 edges or for every count from 8 to 40 after the
+edge that saw ``reg_ack``: 544 cases at each of the three phases of
+``pix_clk``. Each case must acknowledge once, make the access once, return
+the value from before the reset to the read, leave every entry word at 0
+and ``APPLY_REFUSED`` clear.
+
++------------------------------------+-------------------------------------------+
+| Target                             | Result                                    |
++====================================+===========================================+
+| ``held-request-slow-host-a``,      | 3 of 3 runs, 1,632 cases                  |
+| A's RTL, which is B's and the      |                                           |
+| grade's                            |                                           |
++------------------------------------+-------------------------------------------+
+| ``held-request-slow-host``, C      | 3 of 3 runs, 1,632 cases                  |
++------------------------------------+-------------------------------------------+
+| ``held-request-slow-host-d``, D,   | 6 of 6 runs, 8,472 cases                  |
+| with ``wait_cfg_reset``            |                                           |
++------------------------------------+-------------------------------------------+
+| ``held-request-d1``,               | 45 of 45 runs, 57,773 cases each          |
+| ``held-request-d2``                |                                           |
++------------------------------------+-------------------------------------------+
+| ``held-request-slow-host-bad``     | A's, C's and D's bridges without the wait |
+|                                    | fail every run, 524 of 544 cases each,    |
+|                                    | with the port rule                        |
++------------------------------------+-------------------------------------------+
+
+The 20 cases that pass without the wait are the 16 with no hold and the four
+where the host lets go before the request is issued again. The pixel reset
+always falls 3.3 ns after the bridge enters its confirm state; the
+``wait_cfg_reset`` group keeps its own sweep. ``make tag-abort-proof-c``
+proves C's register port with a host that lowers ``reg_req`` by the seventh
+edge and by the eighth, and ``make tag-abort-proof-c-bad`` shows the
+eighth-edge proof failing on C's bridge without the wait.
+
 Results
 -------
 
@@ -929,16 +1012,16 @@ Weaknesses of D's verification
 Revision D1
 -----------
 
-D1's RTL is D's RTL with ``d1/rtl.patch`` applied on top, in a copy
-(``make d1-rtl``). The patch adds one register to the bridge,
-``u_reg_bridge.ack_wait``. It is set at every ``cfg_clk`` edge that sees
+D1's RTL is D's RTL, copied by ``make d1-rtl``. D1 first added one register
+to D's bridge by ``d1/rtl.patch``, the wait ``u_reg_bridge.ack_wait``, which
+every level's bridge now carries. It is set at every ``cfg_clk`` edge that sees
 ``reg_ack`` and ``reg_req`` both high, cleared at every edge that sees
 ``reg_req`` low, and cleared asynchronously only while both resets are held,
 and ``issue`` requires it clear. An acknowledge that a cfg reset clears before
 any edge has seen it therefore leaves the wait clear, and the held request is
-answered again as in D. Every other file equals D's. The locked bench, C's
-checker rules and the held-request test run on D1 as they do on D, and D1
-adds its own checker rules and test groups. The targets are in
+answered again. The locked bench, C's checker rules and the held-request
+test run on D1 as they do on D, and D1 adds its own checker rules and test
+groups, which hold for every level with the wait. The targets are in
 ``tools/d1_bench.mk``.
 
 The first version of the patch set the wait as ``reg_ack`` rose. The
@@ -1104,11 +1187,10 @@ phase, run by hand with D1's checker, wait rules off), which is the outcome
 that the interface asks of D1.
 
 ``make held-request-slow-host-d`` runs ``slow_host`` and ``wait_cfg_reset``
-on D's RTL with D1's checker, the wait's rules off, and passes only when
-every run fails and the checker reports its port rule in each. It passed in
-13 s: ``slow_host`` fails the four 11-cycle cases at each phase, and
-``wait_cfg_reset`` fails 2,180 of 2,280 cases. The 100 that pass on D match
-the 100 acknowledges taken back, which D1 answers as D does.
+on D's RTL with D1's checker and passes only when every run passes (6 of 6
+runs, 8,472 cases, in 9 s), since D's bridge has the wait. On D's bridge
+without it, ``make held-request-slow-host-bad`` fails every ``slow_host`` run
+with the port rule (The slow host at every level).
 
 The test on a netlist
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1119,9 +1201,9 @@ each flop by its register's name and writes binds of the probe modules in
 ``d1/tests/netlist_probes.sv``. ``issue`` is rebuilt as the request flop's
 data input high while its output is low, ``copy_now`` as ``apply_pending``
 falling, and a register that resets to 1 on a cell with a reset pin only is
-read inverted (``request_fresh``). The wait is read from the net named by
-``D1_WAIT_NET``, ``u_reg_bridge.ack_wait``, which the ECO drives from the
-spare flop ``spare_bridge_4_0``. The netlist runs without the cells' timing.
+read inverted (``request_fresh``). The wait is read from the output of the
+flop named by ``D1_WAIT_NET``, ``u_reg_bridge.ack_wait``. The netlist runs
+without the cells' timing. D1's netlist is D's.
 
 +--------------------------------------+----------------------------------------------+----------+
 | Target, netlist                      | Result                                       | Time     |
@@ -1337,59 +1419,20 @@ The proof rests on:
 * synchronizers with a fixed latency of two edges, as the RTL models them;
 * the interface's rule on lowering ``reg_req`` before the acknowledge.
 
-Patched RTL with the wait held clear
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make wait-clear-proof-d1`` proves a copy of D1's RTL whose wait is cleared
-on every edge (``d1/proof/wait_clear.patch``) equal to D's RTL from both
-resets, in the equivalence checker, both ways and with the line buffer as a
-box at its pins, as ``make proof-d-c`` does. ``scan_en`` is free. The wait
-resets to 0 and is never set, so it is held clear from the first reset. The
-equivalence checker holds only inputs at a constant, so the wait is held by a patch, as
-C's repeat signal is. A first copy held the wait's clear asserted instead. The
-reference writer then dropped that clear and left a register that no reset
-sets, and the checker gave no answer in 1,243 s for that direction, on a
-loaded machine.
-
-The two directions took 81 s and 93 s, 3 minutes for the target.
-``make wait-clear-proof-d1-bad`` runs D1's RTL without the force against D's
-and must find a difference. It found one at ``reg_ack`` in 107 s.
-
-Netlist against the patched RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Netlist against D1's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make proof-d1`` proves D1's netlist (``D1_NETLIST``, by default
-``build/flow_d1/6_final.v``) equal to D1's RTL from reset with ``scan_en``
-held at 0, as ``make proof-d`` does for D, with the stages of
-``make synth-d1`` as hints. Registers are matched by behaviour, so the wait
-needs no name map when it sits in a spare flop.
-
-On D1's routed netlist (run ``d1-1``) it passed in 192 s. It was first run
-on two netlists of our own, and the bad input on two of D's:
-
-+------------------------------------------------------------+----------------+-------+
-| Netlist                                                    | Result         | Time  |
-+============================================================+================+=======+
-| D1's routed netlist ``build/flow_d1/6_final.v``            | equal          | 192 s |
-+------------------------------------------------------------+----------------+-------+
-| D1's RTL synthesized by the project's script               | equal          | 10 s  |
-+------------------------------------------------------------+----------------+-------+
-| The same, with the wait in a scan flop                     | equal          | 273 s |
-| (``sg13g2_sdfrbpq_1``) named ``spare_bridge_1_0``, its     |                |       |
-| scan enable on ``scan_en``, its scan input from another    |                |       |
-| bridge flop and its net renamed                            |                |       |
-+------------------------------------------------------------+----------------+-------+
-| D's routed netlist with spares (``build/flow_d``)          | differs at     | 133 s |
-|                                                            | ``reg_ack``    |       |
-+------------------------------------------------------------+----------------+-------+
-| D's release netlist ``d-3`` (``build/d3_ref``)             | differs at     | 101 s |
-|                                                            | ``reg_ack``    |       |
-+------------------------------------------------------------+----------------+-------+
-
-``make proof-d1-bad`` runs the first of D's netlists by default
-(``D1_BAD_NETLIST``), and the checker names ``u_reg_bridge.issue`` among the
-suspects. The unused spare cells of that netlist did not stop the checker.
-Both targets have a wall budget of 600 s (``D1_PROOF_WALL``).
+``build/flow_d1/6_final.v``, which is D's) equal to D1's RTL from reset
+with ``scan_en`` held at 0, as ``make proof-d`` does for D, with the stages
+of ``make synth-d1`` as hints. Registers are matched by behaviour and need
+no name map. ``make proof-d1-bad`` proves the same netlist against a copy of
+D1's RTL without the wait (``d1/mutants/bridge_without_wait.patch``) and
+must find a difference. Both targets have a wall budget of 600 s
+(``D1_PROOF_WALL``). While D1 was a metal-only ECO on D, a proof showed D1's
+RTL with its wait held clear equal to D's (``wait-clear-proof-d1``, last run
+at commit cb99280). D's RTL has the wait now, so that proof no longer
+applies and its target is gone.
 
 Weaknesses
 ~~~~~~~~~~

@@ -45,7 +45,7 @@ parasitics, 5% OCV derates and the specification's uncertainties.
 | Scan shift setup, slow corner | 25 MHz | +9.452 ns | +9.452 ns | +9.451 ns | +9.530 ns | +9.434 ns | +9.434 ns | +9.262 ns |
 | Core-net max transition | 1.5 ns (A), else 1.0 ns | 1.366 ns | 0.962 ns | 0.898 ns | 0.836 ns | 0.730 ns | 0.730 ns | 0.819 ns |
 | Static IR drop, each rail | 3% | 0.127% VDD, 0.098% VSS | 0.128%, 0.099% | 0.128%, 0.099% | 0.06%, 0.03% | 0.034%, 0.032% | 0.034%, 0.032% | 0.032%, 0.029% |
-| Hold buffers (`make checks`, `checks-*`) | under 8% of cell area | 0.05% | 0.20% | 0.20% | 0.13% | 0.14% | 0.14% | 0.26% |
+| Hold buffers (`make checks`, `checks-*`) | under 8% of cell area | 0.05% | 0.20% | 0.20% | 0.13% | 0.14% | 0.14% | 0.20% |
 | Utilization after global placement, final | 53% (A, D) | 53.6% | A's outline | A's outline | 54.0%, 55.1% | 54.1%, 55.4% | D's | 53.1%, 54.5% |
 | Outline | 4:1, long edges north and south | 3,764.88 x 941.22 um | frozen | frozen | A's | 3,553.20 x 888.30 um, within its goal | frozen | D's, within its goal |
 | Pins | pixels north, drops south, the rest west | as specified | frozen | frozen, B's order | A's, A's order | as specified | frozen, D's order | D's, D's order |
