@@ -734,9 +734,9 @@ DR30. A slow host after a pixel reset gets its access made twice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The proof of C's register port across a pixel-reset abort (Verification,
-The tag across a pixel-reset abort) holds only for a host that lowers
-``reg_req`` by the seventh ``cfg_clk`` edge after ``reg_ack`` rises. With
-eight edges it fails. An access acknowledged on the first or second edge of
+The tag across a pixel-reset abort) held, on a bridge without the wait, only
+for a host that lowers ``reg_req`` by the seventh ``cfg_clk`` edge, counted
+from the first edge that sees ``reg_ack`` high. With eight edges it failed. An access acknowledged on the first or second edge of
 a pixel reset was made before the reset. The abort then sends the bridge
 from DONE back to IDLE and forgets the acknowledge, as the plan asks, and
 once the quiet count has run out, on the ninth edge after the fall at the

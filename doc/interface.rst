@@ -399,8 +399,8 @@ Requests that meet
 | Access held through a cfg reset, in C       | Made once and acknowledged after the reset, wherever the  |
 |                                             | reset falls                                               |
 +---------------------------------------------+-----------------------------------------------------------+
-| Request raised during a cfg reset or in the | A new access, made once and acknowledged after the reset  |
-| first ``cfg_clk`` cycle after it            |                                                           |
+| Request raised during a cfg reset or until  | A new access, made once and acknowledged after the reset  |
+| the second ``cfg_clk`` edge after it rises  |                                                           |
 +---------------------------------------------+-----------------------------------------------------------+
 | Request lowered in a cfg reset before its   | The withdrawn access is made at most once, and the new    |
 | acknowledge, then raised again              | one once                                                  |

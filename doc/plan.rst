@@ -170,10 +170,10 @@ working copy:
   pipeline is empty once every accepted pixel has left the code lookup. A page
   runs from an accepted ``sof`` pixel until a pixel reset or until the pipeline
   has drained while ``ENABLE`` is clear. So after reset, and while the block
-  is disabled, the copy follows the apply within a few cycles.
+  is disabled, the copy is made on the ``pix_clk`` cycle after the apply.
 * While a page runs, the copy waits for the next ``sof`` pixel. That pixel is
-  held at the input until every earlier pixel has left the loop and the code
-  lookup. The working copy is then replaced, ``APPLY_PENDING`` clears, and the
+  taken at the normal rate and waits at the head of the input until every
+  earlier pixel has left the loop and the code lookup. The working copy is then replaced, ``APPLY_PENDING`` clears, and the
   ``sof`` pixel is processed with the new configuration.
 
 A host therefore changes tables between pages without a gap in the output, and

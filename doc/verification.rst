@@ -653,23 +653,15 @@ reset is taken for a repeat. ``make tag-abort-proof-d`` proves the same on
 D's copies of the port, which equal C's (205 s).
 
 The proof holds for a host that lowers ``reg_req`` in time for the seventh
-``cfg_clk`` edge after ``reg_ack`` rose. With one edge more it fails in
-8 s, on a fault of the bridge. The released bridge of A, B and the grade
-has the same state machine, so it has the fault too (read, not run). An access
-acknowledged on the first or second edge of a pixel reset was made before
-the reset. The abort then returns the bridge from DONE to IDLE, and when its
-quiet count has run out, on the ninth edge after the fall at the earliest,
-a ``reg_req`` still high is issued as a new access. It is made on the reset
-register file and acknowledged again, so a write lands after the reset and
-an ``APPLY`` sets ``APPLY_REFUSED``. The interface gives the host no time
-limit for lowering ``reg_req``. The held-request test's ``slow_host`` group
-replays the case for a write and an ``APPLY``, with the reset falling in
-``CONFIRM_FIRST`` and in ``CONFIRM_SECOND``. The four cases whose host
-lowers ``reg_req`` on the edge after it sees ``reg_ack`` pass, and the four
-whose host holds it 11 cycles fail at all three phases (made twice,
-acknowledged twice, and the checker's "made again after reg_ack rose").
-``make held-request-slow-host`` is a listed miss, kept out of CI, and the
-RTL is unchanged.
+``cfg_clk`` edge after ``reg_ack`` rose and for one that lowers it by the
+eighth, since the bridge waits after an acknowledge (DR30). On C's bridge
+without the wait the eighth-edge proof fails in 17 s at the assertion that
+the bridge issues only for an open access (``make tag-abort-proof-c-bad``):
+an access acknowledged on the first or second edge of a pixel reset is made
+before the reset, the abort returns the bridge from DONE to IDLE, and a
+``reg_req`` still high is issued as a new access once the quiet count has
+run out. The held-request test's ``slow_host`` group replays the case at
+every level (The slow host at every level).
 
 Weaknesses of C's verification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -692,10 +684,6 @@ Weaknesses of C's verification
   argument written above, since a proof of every output gave no answer in
   30 minutes. ``fresh_lost_reset`` and sign-off's mutant 29 are caught by
   checker rules on internal signals, not by a port check.
-* A host that holds ``reg_req`` past the seventh ``cfg_clk`` edge after an
-  acknowledge that a pixel reset cut short gets its access made again on
-  the reset register file. ``make held-request-slow-host`` is a listed miss
-  (The tag across a pixel-reset abort).
 * The proof of the tag across a pixel-reset abort keeps the cfg reset
   inactive after power-up, so it says nothing of a pixel reset that
   overlaps a cfg reset.
@@ -1371,9 +1359,10 @@ named:
 +-----------------------------------------------------------+-------+---------------+
 | Bad input                                                 | Check | Failed after  |
 +===========================================================+=======+===============+
-| D's RTL                                                   | (a)   | 5 s           |
+| D1's RTL without the wait                                 | (a)   | 8 s           |
+| (``d1/mutants/bridge_without_wait.patch``)                |       |               |
 +-----------------------------------------------------------+-------+---------------+
-| D's RTL, no cfg reset, host lowers ``reg_req`` by the     | (a)   | 8 s           |
+| The same, no cfg reset, host lowers ``reg_req`` by the    | (a)   | 11 s          |
 | eighth edge after ``reg_ack`` rose (DR30)                 |       |               |
 +-----------------------------------------------------------+-------+---------------+
 | Wait also set when the abort meets DONE, whatever         | (b)   | 7 s           |
@@ -1396,10 +1385,7 @@ named:
 
 The proof took 6 s and the six cases 3 to 5 s each, 34 s for the target.
 The bad inputs took 61 s. Each run has a wall budget of 600 s
-(``D1_PORT_WALL``). Run by hand, D's RTL passes (a) with no cfg reset and a
-host that lowers ``reg_req`` by the seventh edge, so D fails from the eighth
-edge, as ``make tag-abort-proof-d`` shows. D also holds (b) at 17 edges and
-(c).
+(``D1_PORT_WALL``). D's RTL is D1's, so the proof holds for D as well.
 
 The first form of the patch set the wait on the edge on which ``reg_ack``
 rises. The proof failed (b) on it in 9 s. A cfg reset that falls on that
