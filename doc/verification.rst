@@ -1196,20 +1196,21 @@ without the cells' timing. D1's netlist is D's.
 +--------------------------------------+----------------------------------------------+----------+
 | Target, netlist                      | Result                                       | Time     |
 +======================================+==============================================+==========+
-| ``held-request-d1-netlist``, D1's    | 45 of 45 runs, 56,165 cases, every test and  | 160 s    |
-| routed netlist                       | checker summary equal to the RTL's           |          |
-| ``build/flow_d1/6_final.v``          |                                              |          |
-| (sha256 ``7295f495af2105d1``)        |                                              |          |
+| ``held-request-d1-netlist``, D1's    | 45 of 45 runs, 57,773 cases, as on the RTL   | 192 s    |
+| routed netlist                       |                                              |          |
+| ``build/flow_d1/6_final.v``, which   |                                              |          |
+| is D's (sha256 ``3cf3839856f1a9ae``) |                                              |          |
 +--------------------------------------+----------------------------------------------+----------+
-| ``bench-d1-netlist``, the same       | 12 runs alike in both simulators             | 201 s    |
+| ``bench-d1-netlist``, the same       | 12 runs alike in both simulators             | 247 s    |
 +--------------------------------------+----------------------------------------------+----------+
-| ``held-request-d-netlist``, D's      | 24 of 24 runs, 32,951 cases                  | 82 s     |
+| ``held-request-d-netlist``, D's      | 24 of 24 runs, 32,951 cases                  | 93 s     |
 | ``build/flow_d/6_final.v``           |                                              |          |
-| (sha256 ``853bcdcfd63ce17b``)        |                                              |          |
 +--------------------------------------+----------------------------------------------+----------+
-| ``held-request-slow-host-d-netlist`` | 6 of 6 runs fail as on D's RTL, each with    | 30 s     |
-|                                      | the port rule                                |          |
+| ``held-request-slow-host-d-netlist`` | 6 of 6 runs, 8,472 cases                     | 35 s     |
 +--------------------------------------+----------------------------------------------+----------+
+
+These ran on D's layout as the working tree built it at commit 56ffa37,
+before run ``release-9``.
 
 The locked bench
 ~~~~~~~~~~~~~~~~

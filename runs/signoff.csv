@@ -1,18 +1,18 @@
 name,figure,value
 regulus_ht,bench_cycles_per_pixel,3
-regulus_ht,cell_area_um2,679968
+regulus_ht,cell_area_um2,680930
 regulus_ht,core_area_um2,3.43945e+06
 regulus_ht,die_area_um2,3.54358e+06
-regulus_ht,excepted_endpoints,8044
+regulus_ht,excepted_endpoints,8046
 regulus_ht,exceptions,14
-regulus_ht,hold_slack_ns,0.062692
+regulus_ht,hold_slack_ns,0.035756
 regulus_ht,max_delays_ns,28.695
 regulus_ht,period_ns,8.695
-regulus_ht,power_mw,29.8137
-regulus_ht,setup_slack_ns,0.490341
-regulus_ht,synth_cells,34813
-regulus_ht,timed_endpoints,29151
-regulus_ht,wire_length_um,3.87636e+06
+regulus_ht,power_mw,29.8001
+regulus_ht,setup_slack_ns,0.427044
+regulus_ht,synth_cells,34759
+regulus_ht,timed_endpoints,29157
+regulus_ht,wire_length_um,3.84553e+06
 regulus_ht_130,bench_cycles_per_pixel,3
 regulus_ht_130,cell_area_um2,696819
 regulus_ht_130,core_area_um2,3.43945e+06
@@ -28,64 +28,64 @@ regulus_ht_130,synth_cells,35261
 regulus_ht_130,timed_endpoints,29157
 regulus_ht_130,wire_length_um,3.74735e+06
 regulus_ht_b,bench_cycles_per_pixel,3
-regulus_ht_b,cell_area_um2,681525
+regulus_ht_b,cell_area_um2,682507
 regulus_ht_b,cells_added_or_resized,230
 regulus_ht_b,core_area_um2,3.43945e+06
 regulus_ht_b,die_area_um2,3.54358e+06
-regulus_ht_b,excepted_endpoints,8044
+regulus_ht_b,excepted_endpoints,8046
 regulus_ht_b,exceptions,14
-regulus_ht_b,hold_slack_ns,0.042132
+regulus_ht_b,hold_slack_ns,0.041852
 regulus_ht_b,max_delays_ns,28.695
 regulus_ht_b,period_ns,8.695
-regulus_ht_b,power_mw,29.8327
-regulus_ht_b,setup_slack_ns,0.519711
-regulus_ht_b,synth_cells,34813
-regulus_ht_b,timed_endpoints,29151
-regulus_ht_b,wire_length_um,3.87774e+06
+regulus_ht_b,power_mw,29.8168
+regulus_ht_b,setup_slack_ns,0.41509
+regulus_ht_b,synth_cells,34759
+regulus_ht_b,timed_endpoints,29157
+regulus_ht_b,wire_length_um,3.84783e+06
 regulus_ht_c,bench_cycles_per_pixel,3
-regulus_ht_c,cell_area_um2,682135
+regulus_ht_c,cell_area_um2,683107
 regulus_ht_c,cells_added_or_resized,24
 regulus_ht_c,core_area_um2,3.43945e+06
 regulus_ht_c,die_area_um2,3.54358e+06
-regulus_ht_c,excepted_endpoints,8060
+regulus_ht_c,excepted_endpoints,8062
 regulus_ht_c,exceptions,14
-regulus_ht_c,hold_slack_ns,0.041248
+regulus_ht_c,hold_slack_ns,0.041305
 regulus_ht_c,max_delays_ns,28.695
 regulus_ht_c,period_ns,8.695
-regulus_ht_c,power_mw,29.8607
-regulus_ht_c,setup_slack_ns,0.521161
-regulus_ht_c,synth_cells,34891
-regulus_ht_c,timed_endpoints,29191
-regulus_ht_c,wire_length_um,3.87899e+06
+regulus_ht_c,power_mw,29.8462
+regulus_ht_c,setup_slack_ns,0.415759
+regulus_ht_c,synth_cells,34842
+regulus_ht_c,timed_endpoints,29197
+regulus_ht_c,wire_length_um,3.84918e+06
 regulus_ht_d,bench_cycles_per_pixel,3
-regulus_ht_d,cell_area_um2,637375
+regulus_ht_d,cell_area_um2,634236
 regulus_ht_d,core_area_um2,3.05806e+06
 regulus_ht_d,die_area_um2,3.15631e+06
-regulus_ht_d,excepted_endpoints,7784
+regulus_ht_d,excepted_endpoints,7790
 regulus_ht_d,exceptions,14
-regulus_ht_d,hold_slack_ns,0.081716
+regulus_ht_d,hold_slack_ns,0.096222
 regulus_ht_d,max_delays_ns,28.695
 regulus_ht_d,period_ns,8.695
-regulus_ht_d,power_mw,26.4453
-regulus_ht_d,setup_slack_ns,0.681843
-regulus_ht_d,synth_cells,33986
-regulus_ht_d,timed_endpoints,25979
-regulus_ht_d,wire_length_um,3.16248e+06
+regulus_ht_d,power_mw,26.702
+regulus_ht_d,setup_slack_ns,0.710838
+regulus_ht_d,synth_cells,33716
+regulus_ht_d,timed_endpoints,25987
+regulus_ht_d,wire_length_um,3.23177e+06
 regulus_ht_d1,bench_cycles_per_pixel,3
-regulus_ht_d1,cell_area_um2,637375
+regulus_ht_d1,cell_area_um2,634236
 regulus_ht_d1,cells_added_or_resized,0
 regulus_ht_d1,core_area_um2,3.05806e+06
 regulus_ht_d1,die_area_um2,3.15631e+06
-regulus_ht_d1,excepted_endpoints,7786
+regulus_ht_d1,excepted_endpoints,7790
 regulus_ht_d1,exceptions,14
-regulus_ht_d1,hold_slack_ns,0.081716
+regulus_ht_d1,hold_slack_ns,0.096222
 regulus_ht_d1,max_delays_ns,28.695
 regulus_ht_d1,period_ns,8.695
-regulus_ht_d1,power_mw,26.4486
-regulus_ht_d1,setup_slack_ns,0.681501
-regulus_ht_d1,synth_cells,33836
-regulus_ht_d1,timed_endpoints,25985
-regulus_ht_d1,wire_length_um,3.16285e+06
+regulus_ht_d1,power_mw,26.702
+regulus_ht_d1,setup_slack_ns,0.710838
+regulus_ht_d1,synth_cells,33716
+regulus_ht_d1,timed_endpoints,25987
+regulus_ht_d1,wire_length_um,3.23177e+06
 regulus_ht_d2,bench_cycles_per_pixel,3
 regulus_ht_d2,cell_area_um2,608013
 regulus_ht_d2,core_area_um2,3.05806e+06
