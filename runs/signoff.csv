@@ -29,7 +29,7 @@ regulus_ht_130,timed_endpoints,29157
 regulus_ht_130,wire_length_um,3.74735e+06
 regulus_ht_b,bench_cycles_per_pixel,3
 regulus_ht_b,cell_area_um2,682507
-regulus_ht_b,cells_added_or_resized,230
+regulus_ht_b,cells_added_or_resized,208
 regulus_ht_b,core_area_um2,3.43945e+06
 regulus_ht_b,die_area_um2,3.54358e+06
 regulus_ht_b,excepted_endpoints,8046
@@ -44,7 +44,7 @@ regulus_ht_b,timed_endpoints,29157
 regulus_ht_b,wire_length_um,3.84783e+06
 regulus_ht_c,bench_cycles_per_pixel,3
 regulus_ht_c,cell_area_um2,683107
-regulus_ht_c,cells_added_or_resized,24
+regulus_ht_c,cells_added_or_resized,22
 regulus_ht_c,core_area_um2,3.43945e+06
 regulus_ht_c,die_area_um2,3.54358e+06
 regulus_ht_c,excepted_endpoints,8062
