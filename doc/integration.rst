@@ -9,30 +9,42 @@ color converter to the north and the print-bar formatter to the south. What
 happens at the ports and registers is specified in the Regulus-HT interface,
 and the function in the Regulus-HT plan and specification.
 
-Three revisions and a speed grade are delivered. A is the routed layout of the flow. B is an ECO on
-A's routed database that adds and resizes buffers for a hold uncertainty of
-60 ps and a transition limit of 1.0 ns, with the clock tree, macros, pins,
-flops and power grid frozen. The outline, pins, supplies, clocks and scan
-chains below therefore hold for both. The section on revision B lists what
-differs. The 130 MHz grade is A's RTL built again for a 7.692 ns pixel
-clock into the same slot, and its own section lists what differs from A. C
-is a functional ECO on B's routed database that changes the register bridge
-and the register file, so that an access held through a cfg reset is made
-once. Its section lists what differs from B. The derivative D has C's ports
-and function, with four 1024x64 SRAMs in a smaller outline of its own. It
-is released since release 1.5, and its section lists what differs from C.
-D1 has D's RTL and layout, and its section says so.
+Regulus-HT is delivered at seven levels. A is the routed layout of the flow.
+B is an ECO on A's routed database that adds and resizes buffers for a hold
+uncertainty of 60 ps and a transition limit of 1.0 ns, with the clock tree,
+macros, pins, flops and power grid frozen. The outline, pins, supplies,
+clocks and scan chains below therefore hold for both. The section on
+revision B lists what differs. The 130 MHz grade is A's RTL built again for
+a 7.692 ns pixel clock into the same slot, and its own section lists what
+differs from A. C is a functional ECO on B's routed database that changes
+the register bridge and the register file, so that an access held through a
+cfg reset is made once. Its section lists what differs from B. The
+derivative D has C's ports and function, with four 1024x64 SRAMs in a
+smaller outline of its own, and its section lists what differs from C. D1
+has D's RTL and layout, and its section says so. D2 is D's next stepping,
+laid out again in D's floorplan with clock gates on the register file, and
+its section lists what differs from D.
 
-The figures of A come from the final layout ``rebuild-2``, which the flow of
-commit 72ccaa4 builds (DEF sha256 e54eca16...). Those of B come from the ECO
-run ``eco-b-3`` on that database (DEF sha256 0f943ec6...). Sign-off ran on
-both layouts with ``--only``: timing and clocks in ``a_new_timing`` (A) and
-``b-quick-2`` (B), and all checks but DRC, LVS, gate-level simulation,
-mutants and the RTL comparison in ``record-a`` and ``record-b``, which give
-the power and IR figures. The whole sign-off runs of both layouts under the
-release bars (``release-2``, SIGNOFF PASS for each) gave the same figures.
-The hand-off runs are ``handoff-a-2`` and ``handoff-b-1`` (Runs, handoff).
-Each table names its source.
+The figures come from the layouts of release 1.7, which the release run
+``release-9`` rebuilds byte for byte. Their DEF sha256 prefixes are
+bbaf9dfc6202 (A), 0b115348282d (B), 910af02fd080 (C), 84874a6a54ec (the
+grade), e074f6ead122 (D and D1) and f3ccc3c9879b (D2). Two sign-off runs
+with ``--only`` were made on each layout:
+
+* The record runs ``record_a``, ``record_b``, ``record_c``, ``record_130``,
+  ``record_d``, ``record_d1`` and ``record_d2`` ran the bench, placement,
+  size, constraint, exception, slack, power and routing checks. Every
+  timing figure below is timed on their parasitics, and the power figures
+  are theirs.
+* The runs ``try_a``, ``try_b``, ``try_c``, ``try_g130``, ``try_d`` and
+  ``try_d2`` added the equivalence, structure, crossing, electrical, clock
+  and IR checks on the same layouts. They give the insertion delays,
+  sign-off's skew and the IR drop.
+
+The hand-off views of every level were written from the same layouts, and
+their parasitics are the record runs' files byte for byte, apart from the
+date. Each table names its source, and a figure from an earlier layout
+names that layout.
 
 Outline and pins
 ----------------
@@ -62,38 +74,40 @@ in the abstract. The pins are frozen for the B stepping.
 +-------+--------+------+--------------------------+-----------------------------------------------+
 | Edge  | Layer  | Pins | Span along the edge (um) | Ports                                         |
 +=======+========+======+==========================+===============================================+
-| North | Metal4 | 53   | x 2,026.08 to 2,108.64   | ``pix_in_valid``, ``pix_in_ready``,           |
+| North | Metal4 | 53   | x 2,042.40 to 2,149.92   | ``pix_in_valid``, ``pix_in_ready``,           |
 |       |        |      |                          | ``pix_in_data[47:0]``, ``pix_in_sol``,        |
 |       |        |      |                          | ``pix_in_eol``, ``pix_in_sof``                |
 +-------+--------+------+--------------------------+-----------------------------------------------+
-| South | Metal4 | 17   | x 1,946.40 to 2,023.20   | ``drop_out_valid``, ``drop_out_ready``,       |
+| South | Metal4 | 17   | x 1,614.24 to 1,883.04   | ``drop_out_valid``, ``drop_out_ready``,       |
 |       |        |      |                          | ``drop_out_code[11:0]``, ``drop_out_sol``,    |
 |       |        |      |                          | ``drop_out_eol``, ``drop_out_sof``            |
 +-------+--------+------+--------------------------+-----------------------------------------------+
-| West  | Metal3 | 89   | y 233.10 to 664.02       | clocks, resets, register port, test and scan  |
+| West  | Metal3 | 89   | y 468.30 to 708.54       | clocks, resets, register port, test and scan  |
 +-------+--------+------+--------------------------+-----------------------------------------------+
 
 The north and south pins stand at least 0.96 um apart, and the west pins
-0.84 um. The west pins are grouped as follows.
+0.84 um. The west pins are grouped as follows. The clock, reset and
+``test_mode`` pins stand among the register port's pins.
 
 +-------------------------------------------------------+--------------------+
 | Ports                                                 | y (um)             |
 +=======================================================+====================+
-| ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, | 233.10 to 295.26   |
+| ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, | 468.30 to 552.30   |
 | ``reg_ack``, ``reg_rdata``                            |                    |
 +-------------------------------------------------------+--------------------+
-| ``cfg_rst_n``, ``cfg_clk``, ``test_mode``,            | 296.10 to 300.30   |
-| ``pix_rst_n``                                         |                    |
+| ``pix_clk``, ``cfg_clk``, ``pix_rst_n``,              | 514.50 to 523.74   |
+| ``cfg_rst_n``, ``test_mode``                          |                    |
 +-------------------------------------------------------+--------------------+
-| ``scan_en``                                           | 450.66             |
+| ``scan_out[3:0]``                                     | 553.14 to 555.66   |
 +-------------------------------------------------------+--------------------+
-| ``scan_out[3:0]``                                     | 518.70 to 521.22   |
+| ``scan_en``                                           | 572.46             |
 +-------------------------------------------------------+--------------------+
-| ``pix_clk``, ``scan_in[3:0]``                         | 660.66 to 664.02   |
+| ``scan_in[3:0]``                                      | 704.34 to 708.54   |
 +-------------------------------------------------------+--------------------+
 
 The SRAM strips along both long edges block Metal1 to Metal4 outside the logic
-band, so the west pins all lie between y = 233 and 664 um. Every copy needs
+band, so the west pins all lie between y = 468 and 709 um. Every copy needs
+
 its own routing channel along its west edge at that height. Copies therefore
 cannot abut west edge to east edge.
 
@@ -140,7 +154,7 @@ Sign-off's static analysis places ideal sources at these crossings (891 of
 them at 100 um) and takes the power of the testbench workload at the typical
 corner. The pitch trial, with the straps at twice the pitch, ran on the
 earlier layout ``rebuild-1`` (Runs, ir-feed), so its two columns are compared
-with each other, not with the final layouts.
+with each other, not with the layouts of release 1.7.
 
 +----------------------------+-------------------+-------------------+-------------------+-------------------+
 | Figure                     | A, 100 um         | B, 100 um         | ``rebuild-1``,    | ``rebuild-1``,    |
@@ -148,30 +162,30 @@ with each other, not with the final layouts.
 +============================+===================+===================+===================+===================+
 | Feed points, VDD / VSS     | 441 / 450         | 441 / 450         | 441 / 450         | 245 / 250         |
 +----------------------------+-------------------+-------------------+-------------------+-------------------+
-| Static drop, VDD           | 0.127 % (1.52 mV) | 0.128 % (1.53 mV) | 0.220 % (2.64 mV) | 0.225 % (2.69 mV) |
+| Static drop, VDD           | 0.108 % (1.30 mV) | 0.108 % (1.30 mV) | 0.220 % (2.64 mV) | 0.225 % (2.69 mV) |
 +----------------------------+-------------------+-------------------+-------------------+-------------------+
-| Static drop, VSS           | 0.098 % (1.18 mV) | 0.099 % (1.18 mV) | 0.104 % (1.25 mV) | 0.105 % (1.26 mV) |
+| Static drop, VSS           | 0.081 % (0.97 mV) | 0.081 % (0.97 mV) | 0.104 % (1.25 mV) | 0.105 % (1.26 mV) |
 +----------------------------+-------------------+-------------------+-------------------+-------------------+
-| Run                        | ``record-a``      | ``record-b``      | ``check-1``       | ``ir200``         |
+| Run                        | ``try_a``         | ``try_b``         | ``check-1``       | ``ir200``         |
 +----------------------------+-------------------+-------------------+-------------------+-------------------+
 
 The specification allows 3 % per rail. The drop hardly moves with the pitch,
 because it arises in the block's own grid between the TopMetal1 straps and
 the cells. Halving the number of feed points raised the worst VDD drop by
-0.05 mV. The worst VDD point is one buffer near (1,595, 733) um in every run,
-so that figure follows the cell placed there. The average VDD drop at 100 um
-is 0.06 mV on every layout (the VDD logs of ``check-1``, ``record-a`` and
-``record-b``). The pitch is nevertheless required at 100 um, which is what the
+0.05 mV. The worst VDD point is a single clock buffer in every run, near
+(2,168, 196) um in A and B and near (1,595, 733) um in ``rebuild-1``, so that
+figure follows the cell placed there. The average VDD drop at 100 um is
+0.06 mV on every layout (the VDD logs of ``check-1``, ``try_a`` and
+``try_b``). The pitch is nevertheless required at 100 um, which is what the
 sign-off configuration states.
 
 Our drop counts from the crossings. The specification gives this block the
 whole 3 % per rail, and the project has one level, so the chip's drop down to
 its TopMetal2 crossings belongs to the chip's own budget (Design review,
 DR17). The power of one copy is 29.8 mW in both revisions with the
-testbench workload at the typical corner (``record-a``, ``record-b``), of
-which the clock takes 8.0 mW and the SRAMs 1.2 mW, so four copies draw about
-119 mW (estimate). The whole runs of ``release-2`` gave the same power and IR
-figures for both layouts.
+testbench workload at the typical corner (``record_a``, ``record_b``), of
+which the clock takes 7.8 mW and the SRAMs 1.2 mW, so four copies draw about
+119 mW (estimate).
 
 Clocks and resets
 -----------------
@@ -183,37 +197,39 @@ address, data and enable registers are launched on the falling edge of
 
 The insertion delay is sign-off's mean clock arrival at the registers, with
 the constraints' sg13g2_buf_4 on the clock pin and sign-off's parasitics, and
-without derates (``a_new_timing`` for A, ``b-quick-2`` for B). The range is
-that of the models' clock-tree arcs to a rising edge at the register clock
-pins, from the clock pin to the earliest and the latest register at a pin
-transition of zero (``handoff-a-2``, ``handoff-b-1``).
+without derates (``try_a`` for A, ``try_b`` for B). The range is that of the
+models' clock-tree arcs to a rising edge at the register clock pins, from the
+clock pin to the earliest and the latest register at a pin transition of
+zero, and the pin load is the clock pin's capacitance in the slow model
+(``make handoff``, ``make handoff-b``).
 
 +-------------+----------+-----------------------+-----------------------+-----------------------+-------------+---------+
 | Clock       | Period   | Runs                  | Insertion delay,      | Insertion delay,      | Range at    | Pin     |
 |             |          |                       | A, slow / typ / fast  | B, slow / typ / fast  | slow, A / B | load,   |
 |             |          |                       | (ns)                  | (ns)                  | (ns)        | slow    |
 +=============+==========+=======================+=======================+=======================+=============+=========+
-| ``pix_clk`` | 8.695 ns | every register except | 2.717 / 1.691 / 1.117 | 2.722 / 1.695 / 1.119 | 2.36 to     | 35 fF   |
-|             |          | the register bridge   |                       |                       | 2.79 /      |         |
-|             |          |                       |                       |                       | 2.37 to     |         |
-|             |          |                       |                       |                       | 2.79        |         |
+| ``pix_clk`` | 8.695 ns | every register except | 2.643 / 1.642 / 1.078 | 2.644 / 1.642 / 1.079 | 2.41 to     | 43 fF   |
+|             |          | the register bridge   |                       |                       | 2.70 /      |         |
+|             |          |                       |                       |                       | 2.41 to     |         |
+|             |          |                       |                       |                       | 2.71        |         |
 +-------------+----------+-----------------------+-----------------------+-----------------------+-------------+---------+
-| ``cfg_clk`` | 20 ns    | the register bridge   | 2.595 / 1.620 / 1.097 | 2.595 / 1.620 / 1.097 | 2.56 to     | 6 fF    |
-|             |          |                       |                       |                       | 2.57, both  |         |
+| ``cfg_clk`` | 20 ns    | the register bridge   | 2.528 / 1.576 / 1.065 | 2.528 / 1.576 / 1.065 | 2.49 to     | 6.5 fF  |
+|             |          |                       |                       |                       | 2.50, both  |         |
 +-------------+----------+-----------------------+-----------------------+-----------------------+-------------+---------+
 
 The clock tree balances the gated branches against the free registers
 (Runs, clock-skew). The skew over the 5,037 ``pix_clk`` registers is
-0.277 ns at slow and 0.156 ns at fast on A (``make clock-report`` on
-``rebuild-2``), and sign-off's skew figure is 0.279 ns on A and 0.282 ns on
-B. ``cfg_clk`` arrives 0.12 ns before ``pix_clk`` at slow and 0.02 ns at
-fast, which matters in the shift mode, where one tester clock drives both.
+0.253 ns at slow and 0.185 ns at fast on A (``make clock-report`` with the
+parasitics of ``record_a``), and sign-off's skew figure is 0.254 ns on A and
+0.263 ns on B. ``cfg_clk`` arrives 0.12 ns before ``pix_clk`` at slow and
+0.01 ns at fast, which matters in the shift mode, where one tester clock
+drives both.
 
 The port budgets below count from the mean arrival, not from the clock pin,
 so the chip's clock tree must allow for it. The timing models carry the
 block's clock tree, and chip timing with propagated clocks sees it. Each
 copy's ``pix_clk`` and ``cfg_clk`` must be balanced to its own arrival. The
-clock tree is frozen for B, whose ``pix_clk`` mean still reads 5 ps later at
+clock tree is frozen for B, whose ``pix_clk`` mean still reads 1 ps later at
 slow.
 
 Both resets are active low. They assert asynchronously and are released
@@ -265,40 +281,41 @@ must hold every input until the block's mean clock arrival. The budgets are
 the same in both revisions.
 
 The slacks are the worst over the bits of each group, timed on the block with
-its functional constraints and sign-off's parasitics, setup at slow and hold
-at fast (``handoff-a-2`` for A, ``handoff-b-1`` for B). B's hold slacks
-include its 60 ps of hold uncertainty.
+its functional constraints and the record runs' parasitics, setup at slow
+and hold at fast (the block timing logs of ``make handoff`` for A and
+``make handoff-b`` for B). B's hold slacks include its 60 ps of hold
+uncertainty.
 
 +------------------------+-------------+----------+-----------+--------+--------+--------+--------+
 | Ports                  | Clock       | Input    | Output    | A      | A hold | B      | B hold |
 |                        |             | delay    | delay     | setup  | (ns)   | setup  | (ns)   |
 |                        |             |          |           | (ns)   |        | (ns)   |        |
 +========================+=============+==========+===========+========+========+========+========+
-| ``pix_in_valid``,      | ``pix_clk`` | 3.5 ns   |           | +1.552 | +0.138 | +1.558 | +0.117 |
+| ``pix_in_valid``,      | ``pix_clk`` | 3.5 ns   |           | +1.364 | +0.066 | +1.361 | +0.113 |
 | ``pix_in_data``, flags |             |          |           |        |        |        |        |
 +------------------------+-------------+----------+-----------+--------+--------+--------+--------+
-| ``pix_in_ready``       | ``pix_clk`` |          | 3.5 ns    | +4.009 | +0.111 | +3.905 | +0.128 |
+| ``pix_in_ready``       | ``pix_clk`` |          | 3.5 ns    | +3.992 | +0.208 | +3.964 | +0.154 |
 +------------------------+-------------+----------+-----------+--------+--------+--------+--------+
-| ``drop_out_valid``,    | ``pix_clk`` |          | 3.9 ns    | +3.528 | +0.168 | +3.592 | +0.147 |
+| ``drop_out_valid``,    | ``pix_clk`` |          | 3.9 ns    | +3.632 | +0.127 | +3.605 | +0.114 |
 | ``drop_out_code``,     |             |          |           |        |        |        |        |
 | flags                  |             |          |           |        |        |        |        |
 +------------------------+-------------+----------+-----------+--------+--------+--------+--------+
-| ``drop_out_ready``     | ``pix_clk`` | 3.9 ns   |           | +2.313 | +0.149 | +2.315 | +0.129 |
+| ``drop_out_ready``     | ``pix_clk`` | 3.9 ns   |           | +2.167 | +0.210 | +2.165 | +0.190 |
 +------------------------+-------------+----------+-----------+--------+--------+--------+--------+
-| ``reg_req``,           | ``cfg_clk`` | 10 ns    |           | +7.616 | +0.090 | +7.616 | +0.085 |
+| ``reg_req``,           | ``cfg_clk`` | 10 ns    |           | +7.075 | +0.096 | +7.075 | +0.076 |
 | ``reg_we``,            |             |          |           |        |        |        |        |
 | ``reg_addr``,          |             |          |           |        |        |        |        |
 | ``reg_wdata``          |             |          |           |        |        |        |        |
 +------------------------+-------------+----------+-----------+--------+--------+--------+--------+
-| ``reg_ack``,           | ``cfg_clk`` |          | 10 ns     | +7.966 | +0.250 | +7.989 | +0.230 |
+| ``reg_ack``,           | ``cfg_clk`` |          | 10 ns     | +7.710 | +0.289 | +7.710 | +0.269 |
 | ``reg_rdata``          |             |          |           |        |        |        |        |
 +------------------------+-------------+----------+-----------+--------+--------+--------+--------+
-| ``scan_in``            | ``pix_clk`` | 1.74 ns  |           | +1.001 | +4.285 | +1.000 | +4.261 |
+| ``scan_in``            | ``pix_clk`` | 1.74 ns  |           | +0.928 | +4.335 | +0.927 | +4.315 |
 +------------------------+-------------+----------+-----------+--------+--------+--------+--------+
-| ``scan_out``           | none        |          | bound of  | +5.421 | none   | +5.400 | none   |
+| ``scan_out``           | none        |          | bound of  | +5.291 | none   | +5.291 | none   |
 |                        |             |          | 8.695 ns  |        |        |        |        |
 +------------------------+-------------+----------+-----------+--------+--------+--------+--------+
-| ``pix_rst_n``,         | none        | bound of |           | +6.741 | none   | +6.740 | none   |
+| ``pix_rst_n``,         | none        | bound of |           | +7.239 | none   | +7.239 | none   |
 | ``cfg_rst_n``          |             | 8.695 ns |           |        |        |        |        |
 +------------------------+-------------+----------+-----------+--------+--------+--------+--------+
 
@@ -314,22 +331,22 @@ Scan
 The block has full scan in four chains, from ``scan_in[i]`` to
 ``scan_out[i]``, all on the west edge. The chains were stitched by location,
 and the falling-edge SRAM registers head each chain, so no lockup is needed
-between them and the rest. The 89 ``cfg_clk`` registers end chain 0 behind a
+between them and the rest. The 90 ``cfg_clk`` registers end chain 0 behind a
 lockup latch (sg13g2_dllrq_1). The flops and chains are frozen for B.
 
 +-------+--------+--------------------------+
 | Chain | Flops  | Falling-edge flops first |
 +=======+========+==========================+
-| 0     | 1,282  | 169                      |
+| 0     | 1,282  | 184                      |
 +-------+--------+--------------------------+
-| 1     | 1,282  | 114                      |
+| 1     | 1,282  | 103                      |
 +-------+--------+--------------------------+
-| 2     | 1,282  | 19                       |
+| 2     | 1,282  | 23                       |
 +-------+--------+--------------------------+
-| 3     | 1,280  | 274                      |
+| 3     | 1,281  | 266                      |
 +-------+--------+--------------------------+
 
-The 5,126 flops are every register of the block. The lengths are from the
+The 5,127 flops are every register of the block. The lengths are from the
 scan stage of the flow, which the final layout keeps.
 
 * ``test_mode`` = 1 for the whole test. It bypasses the reset synchronizers
@@ -339,8 +356,8 @@ scan stage of the flow, which the final layout keeps.
   of the longest chain takes 1,282 cycles, which is 51.3 us.
 * In shift, every pin is driven 8 ns after the tester's edge and strobed 8 ns
   before the next one, counted from the mean clock arrival. In this mode A
-  has +9.452 ns of setup slack at slow and +0.063 ns of hold slack at fast
-  (``a_new_timing``), and B +9.452 ns and +0.042 ns (``b-quick-2``).
+  has +9.377 ns of setup slack at slow and +0.036 ns of hold slack at fast
+  (``try_a``), and B +9.376 ns and +0.042 ns (``try_b``).
 
 The chains of the four copies can run side by side on 16 chip pins, or be
 joined. Where they are joined, a lockup latch between copies avoids a hold
@@ -357,41 +374,43 @@ written as A's, from B's layout and B's constraints, with
 ``make handoff REV=b`` (or ``make handoff-b``) into ``build/handoff_b/``.
 
 +------------------------------------+-------------------------------+-------------------------------+
-| Item                               | A (``rebuild-2``)             | B (``eco-b-3``)               |
+| Item                               | A                             | B                             |
 +====================================+===============================+===============================+
 | Hold uncertainty, both clocks and  | 40 ps                         | 60 ps                         |
 | modes                              |                               |                               |
 +------------------------------------+-------------------------------+-------------------------------+
-| Maximum transition, and the worst  | 1.5 ns, worst 1.366 ns        | 1.0 ns, worst 0.962 ns        |
-| at slow                            | (``record-a``)                | (``b-quick-2``)               |
+| Maximum transition, and the worst  | 1.5 ns, worst 1.116 ns        | 1.0 ns, worst 0.902 ns        |
+| at slow                            | (``make b-readiness`` with    | (the ECO's final check)       |
+|                                    | the parasitics of             |                               |
+|                                    | ``record_a``)                 |                               |
 +------------------------------------+-------------------------------+-------------------------------+
 | Maximum input transition in the    | 1.5 ns                        | 1.0 ns                        |
 | models                             |                               |                               |
 +------------------------------------+-------------------------------+-------------------------------+
-| Cells                              | the flow's                    | A's, with 195 added, 35       |
-|                                    |                               | resized and 5 moved, none     |
-|                                    |                               | removed (``eco-b-3``)         |
+| Cells                              | the flow's                    | A's, with 199 added, 9        |
+|                                    |                               | resized and 1 moved, none     |
+|                                    |                               | removed (the ECO's log)       |
 +------------------------------------+-------------------------------+-------------------------------+
-| Outline, pins, supply straps,      | as above                      | unchanged (``b-quick-2``,     |
-| clock tree, flops and scan chains  |                               | frozen check)                 |
+| Outline, pins, supply straps,      | as above                      | unchanged (``try_b``, frozen  |
+| clock tree, flops and scan chains  |                               | check)                        |
 +------------------------------------+-------------------------------+-------------------------------+
-| Setup WNS, slow, functional (ns)   | +0.490 (``a_new_timing``)     | +0.520 (``b-quick-2``)        |
+| Setup WNS, slow, functional (ns)   | +0.427 (``record_a``)         | +0.415 (``record_b``)         |
 +------------------------------------+-------------------------------+-------------------------------+
-| Hold WNS, fast, both modes (ns)    | +0.063 (``a_new_timing``)     | +0.042 (``b-quick-2``)        |
+| Hold WNS, fast, both modes (ns)    | +0.036 (``record_a``)         | +0.042 (``record_b``)         |
 +------------------------------------+-------------------------------+-------------------------------+
 | Insertion delay, port slacks       | see Clocks and resets and     | the same tables               |
 |                                    | Port timing budgets           |                               |
 +------------------------------------+-------------------------------+-------------------------------+
-| Static IR drop, VDD / VSS          | 0.127 % / 0.098 %             | 0.128 % / 0.099 %             |
-|                                    | (``record-a``)                | (``record-b``)                |
+| Static IR drop, VDD / VSS          | 0.108 % / 0.081 %             | 0.108 % / 0.081 %             |
+|                                    | (``try_a``)                   | (``try_b``)                   |
 +------------------------------------+-------------------------------+-------------------------------+
-| Power, workload, typical           | 29.8 mW (``record-a``)        | 29.8 mW (``record-b``)        |
+| Power, workload, typical           | 29.8 mW (``record_a``)        | 29.8 mW (``record_b``)        |
 +------------------------------------+-------------------------------+-------------------------------+
-| Hold buffers, share of cell area   | 0.05 % (327 of 679,963 um2,   | 0.20 % (1,343 of 681,519 um2, |
+| Hold buffers, share of cell area   | 0.12 % (784 of 680,924 um2,   | 0.30 % (2,065 of 682,501 um2, |
 |                                    | the flow's final stage)       | the ECO's final step)         |
 +------------------------------------+-------------------------------+-------------------------------+
-| Agreement of models and block      | within 6.3 ps                 | within 6.0 ps                 |
-|                                    | (``handoff-a-2``)             | (``handoff-b-1``)             |
+| Agreement of models and block      | within 6.6 ps                 | within 6.3 ps                 |
+|                                    | (``make handoff``)            | (``make handoff-b``)          |
 +------------------------------------+-------------------------------+-------------------------------+
 
 The pins, outline and supply pins are the same, so a chip floorplan made for
@@ -401,12 +420,13 @@ these:
 
 * Every input of B's models has a maximum transition of 1.0 ns, so the
   chip's drivers must meet B's limit at the block's pins.
-* B's hold slacks at the ports are 5 to 24 ps lower, mostly by the 20 ps of
-  added uncertainty, and that of ``pix_in_ready`` is 17 ps higher.
-* The clock-tree arcs of the two model sets differ by at most 12 ps at zero
+* B's hold slacks at the ports are 20 ps lower, by the added uncertainty,
+  but for three groups. That of ``pix_in_ready`` is 54 ps lower, that of
+  the drop outputs 13 ps lower and that of the pixel inputs 47 ps higher.
+* The clock-tree arcs of the two model sets differ by at most 15 ps at zero
   pin transition. The earliest and latest clock to output of the checks
-  below differ by at most 42 ps (the earliest at fast, 1.352 ns in B against
-  1.310 ns in A), so most of that change lies between the registers and the
+  below differ by at most 88 ps (the earliest at slow, 3.165 ns in B against
+  3.077 ns in A), so most of that change lies between the registers and the
   pins.
 
 The 130 MHz grade
@@ -417,13 +437,17 @@ slots. It is built from the RTL by the flow with its own settings (``make
 gds-130``), and its views come from ``make handoff-130`` into
 ``build/handoff_130/`` under the same cell and file names as A's. Its
 outline, macros, pins with their order, and the Metal5 and TopMetal1 grid
-are A's: the floorplan comparison found no difference, and sign-off's frozen
-check held outline, pins, pin order and TopMetal1 to A's DEF (grade run
-``g130-route-8``, Runs, grade-130). A chip floorplan made for A therefore
-takes the grade unchanged, with the same TopMetal2 feed.
+are A's. Sign-off's frozen check held outline, pins, pin order and
+TopMetal1 to A's DEF (``try_g130``), and the pin sections of the two DEFs
+are identical. A chip floorplan made for A therefore takes the grade
+unchanged, with the same TopMetal2 feed.
+
+The timing and power figures below are those of ``record_130`` and
+``record_a``, the insertion and IR figures those of ``try_g130`` and
+``try_a``, and the areas those of the flow's final stage.
 
 +------------------------------------+-------------------------------+-------------------------------+
-| Item                               | A (``rebuild-2``)             | Grade (``g130-route-8``)      |
+| Item                               | A                             | Grade                         |
 +====================================+===============================+===============================+
 | ``pix_clk`` period, setup          | 8.695 ns, 0.261 ns            | 7.692 ns, 0.231 ns            |
 | uncertainty                        |                               |                               |
@@ -435,34 +459,34 @@ takes the grade unchanged, with the same TopMetal2 feed.
 |                                    | output 3.9 ns, register port  |                               |
 |                                    | 10 ns                         |                               |
 +------------------------------------+-------------------------------+-------------------------------+
-| Setup WNS, slow, functional (ns)   | +0.490                        | +0.460                        |
+| Setup WNS, slow, functional (ns)   | +0.427                        | +0.211                        |
 +------------------------------------+-------------------------------+-------------------------------+
-| Hold WNS, fast, both modes (ns)    | +0.063                        | +0.054                        |
+| Hold WNS, fast, both modes (ns)    | +0.036                        | +0.047                        |
 +------------------------------------+-------------------------------+-------------------------------+
-| ``pix_clk`` insertion, slow / fast | 2.72 / 1.12 ns                | 2.43 / 1.00 ns                |
+| ``pix_clk`` insertion, slow / fast | 2.64 / 1.08 ns                | 2.37 / 1.00 ns                |
 +------------------------------------+-------------------------------+-------------------------------+
-| Power, workload, typical           | 29.8 mW                       | 33.2 mW                       |
+| Power, workload, typical           | 29.8 mW                       | 33.5 mW                       |
 +------------------------------------+-------------------------------+-------------------------------+
-| Static IR drop, VDD / VSS          | 0.127 % / 0.098 %             | 0.06 % / 0.03 %               |
+| Static IR drop, VDD / VSS          | 0.108 % / 0.081 %             | 0.045 % / 0.036 %             |
 +------------------------------------+-------------------------------+-------------------------------+
-| Standard-cell area                 | 679,963 um2                   | 693,622 um2                   |
+| Standard-cell area                 | 680,924 um2                   | 696,819 um2                   |
 +------------------------------------+-------------------------------+-------------------------------+
-| Scan chains                        | 1,282 / 1,282 / 1,282 / 1,280 | the same lengths, its own     |
+| Scan chains                        | 1,282 / 1,282 / 1,282 / 1,281 | the same lengths, its own     |
 |                                    | flops                         | order of flops                |
 +------------------------------------+-------------------------------+-------------------------------+
 
 For the chip the differences are these:
 
 * The timing models are the grade's own. Clock to output at slow spans
-  2.91 to 5.63 ns against A's 3.25 to 5.70 ns over all 54 outputs, and the
+  2.87 to 5.33 ns against A's 3.08 to 5.79 ns over all 54 outputs, and the
   port budgets are A's in nanoseconds, so the neighbours keep their 3.5 and
   3.9 ns. The grade's clock arrives about 0.3 ns earlier than A's. The
-  models agree with the block within 6 ps (``make handoff-130`` on
-  ``g130-route-8``).
+  models agree with the block within 6 ps (``make handoff-130``).
 * The chip's clock for the copies runs at 7.692 ns, and every input of the
   models has a maximum transition of 1.0 ns, as in B.
-* Each copy draws about 11% more at the workload, and four copies about
-  133 mW (estimate).
+* Each copy draws about 12% more at the workload, and four copies about
+  134 mW (estimate).
+
 * Nothing changes in the footprint, the supplies or the scan pins. The scan
   chains keep their lengths, but a pattern set made for A does not fit the
   grade, whose flops are stitched in another order.
@@ -518,9 +542,11 @@ For the chip the other differences from B are these:
 * The ECO adds seven registers. The four on ``cfg_clk`` end chain 0 behind
   its lockup latch with the bridge's other registers, and the three on
   ``pix_clk`` join the same chain ahead of the latch. Chain 0 is therefore
-  seven flops longer than in B, and a pattern set made for B does not fit C.
+  seven flops longer than in B (1,289 against 1,282, ``make scan-chains-c``),
+  and a pattern set made for B does not fit C.
 * The clock tree is B's, with the new registers as added sinks on existing
-  leaves, so ``cfg_clk`` drives 93 registers instead of 89.
+  leaves, so ``cfg_clk`` drives 94 registers instead of 90.
+
 * Hold uncertainty (60 ps) and the maximum transition (1.0 ns) are B's.
 
 ``make handoff-c`` writes C's views into ``build/handoff_c/`` from C's layout
@@ -541,16 +567,9 @@ four RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs in place of eight 512x64, and it
 has an outline of its own, 10.9% smaller than A's. D does not fit A's slot,
 so the chip's floorplan must take D's outline, pin positions and supply
 straps below. It is built from the RTL by the flow with its own settings
-(``make gds-d``). Release 1.5 released D from the layout ``d-3`` (commit
-4e4c657, DEF sha256 bb9ec7eb...), which keeps the outline, macros and pins
-of the first pass ``d-1`` and its placement, and moves the grid's TopMetal1
-straps (Runs, d-3). Release 1.6 releases D from ``d-4``, which the flow of
-commit 6431a97 builds from the same RTL with spare cells in its base (DEF
-sha256 ce6156bc...). Its whole sign-off run ``whole-d-5`` ends in SIGNOFF
-PASS. The outline, macros, pins and grid of ``d-4`` are those of ``d-3``.
-The spares change the placement, so the timing, clock, power and IR figures
-below, which are those of ``d-4`` and ``whole-d-5``, differ slightly from
-release 1.5's (Runs, d-4).
+(``make gds-d``), with spare cells in its base. The figures below are those
+of its release 1.7 layout, from ``record_d`` and ``try_d``, and of the views
+of ``make handoff-d``.
 
 Outline, macros and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -593,36 +612,33 @@ face the band between the two macros of a column.
 All 159 signal pins lie on three edges, and the east edge has none. Each is
 a 0.20 um wide shape that reaches 0.72 um into the die, as in A. The north
 and south pins stand at least 0.96 um apart and the west pins 0.84 um.
-Exact positions are in the abstract. The positions below were read from the
-final DEF of ``d-3``, and ``d-4`` keeps them (the hand-off check of
-``d-4`` reads the same spans).
+Exact positions are in the abstract. The spans below are those that the
+hand-off check reads.
 
 +-------+--------+------+--------------------------+-----------------------------------------------+
 | Edge  | Layer  | Pins | Span along the edge (um) | Ports                                         |
 +=======+========+======+==========================+===============================================+
-| North | Metal4 | 53   | x 1,908.00 to 1,997.28   | ``pix_in_valid``, ``pix_in_ready``,           |
+| North | Metal4 | 53   | x 1,934.88 to 2,028.96   | ``pix_in_valid``, ``pix_in_ready``,           |
 |       |        |      |                          | ``pix_in_data[47:0]``, ``pix_in_sol``,        |
 |       |        |      |                          | ``pix_in_eol``, ``pix_in_sof``                |
 +-------+--------+------+--------------------------+-----------------------------------------------+
-| South | Metal4 | 17   | x 1,506.72 to 1,530.72   | ``drop_out_valid``, ``drop_out_ready``,       |
+| South | Metal4 | 17   | x 1,836.00 to 1,898.40   | ``drop_out_valid``, ``drop_out_ready``,       |
 |       |        |      |                          | ``drop_out_code[11:0]``, ``drop_out_sol``,    |
 |       |        |      |                          | ``drop_out_eol``, ``drop_out_sof``            |
 +-------+--------+------+--------------------------+-----------------------------------------------+
-| West  | Metal3 | 89   | y 378.42 to 452.34       | clocks, resets, register port, test and scan  |
+| West  | Metal3 | 89   | y 378.42 to 510.30       | clocks, resets, register port, test and scan  |
 +-------+--------+------+--------------------------+-----------------------------------------------+
 
 +-------------------------------------------------------+--------------------+
 | West ports                                            | y (um)             |
 +=======================================================+====================+
-| ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, | 378.42 to 441.42   |
-| ``reg_ack``, ``reg_rdata``, ``cfg_rst_n``             |                    |
+| ``scan_en``, ``scan_in[3:0]``                         | 378.42 to 381.78   |
 +-------------------------------------------------------+--------------------+
-| ``scan_en``, ``cfg_clk``, ``pix_rst_n``,              | 442.26 to 445.62   |
-| ``test_mode``, ``pix_clk``                            |                    |
+| ``test_mode``, ``scan_out[3:0]``, ``pix_clk``         | 440.58 to 444.78   |
 +-------------------------------------------------------+--------------------+
-| ``scan_out[3:0]``                                     | 446.46 to 448.98   |
-+-------------------------------------------------------+--------------------+
-| ``scan_in[3:0]``                                      | 449.82 to 452.34   |
+| ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, | 445.62 to 510.30   |
+| ``reg_ack``, ``reg_rdata``, with ``pix_rst_n``,       |                    |
+| ``cfg_rst_n`` and ``cfg_clk`` among them              |                    |
 +-------------------------------------------------------+--------------------+
 
 The north and south pins are held within 600 um at the middle of the
@@ -669,85 +685,81 @@ Power is that of the testbench workload at the typical corner, and the IR
 drop is sign-off's static analysis with the feed above.
 
 +----------------------------------+----------------------------+----------------------------+
-| Figure                           | A (``record-a``)           | D (``whole-d-5``)          |
+| Figure                           | A (``try_a``)              | D (``try_d``)              |
 +==================================+============================+============================+
-| Power, workload, typical         | 29.8 mW                    | 26.4 mW                    |
+| Power, workload, typical         | 29.8 mW                    | 26.7 mW                    |
 +----------------------------------+----------------------------+----------------------------+
-| of which the clock               | 8.0 mW                     | 6.4 mW                     |
+| of which the clock               | 7.8 mW                     | 6.5 mW                     |
 +----------------------------------+----------------------------+----------------------------+
-| of which the registers           | 16.0 mW                    | 14.4 mW                    |
+| of which the registers           | 16.0 mW                    | 14.5 mW                    |
 +----------------------------------+----------------------------+----------------------------+
-| of which the logic               | 4.7 mW                     | 4.3 mW                     |
+| of which the logic               | 4.8 mW                     | 4.4 mW                     |
 +----------------------------------+----------------------------+----------------------------+
 | of which the SRAMs               | 1.2 mW                     | 1.3 mW                     |
 +----------------------------------+----------------------------+----------------------------+
-| Energy of the workload           | 6,730 nJ                   | 5,969 nJ                   |
+| Energy of the workload           | 6,727 nJ                   | 6,027 nJ                   |
 +----------------------------------+----------------------------+----------------------------+
-| Four copies (estimate)           | about 119 mW               | about 106 mW               |
+| Four copies (estimate)           | about 119 mW               | about 107 mW               |
 +----------------------------------+----------------------------+----------------------------+
 | Feed points, VDD / VSS           | 441 / 450                  | 423 / 376                  |
 +----------------------------------+----------------------------+----------------------------+
-| Static drop, VDD                 | 0.127 % (1.52 mV)          | 0.034 % (0.40 mV)          |
+| Static drop, VDD                 | 0.108 % (1.30 mV)          | 0.028 % (0.34 mV)          |
 +----------------------------------+----------------------------+----------------------------+
-| Static drop, VSS                 | 0.098 % (1.18 mV)          | 0.032 % (0.38 mV)          |
+| Static drop, VSS                 | 0.081 % (0.97 mV)          | 0.023 % (0.28 mV)          |
 +----------------------------------+----------------------------+----------------------------+
 
 A 1024x64 access costs more than a 512x64 one, but D has half as many
 SRAMs, so their share stays about the same. With 651 registers fewer, the
-clock takes 1.5 mW less, the registers 1.5 mW less and the logic 0.3 mW
-less, and the whole copy draws about 11% less (``make power-compare-d``).
+clock takes 1.3 mW less, the registers 1.5 mW less and the logic 0.4 mW
+less, and the whole copy draws about 10% less (``make power-compare-d`` on
+``try_a`` and ``try_d``). The record runs give the same power.
 
-D's drop is a quarter of A's with the same grid and feed, because the drop
-follows the current drawn under one grid cell more than the grid. A's worst
-VDD point, at (1,595, 733) um, lies under four clock buffers (three
-sg13g2_buf_16 and one sg13g2_buf_8, about 200 uW) that the tree placed
-within 40 um of each other on the band's top rows at the mouth of the
-center channel, and the 75.6 x 105.8 um window that holds it (one TopMetal1
-pitch by one Metal5 pitch) draws 0.43 mW, the most of any window in A. In
-``d-3`` the worst VDD point, at (1,765, 447) um beside the clock root's
-buffers at the channel's middle, had 0.15 mW in its window, and no window
-drew more than 0.33 mW, because D's tree spreads its buffers over the
-full-height channel. The windows were not measured again on ``d-4``, so
-these two window figures are those of ``d-3``. In ``d-4`` the worst VDD
-point is at (1,166, 462) um, at the first buffer of bank p0_b0's inverted
-clock for its falling-edge registers, and the worst VSS point at
-(885, 419) um, at a buffer of the ``pix_clk`` tree. Figures are from the
-power and IR reports of ``whole-d-5`` and of a run of A's power and IR
-checks alone on A's layout (``pi_a``, equal to ``record-a``).
+D's drop is about a quarter of A's with the same grid and feed, because the
+drop follows the current drawn under one grid cell more than the grid. That
+was measured on the earlier layouts ``rebuild-2`` and ``d-3``, where A's
+worst 75.6 x 105.8 um window (one TopMetal1 pitch by one Metal5 pitch) drew
+0.43 mW under four clock buffers at the mouth of the center channel, and no
+window of D drew more than 0.33 mW, because D's tree spreads its buffers
+over the full-height channel (Runs, d-3). The windows were not measured on
+the layouts of release 1.7. There the worst VDD point is a clock leaf buffer
+at (2,168, 196) um in A and at (920, 461) um in D, and the worst VSS point a
+buffer of the ``pix_clk`` tree at (1,941, 208) um in A and at (1,760, 458) um
+in D (``try_a``, ``try_d``).
 
 D keeps the whole 3% per rail, as A does (Design review, DR17).
 
 Clocks and port timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-D's clocks arrive 0.41 to 0.46 ns earlier than A's at slow. The insertion
+D's clocks arrive 0.47 to 0.53 ns earlier than A's at slow. The insertion
 delay is sign-off's mean clock arrival at the registers, as for A (Clocks
 and resets), and the port budgets count from it as they do for A.
-The port slacks are the worst of each path group on sign-off's parasitics,
-setup at slow and hold at fast, with D's 60 ps of hold uncertainty (A's are
-those of the plan's Slack by path group).
+The port slacks are the worst of each path group on the record runs'
+parasitics, setup at slow and hold at fast, with D's 60 ps of hold
+uncertainty (``make path-groups`` on A and ``make path-groups-d`` on D).
 
 +----------------------------------------------+--------------------------+--------------------------+
-| Figure                                       | A                        | D (``whole-d-5``)        |
+| Figure                                       | A                        | D                        |
 +==============================================+==========================+==========================+
-| ``pix_clk`` insertion, slow / typ / fast     | 2.717 / 1.691 / 1.117    | 2.254 / 1.405 / 0.932    |
-| (ns)                                         |                          |                          |
+| ``pix_clk`` insertion, slow / typ / fast     | 2.643 / 1.642 / 1.078    | 2.111 / 1.315 / 0.869    |
+| (ns, ``try_a``, ``try_d``)                   |                          |                          |
 +----------------------------------------------+--------------------------+--------------------------+
-| ``cfg_clk`` insertion, slow / typ / fast     | 2.595 / 1.620 / 1.097    | 2.186 / 1.355 / 0.907    |
-| (ns)                                         |                          |                          |
+| ``cfg_clk`` insertion, slow / typ / fast     | 2.528 / 1.576 / 1.065    | 2.062 / 1.280 / 0.859    |
+| (ns, ``try_a``, ``try_d``)                   |                          |                          |
 +----------------------------------------------+--------------------------+--------------------------+
-| ``pix_clk`` skew over the registers, slow    | 0.277                    | 0.193                    |
+| ``pix_clk`` skew over the registers, slow    | 0.253                    | 0.204                    |
 | (ns, ``make clock-report``)                  |                          |                          |
 +----------------------------------------------+--------------------------+--------------------------+
-| Pixel ports, setup / hold (ns)               | +1.552 / +0.111          | +1.382 / +0.102          |
+| Pixel ports, setup / hold (ns)               | +1.364 / +0.066          | +1.677 / +0.119          |
 +----------------------------------------------+--------------------------+--------------------------+
-| Drop ports, setup / hold (ns)                | +2.313 / +0.149          | +1.495 / +0.144          |
+| Drop ports, setup / hold (ns)                | +2.167 / +0.127          | +1.816 / +0.247          |
 +----------------------------------------------+--------------------------+--------------------------+
-| Register port, setup / hold (ns)             | +7.616 / +0.090          | +6.957 / +0.108          |
+| Register port, setup / hold (ns)             | +7.075 / +0.096          | +7.054 / +0.096          |
 +----------------------------------------------+--------------------------+--------------------------+
 
 ``make clock-report-d`` holds ``pix_clk`` skew within 0.3 ns at slow and at
-fast on ``d-4`` (0.193 and 0.111 ns).
+fast (0.204 and 0.105 ns), and every SRAM clock pin leads its capture
+registers by 0.353 to 0.459 ns at slow, against D's 0.3 ns.
 
 Other differences from C
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -756,31 +768,31 @@ For the chip the other differences from C are these:
 
 * The netlist, the parasitics and the timing models are D's own, under
   the same cell and file names as A's.
-* D has 4,475 registers, 651 fewer than A, so its four scan chains are
+* D has 4,476 registers, 651 fewer than A, so its four scan chains are
   shorter, and a pattern set made for A, B or C does not fit D.
 * Hold uncertainty (60 ps) and the maximum transition (1.0 ns) are those of
   B and C.
 
-D's four scan chains hold 1,119, 1,119, 1,119 and 1,118 flops, with the
-cfg_clk flops at the end of chain 0 behind its lockup latch (``make
-checks-d``). The timing models of ``make handoff-d`` on ``d-4`` give clock to
-output from 2.828 to 4.993 ns at slow, 1.758 to 3.024 ns at typical and
-1.163 to 1.935 ns at fast, and their arcs agree with the block's timing
-within 5.9 ps at every corner.
+D's four scan chains hold 1,119 flops each, with the 94 ``cfg_clk`` flops at
+the end of chain 0 behind its lockup latch (the flow's scan stage). The
+timing models of ``make handoff-d`` give clock to output from 2.981 to
+5.152 ns at slow, 1.836 to 3.081 ns at typical and 1.205 to 1.952 ns at
+fast, and their arcs agree with the block's timing within 5.6 ps at every
+corner.
 
 Spare cells
 ~~~~~~~~~~~
 
-D's base layout ``d-4`` holds 35 groups of spare cells, 490 cells and
-6,350 um2 in all (1.0% of the standard-cell area), so that a later fix of D
-can be made in the metal layers alone, as D1's was. They are a provision of
-the layout, like the tap cells, and have no function. They are in the
-final netlist and in every hand-off view, and their instance names begin
-with ``spare_``. Every input is tied low by a tie cell of its own group and
-every output is left unconnected, so a connectivity check at the chip may
-report open outputs on them, which are intended. The 35 spare scan flops
-have their clock and reset tied low, are no sinks of the clock tree and
-are on no scan chain, so the chains keep the lengths above.
+D's layout holds 33 groups of spare cells, 462 cells and 5,988 um2 in all
+(0.9% of the standard-cell area), so that a later fix of D can be made in
+the metal layers alone. They are a provision of the layout, like the tap
+cells, and have no function. They are in the final netlist and in every
+hand-off view, and their instance names begin with ``spare_``. Every input
+is tied low by a tie cell of its own group and every output is left
+unconnected, so a connectivity check at the chip may report open outputs on
+them, which are intended. The 33 spare scan flops have their clock and reset
+tied low, are no sinks of the clock tree and are on no scan chain, so the
+chains keep the lengths above.
 
 Revision D1
 -----------
@@ -793,17 +805,97 @@ the frozen start. D1's ports, pins, outline, scan chains, timing, power and
 hand-off views are D's, and a chip floorplan made for D takes D1
 unchanged. The spare cells of D's base are all unused.
 
+Revision D2
+-----------
+
+D2 (``regulus_ht_d2``) is D's next full-mask stepping. Its ports, registers
+and register port behave as D1's ("Regulus-HT interface", Revision D2), and
+it has D's pins, outline, macros, supply straps and floorplan. Sign-off's
+frozen check held its outline, pins, pin order, ports and upper grid to
+D's DEF (``try_d2``), and the pin sections of the two DEFs are identical,
+so a chip floorplan made for D takes D2 unchanged, with the same TopMetal2
+feed. D2 is built by D's flow with its own netlist (``make gds-d2``), and
+its views come from ``make handoff-d2`` into ``build/handoff_d2/`` under
+the same cell and file names as A's.
+
+D2 holds the register file's staging and working copies and its read-data
+hold behind 33 clock gates, so that they are clocked only on the edges on
+which they load, in place of hold multiplexers (Regulus-HT plan and
+specification, Revision D2). A host can't tell the difference at the ports.
+``scan_en`` opens these gates as it opens every other gate.
+
+The figures below are those of D2's release 1.7 layout, timing and power
+from ``record_d2`` and ``record_d``, insertion and IR from ``try_d2`` and
+``try_d``, skew from the clock report of ``make clock-report-d`` on each
+layout, and the port slacks from ``make path-groups-d2`` and ``make
+path-groups-d``.
+
++----------------------------------------------+--------------------------+--------------------------+
+| Figure                                       | D                        | D2                       |
++==============================================+==========================+==========================+
+| Setup WNS, slow, functional (ns)             | +0.711                   | +0.742                   |
++----------------------------------------------+--------------------------+--------------------------+
+| Hold WNS, fast, both modes (ns)              | +0.096                   | +0.074                   |
++----------------------------------------------+--------------------------+--------------------------+
+| ``pix_clk`` insertion, slow / typ / fast     | 2.111 / 1.315 / 0.869    | 2.287 / 1.431 / 0.956    |
+| (ns)                                         |                          |                          |
++----------------------------------------------+--------------------------+--------------------------+
+| ``cfg_clk`` insertion, slow / typ / fast     | 2.062 / 1.280 / 0.859    | 2.253 / 1.400 / 0.941    |
+| (ns)                                         |                          |                          |
++----------------------------------------------+--------------------------+--------------------------+
+| ``pix_clk`` skew over the registers, slow /  | 0.204 / 0.105            | 0.202 / 0.110            |
+| fast (ns)                                    |                          |                          |
++----------------------------------------------+--------------------------+--------------------------+
+| Pixel ports, setup / hold (ns)               | +1.677 / +0.119          | +1.692 / +0.094          |
++----------------------------------------------+--------------------------+--------------------------+
+| Drop ports, setup / hold (ns)                | +1.816 / +0.247          | +2.111 / +0.146          |
++----------------------------------------------+--------------------------+--------------------------+
+| Register port, setup / hold (ns)             | +7.054 / +0.096          | +7.079 / +0.109          |
++----------------------------------------------+--------------------------+--------------------------+
+| Clock to output at slow, models (ns)         | 2.981 to 5.152           | 3.112 to 6.062           |
++----------------------------------------------+--------------------------+--------------------------+
+| Power, workload, typical                     | 26.7 mW                  | 17.2 mW                  |
++----------------------------------------------+--------------------------+--------------------------+
+| of which the clock / registers / logic /     | 6.5 / 14.5 / 4.4 / 1.3   | 4.3 / 7.3 / 4.3 / 1.3    |
+| SRAMs (mW)                                   |                          |                          |
++----------------------------------------------+--------------------------+--------------------------+
+| Four copies (estimate)                       | about 107 mW             | about 69 mW              |
++----------------------------------------------+--------------------------+--------------------------+
+| Static drop, VDD / VSS                       | 0.028 % / 0.023 %        | 0.041 % / 0.029 %        |
++----------------------------------------------+--------------------------+--------------------------+
+| Standard-cell area, hold buffers' share      | 634,231 um2, 0.02 %      | 608,013 um2, 0.12 %      |
++----------------------------------------------+--------------------------+--------------------------+
+| Spare cells                                  | 33 groups, 462 cells     | 35 groups, 490 cells     |
++----------------------------------------------+--------------------------+--------------------------+
+| Scan chains                                  | 1,119 flops each         | 1,119 flops each, its    |
+|                                              |                          | own order                |
++----------------------------------------------+--------------------------+--------------------------+
+
+For the chip the differences from D are these:
+
+* The netlist, the parasitics and the timing models are D2's own, so its
+  views replace D's as a set. The models agree with the block within
+  5.2 ps at every corner (``make handoff-d2``).
+* D2's clocks arrive 0.18 to 0.19 ns later than D's at slow, and the port
+  budgets count from that arrival. The latest clock to output at slow is
+  0.91 ns later than in D.
+* Each copy draws 36% less than D at the workload.
+* D2 has as many flops as D (4,476), and its chains have D's lengths with
+  the ``cfg_clk`` flops at the end of chain 0, but they are stitched in
+  another order, so a pattern set made for D does not fit D2.
+* Hold uncertainty (60 ps) and the maximum transition (1.0 ns) are D's.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes A's views into ``build/handoff/`` from the final
 database and DEF of the flow, and runs the flow first if that is out of date.
-B's come from ``make handoff-b``, the grade's from ``make handoff-130`` and
-C's from ``make handoff-c``, each into its own folder with the same file
-names.
-The views and their checks took about 47 s on A (``handoff-a-2``) and 46 s on
-B (``handoff-b-1``), with 8 threads. Every view is checked at the end, and
-the target fails if a check fails.
+B's come from ``make handoff-b``, the grade's from ``make handoff-130``,
+C's from ``make handoff-c``, and D's, D1's and D2's from ``make handoff-d``,
+``make handoff-d1`` and ``make handoff-d2``, each into its own folder with
+the same file names. The views and their checks take under a minute on each
+level, with 8 threads. Every view is checked at the end, and the target
+fails if a check fails.
 
 +----------------------------+--------------------------------------------------------------+
 | File                       | Content                                                      |
@@ -852,9 +944,9 @@ the target fails if a check fails.
 
 The slow and fast parasitics carry their scale in the ``*C_UNIT`` line of the
 header (1.12 PF and 0.88 PF), and resistance is nominal in all three. A SPEF
-reader must honour that unit. In both revisions the three files are byte for
-byte those of sign-off's own extraction of the same DEF, apart from the date
-(``a_new_timing``, ``b-quick-2``). The written constraints were read back
+reader must honour that unit. On every level the files are byte for byte
+those of the record run's extraction of the same DEF, apart from the date
+(``record_a`` to ``record_d2``). The written constraints were read back
 with them once, on the earlier layout ``rebuild-1``, and gave sign-off's worst
 slacks within 2 ps (Runs, handoff).
 
@@ -890,17 +982,18 @@ period. The chip must therefore time every copy as follows.
 latest and earliest clock to output) on the block, with its constraints and
 the views' parasitics, and times the same arcs on the models with these
 derates, the constraints' drivers and loads, and no uncertainty. Every figure
-must agree within 10 ps. The largest difference was 6.3 ps on A
-(``handoff-a-2``) and 6.0 ps on B (``handoff-b-1``). Every figure of the
-models reads as if the clock arrived 1 to 6 ps later than in the block:
-setup times 1.4 to 4.6 ps shorter, hold times 3.0 to 5.2 ps longer and clock
-to output 2.4 to 6.3 ps later. That is optimistic by up to 4.6 ps for setup
-at our inputs and by up to 4.7 ps for hold behind our outputs, and the chip's
-margins must cover it. The cause is the sg13g2_buf_4 on the clock
-pin, which drives the pin's capacitance as one lump in the model, where the
-block's own timing sees the resistance of the clock net. In a trial at slow
-without drivers the two agreed within 1 ps. Runs (handoff) gives the
-comparison.
+must agree within 10 ps. The largest difference was 6.6 ps on A
+(``make handoff``) and 6.3 ps on B (``make handoff-b``), and no more than
+6.3 ps on the other levels. In A and B every figure of the models reads as
+if the clock arrived 2 to 7 ps later than in the block: setup times 1.7 to
+4.4 ps shorter, hold times 3.1 to 5.1 ps longer and clock to output 2.5 to
+6.6 ps later. That is optimistic by up to 4.4 ps for setup at our inputs and
+by up to 3.6 ps for hold behind our outputs, and the chip's margins must
+cover it. The cause is the sg13g2_buf_4 on the clock pin, which drives the
+pin's capacitance as one lump in the model, where the block's own timing
+sees the resistance of the clock net. In a trial at slow without drivers on
+the earlier layout ``rebuild-1``, the two agreed within 1 ps. Runs (handoff)
+gives the comparison.
 
 The models hold the functional mode only, with ``scan_en`` and ``test_mode``
 at 0, so ``scan_in`` has no timing arc in them. The maximum delay on
@@ -930,18 +1023,19 @@ with one pin moved to the west edge on Metal3, one pin removed, the clock
 attribute taken off ``cfg_clk`` in the typical model and the slow model in
 place of the fast one. The agreement check was seen to fail on a slow model
 written from the flow's own parasitics (Runs, handoff). All four checks pass
-on both revisions (``handoff-a-2``, ``handoff-b-1``), with these figures from
-the models without derates.
+on every level, with these figures of A and B from the models without
+derates (``make handoff``, ``make handoff-b``). The sections of the other
+levels give theirs.
 
 +---------------------+---------+-------------------------+-------------------------+
 | Corner              | Outputs | Earliest / latest clock | Earliest / latest clock |
 |                     |         | to output, A (ns)       | to output, B (ns)       |
 +=====================+=========+=========================+=========================+
-| ``slow_1p08V_125C`` | 54      | 3.248 / 5.697           | 3.253 / 5.718           |
+| ``slow_1p08V_125C`` | 54      | 3.077 / 5.791           | 3.165 / 5.790           |
 +---------------------+---------+-------------------------+-------------------------+
-| ``typ_1p20V_25C``   | 54      | 2.031 / 3.423           | 2.035 / 3.434           |
+| ``typ_1p20V_25C``   | 54      | 1.930 / 3.489           | 1.987 / 3.489           |
 +---------------------+---------+-------------------------+-------------------------+
-| ``fast_1p32V_m40C`` | 54      | 1.310 / 2.162           | 1.352 / 2.168           |
+| ``fast_1p32V_m40C`` | 54      | 1.287 / 2.219           | 1.296 / 2.219           |
 +---------------------+---------+-------------------------+-------------------------+
 
 Four copies
@@ -975,5 +1069,6 @@ What is not checked
 * The written constraints were read back against the block once, on
   ``rebuild-1`` (Runs, handoff), and are not read back by ``make handoff``.
 * Metal density, since the block has no fill, and orientations other than R0.
-* The release run leaves the kit's extra DRC rules out on a design of over
-  10,000 cells; the whole run ``whole-a`` of A runs them (Runs, release-2).
+* The kit's extra DRC rules, which the release run leaves out on a design
+  of over 10,000 cells. They last ran on A's earlier layout ``rebuild-2``, in
+  its whole run ``whole-a`` (Runs, release-2).

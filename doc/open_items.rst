@@ -125,6 +125,15 @@ Checks on the RTL alone
 Layout and hand-off
 -------------------
 
+* The flow places the pins from each netlist, so the layouts of release 1.7
+  put A's pins, which B, C and the grade keep, and D's, which D1 and D2 keep,
+  at other places on the same edges than release 1.6 did (Integration
+  notes). A chip floorplan made for release 1.6 must take the new places.
+  Keeping a released level's pins would take its pin DEF as an input of the
+  flow, as D2 takes D's; no level does that for A or D yet.
+* D's base now holds 33 spare groups (462 cells), two fewer grid groups
+  than ``d-4``, because the grid leaves out each place that a cluster
+  group covers and the clusters moved with the new placement.
 * D's spare groups serve the register file's stores only from the 260 um
   grid, up to 290 um away, and the grid groups at the bands' far ends stand
   where no logic is near (Runs, d-4). ``make spare-distance-d`` gives every
@@ -164,30 +173,6 @@ Layout and hand-off
 Revision D2
 -----------
 
-* D2 is not signed off. Its whole run ``whole-d2-1`` passed 29 of 30
-  checks, the power goal (17.23 mW), the die-area goal and throughput among
-  them, and failed the electrical check's port-buffer item: ``reg_req``
-  reaches four cells of the bridge with no buffer. The detailed placement
-  stage buffered it in D but not in D2, and the cause was not found (Runs,
-  d2-1). The run's figures are not in ``signoff.csv``.
-* D2's sign-off mutant figure is 28 of 30, one below D1's 29 of 30, so the
-  issue's bar of at least D1's figures is not met. Its control figure is 17
-  of 20, as D1's. Sign-off draws its mutants against the locked bench only.
-  ``make mutants-d2`` catches all 19 of the patch's own mutants, five of
-  them only through the write and read-back case's probe on the register
-  file. Two of those (the read-data gate late or stuck open) change
-  ``reg_rdata`` during a write's acknowledge, which the interface leaves
-  undefined. No mutant takes away a gate's opening during reset, and only
-  the bench in Verilator would see one.
-* Release 1.7 is not made. The fresh-clone run of all seven levels under
-  the release bars (``make signoff SIGNOFF_ARGS=--release``) was not run, so
-  the levels were not rebuilt side by side with D2's flow changes in one
-  run. D's DEF was
-  rebuilt after those changes and is ``d-4``'s byte for byte (``ce6156bc``).
-  A, B, C and the grade were not rebuilt since.
-* D2 keeps D1's exception (DR38). A request held through a cfg reset that
-  overlaps a pixel reset is made again on the reset register file, and the
-  seven-edge host rule stays for that case alone.
 * ``make rtl-proof-d2`` proves D2's register file equal to D1's with
   ``scan_en`` low and a clock that toggles every step, and assumes that the
   registers without a reset (the command registers and the read-data hold)
@@ -200,17 +185,36 @@ Revision D2
   reset is asserted, which silicon does not need. A simulator needs it,
   because the testbench's power-up reset has no falling edge. So the
   working copy takes the staging copy's reset values on every edge of a
-  reset, and sign-off's mutant that never resets ``u_regs.entry_color``
-  survives.
+  reset, and a mutant that never resets a working-copy register can survive
+  sign-off's mutant check.
 * The other groups that meet the plan's rule by the workload's figures
   stay ungated (Runs, power-d). The input stage's skid and count and the
   controller's addresses load once a pixel, and the output stage's second
   entry loads only when ``drop_out_ready`` falls, which the workload never
   does.
-* CI's D2 lane runs the bench through sign-off's runner, the RTL proof
-  against D1 with its bad inputs and D2's placement. The netlist proof, the
-  port proof, the held-request groups, the write and read-back case and the
-  mutants of the patch run by hand (Plan, Checks of D2).
+* CI's D2 lane runs the bench through sign-off's runner and the RTL proof
+  against D1 with its bad inputs, and D's lane places D2 with the floorplan
+  check and sign-off's early checks. The netlist proof, the port proof, the
+  held-request groups, the write and read-back case and the mutants of the
+  patch run by hand or in ``make signoff`` (Plan, Checks of D2).
+
+Tests of the mends
+------------------
+
+* The ENABLE-fall test (``make enable-fall`` and its level targets) finds
+  the edge on which ``ENABLE`` falls from the ports, on the rule that
+  ``pix_in_ready`` falls a cycle after it, so a change that moved both alike
+  would shift its sweep unseen. It runs on the RTL in the project's
+  simulator only, and on the unmended input stage only the drop code shows
+  the fault.
+* The slow-host group holds the pixel reset's place fixed, 3.3 ns after the
+  bridge enters its confirm state, and sweeps the host's hold. A's bridge,
+  which B and the grade share, is run through that group only.
+* CI holds D1's constraints to its limits on D's placed DEF, which is D1's.
+  An early run on D1's synthesized netlist fails the exceptions check on the
+  two exceptions of ``scan_out``, which match no path before the chains are
+  stitched, although the early check's notes say that unstitched chains
+  leave that question unjudged. It is not in CI.
 
 The verification notes list further weaknesses of the bench and the tests
 (Verification, Known weaknesses, Weaknesses of C's verification,

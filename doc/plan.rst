@@ -1429,15 +1429,20 @@ it on the edge that lowers ``reg_ack``, so it costs no cycle.
 Spare cells in D's base
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``d-4`` is D built again from its frozen RTL with ``d-3``'s flow and
-settings and 35 groups of spare cells (Runs, d-4). A group holds what a fix
+D's base is built with ``d-3``'s flow and settings and groups of spare
+cells: 17 at the clusters of the table below and one at each place of a
+260 um grid that no cluster group covers, 35 groups on ``d-4`` (Runs, d-4;
+18 on the grid)
+and 33 on the layout of release 1.7 (462 cells, 5,988 um2, 0.94% of the
+standard-cell area; 16 on the grid), since the clusters move with the
+placement. A group holds what a fix
 of control logic takes, with DR18's and DR30's fixes as the model: two
 inverters, a NAND2, a NAND3, two NOR2, a NOR3, an AND-OR (``a21oi``), an
 OR-AND (``o21ai``), a two-input multiplexer, a buffer, a delay cell
 (``dlygate4sd3_1``) and a scan flop with asynchronous reset
-(``sdfrbpq_1``), with one tie-low cell for all their inputs. The 490 cells
-take 6,350 um2, 1.0% of the standard-cell area, and are counted apart from
-the synthesized netlist, which they don't change.
+(``sdfrbpq_1``), with one tie-low cell for all their inputs. On ``d-4`` the
+490 cells took 6,350 um2, 1.0% of the standard-cell area. They are counted
+apart from the synthesized netlist, which they don't change.
 
 +-------------------------------------------------------------+--------+
 | Place                                                       | Groups |
@@ -1452,7 +1457,7 @@ the synthesized netlist, which they don't change.
 +-------------------------------------------------------------+--------+
 | Input stage's frame and apply control                       | 3      |
 +-------------------------------------------------------------+--------+
-| Grid at a pitch of 260 um over the channel and both bands   | 18     |
+| Grid at a pitch of 260 um over the channel and both bands   | 18, 16 |
 +-------------------------------------------------------------+--------+
 
 The groups are inserted after scan stitching, at places taken from the
