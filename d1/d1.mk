@@ -65,8 +65,20 @@ checks-d1: d1-rtl
 	$(MAKE) --no-print-directory -k scan-sim-d xcheck-d hold-share-d limits-d utilization-d clock-report-d \
 	  $(D1_CHECK_VARS); status=$$?; \
 	$(MAKE) --no-print-directory power-check-d1 || status=1; \
+	$(MAKE) --no-print-directory same-layout-d1 || status=1; \
 	echo "checks-d1 took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# D1's layout must be D's: no cell added, resized, moved or rewired
+.PHONY: same-layout-d1
+
+same-layout-d1:
+	@for ext in def v gds; do \
+	  test -s $(D_LAYOUT).$$ext || { echo "same-layout-d1: no $(D_LAYOUT).$$ext"; exit 1; }; \
+	  cmp -s $(D_LAYOUT).$$ext $(D1_LAYOUT).$$ext \
+	    || { echo "same-layout-d1: FAIL, $(D1_LAYOUT).$$ext differs from D's"; exit 1; }; \
+	done
+	@echo "same-layout-d1: PASS, D1's final DEF, netlist and GDS equal D's"
 
 power-check-d1:
 	$(PYTHON) scripts/power_sources.py $(D1_LAYOUT).def signoff/regulus_ht_d1.toml --check

@@ -799,9 +799,9 @@ Revision D1
 
 D1 (``regulus_ht_d1``) has D's RTL and D's layout. Every level's bridge
 carries the wait after an acknowledge in its RTL, D's included, so ``make
-gds-d1`` copies D's final layout, and
-D1's sign-off configuration judges it under D1's limits, with D's DEF as
-the frozen start. D1's ports, pins, outline, scan chains, timing, power and
+gds-d1`` copies D's final layout, D1's sign-off configuration judges it
+under D1's limits, and ``make checks-d1`` holds its DEF, netlist and GDS
+equal to D's byte for byte. D1's ports, pins, outline, scan chains, timing, power and
 hand-off views are D's, and a chip floorplan made for D takes D1
 unchanged. The spare cells of D's base are all unused.
 
