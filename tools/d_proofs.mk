@@ -13,7 +13,9 @@ D_BAD_NET       ?= u_regs.staging_locked
 
 # $(1) folder with job.yaml and in/, $(2) the exit status that passes, $(3)
 # the boxes that a pass must have compared. Only an answer counts, so a run
-# out of budget or refused fails either way.
+# out of budget or refused fails either way. A verdict may go on to name
+# the netlist's cells that only load a net (antenna diodes), which the
+# checker lets off; they are printed with the verdict.
 define d_proof_run
 	@cd $$(realpath $(1)) || exit 1; \
 	start=$$(date +%s); \
@@ -23,7 +25,7 @@ define d_proof_run
 	echo "$(notdir $(1)): exit $$status after $$seconds s" | tee result.txt; \
 	test $$status -eq $(2) || { grep -v 'at work' run.log | tail -n 12; exit 1; }; \
 	if [ $(2) -eq 0 ]; then \
-	  grep -q 'Verdict: EQUIVALENT.*compared at their pins alone: $(3)$$' run.log \
+	  grep -q -E 'Verdict: EQUIVALENT.*compared at their pins alone: $(3)(; cells of the candidate that only load a net let off: [0-9]+)?$$' run.log \
 	    || { echo "$(notdir $(1)): not $(3) boxes compared"; exit 1; }; \
 	else \
 	  grep -q 'Found difference for' run.log; \
