@@ -111,7 +111,7 @@ port-compare-d-collision-bad: d-rtl $(D_BANK_PIXELS)
 # stage, in the model checker. The miter's comments give why agreement at
 # what the input stage reads is agreement at the block's ports, and how the
 # lemma runs combine into the proof.
-COLLISION_WALL ?= 1800
+COLLISION_WALL ?= 3600
 
 # Lemma 1 is the ports' data. A lemma with a part is run once per part, a
 # read's slot (0 to 2), or its slot and bank (4 * slot + bank).
