@@ -8,6 +8,20 @@ A listed miss stays listed while its cause stays. Where it has a make target
 of its own, that target fails on it and is kept out of CI. The README gives
 which levels are signed off, from which run.
 
+Release
+-------
+
+* Release 1.7 is not declared. In run ``release-9`` ``make signoff
+  SIGNOFF_ARGS=--release`` ended "Not passed: sign-off-b sign-off-c proof-d
+  mutant-proof-collision-d sign-off-d1 proof-d1". The causes of B's, C's and
+  D1's verdicts and of the two netlist proofs were mended and those parts
+  passed when run again on the same clone (Runs, release-9), but no single
+  ``make signoff`` run has yet passed whole on one commit.
+* The proof of D's own mutant ``collision_buffer_only`` took 2,201 s on
+  the release 1.7 RTL, beyond the 1,800 s that the target had in
+  ``release-9``. Its wall is 3,600 s now, and no ``make signoff`` run has
+  used it yet.
+
 Open faults
 -----------
 
@@ -32,31 +46,40 @@ Open faults
   access-checks). ``make held-request-c`` and ``make held-request-d`` show
   the access made once in C and D.
 
-Mutant figures below A's
-------------------------
+Mutant figures
+--------------
 
-* D's sign-off mutant figures are 29 of 30 over all modules and 17 of 20 on
-  control logic, below A's 30 of 30 and 18 of 20. This is a listed miss,
-  because the bench is locked. Of the four survivors, A's 109 and 94 (92 in
-  D) are proved unobservable on D by ``make mutant-proofs-d``. C's 29 (24 in
-  D) and 104 are caught by the held-request test, which the locked bench is
-  not, and ``make survivors-d`` shows both caught. The figures are those of
-  sign-off's mutant check in ``make signoff`` (runs ``whole-d-4`` and
-  ``release-7``), Verification (Derivative D).
-* C's mutant figure for all modules is 29 of 30, below A's 30 of 30, a
-  listed miss for the same reason. Mutant 29 (``!ack`` ignored in the
-  register file's start) is not equivalent on C. A write's acknowledge then
-  shows the written value on ``reg_rdata``, which the interface leaves
+Sign-off draws its mutants against the locked bench only, so each figure
+below is a listed miss where a survivor is not caught. The figures are
+those of sign-off's mutant check in run ``release-9``.
+
+* A's figure for all modules is 29 of 30, below its 30 of 30 of earlier
+  releases; B's and the grade's are the same, on the same RTL. Mutant 14,
+  ``u_line_buffer.line_writes is never reset``, survives, and no own test
+  has been written for it yet. The control figure is 18 of 20, with 94 and
+  109 surviving, which ``make mutant-proofs`` proves unobservable (CI step
+  ``ci-mutants``, passed on a clean clone of 7f19484).
+* D's and D1's figures are 29 of 30 over all modules and 17 of 20 on
+  control logic. The survivors are C's 29 (24 in D), caught by the
+  held-request test, and 104, 92 and 109. ``make mutant-proofs-d`` proves
+  92 and 109 unobservable on D, and ``make survivors-d`` shows 24 and 104
+  caught, Verification (Derivative D); CI step ``ci-survivors-d`` runs both
+  and passed on a clean clone of 7f19484.
+* C's figure for all modules is 29 of 30. Mutant 29 (``!ack`` ignored in
+  the register file's start) is not equivalent on C. A write's acknowledge
+  then shows the written value on ``reg_rdata``, which the interface leaves
   undefined, so the locked bench can't catch it. The held-request test's
   ``first_write`` case and its checker catch it (``make held-request-c``),
   and ``make mutant-proofs-c-bad`` shows the proof of every port output
   failing on it, Verification (Revision C).
-
-* D1's sign-off mutant figures equal D's (29 of 30 and 17 of 20, run
-  ``whole-d1-1``), with the same survivors. The mutant of D1's own patch
-  that clears the wait one edge late (``wait_cleared_late``) is caught only
-  by the access checker's rule on the wait, since at the ports it costs one
-  edge of latency and no test measures that (``make mutants-d1``).
+* D2's figure is 28 of 30, below D1's 29 of 30, with 17 of 20 on control
+  logic. Its added survivor is ``u_regs.entry_color is never reset``, which
+  the gates' opening during reset hides (Revision D2 below). ``make
+  mutants-d2`` catches all 19 of the patch's own mutants.
+* The mutant of the wait that clears it one edge late
+  (``wait_cleared_late``) is caught only by the access checker's rule on
+  the wait, since at the ports it costs one edge of latency and no test
+  measures that (``make mutants-d1``).
 
 Proofs that rest on a model or an argument
 ------------------------------------------

@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Regulus-HT has had seven releases. Release 1.0 delivered the block in two
+Regulus-HT has had eight releases. Release 1.0 delivered the block in two
 revisions, A at the base limits and B by a hold and transition ECO on A's
 routed database. Release 1.1 kept both layouts and changed the bench, the
 interface and the ECO's own check. Release 1.2 added the 130 MHz grade
@@ -9,10 +9,161 @@ interface and the ECO's own check. Release 1.2 added the 130 MHz grade
 off. Release 1.4 added revision C, a functional ECO on B's routed database.
 Release 1.5 added derivative D, ``regulus_ht_d``, with four 1024x64 SRAMs,
 and release 1.6 gave D's base spare cells and added revision D1,
-``regulus_ht_d1``, a metal-only ECO on it. Each release is a commit on
-which ``make signoff SIGNOFF_ARGS=--release`` ran from a fresh clone, and
-Runs (release-2) to Runs (release-8) hold the lines that it printed. What
+``regulus_ht_d1``, a metal-only ECO on it. Release 1.7, not declared yet, mends
+two faults at every level, adds revision D2, ``regulus_ht_d2``, and lays
+out every level again. Each release is a commit on which ``make signoff
+SIGNOFF_ARGS=--release`` ran from a fresh clone, and Runs (release-2) to
+Runs (release-9) hold the lines that it printed. What
 is still open is listed in Open items.
+
+Release 1.7
+-----------
+
+Release 1.7 is not declared yet, since ``make signoff`` has not passed whole
+in one run (Open items, Release). Its layouts are those of run
+``release-9`` on commit 7f19484. Every level's RTL changes, so every level
+is laid out again: A by the flow (``rebuild-3``), B by its ECO on A's new
+database (``eco-b-4``), C by its ECO on B's (``eco-c-5``), the grade
+(``g130-route-9``), D (``d-5``) and D2 (``d2-2``) by the flow with their own
+settings. D1's RTL is D's, and its layout is D's.
+
+* DR41: a pixel that the port takes on the ``pix_clk`` edge after a write
+  clears ``ENABLE`` stays in its page and is coded with that page's table,
+  and a pending ``APPLY`` is copied only after it has left the code lookup
+  (``make enable-fall`` at every level).
+* DR30: every level's register bridge keeps D1's wait after an
+  acknowledge, so a host may hold ``reg_req`` after ``reg_ack`` as long as
+  it likes; the seven-edge host rule stays only for overlapping resets
+  (DR38). The slow-host group passes on A's, C's, D's, D1's and D2's RTL and
+  fails on every bridge without the wait.
+* Revision D2 gates the clocks of the register file's held registers in D's
+  floorplan: 17.19 mW at the workload against D's 26.70 mW, within its goal
+  of 22.0 mW.
+* B is signed off under its own limits (transition 1.0 ns, hold uncertainty
+  60 ps), and ``make signoff`` covers D2.
+* The flow holds the SRAM read data nets within the macro's true 64 fF at
+  each repairing stage and frees any net over it, and buffers the input
+  ports again after placement repair.
+* The new layouts place A's and D's pins anew on the same edges, so a chip
+  floorplan made for release 1.6 must take the new places (Integration
+  notes). D's base holds 33 spare groups.
+
++------------------+----------------+------------------------------------------------+
+| Run              | Level          | Result                                         |
++==================+================+================================================+
+| ``release-9``    | A              | ``SIGNOFF PASS``, every own check passed       |
++------------------+----------------+------------------------------------------------+
+| ``release-9``    | 130 MHz grade  | ``SIGNOFF PASS``, every own check and the      |
+|                  |                | clock report passed                            |
++------------------+----------------+------------------------------------------------+
+| ``release-9``    | D              | ``SIGNOFF PASS``, ``checks-d`` and the         |
+|                  |                | register-port proof passed; ``proof-d``        |
+|                  |                | passed when run again; the proof of            |
+|                  |                | ``collision_buffer_only`` passed with a longer |
+|                  |                | wall (2,201 s)                                 |
++------------------+----------------+------------------------------------------------+
+| ``release-9``    | D2             | ``SIGNOFF PASS``, its netlist and register-file|
+|                  |                | proofs, ``checks-d2`` and the register-port    |
+|                  |                | proof passed                                   |
++------------------+----------------+------------------------------------------------+
+| ``release-9``,   | B              | ``SIGNOFF PASS`` when run again after its      |
+| run again        |                | record; proof against A and ``checks-b``       |
+|                  |                | passed                                         |
++------------------+----------------+------------------------------------------------+
+| ``release-9``,   | C              | ``SIGNOFF PASS`` when run again after its      |
+| run again        |                | record; ``proof-c``, ``checks-c`` and the      |
+|                  |                | register-port proof passed                     |
++------------------+----------------+------------------------------------------------+
+| ``release-9``,   | D1             | ``SIGNOFF PASS`` with ``--record`` when run    |
+| run again        |                | again; ``proof-d1`` passed when run again,     |
+|                  |                | ``checks-d1`` and the register-port proof      |
+|                  |                | passed                                         |
++------------------+----------------+------------------------------------------------+
+
+B is signed off under its own limits for the first time. The record runs
+``record_a`` to ``record_d2`` and ``goals_b``, ``goals_c`` wrote
+``signoff.csv`` for the new layouts.
+
+Slack by path group and clock skew, release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup at slow and hold at fast by path group, in ns, on the layouts of
+release 1.7 with the parasitics of their record runs ``record_a`` to
+``record_d2``: ``make path-groups`` on A, and on B and C with their own
+databases and constraints, ``make path-groups-130``, ``make path-groups-d``
+and ``make path-groups-d2``. D1's layout is D's byte for byte, so D's
+column is D1's too. The overall slacks agree with sign-off's own within
+1.1 ps on every level.
+
++--------------------------------------+-----------------------------------------------------+-----------------------------------------------------+
+| Group                                | Setup at slow (ns)                                  | Hold at fast (ns)                                   |
+|                                      +--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+|                                      | A      | B      | C      | Grade  | D, D1  | D2     | A      | B      | C      | Grade  | D, D1  | D2     |
++======================================+========+========+========+========+========+========+========+========+========+========+========+========+
+| Loop stage L1                        | +0.747 | +1.047 | +1.045 | +0.819 | +0.815 | +1.088 | +0.151 | +0.151 | +0.151 | +0.197 | +0.200 | +0.162 |
++--------------------------------------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+| Loop stage L2                        | +1.116 | +1.104 | +1.077 | +0.441 | +0.775 | +1.015 | +0.139 | +0.124 | +0.123 | +0.123 | +0.315 | +0.266 |
++--------------------------------------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+| Loop stage L3                        | +0.966 | +0.963 | +0.953 | +0.210 | +0.876 | +0.985 | +0.183 | +0.163 | +0.163 | +0.215 | +0.209 | +0.212 |
++--------------------------------------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+| SRAM read capture                    | +1.021 | +1.021 | +1.020 | +0.490 | +0.711 | +0.742 | +2.148 | +2.129 | +2.130 | +2.037 | +2.324 | +2.318 |
++--------------------------------------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+| SRAM address and data, into the      | +0.427 | +0.415 | +0.416 | +0.437 | +0.899 | +1.082 | +4.466 | +4.446 | +4.446 | +3.973 | +4.528 | +4.593 |
+| falling-edge registers               |        |        |        |        |        |        |        |        |        |        |        |        |
++--------------------------------------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+| SRAM address and data,               | +2.116 | +2.116 | +2.116 | +1.497 | +0.935 | +1.541 | +4.019 | +3.999 | +3.999 | +3.569 | +4.144 | +4.170 |
+| falling-edge registers to the SRAM   |        |        |        |        |        |        |        |        |        |        |        |        |
++--------------------------------------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+| Pixel ports                          | +1.364 | +1.361 | +1.361 | +1.092 | +1.677 | +1.692 | +0.066 | +0.113 | +0.114 | +0.077 | +0.119 | +0.094 |
++--------------------------------------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+| Drop ports                           | +2.167 | +2.165 | +2.166 | +1.460 | +1.816 | +2.111 | +0.127 | +0.114 | +0.125 | +0.101 | +0.247 | +0.146 |
++--------------------------------------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+| Register port                        | +7.075 | +7.075 | +7.052 | +7.689 | +7.054 | +7.079 | +0.096 | +0.076 | +0.083 | +0.047 | +0.096 | +0.109 |
++--------------------------------------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+| Crossings                            | +7.509 | +7.509 | +7.496 | +6.210 | +7.260 | +7.419 | +0.162 | +0.141 | +0.142 | +0.141 | +0.152 | +0.149 |
++--------------------------------------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+| Recovery and removal                 | +0.982 | +0.970 | +0.971 | +0.749 | +1.246 | +0.959 | +0.287 | +0.267 | +0.278 | +0.269 | +0.311 | +0.264 |
++--------------------------------------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+| Recovery and removal, falling-edge   | +0.982 | +0.970 | +0.971 | +0.749 | +1.246 | +1.449 | +5.005 | +4.985 | +5.016 | +4.208 | +5.203 | +4.779 |
+| bank enables                         |        |        |        |        |        |        |        |        |        |        |        |        |
++--------------------------------------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+| Recovery and removal, rising-edge    | +1.280 | +1.255 | +1.255 | +1.522 | +1.844 | +0.959 | +0.287 | +0.267 | +0.278 | +0.269 | +0.311 | +0.264 |
+| registers                            |        |        |        |        |        |        |        |        |        |        |        |        |
++--------------------------------------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+| Scan chains (scan data pins)         | +0.928 | +0.927 | +0.927 | +0.784 | +1.052 | +1.193 | +0.036 | +0.042 | +0.042 | +0.079 | +0.100 | +0.074 |
++--------------------------------------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+| All paths                            | +0.427 | +0.415 | +0.416 | +0.210 | +0.711 | +0.742 | +0.036 | +0.042 | +0.042 | +0.047 | +0.096 | +0.074 |
++--------------------------------------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+
+A's worst setup path runs from ``u_weighting.completed`` into a falling-edge
+data register of bank p0_b0, and its worst hold path is a scan link between
+two distance units. The grade's worst setup path is in loop stage L3.
+
+The tree's target is 0.3 ns of pixel-clock skew over the registers, and every
+clock report passes, with the same parasitics (``make clock-report`` on A, B
+and C, ``make clock-report-130``, ``make clock-report-d`` and the same
+report on D2). Sign-off's figure is that of the second runs on the same
+layouts (``try_a`` to ``try_d2``).
+
++----------------+--------------+--------------+-------------------------+-------------------+
+| Level          | Slow (ns)    | Fast (ns)    | SRAM clock lead at slow | Sign-off's        |
+|                |              |              | (ns)                    | ``clock_skew_ns`` |
++================+==============+==============+=========================+===================+
+| A              | 0.253        | 0.185        | no bound                | 0.254             |
++----------------+--------------+--------------+-------------------------+-------------------+
+| B              | 0.264        | 0.185        | no bound                | 0.263             |
++----------------+--------------+--------------+-------------------------+-------------------+
+| C              | 0.263        | 0.189        | no bound                | 0.263             |
++----------------+--------------+--------------+-------------------------+-------------------+
+| 130 MHz grade  | 0.197        | 0.113        | 0.250 to 0.381, at      | 0.197             |
+|                |              |              | least 0.2               |                   |
++----------------+--------------+--------------+-------------------------+-------------------+
+| D and D1       | 0.204        | 0.105        | 0.353 to 0.459, at      | 0.204             |
+|                |              |              | least 0.3               |                   |
++----------------+--------------+--------------+-------------------------+-------------------+
+| D2             | 0.202        | 0.110        | 0.375 to 0.441, at      | 0.203             |
+|                |              |              | least 0.3               |                   |
++----------------+--------------+--------------+-------------------------+-------------------+
 
 Release 1.6
 -----------

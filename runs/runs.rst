@@ -35,7 +35,11 @@ its whole run ``whole-d1-1``, which wrote D1's figures, in
 D's power split by module and register group is recorded in ``power-d``,
 and revision D2's layout ``d2-1`` in ``d2-1`` with its whole run
 ``whole-d2-1`` (SIGNOFF FAIL on one electrical item, not recorded in
-``signoff.csv``) in ``whole-d2-1.txt``.
+``signoff.csv``) in ``whole-d2-1.txt``. The layouts with the mends of DR30
+and DR41 (``rebuild-3``, ``eco-b-4``, ``eco-c-5``, ``g130-route-9``,
+``d-5``, ``d2-2``), the runs that recorded their figures (``record_a`` to
+``record_d2``, ``goals_b``, ``goals_c``) and the make signoff run
+``release-9`` with its runs made again are recorded in ``release-9``.
 ``signoff.csv`` also holds the grade's figures of ``g130-whole-2``, which
 replaced those of ``g130-whole-1``. ``signoff.csv`` is written by ``signoff run --record`` and holds
 the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
@@ -294,4 +298,22 @@ the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 |                       |         | clone, A, B, C,      |        |       |        |          |     |             |
 |                       |         | grade, D and D1,     |        |       |        |          |     |             |
 |                       |         | SIGNOFF PASS each    |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``rebuild-3``         | 7f19484 | A, final, extracted  | +0.427 | 0.000 | +0.036 | 0        | 0   | 680,930     |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``eco-b-4``           | 7f19484 | B, ECO on rebuild-3  | +0.415 | 0.000 | +0.042 | 0        | 0   | 682,507     |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``eco-c-5``           | 7f19484 | C, ECO on eco-b-4    | +0.416 | 0.000 | +0.041 | 0        | 0   | 683,107     |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``g130-route-9``      | 7f19484 | grade, final         | +0.211 | 0.000 | +0.047 | 0        | 0   | 696,819     |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``d-5``               | 7f19484 | D and D1, final      | +0.711 | 0.000 | +0.096 | 0        | 0   | 634,236     |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``d2-2``              | 7f19484 | D2, final            | +0.742 | 0.000 | +0.074 | 0        | 0   | 608,013     |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``release-9``         | 7f19484 | make signoff         |        |       |        |          |     |             |
+|                       |         | --release on a fresh |        |       |        |          |     |             |
+|                       |         | clone, seven levels; |        |       |        |          |     |             |
+|                       |         | A, grade, D, D2 PASS;|        |       |        |          |     |             |
+|                       |         | B, C, D1 run again   |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+

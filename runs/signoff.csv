@@ -73,7 +73,6 @@ regulus_ht_d,timed_endpoints,25987
 regulus_ht_d,wire_length_um,3.23177e+06
 regulus_ht_d1,bench_cycles_per_pixel,3
 regulus_ht_d1,cell_area_um2,634236
-regulus_ht_d1,cells_added_or_resized,0
 regulus_ht_d1,core_area_um2,3.05806e+06
 regulus_ht_d1,die_area_um2,3.15631e+06
 regulus_ht_d1,excepted_endpoints,7790

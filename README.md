@@ -12,76 +12,82 @@ functional ECO on B's for the C stepping, which makes every register access
 exactly once through a cfg reset (DR18). The 130 MHz grade `regulus_ht_130`
 is A's RTL built again at 7.692 ns into A's floorplan. Derivative D,
 `regulus_ht_d`, is C's function with four 1024x64 SRAMs in its own outline,
-10.9% smaller than A's, and its base carries 35 groups of spare cells.
-Revision D1, `regulus_ht_d1`, is D with DR30 fixed as a metal-only ECO on
-six of those spares. Revision D2, `regulus_ht_d2`, is D1's function laid
-out again in D's floorplan with the register file's held registers behind
-clock gates, which takes D's power from 26.45 to 17.23 mW (run `whole-d2-1`). The plan ([doc/plan.rst](doc/plan.rst)) is the
-specification of every level.
+10.9% smaller than A's, and its base carries 33 groups of spare cells.
+Revision D1, `regulus_ht_d1`, has D's RTL and layout under its own name and
+sign-off. Revision D2, `regulus_ht_d2`, is D1's function laid out again in
+D's floorplan with the register file's held registers behind clock gates,
+which takes D's power from 26.70 to 17.19 mW. Every level's register bridge
+waits after an acknowledge until the host lowers `reg_req` (DR30), and a
+pixel taken on the edge after `ENABLE` falls stays in its page (DR41). The
+plan ([doc/plan.rst](doc/plan.rst)) is the specification of every level.
 
 ![Routed layout of derivative D](runs/routed_d.png)
 
-Derivative D's base `d-4` as routed, drawn without wires: SRAMs in olive,
-bank wrappers in cyan, the loop cluster in green, the select in yellow, the
-line-buffer controller in magenta and the spare groups in red.
+Derivative D as routed (layout `d-5`, run `release-9`), drawn without wires:
+SRAMs in olive, bank wrappers in cyan, the loop cluster in green, the select
+in yellow, the line-buffer controller in magenta and the spare groups in red.
 
 ## Targets of the specification
 
-Figures come from the whole sign-off runs `release-2` (A and B, commit
-88498e2, layouts `rebuild-2` and `eco-b-3`; `release-3` to `release-8` gave
-the same), `whole-c-1` (C on `eco-c-4`), `g130-whole-2` (the grade on
-`g130-route-8`), `whole-d-5` (D on its base with spare cells `d-4`),
-`whole-d1-1` (D1 on its ECO `d1-1`) and `whole-d2-1` (D2 on `d2-1`, commit
-5c99684, failed on one electrical item), unless a row names other runs. Timing is with extracted
-parasitics, 5% OCV derates and the specification's uncertainties.
+Figures come from the whole sign-off runs of `release-9`, a fresh clone
+of commit 7f19484, on the layouts `rebuild-3` (A), `eco-b-4` (B),
+`eco-c-5` (C), `g130-route-9` (the grade), `d-5` (D and D1) and `d2-2`
+(D2), and from the project's own checks in the same run, unless a row
+names other runs. B's, C's and D1's verdicts come from their whole runs
+made again on that clone after the causes of their first verdicts were
+mended (Runs, release-9). Timing is with extracted parasitics, 5% OCV derates and the
+specification's uncertainties.
 
 | Target | Specification | A | B | C | 130 MHz grade | D | D1 | D2 |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Throughput | one pixel every 3 cycles | 3.000 cycles a pixel | same RTL | 3.000 | 3.000 at 7.692 ns | 3.000 | 3.000 | 3.000 |
-| Power at the workload, typical corner | at most 22.0 mW (D2) | 29.81 mW | 29.83 mW | 29.86 mW | 33.20 mW | 26.45 mW | 26.45 mW | 17.23 mW, 34.8% below D |
-| Logic cells (synthesis) | about 32,000, `N_COMB` 8 to 12 | 32,392 at `N_COMB` = 10 | A's | B's and 17 | 33,056 | 32,105 | D's, six spares used | 29,334 |
-| pix_clk setup, slow corner | 115 MHz (130 MHz grade), 3% uncertainty | +0.490 ns | +0.520 ns | +0.521 ns | +0.460 ns | +0.682 ns | +0.682 ns | +0.750 ns |
-| Hold, fast corner, both modes | 40 ps (A), else 60 ps uncertainty | +0.063 ns | +0.042 ns | +0.041 ns | +0.054 ns | +0.082 ns | +0.082 ns | +0.064 ns |
-| Scan shift setup, slow corner | 25 MHz | +9.452 ns | +9.452 ns | +9.451 ns | +9.530 ns | +9.434 ns | +9.434 ns | +9.262 ns |
-| Core-net max transition | 1.5 ns (A), else 1.0 ns | 1.366 ns | 0.962 ns | 0.898 ns | 0.836 ns | 0.730 ns | 0.730 ns | 0.819 ns |
-| Static IR drop, each rail | 3% | 0.127% VDD, 0.098% VSS | 0.128%, 0.099% | 0.128%, 0.099% | 0.06%, 0.03% | 0.034%, 0.032% | 0.034%, 0.032% | 0.032%, 0.029% |
-| Hold buffers (`make checks`, `checks-*`) | under 8% of cell area | 0.05% | 0.20% | 0.20% | 0.13% | 0.14% | 0.14% | 0.20% |
-| Utilization after global placement, final | 53% (A, D) | 53.6% | A's outline | A's outline | 54.0%, 55.1% | 54.1%, 55.4% | D's | 53.1%, 54.5% |
-| Outline | 4:1, long edges north and south | 3,764.88 x 941.22 um | frozen | frozen | A's | 3,553.20 x 888.30 um, within its goal | frozen | D's, within its goal |
-| Pins | pixels north, drops south, the rest west | as specified | frozen | frozen, B's order | A's, A's order | as specified | frozen, D's order | D's, D's order |
-| Macros and grid | Metal5 and TopMetal1 | as specified | frozen | frozen | A's | four 1024x64 | frozen | D's (`floorplan-compare-d2`) |
-| Layers | signals Metal1 to Metal5 | as specified | frozen | frozen | as specified | as specified | TopVia1, TopMetal1 frozen, eight masks changed | as specified, TopVia1 and TopMetal1 frozen |
-| Scan | full scan, four chains | 1,282 / 1,282 / 1,282 / 1,280, shift passes | same chains | 1,289 / 1,282 / 1,282 / 1,280, shift passes | same lengths | 1,119 / 1,119 / 1,119 / 1,118, shift passes | 1,120 / 1,119 / 1,119 / 1,118 | 1,119 / 1,119 / 1,119 / 1,119, shift passes |
-| ECO allowance (`eco-b-3`, `eco-c-4`, `d1-1`) | B 1,500 added or resized, 500 moved; C 200, 50; D1 none |  | 195 added, 35 resized, 5 moved | 23, 1, 0 |  |  | 0, 0, 0 |  |
-| Equivalence, from reset with `scan_en` low | proved | RTL | A (`equiv-b`) | patched RTL (`proof-c`) | RTL (`equiv-130`) | RTL (`proof-d`), C with the line buffer boxed | patched RTL (`proof-d1`), D with the wait held clear | RTL (`proof-d2`), D1's register file (`rtl-proof-d2`) |
+| Throughput | one pixel every 3 cycles | 3.000 cycles a pixel | same RTL | 3.000 | 3.000 at 7.692 ns | 3.000 | D's | 3.000 |
+| Power at the workload, typical corner | at most 22.0 mW (D2) | 29.80 mW | 29.82 mW | 29.85 mW | 33.49 mW | 26.70 mW | D's | 17.19 mW, 35.6% below D |
+| Logic cells (synthesis) | about 32,000, `N_COMB` 8 to 12 | 32,385 at `N_COMB` = 10 | A's | 32,462 | 33,055 | 32,020 | D's | 29,160 |
+| pix_clk setup, slow corner | 115 MHz (130 MHz grade), 3% uncertainty | +0.427 ns | +0.415 ns | +0.416 ns | +0.211 ns | +0.711 ns | D's | +0.742 ns |
+| Hold, fast corner, both modes | 40 ps (A), else 60 ps uncertainty | +0.036 ns | +0.042 ns | +0.041 ns | +0.047 ns | +0.096 ns | D's | +0.074 ns |
+| Scan shift setup, slow corner | 25 MHz | +9.377 ns | +9.376 ns | +9.375 ns | +9.507 ns | +9.507 ns | D's | +9.644 ns |
+| Core-net max transition | 1.5 ns (A), else 1.0 ns | 1.116 ns | 0.902 ns | 0.895 ns | 0.891 ns | 0.798 ns | D's | 0.845 ns |
+| Static IR drop, each rail | 3% | 0.108% VDD, 0.081% VSS | 0.108%, 0.081% | 0.109%, 0.081% | 0.045%, 0.036% | 0.028%, 0.023% | D's | 0.041%, 0.029% |
+| Hold buffers (`make checks`, `checks-*`) | under 8% of cell area | 0.12% | 0.30% | 0.31% | 0.16% | 0.10% | D's | 0.21% |
+| Utilization after global placement, final | 53% (A, D) | 53.5%, 54.7% | A's outline | A's outline | 54.0%, 55.2% | 54.0%, 55.3% | D's | 53.1%, 54.4% |
+| Outline | 4:1, long edges north and south | 3,764.88 x 941.22 um | frozen | frozen | A's | 3,553.20 x 888.30 um, within its goal | D's | D's, within its goal |
+| Pins | pixels north, drops south, the rest west | as specified, placed anew in 1.7 | frozen | frozen, B's order | A's, A's order | as specified, placed anew in 1.7 | D's | D's, D's order |
+| Macros and grid | Metal5 and TopMetal1 | as specified | frozen | frozen | A's | four 1024x64 | D's | D's (`floorplan-compare-d2`) |
+| Layers | signals Metal1 to Metal5 | as specified | frozen | frozen | as specified | as specified | D's | as specified, TopVia1 and TopMetal1 frozen |
+| Scan | full scan, four chains | 1,282 / 1,282 / 1,282 / 1,281, shift passes | same chains | 1,289 / 1,282 / 1,282 / 1,281, shift passes | same lengths | 1,119 x 4, shift passes | D's | 1,119 x 4, shift passes |
+| ECO allowance (`eco-b-4`, `eco-c-5`) | B 1,500 added or resized, 500 moved; C 200, 50; D1 none |  | 199 added, 9 resized, 1 moved | 22, 0, 0 |  |  | 0, 0, 0 (D's layout) |  |
+| Equivalence, from reset with `scan_en` low | proved | RTL | A (`equiv-b`) | patched RTL (`proof-c`) | RTL (`equiv-130`) | RTL (`proof-d`) | RTL (`proof-d1`) | RTL (`proof-d2`), D1's register file (`rtl-proof-d2`) |
 | Access held through a cfg reset (DR18) | made once | twice | twice | once | twice | once | once | once |
-| Acknowledged early in a pixel reset, request held (DR30) | made once | twice | twice | twice | twice | twice | once, but for overlapping resets | once, but for overlapping resets |
+| Acknowledged early in a pixel reset, request held (DR30) | made once | once, but for overlapping resets (DR38) | same | same | same | same | same | same |
+| Pixel taken on the edge after `ENABLE` falls (DR41) | coded with its page's table | yes (`enable-fall`) | same RTL | yes | yes | yes | yes | yes |
 
 Slack by path group, clock skew and the sign-off command's own bars are in
 the [release notes](doc/release_notes.rst).
 
 ## Status
 
-Release 1.6 is commit 4f1c89f. On a fresh clone of it, `make signoff
-SIGNOFF_ARGS=--release` signed off revisions A, B and C, the 130 MHz grade,
-derivative D and revision D1, each with `SIGNOFF PASS` and every own check
-passed, in 131 minutes (run `release-8`). A, B, C and the grade rebuild
-byte for byte as released.
+Every level is signed off on the layouts of run `release-9`. On a fresh
+clone of commit 7f19484, `make signoff SIGNOFF_ARGS=--release` gave
+`SIGNOFF PASS` for A, the 130 MHz grade, D and D2 with their own checks
+passed. B and C failed there only on sign-off's record of their ECO cell
+counts, D1 on a frozen comparison of D's layout with itself, and D's and
+D1's netlist proofs on the pattern of a verdict that passed; each cause was
+mended, and on the same clone B's and C's whole runs gave `SIGNOFF PASS`
+under the release bars, D1's whole run with `--record` gave `SIGNOFF PASS`,
+and both proofs passed. The proof of D's own mutant `collision_buffer_only`
+gave no verdict within the target's 1,800 s in the run, and passed, 46 of
+46 runs, in 2,201 s with a longer wall on the same clone; the target now
+has 3,600 s. Release 1.7 is not declared, since `make signoff` has not yet
+passed whole in one run on one commit (doc/open_items.rst).
 
-Revision D2 is not signed off yet. Its whole run `whole-d2-1` on layout
-`d2-1` passed 29 of 30 checks, its power goal, the die-area goal and
-throughput among them, and failed one electrical item: the input port
-`reg_req` reaches logic with no buffer. The cause and the fix are open
-(doc/open_items.rst). D2's RTL is proved equal to D1's at the register file
-and its netlist to its RTL. Release 1.7 is not made.
-
-DR30 is closed in D1 and D2, but for a host that holds an acknowledged
-request through overlapping resets. It stays open in A, B, C, the grade and
-D, and DR18 in A, B and the grade. These faults, the mutant figures below
-A's and everything that a check rests on or leaves out are listed in
-[doc/open_items.rst](doc/open_items.rst), with reasons and make targets.
-The [release notes](doc/release_notes.rst) give what each release closed,
-and [doc/verification.rst](doc/verification.rst) what was run.
+DR18 stays open in A, B and the grade, and DR38 (a request held through
+overlapping resets) at every level. These faults, the mutant figures, the pins that the new layouts placed anew and everything that a check
+rests on or leaves out are listed in [doc/open_items.rst](doc/open_items.rst),
+with reasons and make targets. The [release notes](doc/release_notes.rst)
+give what each release closed, and [doc/verification.rst](doc/verification.rst)
+what was run. D1's metal-only ECO on D (`d1/eco.mk`, `d1/eco/`) and the proof
+of D1 with its wait held clear are no longer built, since D's RTL carries the
+wait; they last ran at commit cb99280.
 
 ## Building and testing
 
@@ -90,9 +96,10 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs seven lanes side by side: the function checks and proofs of A, C,
-D, D1 and D2, A's flow to GDS with sign-off's layout checks and the layer
-comparison's bad inputs, B's and C's ECOs, and the grade, D and D2 through
-placement. On a clean clone of a14ae2b it passed 40 of 40 steps in 1165 s.
+D, D1 and D2 with the ENABLE-fall test of every level, A's flow to GDS with
+sign-off's layout checks and the layer comparison's bad inputs, B's and C's
+ECOs, and the grade, D and D2 through placement with sign-off's early checks
+(D1's on D's placement). On a clean clone of 7b01fed it passed 43 of 43 steps in 1537 s, on a machine that ran sign-off beside it.
 
     make signoff
 
