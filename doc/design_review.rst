@@ -877,8 +877,8 @@ reset is the released behavior, which the bench runs ``reset_race`` and
 them. The rule now reads as the note on DR4 does: ``reg_ack``
 does not rise from the third edge of a pixel reset until the abort clears,
 nor while ``cfg_rst_n`` is low. The interface states it in these words for
-D1 (Register port in revision D1), and D1's checker and the register-port
-proof hold the design to it.
+every level (Wait after an acknowledge), and D1's checker and the
+register-port proof hold the design to it.
 
 Covered by the bench runs ``reset_race`` and ``short_reset``.
 

@@ -10,8 +10,8 @@ times, once per stripe of the print bar. A second speed grade,
 The C stepping, ``regulus_ht_c``, is an ECO on B's layout that changes the
 register bridge and the register file (Revision C). The derivative
 ``regulus_ht_d`` builds C's function with four 1024x64 SRAMs in a smaller
-outline of its own (Derivative D). Revision D1, ``regulus_ht_d1``, fixes
-DR30 in D's metal layers, on spare cells in D's base (Revision D1).
+outline of its own (Derivative D). Revision D1, ``regulus_ht_d1``, has D's
+RTL and layout under its own name and sign-off (Revision D1).
 
 This document is the specification. The ports and the register map are in
 the interface description ("Regulus-HT interface"). The bit-exact reference model in
@@ -299,15 +299,16 @@ Both resets are active low, asserted asynchronously and released through
   interface's rule ("Regulus-HT interface", Register port).
 * The pixel reset reaches the ``cfg_clk`` domain through a reset synchronizer
   whose output is synchronized once more by ``rht_sync``, so the bridge sees it
-  as a synchronous abort. While it is seen, the bridge drops its request,
-  forgets any acknowledge and keeps ``reg_ack`` low. The host still holds
-  ``reg_req``, so the transfer is made again after the reset and lands in the
-  reset register file. ``reg_ack`` rises only after the pixel side's
-  acknowledge has been seen and the abort has stayed clear for two more
-  ``cfg_clk`` cycles, so an access that a pixel reset cut short before the
-  pixel side answered is never acknowledged. The abort itself takes two
-  ``cfg_clk`` cycles to arrive, and the interface description states the
-  window that this leaves.
+  as a synchronous abort. While it is seen, the bridge drops its request and
+  keeps ``reg_ack`` low. An access that was not acknowledged is made again
+  after the reset, on the reset register file, while the host holds
+  ``reg_req``. An acknowledged one is not issued again ("Regulus-HT
+  interface", Wait after an acknowledge). ``reg_ack`` rises only after the
+  pixel side's acknowledge has been seen and the abort has stayed clear for
+  two more ``cfg_clk`` cycles, so an access that a pixel reset cut short
+  before the pixel side answered is never acknowledged. The abort itself
+  takes two ``cfg_clk`` cycles to arrive, and the interface description
+  states the window that this leaves.
 * A cfg reset clears only the bridge's control state and ``reg_ack``. The
   bridge's holding registers have no reset, so a transfer already passed to the
   pixel side is either done whole or not at all, and halftoning goes on with
@@ -1345,12 +1346,13 @@ runs from ``g_unit[4]`` ``difference[43]`` into the scan data pin of
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-D's RTL is frozen at commit c2ffe29, which holds ``d/rtl.patch`` as it
-stands, on C's patched RTL with ``N_COMB`` = 10. The outline is fixed at the
-figures of ``d-1`` in D's layout settings (``DIE_AREA`` and ``CORE_AREA`` in
-``flow/config_d.mk``): die 3,553.20 x 888.30 um, 3,156,307.56 um2, and core
-(10.08, 11.34) to (3,542.88, 876.96) um. The flow run again on the fixed
-outline gave the same DEF.
+D's RTL is built by ``make d-rtl`` from the RTL of ``rtl/`` as it stands,
+which carries the mends of DR30 and DR41: C's patch ``eco/c/rtl.patch`` and
+then ``d/rtl.patch`` are applied to a copy, with ``N_COMB`` = 10. The
+outline is fixed at the figures of ``d-1`` in D's layout settings
+(``DIE_AREA`` and ``CORE_AREA`` in ``flow/config_d.mk``): die 3,553.20 x
+888.30 um, 3,156,307.56 um2, and core (10.08, 11.34) to (3,542.88, 876.96)
+um. The flow run again on the fixed outline gave the same DEF.
 
 D's die-area goal in its locked limits holds this outline (3,156,250 to
 3,156,350 um2). Release 1.5 released D from ``d-3`` (commit 4e4c657, DEF
@@ -1359,40 +1361,34 @@ and ``d-1``'s placement, and moves only the grid's TopMetal1 straps. Its
 whole sign-off run ``whole-d-4`` ended in SIGNOFF PASS with the goal
 passing. Release 1.6 releases D from ``d-4`` (flow of commit 6431a97, DEF
 sha256 ce6156bc...), which is ``d-3`` with spare cells in its base (Revision
-D1). Its whole sign-off run ``whole-d-5`` ends in SIGNOFF PASS with the goal
-passing. Both runs were recorded, and ``runs/signoff.csv`` now holds the
-figures of ``whole-d-5``. The second layout ``d-2`` (commit 373edfa), with
-the controller's region at the middle, was signed off by ``whole-d-3`` and
-is not released (DR28, as measured).
+D1, Spare cells in D's base). Its whole sign-off run ``whole-d-5`` ends in
+SIGNOFF PASS with the goal passing. Both runs were recorded, and
+``runs/signoff.csv`` now holds the figures of ``whole-d-5``. The second
+layout ``d-2`` (commit 373edfa), with the controller's region at the middle,
+was signed off by ``whole-d-3`` and is not released (DR28, as measured).
 
 Revision D1
 -----------
 
-D is the block that the printer controller's next chip takes, and DR30 is
-the one open fault of its logic: a host that holds ``reg_req`` for eight or
-more ``cfg_clk`` edges after an acknowledge on the first two edges of a
-pixel reset gets its access made again on the reset register file. D's
-base layers are now fixed, so the fix is made in the metal layers alone.
-D is laid out again with spare cells in its base (layout ``d-4``, D's
-release layout since release 1.6), and revision D1 (``regulus_ht_d1``) is
-a metal-only ECO on ``d-4``'s routed database that builds the fix from
-those spares. D1 has D's ports, outline, pins, clocks and budgets. Its
-behaviour at the register port is given in the interface ("Regulus-HT
-interface", Register port in revision D1). A, B, C, the grade and D keep
-DR30, with the host rule of the integration notes.
-
-The RTL change is a patch on D's RTL, ``d1/rtl.patch``. ``make d1-rtl``
-applies it to a copy of D's RTL in ``build/rtl_d1/``, which
-``design_d1.json`` lists, and ``make synth-d1`` synthesizes that copy for
-the equivalence checks. D's RTL stays frozen at c2ffe29. D1 has its own
-sign-off configuration ``signoff/regulus_ht_d1.toml`` under D's limits and
-die-area goal.
+Revision D1 (``regulus_ht_d1``) has D's RTL and D's layout under its own
+name and sign-off. ``make d1-rtl`` copies D's RTL to ``build/rtl_d1/``,
+which ``design_d1.json`` lists, ``make synth-d1`` synthesizes that copy for
+sign-off's equivalence check, and ``make gds-d1`` copies D's final layout
+files to ``build/flow_d1/``. D1 therefore has D's ports, outline, pins,
+clocks, budgets and register port, the wait included ("Regulus-HT
+interface", Wait after an acknowledge). Its sign-off configuration
+``signoff/regulus_ht_d1.toml`` is its own, under D1's locked limits, which
+equal D's and hold D's die-area goal, and ``make checks-d1`` holds D1's
+final DEF, netlist and GDS equal to D's byte for byte.
 
 The wait
 ~~~~~~~~
 
-After an acknowledge the bridge keeps a wait, one register on ``cfg_clk``,
-and issues nothing to the pixel side while it is set.
+After an acknowledge the bridge of every level keeps a wait, one register
+on ``cfg_clk``, and issues nothing to the pixel side while it is set. It
+stops a host that holds ``reg_req`` after an acknowledge on the first two
+edges of a pixel reset from having its access made again on the reset
+register file (DR30).
 
 +----------------+--------------------+-------------+----------------------------------------------+
 | Register       | Module             | Clock       | Reset                                        |
@@ -1408,23 +1404,23 @@ and issues nothing to the pixel side while it is set.
 * ``issue`` requires it clear.
 
 The state register can't hold the wait, because a cfg reset during it
-returns the bridge to ``IDLE`` after the pixel reset has already set
-``request_fresh`` and cleared the kept tag (DR31). The wait is therefore
-cleared by neither reset alone: ``rst_n`` is the bridge's synchronized cfg
-reset and ``pixel_reset_released`` the abort reset synchronizer's output.
-Both are low at power-up, so the wait starts clear. Two overlapping resets
-clear it too, and a request held through both is then a new access, made
-on the reset register file. The seven-edge host rule stays for that case
-alone.
+returns the bridge to ``IDLE``, and in C and its derivatives it does so
+after the pixel reset has already set ``request_fresh`` and cleared the kept
+tag (DR31). The wait is therefore cleared by neither reset alone: ``rst_n``
+is the bridge's synchronized cfg reset and ``pixel_reset_released`` the
+abort reset synchronizer's output. Both are low at power-up, so the wait
+starts clear. Two overlapping resets clear it too, and a request held
+through both is then a new access, made on the reset register file. The
+seven-edge host rule stays for that case alone.
 
 The wait is entered only with ``reg_req`` high and left at the first edge
 with ``reg_req`` low, whatever the abort does, so a host that lowers and
 raises ``reg_req`` across the abort is served (DR32). It is set at an edge
 that sees ``reg_ack`` and not as ``reg_ack`` rises, because a cfg reset in
-the cycle after the rise clears ``reg_ack`` before a host on ``cfg_clk``
-can see it, and the held request must then be answered again, as in D
-(DR36). A normal access sets the wait while ``reg_ack`` is high and clears
-it on the edge that lowers ``reg_ack``, so it costs no cycle.
+the cycle after the rise clears ``reg_ack`` before a host on ``cfg_clk`` can
+see it, and the held request must then be answered again (DR36). A normal
+access sets the wait while ``reg_ack`` is high and clears it on the edge
+that lowers ``reg_ack``, so it costs no cycle.
 
 Spare cells in D's base
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1476,104 +1472,51 @@ figure is 55.4%, against 55.3% on ``d-3``. ``make spare-distance-d``
 measures the distance from each register of the bridge, the register file
 and the controller to the nearest spare of each kind.
 
-The metal-only ECO
-~~~~~~~~~~~~~~~~~~
-
-The ECO is a script of three stages in ``d1/eco/`` on ``d-4``'s routed
-database (``make gds-d1``): the netlist change, the routing of the changed
-nets, and a final stage that checks the cells against ``d-4``, times the
-layout on sign-off's extraction and writes the GDS. Nets and spares are
-found by query. The netlist change takes six spares from the group nearest
-the bridge's state register.
-
-+------------------------------------+------------------------------------------------------+
-| Spare                              | Use                                                  |
-+====================================+======================================================+
-| ``sg13g2_sdfrbpq_1``               | ``ack_wait``                                         |
-+------------------------------------+------------------------------------------------------+
-| ``sg13g2_o21ai_1``,                | the wait's next state, ``reg_req`` and either the    |
-| ``sg13g2_inv_1``                   | wait or ``reg_ack``                                  |
-+------------------------------------+------------------------------------------------------+
-| ``sg13g2_nor3_1``                  | in place of the NOR of ``IDLE`` into the issue gate, |
-|                                    | with the wait as its third input                     |
-+------------------------------------+------------------------------------------------------+
-| ``sg13g2_nor2_1``,                 | the wait's reset, the OR of the two resets           |
-| ``sg13g2_inv_1``                   |                                                      |
-+------------------------------------+------------------------------------------------------+
-
-The flop takes its clock from the nearest ``cfg_clk`` leaf, the clock
-tree's one exception. It joins chain 0 among the ``cfg_clk`` registers
-behind the lockup latch (DR23), and takes its scan enable from the nearest
-branch of the ``scan_en`` tree that has room.
-
-Frozen from ``d-4`` are every instance with its master, place and
-orientation (fill, taps, decap and the spares included), the macros, the
-pins and their order, the outline, the ports, the grid, the clock tree but
-for the flop's clock, and every layer below Metal1. No cell is added,
-removed, moved or resized, and D1's own sign-off goals hold both counts at
-0. The 17 changed nets are routed again with every other net's wires held.
-Antennas are repaired by layer changes, since no diode can be added, and a
-hold miss would be mended with a spare delay cell or by routing. The bars
-are D's: setup WNS at or above zero at slow, hold at 60 ps of uncertainty
-and a transition of 1.0 ns.
-
-D1's whole sign-off run ``whole-d1-1`` gives setup +0.682 ns at slow,
-hold +0.082 ns at fast and a worst transition of 0.730 ns, as ``d-4``'s
-does. Setup by path group stays within 5 ps of ``d-4``'s. The register
-port's hold falls from +0.108 to +0.095 ns on the new path from ``reg_req``
-into the wait's flop, and no spare delay cell was needed (Runs, d1-1).
-
-Against ``d-4`` eight masks change: Via1, Metal2, Via2, Metal3, Via3,
-Metal4, Via4 and Metal5. Metal1, TopVia1, TopMetal1 and every layer below
-Metal1 are unchanged. The aim of holding Metal4 and everything above it was
-not met. A changed net is routed again whole, and the net of ``reg_req``,
-which gains the wait's load, runs on Metal4 and Metal5 from the west pin.
-
 Checks of D1
 ~~~~~~~~~~~~
 
-+---------------------------------------------------------+-------------------------------------+
-| Check                                                   | Target                              |
-+=========================================================+=====================================+
-| D1's netlist equal to the patched RTL from reset, with  | ``make proof-d1``                   |
-| ``scan_en`` low                                         |                                     |
-+---------------------------------------------------------+-------------------------------------+
-| The patched RTL with the wait held clear equal to D's   | ``make wait-clear-proof-d1``        |
-| RTL                                                     |                                     |
-+---------------------------------------------------------+-------------------------------------+
-| Register port with both resets free and no host bound,  | ``make port-proof-d1``              |
-| with an acknowledge within 17 edges                     |                                     |
-+---------------------------------------------------------+-------------------------------------+
-| Held-request test with C's groups and D1's own          | ``make held-request-d1``,           |
-| (``slow_host``, ``pixel_access``, ``wait_cfg_reset``,   | ``make held-request-d1-netlist``    |
-| ``fast_host``, ``overlap_wait``, ``power_up``), on the  |                                     |
-| RTL and the netlist                                     |                                     |
-+---------------------------------------------------------+-------------------------------------+
-| The slow-host and cfg-reset groups failing on D         | ``make held-request-slow-host-d``   |
-+---------------------------------------------------------+-------------------------------------+
-| Acknowledge cleared by a cfg reset before an edge saw   | ``make held-request-missed-ack-d1`` |
-| it (DR36)                                               |                                     |
-+---------------------------------------------------------+-------------------------------------+
-| Locked bench with D1's access checker                   | ``make access-checks-d1``           |
-+---------------------------------------------------------+-------------------------------------+
-| Locked bench in both simulators, RTL and netlist, and   | ``make bench-d1``,                  |
-| mutants of the wait                                     | ``make bench-d1-netlist``,          |
-|                                                         | ``make mutants-d1``                 |
-+---------------------------------------------------------+-------------------------------------+
-| Layer comparison of D1's GDS with ``d-4``'s             | ``make layer-compare-d1``           |
-+---------------------------------------------------------+-------------------------------------+
-| D's own checks on D1's layout, with the stitched spare  | ``make checks-d1``                  |
-| flop counted                                            |                                     |
-+---------------------------------------------------------+-------------------------------------+
++---------------------------------------------------------+--------------------------------------------+
+| Check                                                   | Target                                     |
++=========================================================+============================================+
+| D1's netlist equal to D1's RTL from reset, with         | ``make proof-d1``                          |
+| ``scan_en`` low                                         |                                            |
++---------------------------------------------------------+--------------------------------------------+
+| Register port with both resets free and no host bound,  | ``make port-proof-d1``                     |
+| with an acknowledge within 17 edges                     |                                            |
++---------------------------------------------------------+--------------------------------------------+
+| Held-request test with C's groups and D1's own          | ``make held-request-d1``,                  |
+| (``slow_host``, ``pixel_access``, ``wait_cfg_reset``,   | ``make held-request-d1-netlist``           |
+| ``fast_host``, ``overlap_wait``, ``missed_ack``,        |                                            |
+| ``power_up``), on the RTL and the netlist               |                                            |
++---------------------------------------------------------+--------------------------------------------+
+| Acknowledge cleared by a cfg reset before an edge saw   | ``make held-request-missed-ack-d1``        |
+| it (DR36), alone                                        |                                            |
++---------------------------------------------------------+--------------------------------------------+
+| The slow-host and cfg-reset groups on D's RTL and       | ``make held-request-slow-host-d``,         |
+| netlist, and the slow-host group on A's RTL             | ``make held-request-slow-host-d-netlist``, |
+|                                                         | ``make held-request-slow-host-a``          |
++---------------------------------------------------------+--------------------------------------------+
+| Locked bench with D1's access checker                   | ``make access-checks-d1``                  |
++---------------------------------------------------------+--------------------------------------------+
+| Locked bench in both simulators, RTL and netlist, and   | ``make bench-d1``,                         |
+| mutants of the wait                                     | ``make bench-d1-netlist``,                 |
+|                                                         | ``make mutants-d1``                        |
++---------------------------------------------------------+--------------------------------------------+
+| A pixel taken on the edge after ``ENABLE`` falls (DR41) | ``make enable-fall-d1``                    |
++---------------------------------------------------------+--------------------------------------------+
+| D's own checks on D1's layout, and D1's final DEF,      | ``make checks-d1``                         |
+| netlist and GDS equal to D's byte for byte              |                                            |
++---------------------------------------------------------+--------------------------------------------+
 
-Each check of the project's own is seen to fail on a bad input
-(``make port-proof-d1-bad``, ``make wait-clear-proof-d1-bad``,
-``make proof-d1-bad``, ``make access-checks-d1-bad`` and
-``make layer-compare-bad``, which fails on a copy with one cell moved and
-on one with one master swapped). D1 is signed off as its own level. The
-frozen check of its configuration starts from ``d-4``'s final DEF, holds
-its placement, pins, outline, ports, clock tree, base layers, TopVia1 and
-TopMetal1, and lists the flop's clock as its one exception.
+Each check of the project's own is seen to fail on a bad input:
+``make port-proof-d1-bad``, ``make proof-d1-bad`` and
+``make held-request-slow-host-bad`` on bridges without the wait,
+``make access-checks-d1-bad`` on the patches of ``d1/mutants/`` and
+``d1/broken/``, ``make enable-fall-bad`` on the input stage without the
+mend of DR41, and the byte comparison of ``make checks-d1``
+(``same-layout-d1``) on a copy of D1's DEF with a changed line. D1 is
+signed off as its own level by ``make signoff``, which also runs
+``proof-d1``, ``checks-d1`` and ``port-proof-d1``.
 
 Revision D2
 -----------
@@ -1583,10 +1526,10 @@ in the register file. Its staging and working copies and its read-data hold
 are clocked on every ``pix_clk`` edge and hold through multiplexers, while
 they load only on a register write, at an apply or once an access. Revision
 D2 (``regulus_ht_d2``) is D's next full-mask stepping. It gates those
-clocks, carries D1's wait in its RTL, and is laid out again in D's
-floorplan, so the chip places it where it places D1. D2's ports and
-registers behave as D1's ("Regulus-HT interface", Register port in revision
-D1), and D, D1 and every released level stay as released.
+clocks, keeps the bridge's wait as every level does (Revision D1, The
+wait), and is laid out again in D's floorplan, so the chip places it where
+it places D1. D2's ports and registers behave as D1's ("Regulus-HT
+interface", Wait after an acknowledge, and Revision D2).
 
 The RTL change is a patch on D1's RTL, ``d2/rtl.patch``, applied by
 ``make d2-rtl`` to a copy in ``build/rtl_d2/`` that ``design_d2.json``
