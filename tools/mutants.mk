@@ -1,16 +1,16 @@
 # MUTANT PROOFS AND THE LOOP CHECKS
-# Sign-off's mutant check leaves mutants 94 and 109 as survivors, because its
-# own proof gives no answer. Each is applied by its patch in tests/mutants/ to
-# a copy of rtl/ below MUTANT_DIR and proved against the RTL from reset.
+# Sign-off's mutant check leaves mutants 14, 94 and 109 as survivors, because
+# its own proof gives no answer. Each is applied by its patch in tests/mutants/
+# to a copy of rtl/ below MUTANT_DIR and proved against the RTL from reset.
 MUTANT_DIR  ?= build/mutants
 MUTANT_WALL ?= 600
 
 LOOP_FRONT_RTL = rtl/rht_reset_sync.sv rtl/rht_clock_gate.sv rtl/rht_input_stage.sv rtl/rht_select.sv
 LOOP_FRONT     = tests/mutants/rht_loop_front.sv
 
-.PHONY: mutant-proofs mutant-109 mutant-94 select-checks broken-copies
+.PHONY: mutant-proofs mutant-109 mutant-94 mutant-14 select-checks broken-copies
 
-mutant-proofs: mutant-109 mutant-94
+mutant-proofs: mutant-109 mutant-94 mutant-14
 
 # $(1) folder, $(2) patch
 define mutant_copy
@@ -80,6 +80,37 @@ mutant-94:
 	  || { tail -n 12 $(MUTANT_DIR)/94/cover.log; exit 1; }
 	grep -h 'summary' $(MUTANT_DIR)/94/cover.log
 
+# Mutant 14 takes the reset off the line buffer's write count. The model
+# checker proves the line buffer against its changed twin behind the pixel
+# reset synchronizer, with every input free: the twin's module is the patched
+# file renamed. line_buffer_twin takes $(1) folder and $(2) patch, and
+# line_buffer_run $(1) folder, $(2) task and $(3) the verdict that passes,
+# PASS or FAIL. A run that ends in neither, out of time or broken, fails
+# either way, and a FAIL counts only with the assertion that failed.
+define line_buffer_twin
+	$(call mutant_copy,$(1),$(2))
+	@sed -e 's/^module rht_line_buffer (/module rht_line_buffer_unreset (/' $(1)/rtl/rht_line_buffer.sv \
+	  > $(1)/rht_line_buffer_unreset.sv
+	@grep -q '^module rht_line_buffer_unreset (' $(1)/rht_line_buffer_unreset.sv \
+	  || { echo "$(1): no module to rename in the patched line buffer"; exit 1; }
+	@sed -e 's|@MUTANT_DIR@|$(1)|' tests/mutants/14.sby > $(1)/14.sby
+endef
+
+define line_buffer_run
+	@start=$$(date +%s); \
+	timeout $(MUTANT_WALL) $(SBY) -f -d $(1)/$(2) $(1)/14.sby $(2) > $(1)/$(2).log 2>&1; \
+	verdict=$$(grep -h -o 'DONE ([A-Z]*' $(1)/$(2).log | tail -n 1 | cut -d '(' -f 2); \
+	echo "$(1), $(2): $${verdict:-no verdict} after $$(( $$(date +%s) - start )) s"; \
+	test "$$verdict" = $(3) || { grep -h -e ERROR -e summary -e DONE $(1)/$(2).log | tail -n 6; exit 1; }; \
+	test $(3) = PASS || grep -q 'failed assertion' $(1)/$(2).log || { echo "FAIL with no failed assertion"; exit 1; }
+	@grep -h -e 'failed assertion' -e 'reached cover' -e 'returned' $(1)/$(2).log
+endef
+
+mutant-14:
+	$(call line_buffer_twin,$(MUTANT_DIR)/14,tests/mutants/14.patch)
+	$(call line_buffer_run,$(MUTANT_DIR)/14,prove,PASS)
+	$(call line_buffer_run,$(MUTANT_DIR)/14,cover,PASS)
+
 # QUIET PERIOD OF THE MOVED CANDIDATE REGISTER
 # The bench's runs that keep the loop busy, with the select's checks bound in.
 SELECT_CHECK_DIR   ?= build/select_checks
@@ -143,3 +174,5 @@ broken-copies:
 	$(call bench_sim,$(MUTANT_DIR)/edge_placement/short_reset.log,$(RTL_FILES) \
 	  $(MUTANT_DIR)/edge_placement/tb/regulus_ht_tb.sv,+test=short_reset +period_ns=7.692)
 	grep -m 1 'ERROR.*same time step as a' $(MUTANT_DIR)/edge_placement/short_reset.log
+	$(call line_buffer_twin,$(MUTANT_DIR)/14_page_count,tests/mutants/14_page_count.patch)
+	$(call line_buffer_run,$(MUTANT_DIR)/14_page_count,prove,FAIL)
