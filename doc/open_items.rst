@@ -55,10 +55,12 @@ those of sign-off's mutant check in run ``release-9``.
 
 * A's figure for all modules is 29 of 30, below its 30 of 30 of earlier
   releases; B's and the grade's are the same, on the same RTL. Mutant 14,
-  ``u_line_buffer.line_writes is never reset``, survives, and no own test
-  has been written for it yet. The control figure is 18 of 20, with 94 and
-  109 surviving, which ``make mutant-proofs`` proves unobservable (CI step
-  ``ci-mutants``, passed on a clean clone of 7f19484).
+  ``u_line_buffer.line_writes is never reset``, survives the bench. The
+  control figure is 18 of 20, with 94 and 109 surviving. ``make
+  mutant-proofs`` proves 94 and 109 unobservable, and 14 too, on the line
+  buffer's reads and controls with the data registers left out of the
+  comparison (Runs, mutants). The equivalence checker reported a difference
+  on 14 whose cause was not found.
 * D's and D1's figures are 29 of 30 over all modules and 17 of 20 on
   control logic. The survivors are C's 29 (24 in D), caught by the
   held-request test, and 104, 92 and 109. ``make mutant-proofs-d`` proves

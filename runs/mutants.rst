@@ -219,10 +219,66 @@ was replaced by the smaller wrapper. The select
 checks of the retiming proof's quiet period hold on this mutant's copy
 (``workload`` and ``apply`` pass with them).
 
+Mutant 14 of run release-9: the line buffer's write count
+----------------------------------------------------------
+
+Run ``release-9`` (RTL with the mends of DR30 and DR41) drew a new mutant
+over all modules for A, B and the grade, and it survived the bench: 14,
+``u_line_buffer.line_writes`` never reset (Open items, Mutant figures). The
+count feeds only ``written``, and ``written`` only ``read_issue``, which also
+needs ``armed``. A pixel reset clears ``armed`` and ``line_lead``, and only a
+page start sets ``armed`` again, in the same edge that clears the count. The
+count that the reset leaves is therefore never read.
+
+``tests/mutants/14.patch`` writes the mutant as sign-off's draw leaves it:
+the count keeps its next state, in a process of its own with no reset. The
+model checker (SymbiYosys, ABC's PDR engine, unbounded) proves
+``tests/mutants/rht_line_miter.sv``, which holds the line buffer and its
+twin (the patched file with its module renamed) behind the pixel reset
+synchronizer, with the macro's stand-in in each bank and every other input
+free, ``line_length`` included, at every step. The environment is the bank
+miter's: quarter-period steps, the reset held over the first two periods and
+free after them, ``scan_en`` and ``test_mode`` at 0. After those two periods
+it asserts at every step that both copies issue the same reads and drive the
+same read bank, read and write addresses, bank requests and writes, last
+transport stage and queue pointers, and the same ``queue_valid``. The data
+registers are not compared and drop out of the solver's cone: they are the
+same RTL in both, loaded by these controls from the shared inputs and from
+banks that see the same accesses. Two covers reach a count that differs out
+of reset and a read issued while the writes are still on the line before,
+where ``written`` reads the count (``make mutant-14`` on the RTL of commit
+55d7b4b)::
+
+   build/mutants/14, prove: PASS after 24 s
+   summary: engine_0 (abc pdr) returned PASS
+   build/mutants/14, cover: PASS after 2 s
+   summary:   reached cover statement rht_line_miter._witness_.check_2129 at rht_line_miter.sv:119.5-119.89 step 11
+   summary:   reached cover statement rht_line_miter._witness_.check_2135 at rht_line_miter.sv:120.5-120.85 step 15
+
+The miter fails on a twin whose count is also kept over a page start
+(``tests/mutants/14_page_count.patch``), in ``make broken-copies``::
+
+   build/mutants/14_page_count, prove: FAIL after 3 s
+   summary:   failed assertion rht_line_miter._witness_.check_2094 at rht_line_miter.sv:101.7-101.57 step 19
+
+The equivalence checker was tried first on the same pair, on the line buffer
+alone and in a wrapper behind the reset synchronizer, from reset with two ticks of the reset, the macros at their pins and
+``scan_en`` and ``test_mode`` at 0. On the RTL against itself it proved the
+line buffer equal. Against the mutant it reported a difference, with a
+witness that it marks as incomplete::
+
+   "why":"the designs differ at u_line_buffer.u_bank_p0_b0.u_sram.A_ADDR[8] in frame 11; suspect cell u_line_buffer.line_writes_reg[0] ($_DFFE_PP_)"
+
+The witness's internal values change without a cause in the RTL (``armed``
+falls with the reset high), and a replay of its inputs in the simulator, on
+both copies with the stand-in, gave equal ``A_ADDR`` and ``A_MEN`` at that
+bank in every frame (the replay bench was not kept). The cause of that report
+was not found. The wrapper and the jobs were not kept.
+
 Reproducing
 -----------
 
-* ``make mutant-proofs`` runs the proofs of 94 and 109 (about 25 s).
+* ``make mutant-proofs`` runs the proofs of 14, 94 and 109 (about 50 s).
 * ``make broken-copies`` runs our own checks on copies that break them and
   passes only if each check fails (about 6 s).
 * The bench changes are in ``tb/regulus_ht_tb.sv`` and ``model/gen_cases.py``,
@@ -235,8 +291,13 @@ What was not checked
   random start shows it only when its count happens to start at 3.
 * A pixel reset shorter than three ``cfg_clk`` cycles during an access, which
   the interface now describes, is not run by the bench.
-* The proofs of 94 and 109 hold ``scan_en`` and ``test_mode`` at 0 and cover
-  the functional mode only.
+* The proofs of 14, 94 and 109 hold ``scan_en`` and ``test_mode`` at 0 and
+  cover the functional mode only.
+* The proof of 14 compares the line buffer's controls and not its data
+  registers, on the argument above that these follow the controls alike in
+  both copies. It is not run on B's or the grade's netlists, which share
+  A's RTL, and the equivalence checker's report on the same mutant stays
+  unexplained.
 * The proof of 109 replaces the rest of the design by free inputs, which allows
   more than the design can do, so its pass covers the top level. The proof of
   94 takes the bank's request and write from free inputs behind registers that
