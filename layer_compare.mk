@@ -1,6 +1,8 @@
 # LAYER COMPARISON
-# D1 is a metal-only revision of d-4, so its GDS may differ from d-4's on the
-# metal and via layers alone. The layer map comes from the kit under PDK_ROOT.
+# Compares two GDS files layer by layer and passes when they differ on the
+# metal and via layers alone, as a metal-only revision may. By default it
+# compares D1's GDS with D's, which are the same file now that D1's layout
+# is D's. The layer map comes from the kit under PDK_ROOT.
 LAYER_COMPARE_DIR      = build/layer_compare
 LAYER_COMPARE_TOP     ?= regulus_ht
 LAYER_COMPARE_BASE    ?= build/flow_d/6_final.gds

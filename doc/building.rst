@@ -129,16 +129,20 @@ fault stays (Open items).
        ``tag-abort-proof-d``, ``spare-distance-d``,
        ``spare-distance-d-bad``
    * - D1
-     - ``d1-rtl``, ``synth-d1``, ``eco-d1``, ``gds-d1``, ``eco-d1-check``,
-       ``checks-d1``, ``path-groups-d1``, ``handoff-d1``, ``proof-d1``,
-       ``proof-d1-bad``, ``wait-clear-proof-d1``,
-       ``wait-clear-proof-d1-bad``, ``port-proof-d1``,
+     - ``d1-rtl``, ``synth-d1``, ``gds-d1`` (a copy of D's layout),
+       ``checks-d1`` (with ``same-layout-d1``), ``path-groups-d1``,
+       ``handoff-d1``, ``proof-d1``, ``proof-d1-bad``, ``port-proof-d1``,
        ``port-proof-d1-bad``, ``bench-d1``, ``bench-d1-netlist``,
        ``access-checks-d1``, ``access-checks-d1-bad``, ``held-request-d1``,
        ``held-request-d1-netlist``, ``held-request-missed-ack-d1``,
-       ``mutants-d1``, ``layer-compare-d1``, ``layer-compare-bad``, and on
-       D, ``held-request-d-netlist``, and ``held-request-slow-host-d`` and
-       ``held-request-slow-host-d-netlist``, which pass only while D fails
+       ``mutants-d1``, ``enable-fall-d1``, ``layer-compare-d1`` and
+       ``layer-compare-bad`` (the layer comparison, whose bad inputs CI
+       runs on A's GDS); on D, ``held-request-d-netlist`` (C's groups on
+       D's netlist), ``held-request-slow-host-d`` and
+       ``held-request-slow-host-d-netlist``; on A,
+       ``held-request-slow-host-a``; and ``held-request-slow-host-bad``,
+       which passes only if the slow-host group fails on A's, C's and D's
+       bridges without the wait
    * - D's survivor ``collision_buffer_only``
      - ``port-compare-d-collision``, ``port-compare-d-collision-bad``,
        ``mutant-proof-collision-d``, ``mutant-proof-collision-d-bad``
