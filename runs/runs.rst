@@ -39,7 +39,9 @@ and revision D2's layout ``d2-1`` in ``d2-1`` with its whole run
 and DR41 (``rebuild-3``, ``eco-b-4``, ``eco-c-5``, ``g130-route-9``,
 ``d-5``, ``d2-2``), the runs that recorded their figures (``record_a`` to
 ``record_d2``, ``goals_b``, ``goals_c``) and the make signoff run
-``release-9`` with its runs made again are recorded in ``release-9``.
+``release-9`` with its runs made again are recorded in ``release-9``, and
+``release-10`` (release 1.7), the make signoff run that passed whole on the
+same layouts, in ``release-10``.
 ``signoff.csv`` also holds the grade's figures of ``g130-whole-2``, which
 replaced those of ``g130-whole-1``. ``signoff.csv`` is written by ``signoff run --record`` and holds
 the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
@@ -316,4 +318,11 @@ the figures of ``record-a`` and ``record-b``, which ``whole-a`` and
 |                       |         | clone, seven levels; |        |       |        |          |     |             |
 |                       |         | A, grade, D, D2 PASS;|        |       |        |          |     |             |
 |                       |         | B, C, D1 run again   |        |       |        |          |     |             |
++-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
+| ``release-10``        | 55d7b4b | make signoff         |        |       |        |          |     |             |
+|                       |         | --release on a fresh |        |       |        |          |     |             |
+|                       |         | clone, seven levels  |        |       |        |          |     |             |
+|                       |         | on release-9's       |        |       |        |          |     |             |
+|                       |         | layouts, SIGNOFF     |        |       |        |          |     |             |
+|                       |         | PASS each            |        |       |        |          |     |             |
 +-----------------------+---------+----------------------+--------+-------+--------+----------+-----+-------------+
