@@ -11,16 +11,11 @@ which levels are signed off, from which run.
 Release
 -------
 
-* Release 1.7 is not declared. In run ``release-9`` ``make signoff
-  SIGNOFF_ARGS=--release`` ended "Not passed: sign-off-b sign-off-c proof-d
-  mutant-proof-collision-d sign-off-d1 proof-d1". The causes of B's, C's and
-  D1's verdicts and of the two netlist proofs were mended and those parts
-  passed when run again on the same clone (Runs, release-9), but no single
-  ``make signoff`` run has yet passed whole on one commit.
-* The proof of D's own mutant ``collision_buffer_only`` took 2,201 s on
-  the release 1.7 RTL, beyond the 1,800 s that the target had in
-  ``release-9``. Its wall is 3,600 s now, and no ``make signoff`` run has
-  used it yet.
+* Release 1.7 is declared on commit 55d7b4b, whose ``make signoff`` run
+  ``release-10`` passed whole (Runs, release-10). The commits after it add
+  the proof of mutant 14 and the script that writes a run's sign-off
+  excerpts, and change documents and a make comment; no RTL, constraint,
+  flow or sign-off file changed, and ``make signoff`` has not run on them.
 
 Open faults
 -----------

@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Regulus-HT has had eight releases. Release 1.0 delivered the block in two
+Regulus-HT has had nine releases. Release 1.0 delivered the block in two
 revisions, A at the base limits and B by a hold and transition ECO on A's
 routed database. Release 1.1 kept both layouts and changed the bench, the
 interface and the ECO's own check. Release 1.2 added the 130 MHz grade
@@ -9,19 +9,22 @@ interface and the ECO's own check. Release 1.2 added the 130 MHz grade
 off. Release 1.4 added revision C, a functional ECO on B's routed database.
 Release 1.5 added derivative D, ``regulus_ht_d``, with four 1024x64 SRAMs,
 and release 1.6 gave D's base spare cells and added revision D1,
-``regulus_ht_d1``, a metal-only ECO on it. Release 1.7, not declared yet, mends
-two faults at every level, adds revision D2, ``regulus_ht_d2``, and lays
-out every level again. Each release is a commit on which ``make signoff
-SIGNOFF_ARGS=--release`` ran from a fresh clone, and Runs (release-2) to
-Runs (release-9) hold the lines that it printed. What
+``regulus_ht_d1``, a metal-only ECO on it. Release 1.7 mends two faults at
+every level, adds revision D2, ``regulus_ht_d2``, lays out every level
+again and makes D1 D's layout under its own name. Each release is a commit
+on which ``make signoff SIGNOFF_ARGS=--release`` ran from a fresh clone,
+and Runs (release-2) to Runs (release-10) hold the lines that it printed. What
 is still open is listed in Open items.
 
 Release 1.7
 -----------
 
-Release 1.7 is not declared yet, since ``make signoff`` has not passed whole
-in one run (Open items, Release). Its layouts are those of run
-``release-9`` on commit 7f19484. Every level's RTL changes, so every level
+Release 1.7 is commit 55d7b4b. On a fresh clone of it ``make signoff
+SIGNOFF_ARGS=--release`` passed whole in one run (``release-10``, 155
+minutes): every level ended in ``SIGNOFF PASS`` and every own check passed.
+Its layouts are those of run ``release-9`` on commit 7f19484, byte for byte.
+``release-9`` itself did not pass whole, and the parts that failed there
+passed when run again after their causes were mended. Every level's RTL changes, so every level
 is laid out again: A by the flow (``rebuild-3``), B by its ECO on A's new
 database (``eco-b-4``), C by its ECO on B's (``eco-c-5``), the grade
 (``g130-route-9``), D (``d-5``) and D2 (``d2-2``) by the flow with their own
@@ -51,6 +54,10 @@ settings. D1's RTL is D's, and its layout is D's.
 +------------------+----------------+------------------------------------------------+
 | Run              | Level          | Result                                         |
 +==================+================+================================================+
+| ``release-10``   | A, B, C, the   | ``SIGNOFF PASS`` at each, and every own check  |
+|                  | grade, D, D1,  | passed, in one ``make signoff`` run on commit  |
+|                  | D2             | 55d7b4b                                        |
++------------------+----------------+------------------------------------------------+
 | ``release-9``    | A              | ``SIGNOFF PASS``, every own check passed       |
 +------------------+----------------+------------------------------------------------+
 | ``release-9``    | 130 MHz grade  | ``SIGNOFF PASS``, every own check and the      |

@@ -67,10 +67,11 @@ level, which the configurations do not use.
 Figures
 -------
 
-Every figure of the run's reports equals the one of ``release-9`` to the
-digits that the documents give (setup, hold, shift setup, power, IR drop,
-clock skew and the mutant shares of all seven levels, read from each
-level's ``report.json``), and sign-off's record check, which holds the
+The setup, hold, shift setup, power, IR drop, clock skew and mutant
+figures of all seven levels, read from each level's ``report.json``, equal
+those of ``release-9`` to the digits that the documents give. The own
+checks' figures (hold-cell share, utilization) were not compared, and they
+ran on the same DEFs. Sign-off's record check, which holds the
 recorded figures of ``runs/signoff.csv``, passed at every level. The file
 was not written again. The mutant figures are those of ``release-9``: 29 of
 30 over all modules for A, B, C, the grade, D and D1, 28 of 30 for D2, and

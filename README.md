@@ -33,10 +33,11 @@ Figures come from the whole sign-off runs of `release-9`, a fresh clone
 of commit 7f19484, on the layouts `rebuild-3` (A), `eco-b-4` (B),
 `eco-c-5` (C), `g130-route-9` (the grade), `d-5` (D and D1) and `d2-2`
 (D2), and from the project's own checks in the same run, unless a row
-names other runs. B's, C's and D1's verdicts come from their whole runs
-made again on that clone after the causes of their first verdicts were
-mended (Runs, release-9). Timing is with extracted parasitics, 5% OCV derates and the
-specification's uncertainties.
+names other runs. The release run `release-10` (commit 55d7b4b) built the
+same DEFs byte for byte, and its reports give the same setup, hold, shift
+setup, power, IR drop, skew and mutant figures; its own checks' figures
+were not compared with `release-9`'s. Timing is with extracted parasitics,
+5% OCV derates and the specification's uncertainties.
 
 | Target | Specification | A | B | C | 130 MHz grade | D | D1 | D2 |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -66,19 +67,16 @@ the [release notes](doc/release_notes.rst).
 
 ## Status
 
-Every level is signed off on the layouts of run `release-9`. On a fresh
-clone of commit 7f19484, `make signoff SIGNOFF_ARGS=--release` gave
-`SIGNOFF PASS` for A, the 130 MHz grade, D and D2 with their own checks
-passed. B and C failed there only on sign-off's record of their ECO cell
-counts, D1 on a frozen comparison of D's layout with itself, and D's and
-D1's netlist proofs on the pattern of a verdict that passed; each cause was
-mended, and on the same clone B's and C's whole runs gave `SIGNOFF PASS`
-under the release bars, D1's whole run with `--record` gave `SIGNOFF PASS`,
-and both proofs passed. The proof of D's own mutant `collision_buffer_only`
-gave no verdict within the target's 1,800 s in the run, and passed, 46 of
-46 runs, in 2,201 s with a longer wall on the same clone; the target now
-has 3,600 s. Release 1.7 is not declared, since `make signoff` has not yet
-passed whole in one run on one commit (doc/open_items.rst).
+Release 1.7 is commit 55d7b4b. On a fresh clone of it
+`make signoff SIGNOFF_ARGS=--release` passed whole in one run, `release-10`
+(155 minutes): A, B, C, the 130 MHz grade, D, D1 and D2 each ended in
+`SIGNOFF PASS`, and every own check of each passed. The layouts are those
+of `release-9`, byte for byte. In `release-9` B, C and D1 had failed on sign-off's
+record and frozen checks and two netlist proofs on their own verdict
+pattern; those causes were mended before `release-10` (Runs, release-9,
+release-10). The commits after 55d7b4b add the proof of sign-off's
+surviving mutant 14 (`make mutant-14`), a script for run records and
+documents; `make signoff` has not run on them.
 
 DR18 stays open in A, B and the grade, and DR38 (a request held through
 overlapping resets) at every level. These faults, the mutant figures, the pins that the new layouts placed anew and everything that a check
