@@ -234,7 +234,12 @@ Tests of the mends
   An early run on D1's synthesized netlist fails the exceptions check on the
   two exceptions of ``scan_out``, which match no path before the chains are
   stitched, although the early check's notes say that unstitched chains
-  leave that question unjudged. It is not in CI.
+  leave that question unjudged. Run again on commit e2924a7 with sign-off
+  1.6d, it failed the same way ("2 of 14 exceptions match no path in any
+  mode", the ``set_max_delay`` and ``set_false_path -hold`` to
+  ``scan_out[*]``); the netlist drives each ``scan_out`` from a tie cell
+  through a buffer. This is the sign-off command's check disagreeing with
+  its own notes, and is not worked round. It is not in CI.
 
 The verification notes list further weaknesses of the bench and the tests
 (Verification, Known weaknesses, Weaknesses of C's verification,
