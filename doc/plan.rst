@@ -361,7 +361,8 @@ Slack by path group
 We time the routed A by path group with sign-off's parasitics (``make
 path-groups``, one session per mode and corner). The figures below are those
 of layout ``rebuild-2`` (commit 72ccaa4), whose overall setup and hold agree
-with sign-off's within 1.4 ps. Setup is at the slow corner and hold at the
+with sign-off's within 1.4 ps. Release 1.7's layout of A is ``rebuild-3``
+(Runs, release-9). Setup is at the slow corner and hold at the
 fast one, each the worse of ``func`` and ``shift``.
 
 +---------------------------------+-----------+-----------+-----------------------------------------------------+
@@ -404,9 +405,9 @@ fast one, each the worse of ``func`` and ``shift``.
 |                                 |           |           | ``u_input_stage.base_sof``, a scan step             |
 +---------------------------------+-----------+-----------+-----------------------------------------------------+
 
-The worst hold path of every revision so far is a bare scan step between two
-neighbouring registers behind different clock gates. ``scan_en`` is held low
-in ``func``, but the library's checks at the scan data pin carry no
+A's worst hold path, on ``rebuild-2`` and on ``rebuild-3``, is a bare scan
+step, from one register to the scan data pin of the next in its chain.
+``scan_en`` is held low in ``func``, but the library's checks at the scan data pin carry no
 condition, so the timer checks that step in ``func`` as well, where it carries
 nothing. In ``shift`` the same step is real and has the same slack. On the
 layout of ``signoff-3`` it was ``g_unit[5]`` ``candidate[44]`` to ``g_unit[3]``
@@ -445,9 +446,11 @@ registers (Runs, clock-skew).
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen as it stands at commit 3fe500e, its last change, with
-``N_COMB`` = 10. The outline is computed from that frozen netlist and fixed in
-the floorplan settings (``DIE_AREA`` and ``CORE_AREA``):
+The outline was computed from the netlist of commit 3fe500e, with
+``N_COMB`` = 10, and is fixed in the floorplan settings (``DIE_AREA`` and
+``CORE_AREA``). The mends of DR30 and DR41 changed the RTL after that, on the
+same outline. The table gives the figures of that netlist and of the
+outline computed from them.
 
 +----------------------------------------------+------------------------------------------+
 | Figure                                       | Value                                    |
@@ -473,9 +476,10 @@ the floorplan settings (``DIE_AREA`` and ``CORE_AREA``):
 +----------------------------------------------+------------------------------------------+
 
 The channel and band came out wider than the first estimate (480 and 520 um)
-because the scan netlist was larger than the 0.54 mm2 that was planned. A
-later RTL change unfreezes the outline: clearing ``DIE_AREA`` and
-``CORE_AREA`` sizes it again from the utilization and the aspect ratio.
+because the scan netlist was larger than the 0.54 mm2 that was planned. An
+RTL change that needs a new outline clears ``DIE_AREA`` and ``CORE_AREA``,
+and the floorplan stage then sizes it again from the utilization and the
+aspect ratio.
 
 Speed grade at 130 MHz
 ----------------------
@@ -778,8 +782,9 @@ workload and 0.06% IR drop on VDD. Its whole sign-off run ``g130-whole-2``
 ended in ``SIGNOFF PASS``. Functional nets keep the 10% margin of design
 repair, and their worst edge read 0.76 to 0.89 ns at sign-off on
 ``g130-route-3``, ``g130-route-4``, ``g130-tp-1`` to ``g130-tp-4``,
-``g130-tp-7`` and ``g130-route-8``. Runs (grade-130) has every run, and the
-README the status.
+``g130-tp-7`` and ``g130-route-8``. Release 1.7's layout of the grade is
+``g130-route-9`` (Runs, release-9). Runs (grade-130) has the grade's earlier
+runs, and the README the status.
 
 Revision C
 ----------
@@ -968,8 +973,8 @@ suppression of a repeated write, and it can't tell a wrong tag or
 held-request test, the access checker's assertions and broken copies of the
 patch, as the verification notes describe.
 
-The 130 MHz grade keeps DR18 as a listed miss in this release. It is a
-separate build from the RTL, and it takes the patch at its next build.
+The 130 MHz grade keeps DR18 as a listed miss. It is built from the RTL of
+``rtl/``, which C's patch does not change.
 
 Derivative D
 ------------
@@ -1092,10 +1097,11 @@ over the core area. The floorplan stage computes it as it did for A:
 +----------------------------------------------+----------------------------+----------------------------+
 
 D has four bank wrappers and two transport columns fewer than A, and 651
-registers and 45,953 um2 of scan netlist less. The layout figures of D are
-those of ``d-4``, its release layout since release 1.6. Like ``d-3``, it
-keeps the synthesized netlist, outline, macros and pins of the first pass
-``d-1`` and its global placement, and it adds 35 groups of spare cells
+registers and 45,953 um2 of scan netlist less. The layout figures of D here
+and below are those of ``d-4``, release 1.6's layout. Release 1.7's layout
+is ``d-5`` (Runs, release-9). Like ``d-3``, ``d-4`` keeps the synthesized
+netlist, outline, macros and pins of the first pass ``d-1`` and its global
+placement, and it adds 35 groups of spare cells
 after that (Runs, d-1, d-3, d-4).
 
 Floorplan
@@ -1172,8 +1178,9 @@ just west of it at the south edge, and the input stage and the read queue
 east of it, as the drawing shows. Inside it, the placer put the
 controller's address registers and bank requests at x = 2,217 to 2,244 um
 and the write-data registers at x = 2,066 to 2,214 um, at the region's east
-edge. These places were measured on ``d-3``. ``d-4`` has the same global
-placement, and ``runs/routed_d.png`` shows ``d-4`` with its spare groups.
+edge. These places were measured on ``d-3``, whose global placement
+``d-4`` keeps. ``d-5`` is placed anew with the same settings, and
+``runs/routed_d.png`` shows ``d-5`` with its spare groups.
 
 The ``pix_clk`` root comes in from its west pin through the west band to
 the channel's middle, and the tree balances both columns. The grid is A's,
@@ -1206,7 +1213,7 @@ The SRAM clock lead takes from the falling-edge registers to the SRAM what
 it gives to read capture, and adds the same to the hold margin at the SRAM
 inputs. A's +1.467 ns on that group projected to about +1.17 ns.
 
-On the release layout ``d-4``, ``make clock-report-d`` measures leads of
+On ``d-4``, ``make clock-report-d`` measured leads of
 0.376 to 0.399 ns at slow on sign-off's parasitics (p0_b0 0.384, p0_b1
 0.399, p1_b0 0.376 and p1_b1 0.386 ns), and 0.154 to 0.162 ns at fast
 (``d-3``: 0.443 to 0.462 and 0.184 to 0.192 ns). On ``d-3``'s placed run,
@@ -1236,13 +1243,14 @@ controller at the east edge of the loop's region (``d-1``, x about
 its own at the middle (``d-2``) +0.808 ns, while the loop's units wrapped
 round that region and L2 fell from +0.807 to +0.417 ns and L3 from +0.996
 to +0.674 ns. The controller's place is therefore chosen by the measured
-slack of the half-cycle group and the loop stages together, and the
-release layout is the one with the larger margin in both (DR28, as
-measured). That is ``d-1``'s placement, which ``d-3`` keeps, and ``d-4``
-keeps its global placement.
+slack of the half-cycle group and the loop stages together, and D's
+layout settings keep the place with the larger margin in both (DR28, as
+measured): ``d-1``'s, with the controller in the loop's region
+(``LOOP_CLUSTER``). ``d-3`` keeps ``d-1``'s placement and ``d-4`` its global
+placement, and ``d-5`` is placed anew with the same settings.
 
-The group had +0.974 ns on ``d-3``'s placed run. On the routed release
-layout ``d-4`` it has +0.681 ns at slow (``d-3``: +0.991 ns), against
+The group had +0.974 ns on ``d-3``'s placed run. On the routed layout
+``d-4`` it has +0.681 ns at slow (``d-3``: +0.991 ns), against
 A's +0.489 ns. The worst path runs from ``u_weighting.completed[40]`` to
 ``u_line_buffer.u_bank_p0_b0.data_pin[40]``, from the region's east edge to
 the west column. In ``d-3`` the same path had +1.237 ns. In ``d-4`` two of
@@ -1273,13 +1281,13 @@ it, from reset.
 
 Neither was needed. The placed run of ``d-3`` (``d-1``'s placement) gave
 read capture +0.442 ns and the half-cycle group +0.974 ns (``d-2``: +0.441
-and +1.308 ns), so D's RTL has neither change. On the routed release layout
-``d-4`` the two groups keep +0.720 and +0.681 ns.
+and +1.308 ns), so D's RTL has neither change. On the routed layout ``d-4`` the
+two groups kept +0.720 and +0.681 ns.
 
 Path groups
 ~~~~~~~~~~~
 
-The release layout ``d-4`` timed by path group with the parasitics of its
+The layout ``d-4`` timed by path group with the parasitics of its
 whole sign-off run ``whole-d-5`` (``make path-groups-d``). Setup is at slow
 and hold at fast, each the worse of ``func`` and ``shift``. A's figures are
 those of ``rebuild-2`` (Slack by path group). The placed figures are
@@ -1359,11 +1367,13 @@ D's die-area goal in its locked limits holds this outline (3,156,250 to
 sha256 bb9ec7eb...), which keeps the RTL, the outline, the macros, the pins
 and ``d-1``'s placement, and moves only the grid's TopMetal1 straps. Its
 whole sign-off run ``whole-d-4`` ended in SIGNOFF PASS with the goal
-passing. Release 1.6 releases D from ``d-4`` (flow of commit 6431a97, DEF
+passing. Release 1.6 released D from ``d-4`` (flow of commit 6431a97, DEF
 sha256 ce6156bc...), which is ``d-3`` with spare cells in its base (Revision
-D1, Spare cells in D's base). Its whole sign-off run ``whole-d-5`` ends in
-SIGNOFF PASS with the goal passing. Both runs were recorded, and
-``runs/signoff.csv`` now holds the figures of ``whole-d-5``. The second
+D1, Spare cells in D's base). Its whole sign-off run ``whole-d-5`` ended in
+SIGNOFF PASS with the goal passing. Both runs were recorded. Release 1.7
+releases D and D1 from ``d-5`` (run ``release-9``, commit 7f19484), signed
+off whole by ``release-10``, and ``runs/signoff.csv`` holds the figures recorded on
+release-9's layouts (Runs, release-9). The second
 layout ``d-2`` (commit 373edfa), with the controller's region at the middle,
 was signed off by ``whole-d-3`` and is not released (DR28, as measured).
 
@@ -1467,8 +1477,8 @@ repair leave the prefix out (DR34). The settings are ``SPARE_CELLS``,
 ``SPARE_CLUSTERS`` and ``SPARE_GRID_PITCH`` in ``flow/config_d.mk``. A, B,
 C and the grade have no spares, and rebuild byte for byte with the spare
 scripts. The utilization on the plan's basis is read before the spares go
-in and stays at 54.1%. The spares add 0.21 points to it, and the final
-figure is 55.4%, against 55.3% on ``d-3``. ``make spare-distance-d``
+in. On ``d-4`` it stayed at 54.1%, the spares added 0.21 points to it, and
+the final figure was 55.4%, against 55.3% on ``d-3``. ``make spare-distance-d``
 measures the distance from each register of the bridge, the register file
 and the controller to the nearest spare of each kind.
 
@@ -1613,7 +1623,7 @@ its registers (``GATE_AT_CENTROID``) and the clock tree stage holds it there
 while the tree is built. The tree is balanced with D's target skew.
 ``make gate-centroid-d2`` measures each gate against its registers, and
 ``make floorplan-compare-d2`` holds outline, macros, pins, their order and
-the upper grid to ``d-4``'s.
+the upper grid to those of D's final layout.
 
 Checks of D2
 ~~~~~~~~~~~~
@@ -1636,7 +1646,7 @@ Checks of D2
 +---------------------------------------------------------+-------------------------------------+
 | Power by module and group against D's                   | ``make power-groups-d2``            |
 +---------------------------------------------------------+-------------------------------------+
-| Gates at their registers, floorplan against ``d-4``     | ``make gate-centroid-d2``,          |
+| Gates at their registers, floorplan against D's layout  | ``make gate-centroid-d2``,          |
 |                                                         | ``make floorplan-compare-d2``       |
 +---------------------------------------------------------+-------------------------------------+
 
