@@ -659,7 +659,7 @@ Release 1.0's path groups (A, ``rebuild-2``, routed, with sign-off's
 parasitics) show where the time goes. Each projection takes 0.973 ns from a
 full-cycle group and 0.472 ns from a half-cycle one. The last column is the
 grade's first placed run (``g130-place-2``), on wires estimated from placement with
-ideal clocks. The tree and the routed wire are still to come.
+ideal clocks, before the tree and the routed wire.
 
 +---------------------------------------------+-------------+-------------+--------------+
 | Group (setup at the slow corner)            | A at        | Projected   | g130-place-2 |
