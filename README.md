@@ -97,7 +97,7 @@ It runs seven lanes side by side: the function checks and proofs of A, C,
 D, D1 and D2 with the ENABLE-fall test of every level, A's flow to GDS with
 sign-off's layout checks and the layer comparison's bad inputs, B's and C's
 ECOs, and the grade, D and D2 through placement with sign-off's early checks
-(D1's on D's placement). On a clean clone of 5a4853a it passed 43 of 43 steps in 985 s.
+(D1's on D's placement). On a clean clone of 5137ea2 it passed 43 of 43 steps in 1,215 s.
 
     make signoff
 
